@@ -1,0 +1,503 @@
+.. ============================================================================
+.. specification.rst
+.. Design specification of the fronthaul compressor
+.. ============================================================================
+
+==========================================================
+Uplink Eigen-Domain Fronthaul Compressor: Specification
+==========================================================
+
+1 Design
+========
+
+The block compresses the uplink of one 100 MHz carrier received on 32
+antennas. A radio unit carries two blocks, one per carrier. Frequency-domain
+samples arrive from the front-end die on eight source-synchronous ports of
+four antennas each. Every resource element (RE) is projected onto eight
+eigen-streams, the partial projections of the eight ports are summed, and
+each resource block (PRB, 12 REs) of each stream is coded in block floating
+point (BFP) and sent on a 64-bit AXI4-Stream to the eCPRI framer. A decimated
+tap of the samples feeds a covariance accumulator for eight subbands, and a
+Jacobi engine turns each subband's covariance into its eight dominant
+eigenvectors, which become the next set of projection weights.
+
+The carrier has 273 PRBs (3,276 REs) per symbol at 28,000 symbols per
+second, so one RE arrives every 10.9 ns. A port carries one 128-bit vector
+of four antennas (16-bit I and Q each) in 8 bit-times of its 16 lanes, that
+is one vector every 10 ns at 400 MHz DDR. The front-end sends the vectors of
+a symbol back to back and then idles for the cyclic prefix. This burst is
+the design case for every buffer.
+
+The block is built in two levels. The partition ``fhc_port`` is hardened
+once and placed eight times (``u_port0`` to ``u_port7``) with no parameter
+override. The top ``fhc_top`` holds the partitions, all 22 SRAMs and the
+shared logic.
+
+2 Sample path
+=============
+
+2.1 Port lanes
+--------------
+
+Each port has 16 data lanes (``feN_data[15:0]``), a frame lane
+(``feN_frame``) and a forwarded clock (``feN_clk``), DDR and centred. Every
+edge of the forwarded clock carries one bit-time on every lane. A vector
+occupies 8 consecutive bit-times, and its bit-time 0 is carried on a rising
+edge. Bit-time t carries one 16-bit sample on the 16 data lanes (lane l is
+bit l of the sample). The samples follow in the order below.
+
+======== ==================
+Bit-time Sample
+======== ==================
+0        antenna 0, I
+1        antenna 0, Q
+2        antenna 1, I
+3        antenna 1, Q
+4        antenna 2, I
+5        antenna 2, Q
+6        antenna 3, I
+7        antenna 3, Q
+======== ==================
+
+The frame lane is 1 in bit-time 0 of every vector, and in bit-time 1 it
+carries the symbol-start flag (1 on the first vector of a symbol). It is 0
+in bit-times 2 to 7 and while the port is idle. Antenna a of port p is array
+antenna 4p + a. Samples are two's complement.
+
+A frame bit of 1 on a falling edge, or a new vector that starts before the
+8 bit-times of the previous one have passed, is an alignment error. The
+vector being assembled is discarded, the error is counted (``PORT_ERR``,
+section 8), and the receiver waits for the next frame bit on a rising edge.
+
+2.2 Port FIFO and reports
+-------------------------
+
+The receiver writes each complete vector with its symbol-start flag into a
+16-entry FIFO with Gray-coded pointers. A vector that finds the FIFO full is
+discarded and counted as an overflow. The read side runs on the core clock.
+
+The partition reports every vector that becomes readable exactly once, on
+``st_new`` with its flag on ``st_sof``, at most one report per core cycle.
+The sequencer keeps its own count and flag queue of the vectors of each
+port, so it never waits for a partition's FIFO status to come back after a
+pop. This breaks the loop of start, broadcast and status that would
+otherwise take 12 cycles per RE.
+
+2.3 Lockstep
+------------
+
+All partitions run in lockstep on the core clock. For each port the
+sequencer ``top_seq`` keeps one of three states.
+
+========= ===========================================================================
+State     Behaviour
+========= ===========================================================================
+ABSENT    After any reset, a mismatch, a time-out or an overflow. Every vector of
+          the port is popped and discarded as soon as it is reported. When a
+          discarded vector carries the symbol-start flag, the port becomes EXPECTED.
+EXPECTED  Vectors without the flag are popped and discarded. A vector with the flag
+          stays at the head and waits for the next symbol start of the lockstep.
+PRESENT   The port contributes to every RE of the current symbol.
+========= ===========================================================================
+
+A port therefore discards the first symbol that it sends after a reset or
+an error, and takes part from the following symbol on.
+
+Between symbols, the lockstep starts a symbol when every PRESENT and
+EXPECTED port has a vector with the flag at its head. It also starts when
+``LOCK.timeout`` cycles have passed since the first such vector appeared at
+any port's head; ports that are still without one then become ABSENT and
+are counted as late (``LATE_COUNT``). Every port with a flagged head becomes
+PRESENT, and RE 0 starts.
+
+Within a symbol, RE k + 1 starts no earlier than 8 cycles after RE k
+(``COMPLEX_MULTS`` = 4), and only when every PRESENT port has a reported
+vector that is not yet used. A PRESENT port whose vector carries the flag at
+RE k > 0 leaves the lockstep (mismatch, ``MISMATCH_COUNT``), and its vector
+is discarded, which makes it EXPECTED. A PRESENT port that keeps the
+lockstep waiting for ``LOCK.timeout`` cycles becomes ABSENT and is counted
+as late. An overflow reported by a port makes it ABSENT at once. A symbol,
+once started, always runs to RE ``CARRIER.prbs`` x 12 - 1. When no port is
+PRESENT the remaining REs issue without waiting, and contribute zero.
+
+A port that is not PRESENT contributes zero to every stream, to the
+covariance tap and to the sums. ``CTRL.enable`` = 0 holds every port ABSENT
+and starts no symbol.
+
+2.4 Broadcast chain and partial sums
+------------------------------------
+
+``top_seq`` issues each RE start, discard and subband swap on a registered
+broadcast chain with one stage per partition, so that partition p acts p
+cycles after partition 0. The partition pins and their timing are given in
+section 7.
+
+On ``bc_start`` the partition pops its FIFO head into the sample register,
+or loads zeros when ``bc_start`` comes without a vector (the port is not
+PRESENT and the sequencer issues a zero contribution). On ``bc_drop`` it
+pops the head and discards it. The two are never asserted together.
+
+The projection of RE k gives, for each stream s, the partial sum of the
+port's four antennas. Weights w[a][s] are complex 12-bit (Q1.11, I and Q
+two's complement). The partial sum is the conjugate-weighted sum below,
+with integer arithmetic and a floor shift of 7:
+
+.. code-block:: text
+
+   pr[s] = sum over a = 0..3 of ( w_i[a][s] * x_i[a] + w_q[a][s] * x_q[a] )
+   pq[s] = sum over a = 0..3 of ( w_i[a][s] * x_q[a] - w_q[a][s] * x_i[a] )
+   ps_i[s] = pr[s] >>> 7         (24 bits, two's complement, never overflows)
+   ps_q[s] = pq[s] >>> 7
+
+With ``COMPLEX_MULTS`` = 4 the partition computes one stream per cycle, in
+stream order 0 to 7, and presents it on ``ps_i`` and ``ps_q`` with
+``ps_valid``. The top adds the partial sums of the eight partitions along a
+registered sum chain, stage p adding partition p's output to the running sum
+from stage p - 1 in the same cycle. The sum leaving stage 7 is 27 bits.
+
+2.5 Scaling and block floating point
+------------------------------------
+
+``top_bfp`` scales each sum by ``SCALE.out_shift`` and saturates it to
+16 bits:
+
+.. code-block:: text
+
+   v = sat16( sum >>> SCALE.out_shift )     sat16 clamps to -32768 .. 32767
+
+A saturation in a PRB sets ``m_axis_tuser[1]`` on every beat of that
+stream's record of that PRB.
+
+For each stream of each PRB the 24 values (12 REs, I and Q) share one
+exponent e, the smallest of 0 to 7 for which every value v satisfies
+-256 <= (v >>> e) <= 255. Each mantissa is v >>> e, 9 bits two's
+complement.
+
+2.6 Records on AXI4-Stream
+--------------------------
+
+Each PRB is sent as eight records, one per stream in stream order, each of
+4 beats of 64 bits. Byte n of a beat is ``m_axis_tdata[8n+7:8n]``, and byte
+n of the record is byte n mod 8 of beat n div 8. The record's bytes are
+given below.
+
+========== ==================================================================
+Bytes      Content
+========== ==================================================================
+0 to 3     header, a 32-bit little-endian word: bits 8:0 PRB number, bits 11:9
+           stream, bits 15:12 zero, bits 23:16 symbol number, bits 31:24 zero
+4          exponent e in bits 3:0, bits 7:4 zero
+5 to 31    24 mantissas as one 216-bit little-endian field. Mantissa n takes
+           field bits 9n + 8 to 9n. Mantissa 2r is RE r's I, 2r + 1 its Q.
+========== ==================================================================
+
+Every beat of a record carries the stream on ``m_axis_tdest[2:0]``. The last
+beat has ``m_axis_tlast``. ``m_axis_tuser[0]`` is 1 on every beat of the
+first record (stream 0) of PRB 0 of a symbol. ``m_axis_tuser[1]`` is the
+saturation flag of section 2.5. The symbol number counts the symbols that
+the lockstep starts, modulo 256. A one-cycle pulse on ``sym_strobe`` makes
+the next symbol number 0.
+
+The record of stream s can leave as soon as stream s of RE 11 has been
+scaled, because its exponent is then final. REs 0 to 7 of a PRB are held in
+the RB buffer, in one of its two halves, and REs 8 to 11 in the late-RE
+registers, so that the read-out keeps pace with the beats.
+
+2.7 Backpressure and drops
+--------------------------
+
+The framer may hold ``m_axis_tready`` low. Each RB half and the late-RE
+registers are busy from their first write until the last beat that reads
+them has been accepted. A PRB whose RE 0 finds its RB half busy, or whose
+RE 8 finds the late-RE registers busy, is dropped whole: none of its records
+is sent, the storage that it had written is freed, and ``DROP_COUNT`` counts
+it. No record ever mixes two PRBs, and ``m_axis_tvalid`` is never withdrawn
+before its beat is accepted, except by a core reset.
+
+3 Covariance and eigen-solver
+=============================
+
+3.1 Subbands and tap
+--------------------
+
+PRB n of a symbol belongs to subband min(n div ``CARRIER.subband_prbs``, 7).
+With the default 34 PRBs per subband, subbands 0 to 6 hold 34 PRBs and
+subband 7 holds 35. Within a symbol, RE k is tapped when k mod D = 0, with
+the decimation D = 2^(6 + ``COV.decimation``) (64 to 1,024 REs). Each
+partition captures the tapped 32-antenna vector's four samples in its tap
+register and sends them to the top in four words.
+
+3.2 Covariance update
+---------------------
+
+The covariance R of each subband is kept as its upper triangle with the
+diagonal, 528 complex entries of 16-bit I and Q. Entry (i, j), i <= j, has
+index e(i, j) = 32 i - i (i - 1) / 2 + (j - i). A tap x of the subband is
+first reduced to 12 bits per part (x12 = x >>> 4). Each entry then moves
+towards the tap's outer product with the averaging shift k =
+``COV.shift``:
+
+.. code-block:: text
+
+   P_i = sat16( (x12_i[i] * x12_i[j] + x12_q[i] * x12_q[j]) >>> 8 )
+   P_q = sat16( (x12_q[i] * x12_i[j] - x12_i[i] * x12_q[j]) >>> 8 )
+   R_i <- R_i + ((P_i - R_i + d_i) >>> k)
+   R_q <- R_q + ((P_q - R_q + d_q) >>> k)
+
+The dither d is a pseudo-random k-bit value. Without it, the floor shift
+would round every small step towards minus infinity: with k = 8 a steady
+entry of 100 LSB would never rise from zero, and weak users would be lost.
+With a uniform dither the expected update is exact. The result always lies
+between R and P, so it never overflows.
+
+Two lanes update two entries per cycle, lane 0 the even entry index and
+lane 1 the odd one. Each lane has a 16-bit Galois LFSR, stepped as
+``s = (s >> 1) ^ (0xB400 if s & 1 else 0)``, with the seeds 0xACE1 (lane 0)
+and 0x1D0F (lane 1) after a core reset. For each entry the lane steps its
+LFSR and takes d_i = s mod 2^k, then steps it again and takes d_q = s mod
+2^k. Entries are processed in index order, one update after the other, so
+the model and the design draw the same values. A skipped tap does not step
+the LFSRs.
+
+An update reads and writes the 264 words of its subband in 268 cycles. A
+tap that arrives while an update or a Jacobi copy runs is skipped and
+counted (``TAP_SKIP_COUNT``). ``CMD.cov_clear`` writes zero to every
+covariance word.
+
+3.3 Covariance storage
+----------------------
+
+Two entries share a 64-bit word: entry 2m in bits 31:0 and entry 2m + 1 in
+bits 63:32, each as I in the low 16 bits and Q in the high 16 bits. Word m
+of subband b is global word G = 264 b + m, held in bank G mod 9 at address
+G div 9. A read and the write-back four cycles later never share a bank.
+
+3.4 Jacobi engine
+-----------------
+
+The Jacobi engine works on one subband at a time, for each subband whose
+bit is set in ``JACOBI.subbands``, in subband order. For each it copies the
+covariance into the working matrix, sets the eigenvector matrix to the
+identity, runs ``JACOBI.sweeps`` cyclic-by-row sweeps of 496 rotations
+(pivots (p, q), p < q, in the order (0,1), (0,2), ..., (0,31), (1,2), ...,
+(30,31)), sorts the diagonal, and writes the eight columns of the largest
+eigenvalues to the shadow basis. A copy starts only when no covariance
+update runs, and a tap that arrives during the copy is skipped.
+
+The copy first reads the 32 diagonal entries and forms their sum T. The
+whole matrix is then shifted right by the smallest s (0 to 7) for which
+(T >>> s) < 16,384, so that the trace fits a 16-bit part with a guard bit.
+Because the covariance is positive semi-definite, no entry of the rotated
+matrix then exceeds its trace, and no rotation overflows. The eigenvectors
+do not depend on s.
+
+The arithmetic of a rotation (angle CORDICs, the rotation CORDIC, gain
+correction and rounding) is given exactly in section 3.5, together with the
+word map of the working matrix and the eigenvector banks.
+
+A pass over the selected subbands ends with ``IRQ.jacobi_done``. When
+``CTRL.auto_swap`` is set, the pass then requests a basis swap (section
+3.6). ``CTRL.jacobi_loop`` starts the next pass at once. The first write of
+a pass to the shadow basis waits while a swap is pending.
+
+3.5 Jacobi arithmetic
+---------------------
+
+(The exact fixed-point arithmetic of the rotation, the sort, the rounding
+of the output columns and the working-memory word maps are defined here.)
+
+3.6 Basis and weights
+---------------------
+
+The basis SRAMs hold, for each subband b and array antenna k, row 32 b + k.
+Macro A of a pair holds streams 0 to 3 and macro B streams 4 to 7; weight
+j of a macro (stream 4 x macro + j) occupies bits 24 j + 23 to 24 j, as
+I in the low 12 bits and Q in the high 12 bits. Bits 127:96 are zero. One
+pair is active and the other shadow.
+
+The output of a Jacobi pass for subband b is, for stream s, the column of
+the s-th largest eigenvalue, each element rounded to 12 bits:
+w = sat12((e + 4) >>> 3) for the 16-bit eigenvector element e (Q1.14).
+
+``top_seq`` loads the weights of the next subband into every partition's
+shadow weight registers while the current subband runs, and a swap on the
+broadcast chain makes them active at the first RE of the new subband. A
+load reads the 32 rows of the subband from the active basis pair and sends
+128 beats of two weights. The weights of subband 0 are loaded during the
+last subband of the previous symbol, or between symbols.
+
+A basis swap request (``CMD.swap`` or the end of a Jacobi pass with
+``CTRL.auto_swap``) is held pending and takes effect when the next load of
+subband 0 begins, so a whole symbol always uses one basis. A request during
+a load therefore waits for the next subband-0 load. A second request while
+one is pending is merged with it.
+
+After a core reset the active pair is pair 0, and every partition's weights
+are zero until the first load.
+
+4 Memories
+==========
+
+Every SRAM sits behind a wrapper that maps onto a kit macro. The two-clock
+macros run both ports on the core clock and are used as one-read, one-write
+register files. Their Liberty views are typical only, so timing derates
+them by 10%.
+
+============================= ============ ===== ========================================
+Use                           Macro        Count Wrapper
+============================= ============ ===== ========================================
+covariance, 8 subbands        256 x 64     9     ``sram_sp_256x64``
+working matrix                128 x 64     4     ``sram_2c_128x64``
+eigenvectors                  128 x 64     4     ``sram_2c_128x64``
+active and shadow basis       256 x 128    4     ``sram_sp_256x128``
+RB buffer                     128 x 64     1     ``sram_2c_128x64``
+============================= ============ ===== ========================================
+
+The wrappers have the ports below. Read data appears on the cycle after the
+read. A single-port macro either reads or writes in a cycle. A two-clock
+macro's write mask selects bits.
+
+================ ============================================================
+Wrapper          Ports
+================ ============================================================
+sram_sp_256x64   clk, ce, we, addr[7:0], wdata[63:0], rdata[63:0]
+sram_sp_256x128  clk, ce, we, addr[7:0], wdata[127:0], rdata[127:0]
+sram_2c_128x64   clk, ren, raddr[6:0], rdata[63:0], wen, waddr[6:0],
+                 wmask[63:0], wdata[63:0]
+================ ============================================================
+
+An AXI4-Lite window reads and writes every SRAM while the unit that owns it
+is idle (section 8).
+
+5 Clocks, modes and resets
+==========================
+
+5.1 Clocks
+----------
+
+The clocks are listed below with their SDC names. The modes are ``func``
+and ``shift``.
+
+=========================== =========== ======== ==========================================
+Clock                       Port        Period   Notes
+=========================== =========== ======== ==========================================
+clk_core                    clk_core    1.0 ns   chip PLL
+clk_cfg                     none        2.0 ns   core divided by two at the top, synchronous
+clk_fe0 to clk_fe7          feN_clk     2.5 ns   forwarded, DDR, asynchronous; clk_rx inside
+clk_scan                    scan_clk    10 ns    shift mode only
+=========================== =========== ======== ==========================================
+
+The divider is a flip-flop on clk_core. ``cfg_phase`` is a copy of it, a
+clk_core output, so that logic outside can tell the phase of clk_cfg. It is
+1 in the core cycle in which clk_cfg rises. clk_cfg and clk_core are timed
+together with no crossing logic. An event from the core side is held until
+the config side clears it, and a command from the config side acts once,
+in the core cycle that the divider marks.
+
+Each level muxes ``scan_clk`` into each of its clock roots under
+``scan_mode``.
+
+5.2 Clock gates
+---------------
+
+Each partition has one clock gate at its core-clock entry, and the top has
+one each for ``top_cov``, ``top_jacobi`` and ``top_bfp``. A gate's enable
+register is clocked from an ungated branch balanced to the leaves. Every
+reset that clears logic behind a gate also opens the gate until that logic
+is cleared. Otherwise a port reset during idle would clear the FIFO's write
+pointer and leave its read pointer, behind a closed gate, uncleared.
+
+5.3 Resets
+----------
+
+Each domain has its own active-low reset, asserted asynchronously and
+released through a synchronizer. The table below gives what each does alone
+and its minimum length, with every clock running.
+
+=========== ============================================================ =========
+Reset       Effect when asserted alone                                   Minimum
+=========== ============================================================ =========
+rst_core_n  Clears the core domain: lockstep (every port ABSENT), sums,   100 ns
+            RB buffer state, records in progress (``m_axis_tvalid``
+            low), covariance update, Jacobi engine (aborted), basis
+            select (pair 0), weights (zero) and every port FIFO. The
+            config registers and the contents of the SRAMs are kept.
+            AXI4-Lite accesses to SRAMs are refused while it lasts.
+rst_cfg_n   Clears the config registers to their reset values and the     100 ns
+            AXI4-Lite interface. The AXI4-Lite port accepts nothing
+            while it lasts. The core domain keeps running with the
+            register values now at reset (``CTRL.enable`` = 0).
+feN_rst_n   Clears port N's receiver and FIFO as a unit, both pointers.   100 ns
+            The port's next report reaches the sequencer as ABSENT, so
+            the port rejoins at its next symbol start but one.
+=========== ============================================================ =========
+
+A port FIFO is reset as a unit by its rx reset and by the core reset, each
+synchronized into the other side, so that neither pointer is cleared alone
+and no vector is accepted while either side is in reset. Reset synchronizers
+use flip-flops with asynchronous reset, which stay out of the scan chains.
+Every other flip-flop has a synchronous reset or none, since the kit's scan
+flip-flop has no asynchronous reset.
+
+6 Budgets
+=========
+
+6.1 Latency
+-----------
+
+The latency is counted from the last bit of a PRB's last RE at the pins of
+the last port to deliver it, to that PRB's last beat, with the framer ready.
+The requirement is 72 core cycles.
+
+(The budget of the implemented pipeline is given here.)
+
+6.2 Jacobi sweep
+----------------
+
+A sweep of one subband must take at most 50,000 cycles, so that eight sweeps
+of every subband fit a 10 ms frame.
+
+(The budget of the implemented rotation is given here.)
+
+7 Partition pins
+================
+
+Every partition pin is registered on both sides of the boundary. The
+broadcast inputs act in the cycle after they are registered at the pin.
+
+====================== ===== ====== ===========================================================
+Pin                    Dir   Edge   Function
+====================== ===== ====== ===========================================================
+rx_clk                 in    south  forwarded clock (clk_rx)
+rx_rst_n               in    south  rx reset, asynchronous, active low
+rx_frame               in    south  frame lane
+rx_data[15:0]          in    south  data lanes
+core_clk               in    north  core clock
+core_rst_n             in    north  core reset, synchronous to core_clk, active low
+bc_start               in    north  RE start: pop the head and project it (zero if none)
+bc_drop                in    north  pop the head and discard it
+bc_swap                in    north  with bc_start: make the shadow weights active first
+bc_tap                 in    north  with bc_start: capture the sample vector for the tap
+bc_wvalid              in    north  weight beat valid
+bc_waddr[3:0]          in    north  weight beat address: antenna (3:2), stream pair (1:0)
+bc_wdata[47:0]         in    north  two weights: stream 2 x pair in 23:0, the next in 47:24
+ps_valid               out   north  partial sum valid
+ps_i[23:0], ps_q[23:0] out   north  partial sum of one stream, streams in order
+tap_valid              out   north  tap word valid
+tap_sel[1:0]           out   north  antenna of the tap word
+tap_word[31:0]         out   north  tap sample, I in 15:0, Q in 31:16
+st_new                 out   north  one vector became readable
+st_sof                 out   north  its symbol-start flag
+st_ovf                 out   north  a vector was lost to a full FIFO
+st_align               out   north  an alignment error occurred
+scan_clk               in    north  scan clock
+scan_en, scan_mode     in    north  scan controls
+scan_in[3:0]           in    north  scan chain inputs
+scan_out[3:0]          out   north  scan chain outputs
+====================== ===== ====== ===========================================================
+
+8 Registers
+===========
+
+The register map, with reset values and the outcome of every collision on
+one address or resource, is given in the interface description.
