@@ -64,10 +64,14 @@ carries the symbol-start flag (1 on the first vector of a symbol). It is 0
 in bit-times 2 to 7 and while the port is idle. Antenna a of port p is array
 antenna 4p + a. Samples are two's complement.
 
-A frame bit of 1 on a falling edge, or a new vector that starts before the
-8 bit-times of the previous one have passed, is an alignment error. The
-vector being assembled is discarded, the error is counted (``PORT_ERR``,
-section 8), and the receiver waits for the next frame bit on a rising edge.
+A frame bit of 1 on a falling edge other than bit-time 1 is an alignment
+error: the vector being assembled is discarded and the receiver waits for
+the next frame bit on a rising edge. A frame bit on a rising edge always
+starts a vector. If it comes before the 8 bit-times of the current vector
+have passed, that vector is discarded and one alignment error is counted.
+At most one error is counted per rx cycle (``PORT_ERR``). An alignment
+error alone does not change the port's lockstep state: the port is then one
+vector short, and the time-out or a mismatch removes it.
 
 2.2 Port FIFO and reports
 -------------------------
@@ -108,7 +112,10 @@ EXPECTED port has a vector with the flag at its head. It also starts when
 ``LOCK.timeout`` cycles have passed since the first such vector appeared at
 any port's head; ports that are still without one then become ABSENT and
 are counted as late (``LATE_COUNT``). Every port with a flagged head becomes
-PRESENT, and RE 0 starts.
+PRESENT, and RE 0 starts. A PRESENT port whose head carries no flag blocks
+the start in the same way until the time-out. A symbol start, and the first
+RE of every subband, also wait until that subband's weights are loaded
+(section 3.6).
 
 Within a symbol, RE k + 1 starts no earlier than 8 cycles after RE k
 (``COMPLEX_MULTS`` = 4), and only when every PRESENT port has a reported
@@ -124,6 +131,12 @@ A port that is not PRESENT contributes zero to every stream, to the
 covariance tap and to the sums. ``CTRL.enable`` = 0 holds every port ABSENT
 and starts no symbol.
 
+Note that an ABSENT port whose discarded flag is reported just before the
+other ports' symbol start becomes EXPECTED with no flagged head. The start
+then waits ``LOCK.timeout`` for it and makes it late again. With steady
+port timing this can repeat in every symbol, so the front-end must align
+its ports' symbol starts to well within ``LOCK.timeout``.
+
 2.4 Broadcast chain and partial sums
 ------------------------------------
 
@@ -132,10 +145,11 @@ broadcast chain with one stage per partition, so that partition p acts p
 cycles after partition 0. The partition pins and their timing are given in
 section 7.
 
-On ``bc_start`` the partition pops its FIFO head into the sample register,
-or loads zeros when ``bc_start`` comes without a vector (the port is not
-PRESENT and the sequencer issues a zero contribution). On ``bc_drop`` it
-pops the head and discards it. The two are never asserted together.
+The sequencer sends ``bc_start``, ``bc_swap`` and ``bc_tap`` only to
+PRESENT ports. On ``bc_start`` the partition pops its FIFO head into the
+sample register. On ``bc_drop`` it pops the head and discards it. The two
+are never asserted together. A partition that gets no start sends no
+partial sums and no tap words, and the top counts it as zero.
 
 The projection of RE k gives, for each stream s, the partial sum of the
 port's four antennas. Weights w[a][s] are complex 12-bit (Q1.11, I and Q
@@ -211,7 +225,10 @@ registers are busy from their first write until the last beat that reads
 them has been accepted. A PRB whose RE 0 finds its RB half busy, or whose
 RE 8 finds the late-RE registers busy, is dropped whole: none of its records
 is sent, the storage that it had written is freed, and ``DROP_COUNT`` counts
-it. No record ever mixes two PRBs, and ``m_axis_tvalid`` is never withdrawn
+it. An RB half is freed when beat 2 of the PRB's last record is accepted,
+and the late-RE registers when beat 3 is. A free in the cycle of the check
+still counts as busy. The two halves alternate per PRB. No record ever
+mixes two PRBs, and ``m_axis_tvalid`` is never withdrawn
 before its beat is accepted, except by a core reset.
 
 3 Covariance and eigen-solver
@@ -224,8 +241,9 @@ PRB n of a symbol belongs to subband min(n div ``CARRIER.subband_prbs``, 7).
 With the default 34 PRBs per subband, subbands 0 to 6 hold 34 PRBs and
 subband 7 holds 35. Within a symbol, RE k is tapped when k mod D = 0, with
 the decimation D = 2^(6 + ``COV.decimation``) (64 to 1,024 REs). Each
-partition captures the tapped 32-antenna vector's four samples in its tap
-register and sends them to the top in four words.
+partition sends the four samples of the tapped RE to the top in four words,
+read from its sample register, which holds the vector for the 8 cycles of
+the RE.
 
 3.2 Covariance update
 ---------------------
@@ -256,13 +274,17 @@ lane 1 the odd one. Each lane has a 16-bit Galois LFSR, stepped as
 and 0x1D0F (lane 1) after a core reset. For each entry the lane steps its
 LFSR and takes d_i = s mod 2^k, then steps it again and takes d_q = s mod
 2^k. Entries are processed in index order, one update after the other, so
-the model and the design draw the same values. A skipped tap does not step
-the LFSRs.
+the model and the design draw the same values. The LFSRs step for every
+entry, the diagonal included. A skipped tap does not step them.
 
-An update reads and writes the 264 words of its subband in 268 cycles. A
-tap that arrives while an update or a Jacobi copy runs is skipped and
-counted (``TAP_SKIP_COUNT``). ``CMD.cov_clear`` writes zero to every
-covariance word.
+An update reads and writes the 264 words of its subband in 268 cycles. It
+starts a fixed 40 cycles after the tap, when the words of every partition
+have been gathered. A tap that arrives while a gather, an update, a clear or
+a Jacobi copy runs is skipped and counted (``TAP_SKIP_COUNT``). Taps are
+taken and counted only with ``CTRL.cov_enable`` = 1. A tap with no PRESENT
+port moves the covariance towards zero. ``CMD.cov_clear`` writes zero to
+every address of the nine banks. When requests arrive together while the
+banks are idle, the tap is served first, then the clear, then the copy.
 
 3.3 Covariance storage
 ----------------------
@@ -333,7 +355,9 @@ a load therefore waits for the next subband-0 load. A second request while
 one is pending is merged with it.
 
 After a core reset the active pair is pair 0, and every partition's weights
-are zero until the first load.
+are zero until the first load. Subband 0 is loaded again between symbols
+after a core reset, after a window write to the active pair, and for a
+pending swap while ``CTRL.enable`` = 0.
 
 4 Memories
 ==========
@@ -394,6 +418,11 @@ together with no crossing logic. An event from the core side is held until
 the config side clears it, and a command from the config side acts once,
 in the core cycle that the divider marks.
 
+The config reset is synchronized on clk_core, so the divider keeps running
+through a core reset. The divider stops only while both resets are
+asserted, and the config registers leave reset two core cycles after it
+restarts.
+
 Each level muxes ``scan_clk`` into each of its clock roots under
 ``scan_mode``.
 
@@ -431,6 +460,12 @@ feN_rst_n   Clears port N's receiver and FIFO as a unit, both pointers.   100 ns
             The port's next report reaches the sequencer as ABSENT, so
             the port rejoins at its next symbol start but one.
 =========== ============================================================ =========
+
+The core reset is synchronized once and then distributed as a registered
+synchronous reset of nine stages. Stage p drives partition p's
+``core_rst_n``, and each top unit takes the stage next to it, the register
+side last. Counters and ``IRQ_STATUS`` are cleared only by the config
+reset. The first symbol after a core reset is number 0.
 
 A port FIFO is reset as a unit by its rx reset and by the core reset, each
 synchronized into the other side, so that neither pointer is cleared alone

@@ -1,0 +1,818 @@
+#!/usr/bin/env python3
+# ============================================================================
+# make_cases.py
+# Testbench cases from the reference model
+# ============================================================================
+
+"""Writes the testbench cases into tests/cases/<case>/.
+
+Event codes of events.hex (rx-cycle index, code, argument):
+
+    1N  port N reset: feN_rst_n low for arg rx cycles of port N
+    20  core reset: rst_core_n low for arg core cycles
+    21  config reset: rst_cfg_n low for arg core cycles
+    30  framer stall: m_axis_tready low for arg core cycles
+    40  register write: CTRL = arg
+    41  register write: CMD = arg
+    50  symbol strobe: sym_strobe high for one core cycle
+
+The index of a port reset counts rx cycles of that port, every other index
+those of port 0.
+"""
+
+import argparse
+import pathlib
+import textwrap
+
+import numpy as np
+
+import fhc_model
+import lockstep
+
+# ----------------------------------------------------------------------------
+# Timing of the scenarios
+# ----------------------------------------------------------------------------
+
+LINE_NS        = 2.5
+VECTOR_LINES   = 4
+LEAD_LINES     = 40
+SYNC_GAP_LINES = 120
+TAIL_LINES     = 40
+LATENCY        = 12
+CTRL_DELAY     = 16
+TRIALS         = 16
+JITTER         = 5
+DRIFT          = 0.002
+UNCHECKED      = 0xFFFFFFFF
+FILL_LIMIT     = 13
+
+PORT_RESET   = 0x10
+CORE_RESET   = 0x20
+FRAMER_STALL = 0x30
+CTRL_WRITE   = 0x40
+SYM_STROBE   = 0x50
+
+EVENT_NAMES = [
+    ("1N", "port N reset, feN_rst_n low for arg rx cycles of port N"),
+    ("20", "core reset, rst_core_n low for arg core cycles"),
+    ("21", "config reset, rst_cfg_n low for arg core cycles"),
+    ("30", "m_axis_tready low for arg core cycles"),
+    ("40", "AXI4-Lite write of arg to CTRL"),
+    ("41", "AXI4-Lite write of arg to CMD"),
+    ("50", "sym_strobe high for one core cycle"),
+]
+
+# Register addresses
+CTRL    = 0x004
+CARRIER = 0x008
+SCALE   = 0x00C
+COV     = 0x010
+LOCK    = 0x014
+JACOBI  = 0x018
+CMD     = 0x01C
+MEM_SEL   = 0x100
+MEM_ADDR  = 0x104
+MEM_WDATA = 0x108
+MEM_CMD   = 0x128
+
+ENABLE     = 0x1
+COV_ENABLE = 0x2
+CMD_JACOBI_START = 0x2
+CMD_COV_CLEAR    = 0x4
+MEM_WRITE        = 0x2
+
+# Check modes of meta word 15
+IN_ORDER       = 0
+BY_KEY         = 1
+
+
+# ----------------------------------------------------------------------------
+# Signals and basis
+# ----------------------------------------------------------------------------
+
+def beam(antennas, index, phase=0.0):
+    return np.exp(1j * (2 * np.pi * antennas * index / 32 + phase))
+
+
+def traffic_signal(rng, prbs, subband_prbs=2):
+    """Samples [RE, antenna] of three users, with a level per PRB.
+
+    Users sit on the beams of the streams of their subband. Levels run from
+    a few LSB to beyond saturation, so that every exponent and the
+    saturation flag occur.
+    """
+    res = prbs * fhc_model.PRB_RES
+    antennas = np.arange(32)
+    signal = np.zeros((res, 32), dtype=complex)
+    loud = rng.integers(prbs)
+    for prb in range(prbs):
+        level = 14000.0 if prb == loud else 10 ** rng.uniform(1.5, 3.9)
+        rows = slice(12 * prb, 12 * prb + 12)
+        for user, gain in enumerate((1.0, 0.5, 0.25)):
+            subband = fhc_model.subband_of(prb, subband_prbs)
+            steer = beam(antennas, 4 * rng.integers(8) + subband,
+                         rng.uniform(0, 2 * np.pi))
+            data = np.exp(1j * np.pi / 2 * (rng.integers(4, size=12) + 0.5))
+            signal[rows] += level * gain * np.outer(data, steer)
+        noise = level / 40 + 3
+        signal[rows] += noise * (rng.standard_normal((12, 32))
+                                 + 1j * rng.standard_normal((12, 32)))
+    return quantize(signal)
+
+
+def steady_signal(rng, prbs, level):
+    """Samples of one weak user on a fixed beam with a little noise."""
+    res = prbs * fhc_model.PRB_RES
+    steer = beam(np.arange(32), 5, 0.7)
+    data = np.exp(1j * np.pi / 2 * (rng.integers(4, size=res) + 0.5))
+    signal = level * np.outer(data, steer)
+    signal += 6 * (rng.standard_normal((res, 32))
+                   + 1j * rng.standard_normal((res, 32)))
+    return quantize(signal)
+
+
+def quantize(signal):
+    x_i = np.clip(np.round(signal.real), -32768, 32767).astype(np.int64)
+    x_q = np.clip(np.round(signal.imag), -32768, 32767).astype(np.int64)
+    return x_i, x_q
+
+
+def traffic_basis(rng):
+    """DFT beams, beam 4 s + b for stream s of subband b, unit-norm columns."""
+    weights = np.zeros((8, 32, 8, 2), dtype=np.int64)
+    antennas = np.arange(32)
+    for subband in range(8):
+        for stream in range(8):
+            column = 362 * beam(antennas, 4 * stream + subband)
+            column += (rng.integers(-16, 17, 32)
+                       + 1j * rng.integers(-16, 17, 32))
+            weights[subband, :, stream, 0] = np.clip(np.round(column.real),
+                                                     -2048, 2047)
+            weights[subband, :, stream, 1] = np.clip(np.round(column.imag),
+                                                     -2048, 2047)
+    return fhc_model.basis_from_weights(weights)
+
+
+def correlated_covariance(rng):
+    """Upper-triangle entries of eight users and noise.
+
+    User 0 reaches every antenna with the same power and dominates the
+    trace, the case in which rotations gather the most power.
+    """
+    powers = (20000, 3000, 1500, 900, 600, 400, 250, 160)
+    noise = 120
+    matrix = noise * np.eye(32, dtype=complex)
+    for user, power in enumerate(powers):
+        if user == 0:
+            steer = np.exp(1j * rng.uniform(0, 2 * np.pi, 32))
+        else:
+            steer = rng.standard_normal(32) + 1j * rng.standard_normal(32)
+            steer *= np.sqrt(32) / np.linalg.norm(steer)
+        matrix += power * np.outer(steer, steer.conj())
+    entries = []
+    for i, j in fhc_model.entry_pairs():
+        value = matrix[i, j]
+        entries.append((int(round(value.real)), int(round(value.imag))))
+    return entries
+
+
+# ----------------------------------------------------------------------------
+# Scenario construction
+# ----------------------------------------------------------------------------
+
+def new_case(name, description, lines=None):
+    return {"name": name, "description": description, "lines": lines,
+            "ports": [[0] * (lines or 8000) for _ in range(8)], "events": [],
+            "setup": [], "prbs": 8, "subband_prbs": 2, "out_shift": 4,
+            "timeout": 64, "cov_shift": 6, "decimation": 0,
+            "check": IN_ORDER, "counts": {},
+            "notes": [], "jacobi": 0}
+
+
+def send_symbol(case, port, line, signal, flags=(0,)):
+    """Send a symbol's vectors back to back from a line on; returns the end."""
+    x_i, x_q = signal
+    lanes = slice(4 * port, 4 * port + 4)
+    for re in range(x_i.shape[0]):
+        samples = list(zip(x_i[re, lanes].tolist(), x_q[re, lanes].tolist()))
+        fhc_model.place_vector(case["ports"][port], line + 4 * re, samples,
+                               re in flags)
+    return line + 4 * x_i.shape[0]
+
+
+def send_sync(case, rng, offsets):
+    """One flagged vector per port, which the ports discard on joining."""
+    x_i = rng.integers(-2000, 2000, (1, 32))
+    x_q = rng.integers(-2000, 2000, (1, 32))
+    for port in range(8):
+        send_symbol(case, port, LEAD_LINES + offsets[port], (x_i, x_q))
+    return LEAD_LINES + VECTOR_LINES + SYNC_GAP_LINES
+
+
+def send_burst(case, line, offsets, signal, flags=None):
+    for port in range(8):
+        send_symbol(case, port, line + offsets[port], signal,
+                    (flags or {}).get(port, (0,)))
+    return line + VECTOR_LINES * signal[0].shape[0]
+
+
+def event(case, line, code, arg=0):
+    case["events"].append((line, code, arg))
+
+
+def base_setup(case):
+    case["setup"] += [
+        (CARRIER, case["prbs"] | case["subband_prbs"] << 16),
+        (SCALE, case["out_shift"]),
+        (COV, case["cov_shift"] | case["decimation"] << 8),
+        (LOCK, case["timeout"]),
+    ]
+
+
+# ----------------------------------------------------------------------------
+# Expected results
+# ----------------------------------------------------------------------------
+
+def lockstep_inputs(case, received, rng, jitter):
+    # Each port has its own rx period and phase, as the ports are
+    # asynchronous, so offsets between ports drift over a case
+    if jitter:
+        periods = [LINE_NS * (1 + rng.uniform(-DRIFT, DRIFT)) for _ in range(8)]
+        phases = [rng.uniform(0, LINE_NS) for _ in range(8)]
+    else:
+        periods = [LINE_NS] * 8
+        phases = [0.0] * 8
+    ports = [[(phases[p] + periods[p] * start,
+               phases[p] + periods[p] * (start + VECTOR_LINES), sof)
+              for start, _, sof in received[p]] for p in range(8)]
+    shift = (lambda: rng.uniform(-jitter, jitter)) if jitter else (lambda: 0)
+    port_resets, core_resets, controls, strobes = [], [], [], []
+    for line, code, arg in case["events"]:
+        port = code & 7 if code & 0xF0 == PORT_RESET else 0
+        time = phases[port] + periods[port] * line + shift()
+        if code & 0xF0 == PORT_RESET:
+            port_resets.append((port, time, time + periods[port] * arg))
+        elif code == CORE_RESET:
+            core_resets.append((time, time + arg))
+        elif code == CTRL_WRITE:
+            controls.append((time + CTRL_DELAY + shift(), arg))
+        elif code == SYM_STROBE:
+            strobes.append(time)
+    if jitter:
+        base = rng.integers(LATENCY // 2, 3 * LATENCY + 1)
+        latency = [base + rng.integers(-jitter, jitter + 1) for _ in range(8)]
+    else:
+        latency = LATENCY
+    return dict(ports=ports, latency=latency, port_resets=port_resets,
+                core_resets=core_resets, controls=controls, strobes=strobes)
+
+
+def run_lockstep(case, received, rng, jitter):
+    inputs = lockstep_inputs(case, received, rng, jitter)
+    return lockstep.run(prbs=case["prbs"], timeout=case["timeout"],
+                        decimation=case["decimation"], **inputs)
+
+
+def contribution(received, port, vid):
+    """A port's vector for an RE, or None where it adds nothing."""
+    if vid < 0 or not any(i or q for i, q in received[port][vid][1]):
+        return None
+    return vid
+
+
+def settle(case, received):
+    """Run the lockstep nominally and with other report latencies.
+
+    Symbols, taps, counts and the content of every RE must not depend on
+    the timing, except for the REs that a core reset cuts off. An aborted
+    symbol keeps the REs of the run that issued the most of them.
+    """
+    rng = np.random.default_rng(7)
+    nominal = run_lockstep(case, received, rng, 0)
+    for _ in range(TRIALS):
+        trial = run_lockstep(case, received, rng, JITTER)
+        shape = [(s["number"], s["aborted"]) for s in nominal["symbols"]]
+        other = [(s["number"], s["aborted"]) for s in trial["symbols"]]
+        assert shape == other, f"{case['name']}: symbols depend on timing"
+        for a, b in zip(nominal["symbols"], trial["symbols"]):
+            taps_a = [(re, skipped) for re, _, skipped in a["taps"]]
+            taps_b = [(re, skipped) for re, _, skipped in b["taps"]]
+            common = min(len(taps_a), len(taps_b))
+            assert taps_a[:common] == taps_b[:common], \
+                f"{case['name']}: taps depend on timing"
+            for re, (used_a, used_b) in enumerate(zip(a["used"], b["used"])):
+                for port in range(8):
+                    assert (contribution(received, port, used_a[port])
+                            == contribution(received, port, used_b[port])), \
+                        f"{case['name']}: RE {re} depends on timing"
+            if a["aborted"] and len(b["used"]) > len(a["used"]):
+                a["used"] = b["used"]
+        for key in ("late", "mismatch", "skipped", "overflow"):
+            if trial[key] != nominal[key]:
+                case["counts"][key] = None
+        assert max(trial["fill"]) <= FILL_LIMIT, \
+            f"{case['name']}: port FIFO fills to {max(trial['fill'])}"
+    assert not any(nominal["overflow"]), f"{case['name']}: overflow"
+    return nominal
+
+
+def symbol_samples(symbol, received):
+    res = len(symbol["used"])
+    x_i = np.zeros((res, 32), dtype=np.int64)
+    x_q = np.zeros((res, 32), dtype=np.int64)
+    for re, used in enumerate(symbol["used"]):
+        for port, vid in enumerate(used):
+            if vid < 0:
+                continue
+            for antenna, (i, q) in enumerate(received[port][vid][1]):
+                x_i[re, 4 * port + antenna] = i
+                x_q[re, 4 * port + antenna] = q
+    return x_i, x_q
+
+
+def expected(case, basis):
+    received = []
+    errors = []
+    for lines in case["ports"]:
+        vectors, count = fhc_model.receive_lines(lines)
+        received.append(vectors)
+        errors.append(count)
+    nominal = settle(case, received)
+
+    # Beats, and taps in time order
+    beats = []
+    cov = fhc_model.new_covariance()
+    for symbol in nominal["symbols"]:
+        complete = len(symbol["used"]) // fhc_model.PRB_RES * fhc_model.PRB_RES
+        x_i, x_q = symbol_samples(symbol, received)
+        beats += fhc_model.symbol_beats(symbol["number"], x_i[:complete],
+                                        x_q[:complete], basis,
+                                        case["subband_prbs"],
+                                        case["out_shift"])
+        for re, _, skipped in symbol["taps"]:
+            if not skipped:
+                subband = fhc_model.subband_of(re // fhc_model.PRB_RES,
+                                               case["subband_prbs"])
+                fhc_model.cov_update(cov, subband, x_i[re], x_q[re],
+                                     case["cov_shift"])
+    taps = sum(len(s["taps"]) for s in nominal["symbols"])
+    return {"beats": beats, "cov": cov, "result": nominal, "align": errors,
+            "taps": taps}
+
+
+# ----------------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------------
+
+def case_workload(rng):
+    case = new_case("workload",
+                    "All eight ports at the burst rate, one vector every 4 rx "
+                    "cycles, for two symbols of 16 PRBs in subbands of 2 "
+                    "PRBs. "
+                    "Port 0 is the last port to deliver in symbol 0, 6 rx "
+                    "cycles behind, and port 7 in symbol 1.")
+    case["prbs"] = 16
+    base_setup(case)
+    event(case, 0, CTRL_WRITE, ENABLE)
+    first = [6, 0, 2, 1, 3, 0, 2, 1]
+    second = [0, 2, 1, 3, 0, 2, 1, 6]
+    line = send_sync(case, rng, first)
+    end = send_burst(case, line, first, traffic_signal(rng, 16))
+    send_burst(case, end + 56, second, traffic_signal(rng, 16))
+    return case
+
+
+def case_idle(rng):
+    case = new_case("idle",
+                    "Ports idle with every clock running and CTRL.enable "
+                    "set, as in a downlink period. No beat is expected.",
+                    1600)
+    base_setup(case)
+    event(case, 0, CTRL_WRITE, ENABLE)
+    return case
+
+
+def case_reset_port(rng):
+    case = new_case("reset_port",
+                    "Port 3 is reset while idle before symbol 0 and again "
+                    "at RE 45 of symbol 1, each time for 40 rx cycles, the "
+                    "minimum of 100 ns. It is absent from symbol 0 and joins "
+                    "at symbol 1. After the second reset it is absent from "
+                    "the rest of symbol 1 and from symbol 2, and joins at "
+                    "symbol 3. Its symbol-start flags come 18 rx cycles "
+                    "after the other ports' flags, so that a discarded flag "
+                    "never meets the start of the other ports' symbol.")
+    offsets = [0, 1, 2, 22, 3, 4, 2, 1]
+    case["timeout"] = 100
+    base_setup(case)
+    event(case, 0, CTRL_WRITE, ENABLE)
+    line = send_sync(case, rng, offsets)
+    event(case, LEAD_LINES + 44, PORT_RESET + 3, 40)
+    for symbol in range(4):
+        signal = traffic_signal(rng, 8)
+        if symbol == 1:
+            # Port 3 sends zeros around the reset, where the last RE that
+            # it contributes to depends on the pipeline timing
+            for part in signal:
+                part[28:60, 12:16] = 0
+            event(case, line + offsets[3] + 4 * 45, PORT_RESET + 3, 40)
+        send_burst(case, line, offsets, signal)
+        line += 440
+    case["counts"]["late"] = None
+    case["notes"].append(
+        "Port 3 sends zero samples for REs 28 to 59 of symbol 1, so the "
+        "expected beats do not depend on which RE the reset reaches first. "
+        "LATE_COUNT is not checked, since the lockstep may wait for port 3 "
+        "before it learns of the reset.")
+    return case
+
+
+def case_reset_core(rng):
+    case = new_case("reset_core",
+                    "A core reset of 100 core cycles at RE 50 of symbol 0. "
+                    "Every port is absent afterwards, discards symbol 1 and "
+                    "joins at symbol 2, which is numbered 0 because the "
+                    "reset clears the symbol count.")
+    offsets = [0, 2, 1, 3, 0, 2, 1, 3]
+    base_setup(case)
+    event(case, 0, CTRL_WRITE, ENABLE)
+    line = send_sync(case, rng, offsets)
+    for symbol in range(3):
+        send_burst(case, line, offsets, traffic_signal(rng, 8))
+        if symbol == 0:
+            event(case, line + 4 * 50, CORE_RESET, 100)
+        line += 440
+    case["check"] = BY_KEY
+    case["counts"]["drop"] = None
+    case["notes"].append(
+        "expect.hex holds the records of symbol 0 up to the last PRB that "
+        "can be complete before the reset, then those of symbol 2. Records "
+        "of symbol 0 from some PRB on are missing or cut by the reset, "
+        "depending on the pipeline timing, so the bench checks records by "
+        "key and allows records missing before the reset.")
+    return case
+
+
+def case_backpressure(rng):
+    case = new_case("backpressure",
+                    "Two symbols of 16 PRBs with m_axis_tready held low for "
+                    "40 and 100 core cycles in symbol 0 and for 300 in "
+                    "symbol 1.")
+    case["prbs"] = 16
+    offsets = [0, 2, 1, 3, 0, 2, 1, 3]
+    base_setup(case)
+    event(case, 0, CTRL_WRITE, ENABLE)
+    line = send_sync(case, rng, offsets)
+    event(case, line + 4 * 12 * 3, FRAMER_STALL, 40)
+    event(case, line + 4 * 12 * 9, FRAMER_STALL, 100)
+    end = send_burst(case, line, offsets, traffic_signal(rng, 16))
+    line = end + 56
+    event(case, line + 4 * 12 * 5, FRAMER_STALL, 300)
+    send_burst(case, line, offsets, traffic_signal(rng, 16))
+    case["check"] = BY_KEY
+    case["counts"]["drop"] = None
+    case["notes"].append(
+        "Which PRBs the drop rule removes depends on the pipeline timing, "
+        "so expect.hex holds every record and the bench checks each record "
+        "it receives by its header (symbol, PRB, stream). A PRB is either "
+        "received whole or missing whole, and DROP_COUNT must equal the "
+        "number of missing PRBs.")
+    return case
+
+
+def case_backlog(rng):
+    case = new_case("backlog",
+                    "Port 7 pauses for 200 rx cycles after RE 23 of symbol 0. "
+                    "The lockstep waits LOCK.timeout = 96 cycles, makes port "
+                    "7 absent (late) and drains the other FIFOs at one RE per "
+                    "8 cycles. Symbol 1 follows after 8 rx cycles, so its "
+                    "RE 0 tap arrives while the update of the RE 128 tap "
+                    "runs and is skipped. Port 7 discards symbol 1 and joins "
+                    "at symbol 2.")
+    case.update(prbs=12, subband_prbs=3, timeout=96, cov_shift=3)
+    offsets = [0, 1, 2, 3, 1, 2, 3, 0]
+    base_setup(case)
+    case["setup"].append((CMD, CMD_COV_CLEAR))
+    event(case, 0, CTRL_WRITE, ENABLE | COV_ENABLE)
+    line = send_sync(case, rng, offsets)
+    signal = traffic_signal(rng, 12, 3)
+    for port in range(7):
+        send_symbol(case, port, line + offsets[port], signal)
+    head = (signal[0][:24], signal[1][:24])
+    rest = (signal[0][24:], signal[1][24:])
+    send_symbol(case, 7, line + offsets[7], head)
+    end7 = send_symbol(case, 7, line + offsets[7] + 96 + 200, rest, ())
+    line += 4 * 144 + 8
+    signal = traffic_signal(rng, 12, 3)
+    for port in range(7):
+        send_symbol(case, port, line + offsets[port], signal)
+    end7 = send_symbol(case, 7, end7 + 8, signal)
+    line = end7 + 8 - 16 - offsets[7]
+    rejoin = list(offsets)
+    rejoin[7] += 16
+    send_burst(case, line, rejoin, traffic_signal(rng, 12, 3))
+    case["cov_file"] = True
+    return case
+
+
+def case_late_port(rng):
+    case = new_case("late_port",
+                    "In symbol 1 port 6 starts 52 rx cycles (130 ns) after "
+                    "the others, more than LOCK.timeout = 64 cycles, and "
+                    "port 2 starts 12 rx cycles (30 ns) after them. The "
+                    "lockstep waits for port 2, starts without port 6 and "
+                    "counts it late; port 6 joins again at symbol 2. A "
+                    "sym_strobe pulse in symbol 1 makes symbol 2 number 0.")
+    offsets = [0, 2, 1, 3, 0, 2, 1, 3]
+    base_setup(case)
+    event(case, 0, CTRL_WRITE, ENABLE)
+    line = send_sync(case, rng, offsets)
+    send_burst(case, line, offsets, traffic_signal(rng, 8))
+    line += 440
+    late = list(offsets)
+    late[6] += 52
+    late[2] += 12
+    send_burst(case, line, late, traffic_signal(rng, 8))
+    event(case, line + 200, SYM_STROBE)
+    line += 384 + 80
+    send_burst(case, line, offsets, traffic_signal(rng, 8))
+    return case
+
+
+def case_cov(rng):
+    case = new_case("cov",
+                    "A weak steady user on beam 5, about 2,000 LSB per "
+                    "antenna, for three symbols of 24 PRBs in one subband. "
+                    "COV.shift k = 8 and a tap every 64 REs give 15 taps. "
+                    "Every outer-product entry lies within +-256 LSB, "
+                    "where the floor shift alone would hold the positive "
+                    "entries at zero. With the dither the entries rise "
+                    "towards the outer product, about 60 LSB on the "
+                    "diagonal, by 15/256 of it on average.")
+    case.update(prbs=24, subband_prbs=24, cov_shift=8)
+    offsets = [0, 1, 2, 3, 0, 1, 2, 3]
+    base_setup(case)
+    case["setup"].append((CMD, CMD_COV_CLEAR))
+    event(case, 0, CTRL_WRITE, ENABLE | COV_ENABLE)
+    line = send_sync(case, rng, offsets)
+    for _ in range(3):
+        send_burst(case, line, offsets, steady_signal(rng, 24, 2000))
+        line += 4 * 288 + 56
+    case["cov_file"] = True
+    return case
+
+
+def case_mismatch(rng):
+    case = new_case("mismatch",
+                    "Port 4 sends the symbol-start flag on RE 40 of symbol "
+                    "1, leaves the lockstep (mismatch) and joins again at "
+                    "symbol 2. Port 2 has a frame bit on a falling edge "
+                    "while idle between symbols 0 and 1. Port 5 has a frame "
+                    "bit on the falling edge of bit-time 3 of RE 50 of "
+                    "symbol 2, so that vector is lost, its later vectors "
+                    "move up one RE, and the lockstep makes it absent "
+                    "(late) on the last RE.")
+    offsets = [0, 2, 1, 3, 0, 2, 1, 3]
+    base_setup(case)
+    event(case, 0, CTRL_WRITE, ENABLE)
+    line = send_sync(case, rng, offsets)
+    for symbol in range(3):
+        flags = {4: (0, 40)} if symbol == 1 else None
+        end = send_burst(case, line, offsets, traffic_signal(rng, 8), flags)
+        if symbol == 0:
+            fhc_model.place_frame_error(case["ports"][2], end + 20)
+        if symbol == 2:
+            lines = case["ports"][5]
+            lines[line + offsets[5] + 4 * 50 + 1] |= 1 << 16
+        line += 440
+    return case
+
+
+def case_sweep(rng):
+    subband = 5
+    case = new_case("sweep",
+                    "One Jacobi sweep of subband 5 from a covariance written "
+                    "through the memory window: eight users, user 0 "
+                    "reaching every antenna with the same power and "
+                    "dominating the trace. The full sweep includes every "
+                    "pivot pair with p = q mod 4. Ports idle.", 64)
+    entries = correlated_covariance(rng)
+    words = fhc_model.cov_words({"entries": [entries] * 8})
+    global_words = range(264 * subband, 264 * subband + 264)
+    for bank in range(9):
+        case["setup"].append((MEM_SEL, bank))
+        for g in global_words:
+            if fhc_model.word_location(g)[0] != bank:
+                continue
+            case["setup"] += [
+                (MEM_ADDR, fhc_model.word_location(g)[1]),
+                (MEM_WDATA, words[g] & 0xFFFFFFFF),
+                (MEM_WDATA + 4, words[g] >> 32),
+                (MEM_CMD, MEM_WRITE),
+            ]
+    case["setup"] += [(JACOBI, 1 << 8 | 1 << subband),
+                      (CMD, CMD_JACOBI_START)]
+    case["jacobi"] = 1 << subband
+    case["sweep_entries"] = {subband: entries}
+    case["notes"].append(
+        "The bench waits for IRQ_STATUS.jacobi_done after setup.hex and "
+        "reads the shadow pair (memories 19 and 20) through the memory "
+        "window. Rows of subbands whose bit is clear in JACOBI.subbands "
+        "are not written by the pass and are given as zero.")
+    return case
+
+
+CASES = [case_workload, case_idle, case_reset_port, case_reset_core,
+         case_backpressure, case_backlog, case_late_port, case_cov,
+         case_sweep, case_mismatch]
+
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+
+def write_lines(path, words, digits):
+    path.write_text("".join(f"{w:0{digits}x}\n" for w in words))
+
+
+def meta_words(case, outcome):
+    result = outcome["result"]
+    counts = case["counts"]
+
+    def count(key, value):
+        return UNCHECKED if key in counts and counts[key] is None else value
+
+    words = [
+        len(outcome["beats"]),
+        case["lines"],
+        count("drop", 0),
+        count("skipped", result["skipped"]),
+        case["prbs"],
+        count("late", result["late"]),
+        count("mismatch", result["mismatch"]),
+    ]
+    words += [outcome["align"][port] << 16 for port in range(8)]
+    words.append(case["check"])
+    return words
+
+
+ABOUT_FORMAT = """\
+Files
+
+The files are $readmemh hex, one word per line.
+
+  setup.hex    AXI4-Lite writes before traffic: address (3 digits), data
+               (8 digits), ending with address fff
+  basis.hex    active basis for pair 0 (memories 17 and 18), rows 0 to 255,
+               word A then word B
+  portN.hex    one line per rx cycle of port N, {frame_rise, data_rise[15:0],
+               frame_fall, data_fall[15:0]}
+  events.hex   rx-cycle index (8 digits), code (2 digits), argument
+               (8 digits), ending with index ffffffff
+  expect.hex   expected beats {tuser[1:0], tdest[2:0], tlast, tdata[63:0]};
+               a single zero line when no beat is expected
+  meta.hex     the words below
+  cov.hex      expected covariance words in global order 264 b + m, where
+               the case checks the covariance
+  shadow.hex   expected shadow-basis rows after the Jacobi pass, as
+               basis.hex, where the case runs it; only the rows of the
+               subbands set in JACOBI.subbands are written by the pass
+
+Event codes
+
+EVENTS
+
+Meta words (ffffffff: not checked)
+
+  0        number of expected beats
+  1        number of lines of each portN.hex
+  2        DROP_COUNT
+  3        TAP_SKIP_COUNT
+  4        CARRIER.prbs
+  5        LATE_COUNT
+  6        MISMATCH_COUNT
+  7 to 14  PORT_ERR 0 to 7
+  15       check: 0 beats in order, 1 records by key
+
+The bench loads basis.hex and performs setup.hex with CTRL.enable = 0,
+then plays the port files and events from rx cycle 0. The index of a
+port reset counts rx cycles of that port, every other index those of
+port 0. The first vector of every port is a lone flagged vector, which the
+port discards when it joins the lockstep.
+"""
+
+
+def about_text(case, outcome):
+    events = "\n".join(f"  {code}  {text}" for code, text in EVENT_NAMES)
+    if case["jacobi"]:
+        settings = (f"Settings: JACOBI.subbands 0x{case['jacobi']:02x}, "
+                    "JACOBI.sweeps 1. setup.hex writes the covariance of "
+                    "the subband through the memory window and then sets "
+                    "CMD.jacobi_start.")
+    else:
+        settings = (f"Settings: CARRIER.prbs {case['prbs']}, "
+                    f"CARRIER.subband_prbs {case['subband_prbs']}, "
+                    f"SCALE.out_shift {case['out_shift']}, "
+                    f"COV.shift {case['cov_shift']}, "
+                    f"COV.decimation {case['decimation']}, "
+                    f"LOCK.timeout {case['timeout']}.")
+    parts = [
+        f"Case {case['name']}",
+        "",
+        "Written by model/make_cases.py from the reference model.",
+        "",
+        textwrap.fill(case["description"], 76),
+    ]
+    for note in case["notes"]:
+        parts += ["", textwrap.fill(note, 76)]
+    summary = outcome["result"]
+    numbers = [s["number"] for s in summary["symbols"]]
+    aborted = [n for n, s in enumerate(summary["symbols"]) if s["aborted"]]
+    started = (f"Symbols started: {len(numbers)}, numbered "
+               f"{', '.join(map(str, numbers)) or 'none'}")
+    if aborted:
+        started += (f"; symbol {aborted[0]} in start order, counted from 0, "
+                    "is aborted by the core reset")
+    started += (f". Expected beats: {len(outcome['beats'])}. Taps: "
+                f"{outcome['taps']}, skipped {summary['skipped']}.")
+    parts += ["", textwrap.fill(started, 76), "", textwrap.fill(settings, 76),
+              "", ABOUT_FORMAT.replace("EVENTS", events)]
+    return "\n".join(parts)
+
+
+def trim(case):
+    """Cut the port files after the last vector and event."""
+    if case["lines"] is None:
+        busy = [n for lines in case["ports"] for n, w in enumerate(lines) if w]
+        busy += [line for line, _, _ in case["events"]]
+        case["lines"] = max(busy) + TAIL_LINES
+    case["ports"] = [lines[:case["lines"]] for lines in case["ports"]]
+
+
+def write_case(root, case, basis):
+    trim(case)
+    outcome = expected(case, basis)
+    folder = root / case["name"]
+    folder.mkdir(parents=True, exist_ok=True)
+
+    setup = []
+    for address, value in case["setup"]:
+        setup += [f"{address:03x}", f"{value:08x}"]
+    setup += ["fff", "00000000"]
+    (folder / "setup.hex").write_text("\n".join(setup) + "\n")
+
+    write_lines(folder / "basis.hex", [w for row in basis for w in row], 32)
+    for port in range(8):
+        write_lines(folder / f"port{port}.hex", case["ports"][port], 9)
+
+    events = []
+    for line, code, arg in sorted(case["events"]):
+        events += [f"{line:08x}", f"{code:02x}", f"{arg:08x}"]
+    events += ["ffffffff", "00", "00000000"]
+    (folder / "events.hex").write_text("\n".join(events) + "\n")
+
+    beats = [fhc_model.beat_word(b) for b in outcome["beats"]] or [0]
+    write_lines(folder / "expect.hex", beats, 18)
+    write_lines(folder / "meta.hex", meta_words(case, outcome), 8)
+
+    if case.get("cov_file"):
+        write_lines(folder / "cov.hex", fhc_model.cov_words(outcome["cov"]),
+                    16)
+    if case["jacobi"]:
+        rows = [(0, 0)] * fhc_model.BASIS_ROWS
+        for subband, entries in case["sweep_entries"].items():
+            for row, words in fhc_model.jacobi_rows(entries, subband,
+                                                    1).items():
+                rows[row] = words
+        write_lines(folder / "shadow.hex",
+                    [w for row in rows for w in row], 32)
+
+    (folder / "about.txt").write_text(about_text(case, outcome))
+    return outcome
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--out", type=pathlib.Path,
+                        default=pathlib.Path(__file__).resolve().parent.parent
+                        / "tests" / "cases")
+    parser.add_argument("cases", nargs="*")
+    args = parser.parse_args()
+
+    basis = traffic_basis(np.random.default_rng(1))
+    for number, build in enumerate(CASES):
+        name = build.__name__[len("case_"):]
+        if args.cases and name not in args.cases:
+            continue
+        case = build(np.random.default_rng(100 + number))
+        outcome = write_case(args.out, case, basis)
+        result = outcome["result"]
+        print(f"{name:13s} beats {len(outcome['beats']):5d}  "
+              f"symbols {[s['number'] for s in result['symbols']]}  "
+              f"late {result['late']}  mismatch {result['mismatch']}  "
+              f"taps {outcome['taps']} skipped {result['skipped']}  "
+              f"fill {max(result['fill'])}")
+
+
+if __name__ == "__main__":
+    main()

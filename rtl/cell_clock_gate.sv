@@ -1,0 +1,20 @@
+// ============================================================================
+// cell_clock_gate.sv
+// Integrated clock gate with test enable
+// ============================================================================
+
+module cell_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gclk
+);
+
+  ICGx2_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gclk)
+  );
+
+endmodule

@@ -1,0 +1,29 @@
+// ============================================================================
+// sram_2c_128x64.sv
+// Two-port 128 x 64 register file on one clock
+// ============================================================================
+
+module sram_2c_128x64 (
+  input  logic        clk,
+  input  logic        ren,
+  input  logic [6:0]  raddr,
+  output logic [63:0] rdata,
+  input  logic        wen,
+  input  logic [6:0]  waddr,
+  input  logic [63:0] wmask,
+  input  logic [63:0] wdata
+);
+
+  fakeregfile_128x64 u_macro (
+    .rclk      (clk),
+    .ren_in    (ren),
+    .raddr_in  (raddr),
+    .rdata_out (rdata),
+    .wclk      (clk),
+    .wen_in    (wen),
+    .waddr_in  (waddr),
+    .wmask_in  (wmask),
+    .wdata_in  (wdata)
+  );
+
+endmodule
