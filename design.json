@@ -150,12 +150,12 @@
       "+test=reset_port",
       "+test=reset_core",
       "+test=reset_cfg",
-      "+test=reset_min",
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+11",
       "+test=backpressure",
       "+test=backlog",
       "+test=late_port",
       "+test=regs",
-      "+test=mismatch"
+      "+test=cov"
     ]
   },
   "spec": "doc/specification.rst",

@@ -131,11 +131,11 @@ A port that is not PRESENT contributes zero to every stream, to the
 covariance tap and to the sums. ``CTRL.enable`` = 0 holds every port ABSENT
 and starts no symbol.
 
-Note that an ABSENT port whose discarded flag is reported just before the
-other ports' symbol start becomes EXPECTED with no flagged head. The start
-then waits ``LOCK.timeout`` for it and makes it late again. With steady
-port timing this can repeat in every symbol, so the front-end must align
-its ports' symbol starts to well within ``LOCK.timeout``.
+An ABSENT port that discards its flag while a symbol start is pending
+becomes EXPECTED with no flag at its head, because its flag belonged to
+the pending symbol. It is not waited for in that start, and it joins at
+the next one. Waiting for it would time it out in every symbol whenever
+its timing matches the other ports.
 
 2.4 Broadcast chain and partial sums
 ------------------------------------
@@ -294,6 +294,10 @@ bits 63:32, each as I in the low 16 bits and Q in the high 16 bits. Word m
 of subband b is global word G = 264 b + m, held in bank G mod 9 at address
 G div 9. A read and the write-back four cycles later never share a bank.
 
+Words written through the AXI4-Lite window must hold a legal covariance:
+every part within -32,768 to 32,767, and each subband's matrix positive
+semi-definite. The overflow argument of section 3.4 holds only then.
+
 3.4 Jacobi engine
 -----------------
 
@@ -325,8 +329,191 @@ a pass to the shadow basis waits while a swap is pending.
 3.5 Jacobi arithmetic
 ---------------------
 
-(The exact fixed-point arithmetic of the rotation, the sort, the rounding
-of the output columns and the working-memory word maps are defined here.)
+Every rotation is computed in integers, and the reference model gives the
+same bits as the engine. The rounding rules below are part of the function:
+a design that rounds differently is wrong even where its results are closer
+to the exact eigenvectors.
+
+3.5.1 Formats
+~~~~~~~~~~~~~
+
+The formats are listed below. All values are two's complement.
+
+=========================== ======== ==============================================
+Quantity                    Bits     Format
+=========================== ======== ==============================================
+working-matrix part (I, Q)  16       integer, the shifted covariance
+eigenvector part (I, Q)     16       Q1.14, 1.0 = 16,384
+rotation datapath           20       entry LSB / 4 (two guard bits, G = 2)
+angle datapath              22       entry LSB / 4
+angle                       23       units of pi / 2^22
+basis weight part (I, Q)    12       Q1.11
+=========================== ======== ==============================================
+
+3.5.2 Micro-rotation and gain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All CORDICs of the engine use the same micro-rotation. Step i (0 to 15) in
+direction d (+1 turns counter-clockwise, -1 clockwise) maps (x, y) to
+
+.. code-block:: text
+
+   x' = x - d * sr(y, i)
+   y' = y + d * sr(x, i)
+   sr(v, 0) = v,   sr(v, i) = (v + 2^(i-1)) >>> i   for i >= 1
+
+Both outputs use the old x and y. ``sr`` rounds half up, which costs no
+adder because the bit shifted out last is the adder's carry-in. A CORDIC
+always runs the 16 steps in order, so its gain is K = 1.6467602578.
+
+The gain is removed by one constant, C = 636,751 = round(2^20 / K). Two
+corrections are used:
+
+.. code-block:: text
+
+   g(v)   = (v * C + 2^19) >>> 20                        inside a rotation
+   g16(v) = sat16( (v * C + 2^21) >>> 22 )               back to 16 bits
+
+where sat16 clamps to -32,768 to 32,767. The constant is
+2^19 + 2^17 - 2^14 - 2^11 - 2^8 + 2^6 + 2^4 - 1, so each correction is
+eight shifted terms. Its error (2.3e-7) moves an eigenvector norm by less
+than 0.2 LSB of a 12-bit weight over eight sweeps.
+
+The arctangent table holds atan(2^-i) in units of pi / 2^22, rounded to
+the nearest integer.
+
+===== ========= ===== ========= ===== ========= ===== =========
+i     A(i)      i     A(i)      i     A(i)      i     A(i)
+===== ========= ===== ========= ===== ========= ===== =========
+0     1,048,576 4     83,335    8     5,215     12    326
+1     619,011   5     41,708    9     2,608     13    163
+2     327,068   6     20,859    10    1,304     14    81
+3     166,025   7     10,430    11    652       15    41
+===== ========= ===== ========= ===== ========= ===== =========
+
+3.5.3 Angles of a rotation
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For pivot (p, q) the engine reads a = I(a_pp), b = I(a_qq) and
+z = a_pq = zi + j zq. The Q parts of diagonal entries are ignored.
+
+If zi = 0 and zq = 0, the rotation is skipped: nothing is written and the
+next pivot follows. Otherwise the steps below are taken.
+
+1. Fold. The phase of z is taken on its right half-plane image. If zi < 0,
+   then (x, y) = (-zi, -zq) and f = 1, else (x, y) = (zi, zq) and f = 0.
+2. Phase. A vectoring CORDIC runs on (4x, 4y). At step i it takes
+   d_i = -1 if y >= 0, else +1, and applies the micro-rotation. The 16
+   directions d_0 to d_15 are the phase directions. The final x gives
+   r = g(x), the magnitude of z in units of LSB / 4.
+3. Real pivot. t = r if f = 0, else -r. After the phase rotation the 2 x 2
+   problem is [[a, t], [t, b]].
+4. Double angle. With e = b - a, the vectoring input is (4e, 2t) if
+   e >= 0, else (-4e, -2t). The same vectoring CORDIC runs on it, and its
+   angle is psi = sum over i of (-d_i) A(i). The final x gives
+   rho = g(x), the eigenvalue spread in units of LSB / 4.
+5. Half angle. Starting from z_0 = psi, at step i the direction is
+   c_i = +1 if z_i >= 0, else -1, and z_(i+1) = z_i - 2 c_i A(i). The
+   directions c_0 to c_15 are the theta directions, and theta is the sum of
+   c_i atan(2^-i).
+6. Diagonal. With h = 4 (a + b), the smaller new value is
+   lo = (h - rho + 4) >>> 3 and the larger is hi = a + b - lo, so that the
+   trace is kept exactly. If e >= 0, a_pp takes lo and a_qq takes hi,
+   otherwise a_pp takes hi and a_qq takes lo. Both are saturated to
+   16 bits, and a_pq becomes 0.
+
+When f = 1, the rotation applied is diag(1, -e^(-j phi)) times the real
+rotation by theta, which differs from the unfolded one only in the sign of
+eigenvector column q. Because theta is at most pi / 4 in magnitude, the larger new diagonal
+value goes to the position of the larger of a and b.
+
+The angle datapath is 22 bits. The vectoring inputs above need at most 20
+bits, and the CORDIC gain adds one, so no step overflows for any 16-bit
+input.
+
+3.5.4 Rotation of an element pair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each pair is an element x of row or column p and the element y at the
+same position k in row or column q, both as stored. The working matrix
+holds only i <= j, so the stored element of position (k, p) is a_kp for
+k < p and a_pk, its conjugate, for k > p. The rotation of a pair is:
+
+1. The four parts are multiplied by 4 (20-bit datapath).
+2. Phase rotation. y is rotated by the 16 phase directions, each
+   multiplied by the phase sign of the table below. The I part is the
+   CORDIC x and the Q part its y. The result is w = g(y) for each part.
+3. Givens rotation. The pair (I(x), I(w)) is rotated by the 16 theta
+   directions, and the pair (Q(x), Q(w)) by the theta directions multiplied
+   by the Q sign below. Each pair's first part is the CORDIC x.
+4. Output. The new elements are g16 of each of the four parts, the first
+   of each pair giving the new x and the second the new y.
+
+The signs depend on where position k lies, because the conjugated
+elements must leave the rotation again as conjugates. They are listed
+below.
+
+=================== ================ ================ ========== ======
+Position            x (stored)       y (stored)       Phase sign Q sign
+=================== ================ ================ ========== ======
+k < p               a_kp             a_kq             +1         +1
+p < k < q           a_pk             a_kq             +1         -1
+k > q               a_pk             a_qk             -1         +1
+eigenvector row k   e_kp             e_kq             +1         +1
+=================== ================ ================ ========== ======
+
+The 20-bit rotation datapath holds every intermediate value for any
+16-bit input, so only the final g16 saturates.
+
+A rotation changes the 30 element pairs of rows p and q (k not p, q) and
+the 32 pairs of eigenvector columns p and q, and writes the three pivot
+entries of step 6. The result does not depend on the order in which the
+pairs are processed.
+
+3.5.5 Sort and basis output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the last sweep the eigenvalues are the I parts of the 32 diagonal
+entries. They are ranked in descending order, and equal values are ranked
+by lower index first. Stream s takes the eigenvector column of rank s.
+Each part of each element e of that column is rounded to a 12-bit weight,
+w = sat12((e + 4) >>> 3), where sat12 clamps to -2,048 to 2,047. With
+``JACOBI.sweeps`` = 0 the columns are those of the identity, ranked by the
+copied diagonal.
+
+Every rotation rounds the rows it changes to 16 bits, and this rounding,
+not the CORDIC, limits the accuracy. With the trace near 16,384, the
+model's weights for an eigenvalue at 4% of the trace lie within about 2%
+of full scale of the exact eigenvector, and for an eigenvalue at 1% within
+about 7%. Eigenvalues near the noise floor are not resolved.
+
+3.5.6 Working-memory word maps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The working matrix and the eigenvectors use the same map. Element (i, j)
+is held in one half of a 64-bit word as shown below.
+
+========= ======================================
+Field     Value
+========= ======================================
+bank      (i + j) mod 4
+address   4 i + (j div 8), 7 bits
+half      (j div 4) mod 2, 0 for bits 31:0
+part I    bits 15:0 of the half
+part Q    bits 31:16 of the half
+========= ======================================
+
+For the working matrix, (i, j) is an entry with i <= j, and the halves
+with i > j are never read or written. For the eigenvectors, i is the
+antenna k and j the column, so that every half of every word is used. The
+window shows these words as they are, in memory numbers 9 to 12 (working
+banks 0 to 3) and 13 to 16 (eigenvector banks 0 to 3).
+
+The copy reads covariance word m of the subband, entries 2m and 2m + 1,
+and writes each to its own position. It shifts both parts arithmetically
+right by the shift s of section 3.4. When the two entries of one word fall
+into one bank, the copy leaves a one-cycle gap in its reads to write them
+one after the other.
 
 3.6 Basis and weights
 ---------------------
@@ -443,23 +630,25 @@ Each domain has its own active-low reset, asserted asynchronously and
 released through a synchronizer. The table below gives what each does alone
 and its minimum length, with every clock running.
 
-=========== ============================================================ =========
-Reset       Effect when asserted alone                                   Minimum
-=========== ============================================================ =========
-rst_core_n  Clears the core domain: lockstep (every port ABSENT), sums,   100 ns
-            RB buffer state, records in progress (``m_axis_tvalid``
-            low), covariance update, Jacobi engine (aborted), basis
-            select (pair 0), weights (zero) and every port FIFO. The
-            config registers and the contents of the SRAMs are kept.
-            AXI4-Lite accesses to SRAMs are refused while it lasts.
-rst_cfg_n   Clears the config registers to their reset values and the     100 ns
-            AXI4-Lite interface. The AXI4-Lite port accepts nothing
-            while it lasts. The core domain keeps running with the
-            register values now at reset (``CTRL.enable`` = 0).
-feN_rst_n   Clears port N's receiver and FIFO as a unit, both pointers.   100 ns
-            The port's next report reaches the sequencer as ABSENT, so
-            the port rejoins at its next symbol start but one.
-=========== ============================================================ =========
+=========== ======= ==============================================================
+Reset       Minimum Effect when asserted alone
+=========== ======= ==============================================================
+rst_core_n  100 ns  Clears the core domain: lockstep (every port ABSENT), sums,
+                    RB buffer state, records in progress (``m_axis_tvalid``
+                    falls with the reset pin), covariance update, Jacobi engine
+                    (aborted), basis select (pair 0), weights (zero) and every
+                    port FIFO. The config registers and the contents of the
+                    SRAMs are kept. AXI4-Lite accesses to SRAMs are refused
+                    while it lasts.
+rst_cfg_n   100 ns  Clears the config registers to their reset values and the
+                    AXI4-Lite interface. The AXI4-Lite ready outputs fall with
+                    the reset pin, so the port accepts nothing while it lasts.
+                    The core domain keeps running with the register values now
+                    at reset (``CTRL.enable`` = 0).
+feN_rst_n   100 ns  Clears port N's receiver and FIFO as a unit, both pointers.
+                    The port is ABSENT until its next symbol start, which it
+                    discards, and rejoins at the one after.
+=========== ======= ==============================================================
 
 The core reset is synchronized once and then distributed as a registered
 synchronous reset of nine stages. Stage p drives partition p's
@@ -481,18 +670,99 @@ flip-flop has no asynchronous reset.
 -----------
 
 The latency is counted from the last bit of a PRB's last RE at the pins of
-the last port to deliver it, to that PRB's last beat, with the framer ready.
-The requirement is 72 core cycles.
+the last port to deliver it, to the core clock edge at which that PRB's last
+beat is accepted, with the framer ready. The requirement is 72 core cycles.
+Because every RE start reaches partition p exactly p cycles after partition
+0, and the sums are complete only after stage 7, the count is the same
+whichever port delivers last. The steps of the implemented pipeline are
+given below.
 
-(The budget of the implemented pipeline is given here.)
+===================================================================== ======
+Step                                                                  Cycles
+===================================================================== ======
+capture of bit-time 7 and FIFO write at the next rising rx edge        2
+write pointer synchronizer, two stages                                 2
+report register ``st_new`` at the partition pins                       1
+report arrival register in the top                                     1
+report queue update in ``top_seq``                                     1
+RE start into broadcast stage 0                                        1
+broadcast chain to partition 7                                         7
+partition input register, sample register, two multiplier stages,     5
+output register (stream 0 at the pins)
+partial-sum arrival register and sum stage 7                           2
+scale and saturate register                                            1
+exponent register of stream 0                                          1
+beat register, first beat of record 0                                  1
+remaining 31 beats, and acceptance of the last                         32
+total (margin 15)                                                      57
+===================================================================== ======
+
+The first three steps depend on the phase of the forwarded clock against
+the core clock and are counted at their worst phase. From bc_start at
+partition 0 to the acceptance of the last beat the count is 49 cycles,
+which the unit simulation of the sum chain and ``top_bfp`` reproduces.
+
+The budget holds when the last RE is started as soon as its vectors are
+reported. After a backlog the 8-cycle RE interval, not the report, sets the
+start of the last RE, and the latency from the pins grows by the backlog.
 
 6.2 Jacobi sweep
 ----------------
 
-A sweep of one subband must take at most 50,000 cycles, so that eight sweeps
-of every subband fit a 10 ms frame.
+A sweep of one subband must take at most 50,000 cycles, so that eight
+sweeps of every subband fit a 10 ms frame.
 
-(The budget of the implemented rotation is given here.)
+The engine overlaps two rotations. While rotation n applies, the angles of
+rotation n + 1 are computed, and rotation n + 1 starts its apply in the
+cycle after both are done. The element pairs of a rotation flow through a
+pipeline of 40 stages, one pair per cycle, and each pair is written 41
+cycles after it is read. Every CORDIC stage and the angle unit perform one
+micro-rotation per cycle, because two 20-bit adders in series do not fit
+the 1.0 ns cycle at the slow corner.
+
+Each rotation processes its working-matrix pairs first, starting at
+position k = (q + 1) mod 32 and continuing in cyclic order. Pivot (29, 31)
+starts at k = 30 and pivot (0, 31) at k = 1. The eigenvector pairs follow
+in order k = 0 to 31. The first pair is then the one that holds the next
+pivot's off-diagonal entry whenever the rotation changes it, and the three
+new pivot entries are written in the first three cycles of the apply. The
+pivot reads of the next rotation start 40 cycles after the apply starts, so
+that their third read, a_pq, follows the write of the first pair. If a
+rotation is skipped, the next pivot is read once every working-matrix
+write in flight has ended.
+
+When p and q are equal mod 4, both elements of a pair lie in one bank. The
+q element is then read one pair ahead and written one pair behind, through
+a one-entry register on each side, which delays the first pair by one
+cycle.
+
+The cycles of one rotation in the steady state are given below.
+
+=============================================== ===========================
+Step                                            Cycles
+=============================================== ===========================
+apply start to the next rotation's pivot reads  40 (41 if p = q mod 4)
+pivot reads (a_pp, a_qq, a_pq)                  3
+angle: capture and fold                         2
+angle: phase vectoring                          16
+angle: gain of r                                3
+angle: double-angle setup                       1
+angle: double-angle vectoring                   16
+angle: half-angle directions, two per cycle     8
+hand-over to the apply                          1
+total per rotation                              90 (91 if p = q mod 4)
+=============================================== ===========================
+
+The gain of rho and the new diagonal are computed during the half-angle
+steps, and the 62 pair reads of the apply end within the 90 cycles. With
+112 of the 496 pivots at p = q mod 4, a sweep takes
+384 x 90 + 112 x 91 = 44,752 cycles, 10% below the limit. The first
+rotation of a subband waits 49 cycles for its angles, and the last one
+ends with its apply and the pipeline drain. A skipped rotation (a_pq = 0)
+takes 6 cycles, so later sweeps are shorter.
+
+The testbench run ``sweep`` measures the cycles of a pass over one subband
+with one sweep, copy, sort and output included (``FIGURE sweep_cycles``).
 
 7 Partition pins
 ================

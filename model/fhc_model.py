@@ -104,9 +104,9 @@ def place_frame_error(lines, cycle):
 def receive_lines(lines):
     """Receiver of the lanes: returns (vectors, alignment errors).
 
-    Each vector is (first rx cycle, samples, sof). A frame bit that
-    interrupts a vector on a rising edge is taken as an error only, and
-    the receiver waits for the next one.
+    Each vector is (first rx cycle, samples, sof). A frame bit on a
+    rising edge always starts a vector, and one that cuts the current
+    vector short also counts an error.
     """
     vectors = []
     errors = 0
@@ -128,6 +128,8 @@ def receive_lines(lines):
             elif frame:
                 errors += 1
                 time = None
+                if edge == 0:
+                    time, bits, start = 0, [data], cycle
                 continue
             bits.append(data)
             if time == 7:

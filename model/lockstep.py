@@ -99,6 +99,7 @@ def run(ports, prbs, timeout, decimation=0, latency=12, port_resets=(),
     result = {"late": 0, "mismatch": 0, "skipped": 0,
               "overflow": [0] * count, "fill": [0] * count}
 
+    deferred = set()
     for t in range(horizon):
         while (control_index < len(controls)
                and controls[control_index][0] <= t):
@@ -119,6 +120,7 @@ def run(ports, prbs, timeout, decimation=0, latency=12, port_resets=(),
             counter = 0
             strobe_pending = False
             first_flag = None
+            deferred.clear()
             tap_busy = -1
             continue
         for port in port_reset_at.get(t, ()):
@@ -146,13 +148,17 @@ def run(ports, prbs, timeout, decimation=0, latency=12, port_resets=(),
                 vid, sof = queue[port].popleft()
                 if sof:
                     mode[port] = EXPECTED
+                    # Not waited for by a symbol start already pending
+                    if symbol is None and first_flag is not None:
+                        deferred.add(port)
             while (mode[port] == EXPECTED and queue[port]
                    and not queue[port][0][1]):
                 queue[port].popleft()
 
         # Symbol start
         if symbol is None and enabled:
-            waiting = [p for p in range(count) if mode[p] != ABSENT]
+            waiting = [p for p in range(count)
+                       if mode[p] != ABSENT and p not in deferred]
             flagged = [p for p in waiting if queue[p] and queue[p][0][1]]
             if flagged and first_flag is None:
                 first_flag = t
@@ -170,6 +176,7 @@ def run(ports, prbs, timeout, decimation=0, latency=12, port_resets=(),
                 symbol = {"number": number, "start": t, "aborted": False,
                           "used": [], "times": [], "taps": []}
                 first_flag = None
+                deferred.clear()
                 wait_start = None
                 next_re = 0
                 next_time = t

@@ -169,6 +169,10 @@ def correlated_covariance(rng):
             steer = rng.standard_normal(32) + 1j * rng.standard_normal(32)
             steer *= np.sqrt(32) / np.linalg.norm(steer)
         matrix += power * np.outer(steer, steer.conj())
+
+    # Scale the largest diagonal entry to full scale, because an entry above
+    # 32,767 would wrap in its 16-bit part when written to the banks.
+    matrix *= min(1.0, 32767 / matrix.diagonal().real.max())
     entries = []
     for i, j in fhc_model.entry_pairs():
         value = matrix[i, j]

@@ -217,6 +217,12 @@ module fhc_top (
     .jacobi_window_rdata   (jacobi_window_rdata)
   );
 
+  // The core reset withdraws a beat at once, ahead of the reset pipeline,
+  // so that the framer never sees a transfer from logic in reset
+  logic beat_valid;
+
+  assign m_axis_tvalid = beat_valid && core_reset_sync_n;
+
   // Core reset pipeline: stage p drives partition p and the top logic
   // above it, stage 8 the register side, which is released last.
   always_ff @(posedge core_clock) begin
@@ -610,7 +616,7 @@ module fhc_top (
     .sum_i          (sum_i),
     .sum_q          (sum_q),
     .m_axis_tdata   (m_axis_tdata),
-    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tvalid  (beat_valid),
     .m_axis_tready  (m_axis_tready),
     .m_axis_tlast   (m_axis_tlast),
     .m_axis_tdest   (m_axis_tdest),

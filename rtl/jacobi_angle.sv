@@ -30,16 +30,12 @@ module jacobi_angle (
   } state_t;
 
   state_t             state;
-  logic [2:0]         step;
+  logic [3:0]         step;
   logic signed [15:0] a;
   logic signed [15:0] b;
   logic signed [15:0] zi;
   logic signed [15:0] zq;
   logic               fold;
-  logic               diff_negative;
-  logic signed [21:0] spread;
-  logic signed [21:0] x;
-  logic signed [21:0] y;
   logic signed [22:0] angle;
   logic signed [21:0] magnitude;
   logic signed [22:0] lower;
@@ -79,55 +75,152 @@ module jacobi_angle (
   endfunction
 
   // ==========================================================================
-  // Two vectoring micro-rotations per cycle
+  // Half-angle constants, two steps per cycle
   // ==========================================================================
-  logic [3:0]         shift_first;
-  logic [3:0]         shift_second;
-  logic               ccw_first;
-  logic               ccw_second;
-  logic signed [22:0] x_shift;
-  logic signed [22:0] y_shift;
-  logic signed [21:0] x_mid;
-  logic signed [21:0] y_mid;
-  logic signed [22:0] x_mid_shift;
-  logic signed [22:0] y_mid_shift;
-  logic signed [21:0] x_next;
-  logic signed [21:0] y_next;
-  logic signed [22:0] atan_first;
-  logic signed [22:0] atan_second;
-  logic signed [22:0] angle_next;
+  // Per pair of steps: twice the first angle, and twice the sum and the
+  // difference of both angles
+  function automatic logic signed [22:0] half_first_table(input logic [2:0] s);
+    case (s)
+      3'd0:    half_first_table = 23'sd2097152;
+      3'd1:    half_first_table = 23'sd654136;
+      3'd2:    half_first_table = 23'sd166670;
+      3'd3:    half_first_table = 23'sd41718;
+      3'd4:    half_first_table = 23'sd10430;
+      3'd5:    half_first_table = 23'sd2608;
+      3'd6:    half_first_table = 23'sd652;
+      default: half_first_table = 23'sd162;
+    endcase
+  endfunction
 
-  assign shift_first = {step, 1'b0};
-  assign shift_second = {step, 1'b1};
+  function automatic logic signed [22:0] half_sum_table(input logic [2:0] s);
+    case (s)
+      3'd0:    half_sum_table = 23'sd3335174;
+      3'd1:    half_sum_table = 23'sd986186;
+      3'd2:    half_sum_table = 23'sd250086;
+      3'd3:    half_sum_table = 23'sd62578;
+      3'd4:    half_sum_table = 23'sd15646;
+      3'd5:    half_sum_table = 23'sd3912;
+      3'd6:    half_sum_table = 23'sd978;
+      default: half_sum_table = 23'sd244;
+    endcase
+  endfunction
 
-  assign ccw_first = y[21];
-  assign x_shift = $signed({x, 1'b0}) >>> shift_first;
-  assign y_shift = $signed({y, 1'b0}) >>> shift_first;
-  assign x_mid = x + (y_shift[22:1] ^ {22{ccw_first}}) + 22'(y_shift[0] ^ ccw_first);
-  assign y_mid = y + (x_shift[22:1] ^ {22{!ccw_first}}) + 22'(x_shift[0] ^ !ccw_first);
+  function automatic logic signed [22:0] half_difference_table(input logic [2:0] s);
+    case (s)
+      3'd0:    half_difference_table = 23'sd859130;
+      3'd1:    half_difference_table = 23'sd322086;
+      3'd2:    half_difference_table = 23'sd83254;
+      3'd3:    half_difference_table = 23'sd20858;
+      3'd4:    half_difference_table = 23'sd5214;
+      3'd5:    half_difference_table = 23'sd1304;
+      3'd6:    half_difference_table = 23'sd326;
+      default: half_difference_table = 23'sd80;
+    endcase
+  endfunction
 
-  assign ccw_second = y_mid[21];
-  assign x_mid_shift = $signed({x_mid, 1'b0}) >>> shift_second;
-  assign y_mid_shift = $signed({y_mid, 1'b0}) >>> shift_second;
-  assign x_next = x_mid + (y_mid_shift[22:1] ^ {22{ccw_second}}) + 22'(y_mid_shift[0] ^ ccw_second);
-  assign y_next = y_mid + (x_mid_shift[22:1] ^ {22{!ccw_second}}) + 22'(x_mid_shift[0] ^ !ccw_second);
+  // ==========================================================================
+  // Vectoring pipeline, one micro-rotation per stage
+  // ==========================================================================
+  // Fixed shifts keep a barrel shifter out of the adder path
+  logic               vector_start;
+  logic               vector_phase;
+  logic signed [21:0] vector_x;
+  logic signed [21:0] vector_y;
+  logic               stage_valid [17];
+  logic               stage_phase [17];
+  logic signed [21:0] stage_x     [17];
+  logic signed [21:0] stage_y     [17];
+  logic signed [22:0] stage_angle [16];
+  logic signed [22:0] psi;
 
-  assign atan_first = atan_table(shift_first);
-  assign atan_second = atan_table(shift_second);
-  assign angle_next = angle + (ccw_first ? -atan_first : atan_first) + (ccw_second ? -atan_second : atan_second);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 17; s++) begin
+        stage_valid[s] <= 1'b0;
+      end
+    end else begin
+      stage_valid[0] <= vector_start;
+      for (int s = 1; s < 17; s++) begin
+        stage_valid[s] <= stage_valid[s-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_phase[0] <= vector_phase;
+    stage_x[0] <= vector_x;
+    stage_y[0] <= vector_y;
+    stage_angle[0] <= 23'sd0;
+  end
+
+  for (genvar s = 0; s < 16; s++) begin : g_stage
+    logic               ccw;
+    logic signed [21:0] next_x;
+    logic signed [21:0] next_y;
+
+    assign ccw = stage_y[s][21];
+
+    jacobi_cordic_step #(
+      .WIDTH (22),
+      .SHIFT (s)
+    ) u_step (
+      .x_in  (stage_x[s]),
+      .y_in  (stage_y[s]),
+      .ccw   (ccw),
+      .x_out (next_x),
+      .y_out (next_y)
+    );
+
+    if (s < 15) begin : g_angle
+      always_ff @(posedge clk) begin
+        stage_angle[s+1] <= ccw ? stage_angle[s] - atan_table(4'(s)) : stage_angle[s] + atan_table(4'(s));
+      end
+    end else begin : g_psi
+      assign psi = ccw ? stage_angle[s] - atan_table(4'(s)) : stage_angle[s] + atan_table(4'(s));
+    end
+
+    always_ff @(posedge clk) begin
+      stage_phase[s+1] <= stage_phase[s];
+      stage_x[s+1] <= next_x;
+      stage_y[s+1] <= next_y;
+      if (stage_valid[s] && stage_phase[s]) begin
+        phase_dirs[s] <= ccw;
+      end
+    end
+  end
 
   // ==========================================================================
   // Half-angle directions, two per cycle
   // ==========================================================================
+  // Both outcomes of the second step are formed beside the first, so that
+  // no adder waits for another
   logic               half_first;
   logic               half_second;
   logic signed [22:0] half_mid;
+  logic signed [22:0] half_same;
+  logic signed [22:0] half_other;
   logic signed [22:0] half_next;
+  logic signed [22:0] first_term;
+  logic signed [22:0] sum_term;
+  logic signed [22:0] difference_term;
+
+  logic [2:0] half_step_next;
+
+  // Constants of the next step are looked up a cycle early
+  assign half_step_next = state == HALF ? step[2:0] + 3'd1 : 3'd0;
+
+  always_ff @(posedge clk) begin
+    first_term <= half_first_table(half_step_next);
+    sum_term <= half_sum_table(half_step_next);
+    difference_term <= half_difference_table(half_step_next);
+  end
 
   assign half_first = !angle[22];
-  assign half_mid = half_first ? angle - (atan_first <<< 1) : angle + (atan_first <<< 1);
+  assign half_mid = half_first ? angle - first_term : angle + first_term;
+  assign half_same = half_first ? angle - sum_term : angle + sum_term;
+  assign half_other = half_first ? angle - difference_term : angle + difference_term;
   assign half_second = !half_mid[22];
-  assign half_next = half_second ? half_mid - (atan_second <<< 1) : half_mid + (atan_second <<< 1);
+  assign half_next = half_first == half_second ? half_same : half_other;
 
   // ==========================================================================
   // Gain of r and rho
@@ -138,7 +231,7 @@ module jacobi_angle (
     .SHIFT     (20)
   ) u_gain (
     .clk    (clk),
-    .value  (x),
+    .value  (stage_x[16]),
     .result (magnitude)
   );
 
@@ -147,13 +240,7 @@ module jacobi_angle (
   // ==========================================================================
   logic signed [16:0] diff;
   logic signed [16:0] total;
-  logic signed [22:0] total_scaled;
   logic signed [22:0] upper;
-
-  assign diff = 17'(b) - 17'(a);
-  assign total = 17'(a) + 17'(b);
-  assign total_scaled = 23'(total) <<< 2;
-  assign upper = 23'(total) - lower;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -176,12 +263,12 @@ module jacobi_angle (
           end
         end
         PHASE: begin
-          if (step == 3'd7) begin
+          if (step == 4'd15) begin
             state <= GAIN;
           end
         end
         GAIN: begin
-          if (step == 3'd1) begin
+          if (step == 4'd2) begin
             state <= SETUP;
           end
         end
@@ -189,12 +276,12 @@ module jacobi_angle (
           state <= DOUBLE;
         end
         DOUBLE: begin
-          if (step == 3'd7) begin
+          if (step == 4'd15) begin
             state <= HALF;
           end
         end
         HALF: begin
-          if (step == 3'd7) begin
+          if (step == 4'd7) begin
             state <= IDLE;
             done <= 1'b1;
           end
@@ -206,10 +293,26 @@ module jacobi_angle (
     end
   end
 
+  always_comb begin
+    vector_start = 1'b0;
+    vector_phase = 1'b0;
+    vector_x = zi < 16'sd0 ? -(22'(zi) <<< 2) : 22'(zi) <<< 2;
+    vector_y = zi < 16'sd0 ? -(22'(zq) <<< 2) : 22'(zq) <<< 2;
+    if (state == LOAD) begin
+      vector_start = !(zi == 16'sd0 && zq == 16'sd0);
+      vector_phase = 1'b1;
+    end
+    if (state == SETUP) begin
+      vector_start = 1'b1;
+      vector_x = diff < 17'sd0 ? -(22'(diff) <<< 2) : 22'(diff) <<< 2;
+      vector_y = (fold ^ (diff < 17'sd0)) ? -(magnitude <<< 1) : magnitude <<< 1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     case (state)
       IDLE: begin
-        step <= 3'd0;
+        step <= 4'd0;
         if (start) begin
           a <= in_a;
           b <= in_b;
@@ -220,52 +323,44 @@ module jacobi_angle (
       LOAD: begin
         skip <= zi == 16'sd0 && zq == 16'sd0;
         fold <= zi < 16'sd0;
-        x <= zi < 16'sd0 ? -(22'(zi) <<< 2) : 22'(zi) <<< 2;
-        y <= zi < 16'sd0 ? -(22'(zq) <<< 2) : 22'(zq) <<< 2;
-        diff_negative <= diff < 17'sd0;
-        spread <= diff < 17'sd0 ? -(22'(diff) <<< 2) : 22'(diff) <<< 2;
+        diff <= 17'(b) - 17'(a);
+        total <= 17'(a) + 17'(b);
         new_pp <= a;
         new_qq <= b;
       end
       PHASE: begin
-        x <= x_next;
-        y <= y_next;
-        phase_dirs[2 * step] <= ccw_first;
-        phase_dirs[2 * step + 1] <= ccw_second;
-        step <= step + 3'd1;
-      end
-      GAIN: begin
-        step <= step + 3'd1;
-      end
-      SETUP: begin
-        x <= spread;
-        y <= (fold ^ diff_negative) ? -(magnitude <<< 1) : magnitude <<< 1;
-        angle <= 23'sd0;
-        step <= 3'd0;
+        step <= step == 4'd15 ? 4'd0 : step + 4'd1;
       end
       DOUBLE: begin
-        x <= x_next;
-        y <= y_next;
-        angle <= angle_next;
-        step <= step + 3'd1;
+        angle <= psi;
+        step <= step == 4'd15 ? 4'd0 : step + 4'd1;
+      end
+      GAIN: begin
+        step <= step + 4'd1;
+      end
+      SETUP: begin
+        step <= 4'd0;
       end
       HALF: begin
         angle <= half_next;
-        theta_dirs[2 * step] <= half_first;
-        theta_dirs[2 * step + 1] <= half_second;
-        step <= step + 3'd1;
+        theta_dirs[2 * step[2:0]] <= half_first;
+        theta_dirs[2 * step[2:0] + 1] <= half_second;
+        step <= step + 4'd1;
 
-        // rho leaves the gain two cycles after the vectoring ends
-        if (step == 3'd2) begin
-          lower <= (total_scaled - 23'(magnitude) + 23'sd4) >>> 3;
+        // rho leaves the gain three cycles after the vectoring ends
+        if (step == 4'd3) begin
+          lower <= ((23'(total) <<< 2) - 23'(magnitude) + 23'sd4) >>> 3;
         end
-        if (step == 3'd3) begin
-          new_pp <= diff_negative ? sat16(upper) : sat16(lower);
-          new_qq <= diff_negative ? sat16(lower) : sat16(upper);
+        if (step == 4'd4) begin
+          upper <= 23'(total) - lower;
+        end
+        if (step == 4'd5) begin
+          new_pp <= diff < 17'sd0 ? sat16(upper) : sat16(lower);
+          new_qq <= diff < 17'sd0 ? sat16(lower) : sat16(upper);
         end
       end
       default: begin
-        step <= 3'd0;
+        step <= 4'd0;
       end
     endcase
   end

@@ -30,10 +30,10 @@ module jacobi_rotate (
   output logic               matrix_busy
 );
 
-  localparam int STEPS   = 8;
-  localparam int DEPTH   = 2 * STEPS + 5;
-  localparam int PHASE_0 = 1;
-  localparam int GIVENS_0 = PHASE_0 + STEPS + 2;
+  localparam int STEPS    = 16;
+  localparam int PHASE_0  = 1;
+  localparam int GIVENS_0 = PHASE_0 + STEPS + 3;
+  localparam int DEPTH    = GIVENS_0 + STEPS + 4;
 
   // ==========================================================================
   // Control along the pipeline
@@ -116,24 +116,21 @@ module jacobi_rotate (
   // Phase rotation of the q element
   // ==========================================================================
   for (genvar s = 0; s < STEPS; s++) begin : g_phase
-    logic [15:0]        dirs;
-    logic               flip;
+    logic               ccw;
     logic signed [19:0] next_i;
     logic signed [19:0] next_q;
 
-    assign dirs = phase_dirs[tag[PHASE_0 + s - 1]];
-    assign flip = phase_flip[PHASE_0 + s - 1];
+    assign ccw = phase_dirs[tag[PHASE_0 + s - 1]][s] ^ phase_flip[PHASE_0 + s - 1];
 
     jacobi_cordic_step #(
       .WIDTH (20),
-      .SHIFT (2 * s)
+      .SHIFT (s)
     ) u_step (
-      .x_in       (y_i[PHASE_0 + s - 1]),
-      .y_in       (y_q[PHASE_0 + s - 1]),
-      .ccw_first  (dirs[2 * s] ^ flip),
-      .ccw_second (dirs[2 * s + 1] ^ flip),
-      .x_out      (next_i),
-      .y_out      (next_q)
+      .x_in  (y_i[PHASE_0 + s - 1]),
+      .y_in  (y_q[PHASE_0 + s - 1]),
+      .ccw   (ccw),
+      .x_out (next_i),
+      .y_out (next_q)
     );
 
     always_ff @(posedge clk) begin
@@ -177,38 +174,34 @@ module jacobi_rotate (
   // Givens rotation of the I and Q pairs
   // ==========================================================================
   for (genvar s = 0; s < STEPS; s++) begin : g_givens
-    logic [15:0]        dirs;
-    logic               flip;
+    logic               ccw;
     logic signed [19:0] next_vi;
     logic signed [19:0] next_wi;
     logic signed [19:0] next_vq;
     logic signed [19:0] next_wq;
 
-    assign dirs = theta_dirs[tag[GIVENS_0 + s - 1]];
-    assign flip = q_flip[GIVENS_0 + s - 1];
+    assign ccw = theta_dirs[tag[GIVENS_0 + s - 1]][s];
 
     jacobi_cordic_step #(
       .WIDTH (20),
-      .SHIFT (2 * s)
+      .SHIFT (s)
     ) u_step_i (
-      .x_in       (v_i[GIVENS_0 + s - 1]),
-      .y_in       (w_i[GIVENS_0 + s - 1]),
-      .ccw_first  (dirs[2 * s]),
-      .ccw_second (dirs[2 * s + 1]),
-      .x_out      (next_vi),
-      .y_out      (next_wi)
+      .x_in  (v_i[GIVENS_0 + s - 1]),
+      .y_in  (w_i[GIVENS_0 + s - 1]),
+      .ccw   (ccw),
+      .x_out (next_vi),
+      .y_out (next_wi)
     );
 
     jacobi_cordic_step #(
       .WIDTH (20),
-      .SHIFT (2 * s)
+      .SHIFT (s)
     ) u_step_q (
-      .x_in       (v_q[GIVENS_0 + s - 1]),
-      .y_in       (w_q[GIVENS_0 + s - 1]),
-      .ccw_first  (dirs[2 * s] ^ flip),
-      .ccw_second (dirs[2 * s + 1] ^ flip),
-      .x_out      (next_vq),
-      .y_out      (next_wq)
+      .x_in  (v_q[GIVENS_0 + s - 1]),
+      .y_in  (w_q[GIVENS_0 + s - 1]),
+      .ccw   (ccw ^ q_flip[GIVENS_0 + s - 1]),
+      .x_out (next_vq),
+      .y_out (next_wq)
     );
 
     always_ff @(posedge clk) begin
@@ -225,40 +218,44 @@ module jacobi_rotate (
   jacobi_gain #(
     .IN_WIDTH  (20),
     .OUT_WIDTH (16),
-    .SHIFT     (22)
+    .SHIFT     (22),
+    .SATURATE  (1'b1)
   ) u_out_x_i (
     .clk    (clk),
-    .value  (v_i[DEPTH - 3]),
+    .value  (v_i[GIVENS_0 + STEPS - 1]),
     .result (out_x_i)
   );
 
   jacobi_gain #(
     .IN_WIDTH  (20),
     .OUT_WIDTH (16),
-    .SHIFT     (22)
+    .SHIFT     (22),
+    .SATURATE  (1'b1)
   ) u_out_x_q (
     .clk    (clk),
-    .value  (v_q[DEPTH - 3]),
+    .value  (v_q[GIVENS_0 + STEPS - 1]),
     .result (out_x_q)
   );
 
   jacobi_gain #(
     .IN_WIDTH  (20),
     .OUT_WIDTH (16),
-    .SHIFT     (22)
+    .SHIFT     (22),
+    .SATURATE  (1'b1)
   ) u_out_y_i (
     .clk    (clk),
-    .value  (w_i[DEPTH - 3]),
+    .value  (w_i[GIVENS_0 + STEPS - 1]),
     .result (out_y_i)
   );
 
   jacobi_gain #(
     .IN_WIDTH  (20),
     .OUT_WIDTH (16),
-    .SHIFT     (22)
+    .SHIFT     (22),
+    .SATURATE  (1'b1)
   ) u_out_y_q (
     .clk    (clk),
-    .value  (w_q[DEPTH - 3]),
+    .value  (w_q[GIVENS_0 + STEPS - 1]),
     .result (out_y_q)
   );
 

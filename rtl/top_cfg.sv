@@ -187,8 +187,25 @@ module top_cfg (
   logic [31:0] write_mask;
   logic [31:0] masked_data;
 
-  assign s_axil_awready = !write_address_held && !s_axil_bvalid && !memory_wait;
-  assign s_axil_wready = !write_data_held && !s_axil_bvalid && !memory_wait;
+  // The synchronizer's output falls with the reset pin, so no address or
+  // data is accepted from the first moment of a config reset. The ready
+  // flag rises only on a core edge where clk_cfg falls, so that it never
+  // changes on the clk_cfg edge that samples it.
+  logic cfg_ready;
+  logic cfg_running;
+
+  always_ff @(posedge core_clock) begin
+    if (!cfg_reset_n) begin
+      cfg_ready <= 1'b0;
+    end else if (divider) begin
+      cfg_ready <= 1'b1;
+    end
+  end
+
+  assign cfg_running = cfg_reset_sync_n && cfg_ready;
+
+  assign s_axil_awready = cfg_running && !write_address_held && !s_axil_bvalid && !memory_wait;
+  assign s_axil_wready = cfg_running && !write_data_held && !s_axil_bvalid && !memory_wait;
   assign s_axil_bresp = 2'b00;
   assign write_perform = write_address_held && write_data_held;
   assign write_mask = {{8{write_strobe[3]}}, {8{write_strobe[2]}}, {8{write_strobe[1]}}, {8{write_strobe[0]}}};
@@ -578,7 +595,7 @@ module top_cfg (
   logic [31:0] read_value;
   logic [21:0] status_word;
 
-  assign s_axil_arready = !read_address_held && !s_axil_rvalid;
+  assign s_axil_arready = cfg_running && !read_address_held && !s_axil_rvalid;
   assign s_axil_rresp = 2'b00;
   assign status_word = {!rst_n, status_active_pair, status_swap_pending, status_cov_busy, status_jacobi_busy, status_symbol, status_expected, status_present};
 

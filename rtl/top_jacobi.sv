@@ -545,8 +545,23 @@ module top_jacobi (
     end
   end
 
-  // After a skip the next pivot may lie anywhere in the last rotation's pairs
-  assign pivot_allowed = after_skip ? !matrix_in_flight : !pairs_matrix;
+  // The next pivot's entry is written with the first pair, 41 cycles after its
+  // read (42 for a skewed pair). It is the third pivot read, so the reads may
+  // start 40 cycles into the apply. After a skip it may lie in any pair still
+  // in flight.
+  logic [5:0] first_pair_wait;
+
+  always_ff @(posedge clk_gated) begin
+    if (!rst_n) begin
+      first_pair_wait <= 6'd0;
+    end else if (apply_start) begin
+      first_pair_wait <= pivot_p[1:0] == pivot_q[1:0] ? 6'd41 : 6'd40;
+    end else if (first_pair_wait != 6'd0) begin
+      first_pair_wait <= first_pair_wait - 6'd1;
+    end
+  end
+
+  assign pivot_allowed = after_skip ? !matrix_in_flight : first_pair_wait == 6'd0;
 
   assign apply_start = pairs_ready && (pivot_state == PIVOT_HOLD
                                        || (pivot_state == PIVOT_ANGLE && angle_done && !angle_skip));

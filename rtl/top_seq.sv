@@ -161,6 +161,7 @@ module top_seq
   logic [1:0]  port_state [8];
   logic [7:0]  kill;
   logic [7:0]  waiting;
+  logic [7:0]  deferred;
   logic [7:0]  present;
   logic [7:0]  flagged;
   logic        any_flagged;
@@ -185,7 +186,7 @@ module top_seq
 
   always_comb begin
     for (int port = 0; port < 8; port++) begin
-      waiting[port] = port_state[port] != ABSENT && !kill[port];
+      waiting[port] = port_state[port] != ABSENT && !deferred[port] && !kill[port];
       present[port] = port_state[port] == PRESENT && !kill[port];
     end
   end
@@ -212,6 +213,23 @@ module top_seq
   end
 
   assign pop = issue_start | mismatch | discard;
+
+  // A port that discards its flag while a symbol start is pending holds no
+  // flag for that start, so it is not waited for until the start is made.
+  // Without this a port aligned with the others would time out every symbol.
+  always_ff @(posedge clk) begin
+    if (!rst_n || symbol_start) begin
+      deferred <= '0;
+    end else begin
+      for (int port = 0; port < 8; port++) begin
+        if (kill[port]) begin
+          deferred[port] <= 1'b0;
+        end else if (!symbol_active && any_flagged && port_state[port] == ABSENT && available[port] && head_sof[port]) begin
+          deferred[port] <= 1'b1;
+        end
+      end
+    end
+  end
 
   for (genvar port = 0; port < 8; port++) begin : g_state
     always_ff @(posedge clk) begin

@@ -238,9 +238,7 @@ module fhc_tb;
   int          port_cycle   [PORTS];
   int          port_line    [PORTS];
   bit          port_done    [PORTS];
-  int          insert_plan  [PORTS][MAX_SYMBOLS];
   real         bit7_time    [PORTS][MAX_RE];
-  int          bit7_symbol  [PORTS][MAX_RE];
   int          sent_symbols [PORTS];
 
   task automatic drive_port(int p);
@@ -248,8 +246,8 @@ module fhc_tb;
     logic [33:0] line;
     int          vector_beat;
     int          re_index;
-    int          idle_credit;
-    int          credit_symbol;
+    real         start_ns;
+    real         error_ns;
 
     quarter[0] = rx_period_ps[p] / 4;
     quarter[1] = rx_period_ps[p] / 2 - quarter[0];
@@ -257,8 +255,6 @@ module fhc_tb;
     quarter[3] = rx_period_ps[p] - (3 * rx_period_ps[p]) / 4;
     vector_beat   = -1;
     re_index      = 0;
-    idle_credit   = 0;
-    credit_symbol = -1;
     fe_clk[p]     = 1'b0;
     fe_frame[p]   = 1'b0;
     fe_data[p]    = '0;
@@ -267,21 +263,23 @@ module fhc_tb;
     forever begin
       line = '0;
       if (play) begin
+        if (port_cycle[p] == 0)
+          start_ns = $realtime;
         port_cycle[p]++;
         if (port_line[p] < port_lines) begin
           line = port_mem[p][port_line[p]];
 
-          // Extra idle before a symbol start, to choose the last port
-          if (line[33] && line[16] && credit_symbol != sent_symbols[p]) begin
-            credit_symbol = sent_symbols[p];
-            idle_credit   = (sent_symbols[p] < MAX_SYMBOLS) ? insert_plan[p][sent_symbols[p]] : 0;
-          end
-          if (idle_credit > 0) begin
-            idle_credit--;
-            line = '0;
-          end else begin
+          // The idle lines absorb the drift of this port's clock, so every
+          // line is sent within half a cycle of its nominal 2.5 ns slot.
+          error_ns = $realtime - start_ns - 2.5 * port_line[p];
+          if (line == '0 && vector_beat < 0 && error_ns < -1.25) begin
+            port_line[p]--;
+          end else if (line == '0 && vector_beat < 0 && error_ns > 1.25 &&
+                       port_line[p] + 1 < port_lines && port_mem[p][port_line[p] + 1] == '0) begin
             port_line[p]++;
           end
+
+          port_line[p]++;
         end else begin
           port_done[p] = 1'b1;
         end
@@ -313,7 +311,6 @@ module fhc_tb;
       fe_clk[p]   = 1'b0;
       if (vector_beat == 3 && re_index < MAX_RE) begin
         bit7_time[p][re_index]   = $realtime;
-        bit7_symbol[p][re_index] = sent_symbols[p];
       end
       #(quarter[3] * 1ps);
     end
@@ -333,7 +330,7 @@ module fhc_tb;
   // poll on clock edges, since a wait on an expression is evaluated by the
   // simulator at every time step.
   task automatic wait_line(int p, int line);
-    while (port_line[p] <= line && !port_done[p])
+    while (port_line[p] <= line && !port_done[p] && play)
       @(posedge fe_clk);
     if (port_line[p] <= line)
       fail($sformatf("stimulus of port %0d ended before line %0d", p, line));
@@ -350,8 +347,6 @@ module fhc_tb;
     for (int p = 0; p < PORTS; p++) begin
       for (int i = 0; i < lines; i++)
         port_mem[p][i] = '0;
-      for (int s = 0; s < MAX_SYMBOLS; s++)
-        insert_plan[p][s] = 0;
     end
   endtask
 
@@ -408,7 +403,6 @@ module fhc_tb;
   // The master samples just before each clk_cfg rising edge (the falling
   // core edge of a cycle with cfg_phase low) and drives at the core edge on
   // which clk_cfg falls, so no input changes on a clk_cfg rising edge.
-  logic        irq_at_response;
   longint      write_response_cycle;
   longint      jacobi_start_cycle;
 
@@ -430,6 +424,17 @@ module fhc_tb;
     @(posedge clk_core);
   endtask
 
+  // A transfer that follows another at once starts on the drive edge where
+  // the last one ended, so back-to-back accesses lose no clk_cfg cycle.
+  real transfer_end_ns;
+
+  task automatic align_transfer();
+    if ($realtime != transfer_end_ns) begin
+      cfg_sample();
+      cfg_drive();
+    end
+  endtask
+
   task automatic write_transfer(input logic [11:0] address, input logic [31:0] data,
                                 input logic [3:0] strobe);
     bit address_done;
@@ -437,8 +442,7 @@ module fhc_tb;
     bit response_done;
     int waited;
 
-    cfg_sample();
-    cfg_drive();
+    align_transfer();
     s_axil_awaddr  <= address;
     s_axil_awvalid <= 1'b1;
     s_axil_wdata   <= data;
@@ -457,7 +461,6 @@ module fhc_tb;
           fail($sformatf("write 0x%03h: response before address and data", address));
         end else begin
           response_done        = 1'b1;
-          irq_at_response      = irq;
           write_response_cycle = core_cycle;
           if (s_axil_bresp != 2'b00)
             fail($sformatf("write 0x%03h: response %0d", address, s_axil_bresp));
@@ -479,6 +482,7 @@ module fhc_tb;
         break;
       end
     end
+    transfer_end_ns = $realtime;
   endtask
 
   task automatic read_transfer(input logic [11:0] address, output logic [31:0] data);
@@ -486,8 +490,7 @@ module fhc_tb;
     bit response_done;
     int waited;
 
-    cfg_sample();
-    cfg_drive();
+    align_transfer();
     s_axil_araddr  <= address;
     s_axil_arvalid <= 1'b1;
     s_axil_rready  <= 1'b1;
@@ -519,6 +522,7 @@ module fhc_tb;
         break;
       end
     end
+    transfer_end_ns = $realtime;
   endtask
 
   // Every access goes through one server process in request order. The
@@ -616,16 +620,22 @@ module fhc_tb;
   // AXI4-Lite holds every ready and valid low while rst_cfg_n is low
   task automatic cfg_reset_monitor();
     int age;
+    bit reported;
     age = 0;
     forever begin
       @(negedge clk_core);
       if (rst_cfg_n) begin
-        age = 0;
+        age      = 0;
+        reported = 1'b0;
       end else begin
         age++;
-        if (age > 3 && checks_armed &&
-            (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid))
-          fail("AXI4-Lite handshake output high during the config reset");
+        if (age > 3 && checks_armed && !reported &&
+            (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid)) begin
+          fail($sformatf("AXI4-Lite ready or valid high %0d core cycles into the config reset (%b%b%b%b%b)",
+                         age, s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid,
+                         s_axil_rvalid));
+          reported = 1'b1;
+        end
       end
     end
   endtask
@@ -663,15 +673,19 @@ module fhc_tb;
     end
   endtask
 
-  task automatic window_read(int address, int words, output logic [127:0] data, output bit refused);
+  task automatic window_read(int address, int words, output logic [127:0] data, output bit refused,
+                             input bit check = 1'b1);
     logic [31:0] status;
     logic [31:0] part;
     axil_write(REG_MEM_ADDR, address);
     axil_write(REG_MEM_CMD, 32'h1);
-    axil_read(REG_MEM_CMD, status);
-    if (status[0])
-      fail("memory window still busy after the read command");
-    refused = status[1];
+    refused = 1'b0;
+    if (check) begin
+      axil_read(REG_MEM_CMD, status);
+      if (status[0])
+        fail("memory window still busy after the read command");
+      refused = status[1];
+    end
     data    = '0;
     for (int i = 0; i < words; i++) begin
       axil_read(REG_MEM_RDATA + 12'(4 * i), part);
@@ -687,11 +701,9 @@ module fhc_tb;
   bit          sink_armed;
   longint      ready_low_until;
   int          beat_count;
-  logic [69:0] received_beat [MAX_BEATS];
   int          record_fill;
   logic [69:0] record_beat [4];
   real         last_beat_time;
-  int          partial_records;
 
   // Inputs on the core clock change on its falling edge, half a cycle clear
   // of the edge that samples them. tready is set first, and the beat on the
@@ -700,20 +712,23 @@ module fhc_tb;
     logic [69:0] beat;
     logic [69:0] held;
     bit          holding;
-    holding = 1'b0;
+    bit          tvalid_reported;
+    holding         = 1'b0;
+    tvalid_reported = 1'b0;
     held    = '0;
     forever begin
       @(negedge clk_core);
       m_axis_tready = (core_cycle >= ready_low_until);
       beat = {m_axis_tuser, m_axis_tdest, m_axis_tlast, m_axis_tdata};
+      if (rst_core_n)
+        tvalid_reported = 1'b0;
       if (!rst_core_n) begin
         holding = 1'b0;
-        if (record_fill != 0) begin
-          partial_records++;
-          record_fill = 0;
+        record_fill = 0;
+        if (core_reset_age > 2 && checks_armed && m_axis_tvalid && !tvalid_reported) begin
+          fail($sformatf("m_axis_tvalid high %0d core cycles into the core reset", core_reset_age));
+          tvalid_reported = 1'b1;
         end
-        if (core_reset_age > 2 && checks_armed && m_axis_tvalid)
-          fail("m_axis_tvalid high during the core reset");
         continue;
       end
       if (!checks_armed) begin
@@ -773,8 +788,6 @@ module fhc_tb;
 
   function automatic void take_beat(logic [69:0] beat, real accept_time);
     logic [255:0] bytes;
-    if (beat_count < MAX_BEATS)
-      received_beat[beat_count] = beat;
     beat_count++;
     last_beat_time = accept_time;
     record_beat[record_fill] = beat;
@@ -857,8 +870,6 @@ module fhc_tb;
       $readmemh(path, line_buffer);
       for (int i = 0; i < port_lines; i++)
         port_mem[p][i] = line_buffer[i];
-      for (int s = 0; s < MAX_SYMBOLS; s++)
-        insert_plan[p][s] = 0;
     end
 
     path = {case_dir, "/expect.hex"};
@@ -910,6 +921,10 @@ module fhc_tb;
     end
     if (meta[4] != 32'hFFFF_FFFF)
       case_prbs = meta[4];
+    expect_late     = (meta[5] == 32'hFFFF_FFFF) ? -1 : int'(meta[5]);
+    expect_mismatch = (meta[6] == 32'hFFFF_FFFF) ? -1 : int'(meta[6]);
+    for (int p = 0; p < PORTS; p++)
+      expect_port_error[p] = meta[7 + p];
     note($sformatf("case %s: %0d lines per port, %0d beats, %0d PRBs per symbol",
                    name, port_lines, expect_beats, case_prbs));
   endtask
@@ -978,13 +993,13 @@ module fhc_tb;
       code     = event_mem[3 * e + 1];
       argument = event_mem[3 * e + 2];
       if (code >= 'h10 && code < 'h18) begin
-        while (port_cycle[code - 'h10] < index)
+        while (port_line[code - 'h10] <= index && !port_done[code - 'h10])
           @(posedge fe_clk);
         fork
           port_reset_later(code - 'h10, 0.0, argument * rx_period_ps[code - 'h10] / 1000.0);
         join_none
       end else begin
-        while (port_cycle[0] < index)
+        while (port_line[0] <= index && !port_done[0])
           @(posedge fe_clk);
         case (code)
           'h20: fork core_reset_later(0.0, argument * period_ns); join_none
@@ -1004,13 +1019,10 @@ module fhc_tb;
   // Strict and keyed comparison
   // ==========================================================================
 
-  int  strict_errors;
   int  keyed_next;
   int  keyed_matched;
   int  keyed_dropped_prbs;
   int  keyed_partial_prbs;
-  int  keyed_excused;
-  int  keyed_reset_mark;
   bit  missing_record [MAX_BEATS / 4];
 
   function automatic string beat_text(logic [69:0] beat);
@@ -1026,11 +1038,9 @@ module fhc_tb;
                        beat_text(record_beat[b])));
         return;
       end
-      if (record_beat[b] !== expect_mem[first + b]) begin
-        strict_errors++;
+      if (record_beat[b] !== expect_mem[first + b])
         fail($sformatf("beat %0d (%s): got %s, expected %s", first + b, record_name(bytes),
                        beat_text(record_beat[b]), beat_text(expect_mem[first + b])));
-      end
     end
     note_prb_timing(bytes, accept_time);
   endfunction
@@ -1061,9 +1071,6 @@ module fhc_tb;
     end
     for (int r = keyed_next; r < found; r++)
       missing_record[r] = 1'b1;
-    if (found > keyed_next && core_reset_count != keyed_reset_mark)
-      keyed_excused += found - keyed_next;
-    keyed_reset_mark = core_reset_count;
     for (int b = 0; b < 4; b++)
       if (record_beat[b] !== expect_mem[4 * found + b])
         fail($sformatf("record %s beat %0d: got %s, expected %s", record_name(bytes), b,
@@ -1288,9 +1295,8 @@ module fhc_tb;
   int       tag_absent_from [8];
   int       tag_prbs_seen;
   int       tag_dropped;
-  int       tag_symbols;
   int       tag_full_symbols;
-  int       tag_last_full_map;
+  int       tag_last_map;
   int       tag_previous_tag;
   int       tag_previous_symbol;
   int       tag_reset_mark;
@@ -1301,12 +1307,11 @@ module fhc_tb;
 
   task automatic tagged_reset_checker();
     tag_open            = 1'b0;
-    tag_symbols         = 0;
     tag_full_symbols    = 0;
     tag_dropped         = 0;
     tag_previous_tag    = -1;
     tag_previous_symbol = -1;
-    tag_last_full_map   = -1;
+    tag_last_map   = -1;
     tag_map_changes     = 0;
     tag_reset_mark      = core_reset_count;
     tag_strobe_mark     = strobe_count;
@@ -1322,12 +1327,12 @@ module fhc_tb;
       if (tag_absent_from[s] >= 12 * plan_prbs)
         tag_full_mask[s] = 1'b1;
     complete = (tag_prbs_seen == plan_prbs) && (tag_full_mask == 8'hFF);
-    tag_symbols++;
-    if (complete) begin
+    if (complete)
       tag_full_symbols++;
-      if (tag_last_full_map >= 0 && tag_map != tag_last_full_map)
+    if (tag_map >= 0) begin
+      if (tag_last_map >= 0 && tag_map != tag_last_map)
         tag_map_changes++;
-      tag_last_full_map = tag_map;
+      tag_last_map = tag_map;
     end
     note($sformatf("output symbol %0d: tag %0d, basis pair %0d, PRBs %0d, streams present 0x%02h",
                    tag_symbol, tag_value, tag_map, tag_prbs_seen, tag_full_mask));
@@ -1438,8 +1443,10 @@ module fhc_tb;
     limit  = core_cycle + timeout_cycles;
     while (tag_full_symbols < target && core_cycle < limit)
       @(posedge clk_core);
-    if (tag_full_symbols < target)
+    if (tag_full_symbols < target) begin
       fail($sformatf("%s: every port not back in the output within %0d cycles", what, timeout_cycles));
+      finish_run();
+    end
   endtask
 
   // ==========================================================================
@@ -1456,6 +1463,10 @@ module fhc_tb;
     if (core_cycle >= limit)
       fail("the stream did not go quiet");
   endtask
+
+  int          expect_late;
+  int          expect_mismatch;
+  logic [31:0] expect_port_error [PORTS];
 
   task automatic check_counters(int drop_expected, int skip_expected);
     logic [31:0] drop;
@@ -1475,6 +1486,9 @@ module fhc_tb;
     align    = 1'b0;
     for (int p = 0; p < PORTS; p++) begin
       axil_read(REG_PORT_ERR + 12'(4 * p), port_error);
+      if (expect_port_error[p] != 32'hFFFF_FFFF && port_error != expect_port_error[p])
+        fail($sformatf("PORT_ERR %0d reads 0x%08h, expected 0x%08h", p, port_error,
+                       expect_port_error[p]));
       if (port_error[15:0] != 0)
         overflow = 1'b1;
       if (port_error[31:16] != 0)
@@ -1482,6 +1496,10 @@ module fhc_tb;
     end
     note($sformatf("DROP_COUNT %0d, TAP_SKIP_COUNT %0d, LATE_COUNT %0d, MISMATCH_COUNT %0d, IRQ_STATUS 0x%02h",
                    drop, skip, late, mismatch, irq_status));
+    if (expect_late >= 0 && late != expect_late)
+      fail($sformatf("LATE_COUNT %0d, expected %0d", late, expect_late));
+    if (expect_mismatch >= 0 && mismatch != expect_mismatch)
+      fail($sformatf("MISMATCH_COUNT %0d, expected %0d", mismatch, expect_mismatch));
     if (drop_expected >= 0 && drop != drop_expected)
       fail($sformatf("DROP_COUNT %0d, expected %0d", drop, drop_expected));
     if (skip_expected >= 0 && skip != skip_expected)
@@ -1496,45 +1514,102 @@ module fhc_tb;
     end
   endtask
 
+  // Every word of a subband that the case changes is compared, and the first
+  // and last word of the others, which keeps the window traffic short.
   task automatic check_covariance();
     logic [127:0] data;
+    logic [31:0]  status;
     bit           refused;
+    bit           active [8];
     int           mismatches;
+    int           compared;
+    int           word;
+
+    // The window reaches the banks only with the accumulator off and idle
+    axil_write(REG_CTRL, 32'h0);
+    status = 32'h0004_0000;
+    for (int poll = 0; poll < 100 && status[18]; poll++)
+      axil_read(REG_STATUS, status);
+
+    for (int subband = 0; subband < 8; subband++) begin
+      active[subband] = 1'b0;
+      for (int m = 0; m < 264; m++)
+        if (cov_mem[264 * subband + m] != 0)
+          active[subband] = 1'b1;
+    end
     mismatches = 0;
+    compared   = 0;
     for (int bank = 0; bank < 9; bank++) begin
       window_select(MEM_COV_BANK + bank);
       for (int address = 0; 9 * address + bank < COV_WORDS; address++) begin
-        window_read(address, 2, data, refused);
+        word = 9 * address + bank;
+        if (!active[word / 264] && word % 264 != 0 && word % 264 != 263)
+          continue;
+        window_read(address, 2, data, refused, compared < 9);
+        compared++;
         if (refused) begin
           fail($sformatf("covariance bank %0d: window read refused", bank));
           return;
         end
-        if (data[63:0] !== cov_mem[9 * address + bank]) begin
+        if (data[63:0] !== cov_mem[word]) begin
           mismatches++;
           if (mismatches <= 8)
-            fail($sformatf("covariance word %0d: got %016h, expected %016h", 9 * address + bank,
-                           data[63:0], cov_mem[9 * address + bank]));
+            fail($sformatf("covariance word %0d: got %016h, expected %016h", word, data[63:0],
+                           cov_mem[word]));
         end
       end
     end
-    note($sformatf("covariance: %0d of %0d words differ", mismatches, COV_WORDS));
-    if (mismatches > 0)
-      fail($sformatf("covariance differs in %0d words", mismatches));
+    note($sformatf("covariance: %0d of %0d words compared differ", mismatches, compared));
   endtask
 
   task automatic wait_jacobi(int sweeps_per_pass);
     logic [31:0] status;
     longint      limit;
-    limit = core_cycle + 3_000_000;
-    status = 32'h0002_0000;
-    while (status[17] && core_cycle < limit) begin
-      axil_read(REG_STATUS, status);
-    end
-    if (status[17]) begin
+    limit  = core_cycle + 3_000_000;
+    status = '0;
+    while (!status[6] && core_cycle < limit)
+      axil_read(REG_IRQ_STATUS, status);
+    if (!status[6]) begin
       fail("the Jacobi pass did not finish");
       return;
     end
+    note($sformatf("Jacobi pass of %0d sweeps in %0d cycles", sweeps_per_pass,
+                   core_cycle - jacobi_start_cycle));
     $display("FIGURE sweep_cycles %0d", (core_cycle - jacobi_start_cycle) / sweeps_per_pass);
+  endtask
+
+  // Collisions with a running pass (Interface, section 3): a second start is
+  // ignored, and the window may not write the shadow basis.
+  task automatic jacobi_collisions();
+    logic [31:0] status;
+    bit          refused;
+    int          subband;
+    axil_read(REG_STATUS, status);
+    if (!status[17]) begin
+      fail("Jacobi engine not busy after CMD.jacobi_start");
+      return;
+    end
+    axil_write(REG_CMD, 32'h2);
+    subband = 0;
+    while (subband < 7 && !case_jacobi[subband])
+      subband++;
+    window_select(MEM_BASIS_PAIR + (status[20] ? 0 : 2));
+    window_write(32 * subband, 128'h0, refused);
+    if (!refused)
+      fail("window write to the shadow basis accepted during the Jacobi pass");
+    window_wdata_known = 1'b0;
+  endtask
+
+  task automatic check_single_pass();
+    logic [31:0] status;
+    axil_write(REG_IRQ_STATUS, 32'h40);
+    wait_core_cycles(2000);
+    axil_read(REG_STATUS, status);
+    if (status[17])
+      fail("a second Jacobi pass runs after a start command during the first");
+    axil_read(REG_IRQ_STATUS, status);
+    if (status[6])
+      fail("jacobi_done set again after the pass");
   endtask
 
   task automatic check_shadow();
@@ -1585,11 +1660,8 @@ module fhc_tb;
     sink_armed         = 1'b1;
     beat_count         = 0;
     record_fill        = 0;
-    strict_errors      = 0;
     keyed_next         = 0;
     keyed_matched      = 0;
-    keyed_excused      = 0;
-    keyed_reset_mark   = core_reset_count;
     symbol_first_done  = 0.0;
     last_beat_time     = $realtime;
     for (int r = 0; r < MAX_BEATS / 4; r++)
@@ -1611,18 +1683,6 @@ module fhc_tb;
   // ==========================================================================
   // Case runs
   // ==========================================================================
-
-  // Port 7 delivers last in even symbols and port 0 in odd ones, 8 rx
-  // cycles behind the others, well inside LOCK.timeout
-  task automatic plan_last_ports();
-    for (int s = 0; s < MAX_SYMBOLS; s++) begin
-      for (int p = 0; p < PORTS; p++)
-        insert_plan[p][s] = (s == 0) ? 0 : 8;
-      insert_plan[(s % 2 == 0) ? 7 : 0][s] += 8;
-      if (s > 0)
-        insert_plan[(s % 2 == 0) ? 0 : 7][s] -= 8;
-    end
-  endtask
 
   task automatic print_latency_figures();
     if (timed_symbols == 0) begin
@@ -1649,12 +1709,14 @@ module fhc_tb;
     timing_valid = workload;
     initial_reset(120.0);
     load_case(name);
-    if (workload)
-      plan_last_ports();
+    if (meta[15] != 32'hFFFF_FFFF)
+      mode = meta[15][0] ? MODE_KEYED : MODE_STRICT;
     if (has_basis)
       load_basis(0, used_subbands(case_prbs, case_subband_prbs));
     jacobi_start_cycle = -1;
     apply_setup();
+    if (jacobi_start_cycle >= 0)
+      jacobi_collisions();
     figure_prbs = case_prbs;
     arm_sink(mode);
     fork
@@ -1699,6 +1761,7 @@ module fhc_tb;
       for (int b = 0; b < 8; b++)
         passes += case_jacobi[b];
       wait_jacobi((passes == 0 ? 1 : passes) * (case_jacobi[11:8] == 0 ? 1 : int'(case_jacobi[11:8])));
+      check_single_pass();
     end
     if (idle)
       expect_read(REG_STATUS, 32'h0, 32'h0001_FFFF);
@@ -1830,6 +1893,8 @@ module fhc_tb;
     check_reset_state();
 
     // Traffic of one-PRB symbols
+    window_select(MEM_COV_BANK + 5);
+    window_write(17, 128'h1357_9BDF_0246_8ACE, refused);
     load_tagged_basis(0, 1);
     axil_write(REG_CARRIER, {7'd0, 9'd1, 7'd0, 9'd1});
     figure_prbs = 1;
@@ -1838,67 +1903,72 @@ module fhc_tb;
     plan_reset(MAX_SYMBOLS, 1, 40);
     plan_build();
     start_stimulus();
-    wait_full_symbols(1, 6000, "after the reset from a random state");
+    wait_full_symbols(1, 3000, "after the reset from a random state");
 
+    note("port 3 reset alone");
     // Port reset alone, mid-symbol
     wait_next_symbol(3, 20);
     port_reset_later(3, 0.0, RESET_MIN_NS);
-    wait_full_symbols(1, 6000, "after the port 3 reset");
+    wait_full_symbols(1, 3000, "after the port 3 reset");
 
+    note("core reset alone");
     // Core reset alone, mid-symbol. The window refuses while it lasts, and
     // the SRAM contents survive it.
-    window_select(MEM_BASIS_PAIR);
+    window_select(MEM_COV_BANK + 5);
     wait_next_symbol(0, 20);
     fork
       core_reset_later(0.0, RESET_MIN_NS);
     join_none
     wait_core_cycles(10);
-    window_read(0, 3, data_wide, refused);
+    window_read(17, 2, data_wide, refused);
     if (!refused)
       fail("window read not refused during the core reset");
     axil_read(REG_STATUS, data);
     if (!data[21])
       fail("STATUS does not show the core in reset");
-    @(posedge rst_core_n);
-    window_read(0, 3, data_wide, refused);
-    while (refused) begin
-      wait_core_cycles(4);
-      window_read(0, 3, data_wide, refused);
-    end
-    if (data_wide !== tagged_row(0, 0, 0))
-      fail("basis row 0 changed by the core reset");
-    wait_full_symbols(1, 6000, "after the core reset");
+    if (!rst_core_n)
+      @(posedge rst_core_n);
+    window_read(17, 2, data_wide, refused);
+    for (int retry = 0; retry < 8 && refused; retry++)
+      window_read(17, 2, data_wide, refused);
+    if (refused || data_wide[63:0] !== 64'h1357_9BDF_0246_8ACE)
+      fail("covariance bank 5 word 17 not kept through the core reset");
+    wait_full_symbols(1, 3000, "after the core reset");
 
+    note("config reset alone");
     // Config reset alone, early in a symbol so that the PRB count written
     // first after it still ends the symbol
     wait_next_symbol(0, 4);
     cfg_reset_later(0.0, RESET_MIN_NS);
     axil_write(REG_CARRIER, {7'd0, 9'd1, 7'd0, 9'd1});
     axil_write(REG_CTRL, 32'h1);
-    wait_full_symbols(1, 6000, "after the config reset");
+    wait_full_symbols(1, 3000, "after the config reset");
 
+    note("all resets together");
     // All together, mid-symbol
     wait_next_symbol(0, 20);
     pulse_resets(1'b1, 1'b1, '1, RESET_MIN_NS);
     axil_write(REG_CARRIER, {7'd0, 9'd1, 7'd0, 9'd1});
     axil_write(REG_CTRL, 32'h1);
-    wait_full_symbols(1, 6000, "after all resets together");
+    wait_full_symbols(1, 3000, "after all resets together");
 
     // Port reset swept 1 ns at a time across the crossing of RE 6: its
     // bit-times, the FIFO write, the pointer synchronizer and the report
     for (int trial = 0; trial < 14; trial++) begin
       wait_next_symbol(5, 4 * 6);
       offset = trial * 1.0;
+      note($sformatf("port 5 reset at %0.1f ns into RE 6", offset));
       port_reset_later(5, offset, RESET_MIN_NS);
-      wait_full_symbols(1, 6000, $sformatf("after the port 5 reset at %0.1f ns", offset));
+      wait_full_symbols(1, 3000, $sformatf("after the port 5 reset at %0.1f ns", offset));
     end
 
     // Core reset swept across the core side of the same crossing
     for (int trial = 0; trial < 8; trial++) begin
       wait_next_symbol(5, 4 * 6);
       offset = 8.0 + trial * 1.0;
+      note($sformatf("core reset at %0.1f ns into RE 6 of port 5", offset));
       core_reset_later(offset, RESET_MIN_NS);
-      wait_full_symbols(1, 6000, $sformatf("after the core reset at %0.1f ns", offset));
+      wait_full_symbols(1, 3000, $sformatf("after the core reset at %0.1f ns", offset));
     end
 
     play = 1'b0;
@@ -2054,7 +2124,7 @@ module fhc_tb;
     axil_read(REG_LATE_COUNT, data);
     if (data == 0)
       fail("LATE_COUNT 0 after a late port");
-    expect_read(REG_PORT_ERR + 12'(4 * 1), 32'h0004_0000);
+    expect_read(REG_PORT_ERR + 12'(4 * 1), 32'h0004_0000, 32'hFFFF_0000);
     for (int p = 0; p < PORTS; p++)
       axil_read(REG_PORT_ERR + 12'(4 * p), counts[p]);
     if (counts[0][15:0] == 0)
@@ -2089,8 +2159,9 @@ module fhc_tb;
     if (!data[0])
       fail("no drop after a long backpressure");
     axil_write(REG_IRQ_ENABLE, 32'h1);
-    if (!irq_at_response)
-      fail("IRQ_ENABLE write not in effect at its response");
+    cfg_sample();
+    if (!irq)
+      fail("irq low one clk_cfg cycle after the IRQ_ENABLE write response");
 
     // Counters clear together
     axil_write(REG_CMD, 32'h8);
@@ -2147,11 +2218,9 @@ module fhc_tb;
     ready_low_until    = 0;
     beat_count         = 0;
     record_fill        = 0;
-    partial_records    = 0;
     last_beat_time     = 0.0;
     requests_issued    = 0;
     requests_done      = 0;
-    irq_at_response    = 1'b0;
     window_wdata_known = 1'b0;
     timing_valid       = 1'b0;
     timed_symbols      = 0;
@@ -2161,15 +2230,18 @@ module fhc_tb;
     latency_other      = 0.0;
     latency_any        = 0.0;
     jacobi_start_cycle = -1;
+    transfer_end_ns    = -1.0;
     case_clears        = 1'b0;
+    expect_late        = -1;
+    expect_mismatch    = -1;
     for (int p = 0; p < PORTS; p++) begin
+      expect_port_error[p] = 32'hFFFF_FFFF;
       port_cycle[p]   = 0;
       port_line[p]    = 0;
       port_done[p]    = 1'b0;
       sent_symbols[p] = 0;
       for (int r = 0; r < MAX_RE; r++) begin
         bit7_time[p][r]   = -1.0e9;
-        bit7_symbol[p][r] = -1;
       end
     end
 

@@ -1,0 +1,58 @@
+# ============================================================================
+# Makefile
+# Build, check and sign-off targets of the compressor
+# ============================================================================
+
+SHELL        := /bin/bash
+PYTHON       ?= python3
+SIGNOFF_JOBS ?= 8
+
+include flow/flow.mk
+
+# ============================================================================
+# Model and cases
+# ============================================================================
+
+.PHONY: model-test cases
+model-test:
+	$(PYTHON) -m pytest -q model/test_model.py
+
+# The cases are committed; this regenerates them from the model
+cases:
+	$(PYTHON) model/make_cases.py
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+CI_OUT := build/ci
+
+.PHONY: ci ci-function ci-flow ci-early
+ci: model-test ci-function ci-flow ci-early
+	@echo "CI complete"
+
+ci-function:
+	signoff run signoff/fhc_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(CI_OUT)/fhc_top
+	signoff run signoff/fhc_port.toml -j $(SIGNOFF_JOBS) --only lock,design --out $(CI_OUT)/fhc_port
+
+# The floorplan check must pass on the placed partition and fail on a copy
+# with a lane pin moved to the wrong edge
+ci-flow: port-place
+	$(MAKE) port-report
+	openroad -python scripts/check_floorplan.py fhc_port $(FLOW_RESULTS)/fhc_port/base/3_place.odb
+	mkdir -p $(CI_OUT)
+	openroad -python tests/cases/floorplan_probe/move_pin.py $(FLOW_RESULTS)/fhc_port/base/3_place.odb $(CI_OUT)/bad_pin.odb
+	! openroad -python scripts/check_floorplan.py fhc_port $(CI_OUT)/bad_pin.odb
+
+ci-early: port-place top-synth
+	signoff run signoff/fhc_port.toml -j $(SIGNOFF_JOBS) --early $(FLOW_RESULTS)/fhc_port/base/3_place.odb --out $(CI_OUT)/fhc_port.early
+	signoff run signoff/fhc_top.toml -j $(SIGNOFF_JOBS) --early $(FLOW_RESULTS)/fhc_top/base/1_synth.v --out $(CI_OUT)/fhc_top.early
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+.PHONY: signoff
+signoff: port-final top-final
+	signoff run signoff/fhc_port.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/fhc_top.toml -j $(SIGNOFF_JOBS)

@@ -1,0 +1,84 @@
+# ============================================================================
+# config.mk
+# ORFS settings of the compressor top
+# ============================================================================
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export PLATFORM         = asap7
+export DESIGN_NAME      = fhc_top
+export DESIGN_NICKNAME  = fhc_top
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+KIT_DIR       = $(FLOW_HOME)/platforms/asap7
+PARTITION_DIR = $(WORK_HOME)/results/asap7/fhc_port/base
+SRAM_NAMES    = fakeram_256x64 fakeram_256x128 fakeregfile_128x64
+
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAM_NAMES),$(KIT_DIR)/lef/$(sram).lef) \
+                         $(wildcard $(PARTITION_DIR)/fhc_port.lef)
+SRAM_LIBS              = $(foreach sram,$(SRAM_NAMES),$(KIT_DIR)/lib/NLDM/$(sram).lib)
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(wildcard $(PARTITION_DIR)/fhc_port_slow.lib)
+export ADDITIONAL_GDS  = $(wildcard $(PARTITION_DIR)/6_final.gds)
+export GDS_ALLOW_EMPTY = fake.*
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+export SYNTH_HDL_FRONTEND   = slang
+export SYNTH_HIERARCHICAL   = 0
+export SYNTH_BLACKBOXES     = fhc_port
+export SYNTH_SCRIPT         = $(FLOW_DIR)/synth.tcl
+export SYNTH_MEMORY_MAX_BITS = 4096
+export ABC_AREA             = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ADDER_MAP_FILE       =
+export CORNER               = WC
+export ASAP7_USE_VT         = LVT RVT SLVT
+
+export SDC_FILE             = $(PROJECT_DIR)/constraints/fhc_top/func.sdc
+
+# ============================================================================
+# Corners
+# ============================================================================
+
+# The SRAMs have one typical view, used at both corners with its own derate
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(wildcard $(PARTITION_DIR)/fhc_port_slow.lib)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(wildcard $(PARTITION_DIR)/fhc_port_fast.lib)
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+export DIE_AREA          = 0 0 777.6 256.5
+export CORE_AREA         = 2.16 2.16 775.44 254.34
+export FOOTPRINT_TCL     = $(FLOW_DIR)/fhc_top/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/fhc_top/macro_place.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export PDN_TCL           = $(FLOW_DIR)/fhc_top/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY     = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS       = 4
+
+# ============================================================================
+# Clock tree and repair
+# ============================================================================
+
+export HOLD_SLACK_MARGIN      = 20
+export SETUP_SLACK_MARGIN     = 0
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
+export FLOW_SDC               = $(SDC_FILE)

@@ -1,0 +1,106 @@
+# ============================================================================
+# flow.mk
+# Layout flow targets of the partition and the top
+# ============================================================================
+
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_BUILD   := $(CURDIR)/build/flow
+FLOW_RESULTS := $(FLOW_BUILD)/results/asap7
+FLOW_THREADS ?= 4
+PYTHON_EXE   ?= python3
+
+# The platform sets DONT_USE_CELLS after the design's config, so the list is
+# given on the command line. DFFHQx4 and DFFLQx4 have no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+
+# ============================================================================
+# Sources
+# ============================================================================
+
+# File list of a level from its design description, else every RTL file
+flow_files = $(shell test -f $(1) && $(PYTHON_EXE) -c 'import json,sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if f.startswith("rtl/")))' $(1) || ls rtl/*.sv)
+
+PORT_RTL := $(call flow_files,designs/fhc_port.json)
+TOP_RTL  := $(call flow_files,design.json)
+
+# Sources are copied only when their content changes, so that a touched but
+# unchanged file does not start synthesis again
+flow_stage_sources = mkdir -p $(FLOW_BUILD)/src/$(1) && \
+	for file in $(2); do \
+	  cmp -s $$file $(FLOW_BUILD)/src/$(1)/$$(basename $$file) || cp $$file $(FLOW_BUILD)/src/$(1)/; \
+	done
+
+# ============================================================================
+# Stage stamps
+# ============================================================================
+
+# A stage's results are removed when the content of its inputs changes, and
+# ORFS then runs that stage and every later one again. The inputs are the
+# stage's scripts and its own section of the level's config.mk.
+flow_section = awk -v title='\# $(2)' '$$0 == title {on = 1; next} on && ruler && /^\# [A-Z]/ {on = 0} {ruler = /^\# =+$$/} on' flow/$(1)/config.mk
+
+flow_check_stage = mkdir -p $(FLOW_BUILD)/stamps/$(1) && \
+	{ cat $(wildcard $(4)); $(call flow_section,$(1),$(3)); } | sha256sum > $(FLOW_BUILD)/stamps/$(1)/$(2).new && \
+	if ! cmp -s $(FLOW_BUILD)/stamps/$(1)/$(2).new $(FLOW_BUILD)/stamps/$(1)/$(2); then \
+	  rm -f $(addprefix $(FLOW_RESULTS)/$(1)/base/,$(5)); \
+	  mv $(FLOW_BUILD)/stamps/$(1)/$(2).new $(FLOW_BUILD)/stamps/$(1)/$(2); \
+	fi
+
+# flow_stages LEVEL: every stage of a level, earliest first
+flow_stages = \
+	$(call flow_check_stage,$(1),synth,Synthesis,flow/synth.tcl,1_1_* 1_2_*) && \
+	$(call flow_check_stage,$(1),constraints,Corners,constraints/$(1)/func.sdc,1_synth.*) && \
+	$(call flow_check_stage,$(1),floorplan,Floorplan,$(wildcard flow/$(1)/*.tcl) flow/scan_swap.tcl,2_*) && \
+	$(call flow_check_stage,$(1),place,Placement,flow/scan_stitch.tcl,3_3_* 3_4_* 3_5_* 3_place.*) && \
+	$(call flow_check_stage,$(1),cts,Clock tree and repair,flow/cts.tcl,4_*)
+
+# ============================================================================
+# ORFS
+# ============================================================================
+
+flow_orfs = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(FLOW_BUILD) \
+	NUM_CORES=$(FLOW_THREADS) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	VERILOG_FILES="$(addprefix $(FLOW_BUILD)/src/$(1)/,$(notdir $(2)))" \
+	$(3)
+
+.PHONY: port-synth port-place port-cts port-report port-abstract
+port-synth:
+	@$(call flow_stage_sources,fhc_port,$(PORT_RTL))
+	@$(call flow_stages,fhc_port)
+	$(call flow_orfs,fhc_port,$(PORT_RTL),synth)
+
+port-place:
+	@$(call flow_stage_sources,fhc_port,$(PORT_RTL))
+	@$(call flow_stages,fhc_port)
+	$(call flow_orfs,fhc_port,$(PORT_RTL),place)
+
+port-cts:
+	@$(call flow_stage_sources,fhc_port,$(PORT_RTL))
+	@$(call flow_stages,fhc_port)
+	$(call flow_orfs,fhc_port,$(PORT_RTL),cts)
+
+port-report: port-place
+	$(call flow_orfs,fhc_port,$(PORT_RTL),run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl)
+
+# Timing views are written one corner per session, since with both corners
+# loaded the fast view takes the slow clock-to-output
+port-abstract: port-cts
+	$(call flow_orfs,fhc_port,$(PORT_RTL),run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl CORNERS=fast)
+	$(call flow_orfs,fhc_port,$(PORT_RTL),run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl CORNERS=slow)
+
+.PHONY: top-synth top-place top-report
+top-synth:
+	@$(call flow_stage_sources,fhc_top,$(TOP_RTL))
+	@$(call flow_stages,fhc_top)
+	$(call flow_orfs,fhc_top,$(TOP_RTL),synth)
+
+top-place: port-abstract
+	@$(call flow_stage_sources,fhc_top,$(TOP_RTL))
+	@$(call flow_stages,fhc_top)
+	$(call flow_orfs,fhc_top,$(TOP_RTL),place)
+
+top-report: top-place
+	$(call flow_orfs,fhc_top,$(TOP_RTL),run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl)
