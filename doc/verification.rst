@@ -159,8 +159,8 @@ regs           register accesses, then tagged traffic with alignment    reset va
                                                                         errors counted exactly; two swap requests merged and
                                                                         acting once, a third acting once; RW1C bit by bit;
                                                                         irq against IRQ_ENABLE; ``CMD.clear_counts``
-mismatch       case: port 4 sends a symbol start mid-symbol, stray      every beat in order, MISMATCH_COUNT 1, LATE_COUNT 1,
-               frame bits on ports 2 and 5                              PORT_ERR of ports 2 and 5
+cov            case: weak steady signal, k = 8, 15 taps into one        covariance against the model after the dithered       S3
+               subband                                                  updates
 ============== ======================================================== ===================================================== ===========
 
 Item R2 is covered by every run that sends records, since each record is
@@ -168,9 +168,10 @@ checked against the model or against the tag rules. The run ``reset_min``
 starts from the simulator's random initial state
 (``+verilator+rand+reset+2``), so its plusargs carry that option.
 
-The case ``cov`` (dithered average with k = 8, review item S3) runs with
-``+test=cov`` in the same way. It is kept outside the twelve runs because
-``backlog`` already compares the covariance with the model.
+The case ``mismatch`` (port 4 sends a symbol start mid-symbol, stray frame
+bits on ports 2 and 5) runs with ``+test=mismatch`` in the same way. It is
+kept outside the twelve runs of the sign-off configuration, which take the
+case ``cov`` instead, because review item S3 needs it.
 
 5 Figures
 =========

@@ -9,6 +9,8 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
 
-repair_timing_helper
+# Every scan hop is a flop-to-flop wire, so hold repair may need a buffer
+# for each flop, more than the resizer's default allowance
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose

@@ -367,8 +367,12 @@ module top_bfp (
   always_ff @(posedge gclk) begin
     return_buffer <= fetch_record[0];
     return_word <= fetch_word;
-    if (return_valid) begin
-      buffer_data[return_buffer][64 * return_word +: 64] <= rb_rdata;
+    // Write each word through a constant part-select. A variable one comes
+    // out of Yosys as a negative-offset select, which Verilator reads as zero.
+    for (int word = 0; word < 4; word++) begin
+      if (return_valid && return_word == 2'(word)) begin
+        buffer_data[return_buffer][64 * word +: 64] <= rb_rdata;
+      end
     end
   end
 

@@ -123,12 +123,17 @@ module top_cfg (
   );
 
   // The divider stops only while both domains are in reset. The config
-  // reset is released two core cycles after the divider restarts, so every
-  // config register sees at least one clk_cfg edge in reset.
+  // reset is released only on a core edge where clk_cfg falls, after the
+  // divider has run, so every config register sees a clk_cfg edge in reset
+  // and the release never meets a clk_cfg rising edge.
   always_ff @(posedge core_clock) begin
     divider_hold <= !core_reset_sync_n && !cfg_reset_sync_n;
     cfg_reset_delay_n <= cfg_reset_sync_n;
-    cfg_reset_n <= cfg_reset_delay_n;
+    if (!cfg_reset_delay_n) begin
+      cfg_reset_n <= 1'b0;
+    end else if (divider) begin
+      cfg_reset_n <= 1'b1;
+    end
   end
 
   always_ff @(posedge core_clock) begin

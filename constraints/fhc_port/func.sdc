@@ -57,12 +57,24 @@ set_input_delay -clock clk_rx -clock_fall -min 300 -add_delay $rx_lanes
 # 500 ps, and the 470 ps left are the partition's, from pin to register or
 # from register to pin.
 set core_outside [at_mean_arrival clk_core]
-set north_inputs [get_ports {core_rst_n bc_* scan_en scan_in[*]}]
-set north_outputs [get_ports {ps_* tap_* st_* scan_out[*]}]
+set north_inputs [get_ports {core_rst_n bc_*}]
+set north_outputs [get_ports {ps_* tap_* st_*}]
 set_input_delay  {*}$core_outside -max 500 $north_inputs
 set_input_delay  {*}$core_outside -min 0   $north_inputs
 set_output_delay {*}$core_outside -max 500 $north_outputs
 set_output_delay {*}$core_outside -min 0   $north_outputs
+
+# ============================================================================
+# Scan pins (clk_core)
+# ============================================================================
+
+# Scan data moves only in shift mode, but the chains stay timed here. The
+# top feeds these pins from its west edge without a register, so it takes
+# 300 ps and the partition's chain ends get the rest.
+set_input_delay  {*}$core_outside -max 300 [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$core_outside -min 0   [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$core_outside -max 300 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0   [get_ports {scan_out[*]}]
 
 # ============================================================================
 # Crossings

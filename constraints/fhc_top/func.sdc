@@ -96,12 +96,13 @@ set_output_delay {*}$cfg_outside -min 0    $axil_outputs
 # Scan pins (clk_core)
 # ============================================================================
 
-# These reach only scan inputs in operation. A short budget keeps them
-# constrained while the longest wire, to the far partition, fits the cycle.
-set_input_delay  {*}$core_outside -max 100 [get_ports {scan_en scan_in[*]}]
-set_input_delay  {*}$core_outside -min 0   [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$core_outside -max 100 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0   [get_ports {scan_out[*]}]
+# Scan data moves only in shift mode. The pins are timed here with no time
+# outside, since the wire to the far partition takes the 300 ps that the
+# partition leaves for it.
+set_input_delay  {*}$core_outside -max 0 [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$core_outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$core_outside -max 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
 # ============================================================================
 # Resets and crossings

@@ -62,8 +62,8 @@ export SCAN_CHAINS      = 4
 # Clock tree and repair
 # ============================================================================
 
-export HOLD_SLACK_MARGIN  = 20
-export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl

@@ -76,7 +76,7 @@ export SCAN_CHAINS       = 4
 # Clock tree and repair
 # ============================================================================
 
-export HOLD_SLACK_MARGIN      = 20
+export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1

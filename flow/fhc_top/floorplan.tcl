@@ -131,7 +131,7 @@ for {set wx [$core xMin]} {$wx + $window <= [$core xMax]} {incr wx $step} {
       set overlap_x [expr {min($wx + $window, [$box xMax]) - max($wx, [$box xMin])}]
       set overlap_y [expr {min($wy + $window, [$box yMax]) - max($wy, [$box yMin])}]
       if {$overlap_x > 0 && $overlap_y > 0} {
-        set share [expr {double($overlap_x) * $overlap_y / ([$box dx] * [$box dy])}]
+        set share [expr {double($overlap_x) * $overlap_y / ([$box getDX] * [$box getDY])}]
         set power [expr {$power + $share * [dict get $sram_power [[$inst getMaster] getName]]}]
       }
     }
