@@ -5,6 +5,7 @@
 
 SHELL        := /bin/bash
 PYTHON       ?= python3
+PYTEST       ?= /usr/bin/python3 -m pytest
 SIGNOFF_JOBS ?= 8
 
 include flow/flow.mk
@@ -15,7 +16,7 @@ include flow/flow.mk
 
 .PHONY: model-test cases
 model-test:
-	$(PYTHON) -m pytest -q model/test_model.py
+	$(PYTEST) -q model/test_model.py
 
 # The cases are committed; this regenerates them from the model
 cases:
@@ -33,7 +34,7 @@ ci: model-test ci-function ci-flow ci-early
 
 ci-function:
 	signoff run signoff/fhc_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(CI_OUT)/fhc_top
-	signoff run signoff/fhc_port.toml -j $(SIGNOFF_JOBS) --only lock,design --out $(CI_OUT)/fhc_port
+	signoff run signoff/fhc_port.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CI_OUT)/fhc_port
 
 # The floorplan check must pass on the placed partition and fail on a copy
 # with a lane pin moved to the wrong edge
@@ -46,7 +47,7 @@ ci-flow: port-place
 
 ci-early: port-place top-synth
 	signoff run signoff/fhc_port.toml -j $(SIGNOFF_JOBS) --early $(FLOW_RESULTS)/fhc_port/base/3_place.odb --out $(CI_OUT)/fhc_port.early
-	signoff run signoff/fhc_top.toml -j $(SIGNOFF_JOBS) --early $(FLOW_RESULTS)/fhc_top/base/1_synth.v --out $(CI_OUT)/fhc_top.early
+	signoff run signoff/fhc_top.toml -j $(SIGNOFF_JOBS) --early $(FLOW_RESULTS)/fhc_top/base/1_2_yosys.v --out $(CI_OUT)/fhc_top.early
 
 # ============================================================================
 # Sign-off

@@ -21,7 +21,8 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7
 flow_files = $(shell test -f $(1) && $(PYTHON_EXE) -c 'import json,sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if f.startswith("rtl/")))' $(1) || ls rtl/*.sv)
 
 PORT_RTL := $(call flow_files,designs/fhc_port.json)
-TOP_RTL  := $(call flow_files,design.json)
+# The top reads the partition as a hardened macro, from its views only
+TOP_RTL  := $(filter-out rtl/fhc_port.sv rtl/port_%.sv,$(call flow_files,design.json))
 
 # Sources are copied only when their content changes, so that a touched but
 # unchanged file does not start synthesis again
@@ -52,7 +53,7 @@ flow_stages = \
 	$(call flow_check_stage,$(1),constraints,Corners,constraints/$(1)/func.sdc,1_synth.*) && \
 	$(call flow_check_stage,$(1),floorplan,Floorplan,$(wildcard flow/$(1)/*.tcl) flow/scan_swap.tcl,2_*) && \
 	$(call flow_check_stage,$(1),place,Placement,flow/scan_stitch.tcl,3_3_* 3_4_* 3_5_* 3_place.*) && \
-	$(call flow_check_stage,$(1),cts,Clock tree and repair,flow/cts.tcl,4_*)
+	$(call flow_check_stage,$(1),cts,Clock tree and repair,flow/cts_setup.tcl flow/cts.tcl,4_*)
 
 # ============================================================================
 # ORFS
@@ -91,16 +92,27 @@ port-abstract: port-cts
 	$(call flow_orfs,fhc_port,$(PORT_RTL),run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl CORNERS=fast)
 	$(call flow_orfs,fhc_port,$(PORT_RTL),run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl CORNERS=slow)
 
-.PHONY: top-synth top-place top-report
-top-synth:
+# The top reads the partition through its views, which port-abstract writes
+PORT_VIEWS := $(addprefix $(FLOW_RESULTS)/fhc_port/base/,fhc_port.lef fhc_port_slow.lib fhc_port_fast.lib)
+
+.PHONY: top-synth top-place top-report flow-place
+top-synth: $(PORT_VIEWS)
 	@$(call flow_stage_sources,fhc_top,$(TOP_RTL))
 	@$(call flow_stages,fhc_top)
 	$(call flow_orfs,fhc_top,$(TOP_RTL),synth)
 
-top-place: port-abstract
+top-place: $(PORT_VIEWS)
 	@$(call flow_stage_sources,fhc_top,$(TOP_RTL))
 	@$(call flow_stages,fhc_top)
 	$(call flow_orfs,fhc_top,$(TOP_RTL),place)
 
 top-report: top-place
 	$(call flow_orfs,fhc_top,$(TOP_RTL),run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl)
+
+$(PORT_VIEWS):
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) port-abstract
+
+# Both levels to placement, the partition first
+flow-place:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) port-abstract
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-report

@@ -76,16 +76,40 @@ proc scan_flops {registers} {
 }
 
 # Location order: bands of 10 um, alternately west to east and east to west
-proc snake {flops band_height} {
+proc snake {items band_height} {
   set keyed {}
+  foreach item $items {
+    lassign $item object x y
+    set band [expr {int($y / $band_height)}]
+    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $object]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}]
+}
+
+# Flops behind one clock gate (one clock net) stay together, since a scan
+# hop between gated branches carries their skew and needs hold buffers.
+# The groups follow each other in location order of their centres.
+proc chain_order {flops band_height} {
+  set groups [dict create]
   foreach flop $flops {
-    lassign [$flop getLocation] x y
-    set band [expr {$y / $band_height}]
-    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $flop]
+    dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set centres {}
+  dict for {net members} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach flop $members {
+      lassign [$flop getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $members]
+    lappend centres [list $net [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
   }
   set ordered {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $item 2]
+  foreach net [snake $centres $band_height] {
+    set located [lmap flop [dict get $groups $net] {concat $flop [$flop getLocation]}]
+    lappend ordered {*}[snake $located $band_height]
   }
   return $ordered
 }
@@ -98,7 +122,7 @@ foreach clock [all_clocks] {
   set name [get_name $clock]
   set falling [scan_flops [all_registers -cells -fall_clock $clock]]
   set rising [scan_flops [all_registers -cells -rise_clock $clock]]
-  set sequence [concat [snake $falling $band_height] [snake $rising $band_height]]
+  set sequence [concat [chain_order $falling $band_height] [chain_order $rising $band_height]]
   if {[llength $sequence]} {
     dict set domains $name $sequence
     incr total [llength $sequence]

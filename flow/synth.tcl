@@ -19,15 +19,6 @@ chformal -remove
 delete t:\$print
 opt -purge
 
-# Hardened blocks are placed with their default parameters, which the
-# netlist must not repeat, since the timer reads no parameters
-foreach module [env_var_or_empty SYNTH_BLACKBOXES] {
-  set dump [tee -q -s result.string dump t:$module]
-  foreach {match name} [regexp -all -inline {parameter \\(\S+)} $dump] {
-    setparam -unset $name t:$module
-  }
-}
-
 # ============================================================================
 # Clock gates
 # ============================================================================

@@ -19,9 +19,9 @@ PARTITION_DIR = $(WORK_HOME)/results/asap7/fhc_port/base
 SRAM_NAMES    = fakeram_256x64 fakeram_256x128 fakeregfile_128x64
 
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAM_NAMES),$(KIT_DIR)/lef/$(sram).lef) \
-                         $(wildcard $(PARTITION_DIR)/fhc_port.lef)
+                         $(PARTITION_DIR)/fhc_port.lef
 SRAM_LIBS              = $(foreach sram,$(SRAM_NAMES),$(KIT_DIR)/lib/NLDM/$(sram).lib)
-export ADDITIONAL_LIBS = $(SRAM_LIBS) $(wildcard $(PARTITION_DIR)/fhc_port_slow.lib)
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(PARTITION_DIR)/fhc_port_slow.lib
 export ADDITIONAL_GDS  = $(wildcard $(PARTITION_DIR)/6_final.gds)
 export GDS_ALLOW_EMPTY = fake.*
 
@@ -31,7 +31,6 @@ export GDS_ALLOW_EMPTY = fake.*
 
 export SYNTH_HDL_FRONTEND   = slang
 export SYNTH_HIERARCHICAL   = 0
-export SYNTH_BLACKBOXES     = fhc_port
 export SYNTH_SCRIPT         = $(FLOW_DIR)/synth.tcl
 export SYNTH_MEMORY_MAX_BITS = 4096
 export ABC_AREA             = 0
@@ -48,8 +47,8 @@ export SDC_FILE             = $(PROJECT_DIR)/constraints/fhc_top/func.sdc
 
 # The SRAMs have one typical view, used at both corners with its own derate
 export CORNERS         = slow fast
-export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(wildcard $(PARTITION_DIR)/fhc_port_slow.lib)
-export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(wildcard $(PARTITION_DIR)/fhc_port_fast.lib)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PARTITION_DIR)/fhc_port_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PARTITION_DIR)/fhc_port_fast.lib
 
 # ============================================================================
 # Floorplan
@@ -80,5 +79,6 @@ export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_setup.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
 export FLOW_SDC               = $(SDC_FILE)
