@@ -28,9 +28,15 @@ cases:
 
 CI_OUT := build/ci
 
-.PHONY: ci ci-function ci-flow ci-early
-ci: model-test ci-function ci-flow ci-early
+.PHONY: ci ci-function ci-layout ci-flow ci-early
+# The function checks and the layout run side by side
+ci: model-test
+	$(MAKE) -j 2 ci-function ci-layout
 	@echo "CI complete"
+
+ci-layout:
+	$(MAKE) ci-flow
+	$(MAKE) ci-early
 
 ci-function:
 	signoff run signoff/fhc_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(CI_OUT)/fhc_top

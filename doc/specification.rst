@@ -641,8 +641,9 @@ rst_core_n  100 ns  Clears the core domain: lockstep (every port ABSENT), sums,
                     SRAMs are kept. AXI4-Lite accesses to SRAMs are refused
                     while it lasts.
 rst_cfg_n   100 ns  Clears the config registers to their reset values and the
-                    AXI4-Lite interface. The AXI4-Lite ready outputs fall with
-                    the reset pin, so the port accepts nothing while it lasts.
+                    AXI4-Lite interface. The AXI4-Lite ready outputs are low
+                    from the second clk_cfg edge after the reset pin falls,
+                    so the port accepts nothing while it lasts.
                     The core domain keeps running with the register values now
                     at reset (``CTRL.enable`` = 0).
 feN_rst_n   100 ns  Clears port N's receiver and FIFO as a unit, both pointers.

@@ -122,12 +122,16 @@ module top_cfg (
     .rst_out_n (cfg_reset_sync_n)
   );
 
-  // The divider stops only while both domains are in reset. The config
-  // reset is released only on a core edge where clk_cfg falls, after the
-  // divider has run, so every config register sees a clk_cfg edge in reset
-  // and the release never meets a clk_cfg rising edge.
+  // The divider stops only while both domains are in reset, and only four
+  // core cycles after both were asserted, so that the config side has taken
+  // its reset on a clk_cfg edge before the clock stops. The config reset is
+  // released only on a core edge where clk_cfg falls, after the divider has
+  // run, so the release never meets a clk_cfg rising edge.
+  logic [2:0] hold_delay;
+
   always_ff @(posedge core_clock) begin
-    divider_hold <= !core_reset_sync_n && !cfg_reset_sync_n;
+    hold_delay <= {hold_delay[1:0], !core_reset_sync_n && !cfg_reset_sync_n};
+    divider_hold <= hold_delay[2] && !core_reset_sync_n && !cfg_reset_sync_n;
     cfg_reset_delay_n <= cfg_reset_sync_n;
     if (!cfg_reset_delay_n) begin
       cfg_reset_n <= 1'b0;
@@ -192,22 +196,14 @@ module top_cfg (
   logic [31:0] write_mask;
   logic [31:0] masked_data;
 
-  // The synchronizer's output falls with the reset pin, so no address or
-  // data is accepted from the first moment of a config reset. The ready
-  // flag rises only on a core edge where clk_cfg falls, so that it never
-  // changes on the clk_cfg edge that samples it.
-  logic cfg_ready;
+  // The ready outputs follow the config reset one clk_cfg edge later, so
+  // they are launched by clk_cfg and keep the whole AXI4-Lite budget. They
+  // are low from the second clk_cfg edge of a config reset on.
   logic cfg_running;
 
-  always_ff @(posedge core_clock) begin
-    if (!cfg_reset_n) begin
-      cfg_ready <= 1'b0;
-    end else if (divider) begin
-      cfg_ready <= 1'b1;
-    end
+  always_ff @(posedge cfg_clock) begin
+    cfg_running <= cfg_reset_n;
   end
-
-  assign cfg_running = cfg_reset_sync_n && cfg_ready;
 
   assign s_axil_awready = cfg_running && !write_address_held && !s_axil_bvalid && !memory_wait;
   assign s_axil_wready = cfg_running && !write_data_held && !s_axil_bvalid && !memory_wait;

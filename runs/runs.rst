@@ -1,0 +1,47 @@
+.. ============================================================================
+.. runs.rst
+.. Table of flow and sign-off runs
+.. ============================================================================
+
+=============
+Runs
+=============
+
+1 Layout runs
+=============
+
+Each row is one run of the layout flow, at the slow corner (SS, 0.63 V,
+100 C) with 5% derates and the specified uncertainties. Slack at placement
+uses ideal clocks; after the clock tree it uses the built tree. Overflow
+and DRC are given once the run reaches global and detailed routing.
+
+======== =========== ================ ========== ========== ========= ======== ====== ===========
+Level    Commit      Stage reached    WNS (ps)   TNS (ps)   Hold (ps) Overflow DRC    Area (um2)
+======== =========== ================ ========== ========== ========= ======== ====== ===========
+fhc_port 1bf1a79     detailed place   +35.3      0          -1.4      -        -      4,670 synth
+fhc_port 0e2dd3e     clock tree       +1.3       0          met       -        -      5,245
+fhc_top  0e2dd3e     synthesis        -          -          -         -        -      25,312 synth
+======== =========== ================ ========== ========== ========= ======== ====== ===========
+
+The first clock-tree run of the partition stopped in hold repair
+(``RSZ-0060 Max buffer count reached`` after 7,508 hold buffers), on scan
+shift paths between the core and rx clocks that the functional mode timed
+as synchronous. The clock crossings are now bounded by
+``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold`` in
+both directions, and the second run repaired 590 hold endpoints and ended
+at +1.3 ps.
+
+2 Sign-off runs
+===============
+
+The rows below are runs of ``signoff run`` with ``--only`` or ``--early``.
+
+================= =========== ============================= =====================================================
+Level             Commit      Checks                        Result
+================= =========== ============================= =====================================================
+fhc_top           1bf1a79     bench                         8 of 12 runs pass (record bench_first_rtl.rst)
+fhc_top           26daa53     bench, mutants                bench passes; netlist read fails (mutant_netlist_read.rst)
+fhc_top           0e2dd3e     bench, mutants                bench passes; mutants 22 of 30, 73% against 85%
+fhc_port          0e2dd3e     lock, design, bench           pass (through the top's bench, every copy)
+fhc_port          500f87b     early on the placed database  pass: lock, placement, constrained, exceptions, sdc
+================= =========== ============================= =====================================================
