@@ -51,7 +51,7 @@ ci-flow: port-place
 	openroad -python tests/cases/floorplan_probe/move_pin.py $(FLOW_RESULTS)/fhc_port/base/3_place.odb $(CI_OUT)/bad_pin.odb
 	! openroad -python scripts/check_floorplan.py fhc_port $(CI_OUT)/bad_pin.odb
 
-ci-early: port-place top-synth
+ci-early: port-abstract top-synth
 	signoff run signoff/fhc_port.toml -j $(SIGNOFF_JOBS) --early $(FLOW_RESULTS)/fhc_port/base/3_place.odb --out $(CI_OUT)/fhc_port.early
 	signoff run signoff/fhc_top.toml -j $(SIGNOFF_JOBS) --early $(FLOW_RESULTS)/fhc_top/base/1_2_yosys.v --out $(CI_OUT)/fhc_top.early
 

@@ -57,7 +57,6 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PARTITION_DIR)/fhc_
 export DIE_AREA          = 0 0 777.6 256.5
 export CORE_AREA         = 2.16 2.16 775.44 254.34
 export FOOTPRINT_TCL     = $(FLOW_DIR)/fhc_top/floorplan.tcl
-export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/fhc_top/macro_place.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export PDN_TCL           = $(FLOW_DIR)/fhc_top/pdn.tcl
 export MIN_ROUTING_LAYER = M2
