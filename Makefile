@@ -34,9 +34,11 @@ ci: model-test
 	$(MAKE) -j 2 ci-function ci-layout
 	@echo "CI complete"
 
+# The flow's own make needs a serial run: its SDC copies have no rules of
+# their own and are made as a side effect of the stage before
 ci-layout:
-	$(MAKE) ci-flow
-	$(MAKE) ci-early
+	$(MAKE) -j1 ci-flow
+	$(MAKE) -j1 ci-early
 
 ci-function:
 	signoff run signoff/fhc_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(CI_OUT)/fhc_top
