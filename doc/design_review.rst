@@ -13,7 +13,8 @@ Uplink Eigen-Domain Fronthaul Compressor: Design Review
 The plan was reviewed against the requirements by working concrete cases
 through it. Each fault below was shown by a failing case. The table gives
 the case, its severity, the fix now in the specification, and the testbench
-run (``+test=NAME``) or flow run that covers it. Items R1 to R10 come from
+run (``+test=NAME``) or flow run that covers it. Where that run does not
+exist yet, the table says so. Items R1 to R10 come from
 the first review of the plan, and items S1 to S6 from a second one.
 
 .. list-table::
@@ -64,12 +65,12 @@ the first review of the plan, and items S1 to S6 from a second one.
      - high
      - Nine 2.5 mW SRAMs side by side draw 7.5 mW per bump cell: about 5% drop against the top's 2.0%.
      - SRAMs spaced so that no 50 x 50 um bump cell carries more than 6 mW; feed points along the M9 straps under each bump pad.
-     - top-level IR drop with the bump feed points as sources (2.0%), partition IR drop (1.0%)
+     - top-level IR drop with the bump feed points as sources (2.0%), partition IR drop (1.0%); not run yet
    * - R9
      - medium
      - A root clock gate's enable register on the trunk is 300 ps early: skew over 80 ps.
      - Enable register on an ungated branch balanced to the leaves (Specification 5.2).
-     - partition skew report, gating checks at both corners
+     - partition skew report, gating checks at both corners; not run yet
    * - R10
      - medium
      - After a stall a tap every 32 REs comes every 256 cycles, less than the 268-cycle update.
@@ -104,7 +105,7 @@ the first review of the plan, and items S1 to S6 from a second one.
      - medium
      - The Jacobi copy and a covariance update collide in the single-port covariance banks.
      - A copy starts only when no update runs, and a tap during the copy is skipped and counted (3.4).
-     - ``backlog``: taps during the copy skipped and counted
+     - no run yet: no case runs the Jacobi copy during traffic
 
 2 Consistent items
 ==================

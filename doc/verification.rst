@@ -35,8 +35,13 @@ fe4_clk        2.504 ns          760 ps       testbench
 fe5_clk        2.499 ns          2,210 ps     testbench
 fe6_clk        2.502 ns          1,490 ps     testbench
 fe7_clk        2.497 ns          540 ps       testbench
-scan_clk       held low          none         scan_mode and scan_en held 0
+scan_clk       10 ns or held     0            testbench, scan_mode and
+               low                              scan_en held 0
 ============== ================= ============ =============================
+
+``scan_clk`` toggles in the runs ``reset_port`` and ``late_port``, so that a
+clock root that does not ignore it with ``scan_mode`` = 0 corrupts their
+traffic. The other runs hold it low to save simulation time.
 
 A port sends one line of its stimulus per cycle of its own clock. Idle
 lines absorb the drift between its clock and the nominal 2.5 ns, so every
@@ -65,6 +70,14 @@ beats, counters and memory contents. The bench loads the basis through the
 memory window into pair 0 (only the rows of the subbands that the carrier
 uses), performs the register writes, then plays the ports and the events
 from rx cycle 0.
+
+A case that runs the Jacobi engine also gives the working-matrix and
+eigenvector banks after the pass (memories 9 to 16). The bench reads the
+words that hold the diagonal of the working matrix, which are the
+eigenvalues, and where the run asks for it every word of the eigenvector
+banks, and compares them with the model bit for bit. A setup write of
+``CMD.cov_clear`` is followed by polling ``STATUS`` bit 18 until the clear
+has ended.
 
 The beats are compared in order, or record by record when a case says that
 the set of records depends on the pipeline timing. In that mode each record
@@ -129,14 +142,19 @@ Run            Stimulus                                                 Checks  
 workload       case: all ports at the burst rate, two symbols of 16     every beat in order; FIGURE re_cycles, latency_cycles R1, R2,
                PRBs, port 0 last in symbol 0 and port 7 last in         with port 0 and with port 7 as the last port          R3, S1
                symbol 1
-sweep          case: covariance of subband 5 written through the        shadow basis rows against the model; a second         R4, S4
-               window, one sweep                                        ``CMD.jacobi_start`` ignored; a window write to the
-                                                                        shadow basis refused during the pass; FIGURE
-                                                                        sweep_cycles
+sweep          case: covariance of subband 5 written through the        shadow basis rows, eigenvalues and every eigenvector  R4, S4
+               window, one sweep; then, without a reset, case           word against the model; a second
+               ``sweep_sparse``: covariance of subband 6 with zero      ``CMD.jacobi_start`` ignored; window accesses to the
+               rows and columns, seven users on seven antennas and a    shadow basis, a working bank and an eigenvector bank
+               two-antenna block whose new diagonal entry saturates,    refused during the pass; at most 50,000 cycles per
+               one sweep                                                sweep; FIGURE sweep_cycles. Second pass: shadow
+                                                                        basis rows and eigenvalues against the model, with
+                                                                        rotations skipped and a rank order unlike the index
+                                                                        order
 idle           case: every port idle, clocks running, CTRL.enable set   no beat, no port present, counters zero; FIGURE
                                                                         idle_start_ns and idle_end_ns bound the power window
-reset_port     case: port 3 reset while idle and again mid-burst        every beat in order, port absent until its next       R5, S5
-                                                                        symbol start but one
+reset_port     case: port 3 reset while idle and again mid-burst;       every beat in order, port absent until its next       R5, S5
+               scan_clk running                                         symbol start but one
 reset_core     case: core reset mid-burst                               records by key, records missing only around the       R5
                                                                         reset, symbol count restarts
 reset_cfg      tagged traffic, config reset of 150 cycles early in a    nothing accepted during the reset; the first access   R5
@@ -152,13 +170,19 @@ backpressure   case: tready low for 40, 100 and 300 cycles              records 
 backlog        case: port 7 pauses, the lockstep stalls and drains at   every beat in order, TAP_SKIP_COUNT 1, LATE_COUNT 1,  R10
                8 cycles per RE, one tap skipped                         covariance against the model
 late_port      case: port 6 starts later than LOCK.timeout, port 2      every beat in order, LATE_COUNT 1, symbol strobe      S2
-               within it; a symbol strobe                               renumbering
+               within it; a symbol strobe; scan_clk running             renumbering
 regs           register accesses, then tagged traffic with alignment    reset values, field widths, byte strobes, unmapped    R7
-               errors, a stray symbol start, a late port, 300 cycles    and read-only addresses, window round trip, refusal
-               of backpressure, an overflow and basis swaps             of the active basis; four single-cycle alignment
-                                                                        errors counted exactly; two swap requests merged and
-                                                                        acting once, a third acting once; RW1C bit by bit;
-                                                                        irq against IRQ_ENABLE; ``CMD.clear_counts``
+               errors, a stray symbol start, a late port, 300 cycles    and read-only addresses; window round trip on a
+               of backpressure, an overflow and basis swaps; then       covariance bank, every working and eigenvector bank
+               four symbols of 2 PRBs with a tap each, in which port 2  and the RB buffer; refusal of the active basis and
+               pauses 360 rx cycles under a 4,095-cycle time-out        of the RB buffer during traffic; four single-cycle
+               while the other ports send one vector every 40 rx        alignment errors counted exactly; two swap requests
+               cycles from RE 14 on, and ``CMD.cov_clear`` while the    merged and acting once, a third acting once; RW1C bit
+               tap of symbol 2 is processed                             by bit; irq against IRQ_ENABLE;
+                                                                        ``CMD.clear_counts``; exactly one overflow in
+                                                                        ``PORT_ERR`` of every port but port 2; covariance
+                                                                        busy after the clear command and zero after the
+                                                                        clear
 cov            case: weak steady signal, k = 8, 15 taps into one        covariance against the model after the dithered       S3
                subband                                                  updates
 ============== ======================================================== ===================================================== ===========
@@ -201,8 +225,16 @@ idle_end_ns        idle     end of the idle period
 The following are not checked by the testbench: a write of 1 to an
 IRQ_STATUS bit in the cycle its event occurs, ``CMD.clear_counts`` in the
 cycle a counter counts, a tap during a Jacobi copy (review item S6), a copy
-requested while an update runs, ``CMD.cov_clear`` during an update, the
-eigenvalues and full eigenvector matrix of the sweep (only the shadow basis
-is compared), scan shift, and the timing of ``irq`` within one clk_cfg
-cycle of the write that enables it. Review items R8 and R9 are covered by
-the physical sign-off, not by simulation.
+requested while an update runs, the off-diagonal words of the working
+matrix after a pass, the eigenvectors of the second pass of ``sweep``, the
+cycle count of a pass beyond the 50,000-cycle limit per sweep, scan shift,
+and the timing of ``irq`` within one clk_cfg cycle of the write that
+enables it. Review items R8 and R9 are covered by the physical sign-off,
+not by simulation.
+
+The saturating block of the case ``sweep_sparse`` (antennas 0 and 12, with
+a_12,12 = -30,000) is not positive semi-definite, so it lies outside the
+legal covariance of Specification, section 3.3. It is the only input that
+reaches the 16-bit saturation of a new diagonal entry (section 3.5.3, step
+6) with the trace below 16,384, and it is kept apart from the other
+antennas, whose matrix is legal.

@@ -27,6 +27,7 @@ import textwrap
 import numpy as np
 
 import fhc_model
+import jacobi
 import lockstep
 
 # ----------------------------------------------------------------------------
@@ -173,6 +174,39 @@ def correlated_covariance(rng):
     # Scale the largest diagonal entry to full scale, because an entry above
     # 32,767 would wrap in its 16-bit part when written to the banks.
     matrix *= min(1.0, 32767 / matrix.diagonal().real.max())
+    entries = []
+    for i, j in fhc_model.entry_pairs():
+        value = matrix[i, j]
+        entries.append((int(round(value.real)), int(round(value.imag))))
+    return entries
+
+
+def sparse_covariance(rng):
+    """Upper-triangle entries with most rows and columns zero.
+
+    Seven antennas carry seven users, so their eigenvalues rank in no
+    particular index order, and antenna 2 ends above antenna 1, so the
+    third value sorted moves the second down. Antennas 0 and 12 form a block of their own
+    whose larger new diagonal entry exceeds 16 bits and saturates, which
+    makes antenna 0 the first in rank. The block is not positive
+    semi-definite (a_12,12 is negative), which is the only way to reach
+    that saturation with the trace below 16,384. Every pivot that touches
+    a zero row is skipped.
+    """
+    antennas = [1, 2, 6, 11, 17, 22, 30]
+    powers = (2400, 1700, 1100, 700, 450, 300, 200)
+    matrix = np.zeros((32, 32), dtype=complex)
+    for power in powers:
+        steer = rng.standard_normal(7) + 1j * rng.standard_normal(7)
+        steer /= np.linalg.norm(steer)
+        matrix[np.ix_(antennas, antennas)] += power * np.outer(steer,
+                                                               steer.conj())
+    for antenna in antennas:
+        matrix[antenna, antenna] += 60
+    matrix[0, 0] = 32000
+    matrix[12, 12] = -30000
+    matrix[0, 12] = 20000 + 1500j
+    matrix[12, 0] = 20000 - 1500j
     entries = []
     for i, j in fhc_model.entry_pairs():
         value = matrix[i, j]
@@ -592,6 +626,28 @@ def case_mismatch(rng):
     return case
 
 
+def write_subband(case, subband, entries, cleared=False):
+    """Window writes of one subband's covariance, bank by bank.
+
+    After CMD.cov_clear only the words that are not zero are written.
+    """
+    words = fhc_model.cov_words({"entries": [entries] * 8})
+    global_words = range(264 * subband, 264 * subband + 264)
+    for bank in range(9):
+        case["setup"].append((MEM_SEL, bank))
+        for g in global_words:
+            if fhc_model.word_location(g)[0] != bank:
+                continue
+            if cleared and words[g] == 0:
+                continue
+            case["setup"] += [
+                (MEM_ADDR, fhc_model.word_location(g)[1]),
+                (MEM_WDATA, words[g] & 0xFFFFFFFF),
+                (MEM_WDATA + 4, words[g] >> 32),
+                (MEM_CMD, MEM_WRITE),
+            ]
+
+
 def case_sweep(rng):
     subband = 5
     case = new_case("sweep",
@@ -601,19 +657,7 @@ def case_sweep(rng):
                     "dominating the trace. The full sweep includes every "
                     "pivot pair with p = q mod 4. Ports idle.", 64)
     entries = correlated_covariance(rng)
-    words = fhc_model.cov_words({"entries": [entries] * 8})
-    global_words = range(264 * subband, 264 * subband + 264)
-    for bank in range(9):
-        case["setup"].append((MEM_SEL, bank))
-        for g in global_words:
-            if fhc_model.word_location(g)[0] != bank:
-                continue
-            case["setup"] += [
-                (MEM_ADDR, fhc_model.word_location(g)[1]),
-                (MEM_WDATA, words[g] & 0xFFFFFFFF),
-                (MEM_WDATA + 4, words[g] >> 32),
-                (MEM_CMD, MEM_WRITE),
-            ]
+    write_subband(case, subband, entries)
     case["setup"] += [(JACOBI, 1 << 8 | 1 << subband),
                       (CMD, CMD_JACOBI_START)]
     case["jacobi"] = 1 << subband
@@ -623,12 +667,47 @@ def case_sweep(rng):
         "reads the shadow pair (memories 19 and 20) through the memory "
         "window. Rows of subbands whose bit is clear in JACOBI.subbands "
         "are not written by the pass and are given as zero.")
+    case["notes"].append(
+        "work.hex and vectors.hex give the working-matrix and eigenvector "
+        "banks after the pass (memories 9 to 16), 128 words per bank in "
+        "bank order, with zero in the halves that the word map leaves "
+        "unused.")
+    return case
+
+
+def case_sweep_sparse(rng):
+    subband = 6
+    case = new_case("sweep_sparse",
+                    "One Jacobi sweep of subband 6 whose covariance has "
+                    "zero rows and columns, so most rotations are skipped. "
+                    "Seven antennas carry seven users, and antennas 0 and "
+                    "12 form a block whose new diagonal entry saturates. "
+                    "Played after the case sweep, without a reset. Ports "
+                    "idle.", 64)
+    entries = sparse_covariance(rng)
+    case["setup"].append((CMD, CMD_COV_CLEAR))
+    write_subband(case, subband, entries, cleared=True)
+    case["setup"] += [(JACOBI, 1 << 8 | 1 << subband),
+                      (CMD, CMD_JACOBI_START)]
+    case["jacobi"] = 1 << subband
+    case["sweep_entries"] = {subband: entries}
+    case["notes"].append(
+        "setup.hex clears the covariance with CMD.cov_clear and then "
+        "writes only the words that are not zero. The bench waits for "
+        "STATUS bit 18 to fall after the clear. It checks the shadow pair "
+        "as in the case sweep, and the words of the working matrix that "
+        "hold its diagonal.")
+    case["notes"].append(
+        "work.hex and vectors.hex give the working-matrix and eigenvector "
+        "banks after the pass (memories 9 to 16), 128 words per bank in "
+        "bank order, with zero in the halves that the word map leaves "
+        "unused.")
     return case
 
 
 CASES = [case_workload, case_idle, case_reset_port, case_reset_core,
          case_backpressure, case_backlog, case_late_port, case_cov,
-         case_sweep, case_mismatch]
+         case_sweep, case_mismatch, case_sweep_sparse]
 
 
 # ----------------------------------------------------------------------------
@@ -744,6 +823,12 @@ def about_text(case, outcome):
     return "\n".join(parts)
 
 
+def pack_halves(word):
+    """One bank word of 64 bits, zero in a half that the map leaves unused."""
+    low, high = (half or 0 for half in word)
+    return low | high << 32
+
+
 def trim(case):
     """Cut the port files after the last vector and event."""
     if case["lines"] is None:
@@ -790,6 +875,13 @@ def write_case(root, case, basis):
                 rows[row] = words
         write_lines(folder / "shadow.hex",
                     [w for row in rows for w in row], 32)
+        subband, entries = next(iter(case["sweep_entries"].items()))
+        result = jacobi.solve(entries, 1)
+        for name, banks in (("work.hex", jacobi.matrix_banks(result.matrix)),
+                            ("vectors.hex",
+                             jacobi.vector_banks(result.vectors))):
+            words = [pack_halves(word) for bank in banks for word in bank]
+            write_lines(folder / name, words, 16)
 
     (folder / "about.txt").write_text(about_text(case, outcome))
     return outcome

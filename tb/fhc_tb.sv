@@ -45,8 +45,12 @@ module fhc_tb;
   localparam logic [11:0] REG_MEM_RDATA      = 12'h118;
   localparam logic [11:0] REG_MEM_CMD        = 12'h128;
 
-  localparam int MEM_COV_BANK   = 0;
-  localparam int MEM_BASIS_PAIR = 17;
+  localparam int MEM_COV_BANK    = 0;
+  localparam int MEM_WORK_BANK   = 9;
+  localparam int MEM_VECTOR_BANK = 13;
+  localparam int MEM_BASIS_PAIR  = 17;
+  localparam int MEM_RB_BUFFER   = 21;
+  localparam int BANK_WORDS      = 512;
 
   localparam int MODE_OFF    = 0;
   localparam int MODE_STRICT = 1;
@@ -207,6 +211,19 @@ module fhc_tb;
       #(period_ns / 2.0) clk_core = 1'b1;
       core_cycle++;
       #(period_ns / 2.0) clk_core = 1'b0;
+    end
+  endtask
+
+  // scan_clk runs at its 10 ns period with scan_mode and scan_en low in the
+  // runs reset_port and late_port, so that a clock root that does not
+  // ignore it corrupts their traffic. The other runs hold it low to save
+  // simulation time.
+  task automatic run_scan_clock();
+    if (test_name != "reset_port" && test_name != "late_port")
+      return;
+    forever begin
+      #5.0 scan_clk = 1'b1;
+      #5.0 scan_clk = 1'b0;
     end
   endtask
 
@@ -822,10 +839,13 @@ module fhc_tb;
   logic [127:0] basis_mem     [BASIS_LINES];
   logic [127:0] shadow_mem    [BASIS_LINES];
   logic [63:0]  cov_mem       [COV_WORDS];
+  logic [63:0]  work_mem      [BANK_WORDS];
+  logic [63:0]  vector_mem    [BANK_WORDS];
   logic [33:0]  line_buffer   [MAX_LINES];
   bit           has_basis;
   bit           has_cov;
   bit           has_shadow;
+  bit           has_banks;
   bit           has_events;
   int           expect_beats;
   int           case_prbs;
@@ -902,6 +922,13 @@ module fhc_tb;
     if (has_shadow)
       $readmemh(path, shadow_mem);
 
+    path = {case_dir, "/work.hex"};
+    has_banks = file_exists(path) && file_exists({case_dir, "/vectors.hex"});
+    if (has_banks) begin
+      $readmemh(path, work_mem);
+      $readmemh({case_dir, "/vectors.hex"}, vector_mem);
+    end
+
     // Register values that the checks need
     case_prbs         = 273;
     case_subband_prbs = 34;
@@ -956,6 +983,16 @@ module fhc_tb;
       axil_write(setup_mem[i][11:0], setup_mem[i+1]);
       if (setup_mem[i][11:0] == REG_CMD && setup_mem[i+1][1])
         jacobi_start_cycle = write_response_cycle;
+
+      // Wait for a clear to end
+      if (setup_mem[i][11:0] == REG_CMD && setup_mem[i+1][2]) begin
+        logic [31:0] status;
+        status = 32'h0004_0000;
+        for (int poll = 0; poll < 100 && status[18]; poll++)
+          axil_read(REG_STATUS, status);
+        if (status[18])
+          fail($sformatf("setup line %0d: CMD.cov_clear did not finish", i / 2));
+      end
       if (setup_mem[i][11:0] == REG_MEM_CMD) begin
         logic [31:0] status;
         axil_read(REG_MEM_CMD, status);
@@ -1197,8 +1234,13 @@ module fhc_tb;
   int  plan_pause_re [PORTS][MAX_SYMBOLS];
   int  plan_pause    [PORTS][MAX_SYMBOLS];
   int  plan_flag_re  [PORTS][MAX_SYMBOLS];
+  int  plan_space_re [PORTS][MAX_SYMBOLS];
   bit  plan_silent   [PORTS][MAX_SYMBOLS];
   int  plan_align    [PORTS][MAX_SYMBOLS];
+
+  // Lines per vector from plan_space_re on, long enough for the lockstep to
+  // react to one vector before the next arrives
+  localparam int PLAN_SPACE_LINES = 40;
 
   function automatic int plan_period();
     return 48 * plan_prbs + plan_gap;
@@ -1219,6 +1261,7 @@ module fhc_tb;
         plan_pause_re[p][s] = -1;
         plan_pause[p][s]    = 0;
         plan_flag_re[p][s]  = -1;
+        plan_space_re[p][s] = -1;
         plan_silent[p][s]   = 1'b0;
         plan_align[p][s]    = 0;
       end
@@ -1248,7 +1291,7 @@ module fhc_tb;
                                           16'(2 * (16 * tag + p)));
             for (int a = 1; a < 4; a++)
               port_mem[p][line + a] = lane_line(1'b0, 16'($urandom), 1'b0, 16'($urandom));
-            line += 4;
+            line += (plan_space_re[p][s] >= 0 && k >= plan_space_re[p][s]) ? PLAN_SPACE_LINES : 4;
           end
         end
 
@@ -1562,7 +1605,7 @@ module fhc_tb;
     note($sformatf("covariance: %0d of %0d words compared differ", mismatches, compared));
   endtask
 
-  task automatic wait_jacobi(int sweeps_per_pass);
+  task automatic wait_jacobi(int sweeps_per_pass, bit figure);
     logic [31:0] status;
     longint      limit;
     limit  = core_cycle + 3_000_000;
@@ -1575,11 +1618,16 @@ module fhc_tb;
     end
     note($sformatf("Jacobi pass of %0d sweeps in %0d cycles", sweeps_per_pass,
                    core_cycle - jacobi_start_cycle));
-    $display("FIGURE sweep_cycles %0d", (core_cycle - jacobi_start_cycle) / sweeps_per_pass);
+    if (figure) begin
+      $display("FIGURE sweep_cycles %0d", (core_cycle - jacobi_start_cycle) / sweeps_per_pass);
+      if ((core_cycle - jacobi_start_cycle) / sweeps_per_pass > 50000)
+        fail("a sweep of one subband takes more than 50,000 cycles");
+    end
   endtask
 
   // Collisions with a running pass (Interface, section 3): a second start is
-  // ignored, and the window may not write the shadow basis.
+  // ignored, and the window may neither write the shadow basis nor reach the
+  // working and eigenvector banks.
   task automatic jacobi_collisions();
     logic [31:0] status;
     bit          refused;
@@ -1598,6 +1646,14 @@ module fhc_tb;
     if (!refused)
       fail("window write to the shadow basis accepted during the Jacobi pass");
     window_wdata_known = 1'b0;
+    window_select(MEM_WORK_BANK + 1);
+    window_read(5, 2, data_wide, refused);
+    if (!refused)
+      fail("window read of working bank 1 accepted during the Jacobi pass");
+    window_select(MEM_VECTOR_BANK + 2);
+    window_write(5, 128'h0, refused);
+    if (!refused)
+      fail("window write to eigenvector bank 2 accepted during the Jacobi pass");
   endtask
 
   task automatic check_single_pass();
@@ -1642,6 +1698,84 @@ module fhc_tb;
       end
     end
     note($sformatf("shadow basis (pair %0d): %0d rows differ", pair, mismatches));
+  endtask
+
+  // Eigenvalues and eigenvectors after a pass, by the word map of
+  // Specification 3.5.6: the words of the working matrix that hold its
+  // diagonal, and with vectors set every word of the eigenvector banks.
+  task automatic check_jacobi_banks(bit vectors);
+    logic [127:0] data;
+    logic [63:0]  expected;
+    logic [63:0]  mask;
+    bit           refused;
+    int           row;
+    int           column;
+    int           mismatches;
+    int           compared;
+
+    mismatches = 0;
+    compared   = 0;
+    for (int bank = 0; bank < 4; bank++) begin
+      window_select(MEM_WORK_BANK + bank);
+      for (int address = 0; address < 128; address++) begin
+        row  = address / 4;
+        mask = '0;
+        for (int half = 0; half < 2; half++) begin
+          column = 8 * (address % 4) + 4 * half + (bank - row + 32) % 4;
+          if (column == row)
+            mask[32 * half +: 32] = '1;
+        end
+        if (mask == 0)
+          continue;
+        window_read(address, 2, data, refused, compared == 0);
+        compared++;
+        expected = work_mem[128 * bank + address];
+        if (refused || (data[63:0] & mask) !== (expected & mask)) begin
+          mismatches++;
+          if (mismatches <= 8)
+            fail($sformatf("working bank %0d word %0d: got %016h, expected %016h (mask %016h)",
+                           bank, address, data[63:0], expected, mask));
+        end
+      end
+    end
+
+    for (int bank = 0; bank < 4 && vectors; bank++) begin
+      window_select(MEM_VECTOR_BANK + bank);
+      for (int address = 0; address < 128; address++) begin
+        window_read(address, 2, data, refused, address == 0);
+        compared++;
+        expected = vector_mem[128 * bank + address];
+        if (refused || data[63:0] !== expected) begin
+          mismatches++;
+          if (mismatches <= 8)
+            fail($sformatf("eigenvector bank %0d word %0d: got %016h, expected %016h",
+                           bank, address, data[63:0], expected));
+        end
+      end
+    end
+    note($sformatf("Jacobi banks: %0d of %0d words compared differ", mismatches, compared));
+  endtask
+
+  // A second pass from a case played on top of the last one, without a
+  // reset: the covariance is written, the pass runs, and its shadow rows
+  // and eigenvalues are compared.
+  task automatic run_next_pass(string name);
+    int passes;
+    load_case(name);
+    jacobi_start_cycle = -1;
+    apply_setup();
+    if (jacobi_start_cycle < 0) begin
+      fail($sformatf("case %s starts no Jacobi pass", name));
+      return;
+    end
+    passes = 0;
+    for (int b = 0; b < 8; b++)
+      passes += case_jacobi[b];
+    wait_jacobi(passes * int'(case_jacobi[11:8]), 1'b0);
+    if (has_shadow)
+      check_shadow();
+    if (has_banks)
+      check_jacobi_banks(1'b0);
   endtask
 
   // ==========================================================================
@@ -1760,7 +1894,8 @@ module fhc_tb;
       passes = 0;
       for (int b = 0; b < 8; b++)
         passes += case_jacobi[b];
-      wait_jacobi((passes == 0 ? 1 : passes) * (case_jacobi[11:8] == 0 ? 1 : int'(case_jacobi[11:8])));
+      wait_jacobi((passes == 0 ? 1 : passes) * (case_jacobi[11:8] == 0 ? 1 : int'(case_jacobi[11:8])),
+                  1'b1);
       check_single_pass();
     end
     if (idle)
@@ -1770,6 +1905,8 @@ module fhc_tb;
       check_covariance();
     if (has_shadow)
       check_shadow();
+    if (has_banks)
+      check_jacobi_banks(1'b1);
     if (workload)
       print_latency_figures();
   endtask
@@ -2052,7 +2189,31 @@ module fhc_tb;
     if (refused || data[63:0] !== 64'hFEDC_BA98_7654_3210)
       fail($sformatf("covariance bank 3 word 8 reads %016h", data[63:0]));
     expect_read(REG_MEM_CMD, 32'h0);
+
+    // Working and eigenvector banks with the Jacobi idle, and the RB buffer
+    // with CTRL.enable clear. Two words each, both written before either is
+    // read, so that a read cannot pass for the write before it.
+    for (int memory = MEM_WORK_BANK; memory <= MEM_RB_BUFFER; memory++) begin
+      if (memory >= MEM_BASIS_PAIR && memory < MEM_RB_BUFFER)
+        continue;
+      window_select(memory);
+      for (int word = 0; word < 2; word++) begin
+        window_write(19 + 90 * word, window_pattern(memory, word), refused);
+        if (refused)
+          fail($sformatf("memory %0d: window write refused while idle", memory));
+      end
+      for (int word = 0; word < 2; word++) begin
+        window_read(19 + 90 * word, 2, data, refused);
+        if (refused || data[63:0] !== window_pattern(memory, word))
+          fail($sformatf("memory %0d word %0d reads %016h, expected %016h", memory,
+                         19 + 90 * word, data[63:0], window_pattern(memory, word)));
+      end
+    end
   endtask
+
+  function automatic logic [63:0] window_pattern(int memory, int word);
+    return {8'(memory), 8'(word), 16'h5A3C, 8'(~memory), 8'(3 * word + 1), 16'hC3A5};
+  endfunction
 
   task automatic run_regs();
     logic [31:0] data;
@@ -2092,6 +2253,10 @@ module fhc_tb;
     window_read(0, 3, data_wide, refused);
     if (!refused)
       fail("window read of the active basis not refused during traffic");
+    window_select(MEM_RB_BUFFER);
+    window_write(19, 128'h0, refused);
+    if (!refused)
+      fail("window write to the RB buffer not refused with CTRL.enable set");
 
     // Backpressure in symbol 9
     wait_line(0, plan_start(0, 9) + 40);
@@ -2170,6 +2335,78 @@ module fhc_tb;
     expect_read(REG_MISMATCH_COUNT, 32'h0);
     for (int p = 0; p < PORTS; p++)
       expect_read(REG_PORT_ERR + 12'(4 * p), 32'h0);
+
+    check_overflow_and_clear();
+  endtask
+
+  // Port 2 pauses before RE 2 of symbol 2 with a long time-out, so every
+  // other port fills its FIFO. Their vectors from RE 14 on are spaced, so
+  // each loses exactly one vector before its overflow makes it ABSENT and
+  // the FIFO drains. The time-out is shortened again once port 2 resumes,
+  // because the ports that rejoin in symbol 3 are then waited for. The
+  // covariance, fed by one tap per symbol, is cleared by a command given
+  // while the tap of symbol 2 is being processed.
+  task automatic check_overflow_and_clear();
+    logic [31:0]  data;
+    logic [127:0] word;
+    bit           refused;
+    bit           busy_seen;
+
+    axil_write(REG_CTRL, 32'h0);
+    axil_write(REG_CARRIER, {7'd0, 9'd2, 7'd0, 9'd2});
+    axil_write(REG_LOCK, 32'hFFF);
+    figure_prbs = 2;
+    arm_sink(MODE_TAGGED);
+    axil_write(REG_CTRL, 32'h3);
+
+    plan_reset(4, 2, 440);
+    plan_pause_re[2][2] = 2;
+    plan_pause[2][2]    = 360;
+    for (int p = 0; p < PORTS; p++)
+      if (p != 2)
+        plan_space_re[p][2] = 14;
+    plan_build();
+    start_stimulus();
+
+    wait_line(0, plan_start(0, 2));
+    busy_seen = 1'b0;
+    for (int poll = 0; poll < 1000 && !busy_seen; poll++) begin
+      axil_read(REG_STATUS, data);
+      busy_seen = data[18];
+    end
+    if (!busy_seen)
+      fail("no covariance update after the tap of symbol 2");
+    axil_write(REG_CMD, 32'h4);
+    axil_write(REG_CTRL, 32'h1);
+    axil_read(REG_STATUS, data);
+    if (!data[18])
+      fail("covariance idle right after CMD.cov_clear during an update");
+    // Port 2 back after its pause
+    wait_line(2, plan_start(2, 2) + 4 * 2 + 360 + 20);
+    axil_write(REG_LOCK, 32'h40);
+
+    wait_stimulus_done();
+    wait_drain(400, 20000);
+    tagged_close();
+    axil_write(REG_CTRL, 32'h0);
+
+    for (int p = 0; p < PORTS; p++)
+      expect_read(REG_PORT_ERR + 12'(4 * p), (p == 2) ? 32'h0 : 32'h1);
+    expect_read(REG_MISMATCH_COUNT, 32'h0);
+
+    // Every bank of subband 0 reads zero after the clear
+    data[18] = 1'b1;
+    for (int poll = 0; poll < 100 && data[18]; poll++)
+      axil_read(REG_STATUS, data);
+    for (int bank = 0; bank < 9; bank++) begin
+      window_select(MEM_COV_BANK + bank);
+      for (int address = 0; address < 29; address += 14) begin
+        window_read(address, 2, word, refused, address == 0);
+        if (refused || word[63:0] !== 64'h0)
+          fail($sformatf("covariance bank %0d word %0d reads %016h after CMD.cov_clear", bank,
+                         address, word[63:0]));
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -2253,6 +2490,7 @@ module fhc_tb;
 
     fork
       run_core_clock();
+      run_scan_clock();
       track_core_reset();
       stream_monitor();
       cfg_timing_monitor();
@@ -2283,6 +2521,8 @@ module fhc_tb;
     join_none
     if (case_mode != MODE_OFF) begin
       run_case(test_name, case_mode);
+      if (test_name == "sweep")
+        run_next_pass("sweep_sparse");
       finish_run();
     end
     case (test_name)
