@@ -6,6 +6,7 @@
 # Run with: openroad -python scripts/check_floorplan.py LEVEL DATABASE
 # Exit status 1 on any miss, 2 when the check cannot run.
 
+import os
 import re
 import sys
 
@@ -37,9 +38,15 @@ def check(condition, text):
         failures.append(text)
 
 
+def leave(status):
+    # openroad -python turns SystemExit into a traceback and its own status
+    sys.stdout.flush()
+    os._exit(status)
+
+
 def fail_to_run(text):
     print(f"floorplan check cannot run: {text}")
-    sys.exit(2)
+    leave(2)
 
 
 def config_value(level, key):
@@ -274,4 +281,4 @@ if level == "fhc_top":
 for text in failures:
     print(f"FAIL {level}: {text}")
 print(f"floorplan check {level}: {passes} passed, {len(failures)} failed")
-sys.exit(1 if failures else 0)
+leave(1 if failures else 0)
