@@ -21,7 +21,12 @@ Level    Commit      Stage reached    WNS (ps)   TNS (ps)   Hold (ps) Overflow D
 fhc_port 1bf1a79     detailed place   +35.3      0          -1.4      -        -      4,670 synth
 fhc_port 0e2dd3e     clock tree       +1.3       0          met       -        -      5,245
 fhc_top  0e2dd3e     synthesis        -          -          -         -        -      25,312 synth
+fhc_top  0e2dd3e     global place     -370.2     -63,997    -109.7    -        -      102,321 fp
 ======== =========== ================ ========== ========== ========= ======== ====== ===========
+
+The top's detailed placement failed on 70 port buffers at the south pins
+(run record "First top-level placement"). Its area is cells, SRAMs and partitions
+at the floorplan (52%).
 
 The first clock-tree run of the partition stopped in hold repair
 (``RSZ-0060 Max buffer count reached`` after 7,508 hold buffers), on scan
@@ -39,9 +44,10 @@ The rows below are runs of ``signoff run`` with ``--only`` or ``--early``.
 ================= =========== ============================= =====================================================
 Level             Commit      Checks                        Result
 ================= =========== ============================= =====================================================
-fhc_top           1bf1a79     bench                         8 of 12 runs pass (record bench_first_rtl.rst)
-fhc_top           26daa53     bench, mutants                bench passes; netlist read fails (mutant_netlist_read.rst)
+fhc_top           1bf1a79     bench                         8 of 12 runs pass (run record "First bench runs on RTL")
+fhc_top           26daa53     bench, mutants                bench passes; netlist read fails (run record "RTL read by Yosys fails the bench")
 fhc_top           0e2dd3e     bench, mutants                bench passes; mutants 22 of 30, 73% against 85%
+fhc_top           0f14417     bench, mutants                bench passes; mutants 26 of 30 and 18 of 20 control, pass
 fhc_port          0e2dd3e     lock, design, bench           pass (through the top's bench, every copy)
 fhc_port          500f87b     early on the placed database  pass: lock, placement, constrained, exceptions, sdc
 ================= =========== ============================= =====================================================
