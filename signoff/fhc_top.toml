@@ -49,3 +49,26 @@ scheme = "reset"
 from   = ["rst_core_n", "rst_cfg_n", "fe*_rst_n"]
 modes  = ["func"]
 reason = "block resets, asserted asynchronously and released through synchronizers"
+
+# Port budgets that the specification leaves to the implementation
+[[timing.port]]
+name      = "cfg_phase"
+modes     = ["func"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name      = "irq"
+modes     = ["func"]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.100]
+output_ns = [0.0, 0.100]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]

@@ -38,9 +38,10 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAM views are typical only, so their derate is doubled
+# The SRAM views are typical only, so their derate is doubled. Their
+# setup and hold values are raised too, never lowered.
 set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram_256x128 */fakeregfile_128x64}]
-set_timing_derate -early 0.90 -cell_delay -cell_check $sram_cells
+set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late  1.10 -cell_delay -cell_check $sram_cells
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -96,13 +97,12 @@ set_output_delay {*}$cfg_outside -min 0    $axil_outputs
 # Scan pins (clk_core)
 # ============================================================================
 
-# Scan data moves only in shift mode. The pins are timed here with no time
-# outside, since the wire to the far partition takes the 300 ps that the
-# partition leaves for it.
-set_input_delay  {*}$core_outside -max 0 [get_ports {scan_en scan_in[*]}]
-set_input_delay  {*}$core_outside -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$core_outside -max 0 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+# Scan data moves only in shift mode. The pins get 100 ps outside, and the
+# wire to the far partition takes the 300 ps that the partition leaves for it.
+set_input_delay  {*}$core_outside -max 100 [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$core_outside -min 0   [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$core_outside -max 100 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0   [get_ports {scan_out[*]}]
 
 # ============================================================================
 # Resets and crossings

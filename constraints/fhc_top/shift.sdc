@@ -25,9 +25,10 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAM views are typical only, so their derate is doubled
+# The SRAM views are typical only, so their derate is doubled. Their
+# setup and hold values are raised too, never lowered.
 set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram_256x128 */fakeregfile_128x64}]
-set_timing_derate -early 0.90 -cell_delay -cell_check $sram_cells
+set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late  1.10 -cell_delay -cell_check $sram_cells
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
