@@ -34,6 +34,7 @@ uncertainties and ideal clocks unless stated.
 | fhc_port setup WNS, clock tree | -50 ps or better | +1.3 ps after repair, 590 hold buffers | flow `port-cts` |
 | fhc_port utilization | 58% | 55.6% at placement | `scripts/check_floorplan.py` |
 | fhc_port early sign-off | pass | lock, placement, constrained, exceptions, sdc pass | signoff `--early` on the placed database |
+| fhc_top early sign-off | pass | lock, constrained, exceptions, sdc pass | signoff `--early` on the synthesized netlist, commit c193f41 |
 | fhc_top setup WNS, global placement | -50 ps or better | -370 ps (two worst paths fixed in RTL since, next -234 ps): open | flow `top-place`, RTL of commit 0e2dd3e |
 | fhc_top detailed placement | legal | failed on 70 port buffers: open | flow `top-place` |
 | Ready path of design review R3 | met at 1.0 GHz | +273 ps (u_port7 st_new to top_seq) | top placement |
