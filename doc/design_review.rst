@@ -105,7 +105,7 @@ the first review of the plan, and items S1 to S6 from a second one.
      - medium
      - The Jacobi copy and a covariance update collide in the single-port covariance banks.
      - A copy starts only when no update runs, and a tap during the copy is skipped and counted (3.4).
-     - no run yet: no case runs the Jacobi copy during traffic
+     - ``cov``: a Jacobi pass starts 160 cycles before a tap, which is skipped and counted, and a second pass waits for an update
 
 2 Consistent items
 ==================

@@ -133,9 +133,11 @@ Number Memory                             Accessible while
 
 A write of 1 to ``MEM_CMD`` bit 0 or bit 1 starts one access at
 ``MEM_ADDR``. The access completes before the AXI4-Lite write response, so
-``MEM_CMD`` then reads busy = 0. If the memory is not accessible, or the
-core domain is in reset, nothing is done and the refused bit is set until
-the next command. A read places the word in ``MEM_RDATA``.
+``MEM_CMD`` then reads busy = 0. If the memory is not accessible, the
+memory number is 22 to 31, or the core domain is in reset, nothing is done
+and the refused bit is set until the next command. A write of 0 to
+``MEM_CMD`` starts nothing and leaves the refused bit as it is. A read
+places the word in ``MEM_RDATA``.
 
 3 Collisions
 ============
@@ -164,9 +166,12 @@ busy
 Write of 1 to an IRQ_STATUS bit in the cycle its   The bit stays set.
 event occurs
 ``CMD.clear_counts`` in the cycle a counter counts The counter reads 1 afterwards.
-Write to CARRIER, SCALE, COV or LOCK during a      Takes effect at once. CARRIER must be written only while
-symbol                                             ``CTRL.enable`` = 0, otherwise the symbol's PRB count is
-                                                   undefined.
+Write to CARRIER, SCALE, COV or LOCK during a      Takes effect at once, except that a new ``LOCK.timeout`` is
+symbol                                             compared from the following core cycle. CARRIER must be
+                                                   written only while ``CTRL.enable`` = 0, otherwise the
+                                                   symbol's PRB count is undefined.
+Jacobi pass ends while ``CTRL.enable`` = 1 and no  The pass's swap stays pending, and its basis write waits,
+symbol arrives                                     until a symbol's subband-0 load or ``CTRL.enable`` = 0.
 Two ports' symbol starts far apart                 The later port becomes ABSENT after ``LOCK.timeout`` and is
                                                    counted as late.
 ================================================== ===============================================================

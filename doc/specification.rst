@@ -308,7 +308,10 @@ identity, runs ``JACOBI.sweeps`` cyclic-by-row sweeps of 496 rotations
 (pivots (p, q), p < q, in the order (0,1), (0,2), ..., (0,31), (1,2), ...,
 (30,31)), sorts the diagonal, and writes the eight columns of the largest
 eigenvalues to the shadow basis. A copy starts only when no covariance
-update runs, and a tap that arrives during the copy is skipped.
+update runs, and a tap that arrives during the copy is skipped. A copy
+takes about 311 core cycles. With ``JACOBI.sweeps`` = 0 no rotation is
+made, the eigenvectors stay the identity, and the weights written are 2,047
+(1.0 saturated).
 
 The copy first reads the 32 diagonal entries and forms their sum T. The
 whole matrix is then shifted right by the smallest s (0 to 7) for which
@@ -641,9 +644,12 @@ rst_core_n  100 ns  Clears the core domain: lockstep (every port ABSENT), sums,
                     SRAMs are kept. AXI4-Lite accesses to SRAMs are refused
                     while it lasts.
 rst_cfg_n   100 ns  Clears the config registers to their reset values and the
-                    AXI4-Lite interface. The AXI4-Lite ready outputs are low
-                    from the second clk_cfg edge after the reset pin falls,
-                    so the port accepts nothing while it lasts.
+                    AXI4-Lite interface. The AXI4-Lite ready and valid
+                    outputs and ``irq`` are low from the second core edge
+                    after the reset pin falls, even while clk_cfg is stopped,
+                    so the port accepts nothing while it lasts. They rise
+                    again two clk_cfg edges after the config registers leave
+                    reset.
                     The core domain keeps running with the register values now
                     at reset (``CTRL.enable`` = 0).
 feN_rst_n   100 ns  Clears port N's receiver and FIFO as a unit, both pointers.
@@ -807,3 +813,67 @@ scan_out[3:0]          out   north  scan chain outputs
 
 The register map, with reset values and the outcome of every collision on
 one address or resource, is given in the interface description.
+
+9 Floorplan
+===========
+
+9.1 Partition
+-------------
+
+The partition is a hard macro of 86.4 x 109.62 um with a core of
+84.24 x 107.46 um (9,052 um2). Its first synthesis gave 4,670 um2 of cells,
+and the scan flip-flops add about 370 um2, so 5,050 um2 fills 56% of the
+core at placement. That leaves two points for the clock tree and the hold
+buffers below the utilization target of 58%.
+
+The forwarded-clock pins and the 17 lane pins lie on the south edge in lane
+order, and every other pin on the north edge. The capture flip-flops of the
+lanes stand in one row along the south edge, so that the forwarded clock
+and each lane reach them over the same short distance. Signals route on M1
+to M5. The power grid has M1 and M2 rails and M5 straps, and the M5 straps
+are the macro's supply pins.
+
+9.2 Top
+-------
+
+The top die is 777.6 x 256.5 um, an outline of 3.0 to 1, with its core
+inset by 2.16 um. The main sizes are given below.
+
+=============================== ==================== ===============================================
+Item                            Size                 Derivation
+=============================== ==================== ===============================================
+Partition row                   766.8 um             8 x 86.4 um and 7 channels of 10.8 um
+Channel                         10.8 um              at most 12 um, held free of cells by blockages
+Port-buffer strip               2.16 um (8 rows)     one buffer for each of the 19 south pins of a partition
+North band                      140.4 um             core height less the strip and the partition row
+SRAM area                       14,466 um2           9 x 702, 4 x 1,404 and 9 x 281 um2
+Macro area                      90,235 um2           SRAMs and 8 x 9,471 um2 of partitions
+=============================== ==================== ===============================================
+
+The partitions stand in a row on the south edge, ``u_port0`` at the west.
+Each top port of a front-end lane lies on the south edge directly under the
+partition pin that it drives, with its port buffer in the strip between the
+two. The north band holds the SRAMs along the north edge and the top logic
+between them and the partitions. The SRAMs are arranged west to east in
+data-flow order: the four basis macros, the nine covariance macros centred
+on the die, the eight Jacobi macros, and the RB buffer at the east end.
+Their pins, all on one edge, face the logic in the gap beside each macro.
+The pitches keep every 50 x 50 um window of the band below 6 mW of macro
+power, taking 2.5 mW for a 256x64 or 128x64 macro and 4 mW for a 256x128
+macro. The worst window carries 5.0 mW.
+
+The AXI4-Stream pins lie on the east edge beside the band, and the scan
+pins on the west edge. On the north edge the clock and resets are at the
+centre, the AXI4-Lite pins and the interrupt to their west, and the strobe
+and ``cfg_phase`` to their east.
+
+9.3 Power grid
+--------------
+
+The top grid runs from the M1 and M2 rails through straps on M5 to M9, and
+M8 and M9 carry power only. The M9 straps stand in pairs every 12.5 um, so
+that each bump pad (16 um wide, VDD and VSS each on a 50 um pitch) lies
+over a strap of its own net and feeds it along the pad's width. The
+partitions' M5 pins are reached from the M6 straps, and each SRAM is
+crossed by M5 straps that reach its M4 supply bars. The IR-drop limit of 3%
+is shared as 1.0% in a partition and 2.0% at the top.

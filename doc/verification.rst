@@ -65,19 +65,23 @@ falling core edge. The framer is ready except where a run holds
 
 Most runs play a case written by the case generator of the reference model
 into ``tests/cases/NAME``. A case gives the register writes, the active
-basis, one line per rx cycle for each port, timed events and the expected
-beats, counters and memory contents. The bench loads the basis through the
-memory window into pair 0 (only the rows of the subbands that the carrier
-uses), performs the register writes, then plays the ports and the events
-from rx cycle 0.
+basis where it sends traffic, one line per rx cycle for each port, timed
+events and the expected beats, counters and memory contents. The bench
+loads the basis through the memory window into pair 0 (only the rows of
+the subbands that the carrier uses), performs the register writes, then
+plays the ports and the events from rx cycle 0.
 
-A case that runs the Jacobi engine also gives the working-matrix and
-eigenvector banks after the pass (memories 9 to 16). The bench reads the
-words that hold the diagonal of the working matrix, which are the
-eigenvalues, and where the run asks for it every word of the eigenvector
-banks, and compares them with the model bit for bit. A setup write of
-``CMD.cov_clear`` is followed by polling ``STATUS`` bit 18 until the clear
-has ended.
+A case that starts the Jacobi engine in its setup also gives the
+working-matrix and eigenvector banks after the pass (memories 9 to 16). The
+bench reads the words that hold the diagonal of the working matrix, which
+are the eigenvalues, and where the run asks for it every word of the
+eigenvector banks, and compares them with the model bit for bit. A setup
+write of ``CMD.cov_clear`` is followed by polling ``STATUS`` bit 18 until
+the clear has ended.
+
+A case can also start passes by events during its traffic. The bench then
+waits after the traffic until the engine is idle, requires
+``IRQ_STATUS.jacobi_done``, and compares the shadow rows of the last pass.
 
 The beats are compared in order, or record by record when a case says that
 the set of records depends on the pipeline timing. In that mode each record
@@ -134,14 +138,14 @@ Counters after traffic                DROP_COUNT, TAP_SKIP_COUNT, LATE_COUNT, MI
 
 The twelve runs are listed below with what they drive, what they check and
 the design review item that each covers. Items that no run covers are named
-in section 6.
+in section 8.
 
 ============== ======================================================== ===================================================== ===========
 Run            Stimulus                                                 Checks                                                Review
 ============== ======================================================== ===================================================== ===========
-workload       case: all ports at the burst rate, two symbols of 16     every beat in order; FIGURE re_cycles, latency_cycles R1, R2,
-               PRBs, port 0 last in symbol 0 and port 7 last in         with port 0 and with port 7 as the last port          R3, S1
-               symbol 1
+workload       case: all ports at the burst rate, two symbols of 16     every beat in order; FIGURE re_cycles, latency_cycles R1, R2, R3,
+               PRBs, port 0 last in symbol 0 and port 7 last in symbol  with port 0 and with port 7 as the last port; no tap  S1
+               1; covariance taps every 64 REs, as in normal operation  skipped
 sweep          case: covariance of subband 5 written through the        shadow basis rows, eigenvalues and every eigenvector  R4, S4
                window, one sweep; then, without a reset, case           word against the model; a second
                ``sweep_sparse``: covariance of subband 6 with zero      ``CMD.jacobi_start`` ignored; window accesses to the
@@ -172,25 +176,43 @@ backlog        case: port 7 pauses, the lockstep stalls and drains at   every be
 late_port      case: port 6 starts later than LOCK.timeout, port 2      every beat in order, LATE_COUNT 1, symbol strobe      S2
                within it; a symbol strobe; scan_clk running             renumbering
 regs           register accesses, then tagged traffic with alignment    reset values, field widths, byte strobes, unmapped    R7
-               errors, a stray symbol start, a late port, 300 cycles    and read-only addresses; window round trip on a
-               of backpressure, an overflow and basis swaps; then       covariance bank, every working and eigenvector bank
-               four symbols of 2 PRBs with a tap each, in which port 2  and the RB buffer; refusal of the active basis and
-               pauses 360 rx cycles under a 4,095-cycle time-out        of the RB buffer during traffic; four single-cycle
-               while the other ports send one vector every 40 rx        alignment errors counted exactly; two swap requests
-               cycles from RE 14 on, and ``CMD.cov_clear`` while the    merged and acting once, a third acting once; RW1C bit
-               tap of symbol 2 is processed                             by bit; irq against IRQ_ENABLE;
+               errors, a stray symbol start, a late port, 300 cycles of and read-only addresses; window round trip on a
+               backpressure, an overflow and basis swaps; then four     covariance bank, every working and eigenvector bank
+               symbols of 2 PRBs with a tap each, in which port 2       and the RB buffer; memory 22 refused, and the refused
+               pauses 360 rx cycles under a 4,095-cycle time-out while  bit kept by a write of 0 to MEM_CMD; refusal of the
+               the other ports send one vector every 40 rx cycles from  active basis and of the RB buffer during traffic;
+               RE 14 on, and ``CMD.cov_clear`` while the tap of symbol  four single-cycle alignment errors counted exactly;
+               2 is processed                                           two swap requests merged and acting once, a third
+                                                                        acting once; RW1C bit by bit; irq against IRQ_ENABLE;
                                                                         ``CMD.clear_counts``; exactly one overflow in
                                                                         ``PORT_ERR`` of every port but port 2; covariance
-                                                                        busy after the clear command and zero after the
-                                                                        clear
-cov            case: weak steady signal, k = 8, 15 taps into one        covariance against the model after the dithered       S3
-               subband                                                  updates
+                                                                        busy after the clear command and zero after the clear
+cov            case: weak steady signal, k = 8, 15 taps into one        covariance against the model after the dithered       S3, S6
+               subband; a Jacobi pass over it with no sweeps started    updates, with the tap that met the copy left out;
+               160 cycles before the tap of RE 128 in symbol 1, and     TAP_SKIP_COUNT 1; shadow rows of the last pass
+               another started during the update of the last tap; then  against the model, from the covariance after the last
+               a swap request, and CTRL.enable cleared 1,100 cycles     update, in the pair that is shadow after the swap
+               after the last tap
 ============== ======================================================== ===================================================== ===========
 
 Item R2 is covered by every run that sends records, since each record is
 checked against the model or against the tag rules. The run ``reset_min``
 starts from the simulator's random initial state
 (``+verilator+rand+reset+2``), so its plusargs carry that option.
+
+The run ``cov`` covers review item S6 with its expected TAP_SKIP_COUNT and
+its covariance check. A copy of one subband takes 311 core cycles in
+simulation of the RTL, so the start command, given 160 cycles before the
+tap, leaves about 150 cycles of margin on either side of it. The tap after
+it comes 640 cycles later and finds the banks idle. The last pass starts
+about 100 cycles after the last tap, while its update runs, and its copy
+must wait. Its write to the shadow basis is then held by the pending swap
+for about 800 cycles, until the case clears CTRL.enable. The check of S6 is
+seen to fail on a copy of the RTL in which a tap that meets a copy is
+skipped but not counted
+(``tests/cases/copy_skip_probe/tap_skip_uncounted.patch``). Planted by the
+sign-off faults check with ``fails = "bench:run/test=cov"``, it stops the
+run with ``TAP_SKIP_COUNT 0, expected 1``.
 
 The case ``mismatch`` (port 4 sends a symbol start mid-symbol, stray frame
 bits on ports 2 and 5) runs with ``+test=mismatch`` in the same way. It is
@@ -219,18 +241,130 @@ idle_start_ns      idle     start of the idle period
 idle_end_ns        idle     end of the idle period
 ================== ======== ====================================================================
 
-6 Limits
+6 Coverage
+==========
+
+Line and branch coverage are measured by the sign-off coverage check, at
+the top over the twelve runs and at the partition over the run
+``workload``. That is the only run of the partition's bench, which is the
+top's testbench with ``u_port0`` as the instance. The figures below come
+from ``signoff run signoff/fhc_top.toml --only coverage`` and ``signoff run
+signoff/fhc_port.toml --only coverage`` on the sources of this revision.
+The limit is 90% of each.
+
+========== ======================= ======================= =========================
+Level      Lines                   Branches                Runs
+========== ======================= ======================= =========================
+fhc_top    99.4% (1,972 of 1,983)  99.2% (853 of 860)      the twelve runs
+fhc_port   98.8% (166 of 168)      97.8% (45 of 46)        ``workload``
+========== ======================= ======================= =========================
+
+Two exclusions stand in the top's sign-off configuration. They are listed
+below with their reason.
+
+============ ================================ ======================================================
+Module       Point                            Reason
+============ ================================ ======================================================
+jacobi_angle ``default`` of both state cases  the state register is reset and takes only the seven
+                                              listed codes
+top_cov      ``default`` of the state case    the state register is reset and takes only the five
+                                              listed codes
+============ ================================ ======================================================
+
+The branches that remain uncovered at the top are listed below. The
+default arm of the pass sequence in ``top_jacobi`` is unreachable in the
+same way as the excluded ones, but an exclusion by its text would also
+take out the reachable default arm of the shared counter beside it, so it
+is left in the count.
+
+=============================================== ===========================================================
+Branch                                          Why no run reaches it
+=============================================== ===========================================================
+top_cfg, counter at 0xFFFF                      it needs 65,535 events of one kind
+top_cfg, core reset while a window access       the reset must fall within the few cycles in which an
+waits for its unit                              access to a covariance bank waits
+top_jacobi, pass sequence ``default``           unreachable, as above
+top_jacobi, ``COPY_DIAGONAL`` without           unreachable: ``cov_rd_en`` equals ``copy_grant`` there,
+``cov_rd_en``                                   and the grant holds until the copy ends
+top_jacobi, ``PIVOT_HOLD``                      unreachable: the next angle ends 90 cycles after the apply
+                                                starts, and the 62 or 63 pair reads of the apply end first
+top_jacobi, weight below -2,048                 needs an eigenvector part below -16,392, which no case
+                                                reaches
+top_seq, lockstep timer at 4,095                needs a wait of 4,095 cycles with ``LOCK.timeout`` at 4,095
+=============================================== ===========================================================
+
+At the partition the branch of a frame bit on a falling edge outside
+bit-time 1 (``port_rx``) is not reached by ``workload``. The run ``regs``
+reaches it at the top.
+
+7 Four-state check
+==================
+
+The script ``scripts/xcheck.py`` simulates the RTL in Icarus Verilog
+(``iverilog -g2012``) with four-state values, once with the partition
+alone (``tb/xcheck_port_tb.sv``) and once with the top
+(``tb/xcheck_top_tb.sv``). Every reset is held for its minimum length of
+100 ns with all clocks running and then released. The design is then held
+idle for 400 core cycles. Control inputs are at their idle level, and the
+data buses (lane data, AXI4-Lite address, data and strobes, weight beats,
+scan inputs) are X, so that a control output which depends on them is
+unknown as well. The control outputs below are checked on every falling
+core edge of that period.
+
+========== =========================================================================
+Level      Control outputs
+========== =========================================================================
+fhc_port   ps_valid, tap_valid, tap_sel, st_new, st_sof, st_ovf, st_align, scan_out
+fhc_top    cfg_phase, m_axis_tvalid, m_axis_tlast, m_axis_tdest, m_axis_tuser,
+           s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_bresp,
+           s_axil_arready, s_axil_rvalid, s_axil_rresp, irq, scan_out
+========== =========================================================================
+
+The kit cells that the RTL instantiates (the clock gate and the clock mux
+gates) are taken from the kit's Verilog models into a run-time file under
+``build/``, without their timing blocks, which Icarus rejects. The SRAMs
+use the models in ``tb/models``. The script exits with status 1 when a
+control output is X or Z. It exits with status 2, as a check that cannot
+run, when Icarus is missing or rejects a source, when the simulation runs
+past 100 s, or when it prints anything that the script does not read.
+
+Both levels pass, the partition in under a second and the top in about two
+seconds. Two faults that the check found in the top were fixed in the RTL.
+``m_axis_tlast``, ``m_axis_tdest`` and ``m_axis_tuser`` came from registers
+without a reset in ``top_bfp``, and now have one. The AXI4-Lite ready and
+valid outputs and ``irq`` were unknown during a reset of both domains and
+for three core cycles after it, because the clk_cfg divider has no defined
+start and is held through such a reset, so the config side took its reset
+only after the release. These outputs are now qualified by a reset
+synchronizer on clk_cfg, whose asynchronous assert holds them low as soon
+as the config reset is applied (Specification, section 5.3). Some
+constructs of the RTL that Icarus 13.0 rejects (part-selects of a function
+result, an enum from a conditional operator without a cast, a member of an
+array of packed structures, array elements driven by a port) were rewritten
+in equivalent forms.
+
+The check is seen to fail on the partition with its tap sequencer's reset
+removed (``tests/cases/xcheck_probe``):
+
+.. code-block:: text
+
+   scripts/xcheck.py --level port --patch tests/cases/xcheck_probe/port_tap_no_reset.patch
+
+It reports ``tap_sel`` and ``tap_valid`` as X from the first cycle after
+reset and exits with status 1.
+
+8 Limits
 ========
 
 The following are not checked by the testbench: a write of 1 to an
 IRQ_STATUS bit in the cycle its event occurs, ``CMD.clear_counts`` in the
-cycle a counter counts, a tap during a Jacobi copy (review item S6), a copy
-requested while an update runs, the off-diagonal words of the working
-matrix after a pass, the eigenvectors of the second pass of ``sweep``, the
-cycle count of a pass beyond the 50,000-cycle limit per sweep, scan shift,
-and the timing of ``irq`` within one clk_cfg cycle of the write that
-enables it. Review items R8 and R9 are covered by the physical sign-off,
-not by simulation.
+cycle a counter counts, the shadow rows of the first pass in ``cov``, which
+the second pass overwrites, the off-diagonal words of the working matrix
+after a pass, the eigenvectors of the second pass of ``sweep``, the cycle
+count of a pass beyond the 50,000-cycle limit per sweep, scan shift, and
+the timing of ``irq`` within one clk_cfg cycle of the write that enables
+it. Review items R8 and R9 are covered by the physical sign-off, not by
+simulation.
 
 The saturating block of the case ``sweep_sparse`` (antennas 0 and 12, with
 a_12,12 = -30,000) is not positive semi-definite, so it lies outside the

@@ -46,11 +46,18 @@ JITTER         = 5
 DRIFT          = 0.002
 UNCHECKED      = 0xFFFFFFFF
 FILL_LIMIT     = 13
+UPDATE_END     = 40 + 268
+COPY_LEAD      = 160
+COPY_CYCLES    = 400
+UPDATE_HOLD    = 100
+SWAP_DELAY     = 400
+ENABLE_DELAY   = 1100
 
 PORT_RESET   = 0x10
 CORE_RESET   = 0x20
 FRAMER_STALL = 0x30
 CTRL_WRITE   = 0x40
+CMD_WRITE    = 0x41
 SYM_STROBE   = 0x50
 
 EVENT_NAMES = [
@@ -78,6 +85,7 @@ MEM_CMD   = 0x128
 
 ENABLE     = 0x1
 COV_ENABLE = 0x2
+CMD_SWAP         = 0x1
 CMD_JACOBI_START = 0x2
 CMD_COV_CLEAR    = 0x4
 MEM_WRITE        = 0x2
@@ -224,7 +232,8 @@ def new_case(name, description, lines=None):
             "setup": [], "prbs": 8, "subband_prbs": 2, "out_shift": 4,
             "timeout": 64, "cov_shift": 6, "decimation": 0,
             "check": IN_ORDER, "counts": {},
-            "notes": [], "jacobi": 0}
+            "notes": [], "jacobi": 0, "sweeps": 1, "banks": True,
+            "copy_skips": set(), "basis": True}
 
 
 def send_symbol(case, port, line, signal, flags=(0,)):
@@ -380,7 +389,7 @@ def expected(case, basis):
     # Beats, and taps in time order
     beats = []
     cov = fhc_model.new_covariance()
-    for symbol in nominal["symbols"]:
+    for index, symbol in enumerate(nominal["symbols"]):
         complete = len(symbol["used"]) // fhc_model.PRB_RES * fhc_model.PRB_RES
         x_i, x_q = symbol_samples(symbol, received)
         beats += fhc_model.symbol_beats(symbol["number"], x_i[:complete],
@@ -388,14 +397,15 @@ def expected(case, basis):
                                         case["subband_prbs"],
                                         case["out_shift"])
         for re, _, skipped in symbol["taps"]:
-            if not skipped:
+            if not skipped and (index, re) not in case["copy_skips"]:
                 subband = fhc_model.subband_of(re // fhc_model.PRB_RES,
                                                case["subband_prbs"])
                 fhc_model.cov_update(cov, subband, x_i[re], x_q[re],
                                      case["cov_shift"])
     taps = sum(len(s["taps"]) for s in nominal["symbols"])
+    skipped = nominal["skipped"] + len(case["copy_skips"])
     return {"beats": beats, "cov": cov, "result": nominal, "align": errors,
-            "taps": taps}
+            "taps": taps, "skipped": skipped}
 
 
 # ----------------------------------------------------------------------------
@@ -408,10 +418,13 @@ def case_workload(rng):
                     "cycles, for two symbols of 16 PRBs in subbands of 2 "
                     "PRBs. "
                     "Port 0 is the last port to deliver in symbol 0, 6 rx "
-                    "cycles behind, and port 7 in symbol 1.")
+                    "cycles behind, and port 7 in symbol 1. The covariance "
+                    "accumulator runs, as in normal operation, with a tap "
+                    "every 64 REs.")
     case["prbs"] = 16
     base_setup(case)
-    event(case, 0, CTRL_WRITE, ENABLE)
+    case["setup"].append((CMD, CMD_COV_CLEAR))
+    event(case, 0, CTRL_WRITE, ENABLE | COV_ENABLE)
     first = [6, 0, 2, 1, 3, 0, 2, 1]
     second = [0, 2, 1, 3, 0, 2, 1, 6]
     line = send_sync(case, rng, first)
@@ -577,6 +590,15 @@ def case_late_port(rng):
     return case
 
 
+def tap_times(case):
+    """Nominal taps (symbol, RE, core cycle) of a case as built so far."""
+    received = [fhc_model.receive_lines(lines)[0] for lines in case["ports"]]
+    result = run_lockstep(case, received, None, 0)
+    return [(index, re, time)
+            for index, symbol in enumerate(result["symbols"])
+            for re, time, skipped in symbol["taps"] if not skipped]
+
+
 def case_cov(rng):
     case = new_case("cov",
                     "A weak steady user on beam 5, about 2,000 LSB per "
@@ -586,17 +608,49 @@ def case_cov(rng):
                     "where the floor shift alone would hold the positive "
                     "entries at zero. With the dither the entries rise "
                     "towards the outer product, about 60 LSB on the "
-                    "diagonal, by 15/256 of it on average.")
-    case.update(prbs=24, subband_prbs=24, cov_shift=8)
+                    "diagonal, by 14/256 of it on average.")
+    case.update(prbs=24, subband_prbs=24, cov_shift=8, sweeps=0, banks=False,
+                jacobi=1)
     offsets = [0, 1, 2, 3, 0, 1, 2, 3]
     base_setup(case)
-    case["setup"].append((CMD, CMD_COV_CLEAR))
+    case["setup"] += [(CMD, CMD_COV_CLEAR), (JACOBI, case["jacobi"])]
     event(case, 0, CTRL_WRITE, ENABLE | COV_ENABLE)
     line = send_sync(case, rng, offsets)
     for _ in range(3):
         send_burst(case, line, offsets, steady_signal(rng, 24, 2000))
         line += 4 * 288 + 56
+
+    # A pass whose copy takes the tap of RE 128 in symbol 1, and one that
+    # starts while the update of the last tap runs and waits for it
+    taps = tap_times(case)
+    target = next(n for n, tap in enumerate(taps) if tap[:2] == (1, 128))
+    time = taps[target][2]
+    assert taps[target - 1][2] + UPDATE_END < time - COPY_LEAD
+    assert time - COPY_LEAD + COPY_CYCLES < taps[target + 1][2]
+    event(case, int((time - COPY_LEAD) / LINE_NS), CMD_WRITE, CMD_JACOBI_START)
+    case["copy_skips"] = {taps[target][:2]}
+    event(case, int((taps[-1][2] + UPDATE_HOLD) / LINE_NS), CMD_WRITE,
+          CMD_JACOBI_START)
+
+    # A swap requested after the last symbol stays pending, so the write of
+    # that pass to the shadow basis waits until CTRL.enable falls
+    event(case, int((taps[-1][2] + SWAP_DELAY) / LINE_NS), CMD_WRITE,
+          CMD_SWAP)
+    event(case, int((taps[-1][2] + ENABLE_DELAY) / LINE_NS), CTRL_WRITE,
+          COV_ENABLE)
     case["cov_file"] = True
+    case["notes"].append(
+        "JACOBI selects subband 0 with no sweeps. A CMD.jacobi_start about "
+        f"{COPY_LEAD} cycles before the tap of RE 128 of symbol 1 starts a "
+        "copy that skips that tap, so TAP_SKIP_COUNT is 1 and cov.hex "
+        "leaves the tap out. Another start about "
+        f"{UPDATE_HOLD} cycles after the last tap finds its update running, "
+        "and the copy waits for it. A CMD.swap after the last symbol stays "
+        "pending, so that pass does not write the shadow basis until "
+        "CTRL.enable is cleared, which lets the swap take effect. "
+        "shadow.hex gives the rows of that pass, the identity columns "
+        "ranked by the copied diagonal, in the pair that is shadow after "
+        "the swap.")
     return case
 
 
@@ -656,6 +710,7 @@ def case_sweep(rng):
                     "reaching every antenna with the same power and "
                     "dominating the trace. The full sweep includes every "
                     "pivot pair with p = q mod 4. Ports idle.", 64)
+    case["basis"] = False
     entries = correlated_covariance(rng)
     write_subband(case, subband, entries)
     case["setup"] += [(JACOBI, 1 << 8 | 1 << subband),
@@ -684,6 +739,7 @@ def case_sweep_sparse(rng):
                     "12 form a block whose new diagonal entry saturates. "
                     "Played after the case sweep, without a reset. Ports "
                     "idle.", 64)
+    case["basis"] = False
     entries = sparse_covariance(rng)
     case["setup"].append((CMD, CMD_COV_CLEAR))
     write_subband(case, subband, entries, cleared=True)
@@ -729,7 +785,7 @@ def meta_words(case, outcome):
         len(outcome["beats"]),
         case["lines"],
         count("drop", 0),
-        count("skipped", result["skipped"]),
+        count("skipped", outcome["skipped"]),
         case["prbs"],
         count("late", result["late"]),
         count("mismatch", result["mismatch"]),
@@ -747,7 +803,7 @@ The files are $readmemh hex, one word per line.
   setup.hex    AXI4-Lite writes before traffic: address (3 digits), data
                (8 digits), ending with address fff
   basis.hex    active basis for pair 0 (memories 17 and 18), rows 0 to 255,
-               word A then word B
+               word A then word B, where the case sends traffic
   portN.hex    one line per rx cycle of port N, {frame_rise, data_rise[15:0],
                frame_fall, data_fall[15:0]}
   events.hex   rx-cycle index (8 digits), code (2 digits), argument
@@ -787,7 +843,7 @@ port discards when it joins the lockstep.
 
 def about_text(case, outcome):
     events = "\n".join(f"  {code}  {text}" for code, text in EVENT_NAMES)
-    if case["jacobi"]:
+    if case.get("sweep_entries"):
         settings = (f"Settings: JACOBI.subbands 0x{case['jacobi']:02x}, "
                     "JACOBI.sweeps 1. setup.hex writes the covariance of "
                     "the subband through the memory window and then sets "
@@ -817,7 +873,7 @@ def about_text(case, outcome):
         started += (f"; symbol {aborted[0]} in start order, counted from 0, "
                     "is aborted by the core reset")
     started += (f". Expected beats: {len(outcome['beats'])}. Taps: "
-                f"{outcome['taps']}, skipped {summary['skipped']}.")
+                f"{outcome['taps']}, skipped {outcome['skipped']}.")
     parts += ["", textwrap.fill(started, 76), "", textwrap.fill(settings, 76),
               "", ABOUT_FORMAT.replace("EVENTS", events)]
     return "\n".join(parts)
@@ -850,7 +906,9 @@ def write_case(root, case, basis):
     setup += ["fff", "00000000"]
     (folder / "setup.hex").write_text("\n".join(setup) + "\n")
 
-    write_lines(folder / "basis.hex", [w for row in basis for w in row], 32)
+    if case["basis"]:
+        write_lines(folder / "basis.hex", [w for row in basis for w in row],
+                    32)
     for port in range(8):
         write_lines(folder / f"port{port}.hex", case["ports"][port], 9)
 
@@ -868,15 +926,21 @@ def write_case(root, case, basis):
         write_lines(folder / "cov.hex", fhc_model.cov_words(outcome["cov"]),
                     16)
     if case["jacobi"]:
+        # A pass during traffic copies the covariance that the taps left
+        sources = case.get("sweep_entries") or {
+            subband: outcome["cov"]["entries"][subband]
+            for subband in range(fhc_model.SUBBANDS)
+            if case["jacobi"] >> subband & 1}
         rows = [(0, 0)] * fhc_model.BASIS_ROWS
-        for subband, entries in case["sweep_entries"].items():
+        for subband, entries in sources.items():
             for row, words in fhc_model.jacobi_rows(entries, subband,
-                                                    1).items():
+                                                    case["sweeps"]).items():
                 rows[row] = words
         write_lines(folder / "shadow.hex",
                     [w for row in rows for w in row], 32)
-        subband, entries = next(iter(case["sweep_entries"].items()))
-        result = jacobi.solve(entries, 1)
+    if case["jacobi"] and case["banks"]:
+        subband, entries = next(iter(sources.items()))
+        result = jacobi.solve(entries, case["sweeps"])
         for name, banks in (("work.hex", jacobi.matrix_banks(result.matrix)),
                             ("vectors.hex",
                              jacobi.vector_banks(result.vectors))):
@@ -906,7 +970,7 @@ def main():
         print(f"{name:13s} beats {len(outcome['beats']):5d}  "
               f"symbols {[s['number'] for s in result['symbols']]}  "
               f"late {result['late']}  mismatch {result['mismatch']}  "
-              f"taps {outcome['taps']} skipped {result['skipped']}  "
+              f"taps {outcome['taps']} skipped {outcome['skipped']}  "
               f"fill {max(result['fill'])}")
 
 

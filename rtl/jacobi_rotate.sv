@@ -146,6 +146,8 @@ module jacobi_rotate (
   logic signed [19:0] w_q [GIVENS_0 - 1 : GIVENS_0 + STEPS - 1];
   logic signed [19:0] v_i [GIVENS_0 - 1 : GIVENS_0 + STEPS - 1];
   logic signed [19:0] v_q [GIVENS_0 - 1 : GIVENS_0 + STEPS - 1];
+  logic signed [19:0] gain_w_i;
+  logic signed [19:0] gain_w_q;
 
   jacobi_gain #(
     .IN_WIDTH  (20),
@@ -154,7 +156,7 @@ module jacobi_rotate (
   ) u_gain_i (
     .clk    (clk),
     .value  (y_i[PHASE_0 + STEPS - 1]),
-    .result (w_i[GIVENS_0 - 1])
+    .result (gain_w_i)
   );
 
   jacobi_gain #(
@@ -164,11 +166,15 @@ module jacobi_rotate (
   ) u_gain_q (
     .clk    (clk),
     .value  (y_q[PHASE_0 + STEPS - 1]),
-    .result (w_q[GIVENS_0 - 1])
+    .result (gain_w_q)
   );
 
-  assign v_i[GIVENS_0 - 1] = x_i[GIVENS_0 - 1];
-  assign v_q[GIVENS_0 - 1] = x_q[GIVENS_0 - 1];
+  always_comb begin
+    v_i[GIVENS_0 - 1] = x_i[GIVENS_0 - 1];
+    v_q[GIVENS_0 - 1] = x_q[GIVENS_0 - 1];
+    w_i[GIVENS_0 - 1] = gain_w_i;
+    w_q[GIVENS_0 - 1] = gain_w_q;
+  end
 
   // ==========================================================================
   // Givens rotation of the I and Q pairs
@@ -180,7 +186,12 @@ module jacobi_rotate (
     logic signed [19:0] next_vq;
     logic signed [19:0] next_wq;
 
-    assign ccw = theta_dirs[tag[GIVENS_0 + s - 1]][s];
+    // The direction bit is taken one stage early and registered, which
+    // keeps its 80 loads off the adders. A bank is written before the first
+    // entry of its tag enters the pipeline, so the early read is the same.
+    always_ff @(posedge clk) begin
+      ccw <= theta_dirs[tag[GIVENS_0 + s - 2]][s];
+    end
 
     jacobi_cordic_step #(
       .WIDTH (20),

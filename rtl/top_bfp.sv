@@ -448,11 +448,20 @@ module top_bfp (
   always_ff @(posedge gclk) begin
     if (beat_load) begin
       m_axis_tdata <= record[64 * emit_beat +: 64];
+      out_record <= emit_record;
+      out_beat <= emit_beat;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      m_axis_tlast <= 1'b0;
+      m_axis_tdest <= '0;
+      m_axis_tuser <= '0;
+    end else if (beat_load) begin
       m_axis_tlast <= emit_beat == 2'd3;
       m_axis_tdest <= emit_record;
       m_axis_tuser <= {record_saturated[emit_record], context_first && emit_record == 3'd0};
-      out_record <= emit_record;
-      out_beat <= emit_beat;
     end
   end
 

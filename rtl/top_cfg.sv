@@ -196,14 +196,24 @@ module top_cfg (
   logic [31:0] write_mask;
   logic [31:0] masked_data;
 
-  // The ready outputs follow the config reset one clk_cfg edge later, so
-  // they are launched by clk_cfg and keep the whole AXI4-Lite budget. They
-  // are low from the second clk_cfg edge of a config reset on.
+  // The ready, valid and interrupt outputs are qualified by a reset
+  // synchronizer on clk_cfg. Its asynchronous assert holds them low from the
+  // moment the config reset is applied, even while clk_cfg is stopped in a
+  // joint reset, and its release on clk_cfg keeps them launched by clk_cfg.
   logic cfg_running;
+  logic bvalid_q;
+  logic rvalid_q;
+  logic irq_q;
 
-  always_ff @(posedge cfg_clock) begin
-    cfg_running <= cfg_reset_n;
-  end
+  cell_reset_sync u_cfg_running_sync (
+    .clk       (cfg_clock),
+    .rst_in_n  (cfg_reset_n),
+    .rst_out_n (cfg_running)
+  );
+
+  assign s_axil_bvalid = cfg_running && bvalid_q;
+  assign s_axil_rvalid = cfg_running && rvalid_q;
+  assign irq = cfg_running && irq_q;
 
   assign s_axil_awready = cfg_running && !write_address_held && !s_axil_bvalid && !memory_wait;
   assign s_axil_wready = cfg_running && !write_data_held && !s_axil_bvalid && !memory_wait;
@@ -241,7 +251,7 @@ module top_cfg (
     if (!cfg_reset_n) begin
       write_address_held <= 1'b0;
       write_data_held <= 1'b0;
-      s_axil_bvalid <= 1'b0;
+      bvalid_q <= 1'b0;
       memory_wait <= 1'b0;
     end else begin
       if (s_axil_awvalid && s_axil_awready) begin
@@ -257,17 +267,17 @@ module top_cfg (
       if (write_perform && memory_command) begin
         memory_wait <= 1'b1;
       end else if (write_perform) begin
-        s_axil_bvalid <= 1'b1;
+        bvalid_q <= 1'b1;
       end
 
       // The done flag of the previous access is still visible while the
       // start pulse is out, so it is not taken in that cycle.
       if (memory_wait && memory_done && !memory_start_pulse) begin
         memory_wait <= 1'b0;
-        s_axil_bvalid <= 1'b1;
+        bvalid_q <= 1'b1;
       end
       if (s_axil_bvalid && s_axil_bready) begin
-        s_axil_bvalid <= 1'b0;
+        bvalid_q <= 1'b0;
       end
     end
   end
@@ -470,9 +480,9 @@ module top_cfg (
 
   always_ff @(posedge cfg_clock) begin
     if (!cfg_reset_n) begin
-      irq <= 1'b0;
+      irq_q <= 1'b0;
     end else begin
-      irq <= |(irq_status & irq_enable_q);
+      irq_q <= |(irq_status & irq_enable_q);
     end
   end
 
@@ -491,14 +501,33 @@ module top_cfg (
   logic         unit_refused;
   logic [127:0] unit_rdata;
 
-  assign unit_ack = cov_window_ack || basis_window_ack || rb_window_ack;
-  assign unit_refused = (cov_window_ack && cov_window_refused) || (basis_window_ack && basis_window_refused) || (rb_window_ack && rb_window_refused);
+  logic         cov_ack_q;
+  logic         basis_ack_q;
+  logic         rb_ack_q;
+
+  // The acknowledgements come from units across the die, so they are
+  // registered here first. Each unit holds its read data and refusal until
+  // its next request, which cannot come before this cycle has passed.
+  always_ff @(posedge core_clock) begin
+    if (!cfg_reset_n) begin
+      cov_ack_q <= 1'b0;
+      basis_ack_q <= 1'b0;
+      rb_ack_q <= 1'b0;
+    end else begin
+      cov_ack_q <= cov_window_ack;
+      basis_ack_q <= basis_window_ack;
+      rb_ack_q <= rb_window_ack;
+    end
+  end
+
+  assign unit_ack = cov_ack_q || basis_ack_q || rb_ack_q;
+  assign unit_refused = (cov_ack_q && cov_window_refused) || (basis_ack_q && basis_window_refused) || (rb_ack_q && rb_window_refused);
 
   always_comb begin
     unit_rdata = basis_window_rdata;
-    if (cov_window_ack) begin
+    if (cov_ack_q) begin
       unit_rdata = {64'd0, cov_window_rdata};
-    end else if (rb_window_ack) begin
+    end else if (rb_ack_q) begin
       unit_rdata = {64'd0, rb_window_rdata};
     end
   end
@@ -637,17 +666,17 @@ module top_cfg (
   always_ff @(posedge cfg_clock) begin
     if (!cfg_reset_n) begin
       read_address_held <= 1'b0;
-      s_axil_rvalid <= 1'b0;
+      rvalid_q <= 1'b0;
     end else begin
       if (s_axil_arvalid && s_axil_arready) begin
         read_address_held <= 1'b1;
       end
       if (read_address_held) begin
         read_address_held <= 1'b0;
-        s_axil_rvalid <= 1'b1;
+        rvalid_q <= 1'b1;
       end
       if (s_axil_rvalid && s_axil_rready) begin
-        s_axil_rvalid <= 1'b0;
+        rvalid_q <= 1'b0;
       end
     end
   end

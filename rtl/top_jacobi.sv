@@ -229,7 +229,7 @@ module top_jacobi (
         COPY_END: begin
           if (copy_idle && init_done) begin
             copy_req <= 1'b0;
-            state <= sweeps == 4'd0 ? SORT : SWEEP;
+            state <= state_t'(sweeps == 4'd0 ? SORT : SWEEP);
           end
         end
         SWEEP: begin
@@ -261,7 +261,7 @@ module top_jacobi (
         OUT_WRITE: begin
           if (!bas_wr_stall) begin
             bas_wr_en <= 1'b0;
-            state <= count == 5'd31 ? NEXT : OUT_READ;
+            state <= state_t'(count == 5'd31 ? NEXT : OUT_READ);
           end
         end
         default: begin
@@ -598,7 +598,7 @@ module top_jacobi (
         PIVOT_HOLD: begin
           if ((pivot_state == PIVOT_ANGLE && angle_done && angle_skip) || apply_start) begin
             after_skip <= !apply_start;
-            pivot_state <= pivot_q == 5'd31 && pivot_last ? PIVOT_END : PIVOT_WAIT;
+            pivot_state <= pivot_state_t'(pivot_q == 5'd31 && pivot_last ? PIVOT_END : PIVOT_WAIT);
             if (pivot_q == 5'd31) begin
               if (pivot_p == 5'd30) begin
                 pivot_p <= 5'd0;
@@ -652,10 +652,10 @@ module top_jacobi (
 
   always_ff @(posedge clk_gated) begin
     if (pivot_state == PIVOT_READ_B) begin
-      pivot_a <= half_word(rdata[{1'b0, pivot_bank_a}], pivot_half_a)[15:0];
+      pivot_a <= 16'(half_word(rdata[{1'b0, pivot_bank_a}], pivot_half_a));
     end
     if (pivot_state == PIVOT_READ_Z) begin
-      pivot_b <= half_word(rdata[{1'b0, pivot_bank_b}], pivot_half_b)[15:0];
+      pivot_b <= 16'(half_word(rdata[{1'b0, pivot_bank_b}], pivot_half_b));
     end
   end
 
@@ -948,7 +948,7 @@ module top_jacobi (
   always_ff @(posedge clk_gated) begin
     sort_index <= count;
     sort_index_data <= sort_index;
-    sort_value <= half_word(rdata[{1'b0, 2'(sort_index + sort_index)}], sort_index[2])[15:0];
+    sort_value <= 16'(half_word(rdata[{1'b0, 2'(sort_index + sort_index)}], sort_index[2]));
   end
 
   assign sort_idle = !sort_read && !sort_insert;
@@ -1090,11 +1090,13 @@ module top_jacobi (
       address = 7'd0;
       data = 32'd0;
       for (int r = 0; r < 4; r++) begin
-        if (selects(write_channel[r], m)) begin
+        request_t channel;
+        channel = write_channel[r];
+        if (selects(channel, m)) begin
           engine = 1'b1;
-          half = half | write_channel[r].half;
-          address = address | write_channel[r].address;
-          data = data | write_channel[r].data;
+          half = half | channel.half;
+          address = address | channel.address;
+          data = data | channel.data;
         end
       end
 

@@ -130,8 +130,26 @@ module top_seq
   logic [7:0]  pop;
 
   for (genvar port = 0; port < 8; port++) begin : g_queue
+    logic       head_flag;
+    logic [4:0] read_next;
+    logic       flag_after;
+
     assign available[port] = queue_write[port] != queue_read[port];
-    assign head_sof[port] = queue_flag[port][queue_read[port][3:0]];
+    assign head_sof[port] = head_flag;
+
+    // The flag at the head of the queue is held in a register, so the
+    // lockstep does not wait for a 16-way read. It is exact whenever the
+    // queue holds an entry, and only then is it used.
+    assign read_next = queue_read[port] + 5'd1;
+    assign flag_after = new_q[port] && queue_write[port] == read_next ? sof_q[port] : queue_flag[port][read_next[3:0]];
+
+    always_ff @(posedge clk) begin
+      if (pop[port]) begin
+        head_flag <= flag_after;
+      end else if (new_q[port] && queue_write[port] == queue_read[port]) begin
+        head_flag <= sof_q[port];
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n || port_in_reset[port]) begin
@@ -196,7 +214,6 @@ module top_seq
   assign all_flagged = &(~waiting | flagged);
   assign all_available = &(~present | available);
   assign interval_ok = interval_count == INTERVAL;
-  assign timer_expired = timer >= lock_timeout;
 
   assign symbol_start = !symbol_active && ctrl_enable && any_flagged && (all_flagged || timer_expired) && interval_ok && weights_ok;
   assign re_next = symbol_active && interval_ok && weights_ok && all_available;
@@ -274,10 +291,22 @@ module top_seq
     end
   end
 
+  // The time-out compare is made a cycle ahead for both next values of the
+  // timer, so the lockstep decision only selects a registered result. A new
+  // LOCK.timeout therefore applies from the cycle after it is written.
+  logic [11:0] timer_step;
+  logic        expired_at_zero;
+  logic        expired_at_step;
+
+  assign timer_step = timer == 12'hFFF ? timer : timer + 12'd1;
+  assign expired_at_zero = lock_timeout == 12'd0;
+  assign expired_at_step = timer_step >= lock_timeout;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       interval_count <= INTERVAL;
       timer <= '0;
+      timer_expired <= expired_at_zero;
     end else begin
       if (issue) begin
         interval_count <= INTERVAL_BITS'(1);
@@ -286,8 +315,10 @@ module top_seq
       end
       if (!blocked || issue) begin
         timer <= '0;
-      end else if (timer != 12'hFFF) begin
-        timer <= timer + 12'd1;
+        timer_expired <= expired_at_zero;
+      end else begin
+        timer <= timer_step;
+        timer_expired <= expired_at_step;
       end
     end
   end
@@ -380,16 +411,23 @@ module top_seq
 
   assign start_symbol = strobe_q ? 8'd0 : next_symbol;
 
+  // The number after next is kept in a register too, so a symbol start only
+  // selects between registered values
+  logic [7:0] symbol_after;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       strobe_q <= 1'b0;
       next_symbol <= '0;
+      symbol_after <= 8'd1;
     end else begin
       strobe_q <= sym_strobe;
       if (symbol_start) begin
-        next_symbol <= start_symbol + 8'd1;
+        next_symbol <= strobe_q ? 8'd1 : symbol_after;
+        symbol_after <= strobe_q ? 8'd2 : symbol_after + 8'd1;
       end else if (strobe_q) begin
         next_symbol <= '0;
+        symbol_after <= 8'd1;
       end
     end
   end

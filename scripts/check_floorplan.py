@@ -22,6 +22,8 @@ TARGETS = {
 }
 UTILIZATION_BAND = 4.0
 CHANNEL_MAX_UM = 12.0
+# Rows for the port buffers under the partitions
+STRIP_MAX_UM = 3.0
 WINDOW_UM = 50.0
 WINDOW_MW = 6.0
 SRAM_MW = {"fakeram_256x64": 2.5, "fakeregfile_128x64": 2.5, "fakeram_256x128": 4.0}
@@ -241,7 +243,8 @@ if level == "fhc_top":
     check(len(ports) == 8, f"{len(ports)} partitions, not 8")
     boxes = [inst.getBBox() for _, inst in ports]
     check(all(inst.getOrient() == "R0" for _, inst in ports), "partition not in R0")
-    check(all(box.yMin() == core.yMin() for box in boxes), "partition not on the south edge of the core")
+    check(all(0 <= box.yMin() - core.yMin() <= STRIP_MAX_UM * micron for box in boxes),
+          "partition not on the south edge of the core")
     check([b.xMin() for b in boxes] == sorted(b.xMin() for b in boxes), "partitions not west to east")
     blockages = [b.getBBox() for b in block.getBlockages()]
     for left, right in zip(boxes, boxes[1:]):

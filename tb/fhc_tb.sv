@@ -1656,6 +1656,23 @@ module fhc_tb;
       fail("window write to eigenvector bank 2 accepted during the Jacobi pass");
   endtask
 
+  // A pass started by a case event, during traffic
+  task automatic wait_event_pass();
+    logic [31:0] status;
+    longint      limit;
+    limit  = core_cycle + 200000;
+    status = 32'h0002_0000;
+    while (status[17] && core_cycle < limit)
+      axil_read(REG_STATUS, status);
+    if (status[17]) begin
+      fail("the Jacobi pass started during traffic did not finish");
+      return;
+    end
+    axil_read(REG_IRQ_STATUS, status);
+    if (!status[6])
+      fail("no Jacobi pass ran during traffic");
+  endtask
+
   task automatic check_single_pass();
     logic [31:0] status;
     axil_write(REG_IRQ_STATUS, 32'h40);
@@ -1897,6 +1914,8 @@ module fhc_tb;
       wait_jacobi((passes == 0 ? 1 : passes) * (case_jacobi[11:8] == 0 ? 1 : int'(case_jacobi[11:8])),
                   1'b1);
       check_single_pass();
+    end else if (has_shadow) begin
+      wait_event_pass();
     end
     if (idle)
       expect_read(REG_STATUS, 32'h0, 32'h0001_FFFF);
@@ -2209,6 +2228,15 @@ module fhc_tb;
                          19 + 90 * word, data[63:0], window_pattern(memory, word)));
       end
     end
+
+    // Memory numbers above the RB buffer are refused. A write of 0 to
+    // MEM_CMD starts no access, so the refused bit stays.
+    window_select(MEM_RB_BUFFER + 1);
+    window_read(19, 2, data, refused);
+    if (!refused)
+      fail("window access to memory 22 not refused");
+    axil_write(REG_MEM_CMD, 32'h0);
+    expect_read(REG_MEM_CMD, 32'h2);
   endtask
 
   function automatic logic [63:0] window_pattern(int memory, int word);

@@ -27,8 +27,8 @@ proc place_fixed {inst x y} {
 # Partitions
 # ============================================================================
 
-# u_port0 to u_port7 west to east, flush with the south edge of the core,
-# with channels of 10.8 um (at most 12 um allowed)
+# u_port0 to u_port7 west to east, with channels of 10.8 um (at most 12 um
+# allowed). A strip of eight rows under the row holds the port buffers.
 set partitions {}
 foreach inst [$block getInsts] {
   if {[regexp {^u_port([0-9]+)$} [$inst getName] -> index]} {
@@ -43,15 +43,17 @@ if {[llength $partitions] != 8} {
 set partition_width [[[lindex $partitions 0] getMaster] getWidth]
 set partition_height [[[lindex $partitions 0] getMaster] getHeight]
 set channel [um 10.8]
+set strip [expr {8 * $row_height}]
 set row_width [expr {8 * $partition_width + 7 * $channel}]
 set x [snap [expr {[$core xMin] + ([$core dx] - $row_width) / 2}] $site_width [$core xMin]]
-set partition_top [expr {[$core yMin] + $partition_height}]
+set partition_bottom [expr {[$core yMin] + $strip}]
+set partition_top [expr {$partition_bottom + $partition_height}]
 foreach inst $partitions {
-  place_fixed $inst $x [$core yMin]
+  place_fixed $inst $x $partition_bottom
   set x [expr {$x + $partition_width + $channel}]
 }
 
-# No cells between the partitions, nor in the strips beside the row
+# No cells between the partitions, nor beside the row
 set edges [list [$core xMin]]
 foreach inst $partitions {
   lappend edges [[$inst getBBox] xMin] [[$inst getBBox] xMax]
@@ -60,6 +62,31 @@ lappend edges [$core xMax]
 foreach {left right} $edges {
   if {$right > $left} {
     odb::dbBlockage_create $block $left [$core yMin] $right $partition_top
+  }
+}
+
+# Rows below the band are cut to the strip under each partition, or the
+# end caps of row pieces in the channels would be placed there
+set strip_rows {}
+foreach row [$block getRows] {
+  set origin_y [lindex [$row getOrigin] 1]
+  if {$origin_y < $partition_bottom} {
+    lappend strip_rows [list $origin_y [$row getOrient] [$row getSite]]
+  }
+}
+foreach row [$block getRows] {
+  if {[lindex [$row getOrigin] 1] < $partition_top} {
+    odb::dbRow_destroy $row
+  }
+}
+set piece 0
+foreach inst $partitions {
+  set box [$inst getBBox]
+  set sites [expr {[$box getDX] / $site_width}]
+  foreach item $strip_rows {
+    lassign $item origin_y orient site
+    odb::dbRow_create $block "STRIP_$piece" $site [$box xMin] $origin_y $orient HORIZONTAL $sites $site_width
+    incr piece
   }
 }
 
@@ -147,7 +174,8 @@ if {$worst > 6.0} {
 # South pins: front-end ports
 # ============================================================================
 
-# Each top port lies directly under the partition pin that it drives
+# Each top port lies directly under the partition pin that it drives, and
+# its buffer in the strip between them
 foreach inst $partitions {
   foreach iterm [$inst getITerms] {
     if {![string match rx_* [[$iterm getMTerm] getName]]} {
@@ -204,8 +232,8 @@ set centre [expr {$die_width / 2}]
 # AXI4-Stream on the east edge, beside the band
 spread [ports_matching m_axis_*] M4 $die_width $band_bottom $die_width [expr {$die_height - 5.0}]
 
-# Scan on the west edge
-spread [ports_matching {scan_*}] M4 0 5.0 0 [expr {$die_height - 5.0}]
+# Scan on the west edge, beside the band, where their port buffers fit
+spread [ports_matching {scan_*}] M4 0 $band_bottom 0 [expr {$die_height - 5.0}]
 
 # North edge: clock and resets at the centre, AXI4-Lite and interrupt to
 # the west of them, strobe and config phase to the east
