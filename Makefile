@@ -22,6 +22,14 @@ model-test:
 cases:
 	$(PYTHON) model/make_cases.py
 
+# Four-state check of the control outputs after reset, which must also fail
+# on a copy of the RTL with one reset removed
+.PHONY: xcheck
+xcheck:
+	$(PYTHON) scripts/xcheck.py --level all --out $(CI_OUT)/xcheck
+	status=0; $(PYTHON) scripts/xcheck.py --level port --patch tests/cases/xcheck_probe/port_tap_no_reset.patch \
+	  --out $(CI_OUT)/xcheck_probe || status=$$?; test $$status -eq 1
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
@@ -30,7 +38,7 @@ CI_OUT := build/ci
 
 .PHONY: ci ci-function ci-layout ci-flow ci-early
 # The function checks and the layout run side by side
-ci: model-test
+ci: model-test xcheck
 	$(MAKE) -j 2 ci-function ci-layout
 	@echo "CI complete"
 
@@ -41,8 +49,8 @@ ci-layout:
 	$(MAKE) -j1 ci-early
 
 ci-function:
-	signoff run signoff/fhc_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(CI_OUT)/fhc_top
-	signoff run signoff/fhc_port.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CI_OUT)/fhc_port
+	signoff run signoff/fhc_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fhc_top
+	signoff run signoff/fhc_port.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage --out $(CI_OUT)/fhc_port
 
 # The floorplan check must pass on the placed partition and fail on a copy
 # with a lane pin moved to the wrong edge

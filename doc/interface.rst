@@ -72,7 +72,8 @@ its address and its data, which may arrive in either order. Byte lanes
 follow ``s_axil_wstrb``. Every response is OKAY. Reads of unmapped
 addresses return zero, and writes to them or to read-only registers have no
 effect. A write takes effect in the core cycle that the divider marks after
-the write is accepted, before its response.
+the write is accepted, before its response. ``CTRL.enable`` reaches the
+sequencer and the RB buffer one core cycle later, in both at once.
 
 2 Registers
 ===========

@@ -360,7 +360,17 @@ module top_cfg (
     end
   end
 
-  assign ctrl_enable = ctrl_q[0];
+  // The enable spans the die to the sequencer and the RB buffer, so it is
+  // taken once more on the core clock and reaches every unit in the same
+  // cycle, one core cycle after the marked cycle.
+  always_ff @(posedge core_clock) begin
+    if (!cfg_reset_n) begin
+      ctrl_enable <= 1'b0;
+    end else begin
+      ctrl_enable <= ctrl_q[0];
+    end
+  end
+
   assign ctrl_cov_enable = ctrl_q[1];
   assign carrier_prbs = prbs_q;
   assign carrier_subband_prbs = subband_prbs_q;
@@ -504,10 +514,13 @@ module top_cfg (
   logic         cov_ack_q;
   logic         basis_ack_q;
   logic         rb_ack_q;
+  logic         cov_refused_q;
+  logic         basis_refused_q;
+  logic         rb_refused_q;
 
-  // The acknowledgements come from units across the die, so they are
-  // registered here first. Each unit holds its read data and refusal until
-  // its next request, which cannot come before this cycle has passed.
+  // The acknowledgements and refusals come from units across the die, so
+  // they are registered here first. Each unit holds its read data until its
+  // next request, which cannot come before this cycle has passed.
   always_ff @(posedge core_clock) begin
     if (!cfg_reset_n) begin
       cov_ack_q <= 1'b0;
@@ -518,10 +531,13 @@ module top_cfg (
       basis_ack_q <= basis_window_ack;
       rb_ack_q <= rb_window_ack;
     end
+    cov_refused_q <= cov_window_refused;
+    basis_refused_q <= basis_window_refused;
+    rb_refused_q <= rb_window_refused;
   end
 
   assign unit_ack = cov_ack_q || basis_ack_q || rb_ack_q;
-  assign unit_refused = (cov_ack_q && cov_window_refused) || (basis_ack_q && basis_window_refused) || (rb_ack_q && rb_window_refused);
+  assign unit_refused = (cov_ack_q && cov_refused_q) || (basis_ack_q && basis_refused_q) || (rb_ack_q && rb_refused_q);
 
   always_comb begin
     unit_rdata = basis_window_rdata;

@@ -183,7 +183,9 @@ else:
 # Scan chains
 # ============================================================================
 
-flops = [inst for inst in block.getInsts() if inst.getMaster().isSequential()]
+# SRAMs and partitions are sequential masters too, and carry no scan
+flops = [inst for inst in block.getInsts()
+         if inst.getMaster().isSequential() and not inst.getMaster().isBlock()]
 scan_flops = [inst for inst in flops if inst.getMaster().getName().startswith("SDF")]
 async_flops = [inst for inst in flops if inst.getMaster().getName().startswith("DFFASR")]
 plain = [inst.getName() for inst in flops

@@ -1,0 +1,82 @@
+.. ============================================================================
+.. top_placement_timing.rst
+.. Record of the top's placement runs for timing
+.. ============================================================================
+
+=====================================
+Top placement: lockstep and windows
+=====================================
+
+1 Starting point
+================
+
+The top's first legal detailed placement (RTL of commit ef0ee58, front-end
+nets held free of buffers) gave a clk_core WNS of -117.8 ps over 172
+failing endpoints at the slow corner with ideal clocks. The paths fell into
+four groups, read from ``report_checks`` and a list of every failing
+endpoint:
+
+.. code-block:: text
+
+   -117.8  u_seq.queue_read[1][17] -> u_seq.next_symbol[7]
+    -93.8  rb_window_ack           -> u_cfg.memory_rdata[53]
+    -68.2  u_jacobi.theta_dirs[3]  -> u_jacobi.u_rotate.g_givens[3].u_step_i.y_in[12]
+    -68.1  u_cov.operand_b[0][43]  -> u_cov.partial_high[1][53]
+
+The lockstep path read the symbol-start flag at the head of each port's
+report queue through a 16-way multiplexer, reduced it over the eight ports,
+and then drove the symbol number's incrementer through three buffers on a
+230 um wire. The memory window's acknowledgement from the RB buffer at the
+east end selected 128 bits of read data in the config unit at the west
+end. Each Givens direction bit fanned out to 80 adder inputs through a
+multiplexer on the tag. A separate path from ``fe7_rst_n`` missed its 1 ns
+maximum delay by 108 ps, because the held front-end net could not be
+buffered (2.2 ns slew at the synchronizer).
+
+2 Changes
+=========
+
+The RTL changes keep every function and cycle count seen at the ports:
+
+- ``top_seq``: the head flag of each report queue is a register, updated
+  from the entry after the head on a pop and from the incoming report when
+  the queue is empty. The time-out compare is made a cycle ahead for both
+  next values of the timer, and the symbol number after next is kept in a
+  register, so the symbol-start decision only selects registered values.
+- ``top_cfg``: the window acknowledgements and refusals are registered on
+  arrival (one more core cycle per window access, inside the AXI4-Lite
+  write response). ``CTRL.enable`` is taken once more on the core clock and
+  reaches the sequencer and the RB buffer in the same cycle.
+- ``jacobi_rotate``: each Givens direction bit is read one stage early and
+  registered.
+
+A duplicated operand register in ``top_cov`` was tried and dropped, since
+Yosys merges equal registers (a test module showed it with and without a
+keep attribute). The path improved by itself once the lockstep logic no
+longer pulled the placement.
+
+The floorplan lifts the partitions by eight rows (2.16 um), which hold the
+port buffers of the south pins, and no net is held free of buffers.
+
+3 Results
+=========
+
+Each run is a full synthesis and placement of the top at 4 threads, with
+the partition's views from its clock-tree database.
+
+=========== ================================= ========== ========== ========== =========
+Run         RTL                               WNS (ps)   TNS (ps)   Failing    Hold (ps)
+=========== ================================= ========== ========== ========== =========
+1:42 UTC    commit ef0ee58                    -117.8     -6,889     172        -109.5
+04:55 UTC   head flag, windows, Givens        -198.1     -4,610     92         -109.6
+05:58 UTC   and time-out compare, symbol      -61.5      -3,650     120        -109.4
+=========== ================================= ========== ========== ========== =========
+
+After the first change the time-out compare became the longest path
+(``lock_timeout[0]`` to ``u_seq.next_symbol[7]``, -198.1 ps). After the
+second the remaining paths were the window refusal into
+``u_cfg.memory_rdata`` (-61.5 ps, 64 endpoints), ``ctrl_enable`` into the
+broadcast stage of port 0 (-54.5 ps), and the config shifts into
+``top_bfp`` and ``top_cov`` (-43.3 and -35.0 ps). The front-end reset now
+meets its maximum delay. Hold is repaired at the clock tree. The design
+area at detailed placement is 103,868 um2, 53% of the core.
