@@ -167,10 +167,11 @@ busy
 Write of 1 to an IRQ_STATUS bit in the cycle its   The bit stays set.
 event occurs
 ``CMD.clear_counts`` in the cycle a counter counts The counter reads 1 afterwards.
-Write to CARRIER, SCALE, COV or LOCK during a      Takes effect at once, except that a new ``LOCK.timeout`` is
-symbol                                             compared from the following core cycle. CARRIER must be
-                                                   written only while ``CTRL.enable`` = 0, otherwise the
-                                                   symbol's PRB count is undefined.
+Write to CARRIER, SCALE, COV or LOCK during a      Takes effect at once, except that ``SCALE.out_shift``,
+symbol                                             ``COV.shift`` and ``LOCK.timeout`` apply from the following
+                                                   core cycle. CARRIER must be written only while
+                                                   ``CTRL.enable`` = 0, otherwise the symbol's PRB count is
+                                                   undefined.
 Jacobi pass ends while ``CTRL.enable`` = 1 and no  The pass's swap stays pending, and its basis write waits,
 symbol arrives                                     until a symbol's subband-0 load or ``CTRL.enable`` = 0.
 Two ports' symbol starts far apart                 The later port becomes ABSENT after ``LOCK.timeout`` and is

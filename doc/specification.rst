@@ -836,8 +836,11 @@ are the macro's supply pins.
 9.2 Top
 -------
 
-The top die is 777.6 x 256.5 um, an outline of 3.0 to 1, with its core
-inset by 2.16 um. The main sizes are given below.
+The top die is 777.6 x 266.76 um, an outline of 2.9 to 1, with its core
+(773.28 x 262.44 um, 202,940 um2) inset by 2.16 um. The width is set by
+the partition row. The height is set by the utilization target: the
+partitions, the SRAMs and about 15,000 um2 of the top's own cells after the
+clock tree and repair fill 52% of the core. The main sizes are given below.
 
 =============================== ==================== ===============================================
 Item                            Size                 Derivation
@@ -845,7 +848,7 @@ Item                            Size                 Derivation
 Partition row                   766.8 um             8 x 86.4 um and 7 channels of 10.8 um
 Channel                         10.8 um              at most 12 um, held free of cells by blockages
 Port-buffer strip               2.16 um (8 rows)     one buffer for each of the 19 south pins of a partition
-North band                      140.4 um             core height less the strip and the partition row
+North band                      150.66 um            core height less the strip and the partition row
 SRAM area                       14,466 um2           9 x 702, 4 x 1,404 and 9 x 281 um2
 Macro area                      90,235 um2           SRAMs and 8 x 9,471 um2 of partitions
 =============================== ==================== ===============================================
@@ -877,3 +880,33 @@ over a strap of its own net and feeds it along the pad's width. The
 partitions' M5 pins are reached from the M6 straps, and each SRAM is
 crossed by M5 straps that reach its M4 supply bars. The IR-drop limit of 3%
 is shared as 1.0% in a partition and 2.0% at the top.
+
+9.4 Measured targets
+--------------------
+
+The targets of the requirements that the sign-off command does not
+measure are measured by the project's own scripts, as defined below.
+
+=========================== ======================================================================
+Target                      Definition
+=========================== ======================================================================
+Utilization                 Standard cells with taps (fill and decap excluded) over the core, and
+                            at the top SRAMs and partitions as well. The final database must lie
+                            between 4 points below the target and half a point above it.
+Channel                     The gap between neighbouring partitions over their shared height,
+                            at most 12 um, with no instance in it.
+SLVT share                  SLVT standard cells over all standard cells of a level, taps, fill and
+                            decap excluded, at most 28% at each level.
+Lane capture                For each of the 136 lanes (17 a port, both edges), setup and hold
+                            slack at the capture register of at least 50 ps at both corners.
+Lane spread                 Clock arrival minus data arrival at the capture registers, per port,
+                            per edge and per check, spread at most 40 ps.
+Forwarded-clock insertion   From the top's ``feN_clk`` pin to each of the 34 capture registers
+                            of the partition, at most 200 ps. The rest of the rx tree is reported.
+Core skew and insertion     Late arrivals of clk_core and clk_cfg at the registers from the
+                            ``clk_core`` pin, within a partition (80 and 350 ps) and across the
+                            hierarchy (100 and 600 ps). SRAM clock pins are reported.
+Idle ratio                  Standard-cell power of the whole block (top and eight partitions) over
+                            the window ``idle`` of the bench, against the window of ``workload``,
+                            at most 15%. The top's own cells and each partition are reported.
+=========================== ======================================================================

@@ -86,8 +86,15 @@ module top_bfp (
   logic [15:0] value_q;
   logic        value_saturated;
 
-  assign scaled_i = saturate(sum_i, out_shift);
-  assign scaled_q = saturate(sum_q, out_shift);
+  // The shift is a config register across the die, taken here first
+  logic [3:0] out_shift_q;
+
+  always_ff @(posedge clk) begin
+    out_shift_q <= out_shift;
+  end
+
+  assign scaled_i = saturate(sum_i, out_shift_q);
+  assign scaled_q = saturate(sum_q, out_shift_q);
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -474,7 +481,18 @@ module top_bfp (
   logic window_read_return;
 
   assign window_execute = window_pending && gate_enable;
-  assign window_allowed = !ctrl_enable && !pipe_active && !busy;
+  // CTRL.enable taken on the core clock, as in the sequencer
+  logic enable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable <= 1'b0;
+    end else begin
+      enable <= ctrl_enable;
+    end
+  end
+
+  assign window_allowed = !enable && !pipe_active && !busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -360,17 +360,7 @@ module top_cfg (
     end
   end
 
-  // The enable spans the die to the sequencer and the RB buffer, so it is
-  // taken once more on the core clock and reaches every unit in the same
-  // cycle, one core cycle after the marked cycle.
-  always_ff @(posedge core_clock) begin
-    if (!cfg_reset_n) begin
-      ctrl_enable <= 1'b0;
-    end else begin
-      ctrl_enable <= ctrl_q[0];
-    end
-  end
-
+  assign ctrl_enable = ctrl_q[0];
   assign ctrl_cov_enable = ctrl_q[1];
   assign carrier_prbs = prbs_q;
   assign carrier_subband_prbs = subband_prbs_q;

@@ -440,7 +440,14 @@ module top_cov (
   logic [63:0] stored_delay;
   logic [63:0] write_data;
 
-  assign dither_mask = 16'((17'd1 << cov_shift) - 17'd1);
+  // The shift is a config register across the die, taken here first
+  logic [3:0] cov_shift_q;
+
+  always_ff @(posedge clk) begin
+    cov_shift_q <= cov_shift;
+  end
+
+  assign dither_mask = 16'((17'd1 << cov_shift_q) - 17'd1);
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -463,8 +470,8 @@ module top_cov (
 
   always_ff @(posedge gclk) begin
     for (int lane = 0; lane < 2; lane++) begin
-      write_data[32 * lane +: 16] <= 16'($signed(stored_delay[32 * lane +: 16]) + (difference_real[lane] >>> cov_shift));
-      write_data[32 * lane + 16 +: 16] <= 16'($signed(stored_delay[32 * lane + 16 +: 16]) + (difference_imag[lane] >>> cov_shift));
+      write_data[32 * lane +: 16] <= 16'($signed(stored_delay[32 * lane +: 16]) + (difference_real[lane] >>> cov_shift_q));
+      write_data[32 * lane + 16 +: 16] <= 16'($signed(stored_delay[32 * lane + 16 +: 16]) + (difference_imag[lane] >>> cov_shift_q));
     end
   end
 

@@ -81,6 +81,19 @@ module top_seq
 
   assign rst_n = stage_rst_n[0];
 
+  // CTRL.enable comes from the config unit across the die, so each unit that
+  // reads it takes it on the core clock first. The sequencer and the RB
+  // buffer each see it one core cycle after the marked cycle.
+  logic enable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable <= 1'b0;
+    end else begin
+      enable <= ctrl_enable;
+    end
+  end
+
   // ==========================================================================
   // Reports
   // ==========================================================================
@@ -200,7 +213,7 @@ module top_seq
   logic [INTERVAL_BITS-1:0] interval_count;
   logic [11:0] timer;
 
-  assign kill = port_in_reset | ovf_q | {8{!ctrl_enable}};
+  assign kill = port_in_reset | ovf_q | {8{!enable}};
 
   always_comb begin
     for (int port = 0; port < 8; port++) begin
@@ -215,10 +228,10 @@ module top_seq
   assign all_available = &(~present | available);
   assign interval_ok = interval_count == INTERVAL;
 
-  assign symbol_start = !symbol_active && ctrl_enable && any_flagged && (all_flagged || timer_expired) && interval_ok && weights_ok;
+  assign symbol_start = !symbol_active && enable && any_flagged && (all_flagged || timer_expired) && interval_ok && weights_ok;
   assign re_next = symbol_active && interval_ok && weights_ok && all_available;
   assign issue = symbol_start || re_next;
-  assign blocked = symbol_active ? (interval_ok && weights_ok && !all_available) : (ctrl_enable && any_flagged && !all_flagged);
+  assign blocked = symbol_active ? (interval_ok && weights_ok && !all_available) : (enable && any_flagged && !all_flagged);
 
   always_comb begin
     for (int port = 0; port < 8; port++) begin
@@ -483,7 +496,7 @@ module top_seq
 
   // Load of the next subband after each swap, and of subband 0 between
   // symbols when the partitions do not hold it or the basis changed.
-  assign load_zero = !symbol_active && !load_active && !read_valid && !issue && (!shadow_valid || shadow_subband != 3'd0 || stale || (swap_pending && !ctrl_enable));
+  assign load_zero = !symbol_active && !load_active && !read_valid && !issue && (!shadow_valid || shadow_subband != 3'd0 || stale || (swap_pending && !enable));
   assign load_start = (issue && swap_now) || load_zero;
   assign load_start_subband = load_zero ? 3'd0 : (last_subband ? 3'd0 : subband + 3'd1);
   assign window_on_active = window_select[1] == active_pair;
@@ -639,7 +652,7 @@ module top_seq
   logic [1:0] window_read_macro;
 
   assign window_execute = window_pending && !jacobi_write_valid;
-  assign window_allowed = (window_select[1] != active_pair) ? !jacobi_busy : (!ctrl_enable && !symbol_active);
+  assign window_allowed = (window_select[1] != active_pair) ? !jacobi_busy : (!enable && !symbol_active);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
