@@ -69,7 +69,52 @@ ci-early: port-abstract top-synth
 # Sign-off
 # ============================================================================
 
-.PHONY: signoff
-signoff: port-final top-final
-	signoff run signoff/fhc_port.toml -j $(SIGNOFF_JOBS)
-	signoff run signoff/fhc_top.toml -j $(SIGNOFF_JOBS)
+# Each level to GDS, the partition first, whose routed views the top reads;
+# then the sign-off command and the project's own checks. Every step runs,
+# and the target fails if any of them failed.
+SIGNOFF_OUT := build/signoff
+
+.PHONY: signoff checks
+signoff:
+	$(MAKE) port-views
+	$(MAKE) top-final
+	status=0; \
+	signoff run signoff/fhc_port.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/fhc_port || status=1; \
+	signoff run signoff/fhc_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/fhc_top || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
+
+# Own checks on the final databases, each seen to fail on its probe
+checks:
+	status=0; \
+	$(MAKE) scripts-check || status=1; \
+	scripts/scan_shift.sh fhc_port $(FLOW_RESULTS)/fhc_port/base/6_final.odb || status=1; \
+	scripts/scan_shift.sh fhc_top $(FLOW_RESULTS)/fhc_top/base/6_final.odb $(FLOW_RESULTS)/fhc_port/base/6_final.odb || status=1; \
+	openroad -python scripts/check_floorplan.py fhc_port $(FLOW_RESULTS)/fhc_port/base/6_final.odb || status=1; \
+	openroad -python scripts/check_floorplan.py fhc_top $(FLOW_RESULTS)/fhc_top/base/6_final.odb || status=1; \
+	$(MAKE) xcheck || status=1; \
+	exit $$status
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+HANDOFF_OUT := build/handoff
+PORT_BASE   := $(FLOW_RESULTS)/fhc_port/base
+TOP_BASE    := $(FLOW_RESULTS)/fhc_top/base
+
+.PHONY: handoff
+handoff: port-views top-views
+	mkdir -p $(HANDOFF_OUT)
+	cp $(TOP_BASE)/6_final.gds $(HANDOFF_OUT)/fhc_top.gds
+	cp $(PORT_BASE)/6_final.gds $(HANDOFF_OUT)/fhc_port.gds
+	cp $(TOP_BASE)/fhc_top.lef $(PORT_BASE)/fhc_port.lef $(HANDOFF_OUT)/
+	cp $(TOP_BASE)/fhc_top_slow.lib $(TOP_BASE)/fhc_top_fast.lib $(TOP_BASE)/fhc_top_typical.lib $(HANDOFF_OUT)/
+	cp $(TOP_BASE)/6_final.v $(HANDOFF_OUT)/fhc_top.v
+	cp $(PORT_BASE)/6_final.v $(HANDOFF_OUT)/fhc_port.v
+	cp $(TOP_BASE)/6_final.spef $(HANDOFF_OUT)/fhc_top.spef
+	cp $(PORT_BASE)/6_final.spef $(HANDOFF_OUT)/fhc_port.spef
+	cp constraints/fhc_top/func.sdc $(HANDOFF_OUT)/fhc_top_func.sdc
+	cp constraints/fhc_top/shift.sdc $(HANDOFF_OUT)/fhc_top_shift.sdc
+
+include scripts/scripts.mk

@@ -910,3 +910,43 @@ Idle ratio                  Standard-cell power of the whole block (top and eigh
                             the window ``idle`` of the bench, against the window of ``workload``,
                             at most 15%. The top's own cells and each partition are reported.
 =========================== ======================================================================
+
+9.5 Scan
+--------
+
+Every flip-flop but those of the reset synchronizers is a mux-D scan
+flip-flop. The kit's scan flip-flop has only an inverting output, so a
+chain inverts once for each flip-flop on it. Each partition has four chains
+and the top four, on ``scan_in[35:0]`` and ``scan_out[35:0]`` (chains 0 to
+3 at the top, 4 + 4N to 7 + 4N in partition N). The chains are stitched by
+location after global placement and grouped by clock, so that no chain
+crosses between the core and forwarded clock trees and no lockup latch is
+needed. The gated branches of the core clock count as one tree, because
+every clock gate is open in shift mode and the tree is balanced across
+them.
+
+In shift mode ``scan_mode`` and ``scan_en`` are 1, the resets are inactive,
+and ``scan_clk`` clocks every register through the clock muxes at the
+clock roots. Scan data is applied after a rising edge of ``scan_clk`` and
+read before the next one. A chain's length in cycles is its flip-flop
+count, less one where it starts with falling-edge flip-flops (the rx
+chains of a partition).
+
+9.6 Clock trees
+---------------
+
+In the partition, each clock mux is placed on its clock pin with the root
+clock gate beside it, and the clock roots and gates are SLVT cells. The
+enable registers of the root gates are on an ungated branch balanced to
+the leaves. The 34 capture flip-flops of the lanes are driven by one buffer
+from the forwarded clock's root, apart from the rest of the rx tree, so
+that their insertion stays far below 200 ps and the lanes are matched to
+it. Hold from the capture flip-flops to the deserializer is repaired with
+buffers.
+
+At the top, the tree runs from the ``clk_core`` pin at the north centre to
+the eight partition clock pins and the top's registers. The SRAM clock pins
+are taken off the tree before it is built and each SRAM gets its own clock
+buffer on the register tree afterwards. The clk_cfg divider is clocked from
+a point of the core tree that levels clk_cfg with clk_core at the slow
+corner.

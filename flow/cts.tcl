@@ -1,6 +1,256 @@
 # ============================================================================
 # cts.tcl
-# Port budgets against the built tree, then timing repair
+# Capture branch, port budgets and timing repair after the tree
+# ============================================================================
+
+set block [ord::get_db_block]
+
+# ============================================================================
+# Capture branch
+# ============================================================================
+
+# The capture flops sample the lane pins, directly or behind the port buffer.
+# The tree builder balances the lane capture flops against the gated FIFO
+# entries, which puts the forwarded clock's insertion far above its limit.
+# The capture flops are taken off the tree and driven by one buffer from the
+# clock root, placed above the middle of their row. Tree buffers left
+# without a load are removed.
+proc root_net {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return $net
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return $net
+}
+
+proc remove_idle_buffers {block nets} {
+  set removed 0
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]]} {
+        continue
+      }
+      set inst [[$net getFirstOutput] getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      lappend next $input
+      incr removed
+    }
+    set nets $next
+  }
+  return $removed
+}
+
+if {[info exists ::env(CTS_CAPTURE_PORTS)]} {
+  set flops {}
+  foreach pattern $::env(CTS_CAPTURE_PORTS) {
+    foreach bterm [$block getBTerms] {
+      if {![string match $pattern [$bterm getName]]} {
+        continue
+      }
+      set net [$bterm getNet]
+      set loads [$net getITerms]
+      if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+      }
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "D"} {
+          lappend flops [$iterm getInst]
+        }
+      }
+    }
+  }
+  if {![llength $flops]} {
+    utl::error FLW 60 "no capture flops on $::env(CTS_CAPTURE_PORTS)"
+  }
+
+  set root [root_net [[[lindex $flops 0] findITerm CLK] getNet]]
+  set sum_x 0
+  set low_y ""
+  set old_nets {}
+  foreach flop $flops {
+    set clock_pin [$flop findITerm CLK]
+    if {[root_net [$clock_pin getNet]] ne $root} {
+      utl::error FLW 61 "capture flop [$flop getName] is on another clock root"
+    }
+    lassign [$flop getLocation] x y
+    incr sum_x $x
+    set low_y [expr {$low_y eq "" ? $y : min($low_y, $y)}]
+    lappend old_nets [$clock_pin getNet]
+  }
+
+  set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+  set buffer [odb::dbInst_create $block $buffer_master capture_clock_buffer]
+  set net [odb::dbNet_create $block capture_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $root
+  [$buffer findITerm Y] connect $net
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  $buffer setLocation [expr {$sum_x / [llength $flops]}] [expr {$low_y + $row_height}]
+  $buffer setPlacementStatus PLACED
+  foreach flop $flops {
+    set clock_pin [$flop findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $net
+  }
+  set removed [remove_idle_buffers $block [lsort -unique $old_nets]]
+  utl::info FLW 62 "[llength $flops] capture flops on their own buffer from [$root getName], $removed tree buffers removed"
+  detailed_placement
+}
+
+# ============================================================================
+# Root gates
+# ============================================================================
+
+# A root gate sits next to its clock mux, but the tree builder still puts
+# a chain of two buffers between them. The gate is joined to the mux output
+# directly, which takes about 50 ps off every gated branch.
+proc single_load {net} {
+  expr {[llength [$net getITerms]] == 2 && ![llength [$net getBTerms]]}
+}
+
+set bypassed 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  set chain {}
+  while {[single_load $net] && [set driver [$net getFirstOutput]] ne "NULL"
+         && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    lappend chain [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {![llength $chain] || [set driver [$net getFirstOutput]] eq "NULL"
+      || [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  $clock_pin disconnect
+  foreach buffer $chain {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  $clock_pin connect $net
+  incr bypassed [llength $chain]
+}
+utl::info FLW 63 "$bypassed buffers removed in front of root gates"
+
+# ============================================================================
+# Delay buffers
+# ============================================================================
+
+# The tree builder pads the ungated branches with delay buffers (about
+# 20 ps each) to meet the gated ones, and overshoots by one. With the root
+# gates joined directly the padding is also too long by the buffers taken
+# out. Each chain loses buffers while its registers' mean arrival stays
+# above the clock's mean. The capture flops are left out of the means.
+estimate_parasitics -placement
+
+proc cone_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        lappend sinks $iterm
+      } else {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {arrivals iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [dict get $arrivals $iterm]}]
+  }
+  return [expr {$sum / max(1, [llength $iterms])}]
+}
+
+proc pin_arrival {inst pin} {
+  get_property [get_pins [$inst getName]/$pin] arrival_max_rise
+}
+
+set capture_net [$block findNet capture_clock]
+set trimmed 0
+foreach clock [all_clocks] {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$capture_net eq "NULL" || [$iterm getNet] ne $capture_net} {
+      dict set arrivals $iterm [get_property $pin arrival_max_rise]
+    }
+  }
+  if {![dict size $arrivals]} {
+    continue
+  }
+  set clock_mean [mean_arrival $arrivals [dict keys $arrivals]]
+
+  # Chain heads: delay buffers driven by something other than a delay buffer
+  set heads {}
+  foreach inst [$block getInsts] {
+    if {[string match delaybuf_* [$inst getName]]} {
+      set driver [[[$inst findITerm A] getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]} {
+        lappend heads $inst
+      }
+    }
+  }
+  foreach head $heads {
+    set sinks [cone_sinks [[$head findITerm Y] getNet]]
+    if {![llength $sinks] || ![dict exists $arrivals [lindex $sinks 0]]} {
+      continue
+    }
+    set step [expr {[pin_arrival $head Y] - [pin_arrival $head A]}]
+    set excess [expr {[mean_arrival $arrivals $sinks] - $clock_mean}]
+    set count [expr {int(floor($excess / $step + 0.5))}]
+    set buffer $head
+    while {$count > 0 && $buffer ne "" && [string match delaybuf_* [$buffer getName]]} {
+      set input [[$buffer findITerm A] getNet]
+      set output [[$buffer findITerm Y] getNet]
+      set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      odb::dbInst_destroy $buffer
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+      }
+      odb::dbNet_destroy $output
+      incr trimmed
+      incr count -1
+      set buffer ""
+      if {[llength $loads] == 1} {
+        set buffer [[lindex $loads 0] getInst]
+      }
+    }
+  }
+}
+utl::info FLW 64 "$trimmed delay buffers removed"
+
+# ============================================================================
+# Timing repair
 # ============================================================================
 
 # The budgets count from the registers' mean clock arrival, which exists

@@ -53,7 +53,9 @@ flow_stages = \
 	$(call flow_check_stage,$(1),constraints,Corners,constraints/$(1)/func.sdc,1_synth.*) && \
 	$(call flow_check_stage,$(1),floorplan,Floorplan,$(wildcard flow/$(1)/*.tcl) flow/scan_swap.tcl,2_*) && \
 	$(call flow_check_stage,$(1),place,Placement,flow/scan_stitch.tcl,3_3_* 3_4_* 3_5_* 3_place.*) && \
-	$(call flow_check_stage,$(1),cts,Clock tree and repair,flow/cts_setup.tcl flow/cts.tcl,4_*)
+	$(call flow_check_stage,$(1),cts,Clock tree and repair,flow/cts_setup.tcl flow/cts.tcl,4_*) && \
+	$(call flow_check_stage,$(1),route,Routing,$(wildcard flow/route*.tcl),5_* 6_*) && \
+	$(call flow_check_stage,$(1),final,Final,$(wildcard flow/final*.tcl),6_*)
 
 # ============================================================================
 # ORFS
@@ -67,7 +69,7 @@ flow_orfs = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 	VERILOG_FILES="$(addprefix $(FLOW_BUILD)/src/$(1)/,$(notdir $(2)))" \
 	$(3)
 
-.PHONY: port-synth port-place port-cts port-report port-abstract
+.PHONY: port-synth port-place port-cts port-route port-final port-clocks port-report port-abstract port-views
 port-synth:
 	@$(call flow_stage_sources,fhc_port,$(PORT_RTL))
 	@$(call flow_stages,fhc_port)
@@ -83,31 +85,90 @@ port-cts:
 	@$(call flow_stages,fhc_port)
 	$(call flow_orfs,fhc_port,$(PORT_RTL),cts)
 
+port-route:
+	@$(call flow_stage_sources,fhc_port,$(PORT_RTL))
+	@$(call flow_stages,fhc_port)
+	$(call flow_orfs,fhc_port,$(PORT_RTL),route)
+
+# GDS, netlist and extracted parasitics of the routed partition
+port-final:
+	@$(call flow_stage_sources,fhc_port,$(PORT_RTL))
+	@$(call flow_stages,fhc_port)
+	$(call flow_orfs,fhc_port,$(PORT_RTL),finish)
+
+# Clock insertion, skew and lane capture of the routed partition, one
+# corner per session. It fails on a clock target that is missed.
+port-clocks: port-final
+	$(call flow_orfs,fhc_port,$(PORT_RTL),run RUN_SCRIPT=$(CURDIR)/flow/report_clocks.tcl CORNERS=slow)
+	$(call flow_orfs,fhc_port,$(PORT_RTL),run RUN_SCRIPT=$(CURDIR)/flow/report_clocks.tcl CORNERS=fast)
+
 port-report: port-place
 	$(call flow_orfs,fhc_port,$(PORT_RTL),run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl)
 
 # Timing views are written one corner per session, since with both corners
 # loaded the fast view takes the slow clock-to-output
 port-abstract: port-cts
-	$(call flow_orfs,fhc_port,$(PORT_RTL),run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl CORNERS=fast)
-	$(call flow_orfs,fhc_port,$(PORT_RTL),run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl CORNERS=slow)
+	$(call flow_orfs,fhc_port,$(PORT_RTL),run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl CORNERS=fast VIEW_STAGE=4_cts)
+	$(call flow_orfs,fhc_port,$(PORT_RTL),run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl CORNERS=slow VIEW_STAGE=4_cts)
+	$(call flow_orfs,fhc_port,$(PORT_RTL),run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl CORNERS=typical VIEW_STAGE=4_cts)
+
+# The same views from the routed partition, with its extracted parasitics,
+# beside its GDS, netlist and SPEF
+port-views: port-final
+	$(call flow_orfs,fhc_port,$(PORT_RTL),run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl CORNERS=fast VIEW_STAGE=6_final)
+	$(call flow_orfs,fhc_port,$(PORT_RTL),run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl CORNERS=slow VIEW_STAGE=6_final)
+	$(call flow_orfs,fhc_port,$(PORT_RTL),run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl CORNERS=typical VIEW_STAGE=6_final)
 
 # The top reads the partition through its views, which port-abstract writes
-PORT_VIEWS := $(addprefix $(FLOW_RESULTS)/fhc_port/base/,fhc_port.lef fhc_port_slow.lib fhc_port_fast.lib)
+# from the built tree and port-views from the routed partition
+PORT_VIEWS := $(addprefix $(FLOW_RESULTS)/fhc_port/base/,fhc_port.lef fhc_port_slow.lib fhc_port_fast.lib fhc_port_typical.lib)
 
-.PHONY: top-synth top-place top-report flow-place
+# The top's later hooks sit beside its floorplan scripts, so each of its
+# stages names its own files
+top_stages = \
+	$(call flow_check_stage,fhc_top,synth,Synthesis,flow/synth.tcl,1_1_* 1_2_*) && \
+	$(call flow_check_stage,fhc_top,constraints,Corners,constraints/fhc_top/func.sdc,1_synth.*) && \
+	$(call flow_check_stage,fhc_top,floorplan,Floorplan,flow/fhc_top/floorplan.tcl flow/fhc_top/pdn.tcl flow/scan_swap.tcl,2_*) && \
+	$(call flow_check_stage,fhc_top,place,Placement,flow/scan_stitch.tcl flow/fhc_top/resize_setup.tcl,3_3_* 3_4_* 3_5_* 3_place.*) && \
+	$(call flow_check_stage,fhc_top,cts,Clock tree and repair,flow/fhc_top/cts_setup.tcl flow/fhc_top/cts.tcl,4_*) && \
+	$(call flow_check_stage,fhc_top,final,Final,flow/fhc_top/final_setup.tcl,6_*)
+
+top_flow = \
+	$(call flow_stage_sources,fhc_top,$(TOP_RTL)) && \
+	$(top_stages) && \
+	$(call flow_orfs,fhc_top,$(TOP_RTL),$(1))
+
+.PHONY: top-synth top-place top-report top-cts top-route top-final top-bumps flow-place
 top-synth: $(PORT_VIEWS)
-	@$(call flow_stage_sources,fhc_top,$(TOP_RTL))
-	@$(call flow_stages,fhc_top)
-	$(call flow_orfs,fhc_top,$(TOP_RTL),synth)
+	@$(call top_flow,synth)
 
 top-place: $(PORT_VIEWS)
-	@$(call flow_stage_sources,fhc_top,$(TOP_RTL))
-	@$(call flow_stages,fhc_top)
-	$(call flow_orfs,fhc_top,$(TOP_RTL),place)
+	@$(call top_flow,place)
 
 top-report: top-place
 	$(call flow_orfs,fhc_top,$(TOP_RTL),run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl)
+
+top-cts: $(PORT_VIEWS)
+	@$(call top_flow,cts)
+
+top-route: $(PORT_VIEWS)
+	@$(call top_flow,route)
+
+# GDS and the final report of the routed top
+top-final: $(PORT_VIEWS)
+	@$(call top_flow,finish)
+
+# The top's own views, one corner per session, from the routed top
+.PHONY: top-views
+top-views: top-final
+	$(call flow_orfs,fhc_top,$(TOP_RTL),run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl CORNERS=fast VIEW_STAGE=6_final)
+	$(call flow_orfs,fhc_top,$(TOP_RTL),run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl CORNERS=slow VIEW_STAGE=6_final)
+	$(call flow_orfs,fhc_top,$(TOP_RTL),run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl CORNERS=typical VIEW_STAGE=6_final)
+
+# Bump feed points for the sign-off drop analysis, read from the routed
+# top's M9 straps
+top-bumps: top-final
+	openroad -python flow/fhc_top/bumps.py $(FLOW_RESULTS)/fhc_top/base/6_final.odb signoff/fhc_top.bumps.toml
 
 $(PORT_VIEWS):
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) port-abstract

@@ -1,11 +1,11 @@
 # ============================================================================
 # report_place.tcl
-# Slack per clock at the slow corner after global placement
+# Slack per clock at the slow corner after placement
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_3_place_gp.odb
+read_db $::env(RESULTS_DIR)/3_place.odb
 read_sdc $::env(PROJECT_DIR)/constraints/$::env(DESIGN_NAME)/func.sdc
 source $::env(SET_RC_TCL)
 estimate_parasitics -placement

@@ -30,12 +30,21 @@ foreach inst [$block getInsts] {
   set orient [$inst getOrient]
   set status [$inst getPlacementStatus]
 
+  # A net kept free of buffers still takes the new flop's pin
+  set held [lmap net [dict values $nets] {expr {$net ne "NULL" && [$net isDoNotTouch] ? $net : [continue]}}]
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+
   odb::dbInst_destroy $inst
   set scan_inst [odb::dbInst_create $block $scan_master $name]
   dict for {pin net} $nets {
     [$scan_inst findITerm $pin] connect $net
   }
   [$scan_inst findITerm SE] connect $scan_enable
+  foreach net $held {
+    $net setDoNotTouch 1
+  }
   $scan_inst setOrient $orient
   $scan_inst setLocation {*}$location
   $scan_inst setPlacementStatus $status

@@ -70,7 +70,26 @@ Run         RTL                               WNS (ps)   TNS (ps)   Failing    H
 1:42 UTC    commit ef0ee58                    -117.8     -6,889     172        -109.5
 04:55 UTC   head flag, windows, Givens        -198.1     -4,610     92         -109.6
 05:58 UTC   and time-out compare, symbol      -61.5      -3,650     120        -109.4
+07:13 UTC   and enable in top_cfg, taller die -116.7     -3,114     151        -109.7
+08:03 UTC   commit 0d941d6                    -36.4      -439       41         -109.6
 =========== ================================= ========== ========== ========== =========
+
+The fourth run took the enable once more on the core clock in ``top_cfg``.
+That register was placed between the sequencer and the RB buffer at the
+east end, and its path into the symbol-start decision became the worst
+(-116.7 ps). Each unit that reads the enable or a config shift now
+registers it itself (commit 0d941d6). The copies in the sequencer and the
+RB buffer differ in their reset stage, so synthesis keeps them apart. The
+same runs took the die from 256.5 to 266.76 um in height, for the
+utilization target of 52% (section 9.2 of the specification): the fourth
+and fifth runs place at 51%.
+
+The last run meets the criterion of -50 ps. Its worst paths are the
+sequencer's enable into the symbol number (-36.4 ps, 3 endpoints), the
+RB acknowledgement into the window read data (-33.4 ps, 28 endpoints) and
+the Jacobi engine's run request into a covariance bank address (-14.6 ps).
+The forwarded clocks meet their input budgets by 3.5 ps, and the clk_cfg
+paths by 348.9 ps.
 
 After the first change the time-out compare became the longest path
 (``lock_timeout[0]`` to ``u_seq.next_symbol[7]``, -198.1 ps). After the
@@ -79,4 +98,5 @@ second the remaining paths were the window refusal into
 broadcast stage of port 0 (-54.5 ps), and the config shifts into
 ``top_bfp`` and ``top_cov`` (-43.3 and -35.0 ps). The front-end reset now
 meets its maximum delay. Hold is repaired at the clock tree. The design
-area at detailed placement is 103,868 um2, 53% of the core.
+area at detailed placement is 103,868 um2, 53% of the core of the first
+die.

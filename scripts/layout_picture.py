@@ -24,7 +24,10 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.load_layout(def_path, options, True)
 view.max_hier()
-view.zoom_fit()
-box = view.box()
+
+# The picture takes the outline's aspect ratio
+box = view.active_cellview().cell.dbbox()
 height = int(width * box.height() / box.width())
+view.resize(width, height)
+view.zoom_box(box)
 view.save_image(png_path, width, height)

@@ -19,12 +19,42 @@ sdc  = ["constraints/fhc_port/func.sdc"]
 name = "shift"
 sdc  = ["constraints/fhc_port/shift.sdc"]
 
+# Scan flops and chains, stitched in the layout
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the layout swaps every flop for a mux-D scan flop and stitches four chains from scan_in to scan_out, which the RTL ties low"
+
 # Asynchronous inputs and crossings
 [[crossing]]
 scheme = "reset"
 from   = ["rx_rst_n"]
 modes  = ["func"]
 reason = "port reset from the front-end die, asserted asynchronously"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fifo.read_gray", "u_fifo.read_count[4]", "u_fifo.u_write_sync.d", "u_fifo.align_gray", "u_fifo.align_count[2]", "u_fifo.overflow_gray", "u_fifo.overflow_count[2]"]
+reason = "Gray-coded FIFO pointers and event counts, each through a two-stage synchronizer; synthesis shares the top bit of a count with the top bit of its Gray code"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_fifo.core_ready"]
+modes  = ["func"]
+reason = "the core side's ready flag clears the rx side through a reset synchronizer, so that the FIFO is reset as a unit"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fifo.entry_gen[*].word"]
+to     = ["sample", "st_sof"]
+reason = "FIFO words, written on clk_rx and read on clk_core only at entries below the synchronized write pointer"
+
+[[crossing]]
+scheme = "other"
+from   = ["*"]
+to     = ["scan_out"]
+reason = "the last flops of the two clk_rx chains drive scan_out, which moves only in shift mode, where scan_clk drives both trees"
 
 # Port budgets of the partition, derived in the constraints from the top's
 # pin windows and from the split of one core cycle across the boundary

@@ -2,14 +2,19 @@
 # fhc_top.toml
 # Sign-off configuration of the compressor top level
 # ============================================================================
-include  = "signoff/fhc_top.limits.toml"
+include  = ["signoff/fhc_top.limits.toml", "signoff/fhc_top.bumps.toml"]
 design   = "design.json"
 patience = 4
 
+# Layout runs of the top and the partition
+[vars]
+results = "build/flow/results/asap7/fhc_top/base"
+port    = "build/flow/results/asap7/fhc_port/base"
+
 [files]
-synth = "build/flow/results/asap7/fhc_top/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/fhc_top/base/6_final.odb"
-gds   = "build/flow/results/asap7/fhc_top/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb   = "$results/6_final.odb"
+gds   = "$results/6_final.gds"
 
 # Modes
 [[mode]]
@@ -35,9 +40,13 @@ model = ["tb/models/fakeregfile_128x64.v"]
 
 [[macro]]
 name   = "fhc_port"
-lef    = "build/flow/abstract/fhc_port.lef"
-gds    = "build/flow/results/asap7/fhc_port/base/6_final.gds"
-lib    = { slow = "build/flow/abstract/fhc_port_slow.lib", fast = "build/flow/abstract/fhc_port_fast.lib" }
+lef    = "$port/fhc_port.lef"
+gds    = "$port/6_final.gds"
+lib    = { slow = "$port/fhc_port_slow.lib", fast = "$port/fhc_port_fast.lib", typical = "$port/fhc_port_typical.lib" }
+
+# Grid to the M9 bump straps, fed at the bumps (sources in the bump file)
+[routing]
+top_supply_layer = "M9"
 
 # Activity for power
 [power]
@@ -72,3 +81,26 @@ name      = "*"
 modes     = ["shift"]
 input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "jacobi_angle"
+text   = ["default: begin"]
+reason = "the state register is reset and takes only the seven listed codes, so the default arm of both case statements on it is never reached"
+
+[[coverage.exclude]]
+module = "top_cov"
+text   = ["default: state_next = IDLE;"]
+reason = "the state register is reset and takes only the five listed codes, so the default arm is never reached"
+
+# Planted faults: the directed run of the Jacobi copy must see a skipped
+# tap that is not counted, and the four-state check an unreset output
+[[fault]]
+patch = "tests/cases/copy_skip_probe/tap_skip_uncounted.patch"
+fails = "bench:run/test=cov"
+
+[[fault]]
+name    = "xcheck_probe"
+patch   = "tests/cases/xcheck_probe/port_tap_no_reset.patch"
+command = "scripts/xcheck.py --level port"
+says    = "XCHECK FAIL"

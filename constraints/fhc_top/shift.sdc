@@ -16,6 +16,10 @@ set_case_analysis 1 [get_ports scan_mode]
 # Scan enable selects the scan inputs of every flip-flop and opens every clock gate
 set_case_analysis 1 [get_ports scan_en]
 
+# Each partition clocks its rx flip-flops from scan_clk through its own
+# clock mux in shift mode, so the forwarded clocks are unused and held low
+set_case_analysis 0 [get_ports {fe*_clk}]
+
 # ============================================================================
 # Derates, drivers and loads
 # ============================================================================

@@ -42,7 +42,8 @@ foreach bterm [$block getBTerms] {
   if {![string match {rx_data*} [$bterm getName]] && [$bterm getName] ne "rx_frame"} {
     continue
   }
-  set x [lindex [$bterm getFirstPinLocation] 0]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set flops {}
   foreach iterm [[$bterm getNet] getITerms] {
     if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "D"} {

@@ -3,36 +3,35 @@
 # ORFS settings of the port partition
 # ============================================================================
 
-FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-export PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+FLOW_DIR                       := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export PROJECT_DIR             := $(abspath $(FLOW_DIR)/..)
 
-export PLATFORM         = asap7
-export DESIGN_NAME      = fhc_port
-export DESIGN_NICKNAME  = fhc_port
+export PLATFORM                = asap7
+export DESIGN_NAME             = fhc_port
+export DESIGN_NICKNAME         = fhc_port
 
 # ============================================================================
 # Synthesis
 # ============================================================================
 
-export SYNTH_HDL_FRONTEND   = slang
-export SYNTH_HIERARCHICAL   = 0
-export SYNTH_SCRIPT         = $(FLOW_DIR)/synth.tcl
-export SYNTH_MEMORY_MAX_BITS = 4096
-export ABC_AREA             = 0
-export ABC_CLOCK_PERIOD_IN_PS = 1000
-export ADDER_MAP_FILE       =
-export CORNER               = WC
-export ASAP7_USE_VT         = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 0
+export SYNTH_SCRIPT            = $(FLOW_DIR)/synth.tcl
+export ABC_AREA                = 0
+export ABC_CLOCK_PERIOD_IN_PS  = 1000
+export ADDER_MAP_FILE          =
+export CORNER                  = WC
+export ASAP7_USE_VT            = LVT RVT SLVT
 
-export SDC_FILE             = $(PROJECT_DIR)/constraints/fhc_port/func.sdc
+export SDC_FILE                = $(PROJECT_DIR)/constraints/fhc_port/func.sdc
 
 # ============================================================================
 # Corners
 # ============================================================================
 
-export CORNERS         = slow fast
-export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES)
-export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES)
+export CORNERS                 = slow fast
+export SLOW_LIB_FILES          = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES          = $(BC_NLDM_LIB_FILES)
 
 # ============================================================================
 # Floorplan
@@ -41,31 +40,34 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES)
 # Synthesis gives 4,670 um2 of cells and scan flops add 370 um2: 5,050 um2
 # fills 56% of an 84.24 x 107.46 um core at placement, which leaves two
 # points for the clock tree and hold buffers below the 58% target.
-export DIE_AREA         = 0 0 86.4 109.62
-export CORE_AREA        = 1.08 1.08 85.32 108.54
-export FOOTPRINT_TCL    = $(FLOW_DIR)/fhc_port/floorplan.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
-export POST_TAPCELL_TCL   = $(FLOW_DIR)/fhc_port/capture_row.tcl
-export PDN_TCL          = $(FLOW_DIR)/fhc_port/pdn.tcl
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M5
+export DIE_AREA                = 0 0 86.4 109.62
+export CORE_AREA               = 1.08 1.08 85.32 108.54
+export FOOTPRINT_TCL           = $(FLOW_DIR)/fhc_port/floorplan.tcl
+export POST_FLOORPLAN_TCL      = $(FLOW_DIR)/scan_swap.tcl
+export POST_TAPCELL_TCL        = $(FLOW_DIR)/fhc_port/capture_row.tcl
+export PDN_TCL                 = $(FLOW_DIR)/fhc_port/pdn.tcl
+export MIN_ROUTING_LAYER       = M2
+export MAX_ROUTING_LAYER       = M5
 
 # ============================================================================
 # Placement
 # ============================================================================
 
-export PLACE_DENSITY    = 0.66
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export SCAN_CHAINS      = 4
+export PLACE_DENSITY           = 0.66
+export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL    = $(FLOW_DIR)/fhc_port/lane_buffers.tcl
+export SCAN_CHAINS             = 4
 
 # ============================================================================
 # Clock tree and repair
 # ============================================================================
 
-export HOLD_SLACK_MARGIN      = 10
-export SETUP_SLACK_MARGIN     = 0
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
-export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(FLOW_DIR)/cts_setup.tcl
-export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
-export FLOW_SDC               = $(SDC_FILE)
+export HOLD_SLACK_MARGIN       = 10
+export SETUP_SLACK_MARGIN      = 0
+export CTS_BUF_LIST            = BUFx12_ASAP7_75t_SL
+export CTS_ROOTS_AT_PINS       = 1
+export CTS_CAPTURE_PORTS       = rx_data* rx_frame
+export SKIP_CTS_REPAIR_TIMING  = 1
+export PRE_CTS_TCL             = $(FLOW_DIR)/cts_setup.tcl
+export POST_CTS_TCL            = $(FLOW_DIR)/cts.tcl
+export FLOW_SDC                = $(SDC_FILE)

@@ -3,81 +3,95 @@
 # ORFS settings of the compressor top
 # ============================================================================
 
-FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-export PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+FLOW_DIR                       := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export PROJECT_DIR             := $(abspath $(FLOW_DIR)/..)
 
-export PLATFORM         = asap7
-export DESIGN_NAME      = fhc_top
-export DESIGN_NICKNAME  = fhc_top
+export PLATFORM                = asap7
+export DESIGN_NAME             = fhc_top
+export DESIGN_NICKNAME         = fhc_top
 
 # ============================================================================
 # Macros
 # ============================================================================
 
-KIT_DIR       = $(FLOW_HOME)/platforms/asap7
-PARTITION_DIR = $(WORK_HOME)/results/asap7/fhc_port/base
-SRAM_NAMES    = fakeram_256x64 fakeram_256x128 fakeregfile_128x64
+KIT_DIR                        = $(FLOW_HOME)/platforms/asap7
+PARTITION_DIR                  = $(WORK_HOME)/results/asap7/fhc_port/base
+SRAM_NAMES                     = fakeram_256x64 fakeram_256x128 fakeregfile_128x64
 
-export ADDITIONAL_LEFS = $(foreach sram,$(SRAM_NAMES),$(KIT_DIR)/lef/$(sram).lef) \
-                         $(PARTITION_DIR)/fhc_port.lef
-SRAM_LIBS              = $(foreach sram,$(SRAM_NAMES),$(KIT_DIR)/lib/NLDM/$(sram).lib)
-export ADDITIONAL_LIBS = $(SRAM_LIBS) $(PARTITION_DIR)/fhc_port_slow.lib
-export ADDITIONAL_GDS  = $(wildcard $(PARTITION_DIR)/6_final.gds)
-export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_LEFS         = $(foreach sram,$(SRAM_NAMES),$(KIT_DIR)/lef/$(sram).lef) \
+                                 $(PARTITION_DIR)/fhc_port.lef
+SRAM_LIBS                      = $(foreach sram,$(SRAM_NAMES),$(KIT_DIR)/lib/NLDM/$(sram).lib)
+export ADDITIONAL_LIBS         = $(SRAM_LIBS) $(PARTITION_DIR)/fhc_port_slow.lib
+export ADDITIONAL_GDS          = $(wildcard $(PARTITION_DIR)/6_final.gds)
+export GDS_ALLOW_EMPTY         = fake.*
 
 # ============================================================================
 # Synthesis
 # ============================================================================
 
-export SYNTH_HDL_FRONTEND   = slang
-export SYNTH_HIERARCHICAL   = 0
-export SYNTH_SCRIPT         = $(FLOW_DIR)/synth.tcl
-export SYNTH_MEMORY_MAX_BITS = 4096
-export ABC_AREA             = 0
-export ABC_CLOCK_PERIOD_IN_PS = 1000
-export ADDER_MAP_FILE       =
-export CORNER               = WC
-export ASAP7_USE_VT         = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 0
+export SYNTH_SCRIPT            = $(FLOW_DIR)/synth.tcl
+export ABC_AREA                = 0
+export ABC_CLOCK_PERIOD_IN_PS  = 1000
+export ADDER_MAP_FILE          =
+export CORNER                  = WC
+export ASAP7_USE_VT            = LVT RVT SLVT
 
-export SDC_FILE             = $(PROJECT_DIR)/constraints/fhc_top/func.sdc
+export SDC_FILE                = $(PROJECT_DIR)/constraints/fhc_top/func.sdc
 
 # ============================================================================
 # Corners
 # ============================================================================
 
 # The SRAMs have one typical view, used at both corners with its own derate
-export CORNERS         = slow fast
-export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PARTITION_DIR)/fhc_port_slow.lib
-export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PARTITION_DIR)/fhc_port_fast.lib
+export CORNERS                 = slow fast
+export SLOW_LIB_FILES          = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PARTITION_DIR)/fhc_port_slow.lib
+export FAST_LIB_FILES          = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PARTITION_DIR)/fhc_port_fast.lib
 
 # ============================================================================
 # Floorplan
 # ============================================================================
 
-export DIE_AREA          = 0 0 777.6 256.5
-export CORE_AREA         = 2.16 2.16 775.44 254.34
-export FOOTPRINT_TCL     = $(FLOW_DIR)/fhc_top/floorplan.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
-export PDN_TCL           = $(FLOW_DIR)/fhc_top/pdn.tcl
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+# Partitions, SRAMs and about 15,000 um2 of the top's cells after the clock
+# tree and repair fill 52% of a core 262.44 um high; the width is the
+# partition row's
+export DIE_AREA                = 0 0 777.6 266.76
+export CORE_AREA               = 2.16 2.16 775.44 264.6
+export FOOTPRINT_TCL           = $(FLOW_DIR)/fhc_top/floorplan.tcl
+export POST_FLOORPLAN_TCL      = $(FLOW_DIR)/scan_swap.tcl
+export PDN_TCL                 = $(FLOW_DIR)/fhc_top/pdn.tcl
+export MIN_ROUTING_LAYER       = M2
+export MAX_ROUTING_LAYER       = M7
 
 # ============================================================================
 # Placement
 # ============================================================================
 
-export PLACE_DENSITY     = 0.62
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export SCAN_CHAINS       = 4
+export PLACE_DENSITY           = 0.62
+export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL          = $(FLOW_DIR)/fhc_top/resize_setup.tcl
+export SCAN_CHAINS             = 4
 
 # ============================================================================
 # Clock tree and repair
 # ============================================================================
 
-export HOLD_SLACK_MARGIN      = 10
-export SETUP_SLACK_MARGIN     = 0
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
-export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(FLOW_DIR)/cts_setup.tcl
-export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
-export FLOW_SDC               = $(SDC_FILE)
+export HOLD_SLACK_MARGIN       = 10
+export SETUP_SLACK_MARGIN      = 0
+# SLVT clock buffers keep the top's part of the 600 ps insertion small,
+# since the partitions' own trees take about 350 ps of it
+export CTS_BUF_LIST            = BUFx12_ASAP7_75t_SL
+export SKIP_CTS_REPAIR_TIMING  = 1
+export PRE_CTS_TCL             = $(FLOW_DIR)/fhc_top/cts_setup.tcl
+export POST_CTS_TCL            = $(FLOW_DIR)/fhc_top/cts.tcl
+export FLOW_SDC                = $(SDC_FILE)
+
+# The stock metric reports take minutes a stage at this size
+export SKIP_REPORT_METRICS     = 1
+
+# ============================================================================
+# Final
+# ============================================================================
+
+export PRE_FINAL_REPORT_TCL    = $(FLOW_DIR)/fhc_top/final_setup.tcl

@@ -115,6 +115,23 @@ set buffer [macros_of fakeregfile_128x64 u_bfp*]
 
 set sram_power {fakeram_256x128 4.0 fakeram_256x64 2.5 fakeregfile_128x64 2.5}
 
+# The SRAM pins are 24 nm squares on M4 inside the macro's obstruction, so
+# they can be reached only along their own track. Flush with the core edge
+# they lie 36 nm off the M4 tracks, and detailed routing found no path to
+# them (DRT-0255), so each macro is lowered onto the track grid.
+proc track_offset {inst y} {
+  set block [ord::get_db_block]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  lassign [$grid getGridPatternY 0] origin count step
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      set box [$mterm getBBox]
+      return [expr {($y + ([$box yMin] + [$box yMax]) / 2 - $origin) % $step}]
+    }
+  }
+  return 0
+}
+
 proc place_group {macros left pitch} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -122,6 +139,7 @@ proc place_group {macros left pitch} {
   set x $left
   foreach inst $macros {
     set y [expr {[$core yMax] - [[$inst getMaster] getHeight]}]
+    set y [expr {$y - [track_offset $inst $y]}]
     place_fixed $inst [snap $x $site_width [$core xMin]] $y
     set x [expr {$x + $pitch}]
   }

@@ -1,0 +1,124 @@
+# ============================================================================
+# scripts.mk
+# Layout checks that the sign-off command does not measure
+# ============================================================================
+
+SHELL           := /bin/bash
+CHECK_PYTHON    ?= python3
+CHECK_OUT       ?= build/scripts
+PROBE_OUT       := $(CHECK_OUT)/probes
+
+# Final databases and the sign-off runs' own views of them
+PORT_DB         ?= build/flow/results/asap7/fhc_port/base/6_final.odb
+TOP_DB          ?= build/flow/results/asap7/fhc_top/base/6_final.odb
+PORT_SIGNOFF    ?= build/signoff/fhc_port
+TOP_SIGNOFF     ?= build/signoff/fhc_top
+PORT_VIEW_DIR   ?= build/flow/results/asap7/fhc_port/base
+
+# Parasitics from the sign-off runs; give --port-estimate or --top-estimate
+# here to use placement estimates on an earlier database
+PORT_PARASITICS ?= --port-parasitics $(PORT_SIGNOFF)/parasitics
+TOP_PARASITICS  ?= --top-parasitics $(TOP_SIGNOFF)/parasitics
+
+# The final netlists and SPEF files; --port-db, --top-db and
+# --no-parasitics time an earlier database
+FLAT_INPUTS     ?= --port-netlist $(PORT_SIGNOFF)/layout/final.v --top-netlist $(TOP_SIGNOFF)/layout/final.v \
+                   --port-spef $(PORT_SIGNOFF)/parasitics --top-spef $(TOP_SIGNOFF)/parasitics
+
+LEVEL_INPUTS    := --port-db $(PORT_DB) $(PORT_PARASITICS) --top-db $(TOP_DB) $(TOP_PARASITICS) \
+                   --port-results $(PORT_VIEW_DIR)
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+.PHONY: check-lanes check-clocks check-util check-vt check-idle check-flat scripts-check
+check-lanes:
+	$(CHECK_PYTHON) scripts/lane_report.py $(LEVEL_INPUTS) --out $(CHECK_OUT)/lanes
+
+check-clocks:
+	$(CHECK_PYTHON) scripts/clock_report.py $(LEVEL_INPUTS) --out $(CHECK_OUT)/clocks
+
+check-util:
+	openroad -python -no_splash -threads 1 scripts/utilization.py --port-db $(PORT_DB) --top-db $(TOP_DB) \
+	  --out $(CHECK_OUT)/utilization
+
+check-vt:
+	openroad -python -no_splash -threads 1 scripts/vt_share.py --port-db $(PORT_DB) --top-db $(TOP_DB) \
+	  --out $(CHECK_OUT)/vt_share
+
+check-idle:
+	$(CHECK_PYTHON) scripts/idle_ratio.py $(LEVEL_INPUTS) --out $(CHECK_OUT)/idle
+
+check-flat:
+	$(CHECK_PYTHON) scripts/flat_timing.py $(FLAT_INPUTS) --out $(CHECK_OUT)/flat
+
+# Every check, each to its own verdict
+scripts-check:
+	status=0; \
+	for target in check-lanes check-clocks check-util check-vt check-idle check-flat; do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
+# ============================================================================
+# Probes
+# ============================================================================
+
+# Each probe makes a bad copy of a database from tests/cases and passes only
+# when its check fails with the expected status: 1 for a miss, 2 for an input
+# that is missing
+expect_status = set -o pipefail; status=0; $(2) || status=$$?; \
+	echo "probe status $$status, expected $(1)"; test $$status -eq $(1)
+
+.PHONY: probe-lanes probe-clocks probe-util probe-vt probe-idle probe-flat scripts-probe
+probe-lanes:
+	mkdir -p $(PROBE_OUT)
+	openroad -python -no_splash -threads 1 tests/cases/lane_report_probe/slow_lane.py $(PORT_DB) $(PROBE_OUT)/slow_lane.odb
+	$(call expect_status,1,$(CHECK_PYTHON) scripts/lane_report.py --port-db $(PROBE_OUT)/slow_lane.odb \
+	  --port-estimate --top-db $(TOP_DB) $(TOP_PARASITICS) --port-results $(PORT_VIEW_DIR) --out $(PROBE_OUT)/lanes)
+	grep -q "^MISS fe0 .*clock-minus-data spread" $(PROBE_OUT)/lanes/lane_report.txt
+
+probe-clocks:
+	mkdir -p $(PROBE_OUT)
+	openroad -python -no_splash -threads 1 tests/cases/clock_report_probe/late_register.py $(PORT_DB) $(PROBE_OUT)/late_register.odb
+	$(call expect_status,1,$(CHECK_PYTHON) scripts/clock_report.py --port-db $(PROBE_OUT)/late_register.odb \
+	  --port-estimate --top-db $(TOP_DB) $(TOP_PARASITICS) --port-results $(PORT_VIEW_DIR) --out $(PROBE_OUT)/clocks)
+	grep -q "^MISS fhc_port clk_core .*skew" $(PROBE_OUT)/clocks/clock_report.txt
+
+probe-util:
+	mkdir -p $(PROBE_OUT)
+	openroad -python -no_splash -threads 1 tests/cases/utilization_probe/move_partition.py $(TOP_DB) $(PROBE_OUT)/move_partition.odb
+	$(call expect_status,1,openroad -python -no_splash -threads 1 scripts/utilization.py --port-db $(PORT_DB) \
+	  --top-db $(PROBE_OUT)/move_partition.odb --out $(PROBE_OUT)/utilization)
+	grep -q "^MISS channel 3 to 4" $(PROBE_OUT)/utilization/utilization.txt
+
+probe-vt:
+	mkdir -p $(PROBE_OUT)
+	openroad -python -no_splash -threads 1 tests/cases/vt_share_probe/swap_slvt.py $(PORT_DB) $(PROBE_OUT)/swap_slvt.odb
+	$(call expect_status,1,openroad -python -no_splash -threads 1 scripts/vt_share.py \
+	  --port-db $(PROBE_OUT)/swap_slvt.odb --top-db $(TOP_DB) --out $(PROBE_OUT)/vt_share)
+	grep -q "^MISS fhc_port: SLVT" $(PROBE_OUT)/vt_share/vt_share.txt
+
+probe-idle:
+	mkdir -p $(PROBE_OUT)
+	openroad -python -no_splash -threads 1 tests/cases/idle_ratio_probe/open_gates.py $(PORT_DB) $(PROBE_OUT)/open_gates.odb
+	$(call expect_status,1,$(CHECK_PYTHON) scripts/idle_ratio.py --port-db $(PROBE_OUT)/open_gates.odb \
+	  --port-estimate --top-db $(TOP_DB) $(TOP_PARASITICS) --port-results $(PORT_VIEW_DIR) --out $(PROBE_OUT)/idle)
+	grep -q "^MISS hierarchy: idle power" $(PROBE_OUT)/idle/idle_ratio.txt
+
+# The partition's SPEF folder lacks its fast corner
+probe-flat:
+	mkdir -p $(PROBE_OUT)
+	$(CHECK_PYTHON) tests/cases/flat_timing_probe/corner_missing.py $(PORT_SIGNOFF)/parasitics $(PROBE_OUT)/corner_missing
+	$(call expect_status,2,$(CHECK_PYTHON) scripts/flat_timing.py --port-db $(PORT_DB) --top-db $(TOP_DB) \
+	  --port-spef $(PROBE_OUT)/corner_missing --top-spef $(TOP_SIGNOFF)/parasitics --out $(PROBE_OUT)/flat \
+	  | tee $(PROBE_OUT)/flat.log)
+	grep -q "SPEF .* is missing" $(PROBE_OUT)/flat.log
+
+scripts-probe:
+	status=0; \
+	for target in probe-lanes probe-clocks probe-util probe-vt probe-idle probe-flat; do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status

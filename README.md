@@ -10,73 +10,100 @@ projections, codes each resource block in block floating point onto a
 runs a CORDIC Jacobi engine for each subband's eight dominant eigenvectors.
 It is implemented in ASAP7 with OpenROAD-flow-scripts, with 22 SRAMs.
 
-![Top level after global placement: eight partitions on the south edge, SRAMs on the north edge](runs/fhc_top_place.png)
+![Top level after detailed placement: eight partitions on the south edge, SRAMs on the north edge](runs/fhc_top_place.png)
 
-The design is **not signed off**. The status below is that of the
-commit that last changed this file.
+The design is **not signed off**. Neither level has a clean routed
+database yet, and no full sign-off run has been made. The status below is
+that of the commit that last changed this file.
 
 ## Targets and results
 
 The figures below come from the runs named beside them. Flow figures are at
-the slow corner (SS, 0.63 V, 100 C) with 5% derates, the specified
-uncertainties and ideal clocks unless stated.
+the slow corner (SS, 0.63 V, 100 C) with 5% derates and the specified
+uncertainties. Figures that rest on placement estimates, an abstract or
+the SRAMs' typical-only view are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core cycles per RE at the output | at most 10.9 | 10.01 | bench `workload` (signoff `--only bench`, commit b2f47e4) |
-| Port pins to a PRB's last beat | at most 72 cycles | 55.5 | bench `workload`, port 0 and port 7 last |
-| Jacobi sweep of one subband | at most 50,000 cycles | 45,382 (copy, sort and output included) | bench `sweep` |
-| Bench runs on RTL, both levels | all pass | 12 of 12 (the partition through the top's bench) | signoff `--only lock,design,bench` |
-| Mutants | 85% of 30, 70% of 20 control | 26 of 30, 18 of 20 | signoff `--only bench,mutants`, commit 0f14417 |
-| fhc_port cells at first synthesis | plan 30,000 | 36,353 (all cells) | flow `port-synth` |
-| fhc_top cells at first synthesis | plan 18,000, size check 54,000 | 86,736 (all cells, partitions and SRAMs excluded): open | flow `top-synth` |
-| fhc_port setup WNS, placement | -50 ps or better | +35 ps clk_core, +163 ps clk_rx | flow `port-place` |
-| fhc_port setup WNS, clock tree | -50 ps or better | +1.3 ps after repair, 590 hold buffers | flow `port-cts` |
-| fhc_port utilization | 58% | 55.6% at placement | `scripts/check_floorplan.py` |
-| fhc_port early sign-off | pass | lock, placement, constrained, exceptions, sdc pass | signoff `--early` on the placed database |
-| fhc_top early sign-off | pass | lock, constrained, exceptions, sdc pass | signoff `--early` on the synthesized netlist, commit c193f41 |
-| fhc_top setup WNS, global placement | -50 ps or better | -370 ps (two worst paths fixed in RTL since, next -234 ps): open | flow `top-place`, RTL of commit 0e2dd3e |
-| fhc_top detailed placement | legal | failed on 70 port buffers: open | flow `top-place` |
-| Ready path of design review R3 | met at 1.0 GHz | +273 ps (u_port7 st_new to top_seq) | top placement |
-| Clock trees, routing, GDS, DRC, LVS, IR drop, idle ratio, lane report, SLVT share, scan shift, flat timing, coverage, gate simulation | requirements | not run | |
+| Core cycles per RE at the output | at most 10.9 | 10.01 | bench `workload`, signoff `--only lock,design,bench`, commit 0d941d6 |
+| Port pins to a PRB's last beat | at most 72 cycles | 56.1 | bench `workload`, same run |
+| Jacobi sweep of one subband | at most 50,000 cycles | 45,382 (copy, sort and output included) | bench `sweep`, same run |
+| Bench runs on RTL, both levels | all pass | 12 of 12 (the partition through the top's bench) | same run; the runs take 44 to 50 s on a loaded machine against the 40 s that signoff asks for |
+| Coverage, lines and branches | at least 90% | top 99.2% and 98.6%, partition 98.8% and 97.8% | signoff `--only coverage` in a CI rehearsal at commit 0406ab9 |
+| Mutants | 85% of 30, 70% of 20 control | 86.7% and 90.0% | same CI rehearsal |
+| No control output unknown after reset | none | none at either level | `make xcheck` (Icarus, four-state), commit 0d941d6 |
+| Scan shift through every chain | all pass | 36 of 36 chains, partition 1448, 1447, 1114 and 1113 flops, top 3 x 4513 and 314 | `scripts/scan_shift.sh` on the placed databases |
+| fhc_port cells at synthesis | plan 30,000, size check 90,000 | 36,473 | signoff `size` on the partition's global-route netlist |
+| fhc_top cells at synthesis | plan 18,000, size check 54,000 | 93,770 (macros included): open | flow `top-synth`, commit 0d941d6 |
+| fhc_top setup WNS, detailed placement | -50 ps or better | -36.4 ps (41 endpoints, TNS -439 ps), ideal clocks | flow `top-place`, commit 0d941d6, run record "Top placement: lockstep and windows" |
+| fhc_port setup WNS, clock tree and global route | met | +15.2 ps after the tree, +1.0 ps at global route | run record "Port partition from placement to GDS" |
+| Partition core clock insertion and skew | 350 ps, 80 ps | 331 ps, 35 ps (estimate, placement wires) | `flow/report_clocks.tcl` on the partition's clock-tree database |
+| Forwarded-clock insertion, lane spread | 200 ps, 40 ps | 114.7 ps from the top pin, 11.2 ps | `scripts/lane_report.py` (estimate) |
+| Lane setup and hold slack, 136 lanes | 50 ps each | 291.6 ps and 189.8 ps at SS, 281.3 ps and 234.9 ps at FF | same (estimate) |
+| Top clock insertion and skew across the hierarchy | 600 ps, 100 ps | 1,011 ps and about 175 ps: open | run record "Top level from clock tree to GDS" (RTL before commit 1003a1f) |
+| SLVT share | at most 28% | partition 16.8%, top 8.4% | `scripts/vt_share.py` |
+| Utilization | 58% and 52% | partition 58.1% after the tree, top 51% at placement | `scripts/utilization.py`, flow `top-place` |
+| Channels | at most 12 um, no cells | 10.8 um, empty | `scripts/utilization.py` |
+| Idle ratio | at most 15% | 4.1% for the whole block (estimate, placed databases); the top's own cells alone 21.9% | `scripts/idle_ratio.py` |
+| Routing, GDS, DRC, LVS, IR drop, flat timing, full sign-off | requirements | not reached: open | see below |
 
 ## What is closed and what is open
 
-Closed: the specification, interface and design review (doc/), the
-bit-accurate reference model with its case generator (model/,
+Closed: the specification, interface, integration notes and design review
+(doc/), the bit-accurate reference model with its case generator (model/,
 tests/cases/), the full RTL of both levels, the self-checking testbench
-with twelve runs and the mutant bar, and placement and clock tree of the
-port partition at 1.0 GHz.
+with twelve runs, coverage and the mutant bar, the four-state check, the
+scan shift simulation, and placement of both levels at 1.0 GHz within 5%
+of the period. The partition's clock trees meet their limits on placement
+wires.
 
 Open, each with its reason:
 
-- The top level has 86,736 cells at its first synthesis against 18,000
-  planned, which also fails the size check's 54,000. The Jacobi engine
-  alone is about 37,000 cells, because its rotation pipeline carries three
-  16-stage CORDICs with one micro-rotation per cycle (two 20-bit adders in
-  series miss 1.0 ns at the slow corner). The covariance unit is about
-  17,700 cells. Neither is padded, and a smaller engine needs a different
-  rotation datapath.
-- Top placement: detailed placement fails on the port buffers at the south
-  pins, and the Jacobi engine's write paths into its eigenvector banks miss
-  by up to 234 ps. The run record "First top-level placement" in runs/
-  gives the paths and their fixes.
-- Four mutants survive, each explained in doc/verification.rst. A tap
-  during a Jacobi copy (design review S6) has no directed run yet.
-- The bench's twelve runs take 30 to 44 s of simulation depending on the
-  load of the machine, against the 40 s that the sign-off command asks for.
-- Nothing beyond placement has been run, so none of the requirements'
-  sign-off checks has a result yet.
+- The partition's detailed route is unfinished. Its first iteration leaves
+  about 13,400 violations, mostly end-of-line and spacing on M2, because
+  global routing fills M2 and M3 and leaves M4 and M5 almost empty. The
+  run record "Port partition from placement to GDS" gives the layer split
+  for the next run.
+- The top has a clock tree and a global route (0 overflow) from an earlier
+  RTL, but its detailed route stopped on SRAM pins off the M4 track grid
+  (since fixed in the floorplan), and its clock insertion is 1,011 ps
+  against 600 ps because the partitions' views carry about 438 ps and the
+  trunk to the partition pins about 404 ps. The run record "Top level from
+  clock tree to GDS" has the figures.
+- signoff/pending lists every sign-off check that has no result or misses,
+  with its figure. The bump feed points in `signoff/fhc_top.bumps.toml`
+  were generated from the grid of the earlier, lower die and must be made
+  again with `make top-bumps`.
+- The top has 93,770 cells against 18,000 planned, which fails the size
+  check. The Jacobi engine's three 16-stage CORDICs and the covariance
+  unit account for most of it. Nothing is padded or cut.
+- The top's four scan chains are 3 x 4513 and 314 flip-flops, because the
+  chains are grouped by clock; `scripts/check_floorplan.py` calls them
+  unbalanced.
+- The top's own cells draw 21.9% of their workload power when idle,
+  because 3,278 of its registers are on the ungated core clock. The limit
+  holds for the block (4.1%).
+- Four mutants of 30 and two of 20 control mutants survive, each explained
+  in doc/verification.rst.
+- The RTL is not frozen: the routing and sign-off runs that decide the
+  last RTL changes have not been made.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | model tests, `signoff run --only lock,design,bench,mutants` (top) and `--only lock,design,bench` (partition), the partition through placement with the floorplan check and its bad-input probe, the partition's views, the top's synthesis, and `signoff run --early` on both levels |
+| `make ci` | model tests, the four-state check and its probe, `signoff run --only lock,design,bench,coverage,mutants` (top) and `--only lock,design,bench,coverage` (partition), the partition through placement with the floorplan check and its bad-input probe, the partition's views, the top's synthesis, and `signoff run --early` on both levels |
 | `make cases` | regenerates tests/cases/ from the reference model |
-| `make port-place`, `make top-synth` | layout flow stages, under build/flow/ |
-| `make signoff` | every level to GDS and the full sign-off run |
+| `make port-place`, `port-cts`, `port-route`, `port-final`, `port-views` | partition flow stages and its views, under build/flow/ |
+| `make top-synth`, `top-place`, `top-cts`, `top-route`, `top-final`, `top-views` | top flow stages and its views |
+| `make signoff` | both levels to GDS, the full sign-off run of each, and `make checks` |
+| `make checks` | the project's own checks on the final databases: lanes, clocks, utilization, SLVT share, idle ratio, flat timing, scan shift, floorplan and four-state |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC into build/handoff/ |
+
+`make signoff` and `make handoff` were not run to the end in this state,
+since neither level routes clean yet.
 
 The test command is `make ci`. The project needs the installed `signoff`
 command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`,
-Yosys, Verilator, OpenROAD, KLayout and Python 3 with NumPy and pytest.
+Yosys, Verilator, Icarus Verilog, OpenROAD, KLayout and Python 3 with
+NumPy and pytest.
