@@ -96,11 +96,13 @@ Detailed routing is far slower than planned. On 4 threads of the shared
 machine its first iteration took 56 minutes and left 13,426 violations,
 almost all on M2 and M3, and the second iteration ran at half that speed.
 The first run was stopped 10 minutes into its second iteration, since it
-could not end within the session. The second run
+could not end within the session. A second run, capped at two iterations
 (``make port-route DETAILED_ROUTE_END_ITERATION=1
-SKIP_ANTENNA_REPAIR_POST_DRT=1``) keeps to the first two iterations, so
-that a routed database, GDS and views exist, however dirty. Its first
-iteration gave the same count:
+SKIP_ANTENNA_REPAIR_POST_DRT=1``), ended with the process that had started
+it, 8 minutes into its second iteration. A third run, capped at the first
+iteration (``DETAILED_ROUTE_END_ITERATION=0``), is meant to give a routed
+database, GDS and views, however dirty. The first iteration gave the same
+count in each run:
 
 .. code-block:: text
 
@@ -182,11 +184,12 @@ drc and lvs, from the unfinished detailed route.
 
 Timing with extracted parasitics, the clock figures on the routed
 partition (``make port-clocks``), the routed views and the layout picture
-wait for the routed database. The clock figures of section 1 rest on
+wait for the routed database. The scan shift simulation
+(``scripts/scan_shift.sh``) passes on the placed, clock-tree and
+globally routed databases. The clock figures of section 1 rest on
 placement-estimated wires, and their fast-corner counterparts are a core
 insertion of 215 ps, a skew of 32 ps, a lane clock of 59 ps and a lane
-spread of 7.9 ps. The shift mode was not timed on its own. No scan shift
-simulation was run through the chains.
+spread of 7.9 ps. The shift mode was not timed on its own.
 
 The clock report fails as it should on a bad input. With four buffers put
 in front of one lane's capture flop

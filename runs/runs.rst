@@ -22,7 +22,23 @@ fhc_port 1bf1a79     detailed place   +35.3      0          -1.4      -        -
 fhc_port 0e2dd3e     clock tree       +1.3       0          met       -        -      5,245
 fhc_top  0e2dd3e     synthesis        -          -          -         -        -      25,312 synth
 fhc_top  0e2dd3e     global place     -370.2     -63,997    -109.7    -        -      102,321 fp
+fhc_top  ef0ee58     detailed place   -117.8     -6,889     -109.5    -        -      -
+fhc_top  1003a1f (1) global route     -486       -551,806   -213 (FF) 0        -      103,831 pl
+fhc_top  0d941d6 (2) detailed place   -36.4      -439       -109.6    -        -      103,907
+fhc_top  731f9f8     detailed place   -54.7      -2,157     -109.6    -        -      104,140
+fhc_port 731f9f8     detailed place   +20.2      0          -0.4      -        -      5,028
+fhc_port 731f9f8     clock tree       +15.2      0          met       -        -      5,225
+fhc_port 731f9f8     global route     +1.0       0          met       0        -      5,260
+fhc_port 731f9f8     detailed route   -          -          -         -        13,426 -
 ======== =========== ================ ========== ========== ========= ======== ====== ===========
+
+(1) RTL before the time-out change of commit 1003a1f, with the clock tree
+and SRAM clock hooks of commit 731f9f8; its detailed route stopped on SRAM
+pins off the track grid (run record "Top level from clock tree to GDS").
+(2) RTL of commit 0d941d6 with the flow hooks of commit 1003a1f and the
+taller die (run record "Top placement: lockstep and windows"). The
+partition's detailed route is the first iteration only (run record "Port
+partition from placement to GDS").
 
 The top's detailed placement failed on 70 port buffers at the south pins
 (run record "First top-level placement"). Its area is cells, SRAMs and partitions
@@ -50,4 +66,12 @@ fhc_top           0e2dd3e     bench, mutants                bench passes; mutant
 fhc_top           0f14417     bench, mutants                bench passes; mutants 26 of 30 and 18 of 20 control, pass
 fhc_port          0e2dd3e     lock, design, bench           pass (through the top's bench, every copy)
 fhc_port          500f87b     early on the placed database  pass: lock, placement, constrained, exceptions, sdc
+fhc_top           1003a1f     mutants                       26 of 30 and 18 of 20 control, pass
+fhc_top           0406ab9     CI: coverage, mutants         lines 99.2%, branches 98.6%; mutants 86.7% and 90.0%
+fhc_port          0406ab9     CI: coverage                  lines 98.8%, branches 97.8%
+fhc_port          731f9f8     size, coverage, mutants,      pass, on the globally routed netlist
+                              structure, crossings, equiv,
+                              rtl, gatesim
+fhc_top           731f9f8     early on the synthesized      pass with the partition's views (lock, constrained,
+                              netlist                       exceptions, sdc)
 ================= =========== ============================= =====================================================

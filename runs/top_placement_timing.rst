@@ -72,6 +72,7 @@ Run         RTL                               WNS (ps)   TNS (ps)   Failing    H
 05:58 UTC   and time-out compare, symbol      -61.5      -3,650     120        -109.4
 07:13 UTC   and enable in top_cfg, taller die -116.7     -3,114     151        -109.7
 08:03 UTC   commit 0d941d6                    -36.4      -439       41         -109.6
+08:39 UTC   commit 731f9f8, committed flow    -54.7      -2,157     105        -109.6
 =========== ================================= ========== ========== ========== =========
 
 The fourth run took the enable once more on the core clock in ``top_cfg``.
@@ -100,3 +101,16 @@ broadcast stage of port 0 (-54.5 ps), and the config shifts into
 meets its maximum delay. Hold is repaired at the clock tree. The design
 area at detailed placement is 103,868 um2, 53% of the core of the first
 die.
+
+The last row is ``make top-report`` with the committed flow of commit
+731f9f8, whose RTL equals that of 0d941d6. Its hooks add buffer trees on
+``scan_en`` and ``scan_mode`` during resizing and put the SRAMs 36 nm lower
+on the M4 track grid. The placement differs, and two groups miss the
+criterion by up to 4.7 ps: the symbol-start decision into the first
+broadcast stage (``u_seq.g_stage[0].tap_q[6]``, -54.7 ps), which stands at
+the west end beside partition 0, and the RB acknowledgement into the
+window read data (``u_cfg.memory_rdata[20]``, -52.4 ps). The criterion is
+therefore met by one placement of this RTL and missed by the other. A
+register between the decision and the broadcast chain would remove the
+first path at the cost of one cycle of latency, and is left for the next
+run.

@@ -35,7 +35,8 @@ the SRAMs' typical-only view are estimates.
 | Scan shift through every chain | all pass | 36 of 36 chains, partition 1448, 1447, 1114 and 1113 flops, top 3 x 4513 and 314 | `scripts/scan_shift.sh` on the placed databases |
 | fhc_port cells at synthesis | plan 30,000, size check 90,000 | 36,473 | signoff `size` on the partition's global-route netlist |
 | fhc_top cells at synthesis | plan 18,000, size check 54,000 | 93,770 (macros included): open | flow `top-synth`, commit 0d941d6 |
-| fhc_top setup WNS, detailed placement | -50 ps or better | -36.4 ps (41 endpoints, TNS -439 ps), ideal clocks | flow `top-place`, commit 0d941d6, run record "Top placement: lockstep and windows" |
+| fhc_top setup WNS, detailed placement | -50 ps or better | -54.7 ps (105 endpoints, TNS -2,157 ps), ideal clocks: open by 4.7 ps; the same RTL with the flow hooks of commit 1003a1f placed at -36.4 ps | `make top-report` at commit 731f9f8; run record "Top placement: lockstep and windows" |
+| fhc_port setup WNS, detailed placement | -50 ps or better | +20.2 ps, ideal clocks | `make port-report` in the CI rehearsal of commit 731f9f8 |
 | fhc_port setup WNS, clock tree and global route | met | +15.2 ps after the tree, +1.0 ps at global route | run record "Port partition from placement to GDS" |
 | Partition core clock insertion and skew | 350 ps, 80 ps | 331 ps, 35 ps (estimate, placement wires) | `flow/report_clocks.tcl` on the partition's clock-tree database |
 | Forwarded-clock insertion, lane spread | 200 ps, 40 ps | 114.7 ps from the top pin, 11.2 ps | `scripts/lane_report.py` (estimate) |
@@ -53,11 +54,19 @@ Closed: the specification, interface, integration notes and design review
 (doc/), the bit-accurate reference model with its case generator (model/,
 tests/cases/), the full RTL of both levels, the self-checking testbench
 with twelve runs, coverage and the mutant bar, the four-state check, the
-scan shift simulation, and placement of both levels at 1.0 GHz within 5%
+scan shift simulation, and placement of the partition at 1.0 GHz within 5%
 of the period. The partition's clock trees meet their limits on placement
 wires.
 
 Open, each with its reason:
+
+- The top's placement with the committed flow misses the 5% criterion by
+  4.7 ps: the symbol-start decision into the first broadcast stage at the
+  west end (-54.7 ps) and the RB window acknowledgement into the window
+  read data (-52.4 ps). The same RTL placed at -36.4 ps with the earlier
+  flow hooks, so the margin is within the spread between placements; a
+  register ahead of the broadcast chain is the fix that would not depend
+  on it.
 
 - The partition's detailed route is unfinished. Its first iteration leaves
   about 13,400 violations, mostly end-of-line and spacing on M2, because
