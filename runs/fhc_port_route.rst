@@ -144,7 +144,16 @@ detailed placement   +20.2     0        -0.4      -        -                5,02
 clock tree           +15.2     0        met       -        -                5,225
 global route         +1.0      0        met       0        -                5,260
 detailed route       -         -        -         -        13,426 (iter 0)  -
+final, extracted     +23.4     0        +3.2      -        13,426           5,260
 ==================== ========= ======== ========= ======== ================ ==========
+
+The third run reached the final stage (``make port-final``): fill,
+extraction, GDS and the flow's final report, whose figures stand in the
+last row (``6_finish.rpt``, both corners, ORFS's own extraction). The
+routed views for the top were then written one corner per session
+(``make port-views``: slow, fast and typical). The wires still carry the
+13,426 violations of the first iteration, so every figure read from this
+database is that of a dirty layout.
 
 Slack at placement is read with ideal clocks (``make port-report``), the
 later figures are the flow's own after repair, with a 10 ps hold margin.
@@ -172,12 +181,38 @@ rtl          pass     576 of 15,484 points rest on random cycles
 gatesim      pass
 ============ ======== ===================================================
 
-The full run (``signoff run signoff/fhc_port.toml --out
-build/port_back/signoff``) starts once the routed database of section 2
-and its GDS exist, after the session that wrote this record, so its
-verdict, timing with extracted parasitics, power, drop and decks are not
-recorded here. Misses known before it are in the pending list: routing,
-drc and lvs, from the unfinished detailed route.
+The first full run (``signoff run signoff/fhc_port.toml``) was started on
+the final database of the third run (section 2). The checks below had
+ended when this record was written:
+
+============ ======== ============================================================
+Check        Result   Note
+============ ======== ============================================================
+lock         pass
+placement    pass     4 of 4 items
+grid         pass     7 of 7 items
+size         pass
+structure    pass
+design       pass
+equiv        pass     compared with ``scan_en`` and ``scan_mode`` at 0
+parasitics   pass     every loaded net annotated from the final layout
+corners      pass     one set of RC rules serves the slow and the fast corner
+crossings    pass     7 of 7 items
+slack        fail     36 of 39 items: func setup and hold pass at SS, TT and FF;
+                      shift hold -45.6 ps at SS, -44.2 ps at FF
+electrical   fail     ``scan_en`` unbuffered on 5,161 pins (slew 153 ns), five
+                      scan ports without a port buffer
+lvs          open     560 shorts from the unfinished detailed route
+============ ======== ============================================================
+
+Two faults of the flow stand out. The flow holds ``scan_en`` and
+``scan_mode`` by case analysis, so repair never buffers the scan-enable net,
+which reaches every scan flip-flop from its pin (the top's flow lifts the
+case analysis during resizing, ``flow/fhc_top/resize_setup.tcl``, and the
+partition needs the same). Hold is repaired in the functional mode only,
+so the paths that shift mode times on ``scan_clk`` alone, such as the
+FIFO's alignment pointer into its synchronizer, keep their misses. Every
+miss stands in the pending list with its figure.
 
 4 Not checked
 =============

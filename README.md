@@ -13,8 +13,9 @@ It is implemented in ASAP7 with OpenROAD-flow-scripts, with 22 SRAMs.
 ![Top level after detailed placement: eight partitions on the south edge, SRAMs on the north edge](runs/fhc_top_place.png)
 
 The design is **not signed off**. Neither level has a clean routed
-database yet, and no full sign-off run has been made. The status below is
-that of the commit that last changed this file.
+database yet. The partition has a routed database with router violations
+and a first full sign-off run; the top has none. The status below is that
+of the commit that last changed this file.
 
 ## Targets and results
 
@@ -46,7 +47,11 @@ the SRAMs' typical-only view are estimates.
 | Utilization | 58% and 52% | partition 58.1% after the tree, top 51% at placement | `scripts/utilization.py`, flow `top-place` |
 | Channels | at most 12 um, no cells | 10.8 um, empty | `scripts/utilization.py` |
 | Idle ratio | at most 15% | 4.1% for the whole block (estimate, placed databases); the top's own cells alone 21.9% | `scripts/idle_ratio.py` |
-| Routing, GDS, DRC, LVS, IR drop, flat timing, full sign-off | requirements | not reached: open | see below |
+| fhc_port routing and GDS | clean | first detailed-route iteration only, 13,426 router violations; GDS, SPEF, netlist and views written: open | `make port-final port-views`, commit 2316c2b; run record "Port partition from placement to GDS" |
+| fhc_port timing with extracted parasitics | met in both modes | func setup and hold met at SS, TT and FF; shift hold -45.6 ps (12 endpoints): open | first full `signoff run signoff/fhc_port.toml` on that database |
+| fhc_port full sign-off | SIGNOFF PASS | lock, placement, grid, size, structure, design, equiv, parasitics, corners and crossings pass; lvs (560 shorts), electrical (scan_en unbuffered) and shift hold fail; the rest had not ended when this was written: open | same run |
+| CI | passes in a fresh clone | `.ci/run` passed in 34 minutes with an empty HOME | commit 731f9f8 |
+| Top routing, GDS, DRC, LVS, IR drop, flat timing, full sign-off | requirements | not reached: open | see below |
 
 ## What is closed and what is open
 
@@ -72,7 +77,9 @@ Open, each with its reason:
   about 13,400 violations, mostly end-of-line and spacing on M2, because
   global routing fills M2 and M3 and leaves M4 and M5 almost empty. The
   run record "Port partition from placement to GDS" gives the layer split
-  for the next run.
+  for the next run. Its first sign-off run also shows that the flow never
+  buffers ``scan_en`` (held by case analysis during repair) and repairs
+  hold in the functional mode only.
 - The top has a clock tree and a global route (0 overflow) from an earlier
   RTL, but its detailed route stopped on SRAM pins off the M4 track grid
   (since fixed in the floorplan), and its clock insertion is 1,011 ps
