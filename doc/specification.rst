@@ -881,6 +881,11 @@ partitions' M5 pins are reached from the M6 straps, and each SRAM is
 crossed by M5 straps that reach its M4 supply bars. The IR-drop limit of 3%
 is shared as 1.0% in a partition and 2.0% at the top.
 
+The drop analysis feeds the grid at the bumps. VDD bumps stand at
+(25 + 50i, 25 + 50j) um and VSS bumps 25 um east of them, each with a
+16 um pad, and each pad feeds the M9 strap of its net below it at points
+4 um apart.
+
 9.4 Measured targets
 --------------------
 
