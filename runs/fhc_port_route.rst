@@ -183,7 +183,8 @@ gatesim      pass
 
 The first full run (``signoff run signoff/fhc_port.toml``) was started on
 the final database of the third run (section 2). The checks below had
-ended when this record was written:
+ended when this record was written; drc, mutants and the project checks
+had not:
 
 ============ ======== ============================================================
 Check        Result   Note
@@ -203,6 +204,19 @@ slack        fail     36 of 39 items: func setup and hold pass at SS, TT and FF;
 electrical   fail     ``scan_en`` unbuffered on 5,161 pins (slew 153 ns), five
                       scan ports without a port buffer
 lvs          open     560 shorts from the unfinished detailed route
+routing      open     3 of 28 items, the router violations of section 2
+clocks       pass     13 of 13 items
+constrained  pass
+exceptions   pass
+sdc          fail     lane input delays [0.105, 0.755] ns against the mean clock
+                      arrival of their registers, budget at most 0.3 and at least
+                      0.95: the capture flops now lead the rest of the rx tree
+power        pass
+gatesim      pass
+rtl          pass     576 of 15,484 points rest on random cycles
+ir           pass     static, fed over the 16 M5 pin shapes of each supply
+bench        pass
+coverage     pass
 ============ ======== ============================================================
 
 Two faults of the flow stand out. The flow holds ``scan_en`` and

@@ -49,7 +49,7 @@ the SRAMs' typical-only view are estimates.
 | Idle ratio | at most 15% | 4.1% for the whole block (estimate, placed databases); the top's own cells alone 21.9% | `scripts/idle_ratio.py` |
 | fhc_port routing and GDS | clean | first detailed-route iteration only, 13,426 router violations; GDS, SPEF, netlist and views written: open | `make port-final port-views`, commit 2316c2b; run record "Port partition from placement to GDS" |
 | fhc_port timing with extracted parasitics | met in both modes | func setup and hold met at SS, TT and FF; shift hold -45.6 ps (12 endpoints): open | first full `signoff run signoff/fhc_port.toml` on that database |
-| fhc_port full sign-off | SIGNOFF PASS | lock, placement, grid, size, structure, design, equiv, parasitics, corners and crossings pass; lvs (560 shorts), electrical (scan_en unbuffered) and shift hold fail; the rest had not ended when this was written: open | same run |
+| fhc_port full sign-off | SIGNOFF PASS | 19 checks pass (among them bench, coverage, equiv, rtl, gatesim, crossings, clocks, power and ir); routing and lvs (the unfinished route), electrical (scan_en unbuffered), slack (shift hold) and sdc (lane input delays against the new capture clock) fail; drc and mutants had not ended when this was written: open | same run |
 | CI | passes in a fresh clone | `.ci/run` passed in 34 minutes with an empty HOME | commit 731f9f8 |
 | Top routing, GDS, DRC, LVS, IR drop, flat timing, full sign-off | requirements | not reached: open | see below |
 
