@@ -692,7 +692,8 @@ write pointer synchronizer, two stages                                 2
 report register ``st_new`` at the partition pins                       1
 report arrival register in the top                                     1
 report queue update in ``top_seq``                                     1
-RE start into broadcast stage 0                                        1
+RE start decision into the broadcast head register                    1
+broadcast head register into stage 0                                   1
 broadcast chain to partition 7                                         7
 partition input register, sample register, two multiplier stages,     5
 output register (stream 0 at the pins)
@@ -701,7 +702,7 @@ scale and saturate register                                            1
 exponent register of stream 0                                          1
 beat register, first beat of record 0                                  1
 remaining 31 beats, and acceptance of the last                         32
-total (margin 15)                                                      57
+total (margin 14)                                                      58
 ===================================================================== ======
 
 The first three steps depend on the phase of the forwarded clock against

@@ -253,6 +253,9 @@ utl::info FLW 64 "$trimmed delay buffers removed"
 # Timing repair
 # ============================================================================
 
+source [file join [file dirname [info script]] cts_scan.tcl]
+buffer_bare_ports $block BUFx2_ASAP7_75t_R $::env(FLOW_CLOCK_PORTS)
+
 # The budgets count from the registers' mean clock arrival, which exists
 # only now, so the constraints are read again before repair
 set ::clock_tree_built 1
@@ -262,5 +265,6 @@ estimate_parasitics -placement
 # Every scan hop is a flop-to-flop wire, so hold repair may need a buffer
 # for each flop, more than the resizer's default allowance
 repair_timing_helper -max_buffer_percent 40
+repair_shift_hold scan_clk $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose

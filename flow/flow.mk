@@ -52,8 +52,8 @@ flow_stages = \
 	$(call flow_check_stage,$(1),synth,Synthesis,flow/synth.tcl,1_1_* 1_2_*) && \
 	$(call flow_check_stage,$(1),constraints,Corners,constraints/$(1)/func.sdc,1_synth.*) && \
 	$(call flow_check_stage,$(1),floorplan,Floorplan,$(wildcard flow/$(1)/*.tcl) flow/scan_swap.tcl,2_*) && \
-	$(call flow_check_stage,$(1),place,Placement,flow/scan_stitch.tcl,3_3_* 3_4_* 3_5_* 3_place.*) && \
-	$(call flow_check_stage,$(1),cts,Clock tree and repair,flow/cts_setup.tcl flow/cts.tcl,4_*) && \
+	$(call flow_check_stage,$(1),place,Placement,flow/scan_stitch.tcl flow/resize_setup.tcl,3_3_* 3_4_* 3_5_* 3_place.*) && \
+	$(call flow_check_stage,$(1),cts,Clock tree and repair,flow/cts_setup.tcl flow/cts.tcl flow/cts_scan.tcl,4_*) && \
 	$(call flow_check_stage,$(1),route,Routing,$(wildcard flow/route*.tcl),5_* 6_*) && \
 	$(call flow_check_stage,$(1),final,Final,$(wildcard flow/final*.tcl),6_*)
 
@@ -129,8 +129,9 @@ top_stages = \
 	$(call flow_check_stage,fhc_top,synth,Synthesis,flow/synth.tcl,1_1_* 1_2_*) && \
 	$(call flow_check_stage,fhc_top,constraints,Corners,constraints/fhc_top/func.sdc,1_synth.*) && \
 	$(call flow_check_stage,fhc_top,floorplan,Floorplan,flow/fhc_top/floorplan.tcl flow/fhc_top/pdn.tcl flow/scan_swap.tcl,2_*) && \
-	$(call flow_check_stage,fhc_top,place,Placement,flow/scan_stitch.tcl flow/fhc_top/resize_setup.tcl,3_3_* 3_4_* 3_5_* 3_place.*) && \
+	$(call flow_check_stage,fhc_top,place,Placement,flow/scan_stitch.tcl flow/resize_setup.tcl,3_3_* 3_4_* 3_5_* 3_place.*) && \
 	$(call flow_check_stage,fhc_top,cts,Clock tree and repair,flow/fhc_top/cts_setup.tcl flow/fhc_top/cts.tcl,4_*) && \
+	$(call flow_check_stage,fhc_top,route,Routing,flow/route_setup.tcl,5_* 6_*) && \
 	$(call flow_check_stage,fhc_top,final,Final,flow/fhc_top/final_setup.tcl,6_*)
 
 top_flow = \

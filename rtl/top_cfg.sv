@@ -507,10 +507,13 @@ module top_cfg (
   logic         cov_refused_q;
   logic         basis_refused_q;
   logic         rb_refused_q;
+  logic [63:0]  cov_rdata_q;
+  logic [127:0] basis_rdata_q;
+  logic [63:0]  rb_rdata_q;
 
-  // The acknowledgements and refusals come from units across the die, so
-  // they are registered here first. Each unit holds its read data until its
-  // next request, which cannot come before this cycle has passed.
+  // The acknowledgements, refusals and read data come from units across the
+  // die, so they are registered here first. A unit's read data is valid in
+  // the cycle of its acknowledgement, so both are taken at the same edge.
   always_ff @(posedge core_clock) begin
     if (!cfg_reset_n) begin
       cov_ack_q <= 1'b0;
@@ -524,17 +527,20 @@ module top_cfg (
     cov_refused_q <= cov_window_refused;
     basis_refused_q <= basis_window_refused;
     rb_refused_q <= rb_window_refused;
+    cov_rdata_q <= cov_window_rdata;
+    basis_rdata_q <= basis_window_rdata;
+    rb_rdata_q <= rb_window_rdata;
   end
 
   assign unit_ack = cov_ack_q || basis_ack_q || rb_ack_q;
   assign unit_refused = (cov_ack_q && cov_refused_q) || (basis_ack_q && basis_refused_q) || (rb_ack_q && rb_refused_q);
 
   always_comb begin
-    unit_rdata = basis_window_rdata;
+    unit_rdata = basis_rdata_q;
     if (cov_ack_q) begin
-      unit_rdata = {64'd0, cov_window_rdata};
+      unit_rdata = {64'd0, cov_rdata_q};
     end else if (rb_ack_q) begin
-      unit_rdata = {64'd0, rb_window_rdata};
+      unit_rdata = {64'd0, rb_rdata_q};
     end
   end
 

@@ -445,17 +445,29 @@ module top_seq
     end
   end
 
+  // The RE start reaches broadcast stage 0 through the head register of the
+  // broadcast chain, so its notice to top_sum is delayed by the same cycle
+  logic       issue_q;
+  logic       first_q;
+  logic [7:0] symbol_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      issue_q <= 1'b0;
+      first_q <= 1'b0;
+      symbol_q <= '0;
       re_issue <= 1'b0;
       re_first <= 1'b0;
       re_symbol <= '0;
     end else begin
-      re_issue <= issue;
-      re_first <= symbol_start;
+      issue_q <= issue;
+      first_q <= symbol_start;
       if (symbol_start) begin
-        re_symbol <= start_symbol;
+        symbol_q <= start_symbol;
       end
+      re_issue <= issue_q;
+      re_first <= first_q;
+      re_symbol <= symbol_q;
     end
   end
 
@@ -717,6 +729,46 @@ module top_seq
     endcase
   end
 
+  // Broadcast head. The issue decision is registered once before stage 0:
+  // the symbol-start decision and its fan-out to the first stage did not fit
+  // one cycle at the west end (run record "Top placement: lockstep and
+  // windows"). The tap notice, the activity flag and the RE notice to
+  // top_sum are delayed by the same cycle.
+  logic [7:0]  head_start;
+  logic [7:0]  head_drop;
+  logic [7:0]  head_swap;
+  logic [7:0]  head_tap;
+  logic [7:0]  head_wvalid;
+  logic [3:0]  head_waddr;
+  logic [47:0] head_wdata;
+  logic [3:0]  head_tap_notice;
+  logic        head_active;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_start <= '0;
+      head_drop <= '0;
+      head_swap <= '0;
+      head_tap <= '0;
+      head_wvalid <= '0;
+      head_tap_notice <= '0;
+      head_active <= 1'b0;
+    end else begin
+      head_start <= issue_start;
+      head_drop <= issue_drop;
+      head_swap <= issue_swap;
+      head_tap <= issue_tap;
+      head_wvalid <= issue_wvalid;
+      head_tap_notice <= {subband, issue && tap_now};
+      head_active <= symbol_active || issue || drain != 6'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_waddr <= issue_waddr;
+    head_wdata <= issue_wdata;
+  end
+
   for (genvar stage = 0; stage < 8; stage++) begin : g_stage
     localparam int COUNT = 8 - stage;
 
@@ -736,13 +788,13 @@ module top_seq
     logic [47:0]      wdata_d;
 
     if (stage == 0) begin : g_head
-      assign start_d = issue_start;
-      assign drop_d = issue_drop;
-      assign swap_d = issue_swap;
-      assign tap_d = issue_tap;
-      assign wvalid_d = issue_wvalid;
-      assign waddr_d = issue_waddr;
-      assign wdata_d = issue_wdata;
+      assign start_d = head_start;
+      assign drop_d = head_drop;
+      assign swap_d = head_swap;
+      assign tap_d = head_tap;
+      assign wvalid_d = head_wvalid;
+      assign waddr_d = head_waddr;
+      assign wdata_d = head_wdata;
     end else begin : g_link
       assign start_d = g_stage[stage-1].start_q[COUNT:1];
       assign drop_d = g_stage[stage-1].drop_q[COUNT:1];
@@ -789,7 +841,7 @@ module top_seq
       if (!stage_rst_n[stage]) begin
         tap_chain[stage] <= '0;
       end else if (stage == 0) begin
-        tap_chain[stage] <= {subband, issue && tap_now};
+        tap_chain[stage] <= head_tap_notice;
       end else begin
         tap_chain[stage] <= tap_chain[stage-1];
       end
@@ -805,7 +857,7 @@ module top_seq
       if (!stage_rst_n[stage]) begin
         active_chain[stage] <= 1'b0;
       end else if (stage == 0) begin
-        active_chain[stage] <= symbol_active || issue || drain != 6'd0;
+        active_chain[stage] <= head_active;
       end else begin
         active_chain[stage] <= active_chain[stage-1];
       end

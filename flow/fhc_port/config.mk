@@ -55,6 +55,7 @@ export MAX_ROUTING_LAYER       = M5
 
 export PLACE_DENSITY           = 0.66
 export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL          = $(FLOW_DIR)/resize_setup.tcl
 export PRE_DETAIL_PLACE_TCL    = $(FLOW_DIR)/fhc_port/lane_buffers.tcl
 export SCAN_CHAINS             = 4
 
@@ -71,3 +72,19 @@ export SKIP_CTS_REPAIR_TIMING  = 1
 export PRE_CTS_TCL             = $(FLOW_DIR)/cts_setup.tcl
 export POST_CTS_TCL            = $(FLOW_DIR)/cts.tcl
 export FLOW_SDC                = $(SDC_FILE)
+# Clock ports feed their root muxes and get no port buffer
+export FLOW_CLOCK_PORTS        = core_clk rx_clk scan_clk
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# M2 halved, M3 cut by 30%, M4 and M5 by 15%: a fifth of the M2 demand
+# moves to M4 with no overflow (run record "Port partition from placement
+# to GDS", section 2)
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/route_setup.tcl
+export GRT_LAYER_ADJUSTMENTS   = M2 0.5 M3 0.3 M4 0.15 M5 0.15
+# The kit's technology LEF has no antenna rules, so antenna repair has
+# nothing to do and takes minutes at each stage
+export SKIP_ANTENNA_REPAIR     = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -70,7 +70,7 @@ export MAX_ROUTING_LAYER       = M7
 
 export PLACE_DENSITY           = 0.62
 export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/scan_stitch.tcl
-export PRE_RESIZE_TCL          = $(FLOW_DIR)/fhc_top/resize_setup.tcl
+export PRE_RESIZE_TCL          = $(FLOW_DIR)/resize_setup.tcl
 export SCAN_CHAINS             = 4
 
 # ============================================================================
@@ -89,6 +89,19 @@ export FLOW_SDC                = $(SDC_FILE)
 
 # The stock metric reports take minutes a stage at this size
 export SKIP_REPORT_METRICS     = 1
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# The top's signals route from M2 to M7. Pin access at the partitions and
+# SRAMs crowds M2 and M3, so they give more of their capacity up than the
+# upper layers do, as in the partition.
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/route_setup.tcl
+export GRT_LAYER_ADJUSTMENTS   = M2 0.5 M3 0.3 M4 0.15 M5 0.15 M6 0.15 M7 0.15
+# The kit's technology LEF has no antenna rules
+export SKIP_ANTENNA_REPAIR     = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # ============================================================================
 # Final

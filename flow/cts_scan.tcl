@@ -1,0 +1,100 @@
+# ============================================================================
+# cts_scan.tcl
+# Port buffers and shift-mode hold repair after the tree
+# ============================================================================
+
+# Procedures for the levels' POST_CTS_TCL hooks. ORFS sources a hook inside
+# a procedure, so the ones shared between hooks are global.
+
+# ============================================================================
+# Port buffers
+# ============================================================================
+
+# Every port that switches needs a buffer between its pin and the logic.
+# buffer_ports at placement leaves out the ports under case analysis and the
+# nets that the scan hooks join to their ports after it. Each port whose net
+# still reaches logic other than a single buffer gets one here, beside its
+# pin. Clock ports feed their root muxes directly and are left out.
+proc ::buffer_bare_ports {block master_name skip_ports} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 80 "no buffer cell $master_name"
+  }
+  set added {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$name in $skip_ports || $net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {![llength $iterms] || [llength [$net getBTerms]] != 1} {
+      continue
+    }
+    set io [$bterm getIoType]
+    if {$io eq "INPUT"} {
+      if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]
+          && [[lindex $iterms 0] isInputSignal]} {
+        continue
+      }
+    } elseif {$io eq "OUTPUT"} {
+      if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]
+          && [[lindex $iterms 0] isOutputSignal]} {
+        continue
+      }
+    } else {
+      continue
+    }
+    set index [llength $added]
+    set buffer [odb::dbInst_create $block $master port_buffer_$index]
+    set inner [odb::dbNet_create $block port_net_$index]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    if {$io eq "INPUT"} {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    } else {
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $net
+    }
+    # Beside the pin; detailed placement makes it legal
+    set box [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend added $name
+  }
+  utl::info FLW 81 "[llength $added] port buffers added: [join $added {, }]"
+  return $added
+}
+
+# ============================================================================
+# Shift-mode hold
+# ============================================================================
+
+# The flow's constraints are the functional mode's, where the chains'
+# hops are not timed and the paths between the core and rx trees are
+# crossings without a hold check. In shift mode scan_clk drives both trees,
+# so those paths get a hold check of their own. The shift mode's clock and
+# case analysis are set for one hold repair and taken away again, so that
+# the constraints written by the flow stay the functional ones.
+proc ::repair_shift_hold {scan_clock_port margin} {
+  set scan_controls [get_ports {scan_mode scan_en}]
+  set_case_analysis 1 $scan_controls
+  create_clock -name clk_scan_repair -period 10000 [get_ports $scan_clock_port]
+  set_clock_uncertainty -hold 8 [get_clocks clk_scan_repair]
+  set_propagated_clock [get_clocks clk_scan_repair]
+  estimate_parasitics -placement
+  utl::info FLW 82 "shift-mode hold before repair:"
+  report_worst_slack -min -digits 1
+  repair_timing -hold -hold_margin $margin -max_buffer_percent 40
+  utl::info FLW 83 "shift-mode hold after repair:"
+  report_worst_slack -min -digits 1
+  delete_clock [get_clocks clk_scan_repair]
+  set_case_analysis 0 $scan_controls
+  estimate_parasitics -placement
+}
