@@ -506,12 +506,28 @@ module top_cov (
     copy_address <= copy_location[7:0];
   end
 
+  // Window request fields come from config registers at the far end of the
+  // die, so they are taken at the request and the banks read only these
+  logic [3:0]  request_select;
+  logic        request_write;
+  logic [7:0]  request_address;
+  logic [63:0] request_wdata;
+
+  always_ff @(posedge clk) begin
+    if (window_request) begin
+      request_select <= window_select;
+      request_write <= window_write;
+      request_address <= window_address;
+      request_wdata <= window_wdata;
+    end
+  end
+
   always_comb begin
     read_select = read_bank;
     if (copy_read) begin
       read_select = copy_bank;
     end else if (window_execute) begin
-      read_select = window_select;
+      read_select = request_select;
     end
     for (int bank = 0; bank < 9; bank++) begin
       bank_ce[bank] = 1'b0;
@@ -523,11 +539,11 @@ module top_cov (
         bank_we[bank] = 1'b1;
         bank_addr[bank] = clear_address;
         bank_wdata[bank] = 64'd0;
-      end else if (window_execute && window_allowed && window_select == 4'(bank)) begin
+      end else if (window_execute && window_allowed && request_select == 4'(bank)) begin
         bank_ce[bank] = 1'b1;
-        bank_we[bank] = window_write;
-        bank_addr[bank] = window_address;
-        bank_wdata[bank] = window_wdata;
+        bank_we[bank] = request_write;
+        bank_addr[bank] = request_address;
+        bank_wdata[bank] = request_wdata;
       end else if (copy_read && copy_bank == 4'(bank)) begin
         bank_ce[bank] = 1'b1;
         bank_addr[bank] = copy_address;
@@ -565,7 +581,7 @@ module top_cov (
   logic window_read_return;
 
   assign window_execute = window_pending && gate_enable && !copy_read;
-  assign window_allowed = !ctrl_cov_enable && !jacobi_busy && state == IDLE && !clear_pending && window_select < 4'd9;
+  assign window_allowed = !ctrl_cov_enable && !jacobi_busy && state == IDLE && !clear_pending && request_select < 4'd9;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -580,9 +596,9 @@ module top_cov (
         window_pending <= 1'b1;
       end else if (window_execute) begin
         window_pending <= 1'b0;
-        window_ack <= !window_allowed || window_write;
+        window_ack <= !window_allowed || request_write;
         window_refused <= !window_allowed;
-        window_read_return <= window_allowed && !window_write;
+        window_read_return <= window_allowed && !request_write;
       end
       if (window_read_return) begin
         window_ack <= 1'b1;

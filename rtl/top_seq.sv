@@ -425,7 +425,9 @@ module top_seq
   assign start_symbol = strobe_q ? 8'd0 : next_symbol;
 
   // The number after next is kept in a register too, so a symbol start only
-  // selects between registered values
+  // selects between registered values. It follows next_symbol one cycle
+  // late without waiting for the start decision. Symbol starts are at least
+  // one RE interval apart, so it has caught up before the next start.
   logic [7:0] symbol_after;
 
   always_ff @(posedge clk) begin
@@ -435,12 +437,11 @@ module top_seq
       symbol_after <= 8'd1;
     end else begin
       strobe_q <= sym_strobe;
+      symbol_after <= strobe_q ? 8'd1 : next_symbol + 8'd1;
       if (symbol_start) begin
         next_symbol <= strobe_q ? 8'd1 : symbol_after;
-        symbol_after <= strobe_q ? 8'd2 : symbol_after + 8'd1;
       end else if (strobe_q) begin
         next_symbol <= '0;
-        symbol_after <= 8'd1;
       end
     end
   end
