@@ -372,3 +372,147 @@ legal covariance of Specification, section 3.3. It is the only input that
 reaches the 16-bit saturation of a new diagonal entry (section 3.5.3, step
 6) with the trace below 16,384, and it is kept apart from the other
 antennas, whose matrix is legal.
+
+9 Mutants
+=========
+
+The sign-off mutants check draws 30 mutants over the whole RTL and 20 in
+control logic, and runs the twelve runs on each. On the sources before the
+additions of this section, ``signoff run signoff/fhc_top.toml -j 3 --only
+coverage,mutants`` passed with the six survivors below. Two of them now
+fail a run. The other four change no output under any legal input, which
+the paragraphs after the table show.
+
+======= =================================================== ==========================================
+Mutant  Change                                              Outcome
+======= =================================================== ==========================================
+1       ``top_jacobi``: next value of ``after_skip``        caught by the case ``sweep_skip`` in the
+        inverted in the pivot sequence                      run ``sweep``
+5       ``jacobi_angle``: clamp of the smaller new          equivalent
+        diagonal value to 32,767 gives 32,751 in ``new_qq``
+6       ``cell_reset_sync``: first stage of the rx reset    equivalent
+        synchronizer of port 1's FIFO stuck at 1
+12      ``top_seq``: ``drain`` never counts down            caught by the RB buffer round trip at the
+                                                            end of the run ``regs``
+91      ``top_jacobi``: read enable of working bank 0       power only
+        held high
+106     ``top_jacobi``: q skew register loaded in every     equivalent
+        cycle
+======= =================================================== ==========================================
+
+The failures below come from the bench built on the mutated netlist of the
+sign-off check, with the mutant selected by ``+signoff_mutant=N``.
+
+9.1 Pivot read after a skipped rotation
+---------------------------------------
+
+After a skipped rotation the next pivot must be read only when every
+working-matrix write in flight has ended (Specification, section 6.2). With
+mutant 1 the flag that selects this wait is wrong in every other cycle, so
+the pivot after a skip is read as soon as the 40-cycle wait of the last
+apply has passed. No case had a skip between two applied rotations in which
+the second pivot's entry is written late in the first apply.
+
+The case ``sweep_skip`` runs one sweep of subband 3 and is played in the
+run ``sweep`` after ``sweep_sparse``, without a reset. Antennas 28, 29 and
+31 form a block in which rotation (28, 31) is applied, (29, 30) is skipped
+and (29, 31) then reads a_29,31. The apply of (28, 31) reads that entry as
+its 29th pair and writes it 41 cycles later, about 20 cycles after the
+mutant's pivot read. The generator ``tests/cases/sweep_skip/make_case.py``
+builds the case from the reference model and asserts that a pivot read of
+the old a_29,31 gives other eigenvalues. Antennas 3 and 14 form a second
+block with a_14,14 = 32,000 and a_3,3 = -30,000, so that the new a_14,14
+saturates at 32,767 and the new a_3,3 at -32,768. These are the clamps of
+the q and p sides that ``sweep_sparse`` does not reach. Like the
+saturating block of ``sweep_sparse``, this block is not positive
+semi-definite.
+
+On mutant 1 the run ends as follows. The eigenvalue a_29,29 reads 414,
+the value that the generator's stale-read model gives, against 581.
+
+.. code-block:: text
+
+   BENCH FAIL at 93576.500 ns: shadow row 124 macro 0: got e8fad4e48193000574000000, expected e36b61dce235000574000000
+   BENCH FAIL at 96076.500 ns: working bank 2 word 119: got 0000019effffffff, expected 0000024500000000 (mask ffffffff00000000)
+   BENCH FAIL: 5 errors in test sweep
+
+9.2 RB buffer window after traffic
+----------------------------------
+
+The RB buffer is open to the memory window when ``CTRL.enable`` = 0 and no
+record is pending (Interface, section 2.1). Mutant 12 stops the counter
+that keeps the output pipeline marked active for 48 cycles after the last
+RE of a symbol, so after the first symbol the window refuses the RB
+buffer for good. The run ``regs`` reached the RB buffer only before its
+traffic. It now ends, after its last traffic has drained and
+``CTRL.enable`` is clear, by writing two words of the RB buffer and reading
+them back, and neither access may be refused. On mutant 12 the run ends
+as follows.
+
+.. code-block:: text
+
+   BENCH FAIL at 28844.500 ns: window write to the RB buffer refused after traffic with CTRL.enable clear
+   BENCH FAIL at 28916.500 ns: RB buffer word 37 reads 0000000000000000 after traffic, expected 15025a3cea07c3a5
+   BENCH FAIL: 4 errors in test regs
+
+9.3 Equivalent mutants
+----------------------
+
+Mutant 5 changes the clamp of ``sat16(lower)``, which ``new_qq`` takes when
+e < 0. The smaller new value is lo = (4 (a + b) - rho + 4) >>> 3
+(Specification, section 3.5.3, step 6). Because a and b are 16-bit parts
+and rho, the output of a vectoring CORDIC started from a non-negative x,
+is never negative, lo is at most (4 x 65,534 + 4) >>> 3 = 32,767. The
+upper clamp of lo is therefore never taken. The lower clamp of lo and
+both clamps of the larger value are reached by ``sweep_sparse`` and
+``sweep_skip``.
+
+Mutant 6 holds the first stage of one of the two rx-clock synchronizers
+behind the rx-side reset of port 1's FIFO. That synchronizer follows
+``fe1_rst_n`` alone. The other follows the core side's ready flag, which
+``fe1_rst_n`` clears through a synchronizer on the core clock and which
+rises again at least two core cycles after the reset pin rises. The rx
+side leaves reset when both synchronizers have released, and the second
+releases on the second rx edge after the ready flag rises, which is never
+earlier than the second rx edge after the reset pin rises. The first
+synchronizer therefore decides only the assertion, which its second
+stage still takes asynchronously, and the release is unchanged whether
+that synchronizer has two stages or one. A reset of the minimum 100 ns
+spans many core cycles, so the ready flag always falls while the pin is
+low.
+
+Mutant 91 holds the read enable of working bank 0 high, so the bank reads
+in every cycle at whatever address its read mux selects. Every user of a
+Jacobi bank's read data takes it in the cycle after its own read: the
+pivot reads, the element pairs, the q skew register, the sort, and the
+memory window, which takes the word three cycles after its command. A
+read in any other cycle changes the read data only where nothing samples
+it, and it writes nothing. The mutant costs power and changes no output.
+
+Mutant 106 loads the skew register of the q element in every cycle
+instead of in the cycles that follow a q read. With p = q mod 4 the pair
+sequence issues a p read only in a cycle that follows a q read, so the
+pair that uses the register is formed in the cycle right after a load
+that both designs make with the same data. The extra loads are overwritten
+before any pair reads them.
+
+9.4 Cost and result
+-------------------
+
+The case ``sweep_skip`` adds 8.3 us of simulated time to the run
+``sweep`` (from 88 to 96 us), and the round trip adds under 1 us to
+``regs``. All twelve runs pass on the unmutated RTL with unchanged figures
+(``signoff run signoff/fhc_top.toml -j 3 --only lock,design,bench``:
+bench_re_cycles 10.01, bench_latency_cycles 57.1, bench_sweep_cycles
+45,382). They took 35 s of simulation together on the shared machine, of
+which ``sweep`` took 10.3 s. The bench check of the partition's
+configuration (``signoff run signoff/fhc_port.toml -j 3 --only
+lock,design,bench``) passes with the same figures.
+
+After these additions, ``signoff run signoff/fhc_top.toml -j 3 --only
+mutants`` caught 28 of the 30 mutants of the first draw and 19 of the 20
+of the control draw, against the limits of 26 and 14. Mutants 1 and 12
+were caught by ``sweep`` and ``regs``. Mutants 5, 6 and 91 survived, as
+argued above. Mutant 106 was set aside by the check as a change of reads
+that no output uses, and the control mutant drawn in its place (110) hung
+the run ``cov``.

@@ -129,7 +129,7 @@ top_stages = \
 	$(call flow_check_stage,fhc_top,synth,Synthesis,flow/synth.tcl,1_1_* 1_2_*) && \
 	$(call flow_check_stage,fhc_top,constraints,Corners,constraints/fhc_top/func.sdc,1_synth.*) && \
 	$(call flow_check_stage,fhc_top,floorplan,Floorplan,flow/fhc_top/floorplan.tcl flow/fhc_top/pdn.tcl flow/scan_swap.tcl,2_*) && \
-	$(call flow_check_stage,fhc_top,place,Placement,flow/scan_stitch.tcl flow/resize_setup.tcl,3_3_* 3_4_* 3_5_* 3_place.*) && \
+	$(call flow_check_stage,fhc_top,place,Placement,flow/fhc_top/scan_stitch.tcl flow/resize_setup.tcl,3_3_* 3_4_* 3_5_* 3_place.*) && \
 	$(call flow_check_stage,fhc_top,cts,Clock tree and repair,flow/fhc_top/cts_setup.tcl flow/fhc_top/cts.tcl,4_*) && \
 	$(call flow_check_stage,fhc_top,route,Routing,flow/route_setup.tcl,5_* 6_*) && \
 	$(call flow_check_stage,fhc_top,final,Final,flow/fhc_top/final_setup.tcl,6_*)
@@ -166,10 +166,10 @@ top-views: top-final
 	$(call flow_orfs,fhc_top,$(TOP_RTL),run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl CORNERS=slow VIEW_STAGE=6_final)
 	$(call flow_orfs,fhc_top,$(TOP_RTL),run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl CORNERS=typical VIEW_STAGE=6_final)
 
-# Bump feed points for the sign-off drop analysis, read from the routed
-# top's M9 straps
-top-bumps: top-final
-	openroad -python flow/fhc_top/bumps.py $(FLOW_RESULTS)/fhc_top/base/6_final.odb signoff/fhc_top.bumps.toml
+# Bump feed points for the sign-off drop analysis, read from the top's M9
+# straps, which the floorplan lays and later stages leave alone
+top-bumps: top-place
+	openroad -python flow/fhc_top/bumps.py $(FLOW_RESULTS)/fhc_top/base/3_place.odb signoff/fhc_top.bumps.toml
 
 $(PORT_VIEWS):
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) port-abstract

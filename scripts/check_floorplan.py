@@ -102,6 +102,7 @@ check(int(config_value(level, "SCAN_CHAINS")) == target["chains"],
 
 cell_area = 0
 placed_cells = 0
+counted_cells = 0
 for inst in block.getInsts():
     master = inst.getMaster()
     if master.getType() in ("CORE_SPACER", "CORE_ANTENNACELL") or master.getName().startswith("FILLER"):
@@ -109,12 +110,13 @@ for inst in block.getInsts():
     box = inst.getBBox()
     cell_area += box.getDX() * box.getDY()
     placed_cells += inst.isPlaced()
+    counted_cells += 1
 core_area = core.dx() * core.dy()
 utilization = 100.0 * cell_area / core_area
 print(f"{level}: utilization {utilization:.1f}% (target {target['utilization']}%)")
 check(abs(utilization - target["utilization"]) <= UTILIZATION_BAND,
       f"utilization {utilization:.1f}% outside {target['utilization']} +/- {UTILIZATION_BAND}%")
-check(placed_cells == len(block.getInsts()), "unplaced instances")
+check(placed_cells == counted_cells, "unplaced instances")
 
 # ============================================================================
 # Pin sides
@@ -198,12 +200,16 @@ def next_scan_flop(net):
     for iterm in net.getITerms():
         if iterm.getMTerm().getName() == "SI" and iterm.getInst().getMaster().getName().startswith("SDF"):
             return iterm.getInst()
+    # Repair can put the scan input behind any of several buffers on a net
+    # that also feeds logic, so every buffer branch is followed
     for iterm in net.getITerms():
         inst = iterm.getInst()
         if iterm.isInputSignal() and inst.getMaster().getName().startswith(("BUF", "INV", "DLL", "HB")):
             for output in inst.getITerms():
                 if output.isOutputSignal() and output.getNet() is not None:
-                    return next_scan_flop(output.getNet())
+                    found = next_scan_flop(output.getNet())
+                    if found is not None:
+                        return found
     return None
 
 

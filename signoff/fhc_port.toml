@@ -58,22 +58,17 @@ reason = "the last flops of the two clk_rx chains drive scan_out, which moves on
 
 # Port budgets of the partition, derived in the constraints from the top's
 # pin windows and from the split of one core cycle across the boundary
-# The lanes are source-synchronous with rx_clk, so their window counts
-# from the forwarded clock at the partition's pins, as the top's front-end
-# ports count from theirs
 [[timing.port]]
 name       = "rx_data*"
 modes      = ["func"]
 input_ns   = [0.300, 0.950]
 both_edges = true
-against    = "pin"
 
 [[timing.port]]
 name       = "rx_frame"
 modes      = ["func"]
 input_ns   = [0.300, 0.950]
 both_edges = true
-against    = "pin"
 
 [[timing.port]]
 name      = "bc_*"

@@ -52,6 +52,18 @@ top_supply_layer = "M9"
 [power]
 workload = "test=workload"
 
+# Scan flops, chains and lockup latches, stitched in the layout
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the layout swaps every flop for a mux-D scan flop and stitches the top's four chains from scan_in[3:0] to scan_out[3:0], which the RTL leaves open and ties low"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a top scan chain passes between the clk_cfg and clk_core trees, which shift mode does not balance against each other; each holds the scan bit for half a cycle and feeds only a scan input"
+
 # Asynchronous inputs and crossings
 [[crossing]]
 scheme = "reset"

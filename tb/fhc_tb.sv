@@ -1773,11 +1773,12 @@ module fhc_tb;
     note($sformatf("Jacobi banks: %0d of %0d words compared differ", mismatches, compared));
   endtask
 
-  // A second pass from a case played on top of the last one, without a
-  // reset: the covariance is written, the pass runs, and its shadow rows
-  // and eigenvalues are compared.
+  // A further pass from a case played on top of the last one, without a
+  // reset: jacobi_done of the pass before is cleared, the covariance is
+  // written, the pass runs, and its shadow rows and eigenvalues are compared.
   task automatic run_next_pass(string name);
     int passes;
+    axil_write(REG_IRQ_STATUS, 32'h40);
     load_case(name);
     jacobi_start_cycle = -1;
     apply_setup();
@@ -2365,6 +2366,20 @@ module fhc_tb;
       expect_read(REG_PORT_ERR + 12'(4 * p), 32'h0);
 
     check_overflow_and_clear();
+
+    // RB buffer open to the window again after traffic
+    window_select(MEM_RB_BUFFER);
+    for (int word = 0; word < 2; word++) begin
+      window_write(37 + 50 * word, window_pattern(MEM_RB_BUFFER, word + 2), refused);
+      if (refused)
+        fail("window write to the RB buffer refused after traffic with CTRL.enable clear");
+    end
+    for (int word = 0; word < 2; word++) begin
+      window_read(37 + 50 * word, 2, data_wide, refused);
+      if (refused || data_wide[63:0] !== window_pattern(MEM_RB_BUFFER, word + 2))
+        fail($sformatf("RB buffer word %0d reads %016h after traffic, expected %016h",
+                       37 + 50 * word, data_wide[63:0], window_pattern(MEM_RB_BUFFER, word + 2)));
+    end
   endtask
 
   // Port 2 pauses before RE 2 of symbol 2 with a long time-out, so every
@@ -2549,8 +2564,10 @@ module fhc_tb;
     join_none
     if (case_mode != MODE_OFF) begin
       run_case(test_name, case_mode);
-      if (test_name == "sweep")
+      if (test_name == "sweep") begin
         run_next_pass("sweep_sparse");
+        run_next_pass("sweep_skip");
+      end
       finish_run();
     end
     case (test_name)

@@ -94,15 +94,37 @@ set_output_delay {*}$cfg_outside -max 1000 $axil_outputs
 set_output_delay {*}$cfg_outside -min 0    $axil_outputs
 
 # ============================================================================
-# Scan pins (clk_core)
+# Scan pins (clk_core and clk_fe0 to clk_fe7)
 # ============================================================================
 
 # Scan data moves only in shift mode. The pins get 100 ps outside, and the
 # wire to the far partition takes the 300 ps that the partition leaves for it.
-set_input_delay  {*}$core_outside -max 100 [get_ports {scan_en scan_in[*]}]
-set_input_delay  {*}$core_outside -min 0   [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$core_outside -max 100 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0   [get_ports {scan_out[*]}]
+set core_chains {0 1 2 3}
+foreach port {0 1 2 3 4 5 6 7} {
+  lappend core_chains [expr {4 * $port + 4}] [expr {4 * $port + 5}]
+}
+set core_scan_inputs [get_ports [concat scan_en [lmap chain $core_chains {format {scan_in[%d]} $chain}]]]
+set core_scan_outputs [get_ports [lmap chain $core_chains {format {scan_out[%d]} $chain}]]
+set_input_delay  {*}$core_outside -max 100 $core_scan_inputs
+set_input_delay  {*}$core_outside -min 0   $core_scan_inputs
+set_output_delay {*}$core_outside -max 100 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0   $core_scan_outputs
+
+# Chains 2 and 3 of a partition start and end on its rx flops, so its view
+# ties their pins to rx_clk. Their top pins are timed on that clock. Timed
+# on clk_core, they would be a crossing counted from the top's register
+# arrival, which the 1 ns bound cannot hold over the wire to the far
+# partitions, although no data crosses there in this mode.
+foreach port {0 1 2 3 4 5 6 7} {
+  set rx_outside [at_mean_arrival clk_fe$port]
+  set rx_chains [list [expr {4 * $port + 6}] [expr {4 * $port + 7}]]
+  set rx_scan_inputs [get_ports [lmap chain $rx_chains {format {scan_in[%d]} $chain}]]
+  set rx_scan_outputs [get_ports [lmap chain $rx_chains {format {scan_out[%d]} $chain}]]
+  set_input_delay  {*}$rx_outside -max 100 $rx_scan_inputs
+  set_input_delay  {*}$rx_outside -min 0   $rx_scan_inputs
+  set_output_delay {*}$rx_outside -max 100 $rx_scan_outputs
+  set_output_delay {*}$rx_outside -min 0   $rx_scan_outputs
+}
 
 # ============================================================================
 # Resets and crossings
@@ -115,14 +137,5 @@ set_max_delay 1000 -ignore_clock_latency -from $async_resets
 # The synchronizers take a reset at any time, so it has no hold check
 set_false_path -hold -from $async_resets
 
-foreach port {0 1 2 3 4 5 6 7} {
-  # Each forwarded clock is asynchronous to clk_core. Every path between them
-  # ends in a synchronizer or is qualified by one, and is bounded to one core cycle.
-  set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_fe$port] -to [get_clocks clk_core]
-  # Same bound from the core side (read pointer, reset handshake)
-  set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fe$port]
-  # Hold between asynchronous clocks is meaningless, the synchronizers take any arrival
-  set_false_path -hold -from [get_clocks clk_fe$port] -to [get_clocks clk_core]
-  # Same for the core-to-port direction
-  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fe$port]
-}
+# The forwarded clocks meet clk_core only inside the partitions, whose own
+# constraints bound those crossings, so the top has no path between them

@@ -69,7 +69,7 @@ export MAX_ROUTING_LAYER       = M7
 # ============================================================================
 
 export PLACE_DENSITY           = 0.62
-export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/fhc_top/scan_stitch.tcl
 export PRE_RESIZE_TCL          = $(FLOW_DIR)/resize_setup.tcl
 export SCAN_CHAINS             = 4
 
