@@ -501,7 +501,7 @@ before any pair reads them.
 
 The case ``sweep_skip`` adds 8.3 us of simulated time to the run
 ``sweep`` (from 88 to 96 us), and the round trip adds under 1 us to
-``regs``. All twelve runs pass on the unmutated RTL with unchanged figures
+``regs``. All twelve runs pass on the unmutated RTL of commit 2537f80 with unchanged figures
 (``signoff run signoff/fhc_top.toml -j 3 --only lock,design,bench``:
 bench_re_cycles 10.01, bench_latency_cycles 57.1, bench_sweep_cycles
 45,382). They took 35 s of simulation together on the shared machine, of

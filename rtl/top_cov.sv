@@ -491,13 +491,30 @@ module top_cov (
   logic [63:0] bank_wdata [9];
   logic [3:0]  read_select;
 
-  assign copy_location = bank_address(cov_rd_word);
+  // The Jacobi engine's read request is registered on arrival, ahead of
+  // the division into bank and address, since the engine sits far away
+  logic        copy_request;
+  logic [11:0] copy_word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_request <= 1'b0;
+    end else begin
+      copy_request <= cov_rd_en;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    copy_word <= cov_rd_word;
+  end
+
+  assign copy_location = bank_address(copy_word);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       copy_read <= 1'b0;
     end else begin
-      copy_read <= cov_rd_en && state == COPY;
+      copy_read <= copy_request && state == COPY;
     end
   end
 

@@ -320,11 +320,11 @@ module top_jacobi (
   logic [4:0]         column_second;
   logic               body_conflict;
   logic [10:0]        subband_base;
-  logic [2:0]         read_valid;
-  logic [2:0]         read_body;
-  logic [2:0]         read_half;
-  logic [2:0]         read_conflict;
-  logic [19:0]        read_place [3];
+  logic [3:0]         read_valid;
+  logic [3:0]         read_body;
+  logic [3:0]         read_half;
+  logic [3:0]         read_conflict;
+  logic [19:0]        read_place [4];
   logic [63:0]        copy_data;
 
   assign subband_base = 11'(subband) * 11'd264;
@@ -381,35 +381,37 @@ module top_jacobi (
     end
   end
 
-  // Data returns two cycles after the read and is registered here once
-  // more, because the covariance banks sit at the middle of the block and
-  // the working banks at its east end.
+  // Data returns three cycles after the read (the covariance unit registers
+  // the request first) and is registered here once more, because the
+  // covariance banks sit at the middle of the block and the working banks
+  // at its east end.
   always_ff @(posedge clk_gated) begin
     if (!rst_n) begin
-      read_valid <= 3'b000;
+      read_valid <= 4'b0000;
     end else begin
-      read_valid <= {read_valid[1:0], cov_rd_en};
+      read_valid <= {read_valid[2:0], cov_rd_en};
     end
   end
 
   always_ff @(posedge clk_gated) begin
-    read_body <= {read_body[1:0], state == COPY_BODY};
-    read_half <= {read_half[1:0], diagonal_entry[0]};
-    read_conflict <= {read_conflict[1:0], body_conflict};
+    read_body <= {read_body[2:0], state == COPY_BODY};
+    read_half <= {read_half[2:0], diagonal_entry[0]};
+    read_conflict <= {read_conflict[2:0], body_conflict};
     read_place[0] <= {row_first, column_first, row_second, column_second};
     read_place[1] <= read_place[0];
     read_place[2] <= read_place[1];
+    read_place[3] <= read_place[2];
     copy_data <= cov_rd_data;
   end
 
   logic signed [15:0] diagonal_value;
 
-  assign diagonal_value = read_half[2] ? copy_data[47:32] : copy_data[15:0];
+  assign diagonal_value = read_half[3] ? copy_data[47:32] : copy_data[15:0];
 
   always_ff @(posedge clk_gated) begin
     if (state == COPY_WAIT) begin
       trace <= 21'sd0;
-    end else if (read_valid[2] && !read_body[2]) begin
+    end else if (read_valid[3] && !read_body[3]) begin
       trace <= trace + 21'(diagonal_value);
     end
   end
@@ -436,13 +438,13 @@ module top_jacobi (
 
   logic body_arrival;
 
-  assign body_arrival = read_valid[2] && read_body[2];
+  assign body_arrival = read_valid[3] && read_body[3];
 
   always_comb begin
-    write_copy = element(body_arrival, 1'b0, read_place[2][19:15], read_place[2][14:10],
+    write_copy = element(body_arrival, 1'b0, read_place[3][19:15], read_place[3][14:10],
                          scaled(copy_data[31:0], shift));
-    write_copy_second = element(body_arrival && !read_conflict[2], 1'b0, read_place[2][9:5],
-                                read_place[2][4:0], scaled(copy_data[63:32], shift));
+    write_copy_second = element(body_arrival && !read_conflict[3], 1'b0, read_place[3][9:5],
+                                read_place[3][4:0], scaled(copy_data[63:32], shift));
   end
 
   // The second entry waits a cycle when both fall into one bank
@@ -450,12 +452,12 @@ module top_jacobi (
     if (!rst_n) begin
       write_copy_held.valid <= 1'b0;
     end else begin
-      write_copy_held <= element(body_arrival && read_conflict[2], 1'b0, read_place[2][9:5],
-                                 read_place[2][4:0], scaled(copy_data[63:32], shift));
+      write_copy_held <= element(body_arrival && read_conflict[3], 1'b0, read_place[3][9:5],
+                                 read_place[3][4:0], scaled(copy_data[63:32], shift));
     end
   end
 
-  assign copy_idle = read_valid == 3'b000 && !write_copy_held.valid && !cov_rd_en;
+  assign copy_idle = read_valid == 4'b0000 && !write_copy_held.valid && !cov_rd_en;
 
   // ==========================================================================
   // Identity fill of the eigenvectors
