@@ -265,6 +265,6 @@ estimate_parasitics -placement
 # Every scan hop is a flop-to-flop wire, so hold repair may need a buffer
 # for each flop, more than the resizer's default allowance
 repair_timing_helper -max_buffer_percent 40
-repair_shift_hold scan_clk $::env(HOLD_SLACK_MARGIN)
+repair_shift_hold scan_clk $::env(HOLD_SLACK_MARGIN) $::env(FLOW_SHIFT_INPUTS)
 detailed_placement
 check_placement -verbose

@@ -82,18 +82,25 @@ proc ::buffer_bare_ports {block master_name skip_ports} {
 # so those paths get a hold check of their own. The shift mode's clock and
 # case analysis are set for one hold repair and taken away again, so that
 # the constraints written by the flow stay the functional ones.
-proc ::repair_shift_hold {scan_clock_port margin} {
+proc ::repair_shift_hold {scan_clock_port margin shift_inputs} {
   set scan_controls [get_ports {scan_mode scan_en}]
   set_case_analysis 1 $scan_controls
   create_clock -name clk_scan_repair -period 10000 [get_ports $scan_clock_port]
   set_clock_uncertainty -hold 8 [get_clocks clk_scan_repair]
   set_propagated_clock [get_clocks clk_scan_repair]
   estimate_parasitics -placement
+
+  # The inputs that shift mode times get their hold budget on the scan
+  # clock, counted from its mean register arrival as in the shift mode's
+  # own constraints
+  set inputs [get_ports $shift_inputs -filter "direction == input"]
+  set_input_delay {*}[at_mean_arrival clk_scan_repair] -min 0 -add_delay $inputs
   utl::info FLW 82 "shift-mode hold before repair:"
   report_worst_slack -min -digits 1
   repair_timing -hold -hold_margin $margin -max_buffer_percent 40
   utl::info FLW 83 "shift-mode hold after repair:"
   report_worst_slack -min -digits 1
+  unset_input_delay -clock [get_clocks clk_scan_repair] $inputs
   delete_clock [get_clocks clk_scan_repair]
   set_case_analysis 0 $scan_controls
   estimate_parasitics -placement

@@ -74,6 +74,8 @@ export POST_CTS_TCL            = $(FLOW_DIR)/cts.tcl
 export FLOW_SDC                = $(SDC_FILE)
 # Clock ports feed their root muxes and get no port buffer
 export FLOW_CLOCK_PORTS        = core_clk rx_clk scan_clk
+# Inputs that shift mode times on scan_clk
+export FLOW_SHIFT_INPUTS       = rx_data* rx_frame core_rst_n bc_* scan_in*
 
 # ============================================================================
 # Routing

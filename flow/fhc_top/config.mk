@@ -86,6 +86,13 @@ export SKIP_CTS_REPAIR_TIMING  = 1
 export PRE_CTS_TCL             = $(FLOW_DIR)/fhc_top/cts_setup.tcl
 export POST_CTS_TCL            = $(FLOW_DIR)/fhc_top/cts.tcl
 export FLOW_SDC                = $(SDC_FILE)
+# Gate cloning copied a clock gate of the Jacobi engine and placed the copy
+# 80 um from its enable logic (-157 ps on its enable), so it is left out
+export SKIP_GATE_CLONING       = 1
+# Clock ports feed their root muxes and get no port buffer
+export FLOW_CLOCK_PORTS        = clk_core fe0_clk fe1_clk fe2_clk fe3_clk fe4_clk fe5_clk fe6_clk fe7_clk scan_clk
+# Inputs that shift mode times on scan_clk
+export FLOW_SHIFT_INPUTS       = fe*_data* fe*_frame m_axis_tready s_axil_* sym_strobe scan_in*
 
 # The stock metric reports take minutes a stage at this size
 export SKIP_REPORT_METRICS     = 1

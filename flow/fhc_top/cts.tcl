@@ -1,15 +1,10 @@
 # ============================================================================
 # cts.tcl
-# SRAM clocks, divider tap and repair after the tree
+# Top trunks, macro clocks, padding and repair after the tree
 # ============================================================================
 
 set block [ord::get_db_block]
-
-# Output net of a cell, NULL for the tree builder's dummy loads
-proc output_net {inst} {
-  set output [$inst getFirstOutput]
-  return [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
-}
+source [file join [file dirname [info script]] clock_tree.tcl]
 
 proc is_register {master} {
   return [regexp {^(DFF|SDF|ASYNC_DFF)} [$master getName]]
@@ -37,6 +32,113 @@ proc register_leaves {net} {
   }
   return $leaves
 }
+
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+foreach inst [$block getInsts] {
+  if {[string match *u_core_clock_mux.u_mux [$inst getName]]} {
+    set core_mux $inst
+  }
+  if {[string match *u_cfg_clock_mux.u_mux [$inst getName]]} {
+    set cfg_mux $inst
+  }
+}
+set core_root [output_net $core_mux]
+lassign [$core_mux getLocation] root_x root_y
+
+# ============================================================================
+# Root trunk
+# ============================================================================
+
+# The tree builder reaches the root gates through an H-tree over the whole
+# die, five buffers even for a gate 60 um from the root, and pads the
+# register tree to it. That upper part is removed. Each root gate and the
+# root of the register tree then get a buffer chain of their own from the
+# mux, and the branches are balanced by padding further down.
+proc has_gate {net} {
+  foreach iterm [input_loads $net] {
+    set name [[[$iterm getInst] getMaster] getName]
+    if {[string match ICG* $name]} {
+      return 1
+    }
+    if {[string match BUF* $name] && [set output [output_net [$iterm getInst]]] ne "NULL" && [has_gate $output]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc root_structure {net} {
+  foreach iterm [input_loads $net] {
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
+    if {![string match BUF* $name] && ![string match INV* $name]} {
+      lappend ::branch_inputs $iterm
+      continue
+    }
+    set output [output_net $inst]
+    if {$output ne "NULL" && ![has_gate $output] && [llength [input_loads $output]] > 1} {
+      lappend ::branch_inputs $iterm
+      continue
+    }
+    lappend ::root_buffers $inst
+    if {$output ne "NULL"} {
+      root_structure $output
+    }
+  }
+}
+
+set ::branch_inputs {}
+set ::root_buffers {}
+root_structure $core_root
+foreach iterm $::branch_inputs {
+  $iterm disconnect
+}
+foreach inst $::root_buffers {
+  set output [output_net $inst]
+  odb::dbInst_destroy $inst
+  if {$output ne "NULL" && ![llength [$output getITerms]]} {
+    odb::dbNet_destroy $output
+  }
+}
+
+# The delay buffers of the tree builder pad each gated net's registers to
+# its gates, as the padding below does, and are removed first
+set delay_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [output_net $inst]
+  set loads [input_loads $output]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  foreach iterm $loads {
+    $iterm connect $input
+  }
+  incr delay_buffers
+}
+
+# The mux drives only this root buffer and the partition trunk. Loaded
+# with every chain, it was 50 ps slower, and each padding buffer put in
+# front of a chain then changed its delay again.
+set branch_root [place_buffer $::root_buffer clkbuf_root $core_root $root_x $root_y]
+set index 0
+foreach iterm $::branch_inputs {
+  lassign [[$iterm getInst] getLocation] x y
+  $iterm connect [buffer_chain $branch_root $root_x $root_y $x $y clkbuf_root$index]
+  incr index
+}
+utl::info FLW 41 "[llength $::root_buffers] root buffers replaced by chains to [llength $::branch_inputs] branches, $delay_buffers delay buffers removed"
 
 # ============================================================================
 # SRAM clock pins
@@ -92,44 +194,92 @@ foreach item $::sram_clock_pins {
 global_connect
 
 # ============================================================================
-# Config clock divider
+# Partition trunk
 # ============================================================================
 
-# The budgets count from the registers' mean clock arrival, which exists
-# only now, so the constraints are read again here
-set ::clock_tree_built 1
-source $::env(FLOW_SDC)
+# The partition clock pins get an H-tree of their own along the south strip
+# of the north band, 6 um above the row, so that every pin is reached over
+# the same path. The row is evenly pitched, so each node stands midway
+# between the pins that it serves.
+set partition_pins {}
+foreach item $::partition_clock_pins {
+  set iterm [[$block findInst [lindex $item 0]] findITerm core_clk]
+  set box [$iterm getBBox]
+  lappend partition_pins [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMax]]
+}
+set partition_pins [lsort -integer -index 1 $partition_pins]
+set trunk_y [expr {[lindex $partition_pins 0 2] + [ord::microns_to_dbu 6.0]}]
+
+proc trunk_branch {net x y pins prefix} {
+  if {[llength $pins] == 1} {
+    lassign [lindex $pins 0] iterm pin_x pin_y
+    $iterm connect [buffer_chain $net $x $y $pin_x $pin_y $prefix]
+    return
+  }
+  set half [expr {[llength $pins] / 2}]
+  foreach side {0 1} part [list [lrange $pins 0 [expr {$half - 1}]] [lrange $pins $half end]] {
+    set middle [expr {([lindex $part 0 1] + [lindex $part end 1]) / 2}]
+    trunk_branch [buffer_chain $net $x $y $middle $y ${prefix}_$side] $middle $y $part ${prefix}_$side
+  }
+}
+
+set middle [expr {([lindex $partition_pins 0 1] + [lindex $partition_pins end 1]) / 2}]
+trunk_branch [buffer_chain $core_root $root_x $root_y $middle $trunk_y clkbuf_partition] \
+  $middle $trunk_y $partition_pins clkbuf_partition
+global_connect
+
+# ============================================================================
+# Branch padding
+# ============================================================================
+
+# Every branch of the core tree is padded up to its latest sink, the
+# partitions counted at their registers through the view's latency. Two
+# rounds take up the difference between the nominal and the real padding
+# delay.
+set partition_library ""
+foreach library $::env(SLOW_LIB_FILES) {
+  if {[string match *fhc_port_slow.lib $library]} {
+    set partition_library $library
+  }
+}
+set ::partition_latency [view_latency $partition_library core_clk]
+set ::fixed_sinks {}
+set ::pad_index 0
+
+proc pad_tree {root label} {
+  estimate_parasitics -placement
+  set ::latest_below {}
+  set target [subtree_latest $root]
+  set count 0
+  for {set round 1} {$round <= 2} {incr round} {
+    incr count [pad_branches $root $target 0.0]
+    estimate_parasitics -placement
+    set ::latest_below {}
+  }
+  utl::info FLW 65 [format "%s: %d padding buffers to %.0f ps, latest sink now %.0f ps" \
+    $label $count $target [subtree_latest $root]]
+  return $target
+}
+
 estimate_parasitics -placement
+set partition_latest [tcl::mathfunc::max {*}[lmap item $partition_pins {late_arrival [lindex $item 0]}]]
+set ::latest_below {}
+set latency $::partition_latency
+set ::partition_latency -1e6
+utl::info FLW 64 [format "partition clock pins reached by %.0f ps, their registers by %.0f ps, top registers by %.0f ps" \
+  $partition_latest [expr {$partition_latest + $latency}] [subtree_latest $core_root]]
+set ::partition_latency $latency
+set core_target [pad_tree $core_root "core tree"]
 
-proc sta_pin {iterm} {
-  set name [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  return [get_pins $name]
-}
-
-proc register_clock_pins {clock} {
-  set pins {}
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-
-proc mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
+# ============================================================================
+# Config clock divider
+# ============================================================================
 
 # Nets of the ungated core tree, root first
 proc tree_nets {net} {
   set nets [list $net]
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm getIoType] eq "INPUT" && [string match BUF* [$master getName]]
+  foreach iterm [input_loads $net] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]
         && [set output [output_net [$iterm getInst]]] ne "NULL"} {
       lappend nets {*}[tree_nets $output]
     }
@@ -137,39 +287,10 @@ proc tree_nets {net} {
   return $nets
 }
 
-foreach inst [$block getInsts] {
-  if {[string match *u_core_clock_mux.u_mux [$inst getName]]} {
-    set core_root [[$inst getFirstOutput] getNet]
-  }
-  if {[string match *u_cfg_clock_mux.u_mux [$inst getName]]} {
-    set cfg_mux $inst
-  }
-}
-
-# The divider is the register behind the selector's A1 input, through an
-# inverter where synthesis used the scan flop's inverted output
-set divider [[[[$cfg_mux findITerm A1] getNet] getFirstOutput] getInst]
-while {![is_register [$divider getMaster]]} {
-  set input ""
-  foreach iterm [$divider getITerms] {
-    if {[$iterm getIoType] eq "INPUT" && ![$iterm isSpecial]} {
-      set input $iterm
-    }
-  }
-  set divider [[[$input getNet] getFirstOutput] getInst]
-}
-set divider_clock [$divider findITerm CLK]
-
-# clk_cfg reaches its registers through the divider, the inverter, the
-# selector and a tree of its own, some hundreds of ps after a core
-# register. The divider is therefore clocked, through a buffer of its own,
-# from the tap of the core tree that brings the config registers level
-# with the core registers, or from the root if no tap is early enough. The
-# tap is chosen again on the measured result, three times at most.
 proc nearest_tap {nets target} {
   set tap ""
   foreach net $nets {
-    set arrival [get_property [sta_pin [$net getFirstOutput]] arrival_max_rise]
+    set arrival [late_arrival [$net getFirstOutput]]
     if {$tap eq "" || abs($arrival - $target) < abs($tap_arrival - $target)} {
       set tap $net
       set tap_arrival $arrival
@@ -178,16 +299,45 @@ proc nearest_tap {nets target} {
   return [list $tap $tap_arrival]
 }
 
-set tree [tree_nets $core_root]
-set core_mean [mean_arrival [register_clock_pins clk_core]]
-set cfg_mean [mean_arrival [register_clock_pins clk_cfg]]
-set divider_arrival [get_property [sta_pin $divider_clock] arrival_max_rise]
-set buffer_delay 30.0
-lassign [nearest_tap $tree [expr {$divider_arrival - ($cfg_mean - $core_mean) - $buffer_delay}]] tap tap_arrival
-utl::info FLW 44 [format "clk_cfg registers %.0f ps after clk_core, divider %s clocked at %.0f" \
-  [expr {$cfg_mean - $core_mean}] [$divider getName] $divider_arrival]
+proc cfg_latest {cfg_root} {
+  estimate_parasitics -placement
+  set ::latest_below {}
+  return [subtree_latest $cfg_root]
+}
 
-set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL] clkbuf_divider]
+# The divider is the register behind the selector's A1 input, through an
+# inverter where synthesis used the scan flop's inverted output
+set divider [[[[$cfg_mux findITerm A1] getNet] getFirstOutput] getInst]
+while {![is_register [$divider getMaster]]} {
+  set input ""
+  foreach iterm [$divider getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input $iterm
+    }
+  }
+  set divider [[[$input getNet] getFirstOutput] getInst]
+}
+set divider_clock [$divider findITerm CLK]
+set cfg_root [output_net $cfg_mux]
+lappend ::fixed_sinks $divider
+
+# clk_cfg reaches its registers through the divider, the inverter, the
+# selector and a tree of its own, some hundreds of ps after a core
+# register. The divider is therefore clocked, through a buffer of its own,
+# from the tap of the core tree that brings the latest config register just
+# ahead of the core target, or from the root if no tap is early enough. The
+# tap is chosen again on the measured result, three times at most, and the
+# config tree is then padded like the core tree.
+set tree [tree_nets $core_root]
+set divider_arrival [late_arrival $divider_clock]
+set cfg_offset [expr {[cfg_latest $cfg_root] - $divider_arrival}]
+set cfg_goal [expr {$core_target - $::pad_delay / 2}]
+set buffer_delay 25.0
+lassign [nearest_tap $tree [expr {$cfg_goal - $cfg_offset - $buffer_delay}]] tap tap_arrival
+utl::info FLW 44 [format "divider %s at %.0f ps, latest clk_cfg register %.0f ps after it" \
+  [$divider getName] $divider_arrival $cfg_offset]
+
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_buffer] clkbuf_divider]
 set divider_net [odb::dbNet_create $block clknet_divider]
 $divider_net setSigType CLOCK
 $divider_clock disconnect
@@ -201,46 +351,74 @@ proc hang_divider {buffer tap} {
   lassign [[[$tap getFirstOutput] getInst] getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  estimate_parasitics -placement
 }
 
 set best ""
 for {set round 1} {$round <= 3} {incr round} {
   hang_divider $buffer $tap
-  set offset [expr {[mean_arrival [register_clock_pins clk_cfg]] - $core_mean}]
-  utl::info FLW 45 [format "round %d: tap %s at %.0f ps, clk_cfg registers %.0f ps after clk_core" \
+  set offset [expr {[cfg_latest $cfg_root] - $cfg_goal}]
+  utl::info FLW 45 [format "round %d: tap %s at %.0f ps, latest clk_cfg register %.0f ps from its goal" \
     $round [$tap getName] $tap_arrival $offset]
-  if {$best eq "" || abs($offset) < abs($best_offset)} {
+  if {$offset <= 0 && ($best eq "" || $offset > $best_offset)} {
     set best $tap
     set best_offset $offset
   }
-  if {abs($offset) < 15.0} {
+  if {$offset <= 0 && $offset > -$::pad_delay} {
     break
   }
-  lassign [nearest_tap $tree [expr {$tap_arrival - $offset}]] next next_arrival
+  lassign [nearest_tap $tree [expr {$tap_arrival - $offset - ($offset > 0 ? $::pad_delay : 0)}]] next next_arrival
   if {$next eq $tap} {
     break
   }
   set tap $next
   set tap_arrival $next_arrival
 }
+if {$best eq ""} {
+  set best $core_root
+}
 if {$best ne $tap} {
   hang_divider $buffer $best
 }
-utl::info FLW 46 [format "divider on %s, clk_cfg registers %.0f ps after clk_core" [$best getName] $best_offset]
+utl::info FLW 46 "divider on [$best getName]"
+pad_tree $cfg_root "config tree"
 global_connect
 
 # ============================================================================
 # Port budgets and repair
 # ============================================================================
 
-# The budgets follow the registers' mean clock arrival, which the divider's
-# tap moved, so the constraints are read again
+source [file join [file dirname [info script]] .. cts_scan.tcl]
+buffer_bare_ports $block BUFx2_ASAP7_75t_R $::env(FLOW_CLOCK_PORTS)
+
+# The port budgets count from the registers' mean clock arrival, which
+# exists only now, so the constraints are read again
+set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
+
+proc arrival_range {label pins} {
+  set arrivals [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
+  utl::info FLW 66 [format "%s: %d sinks, late arrival %.0f to %.0f ps" $label \
+    [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end]]
+}
+
+foreach clock {clk_core clk_cfg} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
+    if {![$master isBlock] && ![string match ICG* [$master getName]]} {
+      lappend pins $pin
+    }
+  }
+  arrival_range "$clock registers" $pins
+}
+arrival_range "partition clock pins" [get_pins u_port*/core_clk]
+arrival_range "SRAM clock pins" [get_pins -of_objects [get_cells -filter "ref_name =~ fake*" *] -filter "name =~ *clk"]
+utl::info FLW 67 [format "partition registers at the pins plus %.0f ps" $::partition_latency]
 
 # Every scan hop is a flop-to-flop wire, so hold repair may need a buffer
 # for each flop, more than the resizer's default allowance
 repair_timing_helper -max_buffer_percent 40
+repair_shift_hold scan_clk $::env(HOLD_SLACK_MARGIN) $::env(FLOW_SHIFT_INPUTS)
 detailed_placement
 check_placement -verbose
