@@ -92,9 +92,17 @@ proc ::repair_shift_hold {scan_clock_port margin shift_inputs} {
 
   # The inputs that shift mode times get their hold budget on the scan
   # clock, counted from its mean register arrival as in the shift mode's
-  # own constraints
+  # own constraints. The budget is a plain number at the earliest corner's
+  # mean, since OpenSTA cannot unset a delay with a reference pin.
   set inputs [get_ports $shift_inputs -filter "direction == input"]
-  set_input_delay {*}[at_mean_arrival clk_scan_repair] -min 0 -add_delay $inputs
+  set earliest ""
+  foreach corner $::env(CORNERS) {
+    set mean [mean_clock_arrival clk_scan_repair $corner]
+    if {$earliest eq "" || $mean < $earliest} {
+      set earliest $mean
+    }
+  }
+  set_input_delay -clock clk_scan_repair -min $earliest -add_delay $inputs
   utl::info FLW 82 "shift-mode hold before repair:"
   report_worst_slack -min -digits 1
   repair_timing -hold -hold_margin $margin -max_buffer_percent 40

@@ -114,3 +114,47 @@ therefore met by one placement of this RTL and missed by the other. A
 register between the decision and the broadcast chain would remove the
 first path at the cost of one cycle of latency, and is left for the next
 run.
+
+4 Broadcast head and registered window fields
+=============================================
+
+Three RTL changes took the remaining path groups out of the placement.
+Each keeps the function, and the bench figures stay within their goals:
+
+- ``top_seq``: the issue decision is registered once ahead of broadcast
+  stage 0 (the broadcast head), and the RE notice to ``top_sum``, the tap
+  notice and the activity flag are delayed by the same cycle. The latency
+  grows by one cycle to 57.1 (budget 58 of 72, Specification 6.1). The
+  symbol number after next follows the symbol number every cycle instead
+  of waiting for the start decision, since starts are at least one RE
+  interval apart.
+- ``top_cfg`` registers each unit's window read data with its
+  acknowledgement, and ``top_cov`` takes the window request's fields
+  (select, address, write and data) when the request arrives.
+- ``top_cov`` registers the Jacobi engine's copy request on arrival, ahead
+  of the division of the word number by 9, and the engine's read pipeline
+  is one stage longer (sweep 45,388 cycles, six more).
+
+Each row below is a full synthesis and placement with the committed flow
+(``make top-report`` on 4 threads) and the partition's routed views:
+
+=========== ============================================ ========== ========== ========
+Commit      Worst path group                             WNS (ps)   TNS (ps)   Failing
+=========== ============================================ ========== ========== ========
+24544f5     config memory select into a covariance bank  -84.1      -1,428     55
+6f22ee0     Jacobi rotation direction into a CORDIC step -39.1      -1,311     112
+2537f80     Jacobi state into the copy address (÷9)      -77.0      -1,785     114
+d1cc465     Jacobi busy into a covariance bank's data    -23.7      -468       33
+=========== ============================================ ========== ========== ========
+
+The runs show how far one path group moves between placements of nearly
+the same netlist: the copy path read -21.9 ps at 24544f5 and -77.0 ps at
+2537f80, whose only differences were the scan stitching and the scan
+constraints. Each group that missed the criterion once was cut by a
+register, so that the result no longer rests on one placement. At commit
+d1cc465 the worst paths are the Jacobi engine's busy flag into a
+covariance bank's write data (-23.7 ps) and the CORDIC direction bits
+(-10.0 ps). Hold at placement is -36.6 ps with ideal clocks and is
+repaired after the tree; clk_cfg meets setup by 302.5 ps and the
+forwarded clocks by 39.5 ps. The design area is 103,961 um2, 51% of the
+core.
