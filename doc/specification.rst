@@ -925,11 +925,16 @@ flip-flop. The kit's scan flip-flop has only an inverting output, so a
 chain inverts once for each flip-flop on it. Each partition has four chains
 and the top four, on ``scan_in[35:0]`` and ``scan_out[35:0]`` (chains 0 to
 3 at the top, 4 + 4N to 7 + 4N in partition N). The chains are stitched by
-location after global placement and grouped by clock, so that no chain
-crosses between the core and forwarded clock trees and no lockup latch is
-needed. The gated branches of the core clock count as one tree, because
-every clock gate is open in shift mode and the tree is balanced across
-them.
+location after global placement. In a partition the chains are grouped by
+clock, so that no chain crosses between the core and forwarded clock trees
+and no lockup latch is needed there. Chains 2 and 3 of a partition are its
+rx chains. At the top the clk_cfg registers join the clk_core order, and
+the four chains are cut to within one flip-flop of each other. The one
+crossing between the two trees passes through a lockup latch
+(``scan_lockup_0``), transparent while its clock is low and clocked from
+the clock net of the flip-flop before it. The gated branches of the core
+clock count as one tree, because every clock gate is open in shift mode and
+the tree is balanced across them.
 
 In shift mode ``scan_mode`` and ``scan_en`` are 1, the resets are inactive,
 and ``scan_clk`` clocks every register through the clock muxes at the
@@ -950,9 +955,15 @@ that their insertion stays far below 200 ps and the lanes are matched to
 it. Hold from the capture flip-flops to the deserializer is repaired with
 buffers.
 
-At the top, the tree runs from the ``clk_core`` pin at the north centre to
-the eight partition clock pins and the top's registers. The SRAM clock pins
-are taken off the tree before it is built and each SRAM gets its own clock
-buffer on the register tree afterwards. The clk_cfg divider is clocked from
-a point of the core tree that levels clk_cfg with clk_core at the slow
-corner.
+At the top, the core clock mux stands on the first row below the
+``clk_core`` pin at the north centre. The SRAM and partition clock pins are
+taken off the tree before it is built. A trunk laid out as an H-tree along
+the partition row feeds the eight partition clock pins from the mux, within
+a few ps of each other. Each root clock gate and the register tree have
+their own chain of large buffers from one root buffer, and every branch is
+then padded up to the partitions' register arrival, which is the pin
+arrival plus the partition's internal latency from its slow view. Each SRAM
+gets its own clock buffer beside the nearest register leaf. The clk_cfg
+divider is clocked from the point of the core tree that brings the latest
+clk_cfg register level with the core registers at the slow corner, so the
+divider itself is clocked early by design.

@@ -1,0 +1,86 @@
+.. ============================================================================
+.. fhc_top_clock.rst
+.. Top clock tree by design and routing
+.. ============================================================================
+
+==============================================
+Run record: top clock tree by design and route
+==============================================
+
+1 Clock tree
+============
+
+The first top tree (run record "Top level from clock tree to GDS") came
+from the tree builder with the partitions' and SRAMs' clock pins on its
+macro tree. It reached the partition pins at 378 to 404 ps and padded the
+top's registers up to 1,011 ps. The paths showed three causes. The tree
+builder reached each root gate through an H-tree of five or more buffers,
+even for a gate 60 um from the mux. It padded the whole register tree by
+about 200 ps to match the partitions' view latency. And legalization moved
+the core clock mux 30 um away from the pin, which cost about 40 ps.
+
+The hooks now build the tree in parts (``flow/fhc_top/cts_setup.tcl``,
+``cts.tcl`` and ``clock_tree.tcl``):
+
+- The core clock mux and every clock gate are SLVT cells, and the mux is
+  fixed on the first row below the ``clk_core`` pin.
+- The SRAM and partition clock pins are taken off the net before the tree
+  builder runs.
+- The eight partition pins are fed by a hand-built H-tree along a line
+  6 um above the partition row, straight from the mux.
+- The builder's root buffers are replaced by one BUFx24 root buffer with a
+  chain of BUFx16f every 130 um at most to each root gate and to the
+  register tree.
+- Every branch is padded, top down in two rounds, to the latest sink. A
+  partition counts at its pin arrival plus the slow view's internal
+  latency (277 ps).
+- The clk_cfg divider's tap is chosen so that the latest config register
+  lands at the same target.
+
+The figures below are the hooks' own reports at the slow corner with
+placement wires, for the run of the RTL of commit d1cc465 with the flow of
+commit a7542b4 (``make top-route FLOW_THREADS=8``):
+
+.. code-block:: text
+
+   [INFO FLW-0064] partition clock pins reached by 309 ps, their registers by 586 ps, top registers by 651 ps
+   [INFO FLW-0065] core tree: 878 padding buffers to 651 ps, latest sink now 655 ps
+   [INFO FLW-0066] clk_core registers: 14072 sinks, late arrival 85 to 663 ps
+   [INFO FLW-0066] clk_cfg registers: 316 sinks, late arrival 640 to 661 ps
+   [INFO FLW-0066] partition clock pins: 8 sinks, late arrival 369 to 383 ps
+   [INFO FLW-0066] SRAM clock pins: 31 sinks, late arrival 634 to 658 ps
+
+=================================== ============ ============ ========
+Figure (SS, placement wires)        First tree   This run     Limit
+=================================== ============ ============ ========
+partition clock pins                378-404 ps   369-383 ps
+partition registers (pin + view)    816-842 ps   646-660 ps
+top registers, latest               1,011 ps     663 ps       600 ps
+SRAM clock pins                     up to 1,011  634-658 ps
+=================================== ============ ============ ========
+
+On the placed database of commit 6f22ee0 the same hooks reached 601 ps.
+Here the top's own register tree is the latest branch at 651 ps before
+padding, so every other branch is padded up to it, and the insertion
+misses its limit by 63 ps. The register tree is the part to shorten next:
+its chains cross the whole die from the centre.
+
+2 Repair after the tree
+=======================
+
+The repair after the tree is far from closed. Setup started at -459.7 ps
+on the enable of a clock gate that the tree builder had cloned and placed
+far from its enable logic, and ended at -62.0 ps over 535 endpoints. The
+functional hold repair found 3,857 endpoints, inserted 175 buffers and
+stopped (``RSZ-0064``) at -166.4 ps, on scan inputs: the hold fixes were
+refused where setup was already negative. The divider flop, clocked at
+85 ps by design, feeds a scan hop into a register clocked near 650 ps.
+
+The shift-mode repair started at -853.3 ps over 878 endpoints. Four
+buffers on shared input nets took its TNS from -587,381 to -6,418 ps, and
+it stopped at -742.1 ps (``u_seq.timer_expired``). In shift mode
+``scan_clk`` enters the clk_cfg tree at its mux, after the divider, so the
+config registers are clocked about 450 ps before the core registers, and
+paths between the two trees miss hold by that much. Balancing the shift
+branch of the config mux against the divider path is the fix that would
+remove most of them.
