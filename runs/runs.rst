@@ -30,11 +30,22 @@ fhc_port 731f9f8     detailed place   +20.2      0          -0.4      -        -
 fhc_port 731f9f8     clock tree       +15.2      0          met       -        -      5,225
 fhc_port 731f9f8     global route     +1.0       0          met       0        -      5,260
 fhc_port 731f9f8     detailed route   -          -          -         -        13,426 -
+fhc_top  24544f5     detailed place   -84.1      -1,428     -38.2     -        -      -
+fhc_top  6f22ee0     detailed place   -39.1      -1,311     -38.3     -        -      104,333
+fhc_top  2537f80     detailed place   -77.0      -1,785     -36.6     -        -      104,330
+fhc_top  d1cc465     detailed place   -23.7      -468       -36.6     -        -      103,961
+fhc_port 24544f5     detailed route   +26.2 (3)  0          +4.0 (FF) 0        0      5,297
+fhc_port b4607ee     detailed place   +20.8      0          -0.4      -        -      -
+fhc_top  d1cc465 (4) clock tree       -62.0      -          -166.4    -        -      -
 ======== =========== ================ ========== ========== ========= ======== ====== ===========
 
 (1) RTL before the time-out change of commit 1003a1f, with the clock tree
 and SRAM clock hooks of commit 731f9f8; its detailed route stopped on SRAM
 pins off the track grid (run record "Top level from clock tree to GDS").
+(3) Sign-off's extracted slack (run record "Port partition, clean route
+and sign-off"). (4) Flow of commit a7542b4; figures after the flow's
+repair with placement wires (run record "Top clock tree by design and
+route").
 (2) RTL of commit 0d941d6 with the flow hooks of commit 1003a1f and the
 taller die (run record "Top placement: lockstep and windows"). The
 partition's detailed route is the first iteration only (run record "Port
@@ -74,4 +85,8 @@ fhc_port          731f9f8     size, coverage, mutants,      pass, on the globall
                               rtl, gatesim
 fhc_top           731f9f8     early on the synthesized      pass with the partition's views (lock, constrained,
                               netlist                       exceptions, sdc)
+fhc_top           6f22ee0     coverage, mutants             lines 99.5%, branches 99.1%; mutants 86.7% and 90.0%
+fhc_top           2537f80     mutants (new bench runs)      93.3% and 95.0%; four survivors argued (Verification 9)
+fhc_port          24544f5     full run (flow database)      20 pass; slack open (shift hold -5.0 ps at FF)
+fhc_top, fhc_port a7542b4     CI rehearsal                  pass in 37 minutes, empty HOME
 ================= =========== ============================= =====================================================
