@@ -516,3 +516,174 @@ were caught by ``sweep`` and ``regs``. Mutants 5, 6 and 91 survived, as
 argued above. Mutant 106 was set aside by the check as a change of reads
 that no output uses, and the control mutant drawn in its place (110) hung
 the run ``cov``.
+
+9.5 Partition
+-------------
+
+The partition's sign-off configuration runs only the run ``workload`` of
+this testbench, with every copy of ``fhc_port`` carrying the mutant. Its
+first full sign-off run (``signoff run signoff/fhc_port.toml -j 3``) passed
+the bars with 4 survivors of the 30 mutants of the first draw and 6 of the
+20 of the control draw, which are listed below. Six of them now fail the
+run ``workload``. The other four change no output under the inputs that
+the top can give the partition, which section 9.7 shows.
+
+======= =================================================== ==========================================
+Mutant  Change                                              Outcome
+======= =================================================== ==========================================
+5       ``cell_reset_sync``: first stage of the FIFO's      equivalent
+        rx-reset synchronizer stuck at 1
+7       ``port_tap``: ``sending`` stuck at 1 in ``busy``    power only
+11      ``port_fifo``: the core side's ready flag no        caught by the case ``reset_flag``
+        longer resets the rx side
+15      ``port_fifo``: bit 0 of the Gray-coded alignment    caught by the case ``overflow_flag``
+        count stuck at 0
+90      ``port_fifo``: ``full`` stuck at 0                  caught by the case ``overflow_flag``
+95      ``port_tap``: bit 1 of the next antenna stuck at    caught by the covariance words of the
+        1, so the words are antennas 0 and 3                case ``workload_taps``
+101     ``port_fifo``: a vector that finds the FIFO full    caught by the case ``overflow_flag``
+        is stored
+102     ``port_tap``: ``tap_valid`` stuck at 1 in ``busy``  power only
+105     ``port_weights``: the core reset no longer clocks   equivalent
+        shadow beat 6
+106     ``port_tap``: bit 1 of the antenna count stuck at   caught by the covariance words of the
+        0, so the tap never ends                            case ``workload_taps``
+======= =================================================== ==========================================
+
+9.6 Additions to the run workload
+---------------------------------
+
+Because the partition has no other run, the new checks follow the
+workload's own traffic in the same run, after its figures are printed, so
+the figures and the power window of ``workload`` are unchanged. They add
+6 us of simulated time to the run (from 24 to 30 us). The three cases are
+written from the reference model by ``tests/cases/overflow_flag/make_case.py``.
+
+The tap words reach no output except through the covariance
+(Specification, section 3.2). The run first reads back, with
+``CTRL.cov_enable`` cleared, 21 words of the three subbands that the
+workload taps, and compares them with the model. The case
+``workload_taps`` lists, for each such subband and each port, the word
+with an entry of antenna 4p + 1 or 4p + 2 that changes the most when the
+taps lose those two antennas, and the generator checks that every listed
+word changes. Mutant 95 sends only the words of antennas 0 and 3, and
+mutant 106 sends antennas 0 and 1 without end. On mutant 95 the run fails
+as follows.
+
+.. code-block:: text
+
+   BENCH FAIL at 23888.500 ns: covariance word 0 after the workload: got 0000000000000001, expected ffffffff00000001
+   BENCH FAIL at 23926.500 ns: covariance word 18 after the workload: got 0000000000000000, expected 00000000ffff0000
+   BENCH FAIL: 21 errors in test workload
+
+The run then clears ``CTRL.enable``, the counters and ``IRQ_STATUS``, and
+plays two cases on the workload's basis without a reset. A sym_strobe
+pulse at their start makes their first symbol number 0. In
+``overflow_flag`` port 2 stops after RE 7 of symbol 1 under a
+``LOCK.timeout`` of 400, so the other FIFOs fill with REs 8 to 23, and the
+vector that finds each of them full is the symbol start of symbol 2. A
+vector lost to a full FIFO must be discarded and counted (Specification,
+section 2.2), so each of these ports never sees that flag, discards symbol
+3 and joins at symbol 4. Vectors 1 to 23 of symbol 2 follow 20 rx cycles
+after the flag, so exactly one vector is lost per port. The beats are
+compared in order with the model, and ``PORT_ERR`` must read one overflow
+on every port but port 2. Mutant 101 stores the lost flag, so its ports
+join at symbol 3. Mutant 90 counts nothing and writes every vector over
+the unread ones, so REs 8 to 11 of symbol 1 already differ. One frame bit on a falling edge in the idle time before symbol 0
+must count exactly one alignment error per port, which mutant 15 reports
+as none, because a count of 1 and of 0 have the same Gray code with bit 0
+held low. The earlier checks of alignment errors used four errors, whose
+count reads correctly under that mutant. The runs on mutants 101 and 15
+end as follows.
+
+.. code-block:: text
+
+   BENCH FAIL at 26267.000 ns: beat 128 (symbol 2 PRB 0 stream 0): got user 1 dest 0 last 0 data ac22280300020000, expected user 1 dest 0 last 0 data e367780700020000
+   BENCH FAIL: 81 errors in test workload
+
+   BENCH FAIL at 27152.500 ns: PORT_ERR 0 reads 0x00000001, expected 0x00010001
+   BENCH FAIL: 8 errors in test workload
+
+In ``reset_flag`` a core reset alone of 250 core cycles starts at RE 18 of
+symbol 1 and ends about 50 rx cycles after the symbol-start vectors of
+symbol 2. No port may accept a vector while either side of its FIFO is in
+reset (Specification, section 5.3), so every port discards symbol 2,
+discards the flag of symbol 3 and joins at symbol 4, which is numbered 0.
+The records are compared by key, because the reset cuts symbol 1. Mutant
+11 keeps the write side running through the core reset, and its FIFO
+reports the flag of symbol 2 after the reset. The run ends as follows.
+
+.. code-block:: text
+
+   BENCH FAIL at 28701.000 ns: record symbol 0 PRB 0 stream 0 beat 0: got user 1 dest 0 last 0 data b3c25a0500000000, expected user 3 dest 0 last 0 data fe01000700000000
+   BENCH FAIL: 88 errors in test workload
+
+These failures come from the bench built on the mutated netlist of the
+partition's sign-off check, with the mutant selected by
+``+signoff_mutant=N``.
+
+9.7 Equivalent and power-only mutants
+-------------------------------------
+
+Mutant 5 is mutant 6 of the top's draw (section 9.3) in all eight copies.
+The argument there holds for every port. The rx side leaves reset only
+when the synchronizer of the core side's ready flag releases, which is
+never earlier than the second rx edge after the reset pin rises, so a
+one-stage release of the rx-reset synchronizer changes nothing. It would
+matter only for a port reset shorter than one core cycle, below the
+minimum of 100 ns.
+
+Mutants 7 and 102 hold ``busy`` of the tap high, so the enable register of
+the partition's root clock gate is always set and the gated core clock
+never stops. Every register behind the gate then takes a clock in cycles
+in which the gate would be closed. In those cycles no start or weight
+beat arrives, the valid bits of the projection and the tap are low, and
+the registers that drive outputs load the values that they already hold
+(zero for ``ps_i``, ``ps_q``, ``tap_sel`` and ``tap_word``). The multiplier
+and weight operand registers change, but they are overwritten in the
+cycle that a start opens the gate, before a valid bit reaches them. The
+only other such cycle is the first cycle of a core reset, which clears a
+cycle early what the rest of the reset clears anyway. The change costs
+power with the ports idle and is visible only to the idle-ratio
+measurement (Specification, section 9.4), not to a simulation at the
+ports.
+
+Mutant 105 keeps shadow beat 6 (antenna 1, streams 4 and 5) through a core
+reset, and the reset copies it into the active set. The specification
+makes the weights zero until the first load, but the top never uses them
+before it. A port takes part only from a symbol start, a symbol start
+waits until the weights of subband 0 are loaded, a load writes all 16
+beats of every partition, and the first RE of every subband carries
+``bc_swap``, which copies the whole shadow set into the active one. The
+stale beat is therefore overwritten twice before any projection reads it.
+
+9.8 Cost and result
+-------------------
+
+All twelve runs pass on the unmutated RTL with unchanged figures
+(``signoff run signoff/fhc_top.toml -j 3 --only lock,design,bench``:
+bench_re_cycles 10.01, bench_latency_cycles 57.1, bench_sweep_cycles
+45,388), and so does the bench check of the partition's configuration
+with the same figures. The runs simulate 337 us together, against 331 us
+before. On the shared machine, at a load of about 18, their wall times
+added up to 39.9 s, of which ``workload`` took 4.4 s and ``sweep`` 11.3 s.
+
+The three patches below reproduce mutants 101, 11 and 95 in the RTL. Each
+was applied to a copy of the RTL, and the run ``workload`` on that copy
+failed with the lines of section 9.6.
+
+======================================================== ================================================
+Patch                                                    Mutant
+======================================================== ================================================
+``tests/cases/overflow_flag/fifo_store_when_full.patch`` 101, a vector that finds the FIFO full is stored
+``tests/cases/reset_flag/fifo_rx_side_kept.patch``       11, the core reset leaves the rx side running
+``tests/cases/workload_taps/tap_antennas_0_3.patch``     95, the tap sends antennas 0 and 3 only
+======================================================== ================================================
+
+After these additions, ``signoff run signoff/fhc_port.toml -j 3 --only
+mutants`` caught 28 of the 30 mutants of the first draw and 18 of the 20
+of the control draw, against the limits of 26 and 14. The survivors were
+mutants 5, 7, 102 and 105, as argued in section 9.7.
+``signoff run signoff/fhc_top.toml -j 3 --only mutants`` on the same
+sources caught 28 of 30 and 18 of 20. Its survivors were mutants 5, 6, 91
+and 106, which section 9.3 argues.

@@ -10,6 +10,13 @@ synth = "build/flow/results/asap7/fhc_port/base/1_2_yosys.v"
 odb   = "build/flow/results/asap7/fhc_port/base/6_final.odb"
 gds   = "build/flow/results/asap7/fhc_port/base/6_final.gds"
 
+# The workload run adds directed checks after its traffic, so power is
+# taken over the load window that the run prints
+[power]
+workload = "test=workload"
+from_ns  = "load_start_ns"
+to_ns    = "load_end_ns"
+
 # Modes
 [[mode]]
 name = "func"

@@ -49,8 +49,12 @@ lib    = { slow = "$port/fhc_port_slow.lib", fast = "$port/fhc_port_fast.lib", t
 top_supply_layer = "M9"
 
 # Activity for power
+# The workload run adds directed checks after its traffic, so power is
+# taken over the load window that the run prints
 [power]
 workload = "test=workload"
+from_ns  = "load_start_ns"
+to_ns    = "load_end_ns"
 
 # Scan flops, chains and lockup latches, stitched in the layout
 [[inserted]]

@@ -1605,6 +1605,52 @@ module fhc_tb;
     note($sformatf("covariance: %0d of %0d words compared differ", mismatches, compared));
   endtask
 
+  // Words of the covariance that the workload's taps leave, listed by the
+  // case workload_taps. A window read reaches the banks only with the
+  // accumulator off and idle.
+  logic [31:0] check_words [64];
+
+  task automatic check_workload_taps();
+    logic [127:0] data;
+    logic [31:0]  status;
+    bit           refused;
+    int           word;
+    int           bank;
+    int           mismatches;
+
+    if (!file_exists("tests/cases/workload_taps/cov.hex") ||
+        !file_exists("tests/cases/workload_taps/check.hex")) begin
+      fail("case workload_taps is missing");
+      return;
+    end
+    $readmemh("tests/cases/workload_taps/cov.hex", cov_mem);
+    check_words[0] = 32'hFFFF_FFFF;
+    $readmemh("tests/cases/workload_taps/check.hex", check_words);
+    axil_write(REG_CTRL, 32'h0);
+    status = 32'h0004_0000;
+    for (int poll = 0; poll < 100 && status[18]; poll++)
+      axil_read(REG_STATUS, status);
+
+    mismatches = 0;
+    bank       = -1;
+    for (int n = 0; n < 64 && check_words[n] != 32'hFFFF_FFFF; n++) begin
+      word = check_words[n];
+      if (word % 9 != bank) begin
+        bank = word % 9;
+        window_select(MEM_COV_BANK + bank);
+      end
+      window_read(word / 9, 2, data, refused);
+      if (refused || data[63:0] !== cov_mem[word]) begin
+        mismatches++;
+        fail($sformatf("covariance word %0d after the workload: got %016h, expected %016h%s", word,
+                       data[63:0], cov_mem[word], refused ? " (refused)" : ""));
+      end
+    end
+    if (check_words[0] == 32'hFFFF_FFFF)
+      fail("case workload_taps lists no word");
+    note($sformatf("covariance after the workload: %0d listed words differ", mismatches));
+  endtask
+
   task automatic wait_jacobi(int sweeps_per_pass, bit figure);
     logic [31:0] status;
     longint      limit;
@@ -1850,11 +1896,8 @@ module fhc_tb;
   endtask
 
   task automatic run_case(string name, int mode);
-    int     drop_expected;
-    int     skip_expected;
-    bit     workload;
-    bit     idle;
-    longint limit;
+    bit workload;
+    bit idle;
 
     workload     = (name == "workload");
     idle         = (name == "idle");
@@ -1869,6 +1912,31 @@ module fhc_tb;
     apply_setup();
     if (jacobi_start_cycle >= 0)
       jacobi_collisions();
+    play_case(mode, workload, idle);
+  endtask
+
+  // A case played on top of the last one, without a reset, on the basis that
+  // the last one loaded. Clearing CTRL.enable makes every port absent, as a
+  // reset would, and the counters and IRQ_STATUS are cleared so that the
+  // case's counts apply as they stand.
+  task automatic run_next_case(string name);
+    int mode;
+    axil_write(REG_CTRL, 32'h0);
+    axil_write(REG_CMD, 32'h8);
+    axil_write(REG_IRQ_STATUS, 32'h7F);
+    load_case(name);
+    mode = meta[15][0] ? MODE_KEYED : MODE_STRICT;
+    timing_valid = 1'b0;
+    jacobi_start_cycle = -1;
+    apply_setup();
+    play_case(mode, 1'b0, 1'b0);
+  endtask
+
+  task automatic play_case(int mode, bit workload, bit idle);
+    int     drop_expected;
+    int     skip_expected;
+    longint limit;
+
     figure_prbs = case_prbs;
     arm_sink(mode);
     fork
@@ -2564,6 +2632,11 @@ module fhc_tb;
     join_none
     if (case_mode != MODE_OFF) begin
       run_case(test_name, case_mode);
+      if (test_name == "workload") begin
+        check_workload_taps();
+        run_next_case("overflow_flag");
+        run_next_case("reset_flag");
+      end
       if (test_name == "sweep") begin
         run_next_pass("sweep_sparse");
         run_next_pass("sweep_skip");
