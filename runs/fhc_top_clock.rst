@@ -84,3 +84,33 @@ config registers are clocked about 450 ps before the core registers, and
 paths between the two trees miss hold by that much. Balancing the shift
 branch of the config mux against the divider path is the fix that would
 remove most of them.
+
+3 Global route
+==============
+
+Global routing of this clock-tree database found no overflow (9.8% of the
+capacity used), but the repair that follows it started from -1,051 ps
+over 3,410 endpoints and was stopped. A scratch session on the same
+database (global route, then ``report_checks`` with global-route
+parasitics) read a worst setup slack of -2,533 ps. The worst clk_core path
+runs from ``u_cfg.memory_select_q[2]`` (clk_cfg) to a basis SRAM's address
+through about 50 hold buffers in a row:
+
+.. code-block:: text
+
+   654.3 ^ u_cfg.memory_select_q[2]$_SDFFE_PN0P_/CLK
+   725.8 v u_cfg.memory_select_q[2]$_SDFFE_PN0P_/QN
+   765.7 v hold43163/Y (BUFx2_ASAP7_75t_R)
+   ...
+  3016.4 ^ hold33803/Y (BUFx2_ASAP7_75t_R)
+
+The chains come from the shift-mode hold repair. In shift mode the
+clk_cfg registers are clocked about 450 ps before the core registers, so
+the window paths between the two trees missed hold by that much, and the
+repair delayed their data, which the functional mode then pays for in
+setup. The divider output also drives the config clock mux through an
+``INVx1`` with a 520 ps slew at global route. The fixes for the next run
+are a delay on the scan-clock branch of the config clock mux that levels
+the two trees in shift mode, so that no data path needs delay, and a
+stronger driver behind the divider. The top's detailed route, GDS and
+sign-off wait for them.
