@@ -17,8 +17,9 @@ The routed partition (commit 24544f5 flow, 0 router violations) is in [runs/fhc_
 The design is **not signed off**. The partition routes clean and passes
 every sign-off check but one shift-mode hold input path, fixed in the
 flow and being built again. The top is placed within 5% of the period,
-has a clock tree built by design, and was being routed when this was
-written. The status below is that of the commit that last changed this
+has a clock tree built by design, and its global route has no
+overflow, but its timing there is far off (below), so it was not
+detailed-routed. The status below is that of the commit that last changed this
 file.
 
 ## Targets and results
@@ -33,9 +34,9 @@ the SRAMs' typical-only view are estimates.
 | Core cycles per RE at the output | at most 10.9 | 10.01 | bench `workload`, `signoff run --only lock,design,bench`, commit d1cc465 |
 | Port pins to a PRB's last beat | at most 72 cycles | 57.1 (budget 58, Specification 6.1) | same run |
 | Jacobi sweep of one subband | at most 50,000 cycles | 45,388 (copy, sort and output included) | same run |
-| Bench runs on RTL, both levels | all pass | 12 of 12 (the partition through the top's bench), 35 s | same run; partition through `signoff/fhc_port.toml` |
+| Bench runs on RTL, both levels | all pass | 12 of 12 (the partition through the top's bench), 39.9 s on the loaded machine | same run; partition through `signoff/fhc_port.toml` |
 | Coverage, lines and branches | at least 90% | top 99.5% and 99.1%, partition 98.8% and 97.8% | CI rehearsal of commit a7542b4; partition in run record "Port partition, clean route and sign-off" |
-| Mutants | 85% of 30, 70% of 20 control | top 93.3% and 95.0%; partition 86.7% and 70.0% | top: `--only mutants` on the bench of commit 2537f80 (Verification, section 9); partition: its full sign-off run |
+| Mutants | 85% of 30, 70% of 20 control | top 93.3% and 90.0%, partition 93.3% and 90.0% (28 of 30 and 18 of 20 each) | `--only mutants` at both levels on the bench of commit e4eeb6c (Verification, section 9) |
 | No control output unknown after reset | none | none at either level | `make xcheck`, commit d1cc465 |
 | fhc_top setup WNS, detailed placement | -50 ps or better | -23.7 ps (33 endpoints), ideal clocks | `make top-report`, commit d1cc465; run record "Top placement: lockstep and windows", section 4 |
 | fhc_port setup WNS, detailed placement | -50 ps or better | +20.8 ps | `flow/report_place.tcl` on the partition built with the flow of commit b4607ee |
@@ -72,9 +73,13 @@ Open, each with its reason:
   mode the config tree is clocked about 450 ps before the core tree,
   because ``scan_clk`` enters it after the divider. The run record "Top
   clock tree by design and route" gives the causes and the next fixes.
-- The top's route, GDS and full sign-off run, flat timing across the
-  hierarchy and the drop analysis with the bump feed points wait for that
-  run.
+- The top's global route has no overflow, but setup there reads
+  -2,533 ps: the shift-mode hold repair delayed clk_cfg-to-clk_core window
+  paths by chains of about 50 buffers. The fix (a delay on the scan branch
+  of the config clock mux, so that the two trees are level in shift mode)
+  is named in the run record; the top's detailed route, GDS, full sign-off
+  run, flat timing and the drop analysis with the bump feed points wait
+  for it.
 - The partition's last shift-mode hold miss (-5.0 ps at FF, an input
   path) is repaired by the flow of commit a7542b4; the partition built
   with it had not finished its sign-off when this was written.
@@ -83,8 +88,8 @@ Open, each with its reason:
 - The top has about 94,000 cells against 18,000 planned, which fails the
   size check. The Jacobi engine's three 16-stage CORDICs and the
   covariance unit account for most of it. Nothing is padded or cut.
-- The partition's mutant run leaves 4 of 30 and 6 of 20 control
-  survivors, above the bar but not yet answered by tests.
+- Two mutants of 30 and two of 20 control survive at each level; each is
+  argued as equivalent or power-only in Verification, section 9.
 - The RTL is not frozen: the top's clock and hold repair may still call
   for RTL changes (the divider's early clock).
 
