@@ -117,3 +117,28 @@ and with the constraints above.
 
 The scan shift simulation and the flat timing were not run on this
 database. Mutants of this run had not ended when this record was written.
+
+6 Rebuilt partition
+===================
+
+The partition was built again from synthesis with the committed flow of
+commit a7542b4 (shift-mode input budgets in the repair, lane window
+against the mean arrival): detailed routing again ended with 0
+violations, and the shift repair took the worst shift hold from -43.2 ps
+to +10.6 ps with 259 buffers. ``signoff run signoff/fhc_port.toml -j 8
+--record`` on it passes 25 checks, among them routing, drc, lvs,
+electrical, sdc, clocks, ir, power, equiv, rtl, gatesim, bench, coverage
+and mutants, and writes the figures of ``runs/signoff.csv``. One check is
+open:
+
+.. code-block:: text
+
+   OPEN  slack  37 of 39 items passed
+     fail hold/shift/FF: -0.006929 ns, scan_in[1] to u_weights.active[14][12]$_DFF_P_/SI
+     fail hold/shift/TT: -0.002755 ns, same endpoint
+
+Functional setup is +23.0 ps at SS. Power over the workload's load window
+is 11.53 mW at TT (the earlier 3.45 mW was the average over the whole run,
+idle time included). The last miss is an input path that the flow's
+repair met with placement wires and its 10 ps margin; a hold buffer by ECO
+on the routed database is the fix, and it was not made in this run.

@@ -15,8 +15,7 @@ It is implemented in ASAP7 with OpenROAD-flow-scripts, with 22 SRAMs.
 The routed partition (commit 24544f5 flow, 0 router violations) is in [runs/fhc_port_final.png](runs/fhc_port_final.png).
 
 The design is **not signed off**. The partition routes clean and passes
-every sign-off check but one shift-mode hold input path, fixed in the
-flow and being built again. The top is placed within 5% of the period,
+every sign-off check but one shift-mode hold endpoint (-6.9 ps at FF). The top is placed within 5% of the period,
 has a clock tree built by design, and its global route has no
 overflow, but its timing there is far off (below), so it was not
 detailed-routed. The status below is that of the commit that last changed this
@@ -41,12 +40,12 @@ the SRAMs' typical-only view are estimates.
 | fhc_top setup WNS, detailed placement | -50 ps or better | -23.7 ps (33 endpoints), ideal clocks | `make top-report`, commit d1cc465; run record "Top placement: lockstep and windows", section 4 |
 | fhc_port setup WNS, detailed placement | -50 ps or better | +20.8 ps | `flow/report_place.tcl` on the partition built with the flow of commit b4607ee |
 | fhc_port routing, DRC, connectivity | clean | 0 router violations, 0 DRC violations, LVS (connectivity) pass | full `signoff run` on the partition built with the flow of commit 24544f5; run record "Port partition, clean route and sign-off" |
-| fhc_port timing, extracted | met in both modes | func setup +26.2 ps (SS), hold +4.0 ps (FF); shift hold -5.0 ps at FF on one input path: open | same run |
+| fhc_port timing, extracted | met in both modes | func setup +23.0 ps (SS); shift hold -6.9 ps at FF on one endpoint (scan_in[1]): open | full `signoff run --record` on the partition rebuilt with the flow of commit a7542b4 |
 | Partition core clock insertion and skew | 350 ps, 80 ps | 305.8 ps, 44.0 ps (routed, SS) | `make port-clocks`, same database |
 | Forwarded-clock insertion, lane spread | 200 ps, 40 ps | 92.9 ps, 8.6 ps (routed, SS) | same |
 | Lane setup and hold slack, 136 lanes | 50 ps each | 199.1 ps at SS, 234.6 ps at FF (worst of both) | same |
 | Top clock insertion and skew across the hierarchy | 600 ps, 100 ps | 663 ps at SS, registers 646 to 663 ps but the divider flop at 85 ps by design (placement wires): open | run record "Top clock tree by design and route" |
-| fhc_port full sign-off | SIGNOFF PASS | 20 checks pass; slack (one shift input path) open; record missing | same run |
+| fhc_port full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass (routing, drc, lvs, electrical, sdc, clocks, ir, power, equiv, rtl, gatesim, bench, coverage, mutants among them); slack open on that one endpoint | same run |
 | Scan shift through every chain | all pass | 36 of 36 chains; top 3,567, 3,567, 3,567 and 3,566 flops with one lockup latch | `scripts/scan_shift.sh` on the stitched top placement |
 | fhc_port cells at synthesis | plan 30,000, size check 90,000 | 36,473 | signoff `size` |
 | fhc_top cells at synthesis | plan 18,000, size check 54,000 | about 94,000 (macros included): open | flow `top-synth` |
@@ -80,9 +79,9 @@ Open, each with its reason:
   is named in the run record; the top's detailed route, GDS, full sign-off
   run, flat timing and the drop analysis with the bump feed points wait
   for it.
-- The partition's last shift-mode hold miss (-5.0 ps at FF, an input
-  path) is repaired by the flow of commit a7542b4; the partition built
-  with it had not finished its sign-off when this was written.
+- The partition's last miss is one shift-mode hold endpoint (-6.9 ps at
+  FF, scan_in[1] to a weight register's scan input). A hold buffer by ECO
+  on the routed database is the fix.
 - signoff/pending lists every sign-off check that has no result or misses,
   with its figure.
 - The top has about 94,000 cells against 18,000 planned, which fails the
