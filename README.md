@@ -52,7 +52,7 @@ the SRAMs' typical-only view are estimates.
 | SLVT share | at most 28% | partition 16.8%, top 8.4% | `scripts/vt_share.py` (earlier databases) |
 | Utilization | 58% and 52% | partition 59.0% final, top 51% at placement | `scripts/check_floorplan.py`, flow `top-place` |
 | IR drop, partition | requirements | 0.28% static, fed over the M5 pins | partition sign-off run |
-| CI | passes in a fresh clone | `.ci/run` passed in 37 minutes with an empty HOME | commit a7542b4 |
+| CI | passes in a fresh clone | `.ci/run` passed in 35 minutes with an empty HOME | commit e4eeb6c (later commits change records and docs only) |
 | Top routing, GDS, DRC, LVS, IR drop with bumps, flat timing, full sign-off | requirements | not reached: open | see below |
 
 ## What is closed and what is open
