@@ -83,25 +83,43 @@ proc ::buffer_bare_ports {block master_name skip_ports} {
 # case analysis are set for one hold repair and taken away again, so that
 # the constraints written by the flow stay the functional ones.
 proc ::repair_shift_hold {scan_clock_port margin shift_inputs} {
-  set scan_controls [get_ports {scan_mode scan_en}]
-  set_case_analysis 1 $scan_controls
+  # Scan mode puts scan_clk on the roots. Scan enable is left free rather
+  # than held at 1: OpenSTA passes no rising edge through an ICG whose SE
+  # is held at 1, so every register behind a clock gate was left unclocked
+  # in this repair, and a gated weight register's scan input missed hold
+  # at sign-off. The flip-flops' scan and data inputs are both timed then.
+  set_case_analysis 1 [get_ports scan_mode]
+  unset_case_analysis [get_ports scan_en]
   create_clock -name clk_scan_repair -period 10000 [get_ports $scan_clock_port]
   set_clock_uncertainty -hold 8 [get_clocks clk_scan_repair]
   set_propagated_clock [get_clocks clk_scan_repair]
   estimate_parasitics -placement
 
   # The inputs that shift mode times get their hold budget on the scan
-  # clock, counted from its mean register arrival as in the shift mode's
-  # own constraints. The budget is a plain number at the earliest corner's
-  # mean, since OpenSTA cannot unset a delay with a reference pin.
+  # clock, counted from its register arrival as in the shift mode's own
+  # constraints. There the budget's reference pin gives a hold check its
+  # early arrival; here the budget is a plain number, since OpenSTA cannot
+  # unset a delay with a reference pin: the mean of the registers' early
+  # arrivals at the fastest corner, gated registers included. The
+  # midpoint mean of the ungated registers, used before, lay about 16 ps
+  # later on the partition.
   set inputs [get_ports $shift_inputs -filter "direction == input"]
-  set earliest ""
-  foreach corner $::env(CORNERS) {
-    set mean [mean_clock_arrival clk_scan_repair $corner]
-    if {$earliest eq "" || $mean < $earliest} {
-      set earliest $mean
+  set early {}
+  foreach pin [all_registers -clock clk_scan_repair -clock_pins] {
+    set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_min_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      lappend early $arrival
     }
   }
+  if {![llength $early]} {
+    utl::error FLW 84 "no register arrival of the scan clock for the shift-mode hold budget"
+  }
+  set earliest [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]
+  utl::info FLW 85 [format "shift-mode input budgets from the early mean arrival, %.1f ps" $earliest]
   set_input_delay -clock clk_scan_repair -min $earliest -add_delay $inputs
   utl::info FLW 82 "shift-mode hold before repair:"
   report_worst_slack -min -digits 1
@@ -110,6 +128,6 @@ proc ::repair_shift_hold {scan_clock_port margin shift_inputs} {
   report_worst_slack -min -digits 1
   unset_input_delay -clock [get_clocks clk_scan_repair] $inputs
   delete_clock [get_clocks clk_scan_repair]
-  set_case_analysis 0 $scan_controls
+  set_case_analysis 0 [get_ports {scan_mode scan_en}]
   estimate_parasitics -placement
 }

@@ -66,7 +66,7 @@ reason = "the layout swaps every flop for a mux-D scan flop and stitches the top
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
-reason = "lockup latches where a top scan chain passes between the clk_cfg and clk_core trees, which shift mode does not balance against each other; each holds the scan bit for half a cycle and feeds only a scan input"
+reason = "lockup latches where a top scan chain passes between the clk_cfg and clk_core trees, and after the clk_cfg divider, which is clocked from an early tap of the core tree; each holds the scan bit for half a cycle and feeds only a scan input"
 
 # Asynchronous inputs and crossings
 [[crossing]]

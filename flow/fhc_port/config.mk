@@ -78,6 +78,20 @@ export FLOW_CLOCK_PORTS        = core_clk rx_clk scan_clk
 export FLOW_SHIFT_INPUTS       = rx_data* rx_frame core_rst_n bc_* scan_in*
 
 # ============================================================================
+# Final
+# ============================================================================
+
+# Hold ECO on the routed database, in the final stage: endpoints that
+# extraction leaves below the margin, in the functional or the shift mode,
+# get buffers at their pins where setup has the guard to spare. The platform's filler list is erased from the
+# final stage's environment, so the hook gets its own name for it.
+export POST_DENSITY_FILL_TCL   = $(FLOW_DIR)/final_eco.tcl
+export ECO_HOLD_MARGIN         = 10
+export ECO_HOLD_CELL           = BUFx2_ASAP7_75t_R
+export ECO_SETUP_GUARD         = 30
+export ECO_FILL_CELLS          = $(FILL_CELLS)
+
+# ============================================================================
 # Routing
 # ============================================================================
 

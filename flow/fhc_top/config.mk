@@ -115,3 +115,10 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # ============================================================================
 
 export PRE_FINAL_REPORT_TCL    = $(FLOW_DIR)/fhc_top/final_setup.tcl
+
+# Hold ECO on the routed database, as in the partition
+export POST_DENSITY_FILL_TCL   = $(FLOW_DIR)/final_eco.tcl
+export ECO_HOLD_MARGIN         = 10
+export ECO_HOLD_CELL           = BUFx2_ASAP7_75t_R
+export ECO_SETUP_GUARD         = 30
+export ECO_FILL_CELLS          = $(FILL_CELLS)

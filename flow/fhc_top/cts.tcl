@@ -306,7 +306,9 @@ proc cfg_latest {cfg_root} {
 }
 
 # The divider is the register behind the selector's A1 input, through an
-# inverter where synthesis used the scan flop's inverted output
+# inverter where synthesis used the scan flop's inverted output. That
+# inverter was an INVx1 with a 520 ps slew at global route, so each cell
+# between the two becomes the SLVT x4 of its function.
 set divider [[[[$cfg_mux findITerm A1] getNet] getFirstOutput] getInst]
 while {![is_register [$divider getMaster]]} {
   set input ""
@@ -314,6 +316,12 @@ while {![is_register [$divider getMaster]]} {
     if {[$iterm isInputSignal]} {
       set input $iterm
     }
+  }
+  set name [[$divider getMaster] getName]
+  if {[regsub {x[0-9p]+(_ASAP7_75t_)[LRS]+$} $name {x4\1SL} strong]
+      && [set master [[ord::get_db] findMaster $strong]] ne "NULL"} {
+    $divider swapMaster $master
+    utl::info FLW 47 "[$divider getName] from $name to $strong"
   }
   set divider [[[$input getNet] getFirstOutput] getInst]
 }
@@ -384,6 +392,109 @@ pad_tree $cfg_root "config tree"
 global_connect
 
 # ============================================================================
+# Divider in the scan chain
+# ============================================================================
+
+# The divider is clocked from an early tap of the core tree, hundreds of ps
+# before the register that follows it in its scan chain. A lockup latch on
+# the divider's own clock, transparent while it is low, holds its scan bit
+# for half a cycle, as at the chain's crossing between clk_cfg and clk_core.
+
+# The scan inputs that the divider feeds, through buffers of placement
+proc scan_loads_below {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend loads $iterm
+    } elseif {[string match BUF* [[$inst getMaster] getName]] && [set output [output_net $inst]] ne "NULL"} {
+      lappend loads {*}[scan_loads_below $output]
+    }
+  }
+  return $loads
+}
+
+set latch_index 0
+foreach iterm [scan_loads_below [[$divider getFirstOutput] getNet]] {
+  regexp {_ASAP7_75t_(\w+)$} [[$divider getMaster] getName] -> vt
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_$vt] scan_lockup_divider_$latch_index]
+  set latch_net [odb::dbNet_create $block scan_lockup_divider_${latch_index}_q]
+  [$latch findITerm D] connect [$iterm getNet]
+  [$latch findITerm CLK] connect $divider_net
+  [$latch findITerm Q] connect $latch_net
+  $iterm disconnect
+  $iterm connect $latch_net
+  lassign [[$iterm getInst] getLocation] x y
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  utl::info FLW 48 "lockup latch [$latch getName] after [$divider getName], before [[$iterm getInst] getName]"
+  incr latch_index
+}
+
+# ============================================================================
+# Config tree in shift mode
+# ============================================================================
+
+# In shift mode scan_clk enters the config tree at its selector, past the
+# core tree's tap, the divider and its inverter, and the config registers
+# were clocked about 450 ps before the core registers. The window paths
+# between the two trees then missed hold in shift mode by that much, and
+# the shift-mode hold repair delayed their data with chains of some 50
+# buffers, which the functional mode paid for in setup. The selector's
+# scan input is therefore padded until the latest config register meets
+# the latest core register in shift mode, as it does in the functional one.
+proc latest_arrival {pins} {
+  return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+}
+
+proc plain_register_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
+    if {![$master isBlock] && ![string match ICG* [$master getName]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+set core_pins [plain_register_pins clk_core]
+set cfg_pins [plain_register_pins clk_cfg]
+delete_generated_clock [get_clocks clk_cfg]
+# Scan enable stays free, since OpenSTA passes no edge through a clock gate
+# whose SE is held at 1 and the gated registers would drop out
+set_case_analysis 1 [get_ports scan_mode]
+unset_case_analysis [get_ports scan_en]
+create_clock -name clk_scan_balance -period 10000 [get_ports scan_clk]
+set_propagated_clock [get_clocks clk_scan_balance]
+
+set scan_input [$cfg_mux findITerm B1]
+set shift_pads 0
+for {set round 1} {$round <= 2} {incr round} {
+  estimate_parasitics -placement
+  set core_latest [latest_arrival $core_pins]
+  set cfg_latest [latest_arrival $cfg_pins]
+  set pads [expr {int(floor(($core_latest - $cfg_latest - $::pad_delay / 2) / $::pad_delay))}]
+  utl::info FLW 49 [format "shift mode, round %d: core registers by %.0f ps, config registers by %.0f ps, %d padding buffers" \
+    $round $core_latest $cfg_latest [expr {max(0, $pads)}]]
+  lassign [$cfg_mux getLocation] x y
+  for {set index 0} {$index < $pads} {incr index} {
+    set input [$scan_input getNet]
+    $scan_input disconnect
+    $scan_input connect [place_buffer $::pad_buffer "clkpad_shift_[incr shift_pads]" $input $x $y]
+  }
+}
+estimate_parasitics -placement
+utl::info FLW 49 [format "shift mode: core registers by %.0f ps, config registers by %.0f ps after %d padding buffers" \
+  [latest_arrival $core_pins] [latest_arrival $cfg_pins] $shift_pads]
+delete_clock [get_clocks clk_scan_balance]
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
+global_connect
+
+# ============================================================================
 # Port budgets and repair
 # ============================================================================
 
@@ -419,6 +530,16 @@ utl::info FLW 67 [format "partition registers at the pins plus %.0f ps" $::parti
 # Every scan hop is a flop-to-flop wire, so hold repair may need a buffer
 # for each flop, more than the resizer's default allowance
 repair_timing_helper -max_buffer_percent 40
+# The shift-mode repair lays shift mode over the functional constraints,
+# whose clk_cfg stays defined on the config selector's output. The shift
+# mode's own constraints have no clk_cfg: with the selector on scan_clk it
+# would only clock the config registers a second time, at the selector's
+# output, against the scan clock. On the clock-tree database of this flow
+# that phantom pair read -772 ps of hold, and -43 ps with clk_cfg set apart
+# (run record "Top clock tree by design and route"), so it is set apart
+# from every other clock for the repair.
+set_clock_groups -name shift_repair_cfg_apart -physically_exclusive -group [get_clocks clk_cfg]
 repair_shift_hold scan_clk $::env(HOLD_SLACK_MARGIN) $::env(FLOW_SHIFT_INPUTS)
+unset_clock_groups -physically_exclusive -name shift_repair_cfg_apart
 detailed_placement
 check_placement -verbose
