@@ -70,7 +70,7 @@ the first review of the plan, and items S1 to S6 from a second one.
      - medium
      - A root clock gate's enable register on the trunk is 300 ps early: skew over 80 ps.
      - Enable register on an ungated branch balanced to the leaves (Specification 5.2).
-     - partition skew report, gating checks at both corners; not run yet
+     - partition skew report, gating checks at both corners: ``make port-clocks`` on the routed partition (skew 44.0 ps at SS) and the clock-gating slack items of the partition's full ``signoff run`` at SS and FF, which pass (run record "Port partition, clean route and sign-off")
    * - R10
      - medium
      - After a stall a tap every 32 REs comes every 256 cycles, less than the 268-cycle update.

@@ -246,10 +246,12 @@ set ::partition_latency [view_latency $partition_library core_clk]
 set ::fixed_sinks {}
 set ::pad_index 0
 
-proc pad_tree {root label} {
+proc pad_tree {root label {target ""}} {
   estimate_parasitics -placement
   set ::latest_below {}
-  set target [subtree_latest $root]
+  if {$target eq ""} {
+    set target [subtree_latest $root]
+  }
   set count 0
   for {set round 1} {$round <= 2} {incr round} {
     incr count [pad_branches $root $target 0.0]
@@ -388,7 +390,9 @@ if {$best ne $tap} {
   hang_divider $buffer $best
 }
 utl::info FLW 46 "divider on [$best getName]"
-pad_tree $cfg_root "config tree"
+# The tap leaves the config tree up to a tap step early, which the padding
+# takes up: with the x4 inverter a run ended 100 ps early of the core tree
+pad_tree $cfg_root "config tree" $cfg_goal
 global_connect
 
 # ============================================================================
