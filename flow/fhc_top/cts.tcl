@@ -229,13 +229,42 @@ trunk_branch [buffer_chain $core_root $root_x $root_y $middle $trunk_y clkbuf_pa
 global_connect
 
 # ============================================================================
-# Branch padding
+# Gate drive
 # ============================================================================
 
-# Every branch of the core tree is padded up to its latest sink, the
-# partitions counted at their registers through the view's latency. Two
-# rounds take up the difference between the nominal and the real padding
-# delay.
+# The tree builder roots each gated tree at the centre of its registers, up
+# to 70 um from the gate. An ICGx1 took 100 ps over such a wire, and every
+# gate that drives one moves to the x3 of its kind.
+set gate_reach [ord::microns_to_dbu 20.0]
+set strong_gate [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
+set strengthened 0
+foreach inst [$block getInsts] {
+  if {![string match ICGx1_* [[$inst getMaster] getName]] || [set output [output_net $inst]] eq "NULL"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach iterm [input_loads $output] {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    if {abs($load_x - $x) + abs($load_y - $y) > $gate_reach} {
+      $inst swapMaster $strong_gate
+      incr strengthened
+      break
+    }
+  }
+}
+utl::info FLW 71 "$strengthened clock gates moved to ICGx3"
+
+# ============================================================================
+# Far registers
+# ============================================================================
+
+# The tree builder's clusters left a few registers up to 150 um from the
+# leaf that clocks them, behind a long-wire buffer, and the latest of them
+# set the padding target 60 ps after the partitions' registers. Each
+# register more than 40 um from its clock driver moves to the nearest leaf
+# net of the same tree that clocks it no later. One that is still far and
+# later than the partitions' registers gets a chain of its own from its
+# gate.
 set partition_library ""
 foreach library $::env(SLOW_LIB_FILES) {
   if {[string match *fhc_port_slow.lib $library]} {
@@ -245,6 +274,114 @@ foreach library $::env(SLOW_LIB_FILES) {
 set ::partition_latency [view_latency $partition_library core_clk]
 set ::fixed_sinks {}
 set ::pad_index 0
+estimate_parasitics -placement
+set partition_floor [expr {[tcl::mathfunc::max {*}[lmap item $partition_pins {late_arrival [lindex $item 0]}]] + $::partition_latency}]
+
+proc clock_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc has_register {net} {
+  foreach iterm [input_loads $net] {
+    if {[is_register [[$iterm getInst] getMaster]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Nets below a net through buffers, that net first
+proc buffer_nets {net} {
+  set nets [list $net]
+  foreach iterm [input_loads $net] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]
+        && [set output [output_net [$iterm getInst]]] ne "NULL"} {
+      lappend nets {*}[buffer_nets $output]
+    }
+  }
+  return $nets
+}
+
+# Buffers left without loads are removed, up the tree
+proc prune_buffers {net} {
+  while {![llength [input_loads $net]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return
+    }
+    set inst [$driver getInst]
+    set input [[clock_input $inst] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+set far_limit [ord::microns_to_dbu 40.0]
+set domain_nets {}
+set moved 0
+foreach inst [$block getInsts] {
+  if {![is_register [$inst getMaster]] || [set clock_pin [$inst findITerm CLK]] eq "NULL"
+      || [set net [$clock_pin getNet]] eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+  if {$distance <= $far_limit} {
+    continue
+  }
+  set root $net
+  while {[set root_driver [$root getFirstOutput]] ne "NULL"
+         && [string match BUF* [[[$root_driver getInst] getMaster] getName]]} {
+    set root [[clock_input [$root_driver getInst]] getNet]
+  }
+  if {![dict exists $domain_nets [$root getId]]} {
+    dict set domain_nets [$root getId] [buffer_nets $root]
+  }
+  set arrival [late_arrival $clock_pin]
+  set best ""
+  foreach candidate [dict get $domain_nets [$root getId]] {
+    set candidate_driver [$candidate getFirstOutput]
+    if {$candidate eq $net || $candidate_driver eq "NULL" || ![has_register $candidate]} {
+      continue
+    }
+    lassign [[$candidate_driver getInst] getLocation] candidate_x candidate_y
+    set candidate_distance [expr {abs($x - $candidate_x) + abs($y - $candidate_y)}]
+    if {$candidate_distance < $distance && [late_arrival $candidate_driver] < $arrival - 10.0} {
+      set best $candidate
+      set distance $candidate_distance
+    }
+  }
+  set gate [$root getFirstOutput]
+  if {$distance > $far_limit && $arrival > $partition_floor - $::pad_delay
+      && $gate ne "NULL" && [string match ICG* [[[$gate getInst] getMaster] getName]]} {
+    lassign [[$gate getInst] getLocation] gate_x gate_y
+    set best [buffer_chain $root $gate_x $gate_y $x $y clkbuf_far]
+  }
+  if {$best ne ""} {
+    $clock_pin disconnect
+    $clock_pin connect $best
+    prune_buffers $net
+    incr moved
+  }
+}
+estimate_parasitics -placement
+utl::info FLW 68 "$moved far registers moved to nearer nets of their trees"
+
+# ============================================================================
+# Branch padding
+# ============================================================================
+
+# Every branch of the core tree is padded up to its latest sink, the
+# partitions counted at their registers through the view's latency. Two
+# rounds take up the difference between the nominal and the real padding
+# delay.
 
 proc pad_tree {root label {target ""}} {
   estimate_parasitics -placement
@@ -301,6 +438,28 @@ proc nearest_tap {nets target} {
   return [list $tap $tap_arrival]
 }
 
+# Of the nets within one padding delay of the target, the one driven
+# nearest to the divider, since its chain adds delay that differs between
+# the corners
+proc near_tap {nets target x y} {
+  lassign [nearest_tap $nets $target] tap tap_arrival
+  set tap_distance ""
+  foreach net $nets {
+    set arrival [late_arrival [$net getFirstOutput]]
+    if {abs($arrival - $target) > $::pad_delay} {
+      continue
+    }
+    lassign [[[$net getFirstOutput] getInst] getLocation] net_x net_y
+    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    if {$tap_distance eq "" || $distance < $tap_distance} {
+      set tap $net
+      set tap_arrival $arrival
+      set tap_distance $distance
+    }
+  }
+  return [list $tap $tap_arrival]
+}
+
 proc cfg_latest {cfg_root} {
   estimate_parasitics -placement
   set ::latest_below {}
@@ -327,6 +486,19 @@ while {![is_register [$divider getMaster]]} {
   }
   set divider [[[$input getNet] getFirstOutput] getInst]
 }
+
+# The inverter drives the selector through a chain. Its 130 um wire made
+# the inverter 46 ps and the selector 105 ps at FF, which the core tree's
+# buffers do not match, and the config registers came 245 ps after the core
+# registers at FF while level with them at SS.
+set selector_input [$cfg_mux findITerm A1]
+set inverter [[[$selector_input getNet] getFirstOutput] getInst]
+lassign [$inverter getLocation] inverter_x inverter_y
+lassign [$cfg_mux getLocation] mux_x mux_y
+set selector_net [$selector_input getNet]
+$selector_input disconnect
+$selector_input connect [buffer_chain $selector_net $inverter_x $inverter_y $mux_x $mux_y clkbuf_selector]
+lassign [$divider getLocation] divider_x divider_y
 set divider_clock [$divider findITerm CLK]
 set cfg_root [output_net $cfg_mux]
 lappend ::fixed_sinks $divider
@@ -343,7 +515,7 @@ set divider_arrival [late_arrival $divider_clock]
 set cfg_offset [expr {[cfg_latest $cfg_root] - $divider_arrival}]
 set cfg_goal [expr {$core_target - $::pad_delay / 2}]
 set buffer_delay 25.0
-lassign [nearest_tap $tree [expr {$cfg_goal - $cfg_offset - $buffer_delay}]] tap tap_arrival
+lassign [near_tap $tree [expr {$cfg_goal - $cfg_offset - $buffer_delay}] $divider_x $divider_y] tap tap_arrival
 utl::info FLW 44 [format "divider %s at %.0f ps, latest clk_cfg register %.0f ps after it" \
   [$divider getName] $divider_arrival $cfg_offset]
 
@@ -353,14 +525,33 @@ $divider_net setSigType CLOCK
 $divider_clock disconnect
 [$buffer findITerm Y] connect $divider_net
 $divider_clock connect $divider_net
+$buffer setLocation $divider_x $divider_y
+$buffer setPlacementStatus PLACED
 
+# The divider's buffer stands beside it, at the end of a chain from the tap
+# where the tap is far
+set ::divider_chain {}
 proc hang_divider {buffer tap} {
   set input [$buffer findITerm A]
   $input disconnect
-  $input connect $tap
-  lassign [[[$tap getFirstOutput] getInst] getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  foreach inst $::divider_chain {
+    set net [output_net $inst]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  set ::divider_chain {}
+  lassign [[[$tap getFirstOutput] getInst] getLocation] tap_x tap_y
+  lassign [$buffer getLocation] x y
+  set net $tap
+  if {abs($x - $tap_x) + abs($y - $tap_y) > [ord::microns_to_dbu [expr {$::trunk_spacing / 2}]]} {
+    set net [buffer_chain $tap $tap_x $tap_y $x $y clkbuf_divider_chain]
+    set driver [[$net getFirstOutput] getInst]
+    while {[string match clkbuf_divider_chain_* [$driver getName]]} {
+      lappend ::divider_chain $driver
+      set driver [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
+    }
+  }
+  $input connect $net
 }
 
 set best ""
@@ -376,7 +567,7 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$offset <= 0 && $offset > -$::pad_delay} {
     break
   }
-  lassign [nearest_tap $tree [expr {$tap_arrival - $offset - ($offset > 0 ? $::pad_delay : 0)}]] next next_arrival
+  lassign [near_tap $tree [expr {$tap_arrival - $offset - ($offset > 0 ? $::pad_delay : 0)}] $divider_x $divider_y] next next_arrival
   if {$next eq $tap} {
     break
   }
