@@ -142,3 +142,44 @@ is 11.53 mW at TT (the earlier 3.45 mW was the average over the whole run,
 idle time included). The last miss is an input path that the flow's
 repair met with placement wires and its 10 ps margin; a hold buffer by ECO
 on the routed database is the fix, and it was not made in this run.
+
+7 Gated registers in the shift repair, and sign-off
+===================================================
+
+The scan_in[1] miss above had a second cause beside the margin. The
+flow's shift-mode repair held ``scan_en`` at 1, and OpenSTA passes no
+clock edge through a clock gate whose SE input is held at 1, so the
+registers behind the weight gates (``u_weights.active`` among them) were
+not clocked in the repair and their scan inputs were never timed. The
+repair of commit f7130a1 (``flow/cts_scan.tcl``) holds only
+``scan_mode``, leaves ``scan_en`` free, and budgets the shift-mode inputs
+from the early mean arrival of the registers, as the sign-off reads them.
+
+The partition was built again from synthesis on a new machine with the
+flow of commit 1365157 (``make port-views FLOW_THREADS=7``). The figures
+below are from its logs and from ``signoff run signoff/fhc_port.toml -j 6
+--record`` on the result.
+
+================================= ============== ====================================================
+Figure                            Commit a7542b4 Commit 1365157
+================================= ============== ====================================================
+shift hold before the flow repair -43.2 ps       -111.9 ps (89 endpoints, gated registers timed)
+shift hold after the flow repair  +10.6 ps       +10.0 ps
+hold ECO on the routed database   none           none needed (15 endpoints below 10 ps, none below 0)
+router violations                 0              0
+functional setup at SS            +23.0 ps       +20.2 ps
+worst hold, both modes, FF        -6.9 ps        +5.8 ps
+verdict                           SIGNOFF OPEN   SIGNOFF PASS
+================================= ============== ====================================================
+
+.. code-block:: text
+
+   PASS  slack        40 of 40 items passed
+   PASS  ir           2 of 2 items passed
+   SIGNOFF PASS fhc_port: 26 passed; not applicable: frozen, macros, antenna,
+   rebuilt, levels, goals, faults, record
+
+The first run on this database failed only because the pending row of the
+slack check no longer failed. The row was removed and the run repeated.
+Static drop is 0.28% on VDD and 0.30% on VSS against the partition's 1%
+share, and the workload's power is 11.54 mW at TT.
