@@ -114,3 +114,72 @@ are a delay on the scan-clock branch of the config clock mux that levels
 the two trees in shift mode, so that no data path needs delay, and a
 stronger driver behind the divider. The top's detailed route, GDS and
 sign-off wait for them.
+
+4 Far registers, gate drive and the divider's wire
+==================================================
+
+The flow of commit 1365157 (config tree padded to the core goal, shift
+branch of the config selector levelled) was run from placement on a new
+machine, first with the partition's views from its clock-tree database and
+then with its routed views (``make top-cts`` and ``make top-route
+FLOW_THREADS=8``). A scratch session traced every register's clock path
+before the padding. The latest sinks were not a slow trunk:
+
+.. code-block:: text
+
+   SINK 647.7 bas_wr_b[94]  :: clkbuf_root (91) > u_jacobi.u_gate.u_icg (174) > ... >
+        clkbuf_leaf_6_u_jacobi.clk_gated (331) > wire26334 (395) > clone_1__166381_ ICGx1 (480) >
+        clkbuf_0_clonenet_1__086130_ (541) > clkbuf_4_15_0_clonenet_1__086130_ (575) > max_length26331 (599)
+   SINK 588.4 u_port0 (pin plus view latency)
+
+The tree builder clones a synthesized clock gate with a large fanout and
+places the clone among its registers. One register of that group stood at
+x = 229 um, 150 um from the rest, and was reached through a long-wire
+buffer, and the clone itself, an ICGx1, took 100 ps over its 72 um wire
+to its tree root. Only 174 registers of 14,073 came after the partitions'
+588 ps, but the padding took every other branch up to them. The hook now:
+
+- moves each register that stands more than 40 um from its clock driver
+  to the nearest leaf of the same tree that clocks it no later, or, if it
+  is still far and later than the partitions' registers, to a chain of its
+  own from its gate (113 registers moved);
+- moves each ICGx1 whose output wire runs more than 20 um to ICGx3 (one
+  gate).
+
+The functional hold at FF had a cause of its own. The divider's inverter
+drove the config selector over a 130 um wire, and at FF the inverter took
+46 ps and the selector 105 ps, which the core tree's buffers do not
+match, since wire delay does not scale with the corner. The config
+registers came 245 ps after the core registers at FF while level with
+them at SS, and the hold repair stopped at -145.8 ps on
+``s_axil_rdata[8]`` with setup in the way. The inverter now drives the
+selector through a buffer chain, and the divider's tap is the one nearest
+the divider among those within one padding delay of the goal.
+
+The table gives the hooks' reports at SS with placement wires, and the
+repair after the tree, for the same placement.
+
+=================================== ============== ============== ========
+Figure (SS, placement wires)        Commit 1365157 Commit 1a52d30 Limit
+=================================== ============== ============== ========
+top registers before padding        648 ps         572 ps
+padding target                      648 ps         588 ps
+clk_core registers, latest          652 ps         588 ps         600 ps
+clk_cfg registers                   662-697 ps     557-582 ps
+partition registers (pin + view)    618-649 ps     586-589 ps
+SRAM clock pins                     622-646 ps     563-588 ps
+setup after the repair              +0.017 ps      -27.7 ps (1)
+functional hold after the repair    -145.8 ps      +10.0 ps
+shift-mode hold after the repair    +10.0 ps       +10.0 ps
+=================================== ============== ============== ========
+
+(1) One endpoint, ``clone_1__166381_/ENA``, the enable of the cloned gate.
+The first column used the partition's views from its clock-tree database
+(295 ps internal latency), the second its routed views (279 ps). The
+functional hold repair of the second run inserted 4,872 buffers (0.4% of
+the area), since no setup stood in its way.
+
+Global routing of the second run found no overflow (M2 at 18.5%), and the
+repair after it ended setup at +0.042 ps. The earlier database, from the
+same placement but the old hooks, ended setup at -37.9 ps there and was
+stopped in its hold repair at -190.9 ps.
