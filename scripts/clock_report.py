@@ -28,6 +28,7 @@ def session(arguments, out, level, corner, database, libraries, sdc):
     pins = {}
     enables = set()
     captures = set()
+    sources = set()
     for row in common.read_table(settings["CHECK_TABLE"]):
         if row[0] == "sink" and len(row) == 8:
             if row[5] == "cell" and not row[4].startswith("ICG"):
@@ -38,9 +39,19 @@ def session(arguments, out, level, corner, database, libraries, sdc):
             enables.add(row[2])
         elif row[0] == "capture" and len(row) == 2:
             captures.add(row[1])
+        elif row[0] == "source" and len(row) == 3:
+            sources.add(row[2])
         else:
             raise common.CannotRun(f"unread line in {settings['CHECK_TABLE']}: {row}")
     sinks["clk_rx capture"] = [value for value in sinks["clk_rx"] if value[2].rsplit("/", 1)[0] in captures]
+
+    # The registers that make a generated clock, and those on their clock
+    # net, are reported apart from the clock's sinks
+    apart = [value for clock in sinks for value in sinks[clock]
+             if value[2].rsplit("/", 1)[0] in sources]
+    for clock in list(sinks):
+        sinks[clock] = [value for value in sinks[clock] if value not in apart]
+    sinks["clock sources"] = apart
     return sinks, pins, enables
 
 
@@ -105,6 +116,9 @@ def body():
             if not outer.get(name):
                 raise common.CannotRun(f"no register of {name} at the top at {corner}")
             judge(rows, misses, "fhc_top own", name, corner, outer[name], None)
+        if outer["clock sources"]:
+            judge(rows, misses, "fhc_top own", "clock sources", corner, outer["clock sources"], None,
+                  "registers that make clk_cfg, not judged")
         hierarchy = list(outer["clk_core"]) + list(outer["clk_cfg"])
         for port in range(8):
             core_pin = pins.get(f"u_port{port}/core_clk")

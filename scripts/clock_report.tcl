@@ -49,6 +49,43 @@ foreach instance [get_cells *] {
 }
 
 # ============================================================================
+# Clock sources
+# ============================================================================
+
+# Registers that make a generated clock, such as the clk_cfg divider, are
+# part of that clock's tree rather than its sinks
+set registers {}
+foreach cell [all_registers -cells] {
+  dict set registers [get_full_name $cell] 1
+}
+foreach clock [all_clocks] {
+  if {![get_property $clock is_generated]} {
+    continue
+  }
+  foreach source [get_property $clock sources] {
+    foreach start [get_fanin -to $source -startpoints_only -only_cells -flat] {
+      if {![dict exists $registers [get_full_name $start]]} {
+        continue
+      }
+      # Registers on the same clock net, such as a lockup latch after the
+      # divider, go with it
+      foreach clock_pin [get_pins -of_objects $start -filter "direction == input"] {
+        set net [get_nets -quiet -of_objects $clock_pin]
+        if {$net eq "" || ![llength [get_property $clock_pin clocks]]} {
+          continue
+        }
+        foreach load [get_pins -of_objects $net -filter "direction == input"] {
+          set cell [get_full_name [$load instance]]
+          if {[dict exists $registers $cell]} {
+            puts $table [join [list source [get_name $clock] $cell] \t]
+          }
+        }
+      }
+    }
+  }
+}
+
+# ============================================================================
 # Clock gate enables
 # ============================================================================
 

@@ -14,6 +14,7 @@ import check_common as common
 SLACK_MIN_PS = 50.0
 SPREAD_MAX_PS = 40.0
 INSERTION_MAX_PS = 200.0
+HALF_PERIOD_PS = 1250.0
 PORTS = range(8)
 LANES = [f"rx_data[{lane}]" for lane in range(16)] + ["rx_frame"]
 
@@ -39,7 +40,7 @@ def body():
     top_db = common.require(arguments.top_db, "top database")
     port_sdc = os.path.join(common.ROOT, "constraints/fhc_port/func.sdc")
     top_sdc = os.path.join(common.ROOT, "constraints/fhc_top/func.sdc")
-    inner = window(port_sdc, r"set_input_delay -clock clk_rx -{side} (\d+) \$rx_lanes")
+    inner = window(port_sdc, r"set_input_delay (?:-clock clk_rx|\{{\*\}}\$rx_outside) -{side} (\d+) \$rx_lanes")
     outer = window(top_sdc, r"set_input_delay -clock clk_fe\$port -{side} (\d+) \$lanes")
 
     # ========================================================================
@@ -76,13 +77,19 @@ def body():
             raise common.CannotRun(f"partition at {corner} does not have the {len(LANES)} lane pins")
         paths = defaultdict(dict)
         for row in rows[1:]:
-            if row[0] != "path" or len(row) != 8:
+            if row[0] != "path" or len(row) != 9:
                 raise common.CannotRun(f"unread line in the partition table: {row}")
-            _, lane, check, edge, register, slack, latency, delay = row
+            _, lane, check, edge, register, slack, latency, delay, pin = row
             key = (check, edge)
             if key in paths[lane]:
                 raise common.CannotRun(f"{lane} reaches more than one {edge} register: {register}")
-            paths[lane][key] = (float(slack), float(latency), float(delay))
+            # The constraints may count the window from a register's clock
+            # arrival rather than from the clock pin, so the slack is moved
+            # back to the pin by the data's offset there. The launch edge is
+            # one of the forwarded clock's edges, every half period.
+            offset = (float(pin) - inner[check] + HALF_PERIOD_PS / 2) % HALF_PERIOD_PS - HALF_PERIOD_PS / 2
+            slack = float(slack) + (offset if check == "max" else -offset)
+            paths[lane][key] = (slack, float(latency), float(delay))
         for lane in LANES:
             if set(paths[lane]) != {(check, edge) for check in ("max", "min") for edge in ("rise", "fall")}:
                 raise common.CannotRun(f"{lane} at {corner} lacks a rise or fall capture path: {sorted(paths[lane])}")

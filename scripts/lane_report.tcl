@@ -14,8 +14,8 @@ puts $table "lanes\t[llength $lanes]"
 # ============================================================================
 
 # Each lane pin feeds one rising-edge and one falling-edge capture register.
-# The worst path into each gives its slack, its clock latency and the data
-# delay from the pin to the register.
+# The worst path into each gives its slack, its clock latency, the data
+# delay from the pin to the register and the data's arrival at the pin.
 foreach lane $lanes {
   set name [get_full_name $lane]
   foreach check {max min} {
@@ -26,7 +26,7 @@ foreach lane $lanes {
       set data_delay [expr {[get_property [lindex $points end] arrival] - $pin_arrival}]
       set edge [expr {[[$end target_clk_edge] transition] eq "^" ? "rise" : "fall"}]
       puts $table [join [list path $name $check $edge [get_full_name [$end pin]] \
-        [expr {[$end slack] * 1e12}] [expr {[$end target_clk_delay] * 1e12}] $data_delay] \t]
+        [expr {[$end slack] * 1e12}] [expr {[$end target_clk_delay] * 1e12}] $data_delay $pin_arrival] \t]
     }
   }
 }
