@@ -37,6 +37,11 @@ fhc_top  d1cc465     detailed place   -23.7      -468       -36.6     -        -
 fhc_port 24544f5     detailed route   +26.2 (3)  0          +4.0 (FF) 0        0      5,297
 fhc_port b4607ee     detailed place   +20.8      0          -0.4      -        -      -
 fhc_top  d1cc465 (4) clock tree       -62.0      -          -166.4    -        -      -
+fhc_port 1365157 (5) detailed route   +20.2      0          +5.8 (FF) 0        0      5,318
+fhc_top  1365157 (6) clock tree       +0.0       -7,430     -145.8    -        -      -
+fhc_top  1365157 (6) global route     -37.9      -7,807     -190.9    0        -      -
+fhc_top  1a52d30     clock tree       -27.7      -6,980     +10.0     -        -      -
+fhc_top  1a52d30     global route     +0.0       -7,142     +10.0     0        -      -
 ======== =========== ================ ========== ========== ========= ======== ====== ===========
 
 (1) RTL before the time-out change of commit 1003a1f, with the clock tree
@@ -46,6 +51,12 @@ pins off the track grid (run record "Top level from clock tree to GDS").
 and sign-off"). (4) Flow of commit a7542b4; figures after the flow's
 repair with placement wires (run record "Top clock tree by design and
 route").
+(5) Sign-off's extracted slack, setup at SS and hold at FF (run record
+"Port partition, clean route and sign-off", section 7). (6) Partition
+views from its clock-tree database; the global-route run was stopped in its
+hold repair (run record "Top clock tree by design and route", section 4).
+The TNS column of the top's repair is the resizer's start-point TNS, while
+its worst slack is the endpoint figure.
 (2) RTL of commit 0d941d6 with the flow hooks of commit 1003a1f and the
 taller die (run record "Top placement: lockstep and windows"). The
 partition's detailed route is the first iteration only (run record "Port
@@ -89,4 +100,6 @@ fhc_top           6f22ee0     coverage, mutants             lines 99.5%, branche
 fhc_top           2537f80     mutants (new bench runs)      93.3% and 95.0%; four survivors argued (Verification 9)
 fhc_port          24544f5     full run (flow database)      20 pass; slack open (shift hold -5.0 ps at FF)
 fhc_top, fhc_port a7542b4     CI rehearsal                  pass in 37 minutes, empty HOME
+fhc_port          1365157     full run (flow database)      SIGNOFF PASS, 26 checks (run record "Port partition, clean route and sign-off", section 7)
+fhc_top, fhc_port b2995a4     CI rehearsal                  pass in 17 minutes, empty HOME
 ================= =========== ============================= =====================================================
