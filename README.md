@@ -77,10 +77,11 @@ Open, each with its reason:
   of lane setup slack at SS there. At the top pins the lane report reads
   77.4 ps (estimate). The top buffers each lane with a BUFx2 about 100 um
   from its pins, which costs some 115 ps against the forwarded clock.
-- Two top registers were moved by the far-register step to a leaf about
-  150 ps earlier than their own (seen in `make check-clocks` with
-  placement estimates); the step should move a register only to a leaf of
-  nearly the same arrival.
+- Two top registers (`u_cov.partial_high[1][10]` and
+  `u_cov.rdata_select[2]`) arrive 150 to 180 ps before the other top
+  registers in `make check-clocks` with placement estimates. Their cause is
+  not traced yet; the skew across the hierarchy is judged once the top has
+  extracted wires.
 - The top has about 94,000 cells against 18,000 planned, which fails the
   size check. The Jacobi engine's three 16-stage CORDICs and the
   covariance unit account for most of it. Nothing is padded or cut.
