@@ -79,9 +79,12 @@ Open, each with its reason:
   from its pins, which costs some 115 ps against the forwarded clock.
 - Two top registers (`u_cov.partial_high[1][10]` and
   `u_cov.rdata_select[2]`) arrive 150 to 180 ps before the other top
-  registers in `make check-clocks` with placement estimates. Their cause is
-  not traced yet; the skew across the hierarchy is judged once the top has
-  extracted wires.
+  registers in `make check-clocks` with placement estimates. The tree
+  builder hangs them on an inner net of the covariance unit's tree, beside
+  its branch buffers, and the padding, which delays branches at their
+  buffers, does not reach them. A buffer of their own, padded like a
+  branch, is the fix. The skew across the hierarchy is judged once the top
+  has extracted wires.
 - The top has about 94,000 cells against 18,000 planned, which fails the
   size check. The Jacobi engine's three 16-stage CORDICs and the
   covariance unit account for most of it. Nothing is padded or cut.
