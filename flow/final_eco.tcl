@@ -40,6 +40,13 @@ proc eco_extract {spef} {
 # constraints. A delay with a reference pin cannot be unset, so the
 # overlay stays until the session ends.
 proc eco_shift_mode {} {
+  # At the top, clk_cfg stays defined on the config selector's output and
+  # would clock the config registers a second time against the scan clock.
+  # That phantom pair read -641 ps of hold on the routed top, so clk_cfg is
+  # set apart from every other clock, as in the flow's shift repair.
+  if {[llength [get_clocks -quiet clk_cfg]]} {
+    set_clock_groups -name eco_cfg_apart -physically_exclusive -group [get_clocks clk_cfg]
+  }
   set_case_analysis 1 [get_ports scan_mode]
   unset_case_analysis [get_ports scan_en]
   create_clock -name clk_scan_eco -period 10000 [get_ports scan_clk]
