@@ -183,3 +183,87 @@ Global routing of the second run found no overflow (M2 at 18.5%), and the
 repair after it ended setup at +0.042 ps. The earlier database, from the
 same placement but the old hooks, ended setup at -37.9 ps there and was
 stopped in its hold repair at -190.9 ps.
+
+5 Detailed route and extracted timing
+=====================================
+
+Detailed routing of the clock-tree database of the flow of commit 1a52d30
+converged in eight iterations on 8 threads (1 h 48 min, 30 GB peak):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 29065.   (iteration 0)
+   [INFO DRT-0199]   Number of violations = 3180.
+   [INFO DRT-0199]   Number of violations = 1883.
+   [INFO DRT-0199]   Number of violations = 42.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.      (iteration 7, stubborn tiles)
+
+The final stage's hold ECO extracts the routed database before it acts.
+Its first run read:
+
+.. code-block:: text
+
+   [INFO FLW-0091] func mode before the ECO:
+   worst slack min -62.9
+   worst slack max -63.4
+   [INFO FLW-0091] shift mode before the ECO:
+   worst slack min -641.0
+
+The shift figure was the phantom clk_cfg pair again: the ECO's shift
+overlay, unlike the flow's shift repair, kept clk_cfg defined on the
+config selector, and the ECO drew 16-buffer chains on 611 endpoints. The
+run was stopped. With clk_cfg set apart (commit of this record's section)
+the shift mode reads +2.4 ps of hold and +106.1 ps of setup, and the ECO
+buffers 389 functional endpoints. Its detailed route then starts again
+from every net (89,388 violations at 10% of iteration 0), so the ECO takes
+as long as the first route; it had not ended when this record was written,
+and the top has no GDS and no sign-off run yet.
+
+A scratch session extracted the routed database (``extract_parasitics``
+with the kit's rules) and timed it with the flow's constraints. The worst
+setup paths end at SRAM inputs and at the config read-back registers:
+
+.. code-block:: text
+
+   u_cov.u_cov_bank4.u_macro/wd_in[62] (fakeram_256x64)  1409.2 1472.6  -63.4 (VIOLATED)
+   u_cfg.memory_rdata[40]$_SDFFE_PN0P_/D                 1418.8 1479.0  -60.2 (VIOLATED)
+   u_seq.u_basis_a0.u_macro/addr_in[2] (fakeram_256x128) 1338.0 1388.5  -50.5 (VIOLATED)
+   tns max -2096.77
+   tns min -331.88
+
+The own checks ran on the same extraction (``make check-clocks`` and
+``make check-lanes`` with ``TOP_DB`` on the routed database and
+``TOP_PARASITICS`` on the scratch SPEF). The table gives their figures
+beside the flow's placement estimates.
+
+=========================================== ================ ============== ========
+Figure (SS unless named)                    Placement wires  Routed, RCX    Limit
+=========================================== ================ ============== ========
+top registers                               up to 588 ps     489-611 ps
+two registers on an inner u_cov net         not read         347, 385 ps
+partition clock pins                        307-310 ps       313-333 ps
+partition registers (pin + own SPEF)        586-589 (view)   581-645 ps
+insertion across the hierarchy              588 ps           644.6 ps       600 ps
+skew across the hierarchy                   not read         298.1 ps       100 ps
+skew across the hierarchy, FF               not read         232.7 ps       100 ps
+lane setup slack at the pins, worst port    77.4 ps (est.)   96.0 ps        50 ps
+lane hold slack at the pins, worst port     352.7 ps (est.)  301.2 ps (FF)  50 ps
+lane clock-minus-data spread, ports 0 to 5  6.9 ps (est.)    55.2-64.8 ps   40 ps
+lane clock-minus-data spread, ports 6 and 7 6.9 ps (est.)    6.8, 14.2 ps   40 ps
+=========================================== ================ ============== ========
+
+Three causes are seen in these figures. The partition's slow view gives
+279 ps of internal latency, but its own extraction puts its latest
+register at 312 ps, so the top padded to a partition 33 ps earlier than
+it is. Routed wires spread the top registers over 122 ps where the
+placement estimate had them within a few picoseconds of the target, and
+two registers that the tree builder hung on an inner net of the
+covariance tree are not reached by the padding. And each top lane has a
+BUFx2 port buffer about 100 um from its pins; on ports 0 to 5 their
+routed wires differ by up to 65 ps between lanes, while on ports 6 and 7
+the lanes stay within 14 ps. The fixes for the next run are a view
+latency taken from the partition's latest register, a second padding
+round on extracted or global-route wires, a buffer of their own for the
+inner-net registers, and lane inputs that reach the partition pins
+without a top port buffer, or with one at the pin.
