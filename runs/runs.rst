@@ -42,6 +42,7 @@ fhc_top  1365157 (6) clock tree       +0.0       -7,430     -145.8    -        -
 fhc_top  1365157 (6) global route     -37.9      -7,807     -190.9    0        -      -
 fhc_top  1a52d30     clock tree       -27.7      -6,980     +10.0     -        -      -
 fhc_top  1a52d30     global route     +0.0       -7,142     +10.0     0        -      -
+fhc_top  1a52d30 (7) detailed route   -63.4      -2,097     -62.9     0        0      105,410
 ======== =========== ================ ========== ========== ========= ======== ====== ===========
 
 (1) RTL before the time-out change of commit 1003a1f, with the clock tree
@@ -56,7 +57,10 @@ route").
 views from its clock-tree database; the global-route run was stopped in its
 hold repair (run record "Top clock tree by design and route", section 4).
 The TNS column of the top's repair is the resizer's start-point TNS, while
-its worst slack is the endpoint figure.
+its worst slack is the endpoint figure. (7) Extracted with the kit's RCX
+rules in the final stage's ECO report (slack) and a scratch session (TNS),
+before the hold ECO (run record "Top clock tree by design and route",
+section 5).
 (2) RTL of commit 0d941d6 with the flow hooks of commit 1003a1f and the
 taller die (run record "Top placement: lockstep and windows"). The
 partition's detailed route is the first iteration only (run record "Port

@@ -15,12 +15,13 @@ It is implemented in ASAP7 with OpenROAD-flow-scripts, with 22 SRAMs.
 The routed partition (flow of commit 1365157, signed off) is in [runs/fhc_port_final.png](runs/fhc_port_final.png).
 
 The design is **not signed off**. The partition signs off (SIGNOFF PASS,
-commit 1365157 flow). The top's clock tree now meets its 600 ps insertion
-with placement wires, its global route has no overflow and meets setup and
-hold there, and its detailed route was running when this file last
-changed; its GDS, full sign-off run, flat timing and the drop analysis with
-the bump feed points are still open. The RTL is frozen at commit d1cc465.
-The status below is that of the commit that last changed this file.
+flow of commit 1365157). The top is detailed-routed with 0 violations
+(flow of commit 1a52d30), but extracted it misses setup by 63.4 ps and
+hold by 62.9 ps, and its clock insertion (644.6 ps), skew (298.1 ps) and
+lane spread (up to 64.8 ps) miss their limits. Its hold ECO, GDS, full
+sign-off run, flat timing and the drop analysis with the bump feed points
+are still open. The RTL is frozen at commit d1cc465. The status below is
+that of the commit that last changed this file.
 
 ## Targets and results
 
@@ -40,12 +41,14 @@ the SRAMs' typical-only view are estimates.
 | No control output unknown after reset | none | none at either level | `make xcheck`, in CI |
 | fhc_port full sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 26 checks, setup +20.2 ps (SS), hold +5.8 ps (FF), 0 router violations, DRC and LVS pass, IR drop 0.28% and 0.30% against its 1% share | `signoff run signoff/fhc_port.toml --record`, partition built with the flow of commit 1365157; run record "Port partition, clean route and sign-off", section 7 |
 | Partition core clock insertion and skew | 350 ps, 80 ps | 312.0 ps, 44.0 ps (SS); 200.0 ps, 35.4 ps (FF) | `make port-clocks` on the same database |
-| Forwarded-clock insertion, lane spread | 200 ps, 40 ps | 92.7 ps, 6.8 ps (SS); 56.1 ps, 8.1 ps (FF) | same |
-| Lane setup and hold slack, 136 lanes | 50 ps each | partition window: setup 22.2 ps at SS (open), 119.0 ps at FF; at the top pins 77.4 ps setup and 352.7 ps hold, worst of both corners (estimate) | `make port-clocks`; `make check-lanes` on the top's global-route database with placement estimates |
-| Top clock insertion across the hierarchy | 600 ps | 588 ps at SS with placement wires (top registers and partition registers through the view) | flow report of the top's clock-tree stage, flow of commit 1a52d30; run record "Top clock tree by design and route", section 4 |
-| Top clock skew across the hierarchy | 100 ps | not measured on extracted wires yet: open | `make check-clocks` needs the top's sign-off parasitics |
-| fhc_top timing at global route | met | setup +0.042 ps, hold +10.0 ps (flow's repair, placement-based global-route wires), 0 overflow | same run |
-| fhc_top routing, GDS, full sign-off | SIGNOFF PASS | detailed route running: open | see below |
+| Forwarded-clock insertion, lane spread | 200 ps, 40 ps | partition: 92.7 ps, 6.8 ps (SS), 56.1 ps, 8.1 ps (FF); from the top pins, routed: 98.7 ps, spread 55.2 to 64.8 ps on ports 0 to 5 (open), 6.8 and 14.2 ps on ports 6 and 7 | `make port-clocks`; `make check-lanes` on the routed top |
+| Lane setup and hold slack, 136 lanes | 50 ps each | at the top pins, routed: setup 96.0 ps (SS), hold 301.2 ps (FF), worst port; in the partition's own window 22.2 ps at SS (open) | `make check-lanes` on the routed top with a scratch RCX extraction; `make port-clocks` |
+| Top clock insertion across the hierarchy | 600 ps | 644.6 ps at SS routed (open); 588 ps with placement wires | `make check-clocks` on the routed top with a scratch RCX extraction; flow report of the clock-tree stage, flow of commit 1a52d30; run record "Top clock tree by design and route", sections 4 and 5 |
+| Top clock skew across the hierarchy | 100 ps | 298.1 ps at SS, 232.7 ps at FF, routed: open | same |
+| fhc_top timing at global route | met | setup +0.042 ps, hold +10.0 ps (flow's repair on global-route wires), 0 overflow | `make top-route`, flow of commit 1a52d30 |
+| fhc_top routing | clean | 0 router violations after 8 iterations (1 h 48 min on 8 threads) | `make top-route`, flow of commit 1a52d30 |
+| fhc_top timing, extracted | met | setup -63.4 ps (SRAM write data), hold -62.9 ps, functional; shift hold +2.4 ps: open | the final stage's ECO report on the routed database, flow of commit b7f954c |
+| fhc_top hold ECO, GDS, full sign-off | SIGNOFF PASS | not reached: open | see below |
 | Scan shift through every chain | all pass | 36 of 36 chains | `scripts/scan_shift.sh` on the stitched top placement |
 | fhc_port cells at synthesis | plan 30,000, size check 90,000 | 36,473 | signoff `size` |
 | fhc_top cells at synthesis | plan 18,000, size check 54,000 | about 94,000 (macros included): open | flow `top-synth` |
@@ -66,9 +69,19 @@ RTL to a signed-off GDS.
 
 Open, each with its reason:
 
-- The top's detailed route, GDS, full sign-off run, flat timing, skew on
-  extracted wires and the drop analysis with the bump feed points. The
-  top reached detailed routing for the first time in this state.
+- The top's hold ECO, GDS, full sign-off run, flat timing and the drop
+  analysis with the bump feed points. The ECO's detailed route starts
+  again from every net and takes as long as the first route; it had not
+  ended in this state.
+- The routed top misses setup by 63.4 ps and hold by 62.9 ps (functional,
+  extracted), its clock insertion across the hierarchy by 44.6 ps and its
+  skew by 198 ps. The partition's view gives 33 ps less internal latency
+  than its own extraction, and routed wires spread the top registers over
+  122 ps where placement estimates had them level. The run record "Top
+  clock tree by design and route", section 5, names the fixes.
+- Lane spread from the top pins is 55 to 65 ps on ports 0 to 5 against
+  40 ps: each top lane has a BUFx2 port buffer about 100 um from its pins,
+  whose routed wires differ between lanes.
 - The partition's final utilization is 59.2% against 58%: the clock tree
   and hold buffers add 1.2 points over the floorplan.
 - In the partition's own constraints the lane window counts from the rx
@@ -111,7 +124,7 @@ report, a review or a failing test.
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC into build/handoff/ |
 
 `make signoff` and `make handoff` were not run to the end in this state,
-since the top is not routed yet.
+since the top has no GDS yet.
 
 The test command is `make ci`. The project needs the installed `signoff`
 command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`,
