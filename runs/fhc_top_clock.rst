@@ -213,7 +213,7 @@ Its first run read:
 The shift figure was the phantom clk_cfg pair again: the ECO's shift
 overlay, unlike the flow's shift repair, kept clk_cfg defined on the
 config selector, and the ECO drew 16-buffer chains on 611 endpoints. The
-run was stopped. With clk_cfg set apart (commit of this record's section)
+run was stopped. With clk_cfg set apart (commit b7f954c)
 the shift mode reads +2.4 ps of hold and +106.1 ps of setup, and the ECO
 buffers 389 functional endpoints. Its detailed route then starts again
 from every net (89,388 violations at 10% of iteration 0), so the ECO takes

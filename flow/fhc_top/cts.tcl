@@ -414,18 +414,6 @@ set core_target [pad_tree $core_root "core tree"]
 # Config clock divider
 # ============================================================================
 
-# Nets of the ungated core tree, root first
-proc tree_nets {net} {
-  set nets [list $net]
-  foreach iterm [input_loads $net] {
-    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]
-        && [set output [output_net [$iterm getInst]]] ne "NULL"} {
-      lappend nets {*}[tree_nets $output]
-    }
-  }
-  return $nets
-}
-
 proc nearest_tap {nets target} {
   set tap ""
   foreach net $nets {
@@ -510,7 +498,7 @@ lappend ::fixed_sinks $divider
 # ahead of the core target, or from the root if no tap is early enough. The
 # tap is chosen again on the measured result, three times at most, and the
 # config tree is then padded like the core tree.
-set tree [tree_nets $core_root]
+set tree [buffer_nets $core_root]
 set divider_arrival [late_arrival $divider_clock]
 set cfg_offset [expr {[cfg_latest $cfg_root] - $divider_arrival}]
 set cfg_goal [expr {$core_target - $::pad_delay / 2}]
