@@ -10,7 +10,7 @@ projections, codes each resource block in block floating point onto a
 runs a CORDIC Jacobi engine for each subband's eight dominant eigenvectors.
 It is implemented in ASAP7 with OpenROAD-flow-scripts, with 22 SRAMs.
 
-![Top level after detailed placement, commit d1cc465: eight partitions on the south edge, SRAMs on the north edge](runs/fhc_top_place.png)
+![Top level after detailed routing, flow of commit 1a52d30: eight partitions on the south edge, SRAMs and top logic in the north band](runs/fhc_top_route.png)
 
 The routed partition (flow of commit 1365157, signed off) is in [runs/fhc_port_final.png](runs/fhc_port_final.png).
 
