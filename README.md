@@ -56,7 +56,7 @@ the SRAMs' typical-only view are estimates.
 | Utilization | 58% and 52% | partition 59.2% final (open), top 51.9% at global route | `make check-util`, same databases |
 | Idle ratio | at most 15% | 5.9% (estimate) | `make check-idle` on the same databases, top with placement estimates |
 | IR drop, partition | 1% share | 0.28% (VDD), 0.30% (VSS), fed over the M5 pins | partition sign-off run |
-| CI | passes in a fresh clone | `.ci/run` passed in 17 minutes with an empty HOME | commit b2995a4 |
+| CI | passes in a fresh clone | `.ci/run` passed in 17 minutes with an empty HOME | commits b2995a4 and 449fd94 (later commits change a top clock-tree script, which CI does not run, and documents) |
 
 ## What is closed and what is open
 
