@@ -216,9 +216,20 @@ config selector, and the ECO drew 16-buffer chains on 611 endpoints. The
 run was stopped. With clk_cfg set apart (commit b7f954c)
 the shift mode reads +2.4 ps of hold and +106.1 ps of setup, and the ECO
 buffers 389 functional endpoints. Its detailed route then starts again
-from every net (89,388 violations at 10% of iteration 0), so the ECO takes
-as long as the first route; it had not ended when this record was written,
-and the top has no GDS and no sign-off run yet.
+from every net (89,388 violations at 10% of iteration 0) and, after 40
+minutes, stopped on a broken net and crashed:
+
+.. code-block:: text
+
+   INSTTERM: (INST/CELL/TERM/NET) _162603_ AOI21x1_ASAP7_75t_R Y _018096_
+   Error: checkConnectivity break, net fe4_data[4]
+   Command terminated by signal 11
+
+The final stage therefore fails at the top, and the top has no GDS and no
+sign-off run yet. The ECO's route after removing the touched nets' wires
+is not usable at this size; the hold margin has to be met before the
+detailed route instead, by a repair on wires closer to the extracted ones,
+or the ECO nets have to be routed without a full detailed route.
 
 A scratch session extracted the routed database (``extract_parasitics``
 with the kit's rules) and timed it with the flow's constraints. The worst

@@ -18,9 +18,10 @@ The design is **not signed off**. The partition signs off (SIGNOFF PASS,
 flow of commit 1365157). The top is detailed-routed with 0 violations
 (flow of commit 1a52d30), but extracted it misses setup by 63.4 ps and
 hold by 62.9 ps, and its clock insertion (644.6 ps), skew (298.1 ps) and
-lane spread (up to 64.8 ps) miss their limits. Its hold ECO, GDS, full
-sign-off run, flat timing and the drop analysis with the bump feed points
-are still open. The RTL is frozen at commit d1cc465. The status below is
+lane spread (up to 64.8 ps) miss their limits. Its final stage
+fails in the hold ECO's detailed route, so its GDS, full sign-off run,
+flat timing and the drop analysis with the bump feed points are still
+open. The RTL is frozen at commit d1cc465. The status below is
 that of the commit that last changed this file.
 
 ## Targets and results
@@ -70,9 +71,10 @@ RTL to a signed-off GDS.
 Open, each with its reason:
 
 - The top's hold ECO, GDS, full sign-off run, flat timing and the drop
-  analysis with the bump feed points. The ECO's detailed route starts
-  again from every net and takes as long as the first route; it had not
-  ended in this state.
+  analysis with the bump feed points. The final stage's hold ECO routes
+  again from every net, and at the top its detailed route crashed after
+  40 minutes (`checkConnectivity break, net fe4_data[4]`, signal 11), so
+  `make top-final` fails in this state.
 - The routed top misses setup by 63.4 ps and hold by 62.9 ps (functional,
   extracted), its clock insertion across the hierarchy by 44.6 ps and its
   skew by 198 ps. The partition's view gives 33 ps less internal latency
