@@ -64,6 +64,16 @@ stage  = "layout"
 reason = "the layout swaps every flop for a mux-D scan flop and stitches the top's four chains from scan_in[3:0] to scan_out[3:0], which the RTL leaves open and ties low"
 
 [[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp[0]", "s_axil_bresp[1]", "s_axil_rresp[0]", "s_axil_rresp[1]"]
+reason = "every AXI4-Lite response is OKAY (Interface, section 1.2), so both response fields are tied low"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "the registers are 32-bit words at word-aligned byte addresses and byte lanes follow s_axil_wstrb (Interface, sections 1.2 and 2), so the two low address bits select nothing"
+
+[[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a top scan chain passes between the clk_cfg and clk_core trees, and after the clk_cfg divider, which is clocked from an early tap of the core tree; each holds the scan bit for half a cycle and feeds only a scan input"

@@ -116,9 +116,11 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 export PRE_FINAL_REPORT_TCL    = $(FLOW_DIR)/fhc_top/final_setup.tcl
 
-# Hold ECO on the routed database, as in the partition
-export POST_DENSITY_FILL_TCL   = $(FLOW_DIR)/final_eco.tcl
+# Flavour-swap ECO on the routed database, one corner a session: setup at
+# the slow corner to ECO_SETUP_MARGIN ps, hold at the fast corner to
+# ECO_HOLD_MARGIN ps, and a hold swap stands only while its cell keeps
+# ECO_SETUP_GUARD ps of setup slack
+export POST_DENSITY_FILL_TCL   = $(FLOW_DIR)/fhc_top/final_eco.tcl
+export ECO_SETUP_MARGIN        = 15
 export ECO_HOLD_MARGIN         = 10
-export ECO_HOLD_CELL           = BUFx2_ASAP7_75t_R
 export ECO_SETUP_GUARD         = 30
-export ECO_FILL_CELLS          = $(FILL_CELLS)
