@@ -80,6 +80,13 @@ reason = "lockup latches where a top scan chain passes between the clk_cfg and c
 
 # Asynchronous inputs and crossings
 [[crossing]]
+scheme = "other"
+from   = ["fe*_rst_n"]
+to     = ["u_port*.rx_rst_n"]
+modes  = ["func"]
+reason = "each port reset enters its partition at rx_rst_n and is released there by the partition's own reset synchronizer, which the partition's sign-off run checks as a reset crossing; the inside of a partition is not searched at the top"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_cfg_n", "fe*_rst_n"]
 modes  = ["func"]

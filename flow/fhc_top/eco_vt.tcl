@@ -7,28 +7,40 @@
 # corner, since with both corners loaded the divided clk_cfg gets the slow
 # corner's latency up to its divider at the fast corner too, and the routed
 # top then read -62.9 ps of hold where the fast corner alone reads -6.5 ps
-# (run record "Top final stage", section 1).
+# (run record "Top final stage and first sign-off", section 1).
 #
 # Every change is a swap between the R, L and SL flavours of one cell. The
 # kit's three flavours of each cell have the same size, pins and metal and
 # differ only in their threshold-voltage layers, so a swap needs no routing.
 #
-# ECO_STEP selects the step:
-#   setup   slow corner: repair_timing with flavour swaps only, to the setup
-#           margin; writes the swaps
-#   hold    fast corner: endpoints below the hold margin, in the functional
-#           and the shift mode, get slower flavours on their worst path,
-#           from the endpoint backwards and the launching register last;
-#           writes the swaps
-#   guard   slow corner: a hold swap that leaves its cell's setup slack
-#           below the guard is undone; writes the swaps that stand
-# ECO_APPLY lists the swap files of the earlier steps, applied first.
+# ECO_STEP selects the step and ECO_MODE the mode, whose sign-off SDC is
+# read as it stands, but for scan_en in the shift mode: it is left free,
+# since OpenSTA passes no edge through a clock gate whose SE is held at 1.
+#   extract the routed wires with the kit's rules, into ECO_OUT
+#   setup   slow corner, functional mode: repair_timing with flavour swaps
+#           only, to the setup margin
+#   hold    endpoints below the hold margin get slower flavours on their
+#           worst path, from the endpoint backwards and the launching
+#           register last
+#   guard   slow corner, functional mode: the hold swaps are applied one by
+#           one, and each that leaves its cell's setup slack below the
+#           guard is undone
+# ECO_APPLY lists the swap files of the earlier steps, applied first, and
+# ECO_OUT names the swap file that the step writes.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_1_fill.odb 5_route.sdc
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+set mode $::env(ECO_MODE)
 set ::clock_tree_built 1
-source /opt/signoff/sdc.tcl
+read_sdc $::env(PROJECT_DIR)/constraints/fhc_top/$mode.sdc
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
 set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
 
 set block [ord::get_db_block]
 set step $::env(ECO_STEP)
@@ -36,6 +48,15 @@ set dir $::env(ECO_DIR)
 set corner $::env(CORNERS)
 if {[llength $corner] != 1} {
   utl::error FLW 110 "eco_vt.tcl needs one corner, has '$corner'"
+}
+
+# The wires are extracted in a session that writes no database, since
+# extract_parasitics drops the router's patches from the wires it reads
+if {$step eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(ECO_OUT)
+  exit
 }
 
 # The database callbacks of the global router need its state before a
@@ -98,26 +119,8 @@ foreach file $::env(ECO_APPLY) {
 }
 read_spef $dir/extracted.spef
 
-# The shift mode laid over the functional constraints, as in the flow's
-# shift repair: scan_clk on every root, scan_mode held at 1, scan_enable
-# free, the inputs that shift mode times counted from the scan clock's mean
-# register arrival, and clk_cfg set apart (its definition on the config
-# selector stays and would clock the config registers a second time)
-proc shift_mode {} {
-  if {[llength [get_clocks -quiet clk_cfg]]} {
-    set_clock_groups -name eco_cfg_apart -physically_exclusive -group [get_clocks clk_cfg]
-  }
-  set_case_analysis 1 [get_ports scan_mode]
-  unset_case_analysis [get_ports scan_en]
-  create_clock -name clk_scan_eco -period 10000 [get_ports scan_clk]
-  set_clock_uncertainty -hold 8 [get_clocks clk_scan_eco]
-  set_propagated_clock [get_clocks clk_scan_eco]
-  set inputs [get_ports $::env(FLOW_SHIFT_INPUTS) -filter "direction == input"]
-  set_input_delay {*}[at_mean_arrival clk_scan_eco] -min 0 -add_delay $inputs
-}
-
 proc report_slack {label} {
-  utl::info FLW 114 "$label, corner $::env(CORNERS):"
+  utl::info FLW 114 "$label, $::env(ECO_MODE) mode, corner $::env(CORNERS):"
   report_worst_slack -min -digits 1
   report_worst_slack -max -digits 1
   report_tns -digits 1
@@ -155,11 +158,12 @@ set guard $::env(ECO_SETUP_GUARD)
 
 switch $step {
   setup {
-    report_slack "functional mode before the setup swaps"
+    report_slack "before the setup swaps"
     set before [masters]
     repair_timing -setup -sequence vt_swap -setup_margin $margin_setup \
       -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffering \
       -skip_buffer_removal -skip_size_down
+
     # Only flavour swaps stand; any other change of master is undone
     set swaps {}
     foreach inst [$block getInsts] {
@@ -177,94 +181,92 @@ switch $step {
       }
       lappend swaps [list $name $new]
     }
-    report_slack "functional mode after [llength $swaps] setup swaps"
-    write_swaps $dir/setup.swaps $swaps
+    report_slack "after [llength $swaps] setup swaps"
+    write_swaps $::env(ECO_OUT) $swaps
   }
   hold {
-    # Each swap goes one flavour slower: SL to L, L to R
-    set swaps {}
-    set held [dict create]
-    foreach mode {func shift} {
-      if {$mode eq "shift"} {
-        shift_mode
-      }
-      report_slack "$mode mode before the hold swaps"
-      set endpoints {}
-      foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin_hold] {
-        lappend endpoints [get_property $path endpoint]
-      }
-      foreach pin $endpoints {
-        set path [lindex [find_timing_paths -path_delay min -to $pin] 0]
-        set slack [get_property $path slack]
-        # Data-path cells from the endpoint backwards, then the launching
-        # register, whose slower flavour has a slower clock-to-output; the
-        # endpoint's own cell is left out, as are ports and blocks
-        set points [get_property $path points]
-        set ends {}
-        foreach point [list [lindex $points 0] [lindex $points end]] {
-          set ppin [get_property $point pin]
-          if {[get_property $ppin is_port]} {
-            lappend ends NULL
-          } else {
-            lappend ends [sta::sta_to_db_inst [$ppin instance]]
-          }
-        }
-        lassign $ends launch capture
-        set cells {}
-        foreach point [lreverse $points] {
-          set ppin [get_property $point pin]
-          if {[get_property $ppin is_port]} continue
-          set inst [sta::sta_to_db_inst [$ppin instance]]
-          if {$inst eq "NULL" || [$inst isBlock] || $inst in $ends || $inst in $cells} continue
-          lappend cells $inst
-        }
-        if {$launch ne "NULL" && ![$launch isBlock] && $launch ne $capture} {
-          lappend cells $launch
-        }
-        set count 0
-        foreach inst $cells {
-          while {$slack < $margin_hold} {
-            set flavour [vt_of [[$inst getMaster] getName]]
-            if {$flavour eq ""} break
-            lassign $flavour base vt
-            set next [dict get {SL L L R R ""} $vt]
-            if {$next eq ""} break
-            swap_to $inst $base$next
-            dict set held [$inst getName] $base$next
-            incr count
-            set slack [get_property [lindex [find_timing_paths -path_delay min -to $pin] 0] slack]
-          }
-          if {$slack >= $margin_hold} break
-        }
-        utl::info FLW 117 [format "%s: %s, %d swaps, hold slack now %.1f ps" $mode [get_full_name $pin] $count $slack]
-      }
+    report_slack "before the hold swaps"
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin_hold] {
+      lappend endpoints [get_property $path endpoint]
     }
+    set held [dict create]
+    foreach pin $endpoints {
+      set path [lindex [find_timing_paths -path_delay min -to $pin] 0]
+      set slack [get_property $path slack]
+
+      # Data-path cells from the endpoint backwards, then the launching
+      # register, whose slower flavour has a slower clock-to-output; the
+      # endpoint's own cell is left out, as are ports and blocks
+      set points [get_property $path points]
+      set ends {}
+      foreach point [list [lindex $points 0] [lindex $points end]] {
+        set ppin [get_property $point pin]
+        if {[get_property $ppin is_port]} {
+          lappend ends NULL
+        } else {
+          lappend ends [sta::sta_to_db_inst [$ppin instance]]
+        }
+      }
+      lassign $ends launch capture
+      set cells {}
+      foreach point [lreverse $points] {
+        set ppin [get_property $point pin]
+        if {[get_property $ppin is_port]} continue
+        set inst [sta::sta_to_db_inst [$ppin instance]]
+        if {$inst eq "NULL" || [$inst isBlock] || $inst in $ends || $inst in $cells} continue
+        lappend cells $inst
+      }
+      if {$launch ne "NULL" && ![$launch isBlock] && $launch ne $capture} {
+        lappend cells $launch
+      }
+
+      # Each swap goes one flavour slower: SL to L, L to R
+      set count 0
+      foreach inst $cells {
+        while {$slack < $margin_hold} {
+          set flavour [vt_of [[$inst getMaster] getName]]
+          if {$flavour eq ""} break
+          lassign $flavour base vt
+          set next [dict get {SL L L R R ""} $vt]
+          if {$next eq ""} break
+          swap_to $inst $base$next
+          dict set held [$inst getName] $base$next
+          incr count
+          set slack [get_property [lindex [find_timing_paths -path_delay min -to $pin] 0] slack]
+        }
+        if {$slack >= $margin_hold} break
+      }
+      utl::info FLW 117 [format "%s, %d swaps, hold slack now %.1f ps" [get_full_name $pin] $count $slack]
+    }
+    set swaps {}
     dict for {name master} $held {
       lappend swaps [list $name $master]
     }
-    report_slack "shift mode after [llength $swaps] hold swaps"
-    write_swaps $dir/hold.swaps $swaps
+    report_slack "after [llength $swaps] hold swaps"
+    write_swaps $::env(ECO_OUT) $swaps
   }
   guard {
-    # The setup swaps are in; the hold swaps are applied here one by one,
-    # and each one that leaves its cell's outputs below the setup guard
-    # is undone
+    # The setup swaps are in; each hold swap that leaves its cell's
+    # outputs below the setup guard is undone
     set standing {}
-    foreach swap [read_swaps $dir/hold.swaps] {
-      lassign $swap name master
-      set inst [$block findInst $name]
-      set old [[$inst getMaster] getName]
-      swap_to $inst $master
-      set slack [output_setup_slack $name]
-      if {$slack ne "" && $slack < $guard} {
-        utl::warn FLW 118 [format "%s: %s undone, its setup slack would be %.1f ps" $name $master $slack]
-        swap_to $inst $old
-        continue
+    foreach file $::env(ECO_HOLD_SWAPS) {
+      foreach swap [read_swaps $file] {
+        lassign $swap name master
+        set inst [$block findInst $name]
+        set old [[$inst getMaster] getName]
+        swap_to $inst $master
+        set slack [output_setup_slack $name]
+        if {$slack ne "" && $slack < $guard} {
+          utl::warn FLW 118 [format "%s: %s undone, its setup slack would be %.1f ps" $name $master $slack]
+          swap_to $inst $old
+          continue
+        }
+        lappend standing $swap
       }
-      lappend standing $swap
     }
-    report_slack "functional mode with [llength $standing] hold swaps"
-    write_swaps $dir/guard.swaps $standing
+    report_slack "with [llength $standing] hold swaps"
+    write_swaps $::env(ECO_OUT) $standing
   }
   default {
     utl::error FLW 119 "unknown ECO_STEP '$step'"

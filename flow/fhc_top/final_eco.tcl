@@ -4,9 +4,9 @@
 # ============================================================================
 
 # POST_DENSITY_FILL hook of the top's final stage. The routed database is
-# loaded and, with density fill off, copied to 6_1_fill.odb. Its wires are
-# extracted once here; eco_vt.tcl then judges and mends it one corner a
-# session: setup at the slow corner, hold at the fast corner in both modes,
+# loaded and, with density fill off, copied to 6_1_fill.odb. eco_vt.tcl
+# extracts its wires once, in a session of its own, and then judges and
+# mends it one corner a session: setup at the slow corner, hold in both modes at both corners,
 # and the hold swaps guarded against setup at the slow corner again. Each
 # change swaps a cell for its R, L or SL flavour, which has the same size,
 # pins and metal, so no wire changes and no routing runs. The swaps that
@@ -15,26 +15,24 @@
 # The flow's earlier hold ECO inserted buffers and routed again; at the top
 # that reran detailed routing on every net and crashed after 40 minutes,
 # and its hold figures, taken with both corners loaded, were not the fast
-# corner's (run record "Top final stage", section 1).
+# corner's (run record "Top final stage and first sign-off", section 1).
 
 set block [ord::get_db_block]
 set dir $::env(OBJECTS_DIR)/eco
 file delete -force $dir
 file mkdir $dir
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $dir/extracted.spef
-
 # One step in a session of its own, with one corner loaded
-proc eco_step {step corner apply} {
+proc eco_step {step mode corner apply out} {
   set saved $::env(CORNERS)
   set ::env(CORNERS) $corner
   set ::env(ECO_STEP) $step
+  set ::env(ECO_MODE) $mode
   set ::env(ECO_DIR) $::env(OBJECTS_DIR)/eco
   set ::env(ECO_APPLY) $apply
-  set log $::env(LOG_DIR)/6_1_eco_$step.log
-  utl::info FLW 120 "ECO step $step at the $corner corner, log $log"
+  set ::env(ECO_OUT) $out
+  set log $::env(LOG_DIR)/6_1_eco_${step}_${mode}_$corner.log
+  utl::info FLW 120 "ECO step $step, $mode mode, $corner corner, log $log"
   set status [catch {
     exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
       $::env(PROJECT_DIR)/flow/fhc_top/eco_vt.tcl >& $log
@@ -45,9 +43,21 @@ proc eco_step {step corner apply} {
   }
 }
 
-eco_step setup slow {}
-eco_step hold fast [list $dir/setup.swaps]
-eco_step guard slow [list $dir/setup.swaps]
+# Extraction and setup first, then hold in both modes at both corners, each step on the
+# swaps of the steps before it
+set applied [list $dir/setup.swaps]
+eco_step extract func slow {} $dir/extracted.spef
+eco_step setup func slow {} $dir/setup.swaps
+set holds {}
+foreach corner {fast slow} {
+  foreach mode {func shift} {
+    set out $dir/hold_${mode}_$corner.swaps
+    eco_step hold $mode $corner [concat $applied $holds] $out
+    lappend holds $out
+  }
+}
+set ::env(ECO_HOLD_SWAPS) $holds
+eco_step guard func slow $applied $dir/guard.swaps
 
 # The standing swaps, applied to this session's database
 global_route -start_incremental
