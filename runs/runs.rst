@@ -43,6 +43,8 @@ fhc_top  1365157 (6) global route     -37.9      -7,807     -190.9    0        -
 fhc_top  1a52d30     clock tree       -27.7      -6,980     +10.0     -        -      -
 fhc_top  1a52d30     global route     +0.0       -7,142     +10.0     0        -      -
 fhc_top  1a52d30 (7) detailed route   -63.4      -2,097     -62.9     0        0      105,410
+fhc_top  1a52d30 (8) detailed route   -63.4      -1,835     -6.5 (FF) 0        0      105,410
+fhc_top  6967dcd (9) sign-off         +11.3      0          +4.7 (FF) -        0      -
 ======== =========== ================ ========== ========== ========= ======== ====== ===========
 
 (1) RTL before the time-out change of commit 1003a1f, with the clock tree
@@ -61,6 +63,12 @@ its worst slack is the endpoint figure. (7) Extracted with the kit's RCX
 rules in the final stage's ECO report (slack) and a scratch session (TNS),
 before the hold ECO (run record "Top clock tree by design and route",
 section 5).
+(8) The same database with one corner loaded in each session (run record
+"Top final stage and first sign-off", section 1). (9) The routed database
+of row (8) after the final stage's flavour-swap ECO, in the full sign-off
+run; functional mode, setup at SS and hold at FF. Shift-mode hold misses
+by 82.2 ps at SS on 60 config inputs (run record "Top final stage and
+first sign-off", sections 2 and 5).
 (2) RTL of commit 0d941d6 with the flow hooks of commit 1003a1f and the
 taller die (run record "Top placement: lockstep and windows"). The
 partition's detailed route is the first iteration only (run record "Port
@@ -106,4 +114,11 @@ fhc_port          24544f5     full run (flow database)      20 pass; slack open 
 fhc_top, fhc_port a7542b4     CI rehearsal                  pass in 37 minutes, empty HOME
 fhc_port          1365157     full run (flow database)      SIGNOFF PASS, 26 checks (run record "Port partition, clean route and sign-off", section 7)
 fhc_top, fhc_port b2995a4     CI rehearsal                  pass in 17 minutes, empty HOME
+fhc_port          c7ad1d0     full run (final stage again)  SIGNOFF PASS, 27 checks, same figures
+fhc_top           f37e7bf     full run without drc          FAIL: 10 pass; routing, LVS, slack, clocks,
+                                                            electrical, IR, size, rtl, structure and
+                                                            crossings miss (run record "Top final stage and
+                                                            first sign-off", section 4)
+fhc_top           6967dcd     full run, ``--record``        SIGNOFF OPEN: 24 pass; slack, clocks, electrical,
+                                                            IR, size and rtl open (section 5 of the same)
 ================= =========== ============================= =====================================================

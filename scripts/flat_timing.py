@@ -89,7 +89,7 @@ def body():
                 elif row[0] == "worst" and len(row) == 5:
                     key = (row[1], row[2])
                     worst[key] = min(float(row[3]), worst.get(key, float("inf")))
-                elif row[0] == "failing" and len(row) == 4:
+                elif row[0] == "failing" and len(row) == 5:
                     key = (row[1], row[2])
                     worst[key] = min(float(row[3]), worst.get(key, float("inf")))
                     total[key] += float(row[3])
