@@ -105,19 +105,33 @@ port-clocks: port-final
 port-report: port-place
 	$(call flow_orfs,fhc_port,$(PORT_RTL),run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl)
 
+# Views whose content is unchanged keep their old dates, since the top
+# depends on them by date and would start over from synthesis
+VIEW_SAVE       := $(FLOW_BUILD)/views_saved
+views_save       = rm -rf $(VIEW_SAVE) && mkdir -p $(VIEW_SAVE) && \
+	for file in $(PORT_VIEWS); do test ! -f $$file || cp -p $$file $(VIEW_SAVE)/; done
+views_keep_dates = for file in $(PORT_VIEWS); do \
+	  saved=$(VIEW_SAVE)/$$(basename $$file); \
+	  if cmp -s $$file $$saved; then touch -r $$saved $$file; fi; \
+	done
+
 # Timing views are written one corner per session, since with both corners
 # loaded the fast view takes the slow clock-to-output
 port-abstract: port-cts
+	@$(views_save)
 	$(call flow_orfs,fhc_port,$(PORT_RTL),run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl CORNERS=fast VIEW_STAGE=4_cts)
 	$(call flow_orfs,fhc_port,$(PORT_RTL),run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl CORNERS=slow VIEW_STAGE=4_cts)
 	$(call flow_orfs,fhc_port,$(PORT_RTL),run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl CORNERS=typical VIEW_STAGE=4_cts)
+	@$(views_keep_dates)
 
 # The same views from the routed partition, with its extracted parasitics,
 # beside its GDS, netlist and SPEF
 port-views: port-final
+	@$(views_save)
 	$(call flow_orfs,fhc_port,$(PORT_RTL),run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl CORNERS=fast VIEW_STAGE=6_final)
 	$(call flow_orfs,fhc_port,$(PORT_RTL),run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl CORNERS=slow VIEW_STAGE=6_final)
 	$(call flow_orfs,fhc_port,$(PORT_RTL),run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl CORNERS=typical VIEW_STAGE=6_final)
+	@$(views_keep_dates)
 
 # The top reads the partition through its views, which port-abstract writes
 # from the built tree and port-views from the routed partition

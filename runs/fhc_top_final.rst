@@ -117,8 +117,13 @@ causes of the other misses were read from its reports:
   register meets the latest core register. The flow's shift-mode hold
   repair left these paths alone: it keeps clk_cfg defined on the selector
   (set apart from the other clocks), so the scan clock never reaches the
-  config registers there. The fix is a shift repair with clk_cfg deleted,
-  as in the sign-off's shift mode, or padding to the mean arrival.
+  config registers there. A scratch run of the tree stage with clk_cfg
+  deleted for the shift repair (flow of commit 3e92565 so changed) crashed
+  in the next timing update (``ORD-2018 Pin is not ITerm or BTerm``, in
+  ``enqueueRefPinInputDelays``): the functional constraints' input delays
+  counted from a reference pin outlive their clock. The fix has to pad
+  the config registers to the scan clock's mean arrival rather than its
+  latest, or give the repair input delays of its own.
 - Signal slew, 40 pins at SS. The worst two nets are constant in both
   modes: the scan enable of the cloned clock gate ``clone_1__166381_``,
   driven by a BUFx16f 470 um away (1.27 ns), and the config clock

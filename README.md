@@ -80,8 +80,9 @@ sign-off" gives the causes):
   90 ps after the scan clock's mean register arrival, from which the
   inputs are timed. The flow's shift repair keeps clk_cfg defined on the
   config selector and so never sees these paths, and the final ECO finds
-  no cell on them to slow. The fix is in the clock-tree stage: a shift
-  repair with clk_cfg deleted, as in the shift mode's own constraints.
+  no cell on them to slow. Deleting clk_cfg for the repair crashes the
+  timer (run record "Top final stage and first sign-off", section 4), so
+  the fix is to pad the config tree to the scan clock's mean arrival.
 - Signal slew at 40 pins (worst 1.27 ns against 0.32 ns) on two nets that
   case analysis holds constant, which the flow's repair leaves alone, and
   on 38 data pins up to 26 ps over; clock slew up to 177 ps against 60 ps
