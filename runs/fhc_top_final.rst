@@ -198,7 +198,11 @@ flat timing   functional: setup +11.3 ps (SS), hold +5.3 ps (FF);    miss
 ============= ====================================================== ======
 
 Scan shift passed through all 36 chains of the final top and the four of
-the partition, and the floorplan checks passed at both levels.
+the partition, and the floorplan checks passed at both levels. The idle
+and flat-timing probes ran for the first time on these databases, and
+each check failed on its bad copy as it should (``make probe-idle``:
+status 1, idle power over the limit with every clock gate of the
+partition bypassed; ``make probe-flat``: status 2, a missing SPEF corner).
 
 The first flat run read 1,120 functional hold misses at clk_core and lane
 setup misses of -234 ps. Each was a path between a port's clk_feN and

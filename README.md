@@ -120,9 +120,6 @@ sign-off" gives the causes):
   -222 ps), three clock-gate enables and one scan input
   (`u_cfg.clear_counts_pulse`, -81.6 ps) are shift paths. The sign-off
   times the partition through its functional view and does not see them.
-- `make handoff` and `make port-views` write the partition's views again
-  even when they are unchanged, and their new dates make the flow start
-  the top over from synthesis.
 - `flow/fhc_top/eco_vt.tcl` and the partition's ECO (`flow/final_eco.tcl`)
   are separate scripts; folding them reruns the partition's final stage.
 - Two mutants of 30 and two of 20 control survive at each level; each is
@@ -149,9 +146,10 @@ report, a review or a failing test.
 `make signoff` was not run as one target in this state. Its steps were run
 one by one on the databases of commit 6967dcd: `make top-final`, both
 sign-off runs, the own checks, the scan shift, the floorplan checks and
-the four-state check in CI. `make handoff` was not run: it writes the
-partition's views again, whose new dates make the flow start the top over
-from synthesis, and the top's own views (`make top-views`) are not built.
+the four-state check in CI. `make handoff` and `make top-views` were not
+run. Each call of a final stage merges the GDS again (the flow's merge
+always runs), after which a level's sign-off run has to be repeated on the
+new GDS.
 
 The test command is `make ci`. The project needs the installed `signoff`
 command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`,
