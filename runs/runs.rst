@@ -121,4 +121,5 @@ fhc_top           f37e7bf     full run without drc          FAIL: 10 pass; routi
                                                             first sign-off", section 4)
 fhc_top           6967dcd     full run, ``--record``        SIGNOFF OPEN: 24 pass; slack, clocks, electrical,
                                                             IR, size and rtl open (section 5 of the same)
+fhc_top, fhc_port 692f377     CI rehearsal                  pass in 21 minutes, empty HOME
 ================= =========== ============================= =====================================================

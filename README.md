@@ -60,7 +60,7 @@ the SRAMs' typical-only view are estimates.
 | Idle ratio | at most 15% | 5.8% | `make check-idle` on the same databases with the sign-off runs' parasitics |
 | IR drop, partition | 1% share | 0.28% (VDD), 0.30% (VSS), fed over the M5 pins | partition sign-off run |
 | IR drop, top, fed at the bumps | 2.0% | 4.63% (VDD), 3.48% (VSS): open | top sign-off run (design review R8) |
-| CI | passes in a fresh clone | `.ci/run` passed in 17 minutes with an empty HOME | commits b2995a4 and 449fd94 (later commits change a top clock-tree script, which CI does not run, and documents) |
+| CI | passes in a fresh clone | `.ci/run` passed in 21 minutes with an empty HOME | commit 692f377 (and 3e92565 before it); later commits change documents only |
 
 ## What is closed and what is open
 
