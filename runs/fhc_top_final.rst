@@ -237,7 +237,29 @@ partition's final stage was run again, since commit b7f954c had changed
 its ECO script after its last run. Its views came out byte for byte the
 same, and its full sign-off run passed again (SIGNOFF PASS, 27 checks).
 
-8 Not checked
+8 Route of an ECO with the patches kept
+=======================================
+
+A scratch session tried the buffer ECO's route again on the final top of
+commit 6967dcd, whose patches are intact: eight BUFx2 buffers at the
+input buffers of ``s_axil_*`` ports, the touched nets' wires destroyed,
+an incremental global route (14 s) and ``detailed_route`` on 10 threads.
+Iteration 0 kept the existing wires: 29 violations at 10%, against 89,388
+in the crashed ECO whose database had lost its patches. The first attempt
+stopped after 13 minutes on a pin that the ECO had not touched:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_jacobi.diagonal_q\[0\]$_DFF_P_/SE does not have access point
+
+With that pin's net (a scan-enable branch) stripped of its wires as well,
+the second attempt passed the point and ended iteration 0 with 824
+violations after 27 minutes (29,065 in the top's first route).
+Iteration 1 visits the whole die again and had run for over 20 minutes
+when the session was stopped, so whether such a route converges, and in
+how long, is not known.
+
+9 Not checked
 =============
 
 - The sign-off's DRC ran on 422 of the die's 2,106 windows, as the
@@ -245,6 +267,6 @@ same, and its full sign-off run passed again (SIGNOFF PASS, 27 checks).
 - No capture mode is defined, so capture cycles on scan_clk are timed
   only by the flat run's data-pin checks in shift mode (section 6).
 - The clock paths of the flat run's shift-mode misses were not traced.
-- The route of inserted ECO buffers was not tried again; the top's final
-  stage changes no wire.
+- The final stage's ECO changes no wire; the route of inserted buffers
+  was tried in a scratch session only (section 8).
 - ``make handoff`` and ``make top-views`` were not run (see the README).

@@ -120,6 +120,13 @@ sign-off" gives the causes):
   -222 ps), three clock-gate enables and one scan input
   (`u_cfg.clear_counts_pulse`, -81.6 ps) are shift paths. The sign-off
   times the partition through its functional view and does not see them.
+- The final stage's ECO changes no wire. A scratch route of eight ECO
+  buffers on the final top kept the existing wires once its patches were
+  intact (824 violations after iteration 0, in 27 minutes), after one net
+  with a pin the router could not reach was stripped too; its convergence
+  was not waited for (run record "Top final stage and first sign-off",
+  section 8). A buffer ECO of that kind is the likely way to the
+  shift-mode hold and slew fixes without a new route.
 - `flow/fhc_top/eco_vt.tcl` and the partition's ECO (`flow/final_eco.tcl`)
   are separate scripts; folding them reruns the partition's final stage.
 - Two mutants of 30 and two of 20 control survive at each level; each is
