@@ -49,13 +49,13 @@ only. The chip routes no signal over the macro.
 3 Power
 =======
 
-The macro's supply pins are its M9 straps, in pairs every 12.5 um. The
-package bumps must lie over the macro with VDD and VSS each on a 50 um
-pitch and pads at least 16 um wide, as the IR-drop analysis of the top
-assumes (specification, section 9.3). The top's share of the 3% static
-IR-drop limit is 2.0%, and the partitions' share is 1.0%, so the chip grid
-above the bumps must add nothing. There is one supply, and no domain can be
-switched off.
+The macro's supply pins are its M9 straps, 1.8 um wide in pairs every
+5.8 um. The package bumps must lie over the macro with VDD and VSS each on
+a 50 um pitch, at the positions and with pads at least 16 um wide that the
+IR-drop analysis of the top assumes (specification, section 9.3). The
+top's share of the 3% static IR-drop limit is 2.0%, and the partitions'
+share is 1.0%, so the chip grid above the bumps must add nothing. There is
+one supply, and no domain can be switched off.
 
 4 Clocks and timing
 ===================

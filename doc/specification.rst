@@ -848,7 +848,7 @@ Item                            Size                 Derivation
 =============================== ==================== ===============================================
 Partition row                   766.8 um             8 x 86.4 um and 7 channels of 10.8 um
 Channel                         10.8 um              at most 12 um, held free of cells by blockages
-Port-buffer strip               2.16 um (8 rows)     one buffer for each of the 19 south pins of a partition
+Port-buffer strip               2.16 um (8 rows)     rows under the partition row for the buffers of its reset pins
 North band                      150.66 um            core height less the strip and the partition row
 SRAM area                       14,466 um2           9 x 702, 4 x 1,404 and 9 x 281 um2
 Macro area                      90,235 um2           SRAMs and 8 x 9,471 um2 of partitions
@@ -856,8 +856,8 @@ Macro area                      90,235 um2           SRAMs and 8 x 9,471 um2 of 
 
 The partitions stand in a row on the south edge, ``u_port0`` at the west.
 Each top port of a front-end lane lies on the south edge directly under the
-partition pin that it drives, with its port buffer in the strip between the
-two. The north band holds the SRAMs along the north edge and the top logic
+partition pin that it drives, and drives it without a buffer of the top,
+since the partition buffers its lanes itself. The north band holds the SRAMs along the north edge and the top logic
 between them and the partitions. The SRAMs are arranged west to east in
 data-flow order: the four basis macros, the nine covariance macros centred
 on the die, the eight Jacobi macros, and the RB buffer at the east end.
@@ -875,17 +875,21 @@ and ``cfg_phase`` to their east.
 --------------
 
 The top grid runs from the M1 and M2 rails through straps on M5 to M9, and
-M8 and M9 carry power only. The M9 straps stand in pairs every 12.5 um, so
-that each bump pad (16 um wide, VDD and VSS each on a 50 um pitch) lies
-over a strap of its own net and feeds it along the pad's width. The
+M8 and M9 carry power only. On M8 and M9 the straps are 1.8 um wide and
+stand in VDD and VSS pairs every 5.8 um, the widest and closest that the
+design rules allow (2 um at most, 1 um apart beside a wide strap). Each
+bump pad (16 um wide, VDD and VSS each on a 50 um pitch) then covers two
+or more M9 straps of its own net and feeds them along its width. The
 partitions' M5 pins are reached from the M6 straps, and each SRAM is
-crossed by M5 straps that reach its M4 supply bars. The IR-drop limit of 3%
-is shared as 1.0% in a partition and 2.0% at the top.
+crossed by M5 straps that reach its M4 supply bars. The IR-drop limit of
+3% is shared as 1.0% in a partition and 2.0% at the top.
 
-The drop analysis feeds the grid at the bumps. VDD bumps stand at
-(25 + 50i, 25 + 50j) um and VSS bumps 25 um east of them, each with a
-16 um pad, and each pad feeds the M9 strap of its net below it at points
-4 um apart.
+The drop analysis feeds the grid at the bumps. The bump array is centred
+on the die with as many rows and columns as keep every pad inside it: six
+rows 50 um apart from y = 8.38 um, and along each row VDD and VSS
+alternately every 25 um from x = 13.8 um (VDD first). Each 16 um pad
+feeds every M9 strap of its net below it, at points 4 um apart. The top
+row of bumps lies over the SRAMs of the north edge.
 
 9.4 Measured targets
 --------------------
@@ -963,7 +967,19 @@ a few ps of each other. Each root clock gate and the register tree have
 their own chain of large buffers from one root buffer, and every branch is
 then padded up to the partitions' register arrival, which is the pin
 arrival plus the partition's internal latency from its slow view. Each SRAM
-gets its own clock buffer beside the nearest register leaf. The clk_cfg
+gets its own clock buffer 5 um from its clock pin, on the tree of the
+nearest register leaf. A register that the tree builder left on a branch
+net, or more than 40 um from its leaf buffer, moves to the nearest leaf net
+of its tree within 50 um that has fewer than 24 loads. The clk_cfg
 divider is clocked from the point of the core tree that brings the latest
 clk_cfg register level with the core registers at the slow corner, so the
 divider itself is clocked early by design.
+
+In shift mode ``scan_clk`` enters the config tree at its selector, and the
+selector's scan input is padded until the latest config register meets the
+latest core register. The config registers then capture the AXI4-Lite
+inputs up to about 100 ps after the scan clock's mean register arrival,
+from which shift mode times those inputs, so each AXI4-Lite input has a
+chain of buffers behind its port buffer, sized for 25 ps of hold slack at
+both corners with placement wires. Functional setup on these inputs has
+about 1 ns to spare.

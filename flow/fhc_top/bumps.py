@@ -13,8 +13,6 @@ BUMP_PITCH_UM = 50.0
 PAD_UM = 16.0
 POINT_STEP_UM = 4.0
 
-# VDD and VSS bumps alternate along each row, each net on a 50 um pitch
-FIRST_BUMP_UM = {"VDD": (25.0, 25.0), "VSS": (50.0, 25.0)}
 
 if len(sys.argv) != 3:
     sys.exit("usage: openroad -python flow/fhc_top/bumps.py DATABASE OUTPUT")
@@ -26,6 +24,16 @@ dbu = block.getDbUnitsPerMicron()
 die = block.getDieArea()
 die_width = die.xMax() / dbu
 die_height = die.yMax() / dbu
+
+# VDD and VSS bumps alternate along each row, each net on a 50 um pitch.
+# The array is centred on the die with as many rows and columns as keep
+# every pad inside it, so that the SRAMs along the north edge have a row of
+# bumps over them.
+rows = int((die_height - PAD_UM) // BUMP_PITCH_UM) + 1
+columns = int((die_width - PAD_UM) // (BUMP_PITCH_UM / 2)) + 1
+first_y = (die_height - BUMP_PITCH_UM * (rows - 1)) / 2
+first_x = (die_width - BUMP_PITCH_UM / 2 * (columns - 1)) / 2
+FIRST_BUMP_UM = {"VDD": (first_x, first_y), "VSS": (first_x + BUMP_PITCH_UM / 2, first_y)}
 
 # ============================================================================
 # M9 straps

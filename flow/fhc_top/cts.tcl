@@ -186,7 +186,11 @@ foreach item $::sram_clock_pins {
   [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
   [$buffer findITerm Y] connect $output
   $iterm connect $output
-  $buffer setLocation [expr {$pin_x - [[$buffer getMaster] getWidth] - [ord::microns_to_dbu 1.0]}] $pin_y
+  # Set back from the macro: the last M5 strap of the grid stands 2 um or
+  # more short of it, and the buffer and its padding at the rails' far end
+  # gave the worst static drop of the die
+  $buffer setLocation [expr {$pin_x - [[$buffer getMaster] getWidth] - [ord::microns_to_dbu 5.0]}] \
+    [expr {$pin_y - [ord::microns_to_dbu 1.08]}]
   $buffer setPlacementStatus PLACED
   dict set buffer_of [list $inst_name $net_name] $buffer
   utl::info FLW 42 [format "%s on %s, beside leaf %s" $inst_name [$output getName] [$nearest getName]]
@@ -322,7 +326,27 @@ proc prune_buffers {net} {
   }
 }
 
+# Only leaf nets take a moved register, and only near their driver and
+# below 24 loads: registers hung on branch nets, with 40 loads on one BUFx12,
+# had 177 ps of clock slew at TT against 60. A register that the tree
+# builder left on a branch net, 150 ps ahead of the leaves, moves to the
+# nearest leaf too.
+proc feeds_tree {net} {
+  foreach iterm [input_loads $net] {
+    if {[regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc is_leaf {net} {
+  return [expr {[has_register $net] && ![feeds_tree $net]}]
+}
+
 set far_limit [ord::microns_to_dbu 40.0]
+set leaf_reach [ord::microns_to_dbu 50.0]
+set leaf_loads 24
 set domain_nets {}
 set moved 0
 foreach inst [$block getInsts] {
@@ -333,7 +357,8 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   lassign [[$driver getInst] getLocation] driver_x driver_y
   set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-  if {$distance <= $far_limit} {
+  set on_branch [feeds_tree $net]
+  if {$distance <= $far_limit && !$on_branch} {
     continue
   }
   set root $net
@@ -346,20 +371,25 @@ foreach inst [$block getInsts] {
   }
   set arrival [late_arrival $clock_pin]
   set best ""
+  if {$on_branch} {
+    set distance [expr {$leaf_reach + 1}]
+  }
   foreach candidate [dict get $domain_nets [$root getId]] {
     set candidate_driver [$candidate getFirstOutput]
-    if {$candidate eq $net || $candidate_driver eq "NULL" || ![has_register $candidate]} {
+    if {$candidate eq $net || $candidate_driver eq "NULL"} {
       continue
     }
     lassign [[$candidate_driver getInst] getLocation] candidate_x candidate_y
     set candidate_distance [expr {abs($x - $candidate_x) + abs($y - $candidate_y)}]
-    if {$candidate_distance < $distance && [late_arrival $candidate_driver] < $arrival - 10.0} {
+    if {$candidate_distance < $distance && $candidate_distance <= $leaf_reach
+        && [is_leaf $candidate] && [llength [input_loads $candidate]] < $leaf_loads
+        && ($on_branch || [late_arrival $candidate_driver] < $arrival - 10.0)} {
       set best $candidate
       set distance $candidate_distance
     }
   }
   set gate [$root getFirstOutput]
-  if {$distance > $far_limit && $arrival > $partition_floor - $::pad_delay
+  if {!$on_branch && $distance > $far_limit && $arrival > $partition_floor - $::pad_delay
       && $gate ne "NULL" && [string match ICG* [[[$gate getInst] getMaster] getName]]} {
     lassign [[$gate getInst] getLocation] gate_x gate_y
     set best [buffer_chain $root $gate_x $gate_y $x $y clkbuf_far]
@@ -673,6 +703,85 @@ for {set round 1} {$round <= 2} {incr round} {
 estimate_parasitics -placement
 utl::info FLW 49 [format "shift mode: core registers by %.0f ps, config registers by %.0f ps after %d padding buffers" \
   [latest_arrival $core_pins] [latest_arrival $cfg_pins] $shift_pads]
+
+# ============================================================================
+# Config inputs in shift mode
+# ============================================================================
+
+# Shift mode times the AXI4-Lite inputs from the scan clock's mean register
+# arrival, and the config registers, padded above to the latest core
+# register, capture them about 100 ps after it: -82 ps of hold at SS. The
+# shift-mode repair below sets clk_cfg apart and never sees these paths, so
+# each input gets a chain of buffers behind its port buffer, sized from its
+# hold slack at each corner against the mean arrival of that corner.
+source /opt/signoff/sdc.tcl
+set axil_inputs [get_ports s_axil_* -filter "direction == input"]
+set axil_target 25.0
+set axil_buffer BUFx2_ASAP7_75t_R
+set axil_step {slow 20.0 fast 12.0}
+
+proc axil_slacks {ports} {
+  set slacks {}
+  foreach corner {slow fast} {
+    set mean [mean_clock_arrival clk_scan_balance $corner]
+    set_input_delay -clock clk_scan_balance -min $mean $ports
+    foreach port $ports {
+      set name [get_full_name $port]
+      foreach end [find_timing_paths -from $port -path_delay min -scenes $corner -group_path_count 1] {
+        set slack [sta::time_sta_ui [$end slack]]
+        if {![dict exists $slacks $name $corner] || $slack < [dict get $slacks $name $corner]} {
+          dict set slacks $name $corner $slack
+        }
+      }
+    }
+    unset_input_delay -min -clock [get_clocks clk_scan_balance] $ports
+  }
+  return $slacks
+}
+
+set axil_buffers 0
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set slacks [axil_slacks $axil_inputs]
+  set worst ""
+  set added 0
+  dict for {name corners} $slacks {
+    set count 0
+    dict for {corner slack} $corners {
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+      set count [expr {max($count, int(ceil(($axil_target - $slack) / [dict get $axil_step $corner])))}]
+    }
+    if {$count <= 0} {
+      continue
+    }
+    set port_net [[[ord::get_db_block] findBTerm $name] getNet]
+    set port_buffer [[lindex [$port_net getITerms] 0] getInst]
+    if {[llength [$port_net getITerms]] != 1 || ![string match BUF* [[$port_buffer getMaster] getName]]} {
+      utl::error FLW 86 "$name has no port buffer to hang its delay on"
+    }
+    lassign [$port_buffer getLocation] x y
+    set output [output_net $port_buffer]
+    set loads [input_loads $output]
+    set net $output
+    for {set index 0} {$index < $count} {incr index} {
+      set net [place_buffer $axil_buffer "axil_delay_[incr axil_buffers]" $net $x $y]
+      $net setSigType SIGNAL
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr added $count
+  }
+  utl::info FLW 87 [format "shift mode, config inputs, round %d: worst hold %.1f ps, %d delay buffers added" \
+    $round $worst $added]
+  if {!$added} {
+    break
+  }
+}
+
 delete_clock [get_clocks clk_scan_balance]
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
 global_connect
@@ -682,7 +791,21 @@ global_connect
 # ============================================================================
 
 source [file join [file dirname [info script]] .. cts_scan.tcl]
-buffer_bare_ports $block BUFx2_ASAP7_75t_R $::env(FLOW_CLOCK_PORTS)
+# The lane ports drive their partition pins directly (cts_setup.tcl)
+buffer_bare_ports $block BUFx2_ASAP7_75t_R [concat $::env(FLOW_CLOCK_PORTS) $::lane_ports]
+
+# ============================================================================
+# Scan controls
+# ============================================================================
+
+# Both modes hold scan_en and scan_mode constant, and the resizer skips a
+# constant net. A clock gate that the tree builder copied took its SE from
+# a scan_en net 470 um away (1.27 ns of slew), so the case is lifted for
+# one repair of slew and capacitance.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # The port budgets count from the registers' mean clock arrival, which
 # exists only now, so the constraints are read again

@@ -100,3 +100,41 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 40 "[llength $::sram_clock_pins] SRAM and [llength $::partition_clock_pins] partition clock pins held off the tree"
+
+# ============================================================================
+# Lane ports
+# ============================================================================
+
+# Each lane pin lies under its partition pin, but the placer put the lane's
+# port buffer north of the partition row, and the lane went up and back
+# down over the partition. Wires of 230 um then spread a port's lanes over
+# 65 ps. The partition buffers its lanes itself, so each lane port drives
+# its partition pin directly.
+set ::lane_ports {}
+set removed 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^fe[0-7]_(data\[[0-9]+\]|frame)$} [$bterm getName]]} {
+    continue
+  }
+  lappend ::lane_ports [$bterm getName]
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set buffer [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set output [[$buffer getFirstOutput] getNet]
+  set pins [$output getITerms]
+  set partition_pins [lmap iterm $pins {expr {[[[$iterm getInst] getMaster] getName] eq "fhc_port" ? $iterm : [continue]}}]
+  if {[llength $pins] != 2 || [llength $partition_pins] != 1} {
+    continue
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  [lindex $partition_pins 0] connect $net
+  incr removed
+}
+utl::info FLW 52 "$removed lane port buffers removed of [llength $::lane_ports] lane ports"

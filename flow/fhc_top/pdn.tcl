@@ -13,17 +13,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ============================================================================
 
-# M8 and M9 carry power only. The M9 pairs repeat every 12.5 um, so every
-# bump pad (16 um, VDD and VSS each on a 50 um pitch) lies over a strap of
-# its own net and feeds it along the pad's width.
+# M8 and M9 carry power only, as pairs of 1.8 um straps every 5.8 um: the
+# deck allows 2 um at most, and 1 um of spacing beside a wide strap. With
+# pairs of 1.6 um straps every 12.5 um (M9) and 10.8 um (M8), the north band
+# dropped 4.6%. Every bump pad (16 um, VDD and VSS each on a 50 um pitch)
+# covers two straps or more of its own net and feeds them along its width.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 3.8   -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 4.65  -pitch 12.5 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.8   -spacing 1.1   -pitch 5.8  -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.8   -spacing 1.1   -pitch 5.8  -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -32,7 +34,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 # The default M8-M9 via array leaves cuts off the GDS grid
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.228 0.228}
 
 # ============================================================================
 # Macro grids
