@@ -45,6 +45,8 @@ fhc_top  1a52d30     global route     +0.0       -7,142     +10.0     0        -
 fhc_top  1a52d30 (7) detailed route   -63.4      -2,097     -62.9     0        0      105,410
 fhc_top  1a52d30 (8) detailed route   -63.4      -1,835     -6.5 (FF) 0        0      105,410
 fhc_top  6967dcd (9) sign-off         +11.3      0          +4.7 (FF) -        0      -
+fhc_top  6e265ef     global route     -30.0      -40        +10.0     0        -      -
+fhc_top  6e265ef     sign-off         +15.0      0          -2.4 (FF) -        0      -
 ======== =========== ================ ========== ========== ========= ======== ====== ===========
 
 (1) RTL before the time-out change of commit 1003a1f, with the clock tree
@@ -122,4 +124,9 @@ fhc_top           f37e7bf     full run without drc          FAIL: 10 pass; routi
 fhc_top           6967dcd     full run, ``--record``        SIGNOFF OPEN: 24 pass; slack, clocks, electrical,
                                                             IR, size and rtl open (section 5 of the same)
 fhc_top, fhc_port 692f377     CI rehearsal                  pass in 21 minutes, empty HOME
+fhc_top           6e265ef     full run, ``--record``        SIGNOFF FAIL: 23 pass; ir (stale pending row) and
+                                                            levels fail; slack, clocks, electrical, size and
+                                                            rtl open (run record "Top second pass, grid,
+                                                            lanes and scan controls", section 6)
+fhc_top, fhc_port 6e265ef     CI rehearsal                  pass in 19 minutes, empty HOME
 ================= =========== ============================= =====================================================

@@ -10,20 +10,21 @@ projections, codes each resource block in block floating point onto a
 runs a CORDIC Jacobi engine for each subband's eight dominant eigenvectors.
 It is implemented in ASAP7 with OpenROAD-flow-scripts, with 22 SRAMs.
 
-![Final top level, flow of commit 6967dcd: eight partitions on the south edge, SRAMs and top logic in the north band](runs/fhc_top_final.png)
+![Final top level, flow of commit 6e265ef: eight partitions on the south edge, SRAMs and top logic in the north band](runs/fhc_top_final.png)
 
 The routed partition (flow of commit 1365157, signed off) is in [runs/fhc_port_final.png](runs/fhc_port_final.png).
 
-The design is **not signed off**. The partition signs off (SIGNOFF PASS).
-The top is built to GDS (flow of commit 6967dcd) and has had its first
-full sign-off run: functional setup and hold are met at every corner, and
-routing, LVS, DRC, equivalence, gate-level simulation, crossings and power
-pass. It misses shift-mode hold on 60 config inputs, signal and clock
-slew, the IR drop with the bump feed points, the size check and the RTL
-match (a naming mismatch, see below), and its clock insertion, skew and
-lane spread across the hierarchy miss their limits. The RTL is frozen at
-commit d1cc465. The status below is that of the commit that last changed
-this file.
+The design is **not signed off**. The partition signs off (SIGNOFF PASS
+on its database of commit 1365157). The top is built to GDS with the flow
+of commit 6e265ef and has had a second full sign-off run: functional setup
+is met, and routing, LVS, DRC, IR drop with the bump feed points,
+equivalence, gate-level simulation, crossings and power pass. It misses
+shift-mode hold on the config inputs (-31 to -40 ps), functional hold by
+2.4 ps at FF, signal and clock slew, the port-buffer rule on the lane
+ports, the `levels` check, the size check and the RTL match, and its
+clock insertion and skew across the hierarchy miss their limits. The RTL
+is frozen at commit d1cc465. The status below is that of the commit that
+last changed this file.
 
 ## Targets and results
 
@@ -43,24 +44,24 @@ the SRAMs' typical-only view are estimates.
 | No control output unknown after reset | none | none at either level | `make xcheck`, in CI |
 | fhc_port full sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 27 checks, setup +20.2 ps (SS), hold +5.8 ps (FF), 0 router violations, DRC and LVS pass, IR drop 0.28% and 0.30% against its 1% share | `signoff run signoff/fhc_port.toml`, partition built with the flow of commit 1365157 and its final stage run again with the ECO script of commit b7f954c (same views); run record "Top final stage and first sign-off", section 7 |
 | Partition core clock insertion and skew | 350 ps, 80 ps | 312.0 ps, 44.0 ps (SS); 200.0 ps, 35.4 ps (FF) | `make port-clocks` on the same database |
-| Forwarded-clock insertion, lane spread | 200 ps, 40 ps | partition: 92.7 ps, 6.8 ps (SS), 56.1 ps, 8.1 ps (FF); from the top pins: 98.7 ps, spread 55.2 to 64.8 ps on ports 0 to 5 at SS and up to 42.0 ps at FF (open), 6.8 and 14.2 ps on ports 6 and 7 | `make port-clocks`; `make check-lanes` on the final top with the sign-off run's parasitics, commit 6967dcd |
-| Lane setup and hold slack, 136 lanes | 50 ps each | at the top pins: setup 96.0 ps (SS), hold 301.2 ps (FF), worst port; in the partition's own window 22.2 ps at SS (open) | `make check-lanes`, same run; `make port-clocks` |
-| Top clock insertion across the hierarchy | 600 ps | 644.6 ps at SS (open); 588 ps with placement wires | `make check-clocks` on the final top with the sign-off run's parasitics, commit 6967dcd; flow report of the clock-tree stage, flow of commit 1a52d30 |
-| Top clock skew across the hierarchy | 100 ps | 298.1 ps at SS, 232.7 ps at FF: open | same |
-| fhc_top timing at global route | met | setup +0.042 ps, hold +10.0 ps (flow's repair on global-route wires), 0 overflow | `make top-route`, flow of commit 1a52d30 |
-| fhc_top routing | clean | 0 router violations after 8 iterations (1 h 48 min on 8 threads) | `make top-route`, flow of commit 1a52d30 |
-| fhc_top timing at sign-off | met | functional: setup +11.3 ps (SS), hold +4.7 ps (FF); shift: hold -82.2 ps (SS) on 60 config inputs: open | full sign-off run below; the final stage's flavour-swap ECO took setup from -63.4 ps (run record "Top final stage and first sign-off", section 2) |
-| fhc_top full sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 24 checks pass, among them routing, DRC, LVS, equivalence, gate-level simulation, crossings and power (247 mW); open: slack, clocks, electrical, IR drop, size and RTL match, each in signoff/pending | `signoff run signoff/fhc_top.toml --record` on the top built with the flow of commit 6967dcd; run record "Top final stage and first sign-off", section 5 |
-| Flat timing, both levels | met | functional: setup +11.3 ps (SS), hold +5.3 ps (FF); shift hold -564 ps (SS): open | `make check-flat` with the sign-off runs' netlists and parasitics, commit 6967dcd |
-| Scan shift through every chain | all pass | 36 of 36 chains at the top, 4 of 4 in the partition | `scripts/scan_shift.sh` on the final databases, commit 6967dcd |
+| Forwarded-clock insertion, lane spread | 200 ps, 40 ps | partition: 92.7 ps, 6.8 ps (SS), 56.1 ps, 8.1 ps (FF); from the top pins: 98.7 ps, spread 6.9 ps on every port at SS and FF | `make port-clocks`; `make check-lanes` on the final top with the sign-off run's parasitics, flow of commit 6e265ef |
+| Lane setup and hold slack, 136 lanes | 50 ps each | at the top pins: setup 255.5 ps (SS), hold 226.8 ps (SS), every port; in the partition's own window 22.2 ps at SS (open) | `make check-lanes`, same run; `make port-clocks` |
+| Top clock insertion across the hierarchy | 600 ps | 634.8 ps at SS (open) | `make check-clocks` on the final top with the sign-off run's parasitics, flow of commit 6e265ef |
+| Top clock skew across the hierarchy | 100 ps | 222.8 ps at SS, 161.0 ps at FF: open | same |
+| fhc_top timing at global route | met | setup -30.0 ps on 2 endpoints, hold +10.0 ps (flow's repair on global-route wires), 0 overflow | `make top-final`, flow of commit 6e265ef |
+| fhc_top routing | clean | 0 router violations (1 h 52 min on 8 threads) | `make top-final`, flow of commit 6e265ef |
+| fhc_top timing at sign-off | met | functional: setup +15.0 ps (SS), hold -2.4 ps (FF, 6 endpoints); shift: hold -31.2 ps (SS), -39.8 ps (FF) on config inputs: open | full sign-off run below; the final stage's flavour-swap ECO took setup from -43.8 ps |
+| fhc_top full sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 23 checks pass, among them routing, DRC, LVS, IR drop, equivalence, gate-level simulation, crossings and power (155 mW); `ir` failed only on its stale pending row (removed since) and `levels` on the partition's run; open: slack, clocks, electrical, size and RTL match, each in signoff/pending | `signoff run signoff/fhc_top.toml --record` on the top built with the flow of commit 6e265ef; run record "Top second pass, grid, lanes and scan controls", section 6 |
+| Flat timing, both levels | met | functional: setup +11.3 ps (SS), hold +5.3 ps (FF); shift hold -564 ps (SS): open | not run again on the top of commit 6e265ef; `make check-flat` with the sign-off runs' netlists and parasitics, commit 6967dcd |
+| Scan shift through every chain | all pass | 36 of 36 chains at the top, 4 of 4 in the partition | `scripts/scan_shift.sh` on the final top of the flow of commit 6e265ef and the partition database of commit 1365157 |
 | fhc_port cells at synthesis | plan 30,000, size check 90,000 | 36,473 | signoff `size` |
 | fhc_top cells | plan 18,000, size check 54,000 | 87,379 in the size check (94,653 at synthesis): open | signoff `size`, same run |
-| SLVT share | at most 28% | partition 16.5%, top 11.1% | `make check-vt` on the final databases, commit 6967dcd |
+| SLVT share | at most 28% | partition 16.5%, top 11.0% | `make check-vt` on the final databases, flow of commit 6e265ef |
 | Utilization | 58% and 52% | partition 59.2% (open), top 51.9%; channels 10.8 um | `make check-util`, same databases |
-| Idle ratio | at most 15% | 5.8% | `make check-idle` on the same databases with the sign-off runs' parasitics |
+| Idle ratio | at most 15% | 5.8% | not run again on the top of commit 6e265ef; `make check-idle` on the same databases with the sign-off runs' parasitics |
 | IR drop, partition | 1% share | 0.28% (VDD), 0.30% (VSS), fed over the M5 pins | partition sign-off run |
-| IR drop, top, fed at the bumps | 2.0% | 4.63% (VDD), 3.48% (VSS): open | top sign-off run (design review R8) |
-| CI | passes in a fresh clone | `.ci/run` passed in 21 minutes with an empty HOME | commit 692f377 (and 3e92565 before it); later commits change documents only |
+| IR drop, top, fed at the bumps | 2.0% | 1.46% (VDD), 1.76% (VSS) | top sign-off run of the flow of commit 6e265ef (design review R8); 4.63% and 3.48% before the grid and bump change |
+| CI | passes in a fresh clone | `.ci/run` passed in 19 minutes with an empty HOME | commit 6e265ef; later commits change documents and sign-off lists only |
 
 ## What is closed and what is open
 
@@ -75,30 +76,19 @@ LVS, equivalence and gate-level simulation in its full sign-off run.
 Open, each with its reason (run record "Top final stage and first
 sign-off" gives the causes):
 
-- Shift-mode hold misses by 82.2 ps at SS on 60 `s_axil_*` inputs into
-  config registers. In shift mode the config registers are clocked about
-  90 ps after the scan clock's mean register arrival, from which the
-  inputs are timed. The flow's shift repair keeps clk_cfg defined on the
-  config selector and so never sees these paths, and the final ECO finds
-  no cell on them to slow. Deleting clk_cfg for the repair crashes the
-  timer (run record "Top final stage and first sign-off", section 4), so
-  the fix is to pad the config tree to the scan clock's mean arrival.
-- Signal slew at 40 pins (worst 1.27 ns against 0.32 ns) on two nets that
-  case analysis holds constant, which the flow's repair leaves alone, and
-  on 38 data pins up to 26 ps over; clock slew up to 177 ps against 60 ps
-  at 102 register clock pins on branch nets that drive registers directly.
-- Clock insertion across the hierarchy is 644.6 ps against 600 and skew
-  298.1 ps against 100. The partition's view gives 33 ps less internal
-  latency than its own extraction, two top registers on an inner net of
-  the covariance unit's tree are 150 to 180 ps early, and routed wires
-  spread the top registers over 122 ps. The run record "Top clock tree by
-  design and route", section 5, names the fixes.
-- Lane spread from the top pins is 55 to 65 ps on ports 0 to 5 against
-  40 ps: each top lane has a BUFx2 port buffer about 100 um from its pins,
-  whose routed wires differ between lanes.
-- IR drop with the bump feed points is 4.63% on VDD and 3.48% on VSS
-  against 2.0%, worst at the RB buffer SRAM on the east edge (design
-  review R8 predicted about 5%).
+- Shift-mode hold misses by 31 to 40 ps on the AXI4-Lite inputs into
+  config registers. Their delay chains were sized for 25 ps with placement
+  wires, and the routed scan-clock wire into the config selector came
+  some 60 ps slower. Functional hold misses by 2.4 ps at FF on 6 endpoints.
+- The 136 lane ports now drive their partition pins directly, which took
+  the lane spread from 65 to 7 ps, but the sign-off's port-buffer rule
+  reads a partition pin as logic: a buffer under each pin is the fix.
+- Signal slew at 69 pins (worst 0.545 ns, most within 30 ps of 0.32 ns)
+  and clock slew at 14 register clock pins (232.7 ps against 60 ps).
+- `levels`: the top's run found no run of the partition's own on the
+  partition GDS that it merged; the partition's run was started again.
+- Clock insertion across the hierarchy is 634.8 ps against 600 and skew
+  222.8 ps against 100 (SS).
 - The `rtl` check pairs registers by name, and synthesis names the flops
   of unpacked register arrays as two rows of the flattened array rather
   than by element, so 1,357 registers read as differing. The final netlist
@@ -150,13 +140,13 @@ report, a review or a failing test.
 | `make checks` | the project's own checks on the final databases: lanes, clocks, utilization, SLVT share, idle ratio, flat timing, scan shift, floorplan and four-state |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC into build/handoff/ |
 
-`make signoff` was not run as one target in this state. Its steps were run
-one by one on the databases of commit 6967dcd: `make top-final`, both
-sign-off runs, the own checks, the scan shift, the floorplan checks and
-the four-state check in CI. `make handoff` and `make top-views` were not
-run. Each call of a final stage merges the GDS again (the flow's merge
-always runs), after which a level's sign-off run has to be repeated on the
-new GDS.
+`make signoff` was not run as one target in this state. On the top of the
+flow of commit 6e265ef, `make top-final`, the top's full sign-off run,
+`make check-lanes`, `check-clocks`, `check-util`, `check-vt`, the scan
+shift and the floorplan check were run; flat timing and the idle ratio
+were not run again. `make handoff` and `make top-views` were not run. Each
+call of a final stage merges the GDS again (the flow's merge always runs),
+after which a level's sign-off run has to be repeated on the new GDS.
 
 The test command is `make ci`. The project needs the installed `signoff`
 command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`,
