@@ -161,7 +161,8 @@ What still misses, and why:
   which the flow's repair judged on estimated wires; clock slew on 14
   pins, with ``u_cov.rdata_select[2]`` the worst. Neither was traced.
 - ``levels``: the top's run found no run of the partition's own on the
-  partition GDS that the top merged. The partition's sign-off run was
-  started again on its unchanged database; its result is in the README.
+  partition GDS that the top merged. The partition's full sign-off run
+  was repeated on its unchanged database (SIGNOFF PASS, 27 checks), and
+  ``signoff run --only levels`` on the top then passed.
 - Flat timing, the idle ratio, the partition's own checks and the hand-off
   views were not run again on this database unless the README says so.

@@ -21,7 +21,7 @@ is met, and routing, LVS, DRC, IR drop with the bump feed points,
 equivalence, gate-level simulation, crossings and power pass. It misses
 shift-mode hold on the config inputs (-31 to -40 ps), functional hold by
 2.4 ps at FF, signal and clock slew, the port-buffer rule on the lane
-ports, the `levels` check, the size check and the RTL match, and its
+ports, the size check and the RTL match, and its
 clock insertion and skew across the hierarchy miss their limits. The RTL
 is frozen at commit d1cc465. The status below is that of the commit that
 last changed this file.
@@ -51,7 +51,7 @@ the SRAMs' typical-only view are estimates.
 | fhc_top timing at global route | met | setup -30.0 ps on 2 endpoints, hold +10.0 ps (flow's repair on global-route wires), 0 overflow | `make top-final`, flow of commit 6e265ef |
 | fhc_top routing | clean | 0 router violations (1 h 52 min on 8 threads) | `make top-final`, flow of commit 6e265ef |
 | fhc_top timing at sign-off | met | functional: setup +15.0 ps (SS), hold -2.4 ps (FF, 6 endpoints); shift: hold -31.2 ps (SS), -39.8 ps (FF) on config inputs: open | full sign-off run below; the final stage's flavour-swap ECO took setup from -43.8 ps |
-| fhc_top full sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 23 checks pass, among them routing, DRC, LVS, IR drop, equivalence, gate-level simulation, crossings and power (155 mW); `ir` failed only on its stale pending row (removed since) and `levels` on the partition's run; open: slack, clocks, electrical, size and RTL match, each in signoff/pending | `signoff run signoff/fhc_top.toml --record` on the top built with the flow of commit 6e265ef; run record "Top second pass, grid, lanes and scan controls", section 6 |
+| fhc_top full sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 23 checks pass, among them routing, DRC, LVS, IR drop, equivalence, gate-level simulation, crossings and power (155 mW); `ir` failed only on its stale pending row (removed since) and `levels` (passed in a later `--only levels` run after the partition's run was repeated); open: slack, clocks, electrical, size and RTL match, each in signoff/pending | `signoff run signoff/fhc_top.toml --record` on the top built with the flow of commit 6e265ef; run record "Top second pass, grid, lanes and scan controls", section 6 |
 | Flat timing, both levels | met | functional: setup +11.3 ps (SS), hold +5.3 ps (FF); shift hold -564 ps (SS): open | not run again on the top of commit 6e265ef; `make check-flat` with the sign-off runs' netlists and parasitics, commit 6967dcd |
 | Scan shift through every chain | all pass | 36 of 36 chains at the top, 4 of 4 in the partition | `scripts/scan_shift.sh` on the final top of the flow of commit 6e265ef and the partition database of commit 1365157 |
 | fhc_port cells at synthesis | plan 30,000, size check 90,000 | 36,473 | signoff `size` |
@@ -85,8 +85,10 @@ sign-off" gives the causes):
   reads a partition pin as logic: a buffer under each pin is the fix.
 - Signal slew at 69 pins (worst 0.545 ns, most within 30 ps of 0.32 ns)
   and clock slew at 14 register clock pins (232.7 ps against 60 ps).
-- `levels`: the top's run found no run of the partition's own on the
-  partition GDS that it merged; the partition's run was started again.
+- `levels` failed in the top's full run, since no run of the partition's
+  own had judged the partition GDS that the top merged. The partition's
+  full run was repeated (SIGNOFF PASS, 27 checks), and
+  `signoff run --only levels` on the top then passed.
 - Clock insertion across the hierarchy is 634.8 ps against 600 and skew
   222.8 ps against 100 (SS).
 - The `rtl` check pairs registers by name, and synthesis names the flops
