@@ -848,7 +848,7 @@ Item                            Size                 Derivation
 =============================== ==================== ===============================================
 Partition row                   766.8 um             8 x 86.4 um and 7 channels of 10.8 um
 Channel                         10.8 um              at most 12 um, held free of cells by blockages
-Port-buffer strip               2.16 um (8 rows)     rows under the partition row for the buffers of its reset pins
+Port-buffer strip               2.16 um (8 rows)     rows under the partition row for the buffers of its lane and reset pins
 North band                      150.66 um            core height less the strip and the partition row
 SRAM area                       14,466 um2           9 x 702, 4 x 1,404 and 9 x 281 um2
 Macro area                      90,235 um2           SRAMs and 8 x 9,471 um2 of partitions
@@ -856,8 +856,9 @@ Macro area                      90,235 um2           SRAMs and 8 x 9,471 um2 of 
 
 The partitions stand in a row on the south edge, ``u_port0`` at the west.
 Each top port of a front-end lane lies on the south edge directly under the
-partition pin that it drives, and drives it without a buffer of the top,
-since the partition buffers its lanes itself. The north band holds the SRAMs along the north edge and the top logic
+partition pin that it drives. Its port buffer stands in the strip between
+the two, at the pin's x, and the resizer leaves these buffers alone so that
+the lanes of one port stay alike. The north band holds the SRAMs along the north edge and the top logic
 between them and the partitions. The SRAMs are arranged west to east in
 data-flow order: the four basis macros, the nine covariance macros centred
 on the die, the eight Jacobi macros, and the RB buffer at the east end.
@@ -970,7 +971,11 @@ arrival plus the partition's internal latency from its slow view. Each SRAM
 gets its own clock buffer 5 um from its clock pin, on the tree of the
 nearest register leaf. A register that the tree builder left on a branch
 net, or more than 40 um from its leaf buffer, moves to the nearest leaf net
-of its tree within 50 um that has fewer than 24 loads. The clk_cfg
+of its tree within 50 um that has fewer than 24 loads. A register on a
+branch net with no such leaf gets a leaf buffer of its own, since the
+router takes a net that reaches a register as a signal net from M2. A leaf
+net of more than 16 registers, or spread over more than 60 um, is cut in
+two, the far half on a buffer of its own at the same level. The clk_cfg
 divider is clocked from the point of the core tree that brings the latest
 clk_cfg register level with the core registers at the slow corner, so the
 divider itself is clocked early by design.
@@ -980,6 +985,7 @@ selector's scan input is padded until the latest config register meets the
 latest core register. The config registers then capture the AXI4-Lite
 inputs up to about 100 ps after the scan clock's mean register arrival,
 from which shift mode times those inputs, so each AXI4-Lite input has a
-chain of buffers behind its port buffer, sized for 25 ps of hold slack at
-both corners with placement wires. Functional setup on these inputs has
-about 1 ns to spare.
+chain of buffers behind its port buffer, sized for 90 ps of hold slack at
+both corners with placement wires. The routed scan-clock wire into the
+selector takes about 60 ps of that. Functional setup on these inputs had
+576 ps to spare at SS before the longer chains.

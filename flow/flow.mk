@@ -153,7 +153,7 @@ top_flow = \
 	$(top_stages) && \
 	$(call flow_orfs,fhc_top,$(TOP_RTL),$(1))
 
-.PHONY: top-synth top-place top-report top-cts top-route top-final top-bumps flow-place
+.PHONY: top-synth top-place top-report top-cts top-grt top-route top-final top-bumps flow-place
 top-synth: $(PORT_VIEWS)
 	@$(call top_flow,synth)
 
@@ -165,6 +165,10 @@ top-report: top-place
 
 top-cts: $(PORT_VIEWS)
 	@$(call top_flow,cts)
+
+# Global route and its repair, to judge a change before detailed routing
+top-grt: $(PORT_VIEWS)
+	@$(call top_flow,grt)
 
 top-route: $(PORT_VIEWS)
 	@$(call top_flow,route)

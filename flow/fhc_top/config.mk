@@ -77,8 +77,16 @@ export SCAN_CHAINS             = 4
 # Clock tree and repair
 # ============================================================================
 
-export HOLD_SLACK_MARGIN       = 10
+# Hold repair aims 15 ps past zero: at 10 ps, six functional endpoints
+# read -2.4 ps at FF in sign-off (run record "Top second pass, grid, lanes
+# and scan controls", section 6)
+export HOLD_SLACK_MARGIN       = 15
 export SETUP_SLACK_MARGIN      = 0
+# Slew and capacitance repair aim 20% inside the limits: with the limits
+# themselves, 69 pins at SS were over 0.32 ns once routed and extracted,
+# up to 0.545 ns on a wire of 225 um (same run record)
+export SLEW_MARGIN             = 20
+export CAP_MARGIN              = 20
 # SLVT clock buffers keep the top's part of the 600 ps insertion small,
 # since the partitions' own trees take about 350 ps of it
 export CTS_BUF_LIST            = BUFx12_ASAP7_75t_SL

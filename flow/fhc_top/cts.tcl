@@ -349,6 +349,7 @@ set leaf_reach [ord::microns_to_dbu 50.0]
 set leaf_loads 24
 set domain_nets {}
 set moved 0
+set own_leaves 0
 foreach inst [$block getInsts] {
   if {![is_register [$inst getMaster]] || [set clock_pin [$inst findITerm CLK]] eq "NULL"
       || [set net [$clock_pin getNet]] eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
@@ -394,6 +395,13 @@ foreach inst [$block getInsts] {
     lassign [[$gate getInst] getLocation] gate_x gate_y
     set best [buffer_chain $root $gate_x $gate_y $x $y clkbuf_far]
   }
+  # A register on a branch net with no leaf in reach gets a leaf buffer of
+  # its own beside it: u_cov.rdata_select[2] stayed on a branch net of 250
+  # um and read 233 ps of clock slew at TT against 60
+  if {$best eq "" && $on_branch} {
+    set best [place_buffer BUFx12_ASAP7_75t_SL \
+      "clkbuf_own_[incr own_leaves]" $net $x $y]
+  }
   if {$best ne ""} {
     $clock_pin disconnect
     $clock_pin connect $best
@@ -401,8 +409,73 @@ foreach inst [$block getInsts] {
     incr moved
   }
 }
-estimate_parasitics -placement
+utl::info FLW 69 "$own_leaves registers on branch nets given a leaf buffer of their own"
 utl::info FLW 68 "$moved far registers moved to nearer nets of their trees"
+
+# ============================================================================
+# Crowded leaves
+# ============================================================================
+
+# The tree builder left leaf nets of 23 and 24 registers spread over 50 to
+# 63 um on one BUFx12, and a few of 4 to 7 registers spread over 70 to 140
+# um. Their far clock pins read 57 to 71 ps of slew at TT against 60 in the
+# routed top (run record "Top third pass", section 1). Each leaf net of more
+# than 16 registers, or spread over more than 60 um, is cut in two along its
+# longer side. The half farther from the driver gets a buffer of the
+# driver's cell at its centre, driven from the driver's own input, so that
+# it stays at the leaf's level; the padding below evens the arrivals.
+set split_limit 16
+set split_span [ord::microns_to_dbu 60.0]
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![is_leaf $net]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]
+      || [set driver_input [clock_input [$driver getInst]]] eq ""} {
+    continue
+  }
+  set registers {}
+  foreach iterm [input_loads $net] {
+    if {[is_register [[$iterm getInst] getMaster]]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend registers [list $iterm $x $y]
+    }
+  }
+  if {[llength $registers] < 2} {
+    continue
+  }
+  set xs [lmap item $registers {lindex $item 1}]
+  set ys [lmap item $registers {lindex $item 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $registers] <= $split_limit && $dx + $dy <= $split_span} {
+    continue
+  }
+  set registers [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $registers]
+  set half [expr {[llength $registers] / 2}]
+  set low [lrange $registers 0 [expr {$half - 1}]]
+  set high [lrange $registers $half end]
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set centres {}
+  foreach group [list $low $high] {
+    set count [llength $group]
+    set cx [expr {round(([tcl::mathop::+ 0 {*}[lmap item $group {lindex $item 1}]]) / double($count))}]
+    set cy [expr {round(([tcl::mathop::+ 0 {*}[lmap item $group {lindex $item 2}]]) / double($count))}]
+    lappend centres [list $cx $cy [expr {abs($cx - $driver_x) + abs($cy - $driver_y)}]]
+  }
+  set far [expr {[lindex $centres 1 2] >= [lindex $centres 0 2] ? 1 : 0}]
+  lassign [lindex $centres $far] cx cy
+  set output [place_buffer [[[$driver getInst] getMaster] getName] "clkbuf_split_[incr split]" \
+    [$driver_input getNet] $cx $cy]
+  foreach item [lindex [list $low $high] $far] {
+    set iterm [lindex $item 0]
+    $iterm disconnect
+    $iterm connect $output
+  }
+}
+utl::info FLW 70 "$split crowded or spread leaf nets cut in two"
 
 # ============================================================================
 # Branch padding
@@ -714,9 +787,14 @@ utl::info FLW 49 [format "shift mode: core registers by %.0f ps, config register
 # shift-mode repair below sets clk_cfg apart and never sees these paths, so
 # each input gets a chain of buffers behind its port buffer, sized from its
 # hold slack at each corner against the mean arrival of that corner.
+# Sized to 25 ps with placement wires, the chains read -31 ps at SS and -40
+# ps at FF once routed: the routed scan-clock wire into the config selector
+# came some 60 ps slower than its estimate (run record "Top second pass,
+# grid, lanes and scan controls", section 6). The target holds that
+# difference and 30 ps more; these inputs have 576 ps of setup slack at SS.
 source /opt/signoff/sdc.tcl
 set axil_inputs [get_ports s_axil_* -filter "direction == input"]
-set axil_target 25.0
+set axil_target 90.0
 set axil_buffer BUFx2_ASAP7_75t_R
 set axil_step {slow 20.0 fast 12.0}
 
@@ -791,7 +869,7 @@ global_connect
 # ============================================================================
 
 source [file join [file dirname [info script]] .. cts_scan.tcl]
-# The lane ports drive their partition pins directly (cts_setup.tcl)
+# The lane ports' buffers stand under their partition pins (cts_setup.tcl)
 buffer_bare_ports $block BUFx2_ASAP7_75t_R [concat $::env(FLOW_CLOCK_PORTS) $::lane_ports]
 
 # ============================================================================

@@ -108,10 +108,14 @@ utl::info FLW 40 "[llength $::sram_clock_pins] SRAM and [llength $::partition_cl
 # Each lane pin lies under its partition pin, but the placer put the lane's
 # port buffer north of the partition row, and the lane went up and back
 # down over the partition. Wires of 230 um then spread a port's lanes over
-# 65 ps. The partition buffers its lanes itself, so each lane port drives
-# its partition pin directly.
+# 65 ps. Each lane's port buffer moves into the strip between its port
+# and its partition pin, at the pin's x, so that the lane runs straight up
+# through one buffer; the legalizer sets it on the nearest free site. The
+# buffers are held from the resizer, which would size or move the lanes
+# of one port apart.
 set ::lane_ports {}
-set removed 0
+set moved 0
+set core_bottom [[$block getCoreArea] yMin]
 foreach bterm [$block getBTerms] {
   if {![regexp {^fe[0-7]_(data\[[0-9]+\]|frame)$} [$bterm getName]]} {
     continue
@@ -120,21 +124,23 @@ foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   set loads [$net getITerms]
   if {[llength $loads] != 1} {
-    continue
+    utl::error FLW 53 "lane port [$bterm getName] has [llength $loads] loads, not one port buffer"
   }
   set buffer [[lindex $loads 0] getInst]
-  if {![string match BUF* [[$buffer getMaster] getName]]} {
-    continue
-  }
   set output [[$buffer getFirstOutput] getNet]
   set pins [$output getITerms]
   set partition_pins [lmap iterm $pins {expr {[[[$iterm getInst] getMaster] getName] eq "fhc_port" ? $iterm : [continue]}}]
-  if {[llength $pins] != 2 || [llength $partition_pins] != 1} {
-    continue
+  if {![string match BUF* [[$buffer getMaster] getName]] || [llength $pins] != 2
+      || [llength $partition_pins] != 1} {
+    utl::error FLW 54 "lane port [$bterm getName] does not reach one partition pin through one buffer"
   }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
-  [lindex $partition_pins 0] connect $net
-  incr removed
+  set pin_box [[lindex $partition_pins 0] getBBox]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$buffer getMaster] getWidth] / 2}]
+  set x [expr {$x / $site_width * $site_width}]
+  $buffer setLocation $x [expr {$core_bottom + 3 * $row_height}]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  incr moved
 }
-utl::info FLW 52 "$removed lane port buffers removed of [llength $::lane_ports] lane ports"
+utl::info FLW 52 "$moved lane port buffers moved under their partition pins"
