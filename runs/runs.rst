@@ -47,6 +47,8 @@ fhc_top  1a52d30 (8) detailed route   -63.4      -1,835     -6.5 (FF) 0        0
 fhc_top  6967dcd (9) sign-off         +11.3      0          +4.7 (FF) -        0      -
 fhc_top  6e265ef     global route     -30.0      -40        +10.0     0        -      -
 fhc_top  6e265ef     sign-off         +15.0      0          -2.4 (FF) -        0      -
+fhc_top  caefaa6     global route     -28.5      -39        +9.2      0        -      -
+fhc_top  caefaa6     sign-off         +7.5       0          -12.2(FF) -        0      -
 ======== =========== ================ ========== ========== ========= ======== ====== ===========
 
 (1) RTL before the time-out change of commit 1003a1f, with the clock tree
@@ -129,4 +131,9 @@ fhc_top           6e265ef     full run, ``--record``        SIGNOFF FAIL: 23 pas
                                                             rtl open (run record "Top second pass, grid,
                                                             lanes and scan controls", section 6)
 fhc_top, fhc_port 6e265ef     CI rehearsal                  pass in 19 minutes, empty HOME
+fhc_top           caefaa6     full run, ``--record``        SIGNOFF FAIL: 23 pass; grid and ir fail (lane
+                                                            buffers' supply pins on no net); slack, clocks,
+                                                            electrical, size and rtl open (run record "Top
+                                                            third pass", section 4)
+fhc_top, fhc_port caefaa6     CI rehearsal                  pass in 23 minutes, empty HOME
 ================= =========== ============================= =====================================================

@@ -78,5 +78,20 @@ foreach file [list $dir/setup.swaps $dir/guard.swaps] {
   close $in
 }
 utl::info FLW 123 "$count flavour swaps applied"
+
+# Supply pins of held cells
+# global_connect skips cells that are held from the resizer, so the lane
+# port buffers, held since the clock-tree stage, reached routing with their
+# supply pins on no net (sign-off grid check, 272 pins). Their rails abut
+# the rows, so only the logical connection is made here.
+set held [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+utl::info FLW 124 "supply pins of [llength $held] held cells connected"
 file delete $dir/extracted.spef
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

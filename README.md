@@ -44,24 +44,24 @@ the SRAMs' typical-only view are estimates.
 | No control output unknown after reset | none | none at either level | `make xcheck`, in CI |
 | fhc_port full sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 27 checks, setup +20.2 ps (SS), hold +5.8 ps (FF), 0 router violations, DRC and LVS pass, IR drop 0.28% and 0.30% against its 1% share | `signoff run signoff/fhc_port.toml`, partition built with the flow of commit 1365157 and its final stage run again with the ECO script of commit b7f954c (same views); run record "Top final stage and first sign-off", section 7 |
 | Partition core clock insertion and skew | 350 ps, 80 ps | 312.0 ps, 44.0 ps (SS); 200.0 ps, 35.4 ps (FF) | `make port-clocks` on the same database |
-| Forwarded-clock insertion, lane spread | 200 ps, 40 ps | partition: 92.7 ps, 6.8 ps (SS), 56.1 ps, 8.1 ps (FF); from the top pins: 98.7 ps, spread 6.9 ps on every port at SS and FF | `make port-clocks`; `make check-lanes` on the final top with the sign-off run's parasitics, flow of commit 6e265ef |
-| Lane setup and hold slack, 136 lanes | 50 ps each | at the top pins: setup 255.5 ps (SS), hold 226.8 ps (SS), every port; in the partition's own window 22.2 ps at SS (open) | `make check-lanes`, same run; `make port-clocks` |
-| Top clock insertion across the hierarchy | 600 ps | 634.8 ps at SS (open) | `make check-clocks` on the final top with the sign-off run's parasitics, flow of commit 6e265ef |
-| Top clock skew across the hierarchy | 100 ps | 222.8 ps at SS, 161.0 ps at FF: open | same |
-| fhc_top timing at global route | met | setup -30.0 ps on 2 endpoints, hold +10.0 ps (flow's repair on global-route wires), 0 overflow | `make top-final`, flow of commit 6e265ef |
-| fhc_top routing | clean | 0 router violations (1 h 52 min on 8 threads) | `make top-final`, flow of commit 6e265ef |
-| fhc_top timing at sign-off | met | functional: setup +15.0 ps (SS), hold -2.4 ps (FF, 6 endpoints); shift: hold -31.2 ps (SS), -39.8 ps (FF) on config inputs: open | full sign-off run below; the final stage's flavour-swap ECO took setup from -43.8 ps |
-| fhc_top full sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 23 checks pass, among them routing, DRC, LVS, IR drop, equivalence, gate-level simulation, crossings and power (155 mW); `ir` failed only on its stale pending row (removed since) and `levels` (passed in a later `--only levels` run after the partition's run was repeated); open: slack, clocks, electrical, size and RTL match, each in signoff/pending | `signoff run signoff/fhc_top.toml --record` on the top built with the flow of commit 6e265ef; run record "Top second pass, grid, lanes and scan controls", section 6 |
-| Flat timing, both levels | met | functional: setup +11.3 ps (SS), hold +5.3 ps (FF); shift hold -564 ps (SS): open | not run again on the top of commit 6e265ef; `make check-flat` with the sign-off runs' netlists and parasitics, commit 6967dcd |
-| Scan shift through every chain | all pass | 36 of 36 chains at the top, 4 of 4 in the partition | `scripts/scan_shift.sh` on the final top of the flow of commit 6e265ef and the partition database of commit 1365157 |
+| Forwarded-clock insertion, lane spread | 200 ps, 40 ps | partition: 92.7 ps, 6.8 ps (SS), 56.1 ps, 8.1 ps (FF); from the top pins: 98.7 ps, spread 51.9 to 58.3 ps on ports 0 to 6 at SS (open), 10.4 ps on port 7 | `make port-clocks`; `make check-lanes` on the final top with the sign-off run's parasitics, flow of commit caefaa6 |
+| Lane setup and hold slack, 136 lanes | 50 ps each | at the top pins: setup 91.5 ps (SS), hold 326.0 ps (SS), every port; in the partition's own window 22.2 ps at SS (open) | `make check-lanes`, same run; `make port-clocks` |
+| Top clock insertion across the hierarchy | 600 ps | 626.1 ps at SS (open) | `make check-clocks` on the final top with the sign-off run's parasitics, flow of commit caefaa6 |
+| Top clock skew across the hierarchy | 100 ps | 120.4 ps at SS, 110.1 ps at FF: open | same |
+| fhc_top timing at global route | met | setup -28.5 ps on 2 endpoints, hold +9.2 ps (flow's repair on global-route wires), 0 overflow | `make top-final`, flow of commit caefaa6 |
+| fhc_top routing | clean | 0 router violations (2 h 8 min on 8 threads) | `make top-final`, flow of commit caefaa6 |
+| fhc_top timing at sign-off | met | setup +7.5 ps (SS); hold -12.2 ps (FF) and -3.2 ps (TT) on one scan hop in both modes, 2 endpoints: open | full sign-off run below; the final stage's flavour-swap ECO took setup from -57.6 ps |
+| fhc_top full sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 23 checks pass, among them routing, DRC, LVS, equivalence, gate-level simulation, crossings, power (248 mW) and levels; `grid` and `ir` failed on 272 supply pins of the lane port buffers left on no net (the final stage connects them since, see the run below); open: slack, clocks, electrical, size and RTL match, each in signoff/pending | `signoff run signoff/fhc_top.toml --record` on the top built with the flow of commit caefaa6; run record "Top third pass", section 4 |
+| Flat timing, both levels | met | functional: setup +7.5 ps (SS), hold -12.2 ps (FF, the same 2 endpoints as the sign-off); shift hold -538.2 ps (SS) on 475 endpoints: open | `make check-flat` with the sign-off run's netlists and parasitics, flow of commit caefaa6 |
+| Scan shift through every chain | all pass | 36 of 36 chains at the top, 4 of 4 in the partition | `scripts/scan_shift.sh` on the final top of the flow of commit caefaa6 and the partition database of commit 1365157 |
 | fhc_port cells at synthesis | plan 30,000, size check 90,000 | 36,473 | signoff `size` |
 | fhc_top cells | plan 18,000, size check 54,000 | 87,379 in the size check (94,653 at synthesis): open | signoff `size`, same run |
-| SLVT share | at most 28% | partition 16.5%, top 11.0% | `make check-vt` on the final databases, flow of commit 6e265ef |
-| Utilization | 58% and 52% | partition 59.2% (open), top 51.9%; channels 10.8 um | `make check-util`, same databases |
-| Idle ratio | at most 15% | 5.8% | not run again on the top of commit 6e265ef; `make check-idle` on the same databases with the sign-off runs' parasitics |
+| SLVT share | at most 28% | partition 16.5%, top 10.7% | `make check-vt` on the final databases, flow of commit caefaa6 |
+| Utilization | 58% and 52% | partition 59.2% (open), top 52.1%; channels 10.8 um | `make check-util`, same databases |
+| Idle ratio | at most 15% | 5.9% | `make check-idle` on the same databases with the sign-off runs' parasitics, flow of commit caefaa6 |
 | IR drop, partition | 1% share | 0.28% (VDD), 0.30% (VSS), fed over the M5 pins | partition sign-off run |
 | IR drop, top, fed at the bumps | 2.0% | 1.46% (VDD), 1.76% (VSS) | top sign-off run of the flow of commit 6e265ef (design review R8); 4.63% and 3.48% before the grid and bump change |
-| CI | passes in a fresh clone | `.ci/run` passed in 19 minutes with an empty HOME | commit 6e265ef; later commits change documents and sign-off lists only |
+| CI | passes in a fresh clone | `.ci/run` passed in 23 minutes with an empty HOME | commit caefaa6; later commits change the final stage's hook, documents and sign-off lists only |
 
 ## What is closed and what is open
 
@@ -73,28 +73,30 @@ check, scan at both levels with balanced chains, the partition from RTL to
 a signed-off GDS, and the top from RTL to a GDS that passes routing, DRC,
 LVS, equivalence and gate-level simulation in its full sign-off run.
 
-Open, each with its reason (run record "Top final stage and first
-sign-off" gives the causes):
+Open, each with its reason (run record "Top third pass" gives the causes
+and the figures of the latest run):
 
-- Shift-mode hold misses by 31 to 40 ps on the AXI4-Lite inputs into
-  config registers. Their delay chains were sized for 25 ps with placement
-  wires, and the routed scan-clock wire into the config selector came
-  some 60 ps slower. Functional hold misses by 2.4 ps at FF on 6 endpoints.
-- The 136 lane ports now drive their partition pins directly, which took
-  the lane spread from 65 to 7 ps, but the sign-off's port-buffer rule
-  reads a partition pin as logic: a buffer under each pin is the fix.
-- Signal slew at 69 pins (worst 0.545 ns, most within 30 ps of 0.32 ns)
-  and clock slew at 14 register clock pins (232.7 ps against 60 ps).
-- `levels` failed in the top's full run, since no run of the partition's
-  own had judged the partition GDS that the top merged. The partition's
-  full run was repeated (SIGNOFF PASS, 27 checks), and
-  `signoff run --only levels` on the top then passed.
-- Clock insertion across the hierarchy is 634.8 ps against 600 and skew
-  222.8 ps against 100 (SS).
+- Hold misses by 12.2 ps at FF and 3.2 ps at TT on one scan hop of the
+  covariance unit (`u_cov.lfsr[0][31]` to `u_cov.front_address[7]`), in
+  both modes. The final stage's flavour swaps cannot mend it.
+- Signal slew at 21 pins (worst 0.408 ns), on placement buffers that drive
+  220 to 250 um of wire, and clock slew at 2 register clock pins (112.4 ps
+  against 60 ps).
+- The lane port buffers now meet the port-buffer rule, but the partitions
+  have no rows below them, so the buffers stand north of the partition row
+  and the lane spread is 52 to 58 ps on ports 0 to 6 against 40 ps.
+- In the full run, `grid` and `ir` failed on the 272 supply pins of those
+  buffers, which `global_connect` skipped because the buffers are held
+  from the resizer. The final stage now connects them, and a sign-off run
+  of those two checks on the new final database is recorded in the table
+  above only if it has run.
+- Clock insertion across the hierarchy is 626.1 ps against 600 and skew
+  120.4 ps against 100 (SS).
 - The `rtl` check pairs registers by name, and synthesis names the flops
-  of unpacked register arrays as two rows of the flattened array rather
-  than by element, so 1,357 registers read as differing. The final netlist
-  is proved equal to the synthesized one and passes the bench.
+  of unpacked register arrays by merged words rather than by element, so
+  1,358 registers read as differing. A `memory_map` ahead of `synth` names
+  every element; it needs new layouts of both levels. The final netlist is
+  proved equal to the synthesized one and passes the bench.
 - The top has 87,379 cells in the size check against 54,000 (18,000
   planned). The Jacobi engine's three 16-stage CORDICs and the covariance
   unit account for most of it. Nothing is padded or cut.
@@ -103,22 +105,15 @@ sign-off" gives the causes):
 - In the partition's own constraints the lane window counts from the rx
   registers' mean clock arrival, as the sign-off reads port budgets, about
   124 ps after the lane capture flops, and `make port-clocks` reads 22.2 ps
-  of lane setup slack at SS there (96.0 ps at the top pins).
-- Flat timing of both levels (`make check-flat`) meets functional setup
-  and hold at both corners but misses shift-mode hold: -564 ps at SS on
-  642 endpoints. Most (631) are data pins of top registers fed from the
-  partitions and from config inputs, which a shift cycle does not use but
-  a capture cycle on scan_clk would; seven `scan_out` ports (down to
-  -222 ps), three clock-gate enables and one scan input
-  (`u_cfg.clear_counts_pulse`, -81.6 ps) are shift paths. The sign-off
-  times the partition through its functional view and does not see them.
-- The final stage's ECO changes no wire. A scratch route of eight ECO
-  buffers on the final top kept the existing wires once its patches were
-  intact (824 violations after iteration 0, in 27 minutes), after one net
-  with a pin the router could not reach was stripped too; its convergence
-  was not waited for (run record "Top final stage and first sign-off",
-  section 8). A buffer ECO of that kind is the likely way to the
-  shift-mode hold and slew fixes without a new route.
+  of lane setup slack at SS there.
+- Flat timing of both levels (`make check-flat`) misses shift-mode hold.
+  The partitions' `scan_clk` pins are fed through a chain of placement
+  buffers (28 ps at `u_port0`, 523 ps at `u_port5`), and their views have
+  no scan clock, so seven `scan_out` ports miss by up to 241 ps where the
+  sign-off sees no path. The D pins that also miss are timed only because
+  the scan flop's hold arc on D has no condition on SE. The flat check
+  takes its shift reference from a partition register, not the sign-off's
+  top register, which is a weakness of the check.
 - `flow/fhc_top/eco_vt.tcl` and the partition's ECO (`flow/final_eco.tcl`)
   are separate scripts; folding them reruns the partition's final stage.
 - Two mutants of 30 and two of 20 control survive at each level; each is
@@ -143,12 +138,14 @@ report, a review or a failing test.
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC into build/handoff/ |
 
 `make signoff` was not run as one target in this state. On the top of the
-flow of commit 6e265ef, `make top-final`, the top's full sign-off run,
-`make check-lanes`, `check-clocks`, `check-util`, `check-vt`, the scan
-shift and the floorplan check were run; flat timing and the idle ratio
-were not run again. `make handoff` and `make top-views` were not run. Each
-call of a final stage merges the GDS again (the flow's merge always runs),
-after which a level's sign-off run has to be repeated on the new GDS.
+flow of commit caefaa6, `make top-final`, the top's full sign-off run,
+`make top-views`, `check-lanes`, `check-clocks`, `check-util`, `check-vt`,
+`check-flat`, `check-idle`, the scan shift and the floorplan check were
+run. The final stage was then run again with the supply connection that
+`flow/fhc_top/final_eco.tcl` now makes, and only `grid` and `ir` were run
+on its database. `make handoff` was not run. Each call of a final
+stage merges the GDS again (the flow's merge always runs), after which a
+level's sign-off run has to be repeated on the new GDS.
 
 The test command is `make ci`. The project needs the installed `signoff`
 command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`,
