@@ -65,7 +65,7 @@ the first review of the plan, and items S1 to S6 from a second one.
      - high
      - Nine 2.5 mW SRAMs side by side draw 7.5 mW per bump cell: about 5% drop against the top's 2.0%.
      - SRAMs spaced so that no 50 x 50 um bump cell carries more than 6 mW; feed points along the M9 straps under each bump pad.
-     - partition IR drop against its 1.0% share: 0.28% on VDD and 0.30% on VSS in the partition's full ``signoff run`` (run record "Port partition, clean route and sign-off", section 7); top-level IR drop with the bump feed points as sources (2.0%): 1.46% on VDD and 1.76% on VSS in the top's full ``signoff run`` of the flow of commit 6e265ef, after 4.63% and 3.48% with the first grid (run record "Top second pass, grid, lanes and scan controls", sections 1 and 6)
+     - partition IR drop against its 1.0% share: 0.28% on VDD and 0.30% on VSS in the partition's full ``signoff run`` (run record "Port partition, clean route and sign-off", section 7); top-level IR drop with the bump feed points as sources (2.0%): 1.46% on VDD and 1.76% on VSS in the top's full ``signoff run`` of the flow of commit 6e265ef, after 4.63% and 3.48% with the first grid (run record "Top second pass, grid, lanes and scan controls", sections 1 and 6); the same figures on the top of the flow of commit caefaa6 (run record "Top third pass", section 4)
    * - R9
      - medium
      - A root clock gate's enable register on the trunk is 300 ps early: skew over 80 ps.

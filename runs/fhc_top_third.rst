@@ -192,6 +192,9 @@ What still misses, and why:
   session on the final database confirmed it: 272 bare pins after
   ``global_connect``, none once the hold was lifted. The final stage now
   lifts the hold for one ``global_connect`` (``flow/fhc_top/final_eco.tcl``).
+  With the final stage run again so (same swaps), ``signoff run --only
+  grid,ir`` passed both: drop 1.46% on VDD and 1.76% on VSS against 2.0%.
+  The other checks were not run again on that database.
 - Lane spread: the partitions have no rows below them (none in the placed
   database), so the lane buffers moved to the pins' x were legalized on
   the first row north of the partition row (``input167`` at (148.6, 116.1)

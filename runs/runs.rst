@@ -136,4 +136,5 @@ fhc_top           caefaa6     full run, ``--record``        SIGNOFF FAIL: 23 pas
                                                             electrical, size and rtl open (run record "Top
                                                             third pass", section 4)
 fhc_top, fhc_port caefaa6     CI rehearsal                  pass in 23 minutes, empty HOME
+fhc_top           3f1ff9b     grid, ir (final stage again)  pass: drop 1.46% (VDD) and 1.76% (VSS)
 ================= =========== ============================= =====================================================

@@ -51,7 +51,7 @@ the SRAMs' typical-only view are estimates.
 | fhc_top timing at global route | met | setup -28.5 ps on 2 endpoints, hold +9.2 ps (flow's repair on global-route wires), 0 overflow | `make top-final`, flow of commit caefaa6 |
 | fhc_top routing | clean | 0 router violations (2 h 8 min on 8 threads) | `make top-final`, flow of commit caefaa6 |
 | fhc_top timing at sign-off | met | setup +7.5 ps (SS); hold -12.2 ps (FF) and -3.2 ps (TT) on one scan hop in both modes, 2 endpoints: open | full sign-off run below; the final stage's flavour-swap ECO took setup from -57.6 ps |
-| fhc_top full sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 23 checks pass, among them routing, DRC, LVS, equivalence, gate-level simulation, crossings, power (248 mW) and levels; `grid` and `ir` failed on 272 supply pins of the lane port buffers left on no net (the final stage connects them since, see the run below); open: slack, clocks, electrical, size and RTL match, each in signoff/pending | `signoff run signoff/fhc_top.toml --record` on the top built with the flow of commit caefaa6; run record "Top third pass", section 4 |
+| fhc_top full sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 23 checks pass, among them routing, DRC, LVS, equivalence, gate-level simulation, crossings, power (248 mW) and levels; `grid` and `ir` failed on 272 supply pins of the lane port buffers left on no net; with the final stage of commit 3f1ff9b both pass (`--only grid,ir`); open: slack, clocks, electrical, size and RTL match, each in signoff/pending | `signoff run signoff/fhc_top.toml --record` on the top built with the flow of commit caefaa6; run record "Top third pass", section 4 |
 | Flat timing, both levels | met | functional: setup +7.5 ps (SS), hold -12.2 ps (FF, the same 2 endpoints as the sign-off); shift hold -538.2 ps (SS) on 475 endpoints: open | `make check-flat` with the sign-off run's netlists and parasitics, flow of commit caefaa6 |
 | Scan shift through every chain | all pass | 36 of 36 chains at the top, 4 of 4 in the partition | `scripts/scan_shift.sh` on the final top of the flow of commit caefaa6 and the partition database of commit 1365157 |
 | fhc_port cells at synthesis | plan 30,000, size check 90,000 | 36,473 | signoff `size` |
@@ -60,7 +60,7 @@ the SRAMs' typical-only view are estimates.
 | Utilization | 58% and 52% | partition 59.2% (open), top 52.1%; channels 10.8 um | `make check-util`, same databases |
 | Idle ratio | at most 15% | 5.9% | `make check-idle` on the same databases with the sign-off runs' parasitics, flow of commit caefaa6 |
 | IR drop, partition | 1% share | 0.28% (VDD), 0.30% (VSS), fed over the M5 pins | partition sign-off run |
-| IR drop, top, fed at the bumps | 2.0% | 1.46% (VDD), 1.76% (VSS) | top sign-off run of the flow of commit 6e265ef (design review R8); 4.63% and 3.48% before the grid and bump change |
+| IR drop, top, fed at the bumps | 2.0% | 1.46% (VDD), 1.76% (VSS) | `signoff run --only grid,ir` on the top of the flow of commit caefaa6 with the final stage of commit 3f1ff9b (design review R8); 4.63% and 3.48% before the grid and bump change |
 | CI | passes in a fresh clone | `.ci/run` passed in 23 minutes with an empty HOME | commit caefaa6; later commits change the final stage's hook, documents and sign-off lists only |
 
 ## What is closed and what is open
@@ -87,9 +87,9 @@ and the figures of the latest run):
   and the lane spread is 52 to 58 ps on ports 0 to 6 against 40 ps.
 - In the full run, `grid` and `ir` failed on the 272 supply pins of those
   buffers, which `global_connect` skipped because the buffers are held
-  from the resizer. The final stage now connects them, and a sign-off run
-  of those two checks on the new final database is recorded in the table
-  above only if it has run.
+  from the resizer. The final stage now connects them, and both checks
+  passed on the new final database (`--only grid,ir`); the other checks
+  were not run again on it.
 - Clock insertion across the hierarchy is 626.1 ps against 600 and skew
   120.4 ps against 100 (SS).
 - The `rtl` check pairs registers by name, and synthesis names the flops
