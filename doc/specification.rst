@@ -772,6 +772,107 @@ takes 6 cycles, so later sweeps are shorter.
 The testbench run ``sweep`` measures the cycles of a pass over one subband
 with one sweep, copy, sort and output included (``FIGURE sweep_cycles``).
 
+6.3 Size
+--------
+
+The cells of every unit at synthesis are given below against the first
+estimate. Each unit is synthesized with the settings of the flow (ASAP7
+cells, the flow's ABC script at a 1,000 ps target) and with its boundary
+kept, and the count is of standard cells, SRAMs and partitions excluded.
+Because logic is mapped within each boundary and not across it, the units
+add up to 1.7% less than the flat synthesis of the partition and 3.7% more
+than that of the top. The flip-flop counts are the same in both.
+
+============ ===================== ======== ========= ==========
+Level        Unit                  Estimate Synthesis Flip-flops
+============ ===================== ======== ========= ==========
+fhc_port     port_rx                  1,500       305        134
+fhc_port     port_fifo                5,000     6,853      2,142
+fhc_port     port_weights             6,500     3,709      1,536
+fhc_port     port_proj               15,000    25,048      1,215
+fhc_port     port_tap, port_ctrl      2,000       403        101
+fhc_port     fhc_port (own cells)                   8          0
+fhc_port     sum of the units        30,000    36,326      5,128
+fhc_port     flat synthesis                    36,940      5,128
+fhc_top      top_seq                  1,500     7,425      1,483
+fhc_top      top_sum                  2,000     6,356        937
+fhc_top      top_bfp                  5,000     8,193      1,895
+fhc_top      top_cov                  3,500    23,268      2,498
+fhc_top      top_jacobi               5,000    48,244      6,463
+fhc_top      top_cfg                  1,000     5,640      1,101
+fhc_top      fhc_top (own cells)                   24          9
+fhc_top      sum of the units        18,000    99,150     14,386
+fhc_top      flat synthesis                    95,591     14,386
+============ ===================== ======== ========= ==========
+
+The partition is 23% above its estimate. Most of the difference is in
+``port_proj``, whose four complex multipliers take about 6,000 cells each,
+because every 16 x 12 product is formed as two 16 x 6 halves and summed in
+the next stage to fit the 1.0 ns cycle.
+
+The top is five times its first estimate, and the Jacobi engine and the
+covariance unit take 71,512 of its cells against 8,500 planned. The first
+estimate of the Jacobi engine assumed one angle CORDIC of three
+micro-rotations per cycle, used in turn for the phase and the double
+angle, and one pipelined rotation CORDIC. Two 20-bit adders in series do
+not fit the 1.0 ns cycle at the slow corner (section 6.2), so every CORDIC
+of the engine makes one micro-rotation per stage, and the engine holds
+three CORDICs of 16 registered stages:
+
+* the vectoring CORDIC of the angle unit, 22 bits wide, which serves the
+  phase and the double angle of every pivot (section 3.5.3)
+* the phase rotation of the q element of a pair, on its I and Q parts
+  (section 3.5.4)
+* the Givens rotation, which turns the pair of I parts and the pair of Q
+  parts in the same stage (section 3.5.4)
+
+A stage has one adder for x and one for y. The vectoring stage adds a third
+for the angle and a Givens stage has four, 144 adders of 20 to 23 bits in
+all. The rotation pipeline carries one element pair per cycle through its 40
+stages, with six gain corrections, and delays the x element alongside the
+phase rotation. In a synthesis that also keeps these boundaries, the
+rotation pipeline has 28,816 cells (3,879 flip-flops), the angle unit 12,267
+cells (1,461 flip-flops) and the rest of the engine 10,684 cells, which
+covers the sequence, the copy with its trace shift, the identity fill, the
+pair addresses, the write-back to the eight banks and the sort.
+
+The first estimate of ``top_cov`` covered the two MAC lanes and the update
+of section 3.2. The unit also carries the tap words of the eight partitions
+to the middle of the row in registered hops and gathers them into 32
+registers of 24 bits, from which each lane selects its two operands. Each
+lane forms its four 12 x 12 products as eight halves in one stage and
+their sums in the next, and then adds the dither of its LFSR and shifts the
+difference by k. Each of the nine banks has its own address, data and
+enable, selected among the update's read and write-back, the copy to the
+Jacobi engine, the clear and the window, and the division of a word number
+by 9 (section 3.3) is made by a multiplication, once for the update and
+once for the copy.
+
+The other four units of the top take 27,614 cells against 9,500 planned,
+5,416 of them flip-flops. ``top_seq`` holds the report queues of the eight
+ports, the basis loads and the broadcast chain, ``top_sum`` the eight adder
+stages of the 27-bit I and Q sums with their arrival registers, ``top_bfp``
+the late-RE registers, the exponent search and the packer, and ``top_cfg``
+the register file, the counters and the memory window.
+
+The planned size of the top is corrected to 90,000 cells. The cell
+ceilings of the sign-off are twice the planned sizes, 60,000 per partition
+and 180,000 at the top. Nothing is padded to reach these sizes or cut to
+meet them.
+
+``COMPLEX_MULTS`` stays at 4, the value nearest to the first estimate that
+keeps up with a port. A port delivers one vector every 10 cycles during a
+burst. At 4 the 32 products of an RE take 8 cycles, so the FIFO does not
+fill during a burst. At 3 they take 11 cycles, and the 3,276 REs of a symbol
+take 36,036 cycles, more than the symbol period of 35,714 cycles, so the
+port would fall behind the carrier itself. A schedule that spreads three REs
+over 32 cycles would keep the average, but each burst of 32,760 cycles would
+still leave 3,276 x (1 - 30/32), about 205 vectors, unread. The FIFO would
+then have to hold about 210 vectors of 128 bits instead of 16, that is
+26,880 flip-flops against the 6,000 cells of the multiplier that it saves.
+At 5 the partition would carry a fifth multiplier that the port rate does
+not need.
+
 7 Partition pins
 ================
 
@@ -821,11 +922,13 @@ one address or resource, is given in the interface description.
 9.1 Partition
 -------------
 
-The partition is a hard macro of 86.4 x 109.62 um with a core of
-84.24 x 107.46 um (9,052 um2). Its first synthesis gave 4,670 um2 of cells,
-and the scan flip-flops add about 370 um2, so 5,050 um2 fills 56% of the
-core at placement. That leaves two points for the clock tree and the hold
-buffers below the utilization target of 58%.
+The partition is a hard macro of 86.4 x 112.86 um (9,751 um2) with a core
+of 84.24 x 110.70 um (9,325 um2). Its synthesis gives about 4,730 um2 of
+cells once every register element keeps its own flip-flop, and the scan
+flip-flops add about 370 um2. The clock tree and the hold buffers added
+1.2 points of utilization over placement in the build of commit caefaa6,
+on a core 3.24 um lower, so the final database is expected at about 57.6%,
+below the utilization target of 58%.
 
 The forwarded-clock pins and the 17 lane pins lie on the south edge in lane
 order, and every other pin on the north edge. The capture flip-flops of the
@@ -837,8 +940,8 @@ are the macro's supply pins.
 9.2 Top
 -------
 
-The top die is 777.6 x 266.76 um, an outline of 2.9 to 1, with its core
-(773.28 x 262.44 um, 202,940 um2) inset by 2.16 um. The width is set by
+The top die is 777.6 x 270.0 um (209,952 um2), an outline of 2.9 to 1,
+with its core (773.28 x 265.68 um, 205,445 um2) inset by 2.16 um. The width is set by
 the partition row. The height is set by the utilization target: the
 partitions, the SRAMs and about 15,000 um2 of the top's own cells after the
 clock tree and repair fill 52% of the core. The main sizes are given below.
@@ -851,7 +954,7 @@ Channel                         10.8 um              at most 12 um, held free of
 Port-buffer strip               2.16 um (8 rows)     rows under the partition row for the buffers of its lane and reset pins
 North band                      150.66 um            core height less the strip and the partition row
 SRAM area                       14,466 um2           9 x 702, 4 x 1,404 and 9 x 281 um2
-Macro area                      90,235 um2           SRAMs and 8 x 9,471 um2 of partitions
+Macro area                      92,474 um2           SRAMs and 8 x 9,751 um2 of partitions
 =============================== ==================== ===============================================
 
 The partitions stand in a row on the south edge, ``u_port0`` at the west.
@@ -956,8 +1059,13 @@ clock gate beside it, and the clock roots and gates are SLVT cells. The
 enable registers of the root gates are on an ungated branch balanced to
 the leaves. The 34 capture flip-flops of the lanes are driven by one buffer
 from the forwarded clock's root, apart from the rest of the rx tree, so
-that their insertion stays far below 200 ps and the lanes are matched to
-it. Hold from the capture flip-flops to the deserializer is repaired with
+that the lanes are matched to it. A chain of delay cells in front of that
+buffer brings the capture flip-flops to the mean arrival of the other rx
+registers, but to no more than 180 ps at SS. The lane window counts from
+that mean, and the top's wires add about 6 ps up to the forwarded clock's
+200 ps bound. The delay also centres the eye, since the data reached the
+capture flip-flops about 120 ps late against its centre with the
+undelayed branch. Hold from the capture flip-flops to the deserializer is repaired with
 buffers.
 
 At the top, the core clock mux stands on the first row below the

@@ -153,7 +153,9 @@ utl::info FLW 63 "$bypassed buffers removed in front of root gates"
 # 20 ps each) to meet the gated ones, and overshoots by one. With the root
 # gates joined directly the padding is also too long by the buffers taken
 # out. Each chain loses buffers while its registers' mean arrival stays
-# above the clock's mean. The capture flops are left out of the means.
+# above the mean of the unpadded registers: in the final partition of the
+# flow of commit caefaa6 the padded core registers arrived at 304 ps and
+# the gated ones from 268 ps (SS). The capture flops are left out.
 estimate_parasitics -placement
 
 proc cone_sinks {net} {
@@ -219,6 +221,19 @@ foreach clock [all_clocks] {
       }
     }
   }
+  # The target is the mean arrival of the registers behind no delay chain,
+  # the branches that the padding was built to meet; the clock's own mean
+  # would keep the padded branches' share of the overshoot
+  set padded {}
+  foreach head $heads {
+    foreach sink [cone_sinks [[$head findITerm Y] getNet]] {
+      dict set padded $sink 1
+    }
+  }
+  set free [lmap iterm [dict keys $arrivals] {expr {[dict exists $padded $iterm] ? [continue] : $iterm}}]
+  if {[llength $free]} {
+    set clock_mean [mean_arrival $arrivals $free]
+  }
   foreach head $heads {
     set sinks [cone_sinks [[$head findITerm Y] getNet]]
     if {![llength $sinks] || ![dict exists $arrivals [lindex $sinks 0]]} {
@@ -248,6 +263,76 @@ foreach clock [all_clocks] {
   }
 }
 utl::info FLW 64 "$trimmed delay buffers removed"
+
+# ============================================================================
+# Capture branch delay
+# ============================================================================
+
+# The lane window counts from the rx registers' mean clock arrival, and the
+# data reach the capture flops late against the centre of the eye. Delay
+# cells between the clock root and the capture buffer bring the capture
+# flops to that mean, at most to CTS_CAPTURE_INSERTION ps at the slow
+# corner, which keeps the forwarded clock inside its 200 ps bound with the
+# top's wires. The chain is common to every lane, so the spread stays.
+proc capture_arrival {net} {
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] isSequential]} {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  return [expr {$sum / max(1, $count)}]
+}
+
+set capture_net [$block findNet capture_clock]
+if {$capture_net ne "NULL" && [info exists ::env(CTS_CAPTURE_INSERTION)]} {
+  set capture_buffer [[$capture_net getFirstOutput] getInst]
+  set clock [get_clocks $::env(CTS_CAPTURE_CLOCK)]
+  set others {}
+  foreach pin [all_registers -rise_clock $clock -clock_pins] {
+    if {[[sta::sta_to_db_pin $pin] getNet] ne $capture_net} {
+      lappend others [get_property $pin arrival_max_rise]
+    }
+  }
+  set others_mean [expr {[tcl::mathop::+ 0.0 {*}$others] / max(1, [llength $others])}]
+  set target [expr {min($others_mean, $::env(CTS_CAPTURE_INSERTION))}]
+  set delay_master [[ord::get_db] findMaster $::env(CTS_CAPTURE_DELAY_CELL)]
+  lassign [$capture_buffer getLocation] buffer_x buffer_y
+  set added 0
+  set arrival [capture_arrival $capture_net]
+  set start $arrival
+  while {$added < 12} {
+    set input [[$capture_buffer findITerm A] getNet]
+    set cell [odb::dbInst_create $block $delay_master capture_delay_$added]
+    set net [odb::dbNet_create $block capture_delay_net_$added]
+    $net setSigType CLOCK
+    [$capture_buffer findITerm A] disconnect
+    [$cell findITerm A] connect $input
+    [$cell findITerm Y] connect $net
+    [$capture_buffer findITerm A] connect $net
+    $cell setLocation $buffer_x $buffer_y
+    $cell setPlacementStatus PLACED
+    estimate_parasitics -placement
+    set next [capture_arrival $capture_net]
+    if {$next > $target + ($next - $arrival) / 2} {
+      # One cell too many: take it out again
+      [$capture_buffer findITerm A] disconnect
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $net
+      [$capture_buffer findITerm A] connect $input
+      estimate_parasitics -placement
+      break
+    }
+    set arrival $next
+    incr added
+  }
+  utl::info FLW 65 [format "capture flops from %.1f to %.1f ps with %d delay cells (rx mean %.1f ps, bound %s ps)" \
+    $start [capture_arrival $capture_net] $added $others_mean $::env(CTS_CAPTURE_INSERTION)]
+  detailed_placement
+}
 
 # ============================================================================
 # Timing repair

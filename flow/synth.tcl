@@ -7,6 +7,10 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Register arrays are mapped to flops before synth can merge their write
+# ports into wider words, so that every element keeps its own name
+memory_map
+
 # ============================================================================
 # Generic synthesis
 # ============================================================================

@@ -35,3 +35,8 @@ uncertainty_ns = [0.008, 0.050]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# Outline at RTL freeze: the partition's cells at 58%
+[[goal]]
+figure = "die_area_um2"
+max = 9800

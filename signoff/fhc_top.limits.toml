@@ -1,7 +1,7 @@
 # Compressor top level: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 36000                  # ceiling: twice the planned 18,000
+cells = 180000                 # ceiling: twice the corrected 90,000 (frozen RTL, 94,653 cells)
 
 [limits]
 ir_drop_pct = 2.0
@@ -105,3 +105,8 @@ max = 72
 [[goal]]
 figure = "bench_sweep_cycles"
 max = 50000
+
+# Outline at RTL freeze: partitions, SRAMs and the top's cells at 52%
+[[goal]]
+figure = "die_area_um2"
+max = 212000

@@ -42,8 +42,9 @@ source /opt/signoff/sdc.tcl
 # wires up to these pins are straight and matched, and 10 ps of that window
 # is given to them, which leaves 300 ps here.
 # The window counts from the mean clock arrival of the rx registers. The
-# capture flops sit on their own branch about 100 ps ahead of that mean,
-# which the setup side of the window absorbs.
+# capture flops sit on their own branch, delayed in the flow to that mean
+# or to 180 ps at SS, whichever is earlier (flow/cts.tcl, capture branch
+# delay), so that the forwarded clock stays inside its 200 ps bound.
 set rx_outside [at_mean_arrival clk_rx]
 set rx_lanes [get_ports {rx_data[*] rx_frame}]
 set_input_delay {*}$rx_outside -max 950 $rx_lanes

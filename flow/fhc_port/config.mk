@@ -37,11 +37,14 @@ export FAST_LIB_FILES          = $(BC_NLDM_LIB_FILES)
 # Floorplan
 # ============================================================================
 
-# Synthesis gives 4,670 um2 of cells and scan flops add 370 um2: 5,050 um2
-# fills 56% of an 84.24 x 107.46 um core at placement, which leaves two
-# points for the clock tree and hold buffers below the 58% target.
-export DIE_AREA                = 0 0 86.4 109.62
-export CORE_AREA               = 1.08 1.08 85.32 108.54
+# The 84.24 x 107.46 um core ended at 59.2% in the final database of the
+# flow of commit caefaa6: the clock tree and hold buffers add 1.2 points
+# over placement, and naming every register element in synthesis adds
+# about 1% of cells. Twelve rows more (84.24 x 110.70 um) take the final
+# figure to about 57.6%, under the 58% target; the die is 9,751 um2
+# against its 9,800 um2 goal.
+export DIE_AREA                = 0 0 86.4 112.86
+export CORE_AREA               = 1.08 1.08 85.32 111.78
 export FOOTPRINT_TCL           = $(FLOW_DIR)/fhc_port/floorplan.tcl
 export POST_FLOORPLAN_TCL      = $(FLOW_DIR)/scan_swap.tcl
 export POST_TAPCELL_TCL        = $(FLOW_DIR)/fhc_port/capture_row.tcl
@@ -68,6 +71,11 @@ export SETUP_SLACK_MARGIN      = 0
 export CTS_BUF_LIST            = BUFx12_ASAP7_75t_SL
 export CTS_ROOTS_AT_PINS       = 1
 export CTS_CAPTURE_PORTS       = rx_data* rx_frame
+# The capture branch is delayed to the rx registers' mean arrival, at most
+# to 180 ps at SS: the top's wires add about 6 ps up to the 200 ps bound
+export CTS_CAPTURE_CLOCK       = clk_rx
+export CTS_CAPTURE_INSERTION   = 180
+export CTS_CAPTURE_DELAY_CELL  = BUFx2_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING  = 1
 export PRE_CTS_TCL             = $(FLOW_DIR)/cts_setup.tcl
 export POST_CTS_TCL            = $(FLOW_DIR)/cts.tcl

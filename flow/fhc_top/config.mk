@@ -54,10 +54,11 @@ export FAST_LIB_FILES          = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PARTITION_D
 # ============================================================================
 
 # Partitions, SRAMs and about 15,000 um2 of the top's cells after the clock
-# tree and repair fill 52% of a core 262.44 um high; the width is the
-# partition row's
-export DIE_AREA                = 0 0 777.6 266.76
-export CORE_AREA               = 2.16 2.16 775.44 264.6
+# tree and repair fill 52% of a core 265.68 um high; the width is the
+# partition row's. The die grew with the partitions by 3.24 um, so the
+# north band keeps its 150.66 um.
+export DIE_AREA                = 0 0 777.6 270.0
+export CORE_AREA               = 2.16 2.16 775.44 267.84
 export FOOTPRINT_TCL           = $(FLOW_DIR)/fhc_top/floorplan.tcl
 export POST_FLOORPLAN_TCL      = $(FLOW_DIR)/scan_swap.tcl
 export PDN_TCL                 = $(FLOW_DIR)/fhc_top/pdn.tcl
