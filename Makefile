@@ -99,22 +99,42 @@ checks:
 # Hand-off views
 # ============================================================================
 
+# Views of both levels from their final databases and sign-off runs as they
+# stand. Nothing is built again, since a new final stage merges a new GDS
+# that the sign-off has not seen. The top's timing views and LEF are written
+# again when they are older than its database; the partition's come from
+# port-views, which make signoff runs.
 HANDOFF_OUT := build/handoff
-PORT_BASE   := $(FLOW_RESULTS)/fhc_port/base
 TOP_BASE    := $(FLOW_RESULTS)/fhc_top/base
+TOP_VIEWS   := $(addprefix $(TOP_BASE)/fhc_top_,slow.lib typical.lib fast.lib)
+
+$(TOP_VIEWS): $(TOP_BASE)/fhc_top_%.lib: $(TOP_BASE)/6_final.odb
+	$(call flow_orfs,fhc_top,$(TOP_RTL),run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl CORNERS=$* VIEW_STAGE=6_final)
+
+# Netlists and evaluated constraints, one mode per session at SS
+handoff_session = $(call flow_orfs,$(1),$(if $(filter fhc_top,$(1)),$(TOP_RTL),$(PORT_RTL)),run \
+	RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl CORNERS=slow HANDOFF_MODE=$(2) HANDOFF_DIR=$(CURDIR)/$(HANDOFF_OUT) \
+	HANDOFF_SPEF=$(CURDIR)/$(SIGNOFF_OUT)/$(1)/parasitics/SS.spef)
 
 .PHONY: handoff
-handoff: port-views top-views
+handoff: $(TOP_VIEWS)
+	rm -rf $(HANDOFF_OUT)
 	mkdir -p $(HANDOFF_OUT)
-	cp $(TOP_BASE)/6_final.gds $(HANDOFF_OUT)/fhc_top.gds
-	cp $(PORT_BASE)/6_final.gds $(HANDOFF_OUT)/fhc_port.gds
-	cp $(TOP_BASE)/fhc_top.lef $(PORT_BASE)/fhc_port.lef $(HANDOFF_OUT)/
-	cp $(TOP_BASE)/fhc_top_slow.lib $(TOP_BASE)/fhc_top_fast.lib $(TOP_BASE)/fhc_top_typical.lib $(HANDOFF_OUT)/
-	cp $(TOP_BASE)/6_final.v $(HANDOFF_OUT)/fhc_top.v
-	cp $(PORT_BASE)/6_final.v $(HANDOFF_OUT)/fhc_port.v
-	cp $(TOP_BASE)/6_final.spef $(HANDOFF_OUT)/fhc_top.spef
-	cp $(PORT_BASE)/6_final.spef $(HANDOFF_OUT)/fhc_port.spef
-	cp constraints/fhc_top/func.sdc $(HANDOFF_OUT)/fhc_top_func.sdc
-	cp constraints/fhc_top/shift.sdc $(HANDOFF_OUT)/fhc_top_shift.sdc
+	for level in fhc_port fhc_top; do \
+	  base=$(FLOW_RESULTS)/$$level/base; \
+	  cp $$base/6_final.gds $(HANDOFF_OUT)/$$level.gds && \
+	  cp $$base/$$level.lef $(HANDOFF_OUT)/$$level.lef && \
+	  cp $$base/$${level}_slow.lib $(HANDOFF_OUT)/$${level}_SS.lib && \
+	  cp $$base/$${level}_typical.lib $(HANDOFF_OUT)/$${level}_TT.lib && \
+	  cp $$base/$${level}_fast.lib $(HANDOFF_OUT)/$${level}_FF.lib && \
+	  for corner in SS TT FF; do \
+	    cp $(SIGNOFF_OUT)/$$level/parasitics/$$corner.spef $(HANDOFF_OUT)/$${level}_$$corner.spef || exit 1; \
+	  done || exit 1; \
+	done
+	$(call handoff_session,fhc_port,func)
+	$(call handoff_session,fhc_port,shift)
+	$(call handoff_session,fhc_top,func)
+	$(call handoff_session,fhc_top,shift)
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_OUT) --run "$(REPORT_RUN)"
 
 include scripts/scripts.mk

@@ -7,90 +7,313 @@
 Uplink Eigen-Domain Fronthaul Compressor: Integration
 =========================================================
 
-1 Views
+1 Macro
 =======
 
-The chip carries two copies of ``fhc_top``, one per carrier. Each is
-delivered as a hard macro with the views below, which ``make handoff``
-builds from a clean checkout into ``build/handoff/``. The partition's
-views are included because the top's GDS and netlist instantiate it.
+The chip carries two copies of ``fhc_top``, one per carrier. Each is a hard
+macro that contains the eight port partitions (``fhc_port``, hardened once)
+and the 22 SRAMs. The macro has one supply and one power domain, and no
+part of it can be switched off.
 
-================================ =========================================================
-File                             Content
-================================ =========================================================
-fhc_top.gds, fhc_port.gds        layout, partitions and SRAM abstracts referenced by name
-fhc_top.lef, fhc_port.lef        abstracts with pins, obstructions and supply pins
-fhc_top_slow.lib                 timing model at SS, 0.63 V, 100 C
-fhc_top_fast.lib                 timing model at FF
-fhc_top.v, fhc_port.v            final netlists
-fhc_top_slow.spef                parasitics at the slow corner (and fast likewise)
-fhc_top_func.sdc                 functional mode constraints
-fhc_top_shift.sdc                scan shift mode constraints
-================================ =========================================================
+Figures marked with a run below come from that run's databases and change
+with every new layout. The run of caefaa6 is the top built with the flow of
+commit caefaa6 on the partition of commit 1365157, with the full sign-off
+run of each level. It is the last complete build of both levels.
 
-Each Liberty view is written in a session with its corner alone, from
-constraints without a driving cell on the clock ports. The SRAMs have a
-typical view only, so every figure that depends on their timing is an
-estimate at the other corners.
-
-2 Placement in the chip
-=======================
-
-The macro is 777.6 x 266.76 um and is placed in R0, with its south edge
-facing the front-end die. The front-end pins lie on the south edge in
-the lane order of the front-end die, port 0 at the west. The AXI4-Stream
-pins lie on the east edge, towards the eCPRI framer. AXI4-Lite, the
-interrupt, the strobe, ``cfg_phase``, the core clock and the resets lie on
-the north edge, and the scan pins on the west edge.
-
-Signals inside the macro use M1 to M7, and M8 and M9 carry its power grid
-only. The chip routes no signal over the macro.
-
-3 Power
+2 Views
 =======
 
-The macro's supply pins are its M9 straps, 1.8 um wide in pairs every
-5.8 um. The package bumps must lie over the macro with VDD and VSS each on
-a 50 um pitch, at the positions and with pads at least 16 um wide that the
-IR-drop analysis of the top assumes (specification, section 9.3). The
-top's share of the 3% static IR-drop limit is 2.0%, and the partitions'
-share is 1.0%, so the chip grid above the bumps must add nothing. There is
-one supply, and no domain can be switched off.
+``make handoff`` writes the views of both levels into ``build/handoff/``
+from the final databases and the sign-off runs as they stand, and rebuilds
+nothing. The partition's views are included because the top's GDS and
+netlists instantiate it. ``MANIFEST`` in the same folder lists every file
+with its size, its checksum and what it rests on. The views are listed
+below, where LEVEL is ``fhc_top`` or ``fhc_port``.
 
-4 Clocks and timing
-===================
+============================ ===================================================================
+File                         Content
+============================ ===================================================================
+LEVEL.gds                    layout, merged once by the final stage; the top's holds the
+                             partition's layout, and the SRAMs are the kit's placeholder macros
+                             without layout
+LEVEL.lef                    abstract with pins, obstructions and supply pins
+LEVEL_SS.lib                 timing view at SS (0.63 V, 100 C), from the routed level with SPEF
+LEVEL_TT.lib, LEVEL_FF.lib   timing views at TT and FF, written likewise
+LEVEL.v                      final netlist without power pins
+LEVEL.pg.v                   final netlist with power pins
+LEVEL_SS.spef                extracted parasitics of the sign-off run, also as _TT and _FF
+LEVEL_func.sdc               functional constraints, as the sign-off reads them
+LEVEL_shift.sdc              scan shift constraints, as the sign-off reads them
+============================ ===================================================================
 
-``clk_core`` enters at the north centre. The chip must deliver it with its
-own insertion delay to the pin, and the macro's insertion from the pin to
-its registers is given by the timing model. The forwarded clocks
-``fe0_clk`` to ``fe7_clk`` and their lanes must reach the pins with the
-data valid 310 ps before and after each clock edge, as the front-end die
-sends them. The other port budgets are those of the specification, section
-5 of the requirements, and stand in ``fhc_top_func.sdc``:
+Each timing view is written in a session with its corner alone, since
+with several corners loaded the fast view takes the slow delays. The kit's
+extraction rules hold a single RC corner, so the three SPEF files of a
+level are one extraction. The SDC files are written from a timing session
+on the final database, so that the port budgets, which the project's
+constraints count from the registers' mean clock arrival, stand as plain
+values against a named register clock pin.
 
-=========================== ================================================
-Interface                   Budget outside the macro
-=========================== ================================================
-AXI4-Stream                 400 ps input and output delay on clk_core
-AXI4-Lite, irq              1.0 ns of the 2.0 ns clk_cfg period
-sym_strobe                  450 ps input delay on clk_core
-cfg_phase                   a clk_core output, timed like AXI4-Stream
-=========================== ================================================
+The top's timing views rest on the partition's timing view, which is an
+abstract, and on the SRAMs' Liberty, which has a typical corner only
+(section 9). Their figures are therefore estimates.
 
-The chip times the AXI4-Lite interface on ``clk_cfg``, which is
-``clk_core`` divided by two inside the macro. ``cfg_phase`` is 1 in the
-core cycle in which ``clk_cfg`` rises, so that logic outside can run on
-``clk_core`` and sample the interface in the right phase.
+3 Placement and pins
+====================
 
-5 Resets and scan
-=================
+The macro is 777.6 x 266.76 um (run of caefaa6) and is placed in R0, with
+its south edge facing the front-end die. Signals inside use M1 to M7, and
+M8 and M9 carry its power grid only. The chip routes no signal over the
+macro.
 
-The resets ``rst_core_n``, ``rst_cfg_n`` and ``feN_rst_n`` are
-asynchronous, active low, and synchronized inside. Their minimum lengths
-and their effects are given in the specification, section 5.3.
+The pins lie on the sides below, in the order given. The sides are fixed
+by the floorplan scripts (specification, section 9.2).
 
-Scan has 36 chains on ``scan_in[35:0]`` and ``scan_out[35:0]``: chains 0
-to 3 in the top's own logic, and chains 4 + 4N to 7 + 4N in partition N.
-In shift mode ``scan_mode`` and ``scan_en`` are held at 1, and
-``scan_clk`` runs at up to 100 MHz. The flip-flops have inverting outputs,
-so data arrives at a chain's output inverted once per flip-flop.
+===== ============================================================= ======================================
+Side  Pins                                                          Order
+===== ============================================================= ======================================
+south ``feN_clk``, ``feN_rst_n``, ``feN_frame``, ``feN_data[15:0]`` port 0 at the west, lanes of each port
+                                                                    in the front-end die's lane order,
+                                                                    each under its partition
+east  ``m_axis_*``                                                  towards the eCPRI framer
+north ``clk_core``, ``rst_core_n``, ``rst_cfg_n``                   centre
+north ``s_axil_*``, ``irq``                                         west of the clock
+north ``sym_strobe``, ``cfg_phase``                                 east of the clock
+west  ``scan_clk``, ``scan_en``, ``scan_mode``, ``scan_in[35:0]``,
+      ``scan_out[35:0]``
+===== ============================================================= ======================================
+
+Every input is timed as driven by a ``BUFx4_ASAP7_75t_R`` and every output
+with a load of 5 fF. A driver of the chip that is weaker, or a longer
+wire, uses up the budget of its interface in section 5.
+
+4 Clocks
+========
+
+The macro has the clocks below. The modes are ``func`` and ``shift``.
+
+=========================== =========== ======== ================================================
+Clock                       Pin         Period   Source
+=========================== =========== ======== ================================================
+clk_core                    clk_core    1.0 ns   chip PLL
+clk_cfg                     none        2.0 ns   clk_core divided by two inside the macro
+clk_fe0 to clk_fe7          feN_clk     2.5 ns   forwarded by the front-end die with its lanes,
+                                                 400 MHz DDR, asynchronous to the others
+clk_scan                    scan_clk    10 ns    tester, shift mode only
+=========================== =========== ======== ================================================
+
+The chip delivers ``clk_core`` with its own insertion delay to the pin.
+Inside, the core clock reaches the registers of both levels within 626.1 ps
+of the pin at SS, with a skew of 120.4 ps (run of caefaa6). The
+specification's limits are 600 ps and 100 ps, and both are open (section
+10).
+
+``clk_cfg`` is made by a flip-flop on ``clk_core`` at the top and serves the
+configuration registers and AXI4-Lite. ``cfg_phase`` is a ``clk_core``
+output that is 1 in the core cycle in which ``clk_cfg`` rises. Logic
+outside that drives or samples AXI4-Lite on ``clk_core`` must act in the
+cycles that ``cfg_phase`` marks, or run on a clock divided from the same
+``clk_core`` in that phase. The divider keeps running through a core reset
+and stops only while both the core and the config reset are asserted.
+
+In shift mode ``scan_mode`` puts ``scan_clk`` on every clock root of both
+levels. The forwarded clocks are then unused and must be held low.
+
+5 Port timing
+=============
+
+5.1 Front-end lanes
+-------------------
+
+Each port has 16 data lanes and a frame lane, double data rate and centred
+on its forwarded clock. At the pins the data must be valid 310 ps before
+and 310 ps after each edge of the 1,250 ps bit, as the front-end die and
+the package deliver it. The constraints state this as an input delay of
+940 ps (late) and 310 ps (early) on both edges of ``clk_feN``. Of that
+window the top's wires to the partition pins take 10 ps, and the
+partition is timed on the rest.
+
+The lane report (``make lane-report``, ``runs/lane_report.txt``) gives, for
+each of the 136 lanes, each capture edge and both corners, the clock and
+data arrival at the capture flop, the setup and hold slack and the clock
+minus data, and for each port the spread and the forwarded-clock
+insertion. Its worst figures are given below (run of caefaa6).
+
+============================= =========== =========== ===============
+Figure                        SS          FF          Limit
+============================= =========== =========== ===============
+setup slack                   91.5 ps     169.7 ps    at least 50 ps
+hold slack                    326.0 ps    305.9 ps    at least 50 ps
+clock-minus-data spread       58.3 ps     38.6 ps     at most 40 ps
+forwarded-clock insertion     98.8 ps     59.0 ps     at most 200 ps
+============================= =========== =========== ===============
+
+The spread misses on ports 0 to 6 at SS in that run (section 10).
+
+5.2 Core and configuration interfaces
+-------------------------------------
+
+The functional budgets outside the macro are listed below, as late input
+and output delays and the early value of both. They count from the clock
+arrival of the register nearest the mean clock arrival inside the macro,
+which the SDC names as the reference pin of each delay.
+
+=========================== ======== ========== ========== ===================
+Pins                        Clock    Input      Output     Early, both
+=========================== ======== ========== ========== ===================
+m_axis_tready               clk_core 400 ps                0 ps
+m_axis_t* outputs           clk_core            400 ps     0 ps
+sym_strobe                  clk_core 450 ps                0 ps
+cfg_phase                   clk_core            500 ps     0 ps
+s_axil_* inputs             clk_cfg  1,000 ps              0 ps
+s_axil_* outputs, irq       clk_cfg             1,000 ps   0 ps
+scan_en, scan_in (core)     clk_core 100 ps                0 ps
+scan_out (core)             clk_core            100 ps     0 ps
+scan_in, scan_out (rx)      clk_feN  100 ps     100 ps     0 ps
+=========================== ======== ========== ========== ===================
+
+The AXI4-Stream master is adjacent to the eCPRI framer, so each side of
+that interface has 400 ps of the 1 ns cycle. AXI4-Lite has half of the
+2 ns ``clk_cfg`` cycle on each side. ``cfg_phase`` leaves half a core
+cycle to the logic that samples it. The scan chains of the core clock are
+``scan_in`` and ``scan_out`` 0 to 3 and 4 + 4N and 5 + 4N; those of the
+forwarded clocks are 6 + 4N and 7 + 4N, whose flip-flops are clocked by
+``feN_clk`` in functional mode.
+
+In shift mode every data pin (lanes, AXI4-Stream, AXI4-Lite, strobe and
+``scan_in``) has an input delay of 2,000 ps and every output an output
+delay of 2,000 ps against ``clk_scan``, with no early margin.
+
+The resets are asynchronous. They reach only reset synchronizers, within
+1,000 ps of the pin, and have no hold check.
+
+6 Resets
+========
+
+Each clock domain has its own active-low reset, asserted asynchronously and
+released through a synchronizer inside. The resets, their minimum lengths
+with every clock running and their effects are listed below.
+
+=========== ======= ===============================================================
+Reset       Minimum Effect when asserted alone
+=========== ======= ===============================================================
+rst_core_n  100 ns  Clears the core domain and every port FIFO. The config
+                    registers and the SRAM contents are kept.
+rst_cfg_n   100 ns  Clears the config registers and the AXI4-Lite interface. The
+                    AXI4-Lite ready and valid outputs and ``irq`` are low from the
+                    second core edge after the pin falls.
+feN_rst_n   100 ns  Clears port N's receiver and FIFO. The port is absent until its
+                    next symbol start, which it discards.
+=========== ======= ===============================================================
+
+At power-up the resets are asserted together, each for at least its
+minimum length with every clock running. Each reset may also be asserted
+alone at any time. While both ``rst_core_n`` and ``rst_cfg_n`` are
+asserted the ``clk_cfg`` divider stops, and the config registers leave
+reset two core cycles after it restarts. AXI4-Lite accepts a transfer from
+two ``clk_cfg`` edges after the config registers leave reset. Inside, the
+core reset is distributed as a registered synchronous reset of nine
+stages. The full behaviour of each reset is given in the specification,
+section 5.3.
+
+7 Scan
+======
+
+Every flip-flop of both levels but those of the reset synchronizers is a
+mux-D scan flip-flop. There are 36 chains on ``scan_in[35:0]`` and
+``scan_out[35:0]``: chains 0 to 3 in the top's own logic, and chains
+4 + 4N to 7 + 4N in partition N. In shift mode ``scan_mode`` and
+``scan_en`` are held at 1, the resets are inactive, and ``scan_clk`` runs
+at up to 100 MHz. Scan data is applied after a rising edge of
+``scan_clk`` and read before the next one. The kit's scan flip-flop has an
+inverting output only, so data leaves a chain inverted once for each
+flip-flop on it.
+
+The chains and their lengths in flip-flops are listed below (run of
+caefaa6). Chains 6 + 4N and 7 + 4N are the rx chains of partition N. The
+first of them starts with the 17 falling-edge capture flip-flops, so its
+length in shift cycles is one less than its flip-flop count.
+
+================== =============== ===================== ==========================================
+Chains             Flip-flops      Clock in function     Lockup latches
+================== =============== ===================== ==========================================
+0, 1               3,596 each      clk_core, clk_cfg     one each (``scan_lockup_0``,
+                                                         ``scan_lockup_divider_0``)
+2                  3,596           clk_core, clk_cfg     none
+3                  3,593           clk_core, clk_cfg     none
+4 + 4N             1,448           clk_core              none
+5 + 4N             1,447           clk_core              none
+6 + 4N             1,114           clk_feN               none
+7 + 4N             1,113           clk_feN               none
+================== =============== ===================== ==========================================
+
+A lockup latch is transparent while its clock is low and is clocked from
+the clock net of the flip-flop before it. ``scan_lockup_0`` joins the two
+clock trees of the top. ``scan_lockup_divider_0`` follows the ``clk_cfg``
+divider, which is clocked early by design. Inside a partition the chains
+are grouped by clock and need no latch.
+
+8 Power
+=======
+
+The macro's supply pins are its M9 straps, 1.8 um wide, in VDD and VSS
+pairs every 5.8 um. The bumps must lie over the macro at the positions
+that the drop analysis assumes: six rows 50 um apart from y = 8.38 um and,
+along each row, VDD and VSS alternately every 25 um from x = 13.8 um (VDD
+first), each pad at least 16 um wide, so that VDD and VSS are each on a
+50 um pitch. ``signoff/fhc_top.bumps.toml`` lists the feed points that
+these pads give on the M9 straps.
+
+The static IR-drop limit of 3% is shared between the levels, since their
+drops add. Its shares and the drops measured are listed below.
+
+=========== ======= =================== =============================================
+Level       Share   Drop (VDD, VSS)     Run
+=========== ======= =================== =============================================
+fhc_port    1.0%    0.28%, 0.30%        partition's full sign-off run, run of
+                                        caefaa6
+fhc_top     2.0%    1.46%, 1.76%        ``--only grid,ir`` on the top of the run of
+                                        caefaa6, fed at the bumps
+=========== ======= =================== =============================================
+
+The chip's own grid above the bumps must therefore add no drop. The
+block's standard-cell power with every port idle, against full load, is
+given by ``make idle-report`` in ``runs/idle_ratio.txt``.
+
+9 SRAM timing
+=============
+
+The SRAMs are the kit's macros, whose Liberty views have a typical corner
+only. Every timing figure of the top at SS and FF uses those views with a
+doubled derate on the SRAM cells (0.90 early and 1.10 late, setup and hold
+checks raised, never lowered) in place of the 0.95 and 1.05 of the other
+cells. Figures of paths through an SRAM are therefore estimates, and the
+SRAMs' layout in the GDS is a placeholder.
+
+10 Sign-off status
+==================
+
+The partition is signed off. The top is not: its last full sign-off run
+(run of caefaa6) gives SIGNOFF FAIL, and the misses below are open.
+``signoff/pending`` lists each with its figure and cause.
+
+========================== ======================================================================
+Item                       State in the run of caefaa6
+========================== ======================================================================
+hold                       -12.2 ps at FF on one scan hop of the covariance unit, both modes
+core clock                 insertion 626.1 ps against 600 ps, skew 120.4 ps against 100 ps (SS);
+                           clock slew at 2 register pins 112.4 ps against 60 ps (TT)
+signal slew                21 pins up to 0.408 ns at SS
+lane spread                51.9 to 58.3 ps on ports 0 to 6 at SS against 40 ps
+flat timing, shift mode    hold misses where the partitions' scan clock pins are fed through
+                           placement buffers, which no partition view times
+register match             1,358 registers differ in name from the RTL; the netlist is proved
+                           equal to the synthesized one and passes the testbench
+size                       87,379 top cells against the size check's 54,000
+partition utilization      59.2% against 58%
+========================== ======================================================================
+
+Equivalence, gate-level simulation, routing, DRC, LVS, crossings and IR
+drop pass at both levels. The drop of the top was measured again only with
+``--only grid,ir`` after the final stage connected the lane buffers'
+supply pins.

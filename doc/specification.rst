@@ -1059,13 +1059,15 @@ clock gate beside it, and the clock roots and gates are SLVT cells. The
 enable registers of the root gates are on an ungated branch balanced to
 the leaves. The 34 capture flip-flops of the lanes are driven by one buffer
 from the forwarded clock's root, apart from the rest of the rx tree, so
-that the lanes are matched to it. A chain of delay cells in front of that
-buffer brings the capture flip-flops to the mean arrival of the other rx
-registers, but to no more than 180 ps at SS. The lane window counts from
-that mean, and the top's wires add about 6 ps up to the forwarded clock's
-200 ps bound. The delay also centres the eye, since the data reached the
-capture flip-flops about 120 ps late against its centre with the
-undelayed branch. Hold from the capture flip-flops to the deserializer is repaired with
+that the lanes are matched to it. They are clocked about 90 ps after the
+``rx_clk`` pin at SS, and the rest of the rx tree, behind the FIFO's clock
+gates, about 130 ps later. The lane window is therefore timed at the pins,
+against the forwarded clock's edge, at both levels, and the sign-off lists
+the capture flip-flops as registers clocked apart for pin timing. A window
+counted from the rx registers' mean arrival would put the capture
+flip-flops 130 ps early against it, and delaying them to that mean adds
+shift-mode hold buffers on the lanes (run record "Top fourth pass",
+section 2). Hold from the capture flip-flops to the deserializer is repaired with
 buffers.
 
 At the top, the core clock mux stands on the first row below the
@@ -1097,3 +1099,20 @@ chain of buffers behind its port buffer, sized for 90 ps of hold slack at
 both corners with placement wires. The routed scan-clock wire into the
 selector takes about 60 ps of that. Functional setup on these inputs had
 576 ps to spare at SS before the longer chains.
+
+Because ``scan_clk`` is no clock in the functional mode, placement repair
+buffers it as a signal, and those buffers are removed in the clock-tree
+stage. The core mux and the config selector then take ``scan_clk`` over one
+chain of trunk buffers from its port buffer at the west edge. The eight
+partition ``scan_clk`` pins get an H-tree of their own, 12 um above the
+partition row and 6 um above the core trunk. A partition's registers are
+counted at the pin's arrival plus the partition's internal latency of
+``scan_clk`` from its slow shift view, and they are padded to the latest
+top register in shift mode at the slow corner, as the core trunk is in
+the functional mode. The boundary paths between the levels then see about
+the clock relation under which the functional hold repair has met them.
+Padded to the top registers' mean arrival instead, the partition outputs
+missed hold into the top in flat timing. Where the partitions come out
+later than the top, the muxes' chain is padded instead. The partition writes its shift views
+from its shift-mode constraints, one corner per session, beside its
+functional views.

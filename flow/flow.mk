@@ -116,12 +116,16 @@ views_keep_dates = for file in $(PORT_VIEWS); do \
 	done
 
 # Timing views are written one corner per session, since with both corners
-# loaded the fast view takes the slow clock-to-output
+# loaded the fast view takes the slow clock-to-output. The shift views time
+# the partition on scan_clk, for the top's shift mode and its scan tree.
 port-abstract: port-cts
 	@$(views_save)
 	$(call flow_orfs,fhc_port,$(PORT_RTL),run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl CORNERS=fast VIEW_STAGE=4_cts)
 	$(call flow_orfs,fhc_port,$(PORT_RTL),run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl CORNERS=slow VIEW_STAGE=4_cts)
 	$(call flow_orfs,fhc_port,$(PORT_RTL),run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl CORNERS=typical VIEW_STAGE=4_cts)
+	$(call flow_orfs,fhc_port,$(PORT_RTL),run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl CORNERS=fast VIEW_STAGE=4_cts VIEW_MODE=shift)
+	$(call flow_orfs,fhc_port,$(PORT_RTL),run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl CORNERS=slow VIEW_STAGE=4_cts VIEW_MODE=shift)
+	$(call flow_orfs,fhc_port,$(PORT_RTL),run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl CORNERS=typical VIEW_STAGE=4_cts VIEW_MODE=shift)
 	@$(views_keep_dates)
 
 # The same views from the routed partition, with its extracted parasitics,
@@ -131,21 +135,25 @@ port-views: port-final
 	$(call flow_orfs,fhc_port,$(PORT_RTL),run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl CORNERS=fast VIEW_STAGE=6_final)
 	$(call flow_orfs,fhc_port,$(PORT_RTL),run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl CORNERS=slow VIEW_STAGE=6_final)
 	$(call flow_orfs,fhc_port,$(PORT_RTL),run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl CORNERS=typical VIEW_STAGE=6_final)
+	$(call flow_orfs,fhc_port,$(PORT_RTL),run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl CORNERS=fast VIEW_STAGE=6_final VIEW_MODE=shift)
+	$(call flow_orfs,fhc_port,$(PORT_RTL),run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl CORNERS=slow VIEW_STAGE=6_final VIEW_MODE=shift)
+	$(call flow_orfs,fhc_port,$(PORT_RTL),run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl CORNERS=typical VIEW_STAGE=6_final VIEW_MODE=shift)
 	@$(views_keep_dates)
 
 # The top reads the partition through its views, which port-abstract writes
 # from the built tree and port-views from the routed partition
-PORT_VIEWS := $(addprefix $(FLOW_RESULTS)/fhc_port/base/,fhc_port.lef fhc_port_slow.lib fhc_port_fast.lib fhc_port_typical.lib)
+PORT_VIEWS := $(addprefix $(FLOW_RESULTS)/fhc_port/base/,fhc_port.lef fhc_port_slow.lib fhc_port_fast.lib fhc_port_typical.lib \
+	fhc_port_shift_slow.lib fhc_port_shift_fast.lib fhc_port_shift_typical.lib)
 
 # The top's later hooks sit beside its floorplan scripts, so each of its
 # stages names its own files
 top_stages = \
 	$(call flow_check_stage,fhc_top,synth,Synthesis,flow/synth.tcl,1_1_* 1_2_*) && \
 	$(call flow_check_stage,fhc_top,constraints,Corners,constraints/fhc_top/func.sdc,1_synth.*) && \
-	$(call flow_check_stage,fhc_top,floorplan,Floorplan,flow/fhc_top/floorplan.tcl flow/fhc_top/pdn.tcl flow/scan_swap.tcl,2_*) && \
+	$(call flow_check_stage,fhc_top,floorplan,Floorplan,flow/fhc_top/floorplan.tcl flow/fhc_top/strip.tcl flow/fhc_top/pdn.tcl flow/fhc_top/lanes.tcl flow/scan_swap.tcl,2_*) && \
 	$(call flow_check_stage,fhc_top,place,Placement,flow/fhc_top/scan_stitch.tcl flow/resize_setup.tcl,3_3_* 3_4_* 3_5_* 3_place.*) && \
-	$(call flow_check_stage,fhc_top,cts,Clock tree and repair,flow/fhc_top/cts_setup.tcl flow/fhc_top/cts.tcl flow/fhc_top/clock_tree.tcl flow/cts_scan.tcl,4_*) && \
-	$(call flow_check_stage,fhc_top,route,Routing,flow/route_setup.tcl,5_* 6_*) && \
+	$(call flow_check_stage,fhc_top,cts,Clock tree and repair,flow/fhc_top/cts_setup.tcl flow/fhc_top/cts.tcl flow/fhc_top/clock_tree.tcl flow/fhc_top/scan_clock.tcl flow/cts_scan.tcl,4_*) && \
+	$(call flow_check_stage,fhc_top,route,Routing,flow/route_setup.tcl flow/fhc_top/route_repair.tcl,5_* 6_*) && \
 	$(call flow_check_stage,fhc_top,final,Final,flow/fhc_top/final_setup.tcl flow/fhc_top/final_eco.tcl flow/fhc_top/eco_vt.tcl,6_*)
 
 top_flow = \

@@ -69,13 +69,23 @@ def body():
     # ========================================================================
 
     rows = []
+    class_rows = []
+    reference_rows = []
     misses = []
     for mode in MODES:
         sdc = common.require(os.path.join(common.ROOT, f"constraints/fhc_top/{mode}.sdc"), "constraints")
+        # The port budgets count from the top's registers, as in sign-off
+        with open(sdc) as handle:
+            text = handle.read()
+        if "[at_mean_arrival " not in text:
+            raise common.CannotRun(f"{sdc} sets no port budget from at_mean_arrival")
+        top_sdc = os.path.join(out, f"{mode}.sdc")
+        with open(top_sdc, "w") as handle:
+            handle.write(text.replace("[at_mean_arrival ", "[top_mean_arrival "))
         for corner in common.CORNERS:
             libraries = common.kit_libraries(corner) + common.sram_libraries()
             settings = {"CHECK_LIBS": " ".join(libraries), "CHECK_NETLISTS": f"{port} {top}",
-                        "CHECK_TOP": "fhc_top", "CHECK_SDC": sdc, "CHECK_SPEF": parasitics(arguments, corner),
+                        "CHECK_TOP": "fhc_top", "CHECK_SDC": top_sdc, "CHECK_SPEF": parasitics(arguments, corner),
                         "CHECK_TABLE": os.path.join(out, f"{mode}_{corner}.tsv")}
             common.run_session("sta", os.path.join(common.SCRIPTS, "flat_timing.tcl"), settings,
                                os.path.join(out, f"{mode}_{corner}.log"))
@@ -83,19 +93,40 @@ def body():
             worst = {}
             total = defaultdict(float)
             failing = defaultdict(int)
+            classes = defaultdict(list)
+            registers = None
+            unclocked = []
             for row in common.read_table(settings["CHECK_TABLE"]):
                 if row[0] == "clock" and len(row) == 2:
                     clocks.add(row[1])
+                elif row[0] == "reference" and len(row) == 6:
+                    reference_rows.append([mode, corner, row[1], row[2], common.picoseconds(float(row[3])),
+                                           common.picoseconds(float(row[4])), common.picoseconds(float(row[5]))])
+                elif row[0] == "reference" and len(row) == 3 and row[2] == "flat":
+                    reference_rows.append([mode, corner, row[1], "flat, no top register", "", "", ""])
+                elif row[0] == "unclocked" and len(row) == 2:
+                    unclocked.append(row[1])
+                elif row[0] == "registers" and len(row) == 3:
+                    registers = (int(row[1]), int(row[2]))
                 elif row[0] == "worst" and len(row) == 5:
                     key = (row[1], row[2])
                     worst[key] = min(float(row[3]), worst.get(key, float("inf")))
-                elif row[0] == "failing" and len(row) == 5:
+                elif row[0] == "failing" and len(row) == 7:
                     key = (row[1], row[2])
                     worst[key] = min(float(row[3]), worst.get(key, float("inf")))
                     total[key] += float(row[3])
                     failing[key] += 1
+                    classes[(row[1], row[2], row[5], row[6])].append(float(row[3]))
                 else:
                     raise common.CannotRun(f"unread line in {settings['CHECK_TABLE']}: {row}")
+            if registers is None:
+                raise common.CannotRun(f"no register count in {settings['CHECK_TABLE']}")
+            if registers[1]:
+                misses.append(f"{mode} {corner}: {registers[1]} of {registers[0]} registers have no clock, "
+                              f"first {unclocked[0]}")
+            for (check, clock, kind, level), slacks in sorted(classes.items()):
+                class_rows.append([mode, corner, check, clock, kind, level, common.picoseconds(min(slacks)),
+                                   common.picoseconds(sum(slacks)), len(slacks)])
             untimed = clocks - {clock for check, clock in worst if check == "setup"}
             if not clocks or untimed:
                 raise common.CannotRun(f"no timed path of {sorted(untimed) or 'any clock'} in {mode} at {corner}")
@@ -110,7 +141,14 @@ def body():
     text = (f"Flat timing, partition {arguments.port_netlist or arguments.port_db}, "
             f"top {arguments.top_netlist or arguments.top_db}, {source}\n"
             "Slack by capture clock; unclocked rows are paths bounded by set_max_delay alone\n\n"
-            + common.table(["mode", "corner", "check", "clock", "wns_ps", "tns_ps", "failing"], rows))
+            + common.table(["mode", "corner", "check", "clock", "wns_ps", "tns_ps", "failing"], rows)
+            + "\n\nPort budget reference: the top register nearest the top registers' mean arrival, "
+            "against the mean over every register\n\n"
+            + common.table(["mode", "corner", "clock", "reference", "top_mean_ps", "flat_mean_ps", "offset_ps"],
+                           reference_rows)
+            + "\n\nFailing endpoints by kind (scan input or scan output port, else data) and level\n\n"
+            + (common.table(["mode", "corner", "check", "clock", "kind", "level", "wns_ps", "tns_ps", "failing"],
+                            class_rows) if class_rows else "none"))
     return common.verdict("flat_timing", out, text, misses)
 
 

@@ -292,6 +292,7 @@ def power(arguments, out, level, database, libraries, sets):
 def body():
     parser = common.parser("Standard-cell power of the idle run over the workload run")
     common.level_arguments(parser, "TT.spef")
+    common.report_arguments(parser)
     arguments = parser.parse_args()
     out = os.path.abspath(arguments.out)
     os.makedirs(out, exist_ok=True)
@@ -354,6 +355,8 @@ def body():
         work = port[f"workload:{copy}"]
         idle = port[f"idle:{copy}"]
         judge(copy, work["cells_mw"], idle["cells_mw"], f"{work['annotated']} of {work['registers']}", False)
+    judge("fhc_port, eight copies", sum(port[f"workload:{c}"]["cells_mw"] for c in copies),
+          sum(port[f"idle:{c}"]["cells_mw"] for c in copies), "", False)
     work = top["workload:top"]
     idle = top["idle:top"]
     judge("fhc_top own", work["cells_mw"], idle["cells_mw"], f"{work['annotated']} of {work['registers']}", False)
@@ -372,7 +375,11 @@ def body():
             f"RTL activity of the bench windows ({spans}) on register outputs, input ports and the\n"
             "RTL's clock gates and muxes, propagated through the rest. Standard cells only, in mW.\n\n"
             + common.table(["level", "workload_mw", "idle_mw", "ratio_pct", "registers_annotated", "limit"], rows))
-    return common.verdict("idle_ratio", out, text, misses)
+    status = common.verdict("idle_ratio", out, text, misses)
+    if arguments.report:
+        common.write_report(arguments.report, "idle_ratio", "idle-report", arguments.run,
+                            os.path.join(out, "idle_ratio.txt"))
+    return status
 
 
 common.main("idle_ratio", body)

@@ -32,6 +32,7 @@ def window(path, pattern):
 def body():
     parser = common.parser("Capture slack, spread and insertion of every lane")
     common.level_arguments(parser, "SS.spef and FF.spef")
+    common.report_arguments(parser)
     arguments = parser.parse_args()
     out = os.path.abspath(arguments.out)
     os.makedirs(out, exist_ok=True)
@@ -126,11 +127,14 @@ def body():
 
     # The partition is timed with the window narrowed by the top's share, so
     # each lane's slack at the pins gains what the top's wires leave unused.
+    # Arrivals count from the forwarded clock's edge at its top pin and from
+    # the lane's data at its own top pin.
     setup_share = inner["max"] - outer["max"]
     hold_share = outer["min"] - inner["min"]
     detail = []
     summary = []
     misses = []
+    worst = {}
     for corner in common.CORNERS:
         for port in PORTS:
             clock_late, clock_early = clock[corner][port]
@@ -139,31 +143,34 @@ def body():
             for lane in LANES:
                 paths = capture[corner][lane]
                 wire = data[corner][port][lane]
-                setup = min(paths[("max", edge)][0] for edge in ("rise", "fall")) \
-                    + setup_share - (wire["max"] - clock_early)
-                hold = min(paths[("min", edge)][0] for edge in ("rise", "fall")) \
-                    + hold_share + (wire["min"] - clock_late)
-                insertion = clock_late + max(paths[("min", edge)][1] for edge in ("rise", "fall"))
                 for edge in ("rise", "fall"):
                     late = paths[("max", edge)]
                     early = paths[("min", edge)]
-                    offsets[("setup", edge)].append(clock_early + late[1] - wire["max"] - late[2])
+                    setup = late[0] + setup_share - (wire["max"] - clock_early)
+                    hold = early[0] + hold_share + (wire["min"] - clock_late)
+                    clock_arrival = clock_early + late[1]
+                    data_arrival = wire["max"] + late[2]
+                    offsets[("setup", edge)].append(clock_arrival - data_arrival)
                     offsets[("hold", edge)].append(clock_late + early[1] - wire["min"] - early[2])
-                setups.append(setup)
-                holds.append(hold)
-                insertions.append(insertion)
-                arrivals = [clock_late + paths[("min", "rise")][1], clock_late + paths[("min", "fall")][1],
-                            wire["max"] + paths[("max", "rise")][2], wire["max"] + paths[("max", "fall")][2]]
-                detail.append([f"fe{port}", lane, corner] + [common.picoseconds(value) for value in arrivals]
-                              + [common.picoseconds(setup), common.picoseconds(hold)])
-                if setup < SLACK_MIN_PS:
-                    misses.append(f"fe{port} {lane} {corner}: setup slack {setup:.1f} ps, limit {SLACK_MIN_PS:.0f}")
-                if hold < SLACK_MIN_PS:
-                    misses.append(f"fe{port} {lane} {corner}: hold slack {hold:.1f} ps, limit {SLACK_MIN_PS:.0f}")
+                    setups.append(setup)
+                    holds.append(hold)
+                    insertions.append(clock_late + early[1])
+                    detail.append([f"fe{port}", lane, corner, edge]
+                                  + [common.picoseconds(value) for value in
+                                     (clock_arrival, data_arrival, clock_arrival - data_arrival, setup, hold)])
+                    if setup < SLACK_MIN_PS:
+                        misses.append(f"fe{port} {lane} {edge} {corner}: setup slack {setup:.1f} ps, "
+                                      f"limit {SLACK_MIN_PS:.0f}")
+                    if hold < SLACK_MIN_PS:
+                        misses.append(f"fe{port} {lane} {edge} {corner}: hold slack {hold:.1f} ps, "
+                                      f"limit {SLACK_MIN_PS:.0f}")
             spread = max(max(values) - min(values) for values in offsets.values())
             insertion = max(insertions)
-            summary.append([f"fe{port}", corner, common.picoseconds(min(setups)), common.picoseconds(min(holds)),
-                            common.picoseconds(spread), common.picoseconds(insertion)])
+            summary.append([f"fe{port}", corner] + [common.picoseconds(value) for value in
+                                                     (min(setups), min(holds), spread, insertion)])
+            for name, value, pick in (("setup", min(setups), min), ("hold", min(holds), min),
+                                      ("spread", spread, max), ("insertion", insertion, max)):
+                worst[(name, corner)] = pick(worst.get((name, corner), value), value)
             if spread > SPREAD_MAX_PS:
                 misses.append(f"fe{port} {corner}: clock-minus-data spread {spread:.1f} ps, limit {SPREAD_MAX_PS:.0f}")
             if insertion > INSERTION_MAX_PS:
@@ -175,17 +182,28 @@ def body():
     # ========================================================================
 
     source = common.parasitics_source(arguments)
-    lanes_text = common.table(["port", "lane", "corner", "clock_rise_ps", "clock_fall_ps", "data_rise_ps",
-                               "data_fall_ps", "setup_ps", "hold_ps"], detail)
-    with open(os.path.join(out, "lanes.txt"), "w") as handle:
-        handle.write(f"Lane capture arrivals, {source}\n"
-                     "Late arrivals from the top pins at the rise and fall capture registers\n\n"
-                     f"{lanes_text}\n")
-    text = (f"Lane capture per port, {source}\n"
-            f"Limits: slack at least {SLACK_MIN_PS:.0f} ps, spread at most {SPREAD_MAX_PS:.0f} ps, "
-            f"insertion at most {INSERTION_MAX_PS:.0f} ps. Every lane in {os.path.join(out, 'lanes.txt')}\n\n"
+    worst_rows = [[name, f"{'at least' if name in ('setup', 'hold') else 'at most'} {limit:.0f}"]
+                  + [common.picoseconds(worst[(name, corner)]) for corner in common.CORNERS]
+                  for name, limit in (("setup", SLACK_MIN_PS), ("hold", SLACK_MIN_PS),
+                                      ("spread", SPREAD_MAX_PS), ("insertion", INSERTION_MAX_PS))]
+    text = (f"Lane capture from the top pins, {source}\n\n"
+            "Worst figures of the 136 lanes, in ps:\n\n"
+            + common.table(["figure", "limit"] + [f"{corner.lower()}_ps" for corner in common.CORNERS],
+                           worst_rows)
+            + "\n\nEach port, worst lane and edge. The spread is that of clock minus data across the port's\n"
+            "17 lanes, on the setup and the hold side of each edge. The insertion is the forwarded clock's\n"
+            "late arrival at the capture flops.\n\n"
             + common.table(["port", "corner", "setup_ps", "hold_ps", "spread_ps", "insertion_ps"], summary))
-    return common.verdict("lane_report", out, text, misses)
+    lanes_text = ("Each lane and capture edge. Clock is the capture clock's arrival at the flop in the setup\n"
+                  "check, from the forwarded clock's edge at its top pin, and data the late data arrival there,\n"
+                  "from the lane's top pin. Slack is that of the capture edge.\n\n"
+                  + common.table(["port", "lane", "corner", "edge", "clock_ps", "data_ps", "clock_minus_data_ps",
+                                  "setup_ps", "hold_ps"], detail))
+    status = common.verdict("lane_report", out, text, misses, detail=lanes_text)
+    if arguments.report:
+        common.write_report(arguments.report, "lane_report", "lane-report", arguments.run,
+                            os.path.join(out, "lane_report.txt"))
+    return status
 
 
 common.main("lane_report", body)

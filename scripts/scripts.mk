@@ -53,6 +53,32 @@ check-idle:
 check-flat:
 	$(CHECK_PYTHON) scripts/flat_timing.py $(FLAT_INPUTS) --out $(CHECK_OUT)/flat
 
+# ============================================================================
+# Reports
+# ============================================================================
+
+# Copies of the lane and idle results for runs/, each marked as generated and
+# naming its run (REPORT_RUN, for example "flow of commit caefaa6"). Each
+# target fails as its check does, after writing the copy.
+REPORT_RUN      ?= databases in build/
+LANE_REPORT     ?= runs/lane_report.txt
+IDLE_REPORT     ?= runs/idle_ratio.txt
+
+.PHONY: lane-report idle-report reports
+lane-report:
+	$(CHECK_PYTHON) scripts/lane_report.py $(LEVEL_INPUTS) --out $(CHECK_OUT)/lanes \
+	  --report $(LANE_REPORT) --run "$(REPORT_RUN)"
+
+idle-report:
+	$(CHECK_PYTHON) scripts/idle_ratio.py $(LEVEL_INPUTS) --out $(CHECK_OUT)/idle \
+	  --report $(IDLE_REPORT) --run "$(REPORT_RUN)"
+
+reports:
+	status=0; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory lane-report || status=1; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory idle-report || status=1; \
+	exit $$status
+
 # Every check, each to its own verdict
 scripts-check:
 	status=0; \
@@ -71,7 +97,7 @@ scripts-check:
 expect_status = set -o pipefail; status=0; $(2) || status=$$?; \
 	echo "probe status $$status, expected $(1)"; test $$status -eq $(1)
 
-.PHONY: probe-lanes probe-clocks probe-util probe-vt probe-idle probe-flat scripts-probe
+.PHONY: probe-lanes probe-clocks probe-util probe-vt probe-idle probe-flat probe-flat-shift probe-handoff scripts-probe
 probe-lanes:
 	mkdir -p $(PROBE_OUT)
 	openroad -python -no_splash -threads 1 tests/cases/lane_report_probe/slow_lane.py $(PORT_DB) $(PROBE_OUT)/slow_lane.odb
@@ -107,6 +133,17 @@ probe-idle:
 	  --port-estimate --top-db $(TOP_DB) $(TOP_PARASITICS) --port-results $(PORT_VIEW_DIR) --out $(PROBE_OUT)/idle)
 	grep -q "^MISS hierarchy: idle power" $(PROBE_OUT)/idle/idle_ratio.txt
 
+# The hand-off folder lacks the top's fast timing view
+HANDOFF_OUT     ?= build/handoff
+probe-handoff:
+	rm -rf $(PROBE_OUT)/handoff
+	mkdir -p $(PROBE_OUT)
+	cp -rl $(HANDOFF_OUT) $(PROBE_OUT)/handoff
+	rm -f $(PROBE_OUT)/handoff/fhc_top_FF.lib $(PROBE_OUT)/handoff/MANIFEST
+	$(call expect_status,2,$(CHECK_PYTHON) scripts/handoff_manifest.py $(PROBE_OUT)/handoff | tee $(PROBE_OUT)/handoff.log)
+	grep -q "fhc_top_FF.lib is missing" $(PROBE_OUT)/handoff.log
+	test ! -f $(PROBE_OUT)/handoff/MANIFEST
+
 # The partition's SPEF folder lacks its fast corner
 probe-flat:
 	mkdir -p $(PROBE_OUT)
@@ -116,9 +153,18 @@ probe-flat:
 	  | tee $(PROBE_OUT)/flat.log)
 	grep -q "SPEF .* is missing" $(PROBE_OUT)/flat.log
 
+# One partition's scan clock pin on the tree's root, hundreds of ps early
+probe-flat-shift:
+	mkdir -p $(PROBE_OUT)
+	openroad -python -no_splash -threads 1 tests/cases/flat_timing_probe/early_scan_clock.py $(TOP_DB) $(PROBE_OUT)/early_scan_clock.odb
+	$(call expect_status,1,$(CHECK_PYTHON) scripts/flat_timing.py --port-db $(PORT_DB) \
+	  --top-db $(PROBE_OUT)/early_scan_clock.odb --port-spef $(PORT_SIGNOFF)/parasitics \
+	  --top-spef $(TOP_SIGNOFF)/parasitics --out $(PROBE_OUT)/flat_shift)
+	grep -q "^MISS shift .* hold clk_scan" $(PROBE_OUT)/flat_shift/flat_timing.txt
+
 scripts-probe:
 	status=0; \
-	for target in probe-lanes probe-clocks probe-util probe-vt probe-idle probe-flat; do \
+	for target in probe-lanes probe-clocks probe-util probe-vt probe-idle probe-flat probe-flat-shift probe-handoff; do \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status

@@ -71,11 +71,6 @@ export SETUP_SLACK_MARGIN      = 0
 export CTS_BUF_LIST            = BUFx12_ASAP7_75t_SL
 export CTS_ROOTS_AT_PINS       = 1
 export CTS_CAPTURE_PORTS       = rx_data* rx_frame
-# The capture branch is delayed to the rx registers' mean arrival, at most
-# to 180 ps at SS: the top's wires add about 6 ps up to the 200 ps bound
-export CTS_CAPTURE_CLOCK       = clk_rx
-export CTS_CAPTURE_INSERTION   = 180
-export CTS_CAPTURE_DELAY_CELL  = BUFx2_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING  = 1
 export PRE_CTS_TCL             = $(FLOW_DIR)/cts_setup.tcl
 export POST_CTS_TCL            = $(FLOW_DIR)/cts.tcl

@@ -61,7 +61,9 @@ export DIE_AREA                = 0 0 777.6 270.0
 export CORE_AREA               = 2.16 2.16 775.44 267.84
 export FOOTPRINT_TCL           = $(FLOW_DIR)/fhc_top/floorplan.tcl
 export POST_FLOORPLAN_TCL      = $(FLOW_DIR)/scan_swap.tcl
+export POST_TAPCELL_TCL        = $(FLOW_DIR)/fhc_top/strip.tcl
 export PDN_TCL                 = $(FLOW_DIR)/fhc_top/pdn.tcl
+export POST_PDN_TCL            = $(FLOW_DIR)/fhc_top/lanes.tcl
 export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M7
 
@@ -73,6 +75,10 @@ export PLACE_DENSITY           = 0.62
 export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/fhc_top/scan_stitch.tcl
 export PRE_RESIZE_TCL          = $(FLOW_DIR)/resize_setup.tcl
 export SCAN_CHAINS             = 4
+# Two BUFx2 of RVT, about 21 ps at FF, on each scan hop between two clock
+# gates. One such hop read +58.6 ps of hold at FF after the tree and
+# -12.2 ps once routed, as the two gates' branches moved 77 ps apart.
+export SCAN_HOP_DELAY          = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R
 
 # ============================================================================
 # Clock tree and repair
@@ -98,8 +104,9 @@ export FLOW_SDC                = $(SDC_FILE)
 # Gate cloning copied a clock gate of the Jacobi engine and placed the copy
 # 80 um from its enable logic (-157 ps on its enable), so it is left out
 export SKIP_GATE_CLONING       = 1
-# Clock ports feed their root muxes and get no port buffer
-export FLOW_CLOCK_PORTS        = clk_core fe0_clk fe1_clk fe2_clk fe3_clk fe4_clk fe5_clk fe6_clk fe7_clk scan_clk
+# Clock ports feed their root muxes and get no port buffer. The forwarded
+# clocks have theirs from the floorplan, beside their lanes' buffers.
+export FLOW_CLOCK_PORTS        = clk_core scan_clk
 # Inputs that shift mode times on scan_clk
 export FLOW_SHIFT_INPUTS       = fe*_data* fe*_frame m_axis_tready s_axil_* sym_strobe scan_in*
 
@@ -115,6 +122,16 @@ export SKIP_REPORT_METRICS     = 1
 # upper layers do, as in the partition.
 export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/route_setup.tcl
 export GRT_LAYER_ADJUSTMENTS   = M2 0.5 M3 0.3 M4 0.15 M5 0.15 M6 0.15 M7 0.15
+# The repair after global route runs in its own hook, with a bound on the
+# wire of one driver and without buffer removal. RSZ-0065 puts the kit's
+# shortest useful bound at 151 um, and 200 um cuts the 223 um spans that
+# read 0.37 to 0.41 ns at sign-off. Extraction read 10 to 40% more slew
+# than global route on the worst 21 pins, so that repair aims 30% inside
+# the limit.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/fhc_top/route_repair.tcl
+export ROUTE_MAX_WIRE_LENGTH   = 200
+export ROUTE_SLEW_MARGIN       = 30
 # The kit's technology LEF has no antenna rules
 export SKIP_ANTENNA_REPAIR     = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

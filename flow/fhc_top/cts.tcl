@@ -778,6 +778,16 @@ utl::info FLW 49 [format "shift mode: core registers by %.0f ps, config register
   [latest_arrival $core_pins] [latest_arrival $cfg_pins] $shift_pads]
 
 # ============================================================================
+# Scan clock tree
+# ============================================================================
+
+# Built here, since the partitions are padded to the top's shift-mode
+# arrival, which is final once the config tree's shift padding is in, and
+# the config inputs' chains and the shift-mode hold repair below must see
+# the scan clock as it will be routed
+source [file join [file dirname [info script]] scan_clock.tcl]
+
+# ============================================================================
 # Config inputs in shift mode
 # ============================================================================
 
@@ -869,8 +879,7 @@ global_connect
 # ============================================================================
 
 source [file join [file dirname [info script]] .. cts_scan.tcl]
-# The lane ports' buffers stand under their partition pins (cts_setup.tcl)
-buffer_bare_ports $block BUFx2_ASAP7_75t_R [concat $::env(FLOW_CLOCK_PORTS) $::lane_ports]
+buffer_bare_ports $block BUFx2_ASAP7_75t_R $::env(FLOW_CLOCK_PORTS)
 
 # ============================================================================
 # Scan controls

@@ -65,28 +65,12 @@ foreach {left right} $edges {
   }
 }
 
-# Rows below the band are cut to the strip under each partition, or the
-# end caps of row pieces in the channels would be placed there
-set strip_rows {}
-foreach row [$block getRows] {
-  set origin_y [lindex [$row getOrigin] 1]
-  if {$origin_y < $partition_bottom} {
-    lappend strip_rows [list $origin_y [$row getOrient] [$row getSite]]
-  }
-}
+# Rows beside and below the partition row are removed, or the end caps of
+# row pieces in the channels would be placed there. The strip's own rows
+# are laid after the tapcell step (strip.tcl), which would cut them.
 foreach row [$block getRows] {
   if {[lindex [$row getOrigin] 1] < $partition_top} {
     odb::dbRow_destroy $row
-  }
-}
-set piece 0
-foreach inst $partitions {
-  set box [$inst getBBox]
-  set sites [expr {[$box getDX] / $site_width}]
-  foreach item $strip_rows {
-    lassign $item origin_y orient site
-    odb::dbRow_create $block "STRIP_$piece" $site [$box xMin] $origin_y $orient HORIZONTAL $sites $site_width
-    incr piece
   }
 }
 

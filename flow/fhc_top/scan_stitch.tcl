@@ -285,6 +285,36 @@ proc lockup_latch {block db source index} {
   return $latch
 }
 
+# A hop between flops behind two clock gates carries the skew between the
+# gates' branches, which is known only once the clock nets are routed. In
+# the flow of commit caefaa6 the hop from u_cov.lfsr[0][31] to
+# u_cov.front_address[7], 69 um between two gates, read +58.6 ps of hold
+# at FF after the tree, so no repair touched it, and -12.2 ps once routed.
+# Each such hop gets the delay cells of SCAN_HOP_DELAY, beside the
+# capturing flop.
+proc hop_delay {block db net flop index} {
+  set count 0
+  foreach master_name $::env(SCAN_HOP_DELAY) {
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+      utl::error FLW 24 "no scan hop delay cell $master_name in the libraries"
+    }
+    set cell [odb::dbInst_create $block $master "scan_hop_delay_${index}_$count"]
+    [$cell findITerm A] connect $net
+    set net [odb::dbNet_create $block "scan_hop_delay_${index}_${count}_y"]
+    [$cell findITerm Y] connect $net
+    $cell setLocation {*}[$flop getLocation]
+    $cell setPlacementStatus PLACED
+    incr count
+  }
+  return $net
+}
+
+proc clock_net {flop} {
+  return [[$flop findITerm CLK] getNet]
+}
+
+set delay_count 0
 set index 0
 foreach chain $chains {
   set net [lindex $chain_inputs $index 1]
@@ -298,6 +328,9 @@ foreach chain $chains {
       set hop [expr {[distance $previous $flop] / double([$block getDbUnitsPerMicron])}]
       puts "scan_stitch: lockup latch [$latch getName] ([[$latch getMaster] getName]) after [$previous getName], [dict get $clocked $previous] to $clock, [format %.1f $hop] um hop"
       incr latch_count
+    } elseif {$previous ne "" && [clock_net $previous] ne [clock_net $flop]} {
+      set net [hop_delay $block $db $net $flop $delay_count]
+      incr delay_count
     }
     if {$clock ni $clocks} {
       lappend clocks $clock
@@ -312,7 +345,7 @@ foreach chain $chains {
   puts "scan_stitch: chain $index, [join $clocks " and "], [llength $chain] flops, ends at [[lindex $chain end] getName]"
   incr index
 }
-puts "scan_stitch: $total flops on $chain_count chains, $latch_count lockup latches"
+puts "scan_stitch: $total flops on $chain_count chains, $latch_count lockup latches, $delay_count hops between clock gates delayed"
 
 # Tie cells and port buffers that the scan outputs left without a load
 set removed 1

@@ -1,0 +1,68 @@
+# ============================================================================
+# route_repair.tcl
+# Repair of the top after global route
+# ============================================================================
+
+# The stock repair after global route is skipped (SKIP_INCREMENTAL_REPAIR)
+# and done here instead, with a bound on the wire of one driver and without
+# buffer removal. The stock setup repair removed placement buffers that cut
+# a long wire in two, and judged the joined wire against the slew limit
+# itself on its estimate; no slew repair ran after it. In the flow of commit
+# caefaa6 it removed place21750 and place22399, so place21751 and
+# place22400 drove 290 um of global route each (0.324 and 0.290 ns at SS),
+# which read 0.408 and 0.368 ns once extracted.
+#
+# The incremental global route can lay a repaired net on M2 (159 of the
+# 175 um from wire36742 to place22398, 0.330 ns), so each repair of slew
+# runs again on the new routes.
+
+# The bound holds off nets on a partition or SRAM pin or on a port, whose
+# budgets come from the partition views and the port constraints: four
+# buffers on the 654 um wire from scan_in[29] to u_port6 took its setup
+# slack from -35 to -134 ps. The slew repairs after it take every net.
+proc repair_wires {label bound} {
+  set held {}
+  if {$bound} {
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+      set edge [expr {[llength [$net getBTerms]] > 0}]
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] isBlock]} {
+          set edge 1
+          break
+        }
+      }
+      if {$edge} {
+        $net setDoNotTouch 1
+        lappend held $net
+      }
+    }
+  }
+  set bound_args [expr {$bound ? [list -max_wire_length $::env(ROUTE_MAX_WIRE_LENGTH)] : {}}]
+  estimate_parasitics -global_routing
+  repair_design {*}$bound_args -slew_margin $::env(ROUTE_SLEW_MARGIN) \
+    -cap_margin $::env(CAP_MARGIN) -verbose
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  utl::info FLW 95 "$label: [llength $held] nets held from the wire-length bound"
+  route_changes $label
+}
+
+proc route_changes {label} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_$label.rpt
+  estimate_parasitics -global_routing
+}
+
+# Wire length, slew and capacitance, then setup and hold
+repair_wires post_wire_length 1
+repair_wires post_repair_design 0
+repair_timing_helper -skip_buffer_removal
+route_changes post_repair_timing
+repair_wires post_repair_timing_slew 0
+
+check_placement -verbose
+report_check_types -max_slew -max_capacitance -violators -digits 3

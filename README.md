@@ -135,7 +135,8 @@ report, a review or a failing test.
 | `make top-synth`, `top-place`, `top-cts`, `top-route`, `top-final`, `top-views` | top flow stages and its views |
 | `make signoff` | both levels to GDS, the full sign-off run of each, and `make checks` |
 | `make checks` | the project's own checks on the final databases: lanes, clocks, utilization, SLVT share, idle ratio, flat timing, scan shift, floorplan and four-state |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC into build/handoff/ |
+| `make lane-report`, `make idle-report` | the lane capture report and the idle figure from the final databases, written to runs/lane_report.txt and runs/idle_ratio.txt (name the run with `REPORT_RUN=...`); each fails as its check does |
+| `make handoff` | from the final databases and sign-off runs of both levels, without building: GDS, LEF, Liberty at SS, TT and FF, netlists with and without power pins, SPEF and both modes' SDC into build/handoff/, with a MANIFEST |
 
 `make signoff` was not run as one target in this state. On the top of the
 flow of commit caefaa6, `make top-final`, the top's full sign-off run,
