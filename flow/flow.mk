@@ -90,11 +90,32 @@ port-route:
 	@$(call flow_stages,fhc_port)
 	$(call flow_orfs,fhc_port,$(PORT_RTL),route)
 
+# ============================================================================
+# Final stage and GDS
+# ============================================================================
+
+# ORFS merges the GDS on every call of its finish target, because the merge
+# has the phony check-klayout among its prerequisites, and a new partition
+# GDS then makes the top's old. The final stages stop at the final report,
+# and each GDS is merged by a rule of its own, once its DEF or a macro's
+# GDS is newer than it.
+flow_final = $(FLOW_BUILD)/logs/asap7/$(1)/base/6_report.log \
+	$(addprefix $(FLOW_RESULTS)/$(1)/base/,6_final.v 6_final.sdc)
+PORT_GDS := $(FLOW_RESULTS)/fhc_port/base/6_final.gds
+TOP_GDS  := $(FLOW_RESULTS)/fhc_top/base/6_final.gds
+
+$(PORT_GDS): $(FLOW_RESULTS)/fhc_port/base/6_final.def
+	$(call flow_orfs,fhc_port,$(PORT_RTL),do-gds)
+
+$(TOP_GDS): $(FLOW_RESULTS)/fhc_top/base/6_final.def $(PORT_GDS)
+	$(call flow_orfs,fhc_top,$(TOP_RTL),do-gds)
+
 # GDS, netlist and extracted parasitics of the routed partition
 port-final:
 	@$(call flow_stage_sources,fhc_port,$(PORT_RTL))
 	@$(call flow_stages,fhc_port)
-	$(call flow_orfs,fhc_port,$(PORT_RTL),finish)
+	$(call flow_orfs,fhc_port,$(PORT_RTL),$(call flow_final,fhc_port))
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(PORT_GDS)
 
 # Clock insertion, skew and lane capture of the routed partition, one
 # corner per session. It fails on a clock target that is missed.
@@ -154,7 +175,7 @@ top_stages = \
 	$(call flow_check_stage,fhc_top,place,Placement,flow/fhc_top/scan_stitch.tcl flow/resize_setup.tcl,3_3_* 3_4_* 3_5_* 3_place.*) && \
 	$(call flow_check_stage,fhc_top,cts,Clock tree and repair,flow/fhc_top/cts_setup.tcl flow/fhc_top/cts.tcl flow/fhc_top/clock_tree.tcl flow/fhc_top/scan_clock.tcl flow/cts_scan.tcl,4_*) && \
 	$(call flow_check_stage,fhc_top,route,Routing,flow/route_setup.tcl flow/fhc_top/route_repair.tcl,5_* 6_*) && \
-	$(call flow_check_stage,fhc_top,final,Final,flow/fhc_top/final_setup.tcl flow/fhc_top/final_eco.tcl flow/fhc_top/eco_vt.tcl,6_*)
+	$(call flow_check_stage,fhc_top,final,Final,flow/fhc_top/final_setup.tcl flow/fhc_top/final_eco.tcl flow/fhc_top/eco_vt.tcl flow/fhc_top/eco_buffer.tcl,6_*)
 
 top_flow = \
 	$(call flow_stage_sources,fhc_top,$(TOP_RTL)) && \
@@ -183,7 +204,8 @@ top-route: $(PORT_VIEWS)
 
 # GDS and the final report of the routed top
 top-final: $(PORT_VIEWS)
-	@$(call top_flow,finish)
+	@$(call top_flow,$(call flow_final,fhc_top))
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(TOP_GDS)
 
 # The top's own views, one corner per session, from the routed top
 .PHONY: top-views

@@ -150,3 +150,12 @@ export POST_DENSITY_FILL_TCL   = $(FLOW_DIR)/fhc_top/final_eco.tcl
 export ECO_SETUP_MARGIN        = 15
 export ECO_HOLD_MARGIN         = 10
 export ECO_SETUP_GUARD         = 30
+# Hold misses left after the swaps get up to ECO_BUFFER_CHAIN buffers each,
+# which are then placed among locked cells and routed incrementally. The
+# step is off: on a copy of the routed partition the first pass of the
+# detailed router still visited the whole die and left 544 markers.
+export ECO_BUFFERS             = 0
+export ECO_BUFFER_CELL         = BUFx2_ASAP7_75t_R
+export ECO_BUFFER_CHAIN        = 4
+export ECO_ROUTE_ARGS          =
+export ECO_ROUTE_TRIES         = 3

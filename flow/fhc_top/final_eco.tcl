@@ -6,16 +6,17 @@
 # POST_DENSITY_FILL hook of the top's final stage. The routed database is
 # loaded and, with density fill off, copied to 6_1_fill.odb. eco_vt.tcl
 # extracts its wires once, in a session of its own, and then judges and
-# mends it one corner a session: setup at the slow corner, hold in both modes at both corners,
-# and the hold swaps guarded against setup at the slow corner again. Each
-# change swaps a cell for its R, L or SL flavour, which has the same size,
-# pins and metal, so no wire changes and no routing runs. The swaps that
-# stand are applied here and 6_1_fill.odb is written anew.
+# mends it one corner a session: setup at the slow corner, hold in both
+# modes at both corners, and the hold swaps guarded against setup at the
+# slow corner again. Each change swaps a cell for its R, L or SL flavour,
+# which has the same size, pins and metal, so no wire changes. The swaps
+# that stand are applied here and 6_1_fill.odb is written anew.
 #
-# The flow's earlier hold ECO inserted buffers and routed again; at the top
-# that reran detailed routing on every net and crashed after 40 minutes,
-# and its hold figures, taken with both corners loaded, were not the fast
-# corner's (run record "Top final stage and first sign-off", section 1).
+# Hold misses that no swap mends get buffers from eco_buffer.tcl, in the
+# same way one corner a session, and only those buffers and their nets are
+# placed and routed again. The flow's first buffer ECO placed and routed
+# the whole top again and crashed after 40 minutes (run record "Top final
+# stage and first sign-off", section 1).
 
 set block [ord::get_db_block]
 set dir $::env(OBJECTS_DIR)/eco
@@ -23,7 +24,7 @@ file delete -force $dir
 file mkdir $dir
 
 # One step in a session of its own, with one corner loaded
-proc eco_step {step mode corner apply out} {
+proc eco_step {step mode corner apply out {script eco_vt.tcl}} {
   set saved $::env(CORNERS)
   set ::env(CORNERS) $corner
   set ::env(ECO_STEP) $step
@@ -31,11 +32,12 @@ proc eco_step {step mode corner apply out} {
   set ::env(ECO_DIR) $::env(OBJECTS_DIR)/eco
   set ::env(ECO_APPLY) $apply
   set ::env(ECO_OUT) $out
-  set log $::env(LOG_DIR)/6_1_eco_${step}_${mode}_$corner.log
+  set prefix [dict get {eco_vt.tcl 6_1_eco eco_buffer.tcl 6_1_eco_buffer} $script]
+  set log $::env(LOG_DIR)/${prefix}_${step}_${mode}_$corner.log
   utl::info FLW 120 "ECO step $step, $mode mode, $corner corner, log $log"
   set status [catch {
     exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
-      $::env(PROJECT_DIR)/flow/fhc_top/eco_vt.tcl >& $log
+      $::env(PROJECT_DIR)/flow/fhc_top/$script >& $log
   } result]
   set ::env(CORNERS) $saved
   if {$status} {
@@ -93,5 +95,44 @@ foreach inst $held {
   $inst setDoNotTouch 1
 }
 utl::info FLW 124 "supply pins of [llength $held] held cells connected"
-file delete $dir/extracted.spef
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# ============================================================================
+# Hold buffers
+# ============================================================================
+
+set ::env(ECO_DB) $::env(RESULTS_DIR)/6_1_fill.odb
+set ::env(ECO_SPEF) $dir/extracted.spef
+if {!$::env(ECO_BUFFERS)} {
+  file delete $dir/extracted.spef
+  utl::info FLW 126 "hold buffers off (ECO_BUFFERS)"
+  return
+}
+set plans {}
+foreach corner {fast slow} {
+  foreach mode {func shift} {
+    set out $dir/buffers_${mode}_$corner.txt
+    eco_step plan $mode $corner $plans $out eco_buffer.tcl
+    lappend plans $out
+  }
+}
+set ::env(ECO_PLANS) $plans
+eco_step guard func slow {} $dir/guard_func.txt eco_buffer.tcl
+set ::env(ECO_PLANS) [list $dir/guard_func.txt]
+eco_step guard shift slow {} $dir/guard.txt eco_buffer.tcl
+file delete $dir/extracted.spef
+
+# The routed result is judged again on its own extraction
+if {[file size $dir/guard.txt]} {
+  eco_step route func slow [list $dir/guard.txt] $::env(RESULTS_DIR)/6_1_fill.odb eco_buffer.tcl
+  eco_step extract func slow {} $dir/routed.spef eco_buffer.tcl
+  set ::env(ECO_SPEF) $dir/routed.spef
+  foreach corner {fast slow} {
+    foreach mode {func shift} {
+      eco_step report $mode $corner {} {} eco_buffer.tcl
+    }
+  }
+  file delete $dir/routed.spef
+} else {
+  utl::info FLW 125 "no hold buffers needed"
+}
