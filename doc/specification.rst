@@ -951,7 +951,7 @@ Item                            Size                 Derivation
 =============================== ==================== ===============================================
 Partition row                   766.8 um             8 x 86.4 um and 7 channels of 10.8 um
 Channel                         10.8 um              at most 12 um, held free of cells by blockages
-Port-buffer strip               2.16 um (8 rows)     rows under the partition row for the buffers of its lane and reset pins
+Port-buffer strip               2.16 um (8 rows)     rows under the partition row for the buffers of its lane, clock and reset pins
 North band                      150.66 um            core height less the strip and the partition row
 SRAM area                       14,466 um2           9 x 702, 4 x 1,404 and 9 x 281 um2
 Macro area                      92,474 um2           SRAMs and 8 x 9,751 um2 of partitions
@@ -960,8 +960,11 @@ Macro area                      92,474 um2           SRAMs and 8 x 9,751 um2 of 
 The partitions stand in a row on the south edge, ``u_port0`` at the west.
 Each top port of a front-end lane lies on the south edge directly under the
 partition pin that it drives. Its port buffer stands in the strip between
-the two, at the pin's x, and the resizer leaves these buffers alone so that
-the lanes of one port stay alike. The north band holds the SRAMs along the north edge and the top logic
+the two, at the pin's x. The forwarded clock's pin gets the same buffer
+in the same row, so that the top delays clock and data alike. The strip's
+rows and taps are laid after the tapcell step, which cuts every row within
+2 um of a macro, and the 144 buffers are created and fixed there at the
+floorplan, before placement, so that no later step moves or sizes them. The north band holds the SRAMs along the north edge and the top logic
 between them and the partitions. The SRAMs are arranged west to east in
 data-flow order: the four basis macros, the nine covariance macros centred
 on the die, the eight Jacobi macros, and the RB buffer at the east end.
@@ -1042,7 +1045,10 @@ crossing between the two trees passes through a lockup latch
 (``scan_lockup_0``), transparent while its clock is low and clocked from
 the clock net of the flip-flop before it. The gated branches of the core
 clock count as one tree, because every clock gate is open in shift mode and
-the tree is balanced across them.
+the tree is balanced across them. A hop between flip-flops behind two different
+clock gates carries the skew between the gates' branches, which is known
+only once the clock is routed, so each such hop at the top gets two RVT
+buffers (about 21 ps at FF) when the chains are stitched.
 
 In shift mode ``scan_mode`` and ``scan_en`` are 1, the resets are inactive,
 and ``scan_clk`` clocks every register through the clock muxes at the
@@ -1061,13 +1067,12 @@ the leaves. The 34 capture flip-flops of the lanes are driven by one buffer
 from the forwarded clock's root, apart from the rest of the rx tree, so
 that the lanes are matched to it. They are clocked about 90 ps after the
 ``rx_clk`` pin at SS, and the rest of the rx tree, behind the FIFO's clock
-gates, about 130 ps later. The lane window is therefore timed at the pins,
-against the forwarded clock's edge, at both levels, and the sign-off lists
-the capture flip-flops as registers clocked apart for pin timing. A window
-counted from the rx registers' mean arrival would put the capture
-flip-flops 130 ps early against it, and delaying them to that mean adds
-shift-mode hold buffers on the lanes (run record "Top fourth pass",
-section 2). Hold from the capture flip-flops to the deserializer is repaired with
+gates, about 130 ps later. The partition's lane window counts from the rx
+registers' mean arrival, as the sign-off reads a partition's port budgets,
+and the sign-off lists the capture flip-flops as registers clocked apart.
+Delaying the capture branch to that mean put shift-mode hold buffers on
+every lane, and timing the window at the pins is refused by the lock
+check (run record "Top fourth pass", section 2). Hold from the capture flip-flops to the deserializer is repaired with
 buffers.
 
 At the top, the core clock mux stands on the first row below the
@@ -1089,6 +1094,18 @@ two, the far half on a buffer of its own at the same level. The clk_cfg
 divider is clocked from the point of the core tree that brings the latest
 clk_cfg register level with the core registers at the slow corner, so the
 divider itself is clocked early by design.
+
+The core clock's insertion of 600 ps across the hierarchy is shared as
+300 ps inside a partition, from ``core_clk`` to its registers at SS, and
+300 ps for the top's trunk from ``clk_core`` to the partition pins. The
+top's own registers are balanced to the partitions' registers. The
+padding cells are LVT buffers, and the tree is padded on placement
+estimates, which put a leaf up to about 30 ps away from its extracted
+arrival. In the final stage every leaf of top registers is therefore moved
+toward the partitions' mean register arrival, on the extracted wires, by
+swapping its buffer and the padding chain in front of it, which serves it
+alone, to a slower or a faster flavour. A swap changes no cell outline or
+pin, so no wire is routed again.
 
 In shift mode ``scan_clk`` enters the config tree at its selector, and the
 selector's scan input is padded until the latest config register meets the

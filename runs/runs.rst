@@ -49,6 +49,10 @@ fhc_top  6e265ef     global route     -30.0      -40        +10.0     0        -
 fhc_top  6e265ef     sign-off         +15.0      0          -2.4 (FF) -        0      -
 fhc_top  caefaa6     global route     -28.5      -39        +9.2      0        -      -
 fhc_top  caefaa6     sign-off         +7.5       0          -12.2(FF) -        0      -
+fhc_port 33b2052     route (10)       +15.3      -          -         0        0      -
+fhc_port 0883d6d     sign-off (11)    +6.8       0          +8.3 (FF) -        0      5,345
+fhc_top  3fa129b     clock tree (12)  +0.9       -6,849     +15.0     -        -      -
+fhc_top  3fa129b     global rt. (12)  +0.0       -6,965     +15.0     0        -      -
 ======== =========== ================ ========== ========== ========= ======== ====== ===========
 
 (1) RTL before the time-out change of commit 1003a1f, with the clock tree
@@ -73,6 +77,12 @@ of row (8) after the final stage's flavour-swap ECO, in the full sign-off
 run; functional mode, setup at SS and hold at FF. Shift-mode hold misses
 by 82.2 ps at SS on 60 config inputs (run record "Top final stage and
 first sign-off", sections 2 and 5).
+(10) Capture branch delayed by two cells (run record "Top fourth pass",
+section 2); the figure is the lane setup slack of ``make port-clocks``.
+(11) Built with the pin-timed lane window, signed off with the committed
+mean-referenced one (same run record, sections 2 and 3). (12) With the
+clock-tree changes of the commit of that run record; setup and hold are
+the resizer's figures after repair (section 4).
 (2) RTL of commit 0d941d6 with the flow hooks of commit 1003a1f and the
 taller die (run record "Top placement: lockstep and windows"). The
 partition's detailed route is the first iteration only (run record "Port
@@ -137,4 +147,8 @@ fhc_top           caefaa6     full run, ``--record``        SIGNOFF FAIL: 23 pas
                                                             third pass", section 4)
 fhc_top, fhc_port caefaa6     CI rehearsal                  pass in 23 minutes, empty HOME
 fhc_top           3f1ff9b     grid, ir (final stage again)  pass: drop 1.46% (VDD) and 1.76% (VSS)
+fhc_port          0883d6d     full run, ``--record``        SIGNOFF FAIL: 26 pass; lock fails on the pin-timed
+                                                            lane window (run record "Top fourth pass", section 2)
+fhc_port          0883d6d     full run, ``--record``,       SIGNOFF PASS, 27 checks (same run record, section 3)
+                              mean-referenced lanes
 ================= =========== ============================= =====================================================

@@ -28,6 +28,10 @@ FLAT_INPUTS     ?= --port-netlist $(PORT_SIGNOFF)/layout/final.v --top-netlist $
 LEVEL_INPUTS    := --port-db $(PORT_DB) $(PORT_PARASITICS) --top-db $(TOP_DB) $(TOP_PARASITICS) \
                    --port-results $(PORT_VIEW_DIR)
 
+# The bench runs on the netlists of the sign-off runs for the idle ratio
+IDLE_NETLISTS   ?= --port-netlist $(PORT_SIGNOFF)/layout/final.v --top-netlist $(TOP_SIGNOFF)/layout/final.v
+IDLE_INPUTS     := $(LEVEL_INPUTS) $(IDLE_NETLISTS)
+
 # ============================================================================
 # Checks
 # ============================================================================
@@ -48,7 +52,7 @@ check-vt:
 	  --out $(CHECK_OUT)/vt_share
 
 check-idle:
-	$(CHECK_PYTHON) scripts/idle_ratio.py $(LEVEL_INPUTS) --out $(CHECK_OUT)/idle
+	$(CHECK_PYTHON) scripts/idle_ratio.py $(IDLE_INPUTS) --out $(CHECK_OUT)/idle
 
 check-flat:
 	$(CHECK_PYTHON) scripts/flat_timing.py $(FLAT_INPUTS) --out $(CHECK_OUT)/flat
@@ -70,7 +74,7 @@ lane-report:
 	  --report $(LANE_REPORT) --run "$(REPORT_RUN)"
 
 idle-report:
-	$(CHECK_PYTHON) scripts/idle_ratio.py $(LEVEL_INPUTS) --out $(CHECK_OUT)/idle \
+	$(CHECK_PYTHON) scripts/idle_ratio.py $(IDLE_INPUTS) --out $(CHECK_OUT)/idle \
 	  --report $(IDLE_REPORT) --run "$(REPORT_RUN)"
 
 reports:
@@ -126,12 +130,19 @@ probe-vt:
 	  --port-db $(PROBE_OUT)/swap_slvt.odb --top-db $(TOP_DB) --out $(PROBE_OUT)/vt_share)
 	grep -q "^MISS fhc_port: SLVT" $(PROBE_OUT)/vt_share/vt_share.txt
 
+# The bench runs on a netlist written from the bad copy. The good block
+# can miss the limit too, so the partitions' own ratio must pass 15% as well.
 probe-idle:
 	mkdir -p $(PROBE_OUT)
-	openroad -python -no_splash -threads 1 tests/cases/idle_ratio_probe/open_gates.py $(PORT_DB) $(PROBE_OUT)/open_gates.odb
-	$(call expect_status,1,$(CHECK_PYTHON) scripts/idle_ratio.py --port-db $(PROBE_OUT)/open_gates.odb \
-	  --port-estimate --top-db $(TOP_DB) $(TOP_PARASITICS) --port-results $(PORT_VIEW_DIR) --out $(PROBE_OUT)/idle)
-	grep -q "^MISS hierarchy: idle power" $(PROBE_OUT)/idle/idle_ratio.txt
+	openroad -python -no_splash -threads 1 tests/cases/idle_ratio_probe/open_root_gate.py $(PORT_DB) $(PROBE_OUT)/open_root_gate.odb
+	CHECK_ODB=$(PROBE_OUT)/open_root_gate.odb CHECK_NETLIST=$(PROBE_OUT)/open_root_gate.v CHECK_PHYSICAL="TAPCELL* FILLER* DECAP*" \
+	  openroad -no_init -no_splash -exit -threads 1 scripts/write_netlist.tcl > $(PROBE_OUT)/open_root_gate.log
+	$(call expect_status,1,$(CHECK_PYTHON) scripts/idle_ratio.py --port-db $(PROBE_OUT)/open_root_gate.odb \
+	  --port-estimate --port-netlist $(PROBE_OUT)/open_root_gate.v --top-db $(TOP_DB) $(TOP_PARASITICS) \
+	  --top-netlist $(TOP_SIGNOFF)/layout/final.v --port-results $(PORT_VIEW_DIR) --out $(PROBE_OUT)/idle)
+	grep -q "^MISS block: idle power" $(PROBE_OUT)/idle/idle_ratio.txt
+	awk '/^fhc_port, eight copies/ { found = 1; ratio = $$(NF - 2) } END { exit !(found && ratio > 15) }' \
+	  $(PROBE_OUT)/idle/idle_ratio.txt
 
 # The hand-off folder lacks the top's fast timing view
 HANDOFF_OUT     ?= build/handoff

@@ -9,8 +9,10 @@
 set ::trunk_buffer BUFx16f_ASAP7_75t_SL
 set ::trunk_spacing 130.0
 set ::root_buffer BUFx24_ASAP7_75t_SL
-set ::pad_buffer BUFx4_ASAP7_75t_SL
-set ::pad_delay 23.0
+# Padding cells are LVT, so that the final stage can move a leaf either way
+# by flavour swaps once the clock wires are extracted.
+set ::pad_buffer BUFx4_ASAP7_75t_L
+set ::pad_delay 27.0
 set ::trunk_index 0
 
 proc output_net {inst} {

@@ -423,56 +423,65 @@ utl::info FLW 68 "$moved far registers moved to nearer nets of their trees"
 # than 16 registers, or spread over more than 60 um, is cut in two along its
 # longer side. The half farther from the driver gets a buffer of the
 # driver's cell at its centre, driven from the driver's own input, so that
-# it stays at the leaf's level; the padding below evens the arrivals.
+# it stays at the leaf's level; the padding below evens the arrivals. The
+# cut repeats on the new halves: in the routed top of commit caefaa6 a half
+# of two registers still spanned 230 um, and its far register read 112 ps
+# of clock slew at TT.
 set split_limit 16
 set split_span [ord::microns_to_dbu 60.0]
 set split 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || ![is_leaf $net]} {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]
-      || [set driver_input [clock_input [$driver getInst]]] eq ""} {
-    continue
-  }
-  set registers {}
-  foreach iterm [input_loads $net] {
-    if {[is_register [[$iterm getInst] getMaster]]} {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend registers [list $iterm $x $y]
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set before $split
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![is_leaf $net]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]
+        || [set driver_input [clock_input [$driver getInst]]] eq ""} {
+      continue
+    }
+    set registers {}
+    foreach iterm [input_loads $net] {
+      if {[is_register [[$iterm getInst] getMaster]]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend registers [list $iterm $x $y]
+      }
+    }
+    if {[llength $registers] < 2} {
+      continue
+    }
+    set xs [lmap item $registers {lindex $item 1}]
+    set ys [lmap item $registers {lindex $item 2}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $registers] <= $split_limit && $dx + $dy <= $split_span} {
+      continue
+    }
+    set registers [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $registers]
+    set half [expr {[llength $registers] / 2}]
+    set low [lrange $registers 0 [expr {$half - 1}]]
+    set high [lrange $registers $half end]
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set centres {}
+    foreach group [list $low $high] {
+      set count [llength $group]
+      set cx [expr {round(([tcl::mathop::+ 0 {*}[lmap item $group {lindex $item 1}]]) / double($count))}]
+      set cy [expr {round(([tcl::mathop::+ 0 {*}[lmap item $group {lindex $item 2}]]) / double($count))}]
+      lappend centres [list $cx $cy [expr {abs($cx - $driver_x) + abs($cy - $driver_y)}]]
+    }
+    set far [expr {[lindex $centres 1 2] >= [lindex $centres 0 2] ? 1 : 0}]
+    lassign [lindex $centres $far] cx cy
+    set output [place_buffer [[[$driver getInst] getMaster] getName] "clkbuf_split_[incr split]" \
+      [$driver_input getNet] $cx $cy]
+    foreach item [lindex [list $low $high] $far] {
+      set iterm [lindex $item 0]
+      $iterm disconnect
+      $iterm connect $output
     }
   }
-  if {[llength $registers] < 2} {
-    continue
-  }
-  set xs [lmap item $registers {lindex $item 1}]
-  set ys [lmap item $registers {lindex $item 2}]
-  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $registers] <= $split_limit && $dx + $dy <= $split_span} {
-    continue
-  }
-  set registers [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $registers]
-  set half [expr {[llength $registers] / 2}]
-  set low [lrange $registers 0 [expr {$half - 1}]]
-  set high [lrange $registers $half end]
-  lassign [[$driver getInst] getLocation] driver_x driver_y
-  set centres {}
-  foreach group [list $low $high] {
-    set count [llength $group]
-    set cx [expr {round(([tcl::mathop::+ 0 {*}[lmap item $group {lindex $item 1}]]) / double($count))}]
-    set cy [expr {round(([tcl::mathop::+ 0 {*}[lmap item $group {lindex $item 2}]]) / double($count))}]
-    lappend centres [list $cx $cy [expr {abs($cx - $driver_x) + abs($cy - $driver_y)}]]
-  }
-  set far [expr {[lindex $centres 1 2] >= [lindex $centres 0 2] ? 1 : 0}]
-  lassign [lindex $centres $far] cx cy
-  set output [place_buffer [[[$driver getInst] getMaster] getName] "clkbuf_split_[incr split]" \
-    [$driver_input getNet] $cx $cy]
-  foreach item [lindex [list $low $high] $far] {
-    set iterm [lindex $item 0]
-    $iterm disconnect
-    $iterm connect $output
+  if {$split == $before} {
+    break
   }
 }
 utl::info FLW 70 "$split crowded or spread leaf nets cut in two"
