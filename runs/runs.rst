@@ -151,4 +151,5 @@ fhc_port          0883d6d     full run, ``--record``        SIGNOFF FAIL: 26 pas
                                                             lane window (run record "Top fourth pass", section 2)
 fhc_port          0883d6d     full run, ``--record``,       SIGNOFF PASS, 27 checks (same run record, section 3)
                               mean-referenced lanes
+fhc_top, fhc_port 1958780     CI rehearsal                  pass in 24 minutes, empty HOME
 ================= =========== ============================= =====================================================

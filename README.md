@@ -61,7 +61,7 @@ the SRAMs' typical-only view are estimates.
 | Idle ratio | at most 15% | 16.8% for the block (partitions 6.2%, top's own cells 61.7%), bench activity on the final netlists: open | `make idle-report` on the sign-off runs' netlists and parasitics, flow of commit caefaa6; runs/idle_ratio.txt |
 | IR drop, partition | 1% share | 0.28% (VDD), 0.30% (VSS), fed over the M5 pins | partition sign-off run |
 | IR drop, top, fed at the bumps | 2.0% | 1.46% (VDD), 1.76% (VSS) | `signoff run --only grid,ir` on the top of the flow of commit caefaa6 with the final stage of commit 3f1ff9b (design review R8); 4.63% and 3.48% before the grid and bump change |
-| CI | passes in a fresh clone | `.ci/run` passed in 23 minutes with an empty HOME | commit caefaa6; later commits change the final stage's hook, documents and sign-off lists only |
+| CI | passes in a fresh clone | `.ci/run` passed in 24 minutes with an empty HOME | commit 1958780; later commits change the README and the run table only |
 
 ## What is closed and what is open
 
