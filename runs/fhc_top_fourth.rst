@@ -181,6 +181,23 @@ spread over 200 um toward the SRAMs, and the SE pin of a clock gate on
 (``u_seq.jacobi_write_row[5]``) stands 111 um from its leaf buffer on a
 branch net that the leaf cut does not reach.
 
-Detailed routing was running when this record was written. The final
-stage with the clock-leaf balance, the top's sign-off run, the own checks
-and the hand-off were not run on this build.
+Detailed routing ended with no violation in 1 h 55 min (29.9 GB peak).
+The final stage ran the leaf balance for the first time
+(``6_1_eco_clock_func_slow.log``):
+
+.. code-block:: text
+
+   [INFO FLW-0141] clock balance: target 556.0 ps (partition pins plus 241.0 ps), 1346 leaves from 492.8 to 589.4 ps, 1 left out
+   [INFO FLW-0142] clock balance, round 3: 240 swaps, leaves from 508.6 to 584.9 ps
+   [INFO FLW-0143] clock balance: 577 of 1346 leaves more than 15 ps from the target
+
+The swaps narrowed the leaves from 96.6 to 76.3 ps, but 577 leaves stay
+more than 15 ps from the target: a leaf's own chain moves it by too few
+steps. The setup swaps then read +15.2 ps at SS. The hold swaps left
+-7.2 ps (functional) and -30.8 ps (shift) at FF on extracted wires, and
+the guard session, with its 451 standing hold swaps, read a worst setup
+slack of -1,715.4 ps at SS (TNS -98,146 ps), against -58.1 ps in the last
+hold session before it. The cause was not traced; 1,812 flavour swaps
+stand in the final database. The top's full sign-off run was started on
+it and had not ended when this record was written; the own checks and the
+hand-off were not run on this build.

@@ -18,10 +18,11 @@ The design is **not signed off**. Both levels are being built again from
 synthesis (run record "Top fourth pass"). The new partition signs off
 (SIGNOFF PASS, 27 checks, partition built with the flow of commit 0883d6d
 and signed off with the constraints of the commit that last changed this
-file). The new top has passed its clock tree and global route with no
-overflow and was in detailed routing when this file last changed, so its
-final stage, sign-off run and the project's own checks on it have not
-run. The top figures marked "caefaa6" below are those of the previous
+file). The new top is routed with no violation and has been through its final
+stage, whose hold swaps left setup at -1,715 ps at SS in the guard
+session (cause not traced, run record "Top fourth pass", section 4). Its
+sign-off run had not ended when this file last changed, and the project's
+own checks have not run on it. The top figures marked "caefaa6" below are those of the previous
 build, whose full sign-off run failed (SIGNOFF FAIL). The RTL is frozen at
 commit d1cc465. The status below is that of the commit that last changed
 this file.
