@@ -197,7 +197,11 @@ steps. The setup swaps then read +15.2 ps at SS. The hold swaps left
 -7.2 ps (functional) and -30.8 ps (shift) at FF on extracted wires, and
 the guard session, with its 451 standing hold swaps, read a worst setup
 slack of -1,715.4 ps at SS (TNS -98,146 ps), against -58.1 ps in the last
-hold session before it. The cause was not traced; 1,812 flavour swaps
-stand in the final database. The top's full sign-off run was started on
+hold session before it. The cause was not traced. 1,812 flavour swaps
+stand in the final database, and a plain session on it (functional
+constraints, SS, the final stage's own extracted SPEF) reads every setup
+group met: +13.4 ps on clk_core (``u_seq.strobe_q``), +118.3 ps on
+clk_cfg and +259.4 ps on the lanes at the top pins, so the guard's figure
+is a figure of its own session. The top's full sign-off run was started on
 it and had not ended when this record was written; the own checks and the
 hand-off were not run on this build.

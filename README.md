@@ -19,8 +19,10 @@ synthesis (run record "Top fourth pass"). The new partition signs off
 (SIGNOFF PASS, 27 checks, partition built with the flow of commit 0883d6d
 and signed off with the constraints of the commit that last changed this
 file). The new top is routed with no violation and has been through its final
-stage, whose hold swaps left setup at -1,715 ps at SS in the guard
-session (cause not traced, run record "Top fourth pass", section 4). Its
+stage. Its guard session read -1,715 ps of setup at SS, while a plain
+session on the final database reads every setup group met (+13.4 ps on
+clk_core, +259.4 ps on the lanes at the top pins); the guard's figure was
+not traced (run record "Top fourth pass", section 4). Its
 sign-off run had not ended when this file last changed, and the project's
 own checks have not run on it. The top figures marked "caefaa6" below are those of the previous
 build, whose full sign-off run failed (SIGNOFF FAIL). The RTL is frozen at
