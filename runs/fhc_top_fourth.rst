@@ -202,6 +202,58 @@ stand in the final database, and a plain session on it (functional
 constraints, SS, the final stage's own extracted SPEF) reads every setup
 group met: +13.4 ps on clk_core (``u_seq.strobe_q``), +118.3 ps on
 clk_cfg and +259.4 ps on the lanes at the top pins, so the guard's figure
-is a figure of its own session. The top's full sign-off run was started on
-it and had not ended when this record was written; the own checks and the
-hand-off were not run on this build.
+is a figure of its own session.
+
+5 Top sign-off
+==============
+
+The full sign-off run on the final database
+(``signoff run signoff/fhc_top.toml -j 12 --record``):
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 2468 s
+           fail shorts: 8 shorts: VSS to the obstruction of u_port0 on M2 at 48.600 4.324 um, ...
+   FAIL  ir           1 of 2 items passed, 1740 s
+           fail drop/VDD: 2.0416 % (at most 2), 14.3 mV at clkbuf_root2_4 (389.664, 223.83)
+   OPEN  slack        45 of 48 items passed, 625 s
+           fail hold/shift/FF: -0.030831 ns (at least 0), jacobi_subbands[3]$_SDFFE_PN1P_/QN to u_jacobi.pending[3]$_DFF_P_/D; 52 of 31864 endpoints miss
+   OPEN  clocks       11 of 13 items passed, 1298 s
+           fail slew/func/TT: 64.275 ps (at most 60), u_seq.jacobi_write_b[1]$_DFF_P_/CLK; 7 of 14388 pins over
+   OPEN  rtl          5 of 6 items passed, 1440 s
+           fail registers: 171 of 15101 registers' next states differ from the RTL: u_jacobi.u_angle.stage_angle[1][0], ...
+   SIGNOFF FAIL fhc_top (not signed off): 24 passed; failed: routing, ir; open: rtl, slack, clocks, electrical
+
+The shorts lie on the lower edge of every partition: the strip's top row
+puts its M2 supply rail on the edge, inside the partitions' abstract
+obstruction. The drop first ran with the bump file of the previous die, 3.24 um
+lower. With the bump file generated again from the new placement,
+``--only grid,ir`` still reads 2.036% at the same buffer, so
+the drop is real and lies among the core clock root's buffer chains at
+the north centre; it was not traced further. The table compares the run with
+the previous build's.
+
+============================= ================= =================
+Figure                        caefaa6           this build
+============================= ================= =================
+Setup slack, SS               +7.5 ps           +0.18 ps
+Hold slack, FF (functional)   -12.2 ps, 2 ends  -7.2 ps, 7 ends
+Hold slack, FF (shift)        -12.2 ps          -30.8 ps, 52 ends
+Signal slew over 0.32 ns, SS  21 pins           6 pins
+Clock slew over 60 ps, TT     2 pins, 112.4 ps  7 pins, 64.3 ps
+rtl registers differing       1,358             171
+Lane setup, hold (SS, pins)   91.5, 326.0 ps    255.0, 219.5 ps
+Lane spread (SS)              51.9 to 58.3 ps   5.9 to 6.1 ps
+Forwarded-clock insertion     98.7 ps           124.4 ps
+Hierarchy insertion, skew     626.1, 120.4 ps   659.6, 151.5 ps
+Power                         248 mW            245.4 mW
+Router violations, shorts     0, 0              0, 8
+============================= ================= =================
+
+``make check-lanes`` passes on every lane at both corners (0 misses), and
+``make check-clocks`` misses insertion and skew across the hierarchy. The
+final-stage leaf balance moved the top's leaves later than their estimate
+and its RVT leaf buffers add clock slew, so it made both figures worse.
+check-flat, check-util, check-vt, the scan shift, the floorplan check and
+the hand-off were not run on this build. The layout picture of this build
+draws the top region as one flat fill and was not committed.

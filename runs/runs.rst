@@ -53,6 +53,7 @@ fhc_port 33b2052     route (10)       +15.3      -          -         0        0
 fhc_port 0883d6d     sign-off (11)    +6.8       0          +8.3 (FF) -        0      5,345
 fhc_top  3fa129b     clock tree (12)  +0.9       -6,849     +15.0     -        -      -
 fhc_top  3fa129b     global rt. (12)  +0.0       -6,965     +15.0     0        -      -
+fhc_top  3fa129b     sign-off (12)    +0.2       0          -7.2 (FF) -        0      -
 ======== =========== ================ ========== ========== ========= ======== ====== ===========
 
 (1) RTL before the time-out change of commit 1003a1f, with the clock tree
@@ -152,4 +153,8 @@ fhc_port          0883d6d     full run, ``--record``        SIGNOFF FAIL: 26 pas
 fhc_port          0883d6d     full run, ``--record``,       SIGNOFF PASS, 27 checks (same run record, section 3)
                               mean-referenced lanes
 fhc_top, fhc_port 1958780     CI rehearsal                  pass in 24 minutes, empty HOME
+fhc_top           0a52140     full run, ``--record``        SIGNOFF FAIL: 24 pass; routing (8 shorts) and ir
+                                                            fail; rtl, slack, clocks and electrical open (run
+                                                            record "Top fourth pass", section 5)
+fhc_top           0a52140     grid, ir (new bump file)      ir fails: VDD 2.036%
 ================= =========== ============================= =====================================================

@@ -18,14 +18,14 @@ The design is **not signed off**. Both levels are being built again from
 synthesis (run record "Top fourth pass"). The new partition signs off
 (SIGNOFF PASS, 27 checks, partition built with the flow of commit 0883d6d
 and signed off with the constraints of the commit that last changed this
-file). The new top is routed with no violation and has been through its final
-stage. Its guard session read -1,715 ps of setup at SS, while a plain
-session on the final database reads every setup group met (+13.4 ps on
-clk_core, +259.4 ps on the lanes at the top pins); the guard's figure was
-not traced (run record "Top fourth pass", section 4). Its
-sign-off run had not ended when this file last changed, and the project's
-own checks have not run on it. The top figures marked "caefaa6" below are those of the previous
-build, whose full sign-off run failed (SIGNOFF FAIL). The RTL is frozen at
+file). The new top is routed and has had its full sign-off run (SIGNOFF FAIL, 24
+checks pass): setup is met at SS (+0.18 ps), every lane passes at both
+corners, and DRC, LVS, equivalence, gate-level simulation, crossings and
+power pass. It fails routing on 8 supply shorts at the partitions' lower
+edge and IR drop (VDD 2.036% against 2.0%), and
+misses hold at FF, clock and signal slew, the rtl match (171 registers)
+and, in the project's own check, clock insertion and skew across the
+hierarchy (run record "Top fourth pass", section 5). The RTL is frozen at
 commit d1cc465. The status below is that of the commit that last changed
 this file.
 
@@ -47,23 +47,23 @@ the SRAMs' typical-only view are estimates.
 | No control output unknown after reset | none | none at either level | `make xcheck`, in CI |
 | fhc_port full sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 27 checks, setup +6.8 ps (SS), hold +8.3 ps (FF), rtl and equivalence pass, 0 router violations, DRC and LVS pass | `signoff run signoff/fhc_port.toml --record` on the partition of the flow of commit 0883d6d with the committed constraints; run record "Top fourth pass", section 3 |
 | Partition core clock insertion and skew | 350 ps, 80 ps | 292.2 ps, 35.6 ps (SS); 188.8 ps, 30.3 ps (FF) | `make port-clocks` on the partition of the flow of commit 0883d6d |
-| Forwarded-clock insertion, lane spread | 200 ps, 40 ps | partition (flow of commit 0883d6d): 94.0 ps, 6.8 ps (SS); from the top pins on the previous build (caefaa6): 98.7 ps, spread 51.9 to 58.3 ps on ports 0 to 6 at SS (open); the new top's strip buffers add about 28 ps to the clock and cut each lane wire from 228 um to 4.5 um (not yet routed) | `make port-clocks`; `make check-lanes` on the top of the flow of commit caefaa6 |
-| Lane setup and hold slack, 136 lanes | 50 ps each | at the top pins on the previous build (caefaa6): setup 91.5 ps, hold 326.0 ps (SS); in the partition's own window, which counts from the rx registers' mean arrival, 22.2 ps at SS on the previous build (open) and not measured again; timed at the pins the new partition read 219.8 ps, a reference that the lock check refuses | `make check-lanes`; `make port-clocks`; run record "Top fourth pass", section 2 |
-| Top clock insertion across the hierarchy | 600 ps | 626.1 ps at SS (open) | `make check-clocks` on the final top with the sign-off run's parasitics, flow of commit caefaa6 |
-| Top clock skew across the hierarchy | 100 ps | 120.4 ps at SS, 110.1 ps at FF: open | same |
+| Forwarded-clock insertion, lane spread | 200 ps, 40 ps | from the top pins: 124.4 ps, spread 5.9 to 6.1 ps (SS); 72.4 ps, 6.0 to 6.1 ps (FF), every port | `make check-lanes` on the final top of the fourth pass with the sign-off run's parasitics (flow of commit 3fa129b with the clock changes of commit 1958780) |
+| Lane setup and hold slack, 136 lanes | 50 ps each | at the top pins: setup 255.0 ps, hold 219.5 ps (SS); 263.1 and 249.9 ps (FF), every lane; in the partition's own window, which counts from the rx registers' mean arrival, 8.1 ps at SS (open) | `make check-lanes`, same run; `make port-clocks` on the partition of the fourth pass |
+| Top clock insertion across the hierarchy | 600 ps | 659.6 ps at SS (open; 626.1 ps on the previous build) | `make check-clocks`, same run |
+| Top clock skew across the hierarchy | 100 ps | 151.5 ps at SS, 118.1 ps at FF: open | same |
 | fhc_top timing at global route | met | setup +0.022 ps, hold +15.0 ps (the flow's repair on global-route wires), 0 overflow; 5 pins over the slew limit on estimated wires | `make top-final`, flow of commit 3fa129b with the clock changes of the commit that last changed this file |
-| fhc_top routing | clean | 0 router violations (2 h 8 min on 8 threads) | `make top-final`, flow of commit caefaa6 |
-| fhc_top timing at sign-off | met | setup +7.5 ps (SS); hold -12.2 ps (FF) and -3.2 ps (TT) on one scan hop in both modes, 2 endpoints: open | full sign-off run below; the final stage's flavour-swap ECO took setup from -57.6 ps |
-| fhc_top full sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 23 checks pass, among them routing, DRC, LVS, equivalence, gate-level simulation, crossings, power (248 mW) and levels; `grid` and `ir` failed on 272 supply pins of the lane port buffers left on no net; with the final stage of commit 3f1ff9b both pass (`--only grid,ir`); open: slack, clocks, electrical, size and RTL match, each in signoff/pending | `signoff run signoff/fhc_top.toml --record` on the top built with the flow of commit caefaa6; run record "Top third pass", section 4 |
+| fhc_top routing | clean | 0 router violations (1 h 55 min on 8 threads); the sign-off finds 8 supply shorts on the partitions' lower edge (open) | `make top-final` and the sign-off run below |
+| fhc_top timing at sign-off | met | setup +0.18 ps (SS); hold -7.2 ps (FF, 7 endpoints) functional, -30.8 ps (FF, 52 endpoints) and -24.3 ps on 31 outputs in shift mode: open | full sign-off run below |
+| fhc_top full sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 24 checks pass, among them DRC, LVS, equivalence, gate-level simulation, crossings, power (245.4 mW), grid and levels; routing (8 shorts) and ir (2.04%) fail; slack, clocks, electrical and rtl (171 registers) open, each in signoff/pending | `signoff run signoff/fhc_top.toml --record` on the top of the fourth pass; run record "Top fourth pass", section 5 |
 | Flat timing, both levels | met | functional: setup +7.5 ps (SS), hold -12.2 ps (FF, the same 2 endpoints as the sign-off); shift hold -538.2 ps (SS) on 475 endpoints: open | `make check-flat` with the sign-off run's netlists and parasitics, flow of commit caefaa6 |
 | Scan shift through every chain | all pass | 36 of 36 chains at the top, 4 of 4 in the partition | `scripts/scan_shift.sh` on the final top of the flow of commit caefaa6 and the partition database of commit 1365157 |
 | fhc_port cells at synthesis | plan 30,000, ceiling 60,000 | 36,940 | signoff `size`, run above |
-| fhc_top cells | corrected plan 90,000, ceiling 180,000 | 95,621 at synthesis (the sign-off size check has not run with the new ceiling) | ORFS synthesis, flow of commit 3fa129b |
+| fhc_top cells | corrected plan 90,000, ceiling 180,000 | 95,591 at synthesis (size check passes) | signoff `size`, same run |
 | SLVT share | at most 28% | partition 16.5%, top 10.7% | `make check-vt` on the final databases, flow of commit caefaa6 |
 | Utilization | 58% and 52% | partition 57.3% (cell area over core area in the sign-off run above; `make check-util` not run), top 52% at placement; the previous build: partition 59.2%, top 52.1% | ORFS placement report, flow of commit 3fa129b |
 | Idle ratio | at most 15% | 16.8% for the block (partitions 6.2%, top's own cells 61.7%), bench activity on the final netlists: open | `make idle-report` on the sign-off runs' netlists and parasitics, flow of commit caefaa6; runs/idle_ratio.txt |
 | IR drop, partition | 1% share | 0.28% (VDD), 0.30% (VSS), fed over the M5 pins | partition sign-off run |
-| IR drop, top, fed at the bumps | 2.0% | 1.46% (VDD), 1.76% (VSS) | `signoff run --only grid,ir` on the top of the flow of commit caefaa6 with the final stage of commit 3f1ff9b (design review R8); 4.63% and 3.48% before the grid and bump change |
+| IR drop, top, fed at the bumps | 2.0% | VDD 2.036% (open), VSS within the limit; 1.46% and 1.76% on the previous build | `signoff run --only grid,ir` on the top of the fourth pass with the bump file generated again for the 270 um die |
 | CI | passes in a fresh clone | `.ci/run` passed in 24 minutes with an empty HOME | commit 1958780; later commits change the README and the run table only |
 
 ## What is closed and what is open
@@ -86,15 +86,15 @@ final-stage leaf balance by flavour swaps, and one GDS merge per level.
 
 Open, each with its reason and with its row in signoff/pending:
 
-- The top's new build has not reached its final stage or sign-off. On the
-  previous build (flow of commit caefaa6) the top failed its sign-off run
-  on hold (-12.2 ps on one scan hop), signal and clock slew, clock
-  insertion and skew across the hierarchy (626.1 and 120.4 ps), and the
-  rtl match.
-- The new top's global route leaves five pins over the slew limit on
-  estimated wires: four padding buffers on one u_cov clock branch spread
-  over 200 um (up to 442 ps) and a clock gate's SE on `scan_en`. One
-  register stands 111 um from its leaf buffer on a branch net.
+- The top fails its sign-off run (run record "Top fourth pass", section
+  5). The strip's top row puts its M2 supply rail on the partitions' lower
+  edge, inside their abstract obstruction (8 shorts). Hold misses at FF by
+  7.2 ps (functional) and 30.8 ps (shift). The final-stage clock-leaf
+  balance swaps leaf buffers to RVT, which made the hierarchy's insertion
+  and skew worse (659.6 and 151.5 ps) and added clock slew (7 pins up to
+  64.3 ps at TT). Four padding buffers on one u_cov clock branch spread
+  over 200 um read up to 0.406 ns of slew. 171 registers of the angle unit
+  still differ in the rtl check.
 - The partition's lane window counts from the rx registers' mean arrival,
   as the sign-off's lock requires of a partition's port budgets, about
   130 ps after the capture flops, so the lane setup slack in that window
@@ -138,11 +138,11 @@ report, a review or a failing test.
 
 `make signoff` was not run as one target in this state. In this state the
 partition ran `make port-final`, `port-views`, `port-clocks` and its full
-sign-off run, and the top ran from synthesis through global route. The
-lane report, the idle check on gate-level activity and `make handoff` were
-run on the databases of the previous build (flow of commit caefaa6), and
-`make handoff` wrote its views and MANIFEST there. Each level's GDS is now
-merged once, when its DEF or the partition GDS is newer.
+sign-off run, and the top ran `make top-final`, its full sign-off run,
+`check-lanes`, `check-clocks` and `--only grid,ir` with a new bump file.
+The idle check on gate-level activity and `make handoff` were run on the
+databases of the previous build (flow of commit caefaa6). Each level's GDS
+is now merged once, when its DEF or the partition GDS is newer.
 
 The test command is `make ci`. The project needs the installed `signoff`
 command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`,
