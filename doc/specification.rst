@@ -951,7 +951,7 @@ Item                            Size                 Derivation
 =============================== ==================== ===============================================
 Partition row                   766.8 um             8 x 86.4 um and 7 channels of 10.8 um
 Channel                         10.8 um              at most 12 um, held free of cells by blockages
-Port-buffer strip               2.16 um (8 rows)     rows under the partition row for the buffers of its lane, clock and reset pins
+Port-buffer strip               2.16 um (8 rows)     7 rows under the partition row for the buffers of its lane, clock and reset pins
 North band                      150.66 um            core height less the strip and the partition row
 SRAM area                       14,466 um2           9 x 702, 4 x 1,404 and 9 x 281 um2
 Macro area                      92,474 um2           SRAMs and 8 x 9,751 um2 of partitions
@@ -963,7 +963,9 @@ partition pin that it drives. Its port buffer stands in the strip between
 the two, at the pin's x. The forwarded clock's pin gets the same buffer
 in the same row, so that the top delays clock and data alike. The strip's
 rows and taps are laid after the tapcell step, which cuts every row within
-2 um of a macro, and the 144 buffers are created and fixed there at the
+2 um of a macro. The highest of the eight row positions stays empty,
+because its supply rails would lie on the partitions' lower edge inside
+their abstract obstruction. The 144 buffers are created and fixed there at the
 floorplan, before placement, so that no later step moves or sizes them. The north band holds the SRAMs along the north edge and the top logic
 between them and the partitions. The SRAMs are arranged west to east in
 data-flow order: the four basis macros, the nine covariance macros centred

@@ -157,4 +157,7 @@ fhc_top           0a52140     full run, ``--record``        SIGNOFF FAIL: 24 pas
                                                             fail; rtl, slack, clocks and electrical open (run
                                                             record "Top fourth pass", section 5)
 fhc_top           0a52140     grid, ir (new bump file)      ir fails: VDD 2.036%
+fhc_port          1958780     full run, ``--record``        SIGNOFF PASS, 27 checks, on the partition built again
+                                                            from synthesis with the committed constraints:
+                                                            setup +8.95 ps (SS), hold +8.26 ps (FF)
 ================= =========== ============================= =====================================================

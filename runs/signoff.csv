@@ -11,8 +11,8 @@ fhc_port,exceptions,12
 fhc_port,hold_slack_ns,0.008255
 fhc_port,max_delays_ns,1
 fhc_port,period_ns,1
-fhc_port,power_mw,11.5074
-fhc_port,setup_slack_ns,0.006776
+fhc_port,power_mw,11.5076
+fhc_port,setup_slack_ns,0.008951
 fhc_port,synth_cells,36940
 fhc_port,timed_endpoints,20766
 fhc_port,wire_length_um,165952

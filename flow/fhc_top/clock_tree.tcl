@@ -35,7 +35,10 @@ proc late_arrival {iterm} {
 # ============================================================================
 
 # A point inside a macro moves to the nearest free row beside it: below an
-# SRAM of the north band, above a partition
+# SRAM of the north band, above a partition. The core M5 straps end about
+# 2.5 um short of an SRAM, and the rows there are fed only from the straps
+# beside the macro, so a point less than 5 um below an SRAM also moves to
+# 5 um below it.
 proc free_point {x y} {
   set block [ord::get_db_block]
   if {![info exists ::clock_macro_boxes]} {
@@ -49,10 +52,12 @@ proc free_point {x y} {
     }
   }
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set strap_gap [ord::microns_to_dbu 5.0]
   foreach box $::clock_macro_boxes {
     lassign $box x_min y_min x_max y_max partition
-    if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
-      set y [expr {$partition ? $y_max + 2 * $row_height : $y_min - 2 * $row_height}]
+    set floor [expr {$partition ? $y_min : $y_min - $strap_gap}]
+    if {$x >= $x_min && $x <= $x_max && $y >= $floor && $y <= $y_max} {
+      set y [expr {$partition ? $y_max + 2 * $row_height : $y_min - $strap_gap}]
     }
   }
   return [list $x $y]
@@ -164,6 +169,9 @@ proc subtree_latest {net} {
 # Top down, each branch whose latest sink is early of the target by one
 # padding delay or more gets that many padding buffers at its input, and
 # the branches below it are judged with the shift. Returns the count.
+# A buffer that drives a single buffer or gate passes its padding on to
+# that load. Padding at the head of the root chains put 83 buffers beside
+# the root, which gave the worst static drop of the die.
 proc pad_branches {net target shift} {
   set count 0
   foreach iterm [$net getITerms] {
@@ -173,6 +181,17 @@ proc pad_branches {net target shift} {
     set inst [$iterm getInst]
     set output [output_net $inst]
     if {$output eq "NULL" || [set latest [subtree_latest $output]] eq ""} {
+      continue
+    }
+    set loads {}
+    foreach load [$output getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads $load
+      }
+    }
+    if {[string match BUF* [[$inst getMaster] getName]] && [llength $loads] == 1
+        && [sink_arrival [lindex $loads 0]] eq "node"} {
+      incr count [pad_branches $output $target $shift]
       continue
     }
     set pads [expr {int(floor(($target - $latest - $shift) / $::pad_delay))}]

@@ -150,10 +150,6 @@ export POST_DENSITY_FILL_TCL   = $(FLOW_DIR)/fhc_top/final_eco.tcl
 export ECO_SETUP_MARGIN        = 15
 export ECO_HOLD_MARGIN         = 10
 export ECO_SETUP_GUARD         = 30
-# Leaves of the core tree within 5 ps of the partitions' mean register
-# arrival are left as they are; one flavour step of a padding cell moves a
-# leaf by about 4 to 8 ps
-export ECO_CLOCK_TOLERANCE     = 5
 # Hold misses left after the swaps get up to ECO_BUFFER_CHAIN buffers each,
 # which are then placed among locked cells and routed incrementally. The
 # step is off: on a copy of the routed partition the first pass of the

@@ -168,32 +168,58 @@ foreach item $::sram_clock_pins {
   set box [$iterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  # The tap is the input net of a leaf buffer, chosen by where that net is
+  # driven. Chosen by the leaf alone, seven u_cov SRAMs hung on one branch
+  # net whose driver stood up to 170 um east of them, and its far pins read
+  # 0.406 ns of slew at SS (run record "Top fourth pass", section 5).
   set nearest ""
   set nearest_distance 0
   foreach net $leaves {
-    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    set leaf [[$net getFirstOutput] getInst]
+    if {[set leaf_input [$leaf findITerm A]] eq "NULL" || [$leaf_input getNet] eq "NULL"} {
+      continue
+    }
+    set tap_driver [[$leaf_input getNet] getFirstOutput]
+    if {$tap_driver eq "NULL"} {
+      continue
+    }
+    lassign [[$tap_driver getInst] getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$nearest eq "" || $distance < $nearest_distance} {
-      set nearest [[$net getFirstOutput] getInst]
+      set nearest $leaf
       set nearest_distance $distance
     }
+  }
+  if {$nearest eq ""} {
+    utl::error FLW 144 "clock net $net_name of $inst_name has no leaf buffer"
   }
 
   set index [dict size $buffer_of]
   set buffer [odb::dbInst_create $block [$nearest getMaster] "clkbuf_sram_$index"]
   set output [odb::dbNet_create $block "clknet_sram_$index"]
   $output setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
   [$buffer findITerm Y] connect $output
   $iterm connect $output
   # Set back from the macro: the last M5 strap of the grid stands 2 um or
   # more short of it, and the buffer and its padding at the rails' far end
   # gave the worst static drop of the die
-  $buffer setLocation [expr {$pin_x - [[$buffer getMaster] getWidth] - [ord::microns_to_dbu 5.0]}] \
-    [expr {$pin_y - [ord::microns_to_dbu 1.08]}]
+  set buffer_x [expr {$pin_x - [[$buffer getMaster] getWidth] - [ord::microns_to_dbu 5.0]}]
+  set buffer_y [expr {$pin_y - [ord::microns_to_dbu 1.08]}]
+  $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus PLACED
+
+  # A tap driven more than half a trunk step away reaches the buffer over
+  # a trunk chain of its own
+  set tap [[$nearest findITerm A] getNet]
+  lassign [[[$tap getFirstOutput] getInst] getLocation] tap_x tap_y
+  set reach [expr {abs($tap_x - $buffer_x) + abs($tap_y - $buffer_y)}]
+  if {$reach > [ord::microns_to_dbu [expr {$::trunk_spacing / 2}]]} {
+    set tap [buffer_chain $tap $tap_x $tap_y $buffer_x $buffer_y clkbuf_sram_chain_$index]
+  }
+  [$buffer findITerm A] connect $tap
   dict set buffer_of [list $inst_name $net_name] $buffer
-  utl::info FLW 42 [format "%s on %s, beside leaf %s" $inst_name [$output getName] [$nearest getName]]
+  utl::info FLW 42 [format "%s on %s, beside leaf %s, tap %.0f um away" $inst_name [$output getName] \
+    [$nearest getName] [ord::dbu_to_microns $reach]]
 }
 global_connect
 
@@ -427,6 +453,21 @@ utl::info FLW 68 "$moved far registers moved to nearer nets of their trees"
 # cut repeats on the new halves: in the routed top of commit caefaa6 a half
 # of two registers still spanned 230 um, and its far register read 112 ps
 # of clock slew at TT.
+#
+# The reach from the driver counts too. A leaf of 11 registers spread over
+# 34 um, with its driver 53 um from the farthest, read 64.3 ps of clock
+# slew at TT (u_seq.jacobi_write_b[1]), so a leaf is also cut when a
+# register stands more than 40 um from its driver. The half nearer the
+# driver gets a buffer as well when its centre is that far, and so does a
+# lone register: a cut had left u_seq.jacobi_write_row[5] alone, 111 um
+# from its driver.
+proc group_centre {group driver_x driver_y} {
+  set count [llength $group]
+  set cx [expr {round(([tcl::mathop::+ 0 {*}[lmap item $group {lindex $item 1}]]) / double($count))}]
+  set cy [expr {round(([tcl::mathop::+ 0 {*}[lmap item $group {lindex $item 2}]]) / double($count))}]
+  return [list $cx $cy [expr {abs($cx - $driver_x) + abs($cy - $driver_y)}]]
+}
+
 set split_limit 16
 set split_span [ord::microns_to_dbu 60.0]
 set split 0
@@ -448,43 +489,65 @@ for {set pass 1} {$pass <= 4} {incr pass} {
         lappend registers [list $iterm $x $y]
       }
     }
-    if {[llength $registers] < 2} {
+    if {![llength $registers]} {
       continue
     }
-    set xs [lmap item $registers {lindex $item 1}]
-    set ys [lmap item $registers {lindex $item 2}]
-    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $registers] <= $split_limit && $dx + $dy <= $split_span} {
-      continue
-    }
-    set registers [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $registers]
-    set half [expr {[llength $registers] / 2}]
-    set low [lrange $registers 0 [expr {$half - 1}]]
-    set high [lrange $registers $half end]
     lassign [[$driver getInst] getLocation] driver_x driver_y
-    set centres {}
-    foreach group [list $low $high] {
-      set count [llength $group]
-      set cx [expr {round(([tcl::mathop::+ 0 {*}[lmap item $group {lindex $item 1}]]) / double($count))}]
-      set cy [expr {round(([tcl::mathop::+ 0 {*}[lmap item $group {lindex $item 2}]]) / double($count))}]
-      lappend centres [list $cx $cy [expr {abs($cx - $driver_x) + abs($cy - $driver_y)}]]
+    set reach [tcl::mathfunc::max {*}[lmap item $registers \
+      {expr {abs([lindex $item 1] - $driver_x) + abs([lindex $item 2] - $driver_y)}}]]
+
+    if {[llength $registers] == 1} {
+      if {$reach <= $far_limit} {
+        continue
+      }
+      set groups [list $registers]
+    } else {
+      set xs [lmap item $registers {lindex $item 1}]
+      set ys [lmap item $registers {lindex $item 2}]
+      set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+      set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      if {[llength $registers] <= $split_limit && $dx + $dy <= $split_span && $reach <= $far_limit} {
+        continue
+      }
+      set registers [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $registers]
+      set half [expr {[llength $registers] / 2}]
+      set halves [list [lrange $registers 0 [expr {$half - 1}]] [lrange $registers $half end]]
+      set distances [lmap group $halves {lindex [group_centre $group $driver_x $driver_y] 2}]
+      set far [expr {[lindex $distances 1] >= [lindex $distances 0] ? 1 : 0}]
+      set groups [list [lindex $halves $far]]
+      if {[lindex $distances [expr {1 - $far}]] > $far_limit} {
+        lappend groups [lindex $halves [expr {1 - $far}]]
+      }
     }
-    set far [expr {[lindex $centres 1 2] >= [lindex $centres 0 2] ? 1 : 0}]
-    lassign [lindex $centres $far] cx cy
-    set output [place_buffer [[[$driver getInst] getMaster] getName] "clkbuf_split_[incr split]" \
-      [$driver_input getNet] $cx $cy]
-    foreach item [lindex [list $low $high] $far] {
-      set iterm [lindex $item 0]
-      $iterm disconnect
-      $iterm connect $output
+
+    # As for the SRAM buffers, a group far from the driver of the leaf's
+    # input reaches its buffer over a chain: clkbuf_split_19 hung 119 um
+    # from that driver and read 0.378 ns of slew at its padding (SS)
+    foreach group $groups {
+      lassign [group_centre $group $driver_x $driver_y] cx cy
+      set split_input [$driver_input getNet]
+      set input_driver [$split_input getFirstOutput]
+      if {$input_driver ne "NULL"} {
+        lassign [[$input_driver getInst] getLocation] input_x input_y
+        if {abs($cx - $input_x) + abs($cy - $input_y) > [ord::microns_to_dbu [expr {$::trunk_spacing / 2}]]} {
+          set split_input [buffer_chain $split_input $input_x $input_y $cx $cy clkbuf_split_chain]
+        }
+      }
+      set output [place_buffer [[[$driver getInst] getMaster] getName] "clkbuf_split_[incr split]" \
+        $split_input $cx $cy]
+      foreach item $group {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $output
+      }
     }
+    prune_buffers $net
   }
   if {$split == $before} {
     break
   }
 }
-utl::info FLW 70 "$split crowded or spread leaf nets cut in two"
+utl::info FLW 70 "$split crowded, spread or far leaf groups given a buffer of their own"
 
 # ============================================================================
 # Branch padding

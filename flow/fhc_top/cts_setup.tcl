@@ -32,8 +32,13 @@ foreach inst [$block getInsts] {
 utl::info FLW 50 "$swapped clock muxes and gates moved to SLVT"
 
 # The placer leaves the core clock mux near the scan logic that shares its
-# select. It is moved under the clk_core pin, into the first rows below the
-# SRAM that stands there, so that the tree starts at the pin.
+# select. It is moved under the clk_core pin, below the SRAM that stands
+# there, so that the tree starts at the pin. The core M5 straps end about
+# 2.5 um short of an SRAM, so the top rows under it are fed only from the
+# straps beside the macro. The root buffer, the first buffers of the root
+# chains and their padding stood on those rows and read 14.3 mV of static
+# drop (run record "Top fourth pass", section 5), so the mux is held 5 um
+# below the macro.
 set core_mux [[lindex [[[$block findBTerm clk_core] getNet] getITerms] 0] getInst]
 set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set mux_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$core_mux getMaster] getWidth] / 2}]
@@ -43,7 +48,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {[[$inst getMaster] isBlock] && [$box xMin] <= $mux_x && [$box xMax] >= $mux_x
       && [$box yMax] >= $mux_y} {
-    set mux_y [expr {min($mux_y, [$box yMin] - 2 * $row_height)}]
+    set mux_y [expr {min($mux_y, [$box yMin] - [ord::microns_to_dbu 5.0])}]
   }
 }
 

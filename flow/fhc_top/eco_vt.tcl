@@ -17,8 +17,6 @@
 # read as it stands, but for scan_en in the shift mode: it is left free,
 # since OpenSTA passes no edge through a clock gate whose SE is held at 1.
 #   extract the routed wires with the kit's rules, into ECO_OUT
-#   clock   slow corner, functional mode: leaves of the core tree moved to
-#           the partitions' mean register arrival (clock_balance.tcl)
 #   setup   slow corner, functional mode: repair_timing with flavour swaps
 #           only, to the setup margin
 #   hold    endpoints below the hold margin get slower flavours on their
@@ -159,9 +157,6 @@ set margin_hold $::env(ECO_HOLD_MARGIN)
 set guard $::env(ECO_SETUP_GUARD)
 
 switch $step {
-  clock {
-    source [file join [file dirname [info script]] clock_balance.tcl]
-  }
   setup {
     report_slack "before the setup swaps"
     set before [masters]

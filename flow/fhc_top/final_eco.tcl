@@ -45,12 +45,11 @@ proc eco_step {step mode corner apply out {script eco_vt.tcl}} {
   }
 }
 
-# Extraction, the clock leaves and setup first, then hold in both modes at
-# both corners, each step on the swaps of the steps before it
-set applied [list $dir/clock.swaps $dir/setup.swaps]
+# Extraction and setup first, then hold in both modes at both corners,
+# each step on the swaps of the steps before it
+set applied [list $dir/setup.swaps]
 eco_step extract func slow {} $dir/extracted.spef
-eco_step clock func slow {} $dir/clock.swaps
-eco_step setup func slow [list $dir/clock.swaps] $dir/setup.swaps
+eco_step setup func slow {} $dir/setup.swaps
 set holds {}
 foreach corner {fast slow} {
   foreach mode {func shift} {
@@ -65,7 +64,7 @@ eco_step guard func slow $applied $dir/guard.swaps
 # The standing swaps, applied to this session's database
 global_route -start_incremental
 set count 0
-foreach file [list $dir/clock.swaps $dir/setup.swaps $dir/guard.swaps] {
+foreach file [list $dir/setup.swaps $dir/guard.swaps] {
   set in [open $file]
   while {[gets $in line] >= 0} {
     if {[string trim $line] eq ""} continue

@@ -28,7 +28,8 @@ proc place_fixed {inst x y} {
 # ============================================================================
 
 # u_port0 to u_port7 west to east, with channels of 10.8 um (at most 12 um
-# allowed). A strip of eight rows under the row holds the port buffers.
+# allowed). A strip of eight rows' height under the row holds the port
+# buffers in its lower seven rows.
 set partitions {}
 foreach inst [$block getInsts] {
   if {[regexp {^u_port([0-9]+)$} [$inst getName] -> index]} {

@@ -35,8 +35,12 @@ set partitions [lmap item [lsort -integer -index 0 $partitions] {lindex $item 1}
 if {[llength $partitions] != 8} {
   utl::error FLW 35 "expected 8 partitions, found [llength $partitions]"
 }
+# The highest row under the partitions stays empty. Its followpin rails
+# would lie on the partitions' lower edge, half inside their abstract
+# obstruction, which the sign-off reads as shorts on M2 (run record "Top
+# fourth pass", section 5).
 set strip_top [[[lindex $partitions 0] getBBox] yMin]
-set strip_rows [expr {($strip_top - [$core yMin]) / $row_height}]
+set strip_rows [expr {($strip_top - [$core yMin]) / $row_height - 1}]
 
 foreach row [$block getRows] {
   if {[lindex [$row getOrigin] 1] < $strip_top} {
