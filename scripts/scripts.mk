@@ -83,6 +83,20 @@ reports:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory idle-report || status=1; \
 	exit $$status
 
+# Layout pictures of the final databases, the small one for the README
+KIT_LEF         := $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS    := $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                   $(foreach sram,fakeram_256x64 fakeram_256x128 fakeregfile_128x64,$(KIT_LEF)/$(sram).lef) \
+                   $(PORT_VIEW_DIR)/fhc_port.lef
+PORT_DEF        ?= $(PORT_VIEW_DIR)/6_final.def
+TOP_DEF         ?= build/flow/results/asap7/fhc_top/base/6_final.def
+
+.PHONY: pictures
+pictures:
+	$(PYTHON_EXE) scripts/layout_picture.py $(TOP_DEF) runs/fhc_top_final.png 1600 $(PICTURE_LEFS)
+	$(PYTHON_EXE) scripts/layout_picture.py $(TOP_DEF) runs/fhc_top_small.png 600 $(PICTURE_LEFS)
+	$(PYTHON_EXE) scripts/layout_picture.py $(PORT_DEF) runs/fhc_port_final.png 900 $(PICTURE_LEFS)
+
 # Every check, each to its own verdict
 scripts-check:
 	status=0; \

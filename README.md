@@ -10,7 +10,12 @@ projections, codes each resource block in block floating point onto a
 runs a CORDIC Jacobi engine for each subband's eight dominant eigenvectors.
 It is implemented in ASAP7 with OpenROAD-flow-scripts, with 22 SRAMs.
 
-![Final top level, flow of commit 6e265ef: eight partitions on the south edge, SRAMs and top logic in the north band](runs/fhc_top_final.png)
+![Routed top level of the fourth pass: eight partitions on the south edge, the SRAMs and the top's cells in the north band, signal wires coloured by metal layer](runs/fhc_top_small.png)
+
+The same picture at full width is
+[runs/fhc_top_final.png](runs/fhc_top_final.png) (run record "Top fourth
+pass"). Both leave out the power grid, and the wires on M1 to M3 are drawn
+under the cells.
 
 The routed partition of the previous build (flow of commit 1365157) is in [runs/fhc_port_final.png](runs/fhc_port_final.png).
 
@@ -134,6 +139,7 @@ report, a review or a failing test.
 | `make signoff` | both levels to GDS, the full sign-off run of each, and `make checks` |
 | `make checks` | the project's own checks on the final databases: lanes, clocks, utilization, SLVT share, idle ratio, flat timing, scan shift, floorplan and four-state |
 | `make lane-report`, `make idle-report` | the lane capture report and the idle figure from the final databases, written to runs/lane_report.txt and runs/idle_ratio.txt (name the run with `REPORT_RUN=...`); each fails as its check does |
+| `make pictures` | layout pictures of the final databases into runs/: the top at 1600 and 600 pixels wide and the partition, with cells by class and signal wires by metal layer |
 | `make handoff` | from the final databases and sign-off runs of both levels, without building: GDS, LEF, Liberty at SS, TT and FF, netlists with and without power pins, SPEF and both modes' SDC into build/handoff/, with a MANIFEST |
 
 `make signoff` was not run as one target in this state. In this state the
