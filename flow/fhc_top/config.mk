@@ -150,12 +150,16 @@ export POST_DENSITY_FILL_TCL   = $(FLOW_DIR)/fhc_top/final_eco.tcl
 export ECO_SETUP_MARGIN        = 15
 export ECO_HOLD_MARGIN         = 10
 export ECO_SETUP_GUARD         = 30
-# Hold misses left after the swaps get up to ECO_BUFFER_CHAIN buffers each,
-# which are then placed among locked cells and routed incrementally. The
-# step is off: on a copy of the routed partition the first pass of the
-# detailed router still visited the whole die and left 544 markers.
-export ECO_BUFFERS             = 0
+# Hold misses left after the swaps, up to ECO_BUFFER_MARGIN ps past zero,
+# get up to ECO_BUFFER_CHAIN buffers each. They are placed among locked
+# cells, and the detailed router sees only their nets, with every other
+# wire held. A held net that it names in a marker is given back to it and
+# the route runs again, at most ECO_ROUTE_TRIES times. Three iterations a
+# run are enough, since the markers that stand after the second need a
+# held net moved.
+export ECO_BUFFERS             = 1
 export ECO_BUFFER_CELL         = BUFx2_ASAP7_75t_R
-export ECO_BUFFER_CHAIN        = 4
-export ECO_ROUTE_ARGS          =
+export ECO_BUFFER_CHAIN        = 6
+export ECO_BUFFER_MARGIN       = 5
+export ECO_ROUTE_ARGS          = -droute_end_iter 3
 export ECO_ROUTE_TRIES         = 3

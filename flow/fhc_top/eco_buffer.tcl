@@ -6,6 +6,12 @@
 # Run by final_eco.tcl with one corner loaded, as eco_vt.tcl is. ECO_STEP
 # selects the step, ECO_APPLY lists the buffer files of earlier steps and
 # ECO_OUT names what a step writes.
+#   plan     endpoints below ECO_BUFFER_MARGIN get buffers at their pin
+#   guard    slow corner: buffers come off while setup misses the guard
+#   place    buffers placed among locked cells, their nets routed globally
+#   extract  the routed wires with the kit's rules
+#   report   slack on that extraction
+# The detailed route of the placed buffers is eco_route.py.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -28,17 +34,21 @@ if {[llength $corner] != 1} {
   utl::error FLW 130 "eco_buffer.tcl needs one corner, has '$corner'"
 }
 set cell $::env(ECO_BUFFER_CELL)
-set margin_hold $::env(ECO_HOLD_MARGIN)
+set margin_hold $::env(ECO_BUFFER_MARGIN)
 set guard $::env(ECO_SETUP_GUARD)
 
-# A buffer file holds one line 'endpoint count' an endpoint
+# A buffer file holds one line 'pin count' a pin, or 'pin count cell'
+# where the cell is not ECO_BUFFER_CELL
 proc read_buffers {file} {
   set buffers {}
   set in [open $file]
   while {[gets $in line] >= 0} {
     if {[string trim $line] eq ""} continue
-    if {[llength $line] != 2 || ![string is integer -strict [lindex $line 1]]} {
+    if {[llength $line] ni {2 3} || ![string is integer -strict [lindex $line 1]]} {
       utl::error FLW 131 "$file: unparsed line '$line'"
+    }
+    if {[llength $line] == 2} {
+      lappend line $::env(ECO_BUFFER_CELL)
     }
     lappend buffers $line
   }
@@ -54,15 +64,23 @@ proc write_buffers {file buffers} {
   close $out
 }
 
-# Each buffer goes between the endpoint and whatever drives it, beside the
-# endpoint's cell
+# Each buffer goes between the endpoint and whatever drives it, at the
+# endpoint's pin, so that a buffer for a macro or partition pin lands at
+# the macro's edge rather than at its origin
 set ::buffer_index 0
 proc add_buffer {pin_name cell} {
   set pin [get_pins $pin_name]
   if {$pin eq ""} {
     utl::error FLW 132 "no pin $pin_name for a hold buffer"
   }
-  lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  while {[[ord::get_db_block] findInst eco_hold_$::buffer_index] ne "NULL"} {
+    incr ::buffer_index
+  }
   set name eco_hold_$::buffer_index
   incr ::buffer_index
   insert_buffer -buffer_cell $cell -load_pins $pin_name -buffer_name $name \
@@ -70,11 +88,23 @@ proc add_buffer {pin_name cell} {
   return [[[sta::sta_to_db_net [get_nets -of_objects $pin]] getFirstOutput] getInst]
 }
 
+# A buffer comes off by moving its loads back to its input net, in the
+# timer's own edits; remove_buffers once took a second buffer with it and
+# left the timer's levels stale (STA-2300)
 proc drop_buffer {inst} {
   if {$inst eq "NULL" || ![string match eco_hold_* [$inst getName]]} {
     utl::error FLW 133 "refused to remove '$inst', which is no hold buffer of this step"
   }
-  remove_buffers [list [$inst getName]]
+  set name [$inst getName]
+  set input [get_nets -of_objects [get_pins $name/A]]
+  set output [get_nets -of_objects [get_pins $name/Y]]
+  foreach pin [get_pins -of_objects $output] {
+    if {[get_full_name [get_cells -of_objects $pin]] eq $name} continue
+    disconnect_pin $output $pin
+    connect_pin $input $pin
+  }
+  delete_instance $name
+  delete_net $output
 }
 
 proc hold_slack {pin_name} {
@@ -101,13 +131,13 @@ if {$step eq "extract"} {
 }
 
 # Buffers of the earlier steps, with the nets that they touch
-proc apply_buffers {files cell} {
+proc apply_buffers {files} {
   set nets {}
   foreach file $files {
     foreach entry [read_buffers $file] {
-      lassign $entry pin_name count
+      lassign $entry pin_name count master
       for {set i 0} {$i < $count} {incr i} {
-        set inst [add_buffer $pin_name $cell]
+        set inst [add_buffer $pin_name $master]
         lappend nets [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]
       }
     }
@@ -118,20 +148,46 @@ proc apply_buffers {files cell} {
 switch $step {
   plan {
     # Up to ECO_BUFFER_CHAIN buffers an endpoint, until it meets the margin
-    apply_buffers $::env(ECO_APPLY) $cell
+    apply_buffers $::env(ECO_APPLY)
     read_spef $::env(ECO_SPEF)
     report_slack "before the hold buffers"
     set chain $::env(ECO_BUFFER_CHAIN)
     set planned {}
     # Endpoints are listed before any edit, which leaves paths found
     # earlier invalid
+    # An output port takes its buffers at the input of the cell that drives
+    # it, so that the port buffer keeps driving the pin
     set endpoints {}
     foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin_hold] {
       set pin [get_property $path endpoint]
-      if {[get_property $pin is_port]} continue
-      if {[[sta::sta_to_db_inst [get_cells -of_objects $pin]] isBlock]} continue
+      if {[get_property $pin is_port]} {
+        set points [get_property $path points]
+        if {[llength $points] < 3} continue
+        set pin [get_property [lindex $points end-2] pin]
+        if {[get_property $pin is_port]} continue
+      }
       lappend endpoints [get_full_name $pin]
     }
+    set endpoints [lsort -unique $endpoints]
+    # Cell inputs of each endpoint's missing path, nearest first, for the
+    # guard step, which may move a buffer up to one of them
+    set out [open $::env(ECO_OUT).paths w]
+    foreach pin_name $endpoints {
+      set path [lindex [find_timing_paths -path_delay min -to [get_pins $pin_name]] 0]
+      if {$path eq ""} {
+        set path [lindex [find_timing_paths -path_delay min -through [get_pins $pin_name]] 0]
+      }
+      set upstream {}
+      set points [expr {$path eq "" ? {} : [get_property $path points]}]
+      set after [lsearch -exact [lmap point $points {get_full_name [get_property $point pin]}] $pin_name]
+      foreach point [lreverse [lrange $points 0 [expr {$after - 1}]]] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [sta::pin_direction $pin] ne "input"} continue
+        lappend upstream [get_full_name $pin]
+      }
+      puts $out [concat [list $pin_name] $upstream]
+    }
+    close $out
     foreach pin_name $endpoints {
       set before [hold_slack $pin_name]
       set count 0
@@ -147,33 +203,71 @@ switch $step {
     write_buffers $::env(ECO_OUT) $planned
   }
   guard {
-    # Buffers come off again while their endpoint misses the setup guard
+    # Buffers come off again, nearest the endpoint first, while their
+    # endpoint misses the setup guard
     read_spef $::env(ECO_SPEF)
-    set standing {}
+    report_slack "before the hold buffers"
+    set planned {}
+    set masters {}
+    set paths {}
     foreach file $::env(ECO_PLANS) {
+      if {[file exists $file.paths]} {
+        set in [open $file.paths]
+        while {[gets $in line] >= 0} {
+          dict set paths [lindex $line 0] [lrange $line 1 end]
+        }
+        close $in
+      }
       foreach entry [read_buffers $file] {
-        lassign $entry pin_name count
-        set buffers {}
+        lassign $entry pin_name count master
+        dict set masters $pin_name $master
+        if {![dict exists $paths $pin_name]} {
+          dict set paths $pin_name {}
+        }
         for {set i 0} {$i < $count} {incr i} {
-          lappend buffers [add_buffer $pin_name $cell]
+          dict lappend planned $pin_name [add_buffer $pin_name $master]
         }
-        while {[llength $buffers] && [setup_slack $pin_name] < $guard} {
-          drop_buffer [lindex $buffers end]
-          set buffers [lrange $buffers 0 end-1]
+      }
+    }
+    report_slack "with every planned hold buffer"
+    set standing {}
+    dict for {pin_name buffers} $planned {
+      set count [llength $buffers]
+      while {[llength $buffers] && [setup_slack $pin_name] < $guard} {
+        drop_buffer [lindex $buffers end]
+        set buffers [lrange $buffers 0 end-1]
+      }
+      if {[llength $buffers] < $count} {
+        utl::warn FLW 136 [format "%s: %d of %d hold buffers stand, setup slack %.1f ps" \
+          $pin_name [llength $buffers] $count [setup_slack $pin_name]]
+      }
+      if {[llength $buffers]} {
+        lappend standing [concat [list $pin_name [llength $buffers]] \
+          [lsearch -inline -not -exact [list [dict get $masters $pin_name]] $cell]]
+        continue
+      }
+
+      # With none left at the endpoint, one buffer goes further up the path
+      # that missed hold in the plan, at the first cell input whose setup
+      # slack takes it
+      set tried 0
+      foreach upstream [dict get $paths $pin_name] {
+        if {[incr tried] > $::env(ECO_BUFFER_CHAIN)} break
+        set buffer [add_buffer $upstream $cell]
+        set slack [setup_slack [$buffer getName]/A]
+        if {$slack >= $guard} {
+          utl::info FLW 149 [format "%s: hold buffer moved up to %s, setup slack %.1f ps" \
+            $pin_name $upstream $slack]
+          lappend standing [list $upstream 1]
+          break
         }
-        if {[llength $buffers] < $count} {
-          utl::warn FLW 136 [format "%s: %d of %d hold buffers stand, setup slack %.1f ps" \
-            $pin_name [llength $buffers] $count [setup_slack $pin_name]]
-        }
-        if {[llength $buffers]} {
-          lappend standing [list $pin_name [llength $buffers]]
-        }
+        drop_buffer $buffer
       }
     }
     report_slack "with the hold buffers that stand"
     write_buffers $::env(ECO_OUT) $standing
   }
-  route {
+  place {
     # Room for the buffers, and the global router's view of every edit
     remove_fillers
     global_route -start_incremental
@@ -187,7 +281,7 @@ switch $step {
         lappend locked $inst
       }
     }
-    set touched [apply_buffers $::env(ECO_APPLY) $cell]
+    set touched [apply_buffers $::env(ECO_APPLY)]
     detailed_placement
     foreach inst $locked {
       $inst setPlacementStatus PLACED
@@ -202,61 +296,30 @@ switch $step {
       }
     }
     global_route -end_incremental
-    utl::info FLW 138 "[llength $touched] nets routed again"
-
-    # The detailed router can stop on a pin of an untouched net for which
-    # it finds no access point (DRT-1231). That net's wire is destroyed as
-    # well and the route run again, at most ECO_ROUTE_TRIES times.
-    set drc $::env(REPORTS_DIR)/6_1_eco_route_drc.rpt
-    set tries 0
-    while {[catch {detailed_route -output_drc $drc -verbose 1 {*}$::env(ECO_ROUTE_ARGS)} message]} {
-      incr tries
-      if {![regexp {Pin (\S+) does not have access point} $message -> pin_name]
-          || $tries >= $::env(ECO_ROUTE_TRIES)} {
-        utl::error FLW 139 "ECO detailed route failed: $message"
+    set unguided 0
+    set out [open $::env(ECO_NETS) w]
+    foreach net $touched {
+      puts $out [$net getName]
+      if {![llength [$net getGuides]]} {
+        incr unguided
       }
-      set inst_name [join [lrange [split $pin_name /] 0 end-1] /]
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ ""} $inst_name]]
-      }
-      if {$inst eq "NULL"} {
-        utl::error FLW 140 "ECO detailed route: no instance for pin $pin_name"
-      }
-      set iterm [$inst findITerm [lindex [split $pin_name /] end]]
-      set net [$iterm getNet]
-      utl::warn FLW 141 "no access point at $pin_name, net [$net getName] routed again"
-      global_route -start_incremental
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      global_route -end_incremental
     }
-
-    set markers 0
-    if {[file exists $drc]} {
-      set in [open $drc]
-      while {[gets $in line] >= 0} {
-        if {[string match "*violation type*" $line]} {
-          incr markers
-        }
-      }
-      close $in
+    close $out
+    if {$unguided} {
+      utl::error FLW 144 "$unguided touched nets have no route guide"
     }
-    if {$markers} {
-      utl::error FLW 142 "ECO detailed route left $markers violations ($drc)"
-    }
-    utl::info FLW 143 "ECO detailed route clean after [expr {$tries + 1}] runs"
-
-    filler_placement $::env(FILL_CELLS)
-    check_placement
-    global_connect
+    utl::info FLW 138 "[llength $touched] nets to route again, listed in $::env(ECO_NETS)"
     write_db $::env(ECO_OUT)
   }
   report {
     # Slack of the routed buffers, on their own extraction
     read_spef $::env(ECO_SPEF)
     report_slack "routed hold buffers"
+    foreach side {min max} {
+      set misses [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 10000 -endpoint_path_count 1]
+      utl::info FLW 146 "[llength $misses] endpoints miss $side delay"
+      report_checks -path_delay $side -group_path_count 1 -format end
+    }
   }
   default {
     utl::error FLW 137 "unknown ECO_STEP '$step'"

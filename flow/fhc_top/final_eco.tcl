@@ -14,9 +14,9 @@
 #
 # Hold misses that no swap mends get buffers from eco_buffer.tcl, in the
 # same way one corner a session, and only those buffers and their nets are
-# placed and routed again. The flow's first buffer ECO placed and routed
-# the whole top again and crashed after 40 minutes (run record "Top final
-# stage and first sign-off", section 1).
+# placed and routed again (eco_route.py). The flow's first buffer ECO
+# placed and routed the whole top again and crashed after 40 minutes (run
+# record "Top final stage and first sign-off", section 1).
 
 set block [ord::get_db_block]
 set dir $::env(OBJECTS_DIR)/eco
@@ -32,11 +32,12 @@ proc eco_step {step mode corner apply out {script eco_vt.tcl}} {
   set ::env(ECO_DIR) $::env(OBJECTS_DIR)/eco
   set ::env(ECO_APPLY) $apply
   set ::env(ECO_OUT) $out
-  set prefix [dict get {eco_vt.tcl 6_1_eco eco_buffer.tcl 6_1_eco_buffer} $script]
+  set prefix [dict get {eco_vt.tcl 6_1_eco eco_buffer.tcl 6_1_eco_buffer eco_route.py 6_1_eco_buffer} $script]
   set log $::env(LOG_DIR)/${prefix}_${step}_${mode}_$corner.log
   utl::info FLW 120 "ECO step $step, $mode mode, $corner corner, log $log"
+  set python [expr {[file extension $script] eq ".py" ? "-python" : ""}]
   set status [catch {
-    exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) {*}$python \
       $::env(PROJECT_DIR)/flow/fhc_top/$script >& $log
   } result]
   set ::env(CORNERS) $saved
@@ -122,9 +123,16 @@ set ::env(ECO_PLANS) [list $dir/guard_func.txt]
 eco_step guard shift slow {} $dir/guard.txt eco_buffer.tcl
 file delete $dir/extracted.spef
 
-# The routed result is judged again on its own extraction
+# The buffers are placed among locked cells and only their nets are
+# routed, with every other wire held (eco_route.py). The routed result is
+# judged again on its own extraction.
 if {[file size $dir/guard.txt]} {
-  eco_step route func slow [list $dir/guard.txt] $::env(RESULTS_DIR)/6_1_fill.odb eco_buffer.tcl
+  set ::env(ECO_NETS) $dir/touched.nets
+  eco_step place func slow [list $dir/guard.txt] $dir/placed.odb eco_buffer.tcl
+  set ::env(ECO_DB) $dir/placed.odb
+  eco_step route func slow {} $::env(RESULTS_DIR)/6_1_fill.odb eco_route.py
+  file delete $dir/placed.odb
+  set ::env(ECO_DB) $::env(RESULTS_DIR)/6_1_fill.odb
   eco_step extract func slow {} $dir/routed.spef eco_buffer.tcl
   set ::env(ECO_SPEF) $dir/routed.spef
   foreach corner {fast slow} {
