@@ -179,6 +179,7 @@ arguments = f"-output_drc {drc} -verbose 1 {os.environ.get('ECO_ROUTE_ARGS', '')
 attempt = int(os.environ.get("ECO_ROUTE_ROUND", "1"))
 tries = int(os.environ["ECO_ROUTE_TRIES"])
 freed = []
+names = set()
 try:
     tcl(f"detailed_route {arguments}")
     markers, names = violations(drc)
@@ -201,7 +202,18 @@ print(f"[INFO FLW-0147] route {attempt}: {markers} violations, {len(freed)} held
 unrouted = [name for name in open_nets if block.findNet(name).getWire() is None]
 for net, kept in held.values():
     release(net, kept)
-if markers and freed and attempt < tries:
+
+# A marker between open nets alone that the router's own iterations left
+# is routed again from nothing: their wires are removed for the next run
+# (a short of u_seq.basis_addr[28] and a buffer net stood through two runs)
+rerouted = sorted(name for name in names if name in touched and name not in held and block.findNet(name) is not None)
+if markers and not freed and rerouted and attempt < tries:
+    for name in rerouted:
+        wire = block.findNet(name).getWire()
+        if wire is not None:
+            odb.dbWire_destroy(wire)
+    print(f"[WARNING FLW-0149] {len(rerouted)} open nets routed again from nothing: {' '.join(rerouted[:20])}", flush=True)
+if markers and (freed or rerouted) and attempt < tries:
     print(f"[WARNING FLW-0148] {len(freed)} held nets given to the router: {' '.join(freed[:20])}", flush=True)
     partial = os.environ["ECO_OUT"] + ".partial"
     nets = partial + ".nets"
