@@ -164,7 +164,7 @@ def violations(path):
                     for source in line.split()[1:]:
                         kind, _, name = source.rpartition(":")
                         if kind in ("", "net"):
-                            names.add(name.replace("\\", ""))
+                            names.add(name)
     return count, names
 
 
@@ -205,7 +205,6 @@ for net, kept in held.values():
 
 # A marker between open nets alone that the router's own iterations left
 # is routed again from nothing: their wires are removed for the next run
-# (a short of u_seq.basis_addr[28] and a buffer net stood through two runs)
 rerouted = sorted(name for name in names if name in touched and name not in held and block.findNet(name) is not None)
 if markers and not freed and rerouted and attempt < tries:
     for name in rerouted:
