@@ -79,8 +79,8 @@ signoff:
 	$(MAKE) port-views
 	$(MAKE) top-final
 	status=0; \
-	signoff run signoff/fhc_port.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/fhc_port || status=1; \
-	signoff run signoff/fhc_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/fhc_top || status=1; \
+	signoff run signoff/fhc_port.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/fhc_port || status=1; \
+	signoff run signoff/fhc_top.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/fhc_top || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 

@@ -229,7 +229,16 @@ print(f"[INFO FLW-0151] ECO detailed route ended with {markers} violations after
 if markers or unrouted:
     raise RuntimeError(f"ECO detailed route left {markers} violations ({drc}) and {len(unrouted)} nets without a wire")
 
-tcl(f"filler_placement {{{os.environ['FILL_CELLS']}}}")
+# The final stage erases the route stage's FILL_CELLS, so the fill cells
+# are the kit's filler and decap masters in every flavour loaded
+fill = os.environ.get("FILL_CELLS", "").split() or sorted(
+    master.getName()
+    for library in design.getDb().getLibs()
+    for master in library.getMasters()
+    if re.match(r"(FILLER|DECAP)\w*_ASAP7_75t_(R|L|SL)$", master.getName()))
+if not fill:
+    raise RuntimeError("no fill cells found")
+tcl(f"filler_placement {{{' '.join(fill)}}}")
 tcl("check_placement")
 tcl("global_connect")
 design.writeDb(os.environ["ECO_OUT"])
