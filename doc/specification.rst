@@ -1067,15 +1067,22 @@ clock gate beside it, and the clock roots and gates are SLVT cells. The
 enable registers of the root gates are on an ungated branch balanced to
 the leaves. The 34 capture flip-flops of the lanes are driven by one buffer
 from the forwarded clock's root, apart from the rest of the rx tree, so
-that the lanes are matched to it. They are clocked about 90 ps after the
-``rx_clk`` pin at SS, and the rest of the rx tree, behind the FIFO's clock
-gates, about 130 ps later. The partition's lane window counts from the rx
-registers' mean arrival, as the sign-off reads a partition's port budgets,
-and the sign-off lists the capture flip-flops as registers clocked apart.
-Delaying the capture branch to that mean put shift-mode hold buffers on
-every lane, and timing the window at the pins is refused by the lock
-check (run record "Top fourth pass", section 2). Hold from the capture flip-flops to the deserializer is repaired with
-buffers.
+that the lanes are matched to it. Two RVT delay cells ahead of that buffer
+bring them to about 150 ps after the ``rx_clk`` pin at SS, the latest that
+keeps the forwarded clock within its 200 ps bound once the top's strip
+buffer and wires add about 30 ps. The rest of the rx tree, behind the
+FIFO's clock gates, arrives about 75 ps later. The partition's lane window
+counts from the rx registers' mean arrival, as the sign-off reads a
+partition's port budgets, and the delay gives that window its setup
+margin. The sign-off lists the capture flip-flops as registers clocked
+apart. The shift-mode hold repair after the tree leaves the lane wires
+alone, because it counts every input from one number, the scan clock's
+early mean arrival at FF, which lies about 100 ps ahead of the slow
+corner's mean, and its buffers would take the margin back. The sign-off
+still times the capture flip-flops' D pins in shift mode, since the scan
+flip-flop's Liberty has a hold check on D without a condition, and they
+meet it from the mean arrival at each corner. Hold from the capture
+flip-flops to the deserializer is repaired with buffers.
 
 At the top, the core clock mux stands on the first row below the
 ``clk_core`` pin at the north centre. The SRAM and partition clock pins are

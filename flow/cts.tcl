@@ -49,6 +49,7 @@ proc remove_idle_buffers {block nets} {
   return $removed
 }
 
+set lane_nets {}
 if {[info exists ::env(CTS_CAPTURE_PORTS)]} {
   set flops {}
   foreach pattern $::env(CTS_CAPTURE_PORTS) {
@@ -57,9 +58,11 @@ if {[info exists ::env(CTS_CAPTURE_PORTS)]} {
         continue
       }
       set net [$bterm getNet]
+      lappend lane_nets $net
       set loads [$net getITerms]
       if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
         set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+        lappend lane_nets $net
       }
       foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] eq "D"} {
@@ -265,6 +268,78 @@ foreach clock [all_clocks] {
 utl::info FLW 64 "$trimmed delay buffers removed"
 
 # ============================================================================
+# Capture branch delay
+# ============================================================================
+
+# The lane window counts from the rx registers' mean clock arrival, and the
+# data reach the capture flops late against the centre of the eye. Delay
+# cells between the clock root and the capture buffer bring the capture
+# flops toward that mean, at most to CTS_CAPTURE_INSERTION ps at the slow
+# corner, which keeps the forwarded clock inside its 200 ps bound with the
+# top's strip buffer and wires. The chain is common to every lane, so the
+# spread stays. The latest edge at any capture flop is held to the bound,
+# since a falling edge leaves the chain about 13 ps later than a rising one.
+proc capture_arrival {net period} {
+  set latest 0.0
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] isSequential]} {
+      set rise [get_property $pin arrival_max_rise]
+      set fall [expr {[get_property $pin arrival_max_fall] - $period / 2.0}]
+      set latest [expr {max($latest, $rise, $fall)}]
+    }
+  }
+  return $latest
+}
+
+if {$capture_net ne "NULL" && [info exists ::env(CTS_CAPTURE_INSERTION)]} {
+  set capture_buffer [[$capture_net getFirstOutput] getInst]
+  set clock [get_clocks $::env(CTS_CAPTURE_CLOCK)]
+  set others {}
+  foreach pin [all_registers -rise_clock $clock -clock_pins] {
+    if {[[sta::sta_to_db_pin $pin] getNet] ne $capture_net} {
+      lappend others [get_property $pin arrival_max_rise]
+    }
+  }
+  set others_mean [expr {[tcl::mathop::+ 0.0 {*}$others] / max(1, [llength $others])}]
+  set period [get_property $clock period]
+  set target [expr {min($others_mean, $::env(CTS_CAPTURE_INSERTION))}]
+  set delay_master [[ord::get_db] findMaster $::env(CTS_CAPTURE_DELAY_CELL)]
+  lassign [$capture_buffer getLocation] buffer_x buffer_y
+  set added 0
+  set arrival [capture_arrival $capture_net $period]
+  set start $arrival
+  while {$added < 12} {
+    set input [[$capture_buffer findITerm A] getNet]
+    set cell [odb::dbInst_create $block $delay_master capture_delay_$added]
+    set net [odb::dbNet_create $block capture_delay_net_$added]
+    $net setSigType CLOCK
+    [$capture_buffer findITerm A] disconnect
+    [$cell findITerm A] connect $input
+    [$cell findITerm Y] connect $net
+    [$capture_buffer findITerm A] connect $net
+    $cell setLocation $buffer_x $buffer_y
+    $cell setPlacementStatus PLACED
+    estimate_parasitics -placement
+    set next [capture_arrival $capture_net $period]
+    if {$next > $target} {
+      # One cell too many: take it out again
+      [$capture_buffer findITerm A] disconnect
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $net
+      [$capture_buffer findITerm A] connect $input
+      estimate_parasitics -placement
+      break
+    }
+    set arrival $next
+    incr added
+  }
+  utl::info FLW 65 [format "capture flops from %.1f to %.1f ps with %d delay cells (rx mean %.1f ps, bound %s ps)" \
+    $start [capture_arrival $capture_net $period] $added $others_mean $::env(CTS_CAPTURE_INSERTION)]
+  detailed_placement
+}
+
+# ============================================================================
 # Timing repair
 # ============================================================================
 
@@ -280,6 +355,25 @@ estimate_parasitics -placement
 # Every scan hop is a flop-to-flop wire, so hold repair may need a buffer
 # for each flop, more than the resizer's default allowance
 repair_timing_helper -max_buffer_percent 40
+
+# The shift-mode repair gives its inputs one hold budget at every corner,
+# the scan clock's early mean arrival at the fast corner (about 189 ps).
+# The shift mode's own constraints count them from the mean arrival at
+# each corner, about 289 ps at the slow one, so with the capture branch
+# delayed the repair reads a hold miss of about -56 ps on every lane that
+# the shift mode does not have (+44 ps), and its buffers would cost the
+# lanes their functional setup. The lane wires up to the capture flops are
+# held out of this repair only. Sign-off still times their D-pin hold in
+# shift mode, since the scan flop's Liberty has a hold check on D without
+# a condition, and the final stage's hold ECO still reaches them.
+set lane_nets [lmap net $lane_nets {expr {[$net isDoNotTouch] ? [continue] : $net}}]
+foreach net $lane_nets {
+  $net setDoNotTouch 1
+}
 repair_shift_hold scan_clk $::env(HOLD_SLACK_MARGIN) $::env(FLOW_SHIFT_INPUTS)
+foreach net $lane_nets {
+  $net setDoNotTouch 0
+}
+utl::info FLW 66 "[llength $lane_nets] lane nets held out of the shift-mode hold repair"
 detailed_placement
 check_placement -verbose

@@ -11,6 +11,32 @@ hierarchy -check -top $::env(DESIGN_NAME)
 # ports into wider words, so that every element keeps its own name
 memory_map
 
+# synth replaces a flop that loads a constant by that constant, which then
+# ripples through every register that it feeds. The flops of
+# SYNTH_CONSTANT_FLOPS become black boxes until synth is done, so that
+# they and the registers behind them keep their function.
+if {[env_var_exists_and_non_empty SYNTH_CONSTANT_FLOPS]} {
+  set held_box $::env(OBJECTS_DIR)/held_flop.v
+  set box_file [open $held_box w]
+  puts $box_file "module held_flop #(parameter WIDTH = 1, parameter CLK_POLARITY = 1)"
+  puts $box_file "  (input CLK, input \[WIDTH-1:0\] D, output \[WIDTH-1:0\] Q);"
+  puts $box_file "endmodule"
+  close $box_file
+  read_verilog -lib $held_box
+
+  select -set held {*}[split $::env(SYNTH_CONSTANT_FLOPS)] %ci1:+\$dff\[Q\] t:\$dff %i
+  select -assert-min 1 @held
+  chtype -set held_flop @held
+}
+
+# A flop that feeds only itself is removed as unused, so the flops of
+# SYNTH_KEEP_FLOPS carry the keep attribute
+if {[env_var_exists_and_non_empty SYNTH_KEEP_FLOPS]} {
+  select -set kept {*}[split $::env(SYNTH_KEEP_FLOPS)] %ci1:+\$dff\[Q\] t:\$dff %i
+  select -assert-min 1 @kept
+  setattr -set keep 1 @kept
+}
+
 # ============================================================================
 # Generic synthesis
 # ============================================================================
@@ -22,6 +48,13 @@ synth -top $::env(DESIGN_NAME) -booth -extra-map $kogge_stone -noabc -run fine:
 chformal -remove
 delete t:\$print
 opt -purge
+
+# Held flops back to flops
+if {[env_var_exists_and_non_empty SYNTH_CONSTANT_FLOPS]} {
+  select -set held t:held_flop
+  chtype -set \$dff @held
+  simplemap @held
+}
 
 # ============================================================================
 # Clock gates

@@ -43,8 +43,9 @@ source /opt/signoff/sdc.tcl
 # is given to them, which leaves 300 ps here.
 # The window counts from the mean clock arrival of the rx registers, as
 # the sign-off reads a partition's port budgets. The capture flops sit on
-# their own branch about 90 ps after the pin and about 130 ps ahead of that
-# mean, which the setup side of the window absorbs.
+# their own branch behind two delay cells, about 150 ps after the pin and
+# about 75 ps ahead of that mean at SS, which the setup side of the window
+# absorbs.
 set rx_outside [at_mean_arrival clk_rx]
 set rx_lanes [get_ports {rx_data[*] rx_frame}]
 set_input_delay {*}$rx_outside -max 950 $rx_lanes

@@ -71,6 +71,12 @@ export SETUP_SLACK_MARGIN      = 0
 export CTS_BUF_LIST            = BUFx12_ASAP7_75t_SL
 export CTS_ROOTS_AT_PINS       = 1
 export CTS_CAPTURE_PORTS       = rx_data* rx_frame
+# The capture branch is delayed toward the rx registers' mean arrival, at
+# most to 170 ps at SS: the top's strip buffer and wires add about 30 ps up
+# to the 200 ps bound (124.4 ps at the top against 94.0 ps in the partition)
+export CTS_CAPTURE_CLOCK       = clk_rx
+export CTS_CAPTURE_INSERTION   = 170
+export CTS_CAPTURE_DELAY_CELL  = BUFx2_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING  = 1
 export PRE_CTS_TCL             = $(FLOW_DIR)/cts_setup.tcl
 export POST_CTS_TCL            = $(FLOW_DIR)/cts.tcl

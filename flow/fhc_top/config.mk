@@ -40,6 +40,11 @@ export ASAP7_USE_VT            = LVT RVT SLVT
 
 export SDC_FILE                = $(PROJECT_DIR)/constraints/fhc_top/func.sdc
 
+# The first stage of the angle unit's vectoring pipeline loads zero, and the
+# lowest bit of its angle register feeds only itself
+export SYNTH_CONSTANT_FLOPS    = jacobi_angle*/w:stage_angle\[0\]
+export SYNTH_KEEP_FLOPS        = jacobi_angle*/w:angle
+
 # ============================================================================
 # Corners
 # ============================================================================
