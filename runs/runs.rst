@@ -54,6 +54,10 @@ fhc_port 0883d6d     sign-off (11)    +6.8       0          +8.3 (FF) -        0
 fhc_top  3fa129b     clock tree (12)  +0.9       -6,849     +15.0     -        -      -
 fhc_top  3fa129b     global rt. (12)  +0.0       -6,965     +15.0     0        -      -
 fhc_top  3fa129b     sign-off (12)    +0.2       0          -7.2 (FF) -        0      -
+fhc_top  500f55c     clock tr. (15)   +0.2       -6,841     -158.2    -        -      -
+fhc_top  500f55c     global rt. (13)  -16.4      -157       -36.6(FF) 0        -      -
+fhc_top  627a9e5     final (14)       +13.6      0          +4.4 (FF) -        0      -
+fhc_top  627a9e5     sign-off         -8.9       -8.9       met (FF)  -        -       -
 ======== =========== ================ ========== ========== ========= ======== ====== ===========
 
 (1) RTL before the time-out change of commit 1003a1f, with the clock tree
@@ -84,6 +88,12 @@ section 2); the figure is the lane setup slack of ``make port-clocks``.
 mean-referenced one (same run record, sections 2 and 3). (12) With the
 clock-tree changes of the commit of that run record; setup and hold are
 the resizer's figures after repair (section 4).
+(13) One corner loaded in each session, with global-route wires (run
+record "Top fifth pass", section 3). (14) After the final stage's swaps
+and routed hold buffers, in its own sessions with its own extraction
+(same run record, section 5). (15) The resizer's figures with both
+corners loaded, whose hold figure comes from the divided clock's mixed
+latency (same run record, section 3).
 (2) RTL of commit 0d941d6 with the flow hooks of commit 1003a1f and the
 taller die (run record "Top placement: lockstep and windows"). The
 partition's detailed route is the first iteration only (run record "Port

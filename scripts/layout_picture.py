@@ -5,13 +5,15 @@
 #
 # Run with: python3 scripts/layout_picture.py DEF PNG WIDTH LEF...
 
+import os
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
 def_path, png_path, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
-lefs = sys.argv[4:]
+# The reader takes a relative LEF path from the DEF's folder
+lefs = [os.path.abspath(path) for path in sys.argv[4:]]
 
 # Cell outlines and signal wires, without the power grid
 options = db.LoadLayoutOptions()
