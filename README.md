@@ -143,13 +143,16 @@ report, a review or a failing test.
 | `make pictures` | layout pictures of the final databases into runs/: the top at 1600 and 600 pixels wide and the partition, with cells by class and signal wires by metal layer |
 | `make handoff` | from the final databases and sign-off runs of both levels, without building: GDS, LEF, Liberty at SS, TT and FF, netlists with and without power pins, SPEF and both modes' SDC into build/handoff/, with a MANIFEST |
 
-`make signoff` was not run as one target in this state. In this state the
-partition ran `make port-final`, `port-views`, `port-clocks` and its full
-sign-off run, and the top ran `make top-final`, its full sign-off run,
-`check-lanes`, `check-clocks` and `--only grid,ir` with a new bump file.
-The idle check on gate-level activity and `make handoff` were run on the
-databases of the previous build (flow of commit caefaa6). Each level's GDS
-is now merged once, when its DEF or the partition GDS is newer.
+`make signoff` was not run as one target in this state. The partition's
+database is that of the flow of commit 1958780, with `make port-views` and
+its full sign-off run again in this state. The top ran `make top-place`,
+`top-grt`, `top-route` and `top-final` (the last steps of the final
+stage's route were run once by hand after two fixes of its script, run
+record "Top fifth pass", section 5), its full sign-off run, `check-lanes`,
+`check-clocks`, `check-util`, `check-vt`, `check-flat`, the scan shift and
+floorplan checks of both levels, `make lane-report`, `make pictures` and
+`make handoff`. The idle check was not run again (previous build, flow of
+commit caefaa6).
 
 The test command is `make ci`. The project needs the installed `signoff`
 command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`,
