@@ -163,6 +163,9 @@ The full sign-off run on the final database
            fail pending/*: nothing fails under the pending row fhc_top:ir: remove the row
    OPEN  rtl          5 of 6 items passed, 1725 s
            fail registers: 169 of 15101 registers' next states differ from the RTL: u_jacobi.u_angle.stage_angle[1][0], u_jacobi.u_angle.stage_angle[1][1], u_ja
+   FAIL  drc          3 of 5 items passed, 3182 s
+           fail rule/M2.S.6: 8 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (721.18, 209.58) in fhc_top, (347.65, 246.61) ...
+           fail rule/M3.S.6: 13 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (346.92, 244.64) in fhc_top, (348.65, 248.30) ...
 
 The electrical and ir checks fail only on their pending rows, which no
 longer cover a miss: every slew, capacitance and fanout item passes, and
@@ -172,6 +175,15 @@ removed. Functional hold at FF passes. The setup miss lies on the
 read 22.5 ps better with their own extraction. The shift-mode misses are
 the ones the buffer ECO left (6 endpoints) and output hold on
 ``s_axil_rdata``, which the ECO's sessions do not report.
+
+The deck finds 21 corner-to-corner spacing markers (M2.S.6 8, M3.S.6 13)
+that the router did not report. Every one lies among the hold buffers that
+the ECO placed (367 in all, about 50 of them within 6 um of the markers
+near (347, 246) um), so they come from the ECO's route, which checked its
+new wires against the held nets' shapes as special wiring. The fourth
+pass, without the ECO, passed the deck. The ECO route needs the deck's
+corner rule against held shapes, or a check of its own on the touched
+region before it stands; neither is done.
 
 The clock slew lies on one gated branch. The clock gate of
 ``u_jacobi.write_copy_held`` and ``write_q_held`` (``_168412_``) stands 240
