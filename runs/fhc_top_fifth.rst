@@ -166,6 +166,10 @@ The full sign-off run on the final database
    FAIL  drc          3 of 5 items passed, 3182 s
            fail rule/M2.S.6: 8 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (721.18, 209.58) in fhc_top, (347.65, 246.61) ...
            fail rule/M3.S.6: 13 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (346.92, 244.64) in fhc_top, (348.65, 248.30) ...
+   OPEN  routing      5 of 7 items passed, 3680 s
+           fail rules/Corner_Spacing/M2: 9 ...: _011920_ and eco_hold_119_net35304 at 317.688 236.961 um, ...
+           fail rules/Corner_Spacing/M3: 14 ...: _004151_ and eco_hold_160_net35345 at 346.923 244.637 um, ...
+   SIGNOFF FAIL fhc_top (not signed off): 23 passed; failed: ir, drc, electrical; open: rtl, routing, slack, clocks
 
 The electrical and ir checks fail only on their pending rows, which no
 longer cover a miss: every slew, capacitance and fanout item passes, and
@@ -176,8 +180,11 @@ read 22.5 ps better with their own extraction. The shift-mode misses are
 the ones the buffer ECO left (6 endpoints) and output hold on
 ``s_axil_rdata``, which the ECO's sessions do not report.
 
-The deck finds 21 corner-to-corner spacing markers (M2.S.6 8, M3.S.6 13)
-that the router did not report. Every one lies among the hold buffers that
+The routing check finds no short: the strip change removed the 8 supply
+shorts. It finds 23 corner-spacing violations (9 on M2, 14 on M3) between
+held nets and the hold buffers' nets, and the deck 21 corner-to-corner
+spacing markers (M2.S.6 8, M3.S.6 13) in the same places. The router did
+not report them. Every one lies among the hold buffers that
 the ECO placed (367 in all, about 50 of them within 6 um of the markers
 near (347, 246) um), so they come from the ECO's route, which checked its
 new wires against the held nets' shapes as special wiring. The fourth
@@ -219,7 +226,7 @@ The table compares the run with the fourth pass.
 ============================= ================= =================
 Figure                        fourth pass       fifth pass
 ============================= ================= =================
-Supply shorts                 8                 not yet read
+Supply shorts                 8                 none
 Setup slack, SS               +0.18 ps          -8.9 ps, 1 end
 Hold slack, FF (functional)   -7.2 ps, 7 ends   met
 Hold slack, FF (shift)        -30.8 ps, 52 ends -10.1 ps, 6 ends

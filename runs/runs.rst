@@ -170,4 +170,10 @@ fhc_top           0a52140     grid, ir (new bump file)      ir fails: VDD 2.036%
 fhc_port          1958780     full run, ``--record``        SIGNOFF PASS, 27 checks, on the partition built again
                                                             from synthesis with the committed constraints:
                                                             setup +8.95 ps (SS), hold +8.26 ps (FF)
+fhc_top           627a9e5     full run, ``--record``        SIGNOFF FAIL: 23 pass; drc (21 corner markers among
+                                                            the hold-buffer ECO's wires) fails, electrical and ir
+                                                            fail on stale pending rows only; routing, slack,
+                                                            clocks and rtl open (run record "Top fifth pass",
+                                                            section 6)
+fhc_top, fhc_port f0e93e0     CI rehearsal                  pass in 20 minutes, empty HOME
 ================= =========== ============================= =====================================================

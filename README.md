@@ -25,8 +25,9 @@ a fifth time from synthesis with the flow of commit 627a9e5 (run record
 "Top fifth pass"), and its full sign-off run had, when this commit was made, passed every check
 but slack, clocks and rtl (open) and electrical and ir, which fail only on
 their pending rows, now removed, and it fails DRC on 21 corner-to-corner
-spacing markers among the hold-buffer ECO's wires. Its routing check was
-still running. The RTL is
+spacing markers among the hold-buffer ECO's wires, which the routing check
+reads as 23 corner-spacing violations. The verdict is SIGNOFF FAIL, with
+23 checks passed. The RTL is
 frozen at commit d1cc465. The status below is that of the commit that
 last changed this file.
 
@@ -55,7 +56,7 @@ the SRAMs' typical-only view are estimates.
 | fhc_top timing at global route | met | 0 overflow; the flow's repair with both corners loaded ended at setup +0.051 ps; one corner loaded: setup -16.35 ps (SS, SRAM data inputs), hold -36.6 ps (FF, 1 endpoint) and -57.0 ps in shift mode (434 endpoints) | `make top-final`, flow of commit 627a9e5; run record "Top fifth pass", section 3 |
 | fhc_top routing | clean | 0 router violations (1 h 34 min on 8 threads); the hold-buffer ECO routed 555 nets to 0 violations in two runs | `make top-final`, same flow |
 | fhc_top timing at sign-off | met | setup -8.9 ps (SS, 1 endpoint, the `sym_strobe` input); functional hold met at FF; in shift mode at FF, hold -10.1 ps on 6 endpoints and output hold -12.3 ps on 34 outputs: open | full sign-off run below |
-| fhc_top full sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: drc fails on 21 corner-to-corner spacing markers (M2.S.6, M3.S.6) among the hold-buffer ECO's wires; slack, clocks (42 clock pins up to 72.8 ps at TT) and rtl (169 registers) open; electrical and ir pass every item and fail only on their stale pending rows, now removed; LVS, equivalence, gate-level simulation, crossings, grid and power pass; the routing check was still running at this commit | `signoff run signoff/fhc_top.toml --record` on the top of the fifth pass; run record "Top fifth pass", section 6 |
+| fhc_top full sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: drc fails on 21 corner-to-corner spacing markers (M2.S.6, M3.S.6) among the hold-buffer ECO's wires; slack, clocks (42 clock pins up to 72.8 ps at TT) and rtl (169 registers) open; electrical and ir pass every item and fail only on their stale pending rows, now removed; LVS, equivalence, gate-level simulation, crossings, grid and power pass ; the routing check finds no short, but 23 corner-spacing violations at the same places (open) | `signoff run signoff/fhc_top.toml --record` on the top of the fifth pass; run record "Top fifth pass", section 6 |
 | Flat timing, both levels | met | functional: setup -8.9 ps (SS, the sign-off's one endpoint), hold met; shift hold at FF -27.0 ps on 223 partition and -11.1 ps on 39 top endpoints: open (-538.2 ps on the flow of commit caefaa6) | `make check-flat` with the sign-off runs' netlists and parasitics, fifth pass |
 | Scan shift through every chain | all pass | 36 of 36 chains at the top (1,113 to 3,595 flops), 4 of 4 in the partition | `scripts/scan_shift.sh` on the final top of the fifth pass and the partition of commit 1958780; the floorplan check passes on both (464 and 193 items) |
 | fhc_port cells at synthesis | plan 30,000, ceiling 60,000 | 36,940 | signoff `size`, run above |
@@ -78,12 +79,11 @@ RTL to a signed-off GDS, with every register element named as in the RTL
 (its `rtl` check passes).
 
 Closed on the fifth pass of the top (run record "Top fifth pass"): the
-strip rows no longer put a supply rail on the partitions' lower edge,
-signal and clock-branch slew pass the electrical check, functional hold at
-FF passes after a hold-buffer ECO whose incremental route ends with no
-violation, every lane passes at both corners from the top pins, every scan
-chain shifts, and the SLVT share and the floorplan check pass.
-IR drop passes at 1.37% (VDD) and 1.52% (VSS).
+strip rows no longer put a supply rail on the partitions' lower edge (no
+short), signal and clock-branch slew pass the electrical check, IR drop
+passes at 1.37% (VDD) and 1.52% (VSS), functional hold at FF passes after
+a hold-buffer ECO, every lane passes at both corners from the top pins,
+every scan chain shifts, and the SLVT share and the floorplan check pass.
 
 Open, each with its reason and with its row in signoff/pending:
 
