@@ -63,7 +63,7 @@ the SRAMs' typical-only view are estimates.
 | fhc_top cells | corrected plan 90,000, ceiling 180,000 | 95,591 at synthesis (size check passes) | signoff `size`, same run |
 | SLVT share | at most 28% | partition 15.5%, top 11.0%, hierarchy 14.3% | `make check-vt` on the final databases of the fifth pass |
 | Utilization | 58% and 52% | partition 57.8% (passes), top 52.6% against a band of 48.0 to 52.5% (open) | `make check-util` on the final databases of the fifth pass |
-| Idle ratio | at most 15% | 16.8% for the block (partitions 6.2%, top's own cells 61.7%), bench activity on the final netlists: open | `make idle-report` on the sign-off runs' netlists and parasitics, flow of commit caefaa6; runs/idle_ratio.txt |
+| Idle ratio | at most 15% | 16.5% for the block (partitions 6.1%, top's own cells 61.3%), bench activity on the final netlists: open | `make idle-report` on the sign-off runs' netlists and parasitics, fifth pass; runs/idle_ratio.txt |
 | IR drop, partition | 1% share | 0.28% (VDD), 0.30% (VSS), fed over the M5 pins | partition sign-off run |
 | IR drop, top, fed at the bumps | 2.0% | VDD 1.37%, VSS 1.52% (2.036% VDD on the fourth pass) | full sign-off run of the fifth pass, with the bump file of the 270 um die |
 | CI | passes in a fresh clone | `.ci/run` passed in 20 minutes with an empty HOME | commit f0e93e0 |
@@ -115,10 +115,10 @@ Open, each with its reason and with its row in signoff/pending:
   and is committed for the next build. It has not been routed.
 - Top utilization is 52.6% against 52% (band to 52.5%), grown by hold
   repair.
-- The idle ratio is 16.8% against 15% (previous build). The eight
-  partitions idle at 5.9 mW against 96.1 mW under load, but the top's own
-  cells idle at 14.1 mW against 22.9 mW, mostly its clock tree and the
-  registers on ungated branches.
+- The idle ratio is 16.5% against 15%. The eight partitions idle at
+  5.9 mW against 95.8 mW under load, but the top's own cells idle at
+  13.7 mW against 22.4 mW, mostly its clock tree and the registers on
+  ungated branches.
 - `make signoff` has not run from a clean checkout, and release 1.0 has
   not been made, since no top has signed off. The next build must start
   from synthesis at both levels, since the synthesis change and the
@@ -158,8 +158,7 @@ stage's route were run once by hand after two fixes of its script, run
 record "Top fifth pass", section 5), its full sign-off run, `check-lanes`,
 `check-clocks`, `check-util`, `check-vt`, `check-flat`, the scan shift and
 floorplan checks of both levels, `make lane-report`, `make pictures` and
-`make handoff`. The idle check was not run again (previous build, flow of
-commit caefaa6).
+`make handoff` and `make idle-report`.
 
 The test command is `make ci`. The project needs the installed `signoff`
 command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`,
