@@ -78,7 +78,9 @@ south ``feN_clk``, ``feN_rst_n``, ``feN_frame``, ``feN_data[15:0]`` port 0 at th
 east  ``m_axis_*``                                                  towards the eCPRI framer
 north ``clk_core``, ``rst_core_n``, ``rst_cfg_n``                   centre
 north ``s_axil_*``, ``irq``                                         west of the clock
-north ``sym_strobe``, ``cfg_phase``                                 east of the clock
+north ``cfg_phase``                                                 east of the clock
+north ``sym_strobe``                                                between the fifth and sixth Jacobi
+                                                                    SRAMs, about 670 um from the west
 west  ``scan_clk``, ``scan_en``, ``scan_mode``, ``scan_in[35:0]``,
       ``scan_out[35:0]``
 ===== ============================================================= ======================================

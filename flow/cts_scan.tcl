@@ -81,8 +81,11 @@ proc ::buffer_bare_ports {block master_name skip_ports} {
 # crossings without a hold check. In shift mode scan_clk drives both trees,
 # so those paths get a hold check of their own. The shift mode's clock and
 # case analysis are set for one hold repair and taken away again, so that
-# the constraints written by the flow stay the functional ones.
-proc ::repair_shift_hold {scan_clock_port margin shift_inputs} {
+# the constraints written by the flow stay the functional ones. The
+# parasitics are the placement's after the tree and the global route's
+# after it. Outputs that shift mode times, if any are named, get their
+# hold budget from the same arrival.
+proc ::repair_shift_hold {scan_clock_port margin shift_inputs {shift_outputs {}} {parasitics -placement}} {
   # Scan mode puts scan_clk on the roots. Scan enable is left free rather
   # than held at 1: OpenSTA passes no rising edge through an ICG whose SE
   # is held at 1, so every register behind a clock gate was left unclocked
@@ -93,7 +96,7 @@ proc ::repair_shift_hold {scan_clock_port margin shift_inputs} {
   create_clock -name clk_scan_repair -period 10000 [get_ports $scan_clock_port]
   set_clock_uncertainty -hold 8 [get_clocks clk_scan_repair]
   set_propagated_clock [get_clocks clk_scan_repair]
-  estimate_parasitics -placement
+  estimate_parasitics $parasitics
 
   # The inputs that shift mode times get their hold budget on the scan
   # clock, counted from its register arrival as in the shift mode's own
@@ -121,13 +124,22 @@ proc ::repair_shift_hold {scan_clock_port margin shift_inputs} {
   set earliest [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]
   utl::info FLW 85 [format "shift-mode input budgets from the early mean arrival, %.1f ps" $earliest]
   set_input_delay -clock clk_scan_repair -min $earliest -add_delay $inputs
+  # An output's budget counts from the port's ideal edge, so the arrival
+  # is taken off it: data must leave after the registers' early mean
+  set outputs [expr {[llength $shift_outputs] ? [get_ports $shift_outputs -filter "direction == output"] : {}}]
+  if {[llength $outputs]} {
+    set_output_delay -clock clk_scan_repair -min [expr {-$earliest}] -add_delay $outputs
+  }
   utl::info FLW 82 "shift-mode hold before repair:"
   report_worst_slack -min -digits 1
   repair_timing -hold -hold_margin $margin -max_buffer_percent 40
   utl::info FLW 83 "shift-mode hold after repair:"
   report_worst_slack -min -digits 1
   unset_input_delay -clock [get_clocks clk_scan_repair] $inputs
+  if {[llength $outputs]} {
+    unset_output_delay -clock [get_clocks clk_scan_repair] $outputs
+  }
   delete_clock [get_clocks clk_scan_repair]
   set_case_analysis 0 [get_ports {scan_mode scan_en}]
-  estimate_parasitics -placement
+  estimate_parasitics $parasitics
 }

@@ -112,8 +112,12 @@ export SKIP_GATE_CLONING       = 1
 # Clock ports feed their root muxes and get no port buffer. The forwarded
 # clocks have theirs from the floorplan, beside their lanes' buffers.
 export FLOW_CLOCK_PORTS        = clk_core scan_clk
-# Inputs that shift mode times on scan_clk
+# Inputs and outputs that shift mode times on scan_clk. Without the
+# outputs in the flow's shift-mode repair, output hold in shift mode read
+# -12.3 ps at FF on 34 s_axil_rdata pins in sign-off (run record "Top fifth
+# pass", section 6).
 export FLOW_SHIFT_INPUTS       = fe*_data* fe*_frame m_axis_tready s_axil_* sym_strobe scan_in*
+export FLOW_SHIFT_OUTPUTS      = m_axis_* s_axil_* irq cfg_phase scan_out*
 
 # The stock metric reports take minutes a stage at this size
 export SKIP_REPORT_METRICS     = 1
@@ -161,10 +165,12 @@ export ECO_SETUP_GUARD         = 30
 # wire held. A held net that it names in a marker is given back to it and
 # the route runs again, at most ECO_ROUTE_TRIES times. Three iterations a
 # run are enough, since the markers that stand after the second need a
-# held net moved.
+# held net moved. A route that the router finds clean is checked again with
+# every wire plain, and a held net in a marker there is given back too, so
+# the tries count both kinds of round.
 export ECO_BUFFERS             = 1
 export ECO_BUFFER_CELL         = BUFx2_ASAP7_75t_R
 export ECO_BUFFER_CHAIN        = 6
 export ECO_BUFFER_MARGIN       = 5
 export ECO_ROUTE_ARGS          = -droute_end_iter 3
-export ECO_ROUTE_TRIES         = 3
+export ECO_ROUTE_TRIES         = 5

@@ -352,6 +352,15 @@ proc prune_buffers {net} {
   }
 }
 
+# The gate or root net above a net, through buffers
+proc tree_root {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"
+         && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set net [[clock_input [$driver getInst]] getNet]
+  }
+  return $net
+}
+
 # Only leaf nets take a moved register, and only near their driver and
 # below 24 loads: registers hung on branch nets, with 40 loads on one BUFx12,
 # had 177 ps of clock slew at TT against 60. A register that the tree
@@ -388,11 +397,7 @@ foreach inst [$block getInsts] {
   if {$distance <= $far_limit && !$on_branch} {
     continue
   }
-  set root $net
-  while {[set root_driver [$root getFirstOutput]] ne "NULL"
-         && [string match BUF* [[[$root_driver getInst] getMaster] getName]]} {
-    set root [[clock_input [$root_driver getInst]] getNet]
-  }
+  set root [tree_root $net]
   if {![dict exists $domain_nets [$root getId]]} {
     dict set domain_nets [$root getId] [buffer_nets $root]
   }
@@ -437,6 +442,62 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 69 "$own_leaves registers on branch nets given a leaf buffer of their own"
 utl::info FLW 68 "$moved far registers moved to nearer nets of their trees"
+
+# ============================================================================
+# Far clock gates
+# ============================================================================
+
+# A clock gate far from the buffer that clocks it sits on a long clock
+# wire, which the repair after the tree buffers as a signal. The gate of
+# u_jacobi.write_copy_held and write_q_held stood 240 um from its leaf
+# buffer, behind two wire-length buffers, and its 85 registers were clocked
+# 37 ps after every other register with 72.8 ps of slew at TT (run record
+# "Top fifth pass", section 6). Each gate more than 40 um from its clock
+# driver moves to the nearest leaf net of the same tree within reach that
+# clocks it no later, or else gets a trunk chain of its own from its driver.
+set far_gates 0
+set chained_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [set clock_pin [$inst findITerm CLK]] eq "NULL"
+      || [set net [$clock_pin getNet]] eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+  if {$distance <= $far_limit} {
+    continue
+  }
+  # The nets are listed afresh for each gate, since the moves before it
+  # may have removed some
+  set arrival [late_arrival $driver]
+  set best ""
+  set best_distance [expr {$leaf_reach + 1}]
+  foreach candidate [buffer_nets [tree_root $net]] {
+    set candidate_driver [$candidate getFirstOutput]
+    if {$candidate eq $net || $candidate_driver eq "NULL"} {
+      continue
+    }
+    lassign [[$candidate_driver getInst] getLocation] candidate_x candidate_y
+    set candidate_distance [expr {abs($x - $candidate_x) + abs($y - $candidate_y)}]
+    if {$candidate_distance < $best_distance && [is_leaf $candidate]
+        && [llength [input_loads $candidate]] < $leaf_loads
+        && [late_arrival $candidate_driver] <= $arrival + 10.0} {
+      set best $candidate
+      set best_distance $candidate_distance
+    }
+  }
+  if {$best eq ""} {
+    set best [buffer_chain $net $driver_x $driver_y $x $y clkbuf_gate_[incr chained_gates]]
+  }
+  $clock_pin disconnect
+  $clock_pin connect $best
+  prune_buffers $net
+  incr far_gates
+  utl::info FLW 152 [format "clock gate %s %.0f um from its clock driver, now on %s" \
+    [$inst getName] [ord::dbu_to_microns $distance] [$best getName]]
+}
+utl::info FLW 153 "$far_gates far clock gates moved, $chained_gates of them on chains of their own"
 
 # ============================================================================
 # Crowded leaves
@@ -1004,7 +1065,7 @@ repair_timing_helper -max_buffer_percent 40
 # (run record "Top clock tree by design and route"), so it is set apart
 # from every other clock for the repair.
 set_clock_groups -name shift_repair_cfg_apart -physically_exclusive -group [get_clocks clk_cfg]
-repair_shift_hold scan_clk $::env(HOLD_SLACK_MARGIN) $::env(FLOW_SHIFT_INPUTS)
+repair_shift_hold scan_clk $::env(HOLD_SLACK_MARGIN) $::env(FLOW_SHIFT_INPUTS) $::env(FLOW_SHIFT_OUTPUTS)
 unset_clock_groups -physically_exclusive -name shift_repair_cfg_apart
 detailed_placement
 check_placement -verbose

@@ -13,6 +13,7 @@
 
 import os
 import re
+import sys
 import time
 
 import odb
@@ -26,6 +27,10 @@ started = time.time()
 
 with open(os.environ["ECO_NETS"]) as names:
     touched = {line.strip() for line in names if line.strip()}
+
+attempt = int(os.environ.get("ECO_ROUTE_ROUND", "1"))
+tries = int(os.environ["ECO_ROUTE_TRIES"])
+checking = os.environ.get("ECO_ROUTE_PHASE", "route") == "check"
 
 # Raw opcode of a patch in a wire's encoding
 RECT = 14
@@ -118,6 +123,154 @@ def release(net, kept):
         guide.setIsConnectedToTerm(term)
 
 
+def tcl(command):
+    """A Tcl command of the session, whose error is raised here."""
+    design.evalTclString(f"set ::eco_status [catch {{{command}}} ::eco_message]")
+    if design.evalTclString("set ::eco_status") != "0":
+        raise RuntimeError(design.evalTclString("set ::eco_message"))
+
+
+def markers_of(path):
+    """Markers of a checker or router report: each its type and nets."""
+    found = []
+    if not os.path.exists(path):
+        raise RuntimeError(f"no report {path}")
+    with open(path) as report:
+        for line in report:
+            if line.startswith("violation type:"):
+                found.append((line.split(":", 1)[1].strip(), []))
+            elif line.strip().startswith("srcs:") and found:
+                for source in line.split()[1:]:
+                    kind, _, name = source.rpartition(":")
+                    if kind in ("", "net"):
+                        found[-1][1].append(name)
+    return found
+
+
+def next_session(phase, round_number, nets):
+    """The database written aside and the script run again in a new session."""
+    partial = os.environ["ECO_OUT"] + ".partial"
+    design.writeDb(partial)
+    listing = partial + f".{phase}.nets"
+    with open(listing, "w") as out:
+        out.write("\n".join(sorted(nets)) + "\n")
+    environment = dict(os.environ, ECO_DB=partial, ECO_NETS=listing, ECO_ROUTE_ROUND=str(round_number),
+                       ECO_ROUTE_PHASE=phase)
+    executable = os.environ["OPENROAD_EXE"]
+    os.execve(executable, [executable, "-exit", "-no_init", "-no_splash", "-threads",
+                           os.environ.get("NUM_CORES", "1"), "-python", os.path.abspath(__file__)], environment)
+
+
+def finish():
+    """Fill, supply connections and the routed database."""
+    # The final stage erases the route stage's FILL_CELLS, so the fill cells
+    # are the kit's filler and decap masters in every flavour loaded
+    fill = os.environ.get("FILL_CELLS", "").split() or sorted(
+        master.getName()
+        for library in design.getDb().getLibs()
+        for master in library.getMasters()
+        if re.match(r"(FILLER|DECAP)\w*_ASAP7_75t_(R|L|SL)$", master.getName()))
+    if not fill:
+        raise RuntimeError("no fill cells found")
+    tcl(f"filler_placement {{{' '.join(fill)}}}")
+    tcl("check_placement")
+    tcl("global_connect")
+    design.writeDb(os.environ["ECO_OUT"])
+    partial = os.environ["ECO_OUT"] + ".partial"
+    for leftover in [partial] + [f"{partial}.{phase}.nets" for phase in ("route", "check")]:
+        if os.path.exists(leftover):
+            os.remove(leftover)
+
+
+# Check of the routed wires. The router checks the touched nets' new wires
+# against the held nets as special wiring, and there it misses the corner
+# rule: on the fifth-pass top its route ended with no violation, and the
+# sign-off's routing check and the deck then found 23 corner-spacing
+# markers between held nets and the hold buffers' nets (run record "Top
+# fifth pass", section 6). So, once the router reports no violation, a new
+# session reads the result with every wire as a plain wire and runs the
+# router's own checker around the touched nets. A marker between two nets that names
+# a touched net counts: its held net is given to the router, or, between
+# touched nets alone, both are routed again from nothing, and the route
+# runs again. Markers that name no touched net lie in wires that the ECO
+# left as the detailed route made them, and are not judged here.
+if checking:
+    tcl(f"set_thread_count {os.environ.get('NUM_CORES', '1')}")
+    # The checker reads the whole die in about 15 minutes, so it reads the
+    # boxes around the touched nets' wires alone, merged where they meet
+    reach = 2 * block.getDbUnitsPerMicron()
+    boxes = []
+    for name in sorted(touched):
+        net = block.findNet(name)
+        if net is None or net.getWire() is None:
+            continue
+        paths = odb.dbWirePathItr()
+        paths.begin(net.getWire())
+        path = odb.dbWirePath()
+        item = odb.dbWirePathShape()
+        box = None
+        while paths.getNextPath(path):
+            while paths.getNextShape(item):
+                shape = item.shape
+                edges = (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+                box = edges if box is None else (min(box[0], edges[0]), min(box[1], edges[1]),
+                                                 max(box[2], edges[2]), max(box[3], edges[3]))
+        if box is not None:
+            boxes.append([box[0] - reach, box[1] - reach, box[2] + reach, box[3] + reach])
+    merged = True
+    while merged:
+        merged = False
+        joined = []
+        for box in boxes:
+            for other in joined:
+                if box[0] <= other[2] and other[0] <= box[2] and box[1] <= other[3] and other[1] <= box[3]:
+                    other[:] = [min(box[0], other[0]), min(box[1], other[1]), max(box[2], other[2]),
+                                max(box[3], other[3])]
+                    merged = True
+                    break
+            else:
+                joined.append(box)
+        boxes = joined
+    if not boxes:
+        raise RuntimeError("no wire on any touched net to check")
+    report = os.path.join(os.environ["REPORTS_DIR"], f"6_1_eco_route_check_{attempt}.rpt")
+    markers = []
+    for index, box in enumerate(boxes):
+        part = f"{report}.{index}"
+        tcl(f"drt::check_drc -box {{{' '.join(str(edge) for edge in box)}}} -output_file {part}")
+        markers.extend(markers_of(part))
+        os.remove(part)
+    with open(report, "w") as out:
+        for kind, nets in markers:
+            out.write(f"violation type: {kind}\n\tsrcs: {' '.join('net:' + name for name in nets)}\n")
+    print(f"[INFO FLW-0155] {len(boxes)} boxes around {len(touched)} touched nets checked"
+          f" ({time.time() - started:.0f} s)", flush=True)
+    counted = [(kind, nets) for kind, nets in markers if len(set(nets)) >= 2 and set(nets) & touched]
+    freed = sorted({name for _, nets in counted for name in nets if name not in touched})
+    rerouted = sorted({name for _, nets in counted if set(nets) <= touched for name in nets})
+    kinds = sorted({kind for kind, _ in counted})
+    print(f"[INFO FLW-0154] check {attempt}: {len(markers)} markers in the boxes, {len(counted)} between a touched net"
+          f" and another ({', '.join(kinds) or 'none'}), {len(freed)} held nets among them"
+          f" ({time.time() - started:.0f} s)", flush=True)
+    if not counted:
+        print(f"[INFO FLW-0151] ECO detailed route ended clean after {attempt} runs"
+              f" ({time.time() - started:.0f} s)", flush=True)
+        finish()
+        # The session ends here; the route below is for the route phase
+        sys.stdout.flush()
+        os._exit(0)
+    if attempt >= tries:
+        raise RuntimeError(f"ECO route check left {len(counted)} markers on touched nets after {attempt} runs ({report})")
+    for name in rerouted:
+        net = block.findNet(name)
+        if net is not None and net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+    print(f"[WARNING FLW-0148] {len(freed)} held nets given to the router: {' '.join(freed[:20])}", flush=True)
+    if rerouted:
+        print(f"[WARNING FLW-0149] {len(rerouted)} touched nets routed again from nothing: {' '.join(rerouted[:20])}",
+              flush=True)
+    next_session("route", attempt + 1, touched | set(freed))
+
 # Held nets
 held = {}
 shapes = 0
@@ -142,13 +295,6 @@ for point in list(block.getAccessPoints()):
 open_nets = [name for name in touched if block.findNet(name) is not None]
 print(f"[INFO FLW-0150] {len(held)} nets held with {shapes} shapes, {len(open_nets)} nets open to the router"
       f" ({time.time() - started:.0f} s)", flush=True)
-
-
-def tcl(command):
-    """A Tcl command of the session, whose error is raised here."""
-    design.evalTclString(f"set ::eco_status [catch {{{command}}} ::eco_message]")
-    if design.evalTclString("set ::eco_status") != "0":
-        raise RuntimeError(design.evalTclString("set ::eco_message"))
 
 
 def violations(path):
@@ -176,8 +322,6 @@ def violations(path):
 tcl(f"set_thread_count {os.environ.get('NUM_CORES', '1')}")
 drc = os.path.join(os.environ["REPORTS_DIR"], "6_1_eco_route_drc.rpt")
 arguments = f"-output_drc {drc} -verbose 1 {os.environ.get('ECO_ROUTE_ARGS', '')}"
-attempt = int(os.environ.get("ECO_ROUTE_ROUND", "1"))
-tries = int(os.environ["ECO_ROUTE_TRIES"])
 freed = []
 names = set()
 try:
@@ -214,34 +358,11 @@ if markers and not freed and rerouted and attempt < tries:
     print(f"[WARNING FLW-0149] {len(rerouted)} open nets routed again from nothing: {' '.join(rerouted[:20])}", flush=True)
 if markers and (freed or rerouted) and attempt < tries:
     print(f"[WARNING FLW-0148] {len(freed)} held nets given to the router: {' '.join(freed[:20])}", flush=True)
-    partial = os.environ["ECO_OUT"] + ".partial"
-    nets = partial + ".nets"
-    design.writeDb(partial)
-    with open(nets, "w") as out:
-        out.write("\n".join(sorted(touched | set(freed))) + "\n")
-    environment = dict(os.environ, ECO_DB=partial, ECO_NETS=nets, ECO_ROUTE_ROUND=str(attempt + 1))
-    executable = os.environ["OPENROAD_EXE"]
-    os.execve(executable, [executable, "-exit", "-no_init", "-no_splash", "-threads",
-                           os.environ.get("NUM_CORES", "1"), "-python", os.path.abspath(__file__)], environment)
+    next_session("route", attempt + 1, touched | set(freed))
 
-print(f"[INFO FLW-0151] ECO detailed route ended with {markers} violations after {attempt} runs"
-      f" ({time.time() - started:.0f} s)", flush=True)
+print(f"[INFO FLW-0147] route {attempt} ended with {markers} violations ({time.time() - started:.0f} s)", flush=True)
 if markers or unrouted:
     raise RuntimeError(f"ECO detailed route left {markers} violations ({drc}) and {len(unrouted)} nets without a wire")
 
-# The final stage erases the route stage's FILL_CELLS, so the fill cells
-# are the kit's filler and decap masters in every flavour loaded
-fill = os.environ.get("FILL_CELLS", "").split() or sorted(
-    master.getName()
-    for library in design.getDb().getLibs()
-    for master in library.getMasters()
-    if re.match(r"(FILLER|DECAP)\w*_ASAP7_75t_(R|L|SL)$", master.getName()))
-if not fill:
-    raise RuntimeError("no fill cells found")
-tcl(f"filler_placement {{{' '.join(fill)}}}")
-tcl("check_placement")
-tcl("global_connect")
-design.writeDb(os.environ["ECO_OUT"])
-for leftover in (os.environ["ECO_OUT"] + ".partial", os.environ["ECO_OUT"] + ".partial.nets"):
-    if os.path.exists(leftover):
-        os.remove(leftover)
+# Clean by the router's count: the check runs in a session of its own
+next_session("check", attempt, touched)

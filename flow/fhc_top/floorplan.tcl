@@ -239,10 +239,20 @@ spread [ports_matching m_axis_*] M4 $die_width $band_bottom $die_width [expr {$d
 spread [ports_matching {scan_*}] M4 0 $band_bottom 0 [expr {$die_height - 5.0}]
 
 # North edge: clock and resets at the centre, AXI4-Lite and interrupt to
-# the west of them, strobe and config phase to the east
+# the west of them, config phase to the east
 spread {rst_core_n clk_core rst_cfg_n} M5 [expr {$centre - 2.0}] $die_height [expr {$centre + 2.0}] $die_height
 spread [ports_matching {s_axil_* irq}] M5 [expr {$centre - 230.0}] $die_height [expr {$centre - 10.0}] $die_height
-spread {sym_strobe cfg_phase} M5 [expr {$centre + 10.0}] $die_height [expr {$centre + 14.0}] $die_height
+spread {cfg_phase} M5 [expr {$centre + 14.0}] $die_height [expr {$centre + 14.0}] $die_height
+
+# The strobe's register stands by the east end of the sum chain, whose
+# valid bit it starts. With the pin beside the clock it took 340 um of
+# wire and missed setup at SS by 8.9 ps (run record "Top fifth pass",
+# section 6), so the pin lies in the channel between the fifth and sixth
+# Jacobi SRAMs, above that end.
+set strobe_left [[lindex $jacobi 4] getBBox]
+set strobe_right [[lindex $jacobi 5] getBBox]
+set strobe_x [ord::dbu_to_microns [expr {([$strobe_left xMax] + [$strobe_right xMin]) / 2}]]
+spread {sym_strobe} M5 $strobe_x $die_height $strobe_x $die_height
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

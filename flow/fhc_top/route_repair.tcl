@@ -62,6 +62,18 @@ repair_wires post_wire_length 1
 repair_wires post_repair_design 0
 repair_timing_helper -skip_buffer_removal
 route_changes post_repair_timing
+
+# Shift-mode hold again on the global route's wires. Repaired only after
+# the tree, with placement wires, shift-mode hold read -57.0 ps at FF on
+# 434 endpoints at global route, and the final stage's buffers left 6 of
+# them at -10.1 ps in sign-off (run record "Top fifth pass", sections 3
+# and 6). The config clock is set apart as in the repair after the tree.
+source $::env(PROJECT_DIR)/flow/cts_scan.tcl
+set_clock_groups -name shift_repair_cfg_apart -physically_exclusive -group [get_clocks clk_cfg]
+repair_shift_hold scan_clk $::env(HOLD_SLACK_MARGIN) $::env(FLOW_SHIFT_INPUTS) $::env(FLOW_SHIFT_OUTPUTS) -global_routing
+unset_clock_groups -physically_exclusive -name shift_repair_cfg_apart
+route_changes post_shift_hold
+
 repair_wires post_repair_timing_slew 0
 
 check_placement -verbose
