@@ -176,4 +176,8 @@ fhc_top           627a9e5     full run, ``--record``        SIGNOFF FAIL: 23 pas
                                                             clocks and rtl open (run record "Top fifth pass",
                                                             section 6)
 fhc_top, fhc_port f0e93e0     CI rehearsal                  pass in 20 minutes, empty HOME
+fhc_port          bb8062d     full run, ``--record``        SIGNOFF PASS, 27 checks, on the partition built again
+                              (flow of f0e93e0 for the      from synthesis with the capture delay: setup +27.3 ps
+                              partition)                    (SS), hold +7.4 ps (FF); ``make port-clocks`` meets
+                                                            every lane target (77.4 ps slack at SS)
 ================= =========== ============================= =====================================================

@@ -455,6 +455,8 @@ utl::info FLW 68 "$moved far registers moved to nearer nets of their trees"
 # "Top fifth pass", section 6). Each gate more than 40 um from its clock
 # driver moves to the nearest leaf net of the same tree within reach that
 # clocks it no later, or else gets a trunk chain of its own from its driver.
+# Gates on the root's own chains are left as they are: a chain in front of
+# each of them put every register behind them 36 ps later.
 set far_gates 0
 set chained_gates 0
 foreach inst [$block getInsts] {
@@ -465,7 +467,7 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   lassign [[$driver getInst] getLocation] driver_x driver_y
   set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-  if {$distance <= $far_limit} {
+  if {$distance <= $far_limit || [tree_root $net] eq $core_root} {
     continue
   }
   # The nets are listed afresh for each gate, since the moves before it

@@ -13,26 +13,8 @@
 #   report   slack on that extraction
 # The detailed route of the placed buffers is eco_route.py.
 
-source $::env(SCRIPTS_DIR)/load.tcl
-source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_DB)
-
-set mode $::env(ECO_MODE)
-set ::clock_tree_built 1
-read_sdc $::env(PROJECT_DIR)/constraints/fhc_top/$mode.sdc
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
-set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-
-set block [ord::get_db_block]
-set step $::env(ECO_STEP)
-set corner $::env(CORNERS)
-if {[llength $corner] != 1} {
-  utl::error FLW 130 "eco_buffer.tcl needs one corner, has '$corner'"
-}
+set eco_db $::env(ECO_DB)
+source [file join [file dirname [info script]] eco_session.tcl]
 set cell $::env(ECO_BUFFER_CELL)
 set margin_hold $::env(ECO_BUFFER_MARGIN)
 set guard $::env(ECO_SETUP_GUARD)
@@ -88,23 +70,11 @@ proc add_buffer {pin_name cell} {
   return [[[sta::sta_to_db_net [get_nets -of_objects $pin]] getFirstOutput] getInst]
 }
 
-# A buffer comes off by moving its loads back to its input net, in the
-# timer's own edits; remove_buffers once took a second buffer with it and
-# left the timer's levels stale (STA-2300)
 proc drop_buffer {inst} {
   if {$inst eq "NULL" || ![string match eco_hold_* [$inst getName]]} {
     utl::error FLW 133 "refused to remove '$inst', which is no hold buffer of this step"
   }
-  set name [$inst getName]
-  set input [get_nets -of_objects [get_pins $name/A]]
-  set output [get_nets -of_objects [get_pins $name/Y]]
-  foreach pin [get_pins -of_objects $output] {
-    if {[get_full_name [get_cells -of_objects $pin]] eq $name} continue
-    disconnect_pin $output $pin
-    connect_pin $input $pin
-  }
-  delete_instance $name
-  delete_net $output
+  remove_buffer_cell [$inst getName]
 }
 
 proc hold_slack {pin_name} {

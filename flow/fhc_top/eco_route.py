@@ -3,7 +3,8 @@
 # Detailed route of the hold buffers' nets alone
 # ============================================================================
 
-# Run by final_eco.tcl after the place step of eco_buffer.tcl. Every
+# Run by final_eco.tcl after the remove step of eco_trim.tcl and the place
+# step of eco_buffer.tcl. Every
 # routed signal net that the buffers did not touch is held for the length
 # of the detailed route: its wire is detached and its shapes stand in as
 # special wiring, which the router treats as fixed. The router then visits

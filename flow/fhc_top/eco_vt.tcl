@@ -28,27 +28,9 @@
 # ECO_APPLY lists the swap files of the earlier steps, applied first, and
 # ECO_OUT names the swap file that the step writes.
 
-source $::env(SCRIPTS_DIR)/load.tcl
-source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_1_fill.odb
-
-set mode $::env(ECO_MODE)
-set ::clock_tree_built 1
-read_sdc $::env(PROJECT_DIR)/constraints/fhc_top/$mode.sdc
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
-set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-
-set block [ord::get_db_block]
-set step $::env(ECO_STEP)
+set eco_db $::env(RESULTS_DIR)/6_1_fill.odb
+source [file join [file dirname [info script]] eco_session.tcl]
 set dir $::env(ECO_DIR)
-set corner $::env(CORNERS)
-if {[llength $corner] != 1} {
-  utl::error FLW 110 "eco_vt.tcl needs one corner, has '$corner'"
-}
 
 # The wires are extracted in a session that writes no database, since
 # extract_parasitics drops the router's patches from the wires it reads

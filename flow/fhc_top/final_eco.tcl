@@ -12,7 +12,9 @@
 # which has the same size, pins and metal, so no wire changes. The swaps
 # that stand are applied here and 6_1_fill.odb is written anew.
 #
-# Hold misses that no swap mends get buffers from eco_buffer.tcl, in the
+# The flow's hold buffers that a path below the setup margin does not need
+# at the fast corner then come off (eco_trim.tcl), and their nets are routed
+# again. Hold misses that no swap mends get buffers from eco_buffer.tcl, in the
 # same way one corner a session, and only those buffers and their nets are
 # placed and routed again (eco_route.py). The flow's first buffer ECO
 # placed and routed the whole top again and crashed after 40 minutes (run
@@ -32,7 +34,7 @@ proc eco_step {step mode corner apply out {script eco_vt.tcl}} {
   set ::env(ECO_DIR) $::env(OBJECTS_DIR)/eco
   set ::env(ECO_APPLY) $apply
   set ::env(ECO_OUT) $out
-  set prefix [dict get {eco_vt.tcl 6_1_eco eco_buffer.tcl 6_1_eco_buffer eco_route.py 6_1_eco_buffer} $script]
+  set prefix [dict get {eco_vt.tcl 6_1_eco eco_buffer.tcl 6_1_eco_buffer eco_route.py 6_1_eco_buffer eco_trim.tcl 6_1_eco_trim} $script]
   set log $::env(LOG_DIR)/${prefix}_${step}_${mode}_$corner.log
   utl::info FLW 120 "ECO step $step, $mode mode, $corner corner, log $log"
   set python [expr {[file extension $script] eq ".py" ? "-python" : ""}]
@@ -44,6 +46,18 @@ proc eco_step {step mode corner apply out {script eco_vt.tcl}} {
   if {$status} {
     utl::error FLW 121 "ECO step $step failed: $result (log $log)"
   }
+}
+
+# An edit step whose database is routed again, its touched nets alone, and
+# written as 6_1_fill.odb (eco_route.py)
+proc edit_and_route {step apply script label} {
+  set dir $::env(OBJECTS_DIR)/eco
+  set ::env(ECO_NETS) $dir/$label.nets
+  eco_step $step func slow $apply $dir/$label.odb $script
+  set ::env(ECO_DB) $dir/$label.odb
+  eco_step ${label}_route func slow {} $::env(RESULTS_DIR)/6_1_fill.odb eco_route.py
+  file delete $dir/$label.odb
+  set ::env(ECO_DB) $::env(RESULTS_DIR)/6_1_fill.odb
 }
 
 # Extraction and setup first, then hold in both modes at both corners,
@@ -99,6 +113,25 @@ utl::info FLW 124 "supply pins of [llength $held] held cells connected"
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
 # ============================================================================
+# Surplus hold buffers
+# ============================================================================
+
+# The flow's hold buffers that a path below the setup margin does not need
+# at the fast corner, in either mode, come off (eco_trim.tcl), and their
+# nets are routed again with every other wire held
+set ::env(ECO_DB) $::env(RESULTS_DIR)/6_1_fill.odb
+set ::env(ECO_SPEF) $dir/extracted.spef
+eco_step list func slow {} $dir/trim_list.txt eco_trim.tcl
+eco_step check func fast [list $dir/trim_list.txt] $dir/trim_func.txt eco_trim.tcl
+eco_step check shift fast [list $dir/trim_func.txt] $dir/trim.txt eco_trim.tcl
+if {[file size $dir/trim.txt]} {
+  edit_and_route remove [list $dir/trim.txt] eco_trim.tcl trimmed
+  eco_step extract func slow {} $dir/extracted.spef
+} else {
+  utl::info FLW 167 "no hold buffer comes off"
+}
+
+# ============================================================================
 # Hold buffers
 # ============================================================================
 
@@ -127,12 +160,7 @@ file delete $dir/extracted.spef
 # routed, with every other wire held (eco_route.py). The routed result is
 # judged again on its own extraction.
 if {[file size $dir/guard.txt]} {
-  set ::env(ECO_NETS) $dir/touched.nets
-  eco_step place func slow [list $dir/guard.txt] $dir/placed.odb eco_buffer.tcl
-  set ::env(ECO_DB) $dir/placed.odb
-  eco_step route func slow {} $::env(RESULTS_DIR)/6_1_fill.odb eco_route.py
-  file delete $dir/placed.odb
-  set ::env(ECO_DB) $::env(RESULTS_DIR)/6_1_fill.odb
+  edit_and_route place [list $dir/guard.txt] eco_buffer.tcl placed
   eco_step extract func slow {} $dir/routed.spef eco_buffer.tcl
   set ::env(ECO_SPEF) $dir/routed.spef
   foreach corner {fast slow} {
