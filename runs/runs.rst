@@ -180,4 +180,5 @@ fhc_port          bb8062d     full run, ``--record``        SIGNOFF PASS, 27 che
                               (flow of f0e93e0 for the      from synthesis with the capture delay: setup +27.3 ps
                               partition)                    (SS), hold +7.4 ps (FF); ``make port-clocks`` meets
                                                             every lane target (77.4 ps slack at SS)
+fhc_top, fhc_port c0b360c     CI rehearsal                  pass in 21 minutes, empty HOME
 ================= =========== ============================= =====================================================
