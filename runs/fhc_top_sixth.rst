@@ -224,3 +224,71 @@ ps at FF closes both classes with the fifth-pass partition, but no single
 arrival does with this partition, whose lanes need 324.4 ps or earlier
 and whose outputs need 344.7 ps or later. The capture delay must then
 stay out of the shift-mode clock path in the partition.
+
+6 Sign-off
+==========
+
+The full sign-off run on the final database
+(``signoff run signoff/fhc_top.toml -j 12 --record``) read its pending
+rows at its start, from the file of commit db9a92c:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 709 s
+           fail slew/func/SS: 2 pins over; worst u_cfg.u_cfg_clock_mux.u_mux/A2 0.3715 ns (at most 0.32), u_cfg.u_cfg_clock_mux.u_select_inv/Y 0.3554 ns (at most 0.32)
+   FAIL  slack        48 of 49 items passed, 714 s
+           fail pending/*: nothing fails under the pending row fhc_top:slack: remove the row
+   OPEN  clocks       11 of 13 items passed, 1691 s
+           fail slew/func/TT: 77.287 ps (at most 60), u_jacobi.write_q_held[5]$_DFF_P_/CLK; 20 of 14462 pins over
+   FAIL  rtl          7 of 8 items passed, 1649 s
+           fail pending/*: nothing fails under the pending row fhc_top:rtl: remove the row
+   FAIL  routing      6 of 7 items passed, 2742 s
+           fail pending/*: nothing fails under the pending row fhc_top:routing: remove the row
+   PASS  drc          3 of 3 items passed, 3036 s
+   SIGNOFF FAIL fhc_top (not signed off): 25 passed; failed: rtl, routing, slack, electrical; open: clocks
+
+Timing is met in both modes at every corner (setup +10.7 ps at SS, hold
++5.5 ps at FF in shift mode), the registers match the RTL, and the
+routing check and the deck find nothing. The rows of those three checks
+are removed. The electrical miss lies on the config clock selector: its
+INVx1 inverter stands 98 um from the mux, on a net that case analysis
+holds constant, and the slew repair after global route skips a constant
+net. The repair now lifts the case for ``scan_en`` and ``scan_mode``, as
+the repair after the tree already does (committed after this run, not
+built). The clock slew lies behind the gate ``_168765_``, which now has a
+chain of its own, but whose leaf buffer hangs on a branch net 122 um from
+its BUFx12 driver. Where the edge slows along that path was not traced.
+
+The project's own checks on this build:
+
+================ ================================================ =======
+Check            Result                                           Verdict
+================ ================================================ =======
+check-lanes      setup 335.2 ps, hold 135.5 ps, spread 6.9 ps,    pass
+                 insertion 186.5 ps (SS)
+check-clocks     insertion 671.7 ps, skew 148.2 ps (SS) and       miss
+                 115.5 ps (FF)
+check-util       partition 57.7%, top 52.7%                       miss
+check-vt         SLVT 15.5% and 10.3%                             pass
+scan shift       36 of 36 chains                                  pass
+floorplan check  464 and 193 items                                pass
+================ ================================================ =======
+
+The table compares the run with the fifth pass.
+
+============================= ================= =================
+Figure                        fifth pass        sixth pass
+============================= ================= =================
+Setup slack, SS               -8.9 ps, 1 end    +10.7 ps
+Hold slack, FF (functional)   met               +5.7 ps
+Hold slack, FF (shift)        -10.1 ps, 6 ends  +5.5 ps
+Output hold, FF (shift)       -12.3 ps, 34      met
+Corner markers (deck)         21                none
+Registers differing (rtl)     169               none
+Signal slew over 0.32 ns, SS  none              2 pins
+Clock slew over 60 ps, TT     42 pins, 72.8 ps  20 pins, 77.3 ps
+IR drop                       1.52% (VSS)       1.52%
+Hierarchy insertion, skew     672.4, 186.6 ps   671.7, 148.2 ps
+Lane spread, insertion (SS)   12.0, 124.4 ps    6.9, 186.5 ps
+Power                         247.1 mW          247.6 mW
+============================= ================= =================

@@ -181,4 +181,8 @@ fhc_port          bb8062d     full run, ``--record``        SIGNOFF PASS, 27 che
                               partition)                    (SS), hold +7.4 ps (FF); ``make port-clocks`` meets
                                                             every lane target (77.4 ps slack at SS)
 fhc_top, fhc_port c0b360c     CI rehearsal                  pass in 21 minutes, empty HOME
+fhc_top           c0b360c     full run, ``--record``        SIGNOFF FAIL: 25 pass; electrical fails (2 pins of
+                                                            slew); clocks open; rtl, routing and slack pass every
+                                                            item and fail on stale pending rows only (run record
+                                                            "Top sixth pass", section 6)
 ================= =========== ============================= =====================================================

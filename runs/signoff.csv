@@ -23,16 +23,16 @@ fhc_top,bench_load_end_ns,23399
 fhc_top,bench_load_start_ns,18893
 fhc_top,bench_re_cycles,10.01
 fhc_top,bench_sweep_cycles,45388
-fhc_top,cell_area_um2,15192.2
+fhc_top,cell_area_um2,15359.8
 fhc_top,core_area_um2,205445
 fhc_top,die_area_um2,209952
 fhc_top,excepted_endpoints,80
 fhc_top,exceptions,9
-fhc_top,hold_slack_ns,-0.012336
+fhc_top,hold_slack_ns,0.005473
 fhc_top,max_delays_ns,1
 fhc_top,period_ns,1
-fhc_top,power_mw,247.093
-fhc_top,setup_slack_ns,-0.008895
-fhc_top,synth_cells,95591
-fhc_top,timed_endpoints,64200
-fhc_top,wire_length_um,1.05844e+06
+fhc_top,power_mw,247.585
+fhc_top,setup_slack_ns,0.010688
+fhc_top,synth_cells,95818
+fhc_top,timed_endpoints,64452
+fhc_top,wire_length_um,1.03676e+06

@@ -39,9 +39,19 @@ proc repair_wires {label bound} {
     }
   }
   set bound_args [expr {$bound ? [list -max_wire_length $::env(ROUTE_MAX_WIRE_LENGTH)] : {}}]
+  # The scan controls are constant in both modes, and the resizer skips a
+  # constant net, so the slew repairs lift their case: the config clock
+  # selector's inverter drove 98 um to its mux and read 0.355 ns of slew at
+  # SS in the sixth pass's sign-off (run record "Top sixth pass", section 6)
+  if {!$bound} {
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+  }
   estimate_parasitics -global_routing
   repair_design {*}$bound_args -slew_margin $::env(ROUTE_SLEW_MARGIN) \
     -cap_margin $::env(CAP_MARGIN) -verbose
+  if {!$bound} {
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  }
   foreach net $held {
     $net setDoNotTouch 0
   }

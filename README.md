@@ -22,11 +22,15 @@ The routed partition of the sixth pass is in [runs/fhc_port_final.png](runs/fhc_
 The design is **not signed off**. Both levels were built a sixth time from
 synthesis (run record "Top sixth pass"): the partition with the flow of
 commit f0e93e0, which signs off (SIGNOFF PASS, 27 checks), and the top
-with the flow of commit c0b360c. The top's full sign-off run on that build
-was still running when this commit was made, and its verdict is not
-claimed here. The fifth pass's run was SIGNOFF FAIL (drc, with slack,
-clocks, routing and rtl open). The RTL is frozen at commit d1cc465. The
-status below is that of the commit that last changed this file.
+with the flow of commit c0b360c. The top's full sign-off run is SIGNOFF
+FAIL with 25 checks passed. Its timing is met in both modes at every
+corner, and drc, LVS and routing pass. Electrical fails on two pins of the
+config clock selector's input (0.3715 ns of slew against 0.32 at SS),
+and clock slew is open on 20 register pins (77.3 ps against 60 at TT).
+Three more checks (rtl, routing, slack) passed every item and failed only
+on pending rows that the run found stale, which are removed here. The RTL
+is frozen at commit d1cc465. The status below is that of the commit that
+last changed this file.
 
 ## Targets and results
 
@@ -46,14 +50,14 @@ the SRAMs' typical-only view are estimates.
 | No control output unknown after reset | none | none at either level | `make xcheck`, in CI |
 | fhc_port full sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 27 checks, setup +27.3 ps (SS), hold +7.4 ps (FF), rtl and equivalence pass, 0 router violations, DRC and LVS pass | `signoff run signoff/fhc_port.toml --record` on the partition built again from synthesis with the flow of commit f0e93e0 (sixth pass); run table, runs/runs.rst |
 | Partition core clock insertion and skew | 350 ps, 80 ps | 293.0 ps, 37.1 ps (SS); 189.2 ps, 31.1 ps (FF) | `make port-clocks` on the routed partition of the sixth pass |
-| Forwarded-clock insertion, lane spread | 200 ps, 40 ps | from the top pins: 124.4 ps, spread 12.0 ps (SS); 72.4 ps, 4.1 ps (FF), every port | `make check-lanes` on the final top of the fifth pass with the sign-off run's parasitics (flow of commit 627a9e5) |
-| Lane setup and hold slack, 136 lanes | 50 ps each | in the partition's own window, which counts from the rx registers' mean arrival: 77.4 ps (SS) and 147.4 ps (FF), spread 13.7 and 9.4 ps, lane clock insertion 155.4 ps (SS); at the top pins: setup 256.7 ps, hold 214.5 ps (SS) on the fifth pass, not yet read on the sixth | `make port-clocks` on the partition of the sixth pass; `make check-lanes` on the fifth-pass top |
-| Top clock insertion across the hierarchy | 600 ps | 672.4 ps at SS (open; 659.6 ps on the fourth pass) | `make check-clocks`, same run |
-| Top clock skew across the hierarchy | 100 ps | 186.6 ps at SS, 187.6 ps at FF: open (151.5 and 118.1 ps on the fourth pass) | same |
+| Forwarded-clock insertion, lane spread | 200 ps, 40 ps | from the top pins: 186.5 ps, spread 6.9 ps (SS); 101.5 ps, 6.9 ps (FF), every port | `make check-lanes` on the final top of the sixth pass with the sign-off run's parasitics (flow of commit c0b360c); runs/lane_report.txt |
+| Lane setup and hold slack, 136 lanes | 50 ps each | at the top pins: setup 335.2 ps, hold 135.5 ps (SS); 300.6 and 209.8 ps (FF), every lane; in the partition's own window, which counts from the rx registers' mean arrival: 77.4 ps (SS) and 147.4 ps (FF) | `make check-lanes`, same run; `make port-clocks` on the partition of the sixth pass |
+| Top clock insertion across the hierarchy | 600 ps | 671.7 ps at SS (open; 672.4 ps on the fifth pass) | `make check-clocks`, same run |
+| Top clock skew across the hierarchy | 100 ps | 148.2 ps at SS, 115.5 ps at FF: open (186.6 and 187.6 ps on the fifth pass) | same |
 | fhc_top timing at global route | met | 0 overflow (9.00% of the capacity); one corner loaded: setup -54.3 ps (SS, 30 endpoints, the worst through 15 hold buffers on the `sym_strobe` input), functional hold +15.0 ps (FF), shift hold -19.0 ps (FF, 80 endpoints) | `make top-grt`, flow of commit bb8062d with the root-gate change of c0b360c; run record "Top sixth pass", section 3 |
 | fhc_top routing | clean | 0 router violations (1 h 44 min on 8 threads); the final stage's 31 hold buffers routed to 0 violations, and its check with every wire plain found one corner marker after the first run and none after the second | `make top-final`, flow of commit c0b360c; same run record, sections 4 and 5 |
-| fhc_top timing at sign-off | met | setup -8.9 ps (SS, 1 endpoint, the `sym_strobe` input); functional hold met at FF; in shift mode at FF, hold -10.1 ps on 6 endpoints and output hold -12.3 ps on 34 outputs: open | full sign-off run below |
-| fhc_top full sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: drc fails on 21 corner-to-corner spacing markers (M2.S.6, M3.S.6) among the hold-buffer ECO's wires; slack, clocks (42 clock pins up to 72.8 ps at TT) and rtl (169 registers) open; electrical and ir pass every item and fail only on their stale pending rows, now removed; LVS, equivalence, gate-level simulation, crossings, grid and power pass ; the routing check finds no short, but 23 corner-spacing violations at the same places (open) | `signoff run signoff/fhc_top.toml --record` on the top of the fifth pass; run record "Top fifth pass", section 6 |
+| fhc_top timing at sign-off | met | **met** in both modes at SS, TT and FF: setup +10.7 ps (SS), hold +5.5 ps (FF, shift) and +5.7 ps (FF, func), every endpoint | full sign-off run below |
+| fhc_top full sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 25 checks passed: electrical fails on 2 pins (slew 0.3715 ns against 0.32 at SS, the config clock selector's input); clocks open (clock slew 77.3 ps against 60 at TT on 20 register pins); rtl, routing and slack passed every item and failed only on their pending rows, which are removed; drc, LVS, equivalence, gate-level simulation, crossings, grid, IR and power pass | `signoff run signoff/fhc_top.toml --record` on the top of the sixth pass; run record "Top sixth pass", section 6 |
 | Flat timing, both levels | met | functional: setup -8.9 ps (SS, the sign-off's one endpoint), hold met; shift hold at FF -27.0 ps on 223 partition and -11.1 ps on 39 top endpoints: open (-538.2 ps on the flow of commit caefaa6) | `make check-flat` with the sign-off runs' netlists and parasitics, fifth pass |
 | Scan shift through every chain | all pass | 36 of 36 chains at the top (its own 14,454 flops in 4 chains of 3,612 to 3,614, and the partitions' 32), 4 of 4 in the partition (1,113 to 1,448 flops) | `scripts/scan_shift.sh` on the final databases of the sixth pass; the floorplan check passes on both (464 and 193 items) |
 | fhc_port cells at synthesis | plan 30,000, ceiling 60,000 | 36,940 | signoff `size`, run above |
@@ -62,7 +66,7 @@ the SRAMs' typical-only view are estimates.
 | Utilization | 58% and 52% | partition 57.7% (passes), top 52.7% against a band of 48.0 to 52.5% (open) | `make check-util` on the final databases of the sixth pass |
 | Idle ratio | at most 15% | 16.5% for the block (partitions 6.1%, top's own cells 61.3%), bench activity on the final netlists: open | `make idle-report` on the sign-off runs' netlists and parasitics, fifth pass; runs/idle_ratio.txt |
 | IR drop, partition | 1% share | 0.28% (VDD), 0.30% (VSS), fed over the M5 pins | partition sign-off run |
-| IR drop, top, fed at the bumps | 2.0% | VDD 1.37%, VSS 1.52% (2.036% VDD on the fourth pass) | full sign-off run of the fifth pass, with the bump file of the 270 um die |
+| IR drop, top, fed at the bumps | 2.0% | 1.52% (10.7 mV, worst net) | full sign-off run of the sixth pass, with the bump file of the 270 um die |
 | CI | passes in a fresh clone | `.ci/run` passed in 21 minutes with an empty HOME | commit c0b360c |
 
 ## What is closed and what is open
@@ -77,18 +81,27 @@ RTL to a signed-off GDS, with every register element named as in the RTL
 
 Closed on the sixth pass (run record "Top sixth pass"): the partition
 signs off again from synthesis with its lane window met in its own
-constraints (77.4 ps at SS against 50), both levels' netlists keep the
-RTL's register names through synthesis, the final stage's ECO route is
-checked with every wire plain and ends with no corner marker on its nets,
-every scan chain shifts, and the SLVT share and the floorplan check pass.
+constraints (77.4 ps at SS against 50); the top meets timing at sign-off
+in both modes at every corner (its `sym_strobe` pin now lies above its
+register, and shift-mode hold is repaired again after global route,
+outputs included); both levels' registers match the RTL (`rtl` passes);
+the final stage's ECO route is checked with every wire plain, and the top
+passes drc and the routing check; every lane passes from the top pins at
+both corners (spread 6.9 ps), every scan chain shifts, and the SLVT share
+and the floorplan check pass.
 
 Open, each with its reason and, where a check fails, its row in
 signoff/pending:
 
-- The top's full sign-off run on the sixth pass was running when this
-  commit was made; its verdict is not claimed here. The fifth pass failed
-  drc on corner markers among the hold-buffer ECO's wires, which the
-  route check above now finds and mends.
+- Top electrical: the config clock selector's inverter (INVx1) stands
+  98 um from its mux on a net that case analysis holds constant, so the
+  slew repair after global route skipped it (0.3715 ns at the mux input
+  against 0.32 at SS). That repair now lifts the case for `scan_en` and
+  `scan_mode`; the change is committed and not yet built.
+- Top clock slew: 20 register pins behind the gate `_168765_` read 77.3
+  ps at TT against 60 (42 pins at 72.8 ps on the fifth pass). The gate now
+  has a chain of its own, but its leaf buffer hangs on a branch net 122 um
+  from its driver; the clock-tree stage does not yet cut such a branch.
 - Hierarchy clock window (`make check-clocks`, 672.4 ps and 186.6 ps on
   the fifth pass, not yet read on the sixth). The partitions' registers
   alone reach about 620 ps at SS, and the top's registers, balanced on
@@ -147,9 +160,9 @@ report, a review or a failing test.
 run. The top ran `make top-grt` and `make top-final` from synthesis (the
 final stage's stamp was written after the run for the scripts of commit
 c0b360c, with which the stage ran), its full sign-off run, `check-util`,
-`check-vt`, the scan shift and floorplan checks of both levels and `make
-pictures`. The lane report, the idle figure and the hand-off views are
-those of the fifth pass.
+`check-vt`, `check-lanes`, `check-clocks`, the scan shift and floorplan
+checks of both levels, `make lane-report` and `make pictures`. The idle
+figure and the hand-off views are those of the fifth pass.
 
 The test command is `make ci`. The project needs the installed `signoff`
 command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`,
