@@ -272,6 +272,9 @@ check-util       partition 57.7%, top 52.7%                       miss
 check-vt         SLVT 15.5% and 10.3%                             pass
 scan shift       36 of 36 chains                                  pass
 floorplan check  464 and 193 items                                pass
+check-flat       functional met at SS and FF; shift hold -63.6    miss
+                 ps (SS, 136) and -62.6 ps (FF, 170), partition
+                 endpoints only
 ================ ================================================ =======
 
 The table compares the run with the fifth pass.

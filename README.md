@@ -58,7 +58,7 @@ the SRAMs' typical-only view are estimates.
 | fhc_top routing | clean | 0 router violations (1 h 44 min on 8 threads); the final stage's 31 hold buffers routed to 0 violations, and its check with every wire plain found one corner marker after the first run and none after the second | `make top-final`, flow of commit c0b360c; same run record, sections 4 and 5 |
 | fhc_top timing at sign-off | met | **met** in both modes at SS, TT and FF: setup +10.7 ps (SS), hold +5.5 ps (FF, shift) and +5.7 ps (FF, func), every endpoint | full sign-off run below |
 | fhc_top full sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 25 checks passed: electrical fails on 2 pins (slew 0.3715 ns against 0.32 at SS, the config clock selector's input); clocks open (clock slew 77.3 ps against 60 at TT on 20 register pins); rtl, routing and slack passed every item and failed only on their pending rows, which are removed; drc, LVS, equivalence, gate-level simulation, crossings, grid, IR and power pass | `signoff run signoff/fhc_top.toml --record` on the top of the sixth pass; run record "Top sixth pass", section 6 |
-| Flat timing, both levels | met | functional: setup -8.9 ps (SS, the sign-off's one endpoint), hold met; shift hold at FF -27.0 ps on 223 partition and -11.1 ps on 39 top endpoints: open (-538.2 ps on the flow of commit caefaa6) | `make check-flat` with the sign-off runs' netlists and parasitics, fifth pass |
+| Flat timing, both levels | met | functional: met at SS and FF (setup +10.7 ps, hold +5.7 ps); shift hold on partition endpoints only: -63.6 ps at SS (136) and -62.6 ps at FF (170), open (-27.0 ps on 223 on the fifth pass) | `make check-flat` with the sign-off runs' netlists and parasitics, sixth pass |
 | Scan shift through every chain | all pass | 36 of 36 chains at the top (its own 14,454 flops in 4 chains of 3,612 to 3,614, and the partitions' 32), 4 of 4 in the partition (1,113 to 1,448 flops) | `scripts/scan_shift.sh` on the final databases of the sixth pass; the floorplan check passes on both (464 and 193 items) |
 | fhc_port cells at synthesis | plan 30,000, ceiling 60,000 | 36,940 | signoff `size`, run above |
 | fhc_top cells | corrected plan 90,000, ceiling 180,000 | 95,591 at synthesis (size check passes) | signoff `size`, same run |
