@@ -163,68 +163,6 @@ The stage ran with the final-stage scripts of commit c0b360c, which were
 committed after the build was started and before the stage began, so its
 stamp was written for them after the run.
 
-7 Causes traced for the next pass
-=================================
-
-Three misses were traced on copies of this build's and the fifth pass's
-databases, in sessions of their own. None of the changes below is in the
-flow yet.
-
-Hold over-repair. With both corners loaded, the fast corner's hold check
-into a ``clk_cfg`` register takes the generated clock's source latency
-from the slow corner: the path from ``clk_core`` through the divider to
-the config selector reads 431.1 ps in place of 255.2 ps at FF, and the
-8.3 ps of reconvergence credit between the two clocks is dropped. On
-``5_1_grt.odb`` 73 endpoints (``s_axil_rdata``, ``jacobi_window_wdata``,
-``u_cfg``) read 30 to 184 ps less hold slack than the fast corner alone
-gives, for example ``s_axil_rdata[29]`` at +16.6 against +200.8 ps. The
-error only ever adds buffers. The ``sym_strobe`` path is not such a case:
-it read -14.6 ps at FF before repair, which takes about three buffers,
-and the repairs after the tree and after global route gave it 15, for a
-reason not found. The flow left 8,809 ``hold*`` cells where one session
-at FF finds 5,257 endpoints below the 15 ps margin, and a repair in that
-session alone needs 4,957 buffers but leaves 1,267 setup misses at SS.
-The proposed change keeps the two-corner repair, which guards setup at
-SS, and then takes off each hold buffer that sessions with one corner and
-one mode loaded do not need.
-
-Hierarchy clock window (``make check-clocks``). On the fifth pass with
-the sign-off parasitics, the partitions' registers alone reach 620 ps at
-SS (pins at 315 to 327 ps over a six-stage trunk whose last buffer drives
-only the final 6 um, and 256 to 293 ps inside), while the tree stage
-counts 573 ps from the view's latency. The top's own registers land
-between 529 and 578 ps with placement wires and spread from 486 to 602 ps
-once routed: each tree-builder stage reads 4 to 6 ps faster routed than
-estimated, so the deep trees come out about 43 ps early, and leaves under
-the tree builder's wide branch nets scatter (one net of 117 um: 14 ps
-estimated, 66 ps routed). From SS to FF the partitions' registers scale
-by 0.69 and the padded top branches by 0.61 to 0.66, so the window
-reopens at FF. Wiring each partition pin from its last trunk node and
-chaining every far gate read 586.6 and 57.7 ps (SS) and 81.2 ps of skew
-(FF) after the tree with placement wires, and about 605, 121 and 126 ps
-once the fifth pass's routing error per register is added. A balance on
-placement wires cannot close the window; the padding must be set again on
-global-route wires at both corners.
-
-Flat shift-mode hold (``make check-flat``). In shift mode every partition
-register is clocked through the top's scan tree into ``scan_clk``, while
-the launching top registers take the top's core tree, and the two paths
-share only the port buffer. The scan-clock stage pads the partitions'
-registers past the latest top register, 55 to 70 ps after the top's
-registers on average at FF, where the partition's shift constraints count
-its inputs from its own register mean. The broadcast inputs miss by up to
-25.8 ps, and the lane capture flops, whose branch now carries the two
-delay cells, by up to 66.0 ps. The top's sign-off times a partition with
-one Liberty view for each corner in both modes (``[[macro]]`` takes one
-``lib`` a corner), so in shift mode it checks the lanes against
-``rx_clk``, which that mode holds at 0, and ``bc_*`` against
-``core_clk``; it does not see either class, and the flat check stands in.
-A common arrival for the partitions' scan clock between 344.7 and 355.0
-ps at FF closes both classes with the fifth-pass partition, but no single
-arrival does with this partition, whose lanes need 324.4 ps or earlier
-and whose outputs need 344.7 ps or later. The capture delay must then
-stay out of the shift-mode clock path in the partition.
-
 6 Sign-off
 ==========
 
@@ -295,3 +233,70 @@ Hierarchy insertion, skew     672.4, 186.6 ps   671.7, 148.2 ps
 Lane spread, insertion (SS)   12.0, 124.4 ps    6.9, 186.5 ps
 Power                         247.1 mW          247.6 mW
 ============================= ================= =================
+
+The idle figure of this build is 16.9% against 15% (runs/idle_ratio.txt),
+with the top's own cells at 62.1% of their load, and ``make handoff``
+wrote the 24 views of both levels and their MANIFEST from the final
+databases and the two sign-off runs.
+
+7 Causes traced for the next pass
+=================================
+
+Three misses were traced on copies of this build's and the fifth pass's
+databases, in sessions of their own. None of the changes below is in the
+flow yet.
+
+Hold over-repair. With both corners loaded, the fast corner's hold check
+into a ``clk_cfg`` register takes the generated clock's source latency
+from the slow corner: the path from ``clk_core`` through the divider to
+the config selector reads 431.1 ps in place of 255.2 ps at FF, and the
+8.3 ps of reconvergence credit between the two clocks is dropped. On
+``5_1_grt.odb`` 73 endpoints (``s_axil_rdata``, ``jacobi_window_wdata``,
+``u_cfg``) read 30 to 184 ps less hold slack than the fast corner alone
+gives, for example ``s_axil_rdata[29]`` at +16.6 against +200.8 ps. The
+error only ever adds buffers. The ``sym_strobe`` path is not such a case:
+it read -14.6 ps at FF before repair, which takes about three buffers,
+and the repairs after the tree and after global route gave it 15, for a
+reason not found. The flow left 8,809 ``hold*`` cells where one session
+at FF finds 5,257 endpoints below the 15 ps margin, and a repair in that
+session alone needs 4,957 buffers but leaves 1,267 setup misses at SS.
+The proposed change keeps the two-corner repair, which guards setup at
+SS, and then takes off each hold buffer that sessions with one corner and
+one mode loaded do not need.
+
+Hierarchy clock window (``make check-clocks``). On the fifth pass with
+the sign-off parasitics, the partitions' registers alone reach 620 ps at
+SS (pins at 315 to 327 ps over a six-stage trunk whose last buffer drives
+only the final 6 um, and 256 to 293 ps inside), while the tree stage
+counts 573 ps from the view's latency. The top's own registers land
+between 529 and 578 ps with placement wires and spread from 486 to 602 ps
+once routed: each tree-builder stage reads 4 to 6 ps faster routed than
+estimated, so the deep trees come out about 43 ps early, and leaves under
+the tree builder's wide branch nets scatter (one net of 117 um: 14 ps
+estimated, 66 ps routed). From SS to FF the partitions' registers scale
+by 0.69 and the padded top branches by 0.61 to 0.66, so the window
+reopens at FF. Wiring each partition pin from its last trunk node and
+chaining every far gate read 586.6 and 57.7 ps (SS) and 81.2 ps of skew
+(FF) after the tree with placement wires, and about 605, 121 and 126 ps
+once the fifth pass's routing error per register is added. A balance on
+placement wires cannot close the window; the padding must be set again on
+global-route wires at both corners.
+
+Flat shift-mode hold (``make check-flat``). In shift mode every partition
+register is clocked through the top's scan tree into ``scan_clk``, while
+the launching top registers take the top's core tree, and the two paths
+share only the port buffer. The scan-clock stage pads the partitions'
+registers past the latest top register, 55 to 70 ps after the top's
+registers on average at FF, where the partition's shift constraints count
+its inputs from its own register mean. The broadcast inputs miss by up to
+25.8 ps, and the lane capture flops, whose branch now carries the two
+delay cells, by up to 66.0 ps. The top's sign-off times a partition with
+one Liberty view for each corner in both modes (``[[macro]]`` takes one
+``lib`` a corner), so in shift mode it checks the lanes against
+``rx_clk``, which that mode holds at 0, and ``bc_*`` against
+``core_clk``; it does not see either class, and the flat check stands in.
+A common arrival for the partitions' scan clock between 344.7 and 355.0
+ps at FF closes both classes with the fifth-pass partition, but no single
+arrival does with this partition, whose lanes need 324.4 ps or earlier
+and whose outputs need 344.7 ps or later. The capture delay must then
+stay out of the shift-mode clock path in the partition.

@@ -64,7 +64,7 @@ the SRAMs' typical-only view are estimates.
 | fhc_top cells | corrected plan 90,000, ceiling 180,000 | 95,591 at synthesis (size check passes) | signoff `size`, same run |
 | SLVT share | at most 28% | partition 15.5%, top 10.3%, hierarchy 14.1% | `make check-vt` on the final databases of the sixth pass |
 | Utilization | 58% and 52% | partition 57.7% (passes), top 52.7% against a band of 48.0 to 52.5% (open) | `make check-util` on the final databases of the sixth pass |
-| Idle ratio | at most 15% | 16.5% for the block (partitions 6.1%, top's own cells 61.3%), bench activity on the final netlists: open | `make idle-report` on the sign-off runs' netlists and parasitics, fifth pass; runs/idle_ratio.txt |
+| Idle ratio | at most 15% | 16.9% for the block (partitions 6.1%, top's own cells 62.1%), bench activity on the final netlists: open (16.5% on the fifth pass) | `make idle-report` on the sign-off runs' netlists and parasitics, sixth pass; runs/idle_ratio.txt |
 | IR drop, partition | 1% share | 0.28% (VDD), 0.30% (VSS), fed over the M5 pins | partition sign-off run |
 | IR drop, top, fed at the bumps | 2.0% | 1.52% (10.7 mV, worst net) | full sign-off run of the sixth pass, with the bump file of the 270 um die |
 | CI | passes in a fresh clone | `.ci/run` passed in 21 minutes with an empty HOME | commit c0b360c |
@@ -123,9 +123,10 @@ signoff/pending:
   corner there. The proposed trim after the flow's repairs is not built.
 - Top utilization is 52.7% against 52% (band to 52.5%), grown by that
   hold repair and by 1,103 padding buffers.
-- The idle ratio was 16.5% against 15% on the fifth pass (top's own cells
-  idle at 13.7 mW against 22.4 mW, mostly its clock tree and ungated
-  registers); it has not been read on the sixth.
+- The idle ratio is 16.9% against 15% (16.5% on the fifth pass). The
+  partitions idle at 6.1% of their load, but the top's own cells idle at
+  14.2 mW against 22.8 mW, mostly its clock tree, its padding buffers and
+  the registers on ungated branches.
 - `make signoff` has not run from a clean checkout, and release 1.0 has
   not been made, since no top has signed off.
 - The final stage's guard session reads a setup figure of its own
@@ -161,8 +162,9 @@ run. The top ran `make top-grt` and `make top-final` from synthesis (the
 final stage's stamp was written after the run for the scripts of commit
 c0b360c, with which the stage ran), its full sign-off run, `check-util`,
 `check-vt`, `check-lanes`, `check-clocks`, the scan shift and floorplan
-checks of both levels, `make lane-report` and `make pictures`. The idle
-figure and the hand-off views are those of the fifth pass.
+checks of both levels, `check-flat`, `make lane-report`, `make
+idle-report`, `make pictures` and `make handoff` (24 views and a MANIFEST
+in build/handoff).
 
 The test command is `make ci`. The project needs the installed `signoff`
 command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`,
