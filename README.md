@@ -102,15 +102,16 @@ signoff/pending:
   ps at TT against 60 (42 pins at 72.8 ps on the fifth pass). The gate now
   has a chain of its own, but its leaf buffer hangs on a branch net 122 um
   from its driver; the clock-tree stage does not yet cut such a branch.
-- Hierarchy clock window (`make check-clocks`, 672.4 ps and 186.6 ps on
-  the fifth pass, not yet read on the sixth). The partitions' registers
+- Hierarchy clock window (`make check-clocks`: insertion 671.7 ps and
+  skew 148.2 ps at SS, 115.5 ps at FF, against 600 and 100). The partitions' registers
   alone reach about 620 ps at SS, and the top's registers, balanced on
   placement wires, spread by about 115 ps once routed. A balance on
   placement wires cannot close it (run record "Top sixth pass", section
   7); the padding must be set again on global-route wires at both
   corners. Three passes have tried (leaf cuts, SRAM taps, far gates).
-- Flat shift-mode hold across the partition pins (`make check-flat`).
-  The top pads the partitions' scan clock past its latest register, while
+- Flat shift-mode hold across the partition pins (`make check-flat`:
+  -63.6 ps at SS on 136 and -62.6 ps at FF on 170 partition endpoints;
+  functional timing is met flat at both corners). The top pads the partitions' scan clock past its latest register, while
   the partition's shift constraints count its inputs from its own
   register mean, and the partition's capture delay sits in its shift
   clock path too. The sign-off times a partition with one Liberty view
