@@ -194,8 +194,14 @@ holds constant, and the slew repair after global route skips a constant
 net. The repair now lifts the case for ``scan_en`` and ``scan_mode``, as
 the repair after the tree already does (committed after this run, not
 built). The clock slew lies behind the gate ``_168765_``, which now has a
-chain of its own, but whose leaf buffer hangs on a branch net 122 um from
-its BUFx12 driver. Where the edge slows along that path was not traced.
+chain of its own. A session at SS with the sign-off's parasitics shows the
+edge clean down to the last leaf buffer (33.5 ps at its output) and 81.8
+ps at the far register pins, behind 25 ps of wire: the leaf
+``clkbuf_3_5_0__087423_`` stands in one channel of the Jacobi SRAM band
+and clocks registers in the channels 24 um west and 22 um east of it,
+across the SRAMs ``g_memory[1]`` and ``g_memory[2]``. The leaf cut of the
+clock-tree stage judges spread (46 um here) and reach (24 um), both within
+its bounds, and not a macro between the registers.
 
 The project's own checks on this build:
 

@@ -99,9 +99,11 @@ signoff/pending:
   against 0.32 at SS). That repair now lifts the case for `scan_en` and
   `scan_mode`; the change is committed and not yet built.
 - Top clock slew: 20 register pins behind the gate `_168765_` read 77.3
-  ps at TT against 60 (42 pins at 72.8 ps on the fifth pass). The gate now
-  has a chain of its own, but its leaf buffer hangs on a branch net 122 um
-  from its driver; the clock-tree stage does not yet cut such a branch.
+  ps at TT against 60 (42 pins at 72.8 ps on the fifth pass). Their leaf
+  buffers stand in the channels of the Jacobi SRAM band, and a leaf there
+  clocks registers in two channels, across an SRAM (81.8 ps at SS behind
+  25 ps of wire). The clock-tree stage cuts a leaf by its spread and reach,
+  both within bounds here, and not yet by a macro between its registers.
 - Hierarchy clock window (`make check-clocks`: insertion 671.7 ps and
   skew 148.2 ps at SS, 115.5 ps at FF, against 600 and 100). The partitions' registers
   alone reach about 620 ps at SS, and the top's registers, balanced on
