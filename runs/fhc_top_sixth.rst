@@ -306,3 +306,9 @@ ps at FF closes both classes with the fifth-pass partition, but no single
 arrival does with this partition, whose lanes need 324.4 ps or earlier
 and whose outputs need 344.7 ps or later. The capture delay must then
 stay out of the shift-mode clock path in the partition.
+
+Clock slew. The clock-tree stage now also cuts a leaf whose registers lie
+on both sides of a macro. Run through the clock-tree stage on this
+build's placement, it cut 152 leaf groups in place of 76 and added 50
+padding buffers to the core tree and 28 to the config tree. Its effect on
+routed slew is not measured.

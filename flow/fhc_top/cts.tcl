@@ -524,6 +524,28 @@ utl::info FLW 153 "$far_gates far clock gates moved, $chained_gates of them on c
 # driver gets a buffer as well when its centre is that far, and so does a
 # lone register: a cut had left u_seq.jacobi_write_row[5] alone, 111 um
 # from its driver.
+# A leaf whose registers lie on both sides of a macro is cut as well. In
+# the sixth pass a leaf in the Jacobi SRAM band clocked registers in the
+# channels 24 um west and 22 um east of it, across two SRAMs, and its far
+# pins read 81.8 ps of slew at SS behind 25 ps of wire (run record "Top
+# sixth pass", section 6).
+proc macro_between {xs ys} {
+  if {![info exists ::clock_macro_boxes]} {
+    free_point 0 0
+  }
+  set x_min [tcl::mathfunc::min {*}$xs]
+  set x_max [tcl::mathfunc::max {*}$xs]
+  set y_min [tcl::mathfunc::min {*}$ys]
+  set y_max [tcl::mathfunc::max {*}$ys]
+  foreach box $::clock_macro_boxes {
+    lassign $box box_x_min box_y_min box_x_max box_y_max
+    if {$box_x_min > $x_min && $box_x_max < $x_max && $box_y_min <= $y_max && $box_y_max >= $y_min} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc group_centre {group driver_x driver_y} {
   set count [llength $group]
   set cx [expr {round(([tcl::mathop::+ 0 {*}[lmap item $group {lindex $item 1}]]) / double($count))}]
@@ -569,7 +591,8 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       set ys [lmap item $registers {lindex $item 2}]
       set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
       set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-      if {[llength $registers] <= $split_limit && $dx + $dy <= $split_span && $reach <= $far_limit} {
+      if {[llength $registers] <= $split_limit && $dx + $dy <= $split_span && $reach <= $far_limit
+          && ![macro_between $xs $ys]} {
         continue
       }
       set registers [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $registers]
