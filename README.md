@@ -102,8 +102,10 @@ signoff/pending:
   ps at TT against 60 (42 pins at 72.8 ps on the fifth pass). Their leaf
   buffers stand in the channels of the Jacobi SRAM band, and a leaf there
   clocks registers in two channels, across an SRAM (81.8 ps at SS behind
-  25 ps of wire). The clock-tree stage cuts a leaf by its spread and reach,
-  both within bounds here, and not yet by a macro between its registers.
+  25 ps of wire). The clock-tree stage cut a leaf by its spread and reach,
+  both within bounds here; it now also cuts a leaf across a macro, which
+  is committed and has run through the clock-tree stage but is not yet
+  routed.
 - Hierarchy clock window (`make check-clocks`: insertion 671.7 ps and
   skew 148.2 ps at SS, 115.5 ps at FF, against 600 and 100). The partitions' registers
   alone reach about 620 ps at SS, and the top's registers, balanced on
