@@ -71,15 +71,18 @@ ci-early: port-abstract top-synth
 
 # Each level to GDS, the partition first, whose routed views the top reads;
 # then the sign-off command and the project's own checks. Every step runs,
-# and the target fails if any of them failed.
-SIGNOFF_OUT := build/signoff
+# and the target fails if any of them failed. The partition's sign-off runs
+# beside the top's flow, whose synthesis holds one core for a quarter hour.
+SIGNOFF_OUT       := build/signoff
+PORT_SIGNOFF_JOBS ?= 4
 
 .PHONY: signoff checks
 signoff:
 	$(MAKE) port-views
-	$(MAKE) top-final
 	status=0; \
-	signoff run signoff/fhc_port.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/fhc_port || status=1; \
+	signoff run signoff/fhc_port.toml -j $(PORT_SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/fhc_port & port_run=$$!; \
+	$(MAKE) top-final || { wait $$port_run; exit 1; }; \
+	wait $$port_run || status=1; \
 	signoff run signoff/fhc_top.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/fhc_top || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
