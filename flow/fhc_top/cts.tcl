@@ -43,6 +43,18 @@ proc input_loads {net} {
   return $loads
 }
 
+# A buffer comes off with its loads moved back to its input net
+proc remove_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [output_net $inst]
+  set loads [input_loads $output]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  foreach iterm $loads {
+    $iterm connect $input
+  }
+}
+
 foreach inst [$block getInsts] {
   if {[string match *u_core_clock_mux.u_mux [$inst getName]]} {
     set core_mux $inst
@@ -117,14 +129,7 @@ foreach inst [$block getInsts] {
   if {![string match delaybuf_* [$inst getName]]} {
     continue
   }
-  set input [[$inst findITerm A] getNet]
-  set output [output_net $inst]
-  set loads [input_loads $output]
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-  foreach iterm $loads {
-    $iterm connect $input
-  }
+  remove_buffer $inst
   incr delay_buffers
 }
 
@@ -1093,4 +1098,61 @@ set_clock_groups -name shift_repair_cfg_apart -physically_exclusive -group [get_
 repair_shift_hold scan_clk $::env(HOLD_SLACK_MARGIN) $::env(FLOW_SHIFT_INPUTS) $::env(FLOW_SHIFT_OUTPUTS)
 unset_clock_groups -physically_exclusive -name shift_repair_cfg_apart
 detailed_placement
+
+# ============================================================================
+# Surplus hold buffers
+# ============================================================================
+
+# Both repairs above read hold misses that no single corner and mode has.
+# With both corners loaded, the fast corner's check into a clk_cfg register
+# takes the divided clock's source latency from the slow corner. The
+# shift-mode repair budgets its inputs from the fast corner's register
+# arrival at both corners, and times the partitions' rx chains on the
+# forwarded clocks, which shift mode holds at 0. The resizer also leaves
+# delay on loads that share a driver with a miss. On the clock-tree
+# database of commit bcd096a, 848 of 8,056 hold buffers were surplus, and
+# the shift-mode repair's chains on m_axis_tready took setup at SS to
+# -166.9 ps.
+#
+# Each hold buffer that keeps the hold margin on every path through it
+# comes off (hold_trim.tcl), judged in a session of its own for each corner
+# and mode. Setup only gains when a buffer comes off, so it is not judged.
+# Each session tries only the buffers that the one before it let go, so
+# the last list holds in all four.
+set trim_dir $::env(OBJECTS_DIR)/hold_trim
+file delete -force $trim_dir
+file mkdir $trim_dir
+write_db $trim_dir/repaired.odb
+set saved_corners $::env(CORNERS)
+set ::env(ECO_DB) $trim_dir/repaired.odb
+set ::env(ECO_STEP) trim
+set ::env(ECO_APPLY) ""
+foreach {corner mode} {fast func fast shift slow func slow shift} {
+  set ::env(CORNERS) $corner
+  set ::env(ECO_MODE) $mode
+  set ::env(ECO_OUT) $trim_dir/${mode}_$corner.list
+  set log $::env(LOG_DIR)/4_1_hold_trim_${mode}_$corner.log
+  utl::info FLW 171 "hold trim, $mode mode, $corner corner, log $log"
+  set status [catch {
+    exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+      $::env(PROJECT_DIR)/flow/fhc_top/hold_trim.tcl >& $log
+  } result]
+  set ::env(CORNERS) $saved_corners
+  if {$status} {
+    utl::error FLW 172 "hold trim failed: $result (log $log)"
+  }
+  set ::env(ECO_APPLY) $::env(ECO_OUT)
+}
+
+set in [open $::env(ECO_APPLY)]
+set trimmed [split [string trim [read $in]] "\n"]
+close $in
+foreach name $trimmed {
+  remove_buffer [$block findInst $name]
+}
+foreach name {ECO_DB ECO_STEP ECO_APPLY ECO_MODE ECO_OUT} {
+  unset ::env($name)
+}
+file delete $trim_dir/repaired.odb
+utl::info FLW 173 "[llength $trimmed] surplus hold buffers taken off"
 check_placement -verbose
