@@ -1065,13 +1065,17 @@ chains of a partition).
 In the partition, each clock mux is placed on its clock pin with the root
 clock gate beside it, and the clock roots and gates are SLVT cells. The
 enable registers of the root gates are on an ungated branch balanced to
-the leaves. The 34 capture flip-flops of the lanes are driven by one buffer
-from the forwarded clock's root, apart from the rest of the rx tree, so
-that the lanes are matched to it. Two RVT delay cells ahead of that buffer
-bring them to about 150 ps after the ``rx_clk`` pin at SS, the latest that
-keeps the forwarded clock within its 200 ps bound once the top's strip
-buffer and wires add about 30 ps. The rest of the rx tree, behind the
-FIFO's clock gates, arrives about 75 ps later. The partition's lane window
+the leaves. The 34 capture flip-flops of the lanes are driven by one buffer,
+apart from the rest of the rx tree, so that the lanes are matched to it.
+That buffer has a clock mux of its own, a copy of the forwarded clock's
+root mux on the same inputs, placed beside it. Two RVT delay cells on the
+copy's ``rx_clk`` input bring the capture flip-flops to about 150 ps after
+the ``rx_clk`` pin at SS, the latest that keeps the forwarded clock within
+its 200 ps bound once the top's strip buffer and wires add about 30 ps. The
+rest of the rx tree, behind the FIFO's clock gates, arrives about 75 ps
+later. In shift mode the copy passes ``scan_clk`` without the delay cells,
+so the capture flip-flops are the first registers of the scan clock, about
+200 ps ahead of the latest at SS. The partition's lane window
 counts from the rx registers' mean arrival, as the sign-off reads a
 partition's port budgets, and the delay gives that window its setup
 margin. The sign-off lists the capture flip-flops as registers clocked
@@ -1133,12 +1137,19 @@ chain of trunk buffers from its port buffer at the west edge. The eight
 partition ``scan_clk`` pins get an H-tree of their own, 12 um above the
 partition row and 6 um above the core trunk. A partition's registers are
 counted at the pin's arrival plus the partition's internal latency of
-``scan_clk`` from its slow shift view, and they are padded to the latest
-top register in shift mode at the slow corner, as the core trunk is in
-the functional mode. The boundary paths between the levels then see about
-the clock relation under which the functional hold repair has met them.
-Padded to the top registers' mean arrival instead, the partition outputs
-missed hold into the top in flat timing. Where the partitions come out
-later than the top, the muxes' chain is padded instead. The partition writes its shift views
+``scan_clk`` from its slow shift view, and they are padded to two padding
+steps (54 ps) ahead of the latest top register in shift mode at the slow
+corner. A partition pin that the tree's padding leaves more than half a
+step behind the latest partition then gets padding of its own, since the
+boundary window at FF is about one step wide. Padded to the latest top
+register, as the core trunk is in the
+functional mode, the lane capture flip-flops and the broadcast inputs
+missed hold from the top at FF in flat timing, because their data leave
+the top's ports and registers ahead of its latest register. Padded to the
+top registers' mean arrival, the partition outputs missed hold into the
+top. The sign-off reads each partition through one timing view a corner,
+whose clock in shift mode is the core tree's, so only flat timing sees
+these paths. Where the partitions come out later than the top, the muxes'
+chain is padded instead. The partition writes its shift views
 from its shift-mode constraints, one corner per session, beside its
 functional views.

@@ -273,12 +273,12 @@ utl::info FLW 64 "$trimmed delay buffers removed"
 
 # The lane window counts from the rx registers' mean clock arrival, and the
 # data reach the capture flops late against the centre of the eye. Delay
-# cells between the clock root and the capture buffer bring the capture
-# flops toward that mean, at most to CTS_CAPTURE_INSERTION ps at the slow
-# corner, which keeps the forwarded clock inside its 200 ps bound with the
-# top's strip buffer and wires. The chain is common to every lane, so the
-# spread stays. The latest edge at any capture flop is held to the bound,
-# since a falling edge leaves the chain about 13 ps later than a rising one.
+# cells ahead of the capture buffer bring the capture flops toward that
+# mean, at most to CTS_CAPTURE_INSERTION ps at the slow corner, which keeps
+# the forwarded clock inside its 200 ps bound with the top's strip buffer
+# and wires. The chain is common to every lane, so the spread stays. The
+# latest edge at any capture flop is held to the bound, since a falling
+# edge leaves the chain about 13 ps later than a rising one.
 proc capture_arrival {net period} {
   set latest 0.0
   foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
@@ -304,30 +304,70 @@ if {$capture_net ne "NULL" && [info exists ::env(CTS_CAPTURE_INSERTION)]} {
   set others_mean [expr {[tcl::mathop::+ 0.0 {*}$others] / max(1, [llength $others])}]
   set period [get_property $clock period]
   set target [expr {min($others_mean, $::env(CTS_CAPTURE_INSERTION))}]
+
+  # The capture buffer gets a clock mux of its own, a copy of the root mux
+  # on the same nets, and the delay cells stand on its forwarded-clock
+  # input. Behind the root mux they delayed the capture flops in shift mode
+  # too, and no scan clock arrival at the top then met hold both into the
+  # lanes and out of the partition's registers (flat timing).
+  set root_mux [[[[$capture_buffer findITerm A] getNet] getFirstOutput] getInst]
+  set clock_net [[$block findBTerm [get_full_name [lindex [get_property $clock sources] 0]]] getNet]
+  set capture_mux [odb::dbInst_create $block [$root_mux getMaster] capture_clock_mux]
+  set mux_net [odb::dbNet_create $block capture_clock_root]
+  $mux_net setSigType CLOCK
+  set delay_pin NULL
+  foreach iterm [$root_mux getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$capture_mux findITerm [[$iterm getMTerm] getName]]
+    if {[$iterm isOutputSignal]} {
+      $pin connect $mux_net
+      continue
+    }
+    $pin connect $net
+    if {$net eq $clock_net} {
+      set delay_pin $pin
+    }
+  }
+  if {$delay_pin eq "NULL"} {
+    utl::error FLW 74 "root mux [$root_mux getName] has no input on [$clock_net getName]"
+  }
+  [$capture_buffer findITerm A] disconnect
+  [$capture_buffer findITerm A] connect $mux_net
+
+  # The copy and its delay cells stand beside the root mux, which the scan
+  # clock wire already reaches. At the capture buffer they lengthened that
+  # wire by 20 um and put every shift-mode register about 10 ps later.
+  lassign [$root_mux getLocation] mux_x mux_y
+  $capture_mux setLocation $mux_x $mux_y
+  $capture_mux setPlacementStatus PLACED
+  estimate_parasitics -placement
+
   set delay_master [[ord::get_db] findMaster $::env(CTS_CAPTURE_DELAY_CELL)]
-  lassign [$capture_buffer getLocation] buffer_x buffer_y
   set added 0
   set arrival [capture_arrival $capture_net $period]
   set start $arrival
   while {$added < 12} {
-    set input [[$capture_buffer findITerm A] getNet]
+    set input [$delay_pin getNet]
     set cell [odb::dbInst_create $block $delay_master capture_delay_$added]
     set net [odb::dbNet_create $block capture_delay_net_$added]
     $net setSigType CLOCK
-    [$capture_buffer findITerm A] disconnect
+    $delay_pin disconnect
     [$cell findITerm A] connect $input
     [$cell findITerm Y] connect $net
-    [$capture_buffer findITerm A] connect $net
-    $cell setLocation $buffer_x $buffer_y
+    $delay_pin connect $net
+    $cell setLocation $mux_x $mux_y
     $cell setPlacementStatus PLACED
     estimate_parasitics -placement
     set next [capture_arrival $capture_net $period]
     if {$next > $target} {
       # One cell too many: take it out again
-      [$capture_buffer findITerm A] disconnect
+      $delay_pin disconnect
       odb::dbInst_destroy $cell
       odb::dbNet_destroy $net
-      [$capture_buffer findITerm A] connect $input
+      $delay_pin connect $input
       estimate_parasitics -placement
       break
     }
@@ -359,13 +399,13 @@ repair_timing_helper -max_buffer_percent 40
 # The shift-mode repair gives its inputs one hold budget at every corner,
 # the scan clock's early mean arrival at the fast corner (about 189 ps).
 # The shift mode's own constraints count them from the mean arrival at
-# each corner, about 289 ps at the slow one, so with the capture branch
-# delayed the repair reads a hold miss of about -56 ps on every lane that
-# the shift mode does not have (+44 ps), and its buffers would cost the
-# lanes their functional setup. The lane wires up to the capture flops are
-# held out of this repair only. Sign-off still times their D-pin hold in
-# shift mode, since the scan flop's Liberty has a hold check on D without
-# a condition, and the final stage's hold ECO still reaches them.
+# each corner, about 289 ps at the slow one, so the repair reads about
+# +1 ps of hold on the lanes, under its margin, where the shift mode has
+# about +60 ps, and its buffers would cost the lanes their functional
+# setup. The lane wires up to the capture flops are held out of this
+# repair only. Sign-off still times their D-pin hold in shift mode, since
+# the scan flop's Liberty has a hold check on D without a condition, and
+# the final stage's hold ECO still reaches them.
 set lane_nets [lmap net $lane_nets {expr {[$net isDoNotTouch] ? [continue] : $net}}]
 foreach net $lane_nets {
   $net setDoNotTouch 1

@@ -87,7 +87,7 @@ name   = ["u_fifo.vector*96]*", "u_fifo.vector*97]*", "u_fifo.vector*98]*", "u_f
           "u_fifo.vector*114]*", "u_fifo.vector*115]*", "u_fifo.vector*116]*", "u_fifo.vector*117]*", "u_fifo.vector*118]*", "u_fifo.vector*119]*",
           "u_fifo.vector*120]*", "u_fifo.vector*121]*", "u_fifo.vector*122]*", "u_fifo.vector*123]*", "u_fifo.vector*124]*", "u_fifo.vector*125]*",
           "u_fifo.vector*126]*", "u_fifo.vector*127]*", "u_rx.capture_fall*16]*", "u_rx.pair_gen*0].u_gate.enable*"]
-reason = "the lane capture flops sample the pins on a branch of their own from the forwarded clock's root, behind two delay cells about 150 ps after the pin at SS, so that every lane sees the same short clock and data wires and the forwarded clock stays inside its 200 ps bound with the top's strip buffer; the rest of the rx tree, through the FIFO's clock gates, arrives about 75 ps later"
+reason = "the lane capture flops sample the pins on a branch of their own, behind a copy of the forwarded clock's root mux with two delay cells on its rx_clk input, about 150 ps after the pin at SS, so that every lane sees the same short clock and data wires and the forwarded clock stays inside its 200 ps bound with the top's strip buffer; the rest of the rx tree, through the FIFO's clock gates, arrives about 75 ps later"
 
 [[timing.port]]
 name      = "bc_*"

@@ -118,6 +118,12 @@ export FLOW_CLOCK_PORTS        = clk_core scan_clk
 # pass", section 6).
 export FLOW_SHIFT_INPUTS       = fe*_data* fe*_frame m_axis_tready s_axil_* sym_strobe scan_in*
 export FLOW_SHIFT_OUTPUTS      = m_axis_* s_axil_* irq cfg_phase scan_out*
+# Shift-mode lead of the partitions' registers on the latest top register,
+# in ps at SS: two padding steps. At the latest register itself the lane
+# capture flops and the broadcast inputs missed hold from the top at FF in
+# flat timing. Their window against the partition outputs is about 20 ps
+# wide at FF, near one padding step there, so the lead is whole steps.
+export SCAN_PARTITION_LEAD     = 54
 
 # The stock metric reports take minutes a stage at this size
 export SKIP_REPORT_METRICS     = 1

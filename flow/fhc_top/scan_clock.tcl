@@ -99,11 +99,13 @@ global_connect
 
 # The partitions' registers are counted at the pin's late arrival plus the
 # max_clock_tree_path of scan_clk in the partition's shift view, and padded
-# to the latest top register in shift mode, as the core trunk is in the
-# functional mode. Padded to the top's mean arrival instead, the partitions'
-# output registers launched up to 65 ps too early for hold into the top's
-# registers (flat timing, SS), which the functional hold repair had met
-# with the partitions at the latest top register. The mean, from which
+# to SCAN_PARTITION_LEAD ps ahead of the latest top register in shift mode.
+# Padded to the latest top register itself, as the core trunk is in the
+# functional mode, the lane capture flops and the broadcast inputs missed
+# hold at FF in flat timing, since their data leave the top's ports and
+# registers ahead of its latest register. Padded to the top's mean
+# arrival, the partitions' output registers launched up to 65 ps too early
+# for hold into the top's registers (flat timing, SS). The mean, from which
 # shift mode times the top's ports, is logged as sign-off counts it, at the
 # slow corner with scan enable held at 1.
 set shift_library [file join [file dirname $partition_library] fhc_port_shift_slow.lib]
@@ -139,13 +141,14 @@ set ::partition_latency $scan_latency
 set top_pins [concat $core_pins $cfg_pins]
 set mux_input [[lindex $root_sinks 0] getNet]
 set mux_pads 0
+set scan_lead $::env(SCAN_PARTITION_LEAD)
 for {set round 1} {$round <= 3} {incr round} {
   set top_latest [top_scan_latest $top_pins]
   set arrivals [partition_scan_arrivals $scan_pins $scan_latency]
   set latest [tcl::mathfunc::max {*}$arrivals]
   utl::info FLW 135 [format "scan clock, round %d: top registers by %.0f ps, partition registers by %.0f to %.0f ps" \
     $round $top_latest [tcl::mathfunc::min {*}$arrivals] $latest]
-  set pads [expr {int(floor(($latest - $top_latest) / $::pad_delay))}]
+  set pads [expr {int(floor(($latest + $scan_lead - $top_latest) / $::pad_delay))}]
   if {$pads <= 0} {
     break
   }
@@ -159,8 +162,26 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 # Padding rounds down, so the target lies half a padding delay past the
-# latest top register, which brings the partitions to it within half a step
-pad_tree $scan_trunk "scan partition tree" [expr {[top_scan_latest $top_pins] + $::pad_delay / 2}]
+# lead, which brings the partitions to it within half a step
+pad_tree $scan_trunk "scan partition tree" [expr {[top_scan_latest $top_pins] - $scan_lead + $::pad_delay / 2}]
+
+# The tree's padding is judged branch by branch on the nominal delay, and
+# in a clean build it left one partition pin a whole step early (482 ps
+# against 508 to 516 ps at SS), most of the shift-mode window at FF. Each
+# pin more than half a step behind the latest partition gets padding of
+# its own at the pin.
+set arrivals [partition_scan_arrivals $scan_pins $scan_latency]
+set latest [tcl::mathfunc::max {*}$arrivals]
+set pin_pads 0
+foreach item $scan_pins arrival $arrivals {
+  lassign $item iterm x y
+  set pads [expr {int(floor(($latest - $arrival) / $::pad_delay + 0.5))}]
+  for {set index 0} {$index < $pads} {incr index} {
+    set input [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [place_buffer $::pad_buffer "clkpad_scan_pin_[incr pin_pads]" $input $x $y]
+  }
+}
 set ::partition_latency $core_latency
 global_connect
 
@@ -182,5 +203,5 @@ foreach item $scan_pins arrival $arrivals {
   utl::info FLW 136 [format "scan clock: %s/scan_clk at %.0f ps, its registers by %.0f ps" \
     [[$iterm getInst] getName] [expr {$arrival - $scan_latency}] $arrival]
 }
-utl::info FLW 136 [format "scan clock: top registers by %.0f ps, their mean %.0f ps, partition registers by %.0f to %.0f ps, view latency %.0f ps, %d root padding buffers" \
-  $top_latest $top_mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $scan_latency $mux_pads]
+utl::info FLW 136 [format "scan clock: top registers by %.0f ps, their mean %.0f ps, partition registers by %.0f to %.0f ps (lead %s ps), view latency %.0f ps, %d root and %d pin padding buffers" \
+  $top_latest $top_mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $scan_lead $scan_latency $mux_pads $pin_pads]
