@@ -112,12 +112,6 @@ export SKIP_GATE_CLONING       = 1
 # Clock ports feed their root muxes and get no port buffer. The forwarded
 # clocks have theirs from the floorplan, beside their lanes' buffers.
 export FLOW_CLOCK_PORTS        = clk_core scan_clk
-# Inputs and outputs that shift mode times on scan_clk. Without the
-# outputs in the flow's shift-mode repair, output hold in shift mode read
-# -12.3 ps at FF on 34 s_axil_rdata pins in sign-off (run record "Top fifth
-# pass", section 6).
-export FLOW_SHIFT_INPUTS       = fe*_data* fe*_frame m_axis_tready s_axil_* sym_strobe scan_in*
-export FLOW_SHIFT_OUTPUTS      = m_axis_* s_axil_* irq cfg_phase scan_out*
 # Shift-mode lead of the partitions' registers on the latest top register,
 # in ps at SS: two padding steps. At the latest register itself the lane
 # capture flops and the broadcast inputs missed hold from the top at FF in

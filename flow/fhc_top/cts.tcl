@@ -5,6 +5,7 @@
 
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] clock_tree.tcl]
+source [file join [file dirname [info script]] hold_sessions.tcl]
 
 proc is_register {master} {
   return [regexp {^(DFF|SDF|ASYNC_DFF)} [$master getName]]
@@ -41,18 +42,6 @@ proc input_loads {net} {
     }
   }
   return $loads
-}
-
-# A buffer comes off with its loads moved back to its input net
-proc remove_buffer {inst} {
-  set input [[$inst findITerm A] getNet]
-  set output [output_net $inst]
-  set loads [input_loads $output]
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-  foreach iterm $loads {
-    $iterm connect $input
-  }
 }
 
 foreach inst [$block getInsts] {
@@ -957,8 +946,8 @@ source [file join [file dirname [info script]] scan_clock.tcl]
 # Shift mode times the AXI4-Lite inputs from the scan clock's mean register
 # arrival, and the config registers, padded above to the latest core
 # register, capture them about 100 ps after it: -82 ps of hold at SS. The
-# shift-mode repair below sets clk_cfg apart and never sees these paths, so
-# each input gets a chain of buffers behind its port buffer, sized from its
+# shift-mode repair below would leave them its 15 ps margin only, so each
+# input gets a chain of buffers behind its port buffer, sized from its
 # hold slack at each corner against the mean arrival of that corner.
 # Sized to 25 ps with placement wires, the chains read -31 ps at SS and -40
 # ps at FF once routed: the routed scan-clock wire into the config selector
@@ -1086,73 +1075,21 @@ utl::info FLW 67 [format "partition registers at the pins plus %.0f ps" $::parti
 # Every scan hop is a flop-to-flop wire, so hold repair may need a buffer
 # for each flop, more than the resizer's default allowance
 repair_timing_helper -max_buffer_percent 40
-# The shift-mode repair lays shift mode over the functional constraints,
-# whose clk_cfg stays defined on the config selector's output. The shift
-# mode's own constraints have no clk_cfg: with the selector on scan_clk it
-# would only clock the config registers a second time, at the selector's
-# output, against the scan clock. On the clock-tree database of this flow
-# that phantom pair read -772 ps of hold, and -43 ps with clk_cfg set apart
-# (run record "Top clock tree by design and route"), so it is set apart
-# from every other clock for the repair.
-set_clock_groups -name shift_repair_cfg_apart -physically_exclusive -group [get_clocks clk_cfg]
-repair_shift_hold scan_clk $::env(HOLD_SLACK_MARGIN) $::env(FLOW_SHIFT_INPUTS) $::env(FLOW_SHIFT_OUTPUTS)
-unset_clock_groups -physically_exclusive -name shift_repair_cfg_apart
+
+# ============================================================================
+# Shift-mode hold and surplus hold buffers
+# ============================================================================
+
+# The flow's constraints are the functional mode's, where the chains' hops
+# are not timed and the paths between the core and rx trees are crossings
+# without a hold check. Shift mode is repaired on its own constraints, with
+# both corners, in a session of its own (shift_hold.tcl). The repair that
+# laid shift mode over the functional constraints budgeted the ports from
+# the fast corner's early register mean (471 ps) at both corners, 171 to
+# 251 ps short at SS, and its chains on m_axis_tready took setup at SS to
+# -166.9 ps on the clock-tree database of commit bcd096a. On its own
+# constraints the repair left -12.9 ps there.
+repair_shift_hold_apart 4_1 placement
 detailed_placement
-
-# ============================================================================
-# Surplus hold buffers
-# ============================================================================
-
-# Both repairs above read hold misses that no single corner and mode has.
-# With both corners loaded, the fast corner's check into a clk_cfg register
-# takes the divided clock's source latency from the slow corner. The
-# shift-mode repair budgets its inputs from the fast corner's register
-# arrival at both corners, and times the partitions' rx chains on the
-# forwarded clocks, which shift mode holds at 0. The resizer also leaves
-# delay on loads that share a driver with a miss. On the clock-tree
-# database of commit bcd096a, 848 of 8,056 hold buffers were surplus, and
-# the shift-mode repair's chains on m_axis_tready took setup at SS to
-# -166.9 ps.
-#
-# Each hold buffer that keeps the hold margin on every path through it
-# comes off (hold_trim.tcl), judged in a session of its own for each corner
-# and mode. Setup only gains when a buffer comes off, so it is not judged.
-# Each session tries only the buffers that the one before it let go, so
-# the last list holds in all four.
-set trim_dir $::env(OBJECTS_DIR)/hold_trim
-file delete -force $trim_dir
-file mkdir $trim_dir
-write_db $trim_dir/repaired.odb
-set saved_corners $::env(CORNERS)
-set ::env(ECO_DB) $trim_dir/repaired.odb
-set ::env(ECO_STEP) trim
-set ::env(ECO_APPLY) ""
-foreach {corner mode} {fast func fast shift slow func slow shift} {
-  set ::env(CORNERS) $corner
-  set ::env(ECO_MODE) $mode
-  set ::env(ECO_OUT) $trim_dir/${mode}_$corner.list
-  set log $::env(LOG_DIR)/4_1_hold_trim_${mode}_$corner.log
-  utl::info FLW 171 "hold trim, $mode mode, $corner corner, log $log"
-  set status [catch {
-    exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
-      $::env(PROJECT_DIR)/flow/fhc_top/hold_trim.tcl >& $log
-  } result]
-  set ::env(CORNERS) $saved_corners
-  if {$status} {
-    utl::error FLW 172 "hold trim failed: $result (log $log)"
-  }
-  set ::env(ECO_APPLY) $::env(ECO_OUT)
-}
-
-set in [open $::env(ECO_APPLY)]
-set trimmed [split [string trim [read $in]] "\n"]
-close $in
-foreach name $trimmed {
-  remove_buffer [$block findInst $name]
-}
-foreach name {ECO_DB ECO_STEP ECO_APPLY ECO_MODE ECO_OUT} {
-  unset ::env($name)
-}
-file delete $trim_dir/repaired.odb
-utl::info FLW 173 "[llength $trimmed] surplus hold buffers taken off"
+trim_hold_buffers 4_1 placement
 check_placement -verbose

@@ -59,8 +59,13 @@ proc repair_wires {label bound} {
   route_changes $label
 }
 
-proc route_changes {label} {
+# The incremental global route sees edits made through ODB, as the
+# sessions below return them, only once it is open. A net joined before
+# -start_incremental kept its old route and read no wire (EST-0026), so
+# such edits are made in the body.
+proc route_changes {label {body {}}} {
   global_route -start_incremental
+  uplevel 1 $body
   detailed_placement
   global_route -end_incremental \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_$label.rpt
@@ -77,12 +82,11 @@ route_changes post_repair_timing
 # the tree, with placement wires, shift-mode hold read -57.0 ps at FF on
 # 434 endpoints at global route, and the final stage's buffers left 6 of
 # them at -10.1 ps in sign-off (run record "Top fifth pass", sections 3
-# and 6). The config clock is set apart as in the repair after the tree.
-source $::env(PROJECT_DIR)/flow/cts_scan.tcl
-set_clock_groups -name shift_repair_cfg_apart -physically_exclusive -group [get_clocks clk_cfg]
-repair_shift_hold scan_clk $::env(HOLD_SLACK_MARGIN) $::env(FLOW_SHIFT_INPUTS) $::env(FLOW_SHIFT_OUTPUTS) -global_routing
-unset_clock_groups -physically_exclusive -name shift_repair_cfg_apart
-route_changes post_shift_hold
+# and 6). The hold buffers that no corner and mode needs then come off, as
+# after the tree.
+source [file join [file dirname [info script]] hold_sessions.tcl]
+route_changes post_shift_hold {repair_shift_hold_apart 5_1 global_routing}
+route_changes post_hold_trim {trim_hold_buffers 5_1 global_routing}
 
 repair_wires post_repair_timing_slew 0
 
