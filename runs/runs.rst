@@ -58,6 +58,10 @@ fhc_top  500f55c     clock tr. (15)   +0.2       -6,841     -158.2    -        -
 fhc_top  500f55c     global rt. (13)  -16.4      -157       -36.6(FF) 0        -      -
 fhc_top  627a9e5     final (14)       +13.6      0          +4.4 (FF) -        0      -
 fhc_top  627a9e5     sign-off         -8.9       -8.9       met (FF)  -        -       -
+fhc_port bcd096a     sign-off (16)    +27.3      0          +7.4 (FF) -        0      5,341
+fhc_top  bcd096a     clock tree (17)  -166.9     -1,413     +11.4(FF) -        -      -
+fhc_top  bcd096a     global rt. (18)  -5.8       -          +15.0     0        -      -
+fhc_top  bcd096a     final (19)       +11.1      0          +6.1 (FF) -        0      -
 ======== =========== ================ ========== ========== ========= ======== ====== ===========
 
 (1) RTL before the time-out change of commit 1003a1f, with the clock tree
@@ -94,6 +98,12 @@ and routed hold buffers, in its own sessions with its own extraction
 (same run record, section 5). (15) The resizer's figures with both
 corners loaded, whose hold figure comes from the divided clock's mixed
 latency (same run record, section 3).
+(16) Clean ``make signoff`` of commit bcd096a (run record "Clean build
+of commit bcd096a"); the partition's recorded sign-off run. (17) One corner
+loaded in each session, with placement wires (same run record, section 3).
+(18) The resizer's figures after its repairs, both corners loaded (same
+run record, section 4). (19) In the final stage's own sessions and
+extraction (same run record, section 5).
 (2) RTL of commit 0d941d6 with the flow hooks of commit 1003a1f and the
 taller die (run record "Top placement: lockstep and windows"). The
 partition's detailed route is the first iteration only (run record "Port
@@ -185,4 +195,17 @@ fhc_top           c0b360c     full run, ``--record``        SIGNOFF FAIL: 25 pas
                                                             slew); clocks open; rtl, routing and slack pass every
                                                             item and fail on stale pending rows only (run record
                                                             "Top sixth pass", section 6)
+fhc_top, fhc_port bcd096a     CI rehearsal                  pass in 21 minutes, empty HOME
+fhc_port          bcd096a     full run, ``--record``, clean ERROR: routing (a session of its check ended by
+                              ``make signoff``              the out-of-memory killer); 26 pass (run record
+                                                            "Clean build of commit bcd096a", section 6)
+fhc_port          bcd096a     the same, again               SIGNOFF PASS, 27 checks: setup +27.3 ps (SS), hold
+                                                            +7.4 ps (FF)
+fhc_port          362d99d     full run on the partition     SIGNOFF PASS, 27 checks, lock not compared (scratch
+                              built with the capture mux    clone); same run record, section 7
+fhc_top           bcd096a     full run, ``--record``, clean ended by the out-of-memory killer after 30 minutes:
+                              ``make signoff``              20 pass; electrical and clocks pass every item and
+                                                            fail on stale pending rows only (same run record,
+                                                            section 6)
+fhc_top, fhc_port 362d99d     CI rehearsal                  pass in 21 minutes, empty HOME
 ================= =========== ============================= =====================================================

@@ -10,26 +10,30 @@ projections, codes each resource block in block floating point onto a
 runs a CORDIC Jacobi engine for each subband's eight dominant eigenvectors.
 It is implemented in ASAP7 with OpenROAD-flow-scripts, with 22 SRAMs.
 
-![Routed top level of the sixth pass: eight partitions on the south edge, the SRAMs and the top's cells in the north band, signal wires coloured by metal layer](runs/fhc_top_small.png)
+![Routed top level of the clean build of commit bcd096a: eight partitions on the south edge, the SRAMs and the top's cells in the north band, signal wires coloured by metal layer](runs/fhc_top_small.png)
 
 The same picture at full width is
-[runs/fhc_top_final.png](runs/fhc_top_final.png) (run record "Top sixth
-pass"). Both leave out the power grid, and the wires on M1 to M3 are drawn
+[runs/fhc_top_final.png](runs/fhc_top_final.png) (run record "Clean
+build of commit bcd096a"). Both leave out the power grid, and the wires on M1 to M3 are drawn
 under the cells.
 
-The routed partition of the sixth pass is in [runs/fhc_port_final.png](runs/fhc_port_final.png).
+The routed partition of the same build is in [runs/fhc_port_final.png](runs/fhc_port_final.png).
 
-The design is **not signed off**. Both levels were built a sixth time from
-synthesis (run record "Top sixth pass"): the partition with the flow of
-commit f0e93e0, which signs off (SIGNOFF PASS, 27 checks), and the top
-with the flow of commit c0b360c. The top's full sign-off run is SIGNOFF
-FAIL with 25 checks passed. Its timing is met in both modes at every
-corner, and drc, LVS and routing pass. Electrical fails on two pins of the
-config clock selector's input (0.3715 ns of slew against 0.32 at SS),
-and clock slew is open on 20 register pins (77.3 ps against 60 at TT).
-Three more checks (rtl, routing, slack) passed every item and failed only
-on pending rows that the run found stale, which are removed here. The RTL
-is frozen at commit d1cc465. The status below is that of the commit that
+The design is **not signed off**. The newest build is a clean `make
+signoff` of commit bcd096a: a fresh clone with an empty build folder,
+both levels from synthesis to GDS (run record "Clean build of commit
+bcd096a"). The partition signs off again (SIGNOFF PASS, 27 checks, its
+recorded run). The top was routed with no violation and its final stage
+met setup and hold in its own sessions. Its first full sign-off run was
+ended by the kernel's out-of-memory killer while a second run and the
+project's checks ran beside it. By then 20 checks had passed, and
+electrical and clocks had passed every item, with
+the signal slew and clock slew misses of the sixth pass gone. Both failed
+only on their pending rows, which are removed. A second full run on the same databases, with those rows removed, was
+still running when this file was last changed. The project's own
+checks still miss on the hierarchy clock window, the top's utilization
+and the idle ratio, and on shift-mode hold in flat timing across the
+partition pins. The RTL is frozen at commit d1cc465. The status below is that of the commit that
 last changed this file.
 
 ## Targets and results
@@ -48,26 +52,26 @@ the SRAMs' typical-only view are estimates.
 | Coverage, lines and branches | at least 90% | top 99.5% and 99.1%, partition 98.8% and 97.8% | CI rehearsal of commit a7542b4; partition sign-off run below |
 | Mutants | 85% of 30, 70% of 20 control | top 93.3% and 90.0%, partition 93.3% and 90.0% | `--only mutants` at both levels on the bench of commit e4eeb6c (Verification, section 9) |
 | No control output unknown after reset | none | none at either level | `make xcheck`, in CI |
-| fhc_port full sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 27 checks, setup +27.3 ps (SS), hold +7.4 ps (FF), rtl and equivalence pass, 0 router violations, DRC and LVS pass | `signoff run signoff/fhc_port.toml --record` on the partition built again from synthesis with the flow of commit f0e93e0 (sixth pass); run table, runs/runs.rst |
-| Partition core clock insertion and skew | 350 ps, 80 ps | 293.0 ps, 37.1 ps (SS); 189.2 ps, 31.1 ps (FF) | `make port-clocks` on the routed partition of the sixth pass |
-| Forwarded-clock insertion, lane spread | 200 ps, 40 ps | from the top pins: 186.5 ps, spread 6.9 ps (SS); 101.5 ps, 6.9 ps (FF), every port | `make check-lanes` on the final top of the sixth pass with the sign-off run's parasitics (flow of commit c0b360c); runs/lane_report.txt |
-| Lane setup and hold slack, 136 lanes | 50 ps each | at the top pins: setup 335.2 ps, hold 135.5 ps (SS); 300.6 and 209.8 ps (FF), every lane; in the partition's own window, which counts from the rx registers' mean arrival: 77.4 ps (SS) and 147.4 ps (FF) | `make check-lanes`, same run; `make port-clocks` on the partition of the sixth pass |
-| Top clock insertion across the hierarchy | 600 ps | 671.7 ps at SS (open; 672.4 ps on the fifth pass) | `make check-clocks`, same run |
-| Top clock skew across the hierarchy | 100 ps | 148.2 ps at SS, 115.5 ps at FF: open (186.6 and 187.6 ps on the fifth pass) | same |
-| fhc_top timing at global route | met | 0 overflow (9.00% of the capacity); one corner loaded: setup -54.3 ps (SS, 30 endpoints, the worst through 15 hold buffers on the `sym_strobe` input), functional hold +15.0 ps (FF), shift hold -19.0 ps (FF, 80 endpoints) | `make top-grt`, flow of commit bb8062d with the root-gate change of c0b360c; run record "Top sixth pass", section 3 |
-| fhc_top routing | clean | 0 router violations (1 h 44 min on 8 threads); the final stage's 31 hold buffers routed to 0 violations, and its check with every wire plain found one corner marker after the first run and none after the second | `make top-final`, flow of commit c0b360c; same run record, sections 4 and 5 |
-| fhc_top timing at sign-off | met | **met** in both modes at SS, TT and FF: setup +10.7 ps (SS), hold +5.5 ps (FF, shift) and +5.7 ps (FF, func), every endpoint | full sign-off run below |
-| fhc_top full sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 25 checks passed: electrical fails on 2 pins (slew 0.3715 ns against 0.32 at SS, the config clock selector's input); clocks open (clock slew 77.3 ps against 60 at TT on 20 register pins); rtl, routing and slack passed every item and failed only on their pending rows, which are removed; drc, LVS, equivalence, gate-level simulation, crossings, grid, IR and power pass | `signoff run signoff/fhc_top.toml --record` on the top of the sixth pass; run record "Top sixth pass", section 6 |
-| Flat timing, both levels | met | functional: met at SS and FF (setup +10.7 ps, hold +5.7 ps); shift hold on partition endpoints only: -63.6 ps at SS (136) and -62.6 ps at FF (170), open (-27.0 ps on 223 on the fifth pass) | `make check-flat` with the sign-off runs' netlists and parasitics, sixth pass |
-| Scan shift through every chain | all pass | 36 of 36 chains at the top (its own 14,454 flops in 4 chains of 3,612 to 3,614, and the partitions' 32), 4 of 4 in the partition (1,113 to 1,448 flops) | `scripts/scan_shift.sh` on the final databases of the sixth pass; the floorplan check passes on both (464 and 193 items) |
+| fhc_port full sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 27 checks, setup +27.3 ps (SS), hold +7.4 ps (FF), rtl and equivalence pass, 0 router violations, DRC and LVS pass | `signoff run signoff/fhc_port.toml --record` in the clean `make signoff` of commit bcd096a; run table, runs/runs.rst |
+| Partition core clock insertion and skew | 350 ps, 80 ps | 293.0 ps, 37.1 ps (SS); 189.2 ps, 31.1 ps (FF) | `make port-clocks` on the partition of the clean build of commit bcd096a |
+| Forwarded-clock insertion, lane spread | 200 ps, 40 ps | from the top pins: 186.5 ps, spread 6.9 ps (SS); 101.5 ps, 6.9 ps (FF), every port | `make check-lanes` on the final top of the clean build of commit bcd096a, with its sign-off run's parasitics |
+| Lane setup and hold slack, 136 lanes | 50 ps each | at the top pins: setup 335.2 ps, hold 135.5 ps (SS); 300.6 and 209.8 ps (FF), every lane; in the partition's own window, which counts from the rx registers' mean arrival: 77.4 ps (SS) and 147.4 ps (FF) | `make check-lanes`, same build; `make port-clocks` on its partition |
+| Top clock insertion across the hierarchy | 600 ps | 676.3 ps at SS (open; 671.7 ps on the sixth pass) | `make check-clocks`, same build |
+| Top clock skew across the hierarchy | 100 ps | 153.8 ps at SS, 118.2 ps at FF: open (148.2 and 115.5 ps on the sixth pass) | same |
+| fhc_top timing at global route | met | 0 overflow (9.04% of the capacity); the resizer's two-corner view after its repairs: setup -5.8 ps (1 endpoint), hold +15.0 ps; at the clock tree, one corner loaded: setup -166.85 ps (SS, 35 endpoints, behind the shift-mode repair's buffers on `m_axis_tready`) | clean build of commit bcd096a; run record "Clean build of commit bcd096a", sections 3 and 4 |
+| fhc_top routing | clean | 0 router violations (1 h 33 min on 10 threads); the final stage's hold buffers on 21 endpoints routed to 0 violations, its check with every wire plain clean after the second run | same build; same run record, sections 4 and 5 |
+| fhc_top timing at sign-off | met | **met**: the slack check passed all 48 items (both modes, SS, TT and FF); flat timing reads setup +2.2 ps at SS and hold +6.6 ps at FF in the functional mode | first full sign-off run of the clean build of commit bcd096a (ended before its verdict); `make check-flat` with its netlists and parasitics |
+| fhc_top full sign-off | SIGNOFF PASS | **open**: the first run of the clean build passed 20 checks, with electrical and clocks failing only on their stale pending rows (now removed), before the kernel's out-of-memory killer ended it; the second run on the same databases was running when this file was last changed | `signoff run signoff/fhc_top.toml --record` on the clean build of commit bcd096a; run record "Clean build of commit bcd096a", section 6 |
+| Flat timing, both levels | met | functional: met at SS and FF (setup +2.2 ps, hold +6.6 ps); shift hold on partition endpoints only: -57.5 ps at SS (136) and -53.5 ps at FF (138), open (-63.6 and -62.6 ps on the sixth pass) | `make check-flat` with the sign-off runs' netlists and parasitics, clean build of commit bcd096a |
+| Scan shift through every chain | all pass | 36 of 36 chains at the top (its own 14,454 flops in 4 chains of 3,612 to 3,614, and the partitions' 32), 4 of 4 in the partition (1,113 to 1,448 flops) | `scripts/scan_shift.sh` in `make checks` on the final databases of the clean build of commit bcd096a; the floorplan check passes on both (464 and 193 items) |
 | fhc_port cells at synthesis | plan 30,000, ceiling 60,000 | 36,940 | signoff `size`, run above |
 | fhc_top cells | corrected plan 90,000, ceiling 180,000 | 95,591 at synthesis (size check passes) | signoff `size`, same run |
-| SLVT share | at most 28% | partition 15.5%, top 10.3%, hierarchy 14.1% | `make check-vt` on the final databases of the sixth pass |
-| Utilization | 58% and 52% | partition 57.7% (passes), top 52.7% against a band of 48.0 to 52.5% (open) | `make check-util` on the final databases of the sixth pass |
-| Idle ratio | at most 15% | 16.9% for the block (partitions 6.1%, top's own cells 62.1%), bench activity on the final netlists: open (16.5% on the fifth pass) | `make idle-report` on the sign-off runs' netlists and parasitics, sixth pass; runs/idle_ratio.txt |
+| SLVT share | at most 28% | partition 15.5%, top 10.4%, hierarchy 14.1% | `make check-vt` on the final databases of the clean build of commit bcd096a |
+| Utilization | 58% and 52% | partition 57.7% (passes), top 52.7% against a band of 48.0 to 52.5% (open; 15,822 um2 of top cells, some 440 um2 over the band) | `make check-util`, same build |
+| Idle ratio | at most 15% | 17.1% for the block (partitions 6.1%, top's own cells 62.5%), bench activity on the final netlists: open (16.9% on the sixth pass) | `make check-idle` on the sign-off runs' netlists and parasitics, same build |
 | IR drop, partition | 1% share | 0.28% (VDD), 0.30% (VSS), fed over the M5 pins | partition sign-off run |
 | IR drop, top, fed at the bumps | 2.0% | 1.52% (10.7 mV, worst net) | full sign-off run of the sixth pass, with the bump file of the 270 um die |
-| CI | passes in a fresh clone | `.ci/run` passed in 21 minutes with an empty HOME | commit c0b360c |
+| CI | passes in a fresh clone | `.ci/run` passed in 21 minutes with an empty HOME | commit 362d99d |
 
 ## What is closed and what is open
 
@@ -79,64 +83,58 @@ check, scan at both levels with balanced chains, and the partition from
 RTL to a signed-off GDS, with every register element named as in the RTL
 (its `rtl` check passes).
 
-Closed on the sixth pass (run record "Top sixth pass"): the partition
-signs off again from synthesis with its lane window met in its own
-constraints (77.4 ps at SS against 50); the top meets timing at sign-off
-in both modes at every corner (its `sym_strobe` pin now lies above its
-register, and shift-mode hold is repaired again after global route,
-outputs included); both levels' registers match the RTL (`rtl` passes);
-the final stage's ECO route is checked with every wire plain, and the top
-passes drc and the routing check; every lane passes from the top pins at
-both corners (spread 6.9 ps), every scan chain shifts, and the SLVT share
-and the floorplan check pass.
+Closed on the clean build of commit bcd096a (run record "Clean build of
+commit bcd096a"): the partition signs off from a clean checkout with its
+lane window met in its own constraints (77.4 ps at SS against 50); the
+top's signal slew and clock slew pass every pin in its sign-off run (the
+config selector's inverter is repaired with the case lifted, and a leaf
+across a macro is cut); the top is routed with no violation and its final
+stage meets setup and hold at SS and FF in both modes; every lane passes
+from the top pins at both corners (spread 6.9 ps), and the SLVT share
+passes.
 
 Open, each with its reason and, where a check fails, its row in
 signoff/pending:
 
-- Top electrical: the config clock selector's inverter (INVx1) stands
-  98 um from its mux on a net that case analysis holds constant, so the
-  slew repair after global route skipped it (0.3715 ns at the mux input
-  against 0.32 at SS). That repair now lifts the case for `scan_en` and
-  `scan_mode`; the change is committed and not yet built.
-- Top clock slew: 20 register pins behind the gate `_168765_` read 77.3
-  ps at TT against 60 (42 pins at 72.8 ps on the fifth pass). Their leaf
-  buffers stand in the channels of the Jacobi SRAM band, and a leaf there
-  clocks registers in two channels, across an SRAM (81.8 ps at SS behind
-  25 ps of wire). The clock-tree stage cut a leaf by its spread and reach,
-  both within bounds here; it now also cuts a leaf across a macro, which
-  is committed and has run through the clock-tree stage but is not yet
-  routed.
-- Hierarchy clock window (`make check-clocks`: insertion 671.7 ps and
-  skew 148.2 ps at SS, 115.5 ps at FF, against 600 and 100). The partitions' registers
-  alone reach about 620 ps at SS, and the top's registers, balanced on
-  placement wires, spread by about 115 ps once routed. A balance on
-  placement wires cannot close it (run record "Top sixth pass", section
-  7); the padding must be set again on global-route wires at both
-  corners. Three passes have tried (leaf cuts, SRAM taps, far gates).
-- Flat shift-mode hold across the partition pins (`make check-flat`:
-  -63.6 ps at SS on 136 and -62.6 ps at FF on 170 partition endpoints;
-  functional timing is met flat at both corners). The top pads the partitions' scan clock past its latest register, while
-  the partition's shift constraints count its inputs from its own
-  register mean, and the partition's capture delay sits in its shift
-  clock path too. The sign-off times a partition with one Liberty view
-  for each corner in both modes (`[[macro]]` takes one `lib` a corner), so
-  it sees neither class, and the flat check stands in for it (same run
-  record, section 7).
-- Hold over-repair: the flow's hold repair with both corners loaded put
-  7,280 buffers in after the tree (982 on the fifth pass), partly because
-  the fast corner takes the divided clock's source latency from the slow
-  corner there. The proposed trim after the flow's repairs is not built.
-- Top utilization is 52.7% against 52% (band to 52.5%), grown by that
-  hold repair and by 1,103 padding buffers.
-- The idle ratio is 16.9% against 15% (16.5% on the fifth pass). The
+- The top's full sign-off verdict: the first run of the clean build was
+  ended before its verdict (above), and the second was still running
+  when this file was last changed.
+- Hierarchy clock window (`make check-clocks`: insertion 676.3 ps and
+  skew 153.8 ps at SS, 118.2 ps at FF, against 600 and 100). The
+  partitions' registers alone reach about 620 ps at SS, and the top's
+  registers, balanced on placement wires, spread by about 115 ps once
+  routed. Three passes have tried (leaf cuts, SRAM taps, far gates); the
+  padding must be set again on global-route wires at both corners.
+- Flat shift-mode hold across the partition pins (`make check-flat`):
+  -57.5 ps at SS on 136 and -53.5 ps at FF on 138 partition endpoints;
+  functional timing is met flat at both corners. The partition's capture delay now stays out of its shift
+  clock (a copy of the rx root mux feeds the capture buffer), and the top
+  pads the partitions' scan clock two steps ahead of its latest register
+  (commit 362d99d). The partition built with it signs off in a scratch
+  clone; the top side is not yet built, and the window at FF is about 21
+  ps wide by estimate. The sign-off times a partition with one Liberty
+  view for each corner in both modes (`[[macro]]` takes one `lib` a
+  corner), so it sees neither class, and the flat check stands in for it.
+- Hold over-repair: after the tree, 848 of the 8,056 hold buffers of this
+  build were surplus in sessions with one corner and one mode loaded, and
+  the shift-mode repair's chains on `m_axis_tready` took setup at SS to
+  -166.85 ps. The surplus buffers now come off after the tree and after
+  global route, and shift mode is repaired on its own constraints
+  (commits ee6a50d and d87b43d), judged on copies of this build's
+  databases and not yet built through routing. The sixth pass's record
+  compared 7,280 with 982 buffers from the resizer's message, which
+  counts only its last pass.
+- Top utilization is 52.7% against 52% (band to 52.5%), with 15,822 um2 of
+  top cells, about 440 um2 over the band. The hold buffers that the trims
+  take off are about 150 um2 of it.
+- The idle ratio is 17.1% against 15% (16.9% on the sixth pass). The
   partitions idle at 6.1% of their load, but the top's own cells idle at
-  14.2 mW against 22.8 mW, mostly its clock tree, its padding buffers and
+  14.5 mW against 23.2 mW, mostly its clock tree, its padding buffers and
   the registers on ungated branches.
-- `make signoff` has not run from a clean checkout, and release 1.0 has
-  not been made, since no top has signed off.
+- Release 1.0 has not been made, since the top has not signed off.
 - The final stage's guard session reads a setup figure of its own
-  (-1,071.3 ps on the fifth pass), which a fresh session on the same swaps
-  does not. It was not traced.
+  (-1,776.6 ps in this build), which the stage's other sessions on the
+  same swaps do not. It was not traced.
 - `flow/fhc_top/eco_vt.tcl` and the partition's ECO (`flow/final_eco.tcl`)
   are separate scripts; folding them reruns the partition's final stage.
 - Two mutants of 30 and two of 20 control survive at each level; each is
@@ -161,15 +159,15 @@ report, a review or a failing test.
 | `make pictures` | layout pictures of the final databases into runs/: the top at 1600 and 600 pixels wide and the partition, with cells by class and signal wires by metal layer |
 | `make handoff` | from the final databases and sign-off runs of both levels, without building: GDS, LEF, Liberty at SS, TT and FF, netlists with and without power pins, SPEF and both modes' SDC into build/handoff/, with a MANIFEST |
 
-`make signoff` was not run as one target in this state. The partition ran
-`make port-views` from synthesis, `make port-clocks` and its full sign-off
-run. The top ran `make top-grt` and `make top-final` from synthesis (the
-final stage's stamp was written after the run for the scripts of commit
-c0b360c, with which the stage ran), its full sign-off run, `check-util`,
-`check-vt`, `check-lanes`, `check-clocks`, the scan shift and floorplan
-checks of both levels, `check-flat`, `make lane-report`, `make
-idle-report`, `make pictures` and `make handoff` (24 views and a MANIFEST
-in build/handoff).
+`make signoff FLOW_THREADS=10 SIGNOFF_JOBS=10` ran in a fresh clone of
+commit bcd096a with an empty build folder and built both levels from
+synthesis to GDS (the partition in 45 minutes, the top in about 3 h 45
+min). Its own make was held during the top's detailed route and ended
+once the top's final stage was done, so that the partition's recorded
+sign-off could run beside the top's flow (as the target of commit
+1e48ddb now does). The sign-off runs, `make port-clocks`, `make checks`
+and `make pictures` were run by hand on that build. Nothing was built
+again by hand.
 
 The test command is `make ci`. The project needs the installed `signoff`
 command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`,
