@@ -262,11 +262,32 @@ since a buffer driving a long wire took 64 ps off its endpoint against
 41 ps of its own delay, and after global route it counts the whole delay
 from the driver to the loads as lost.
 
-A run of the top's clock-tree stage with the scripts of these three
-commits, on this build's placement and in a scratch folder, was started
-to show that the stage runs through; the out-of-memory killer ended its
-first try, and the second was still running when this record was
-written.
+The top's clock-tree stage was run with the scripts of these commits
+(``make do-4_1_cts`` of the flow, on this build's placement, with this
+build's partition views, in a scratch folder). The out-of-memory killer
+ended its first try. The second ran through in 27 min:
+
+.. code-block:: text
+
+   [INFO FLW-0136] scan clock: top registers by 828 ps, their mean 756 ps, partition registers by 788 to 797 ps (lead 54 ps), view latency 332 ps, 0 root and 3 pin padding buffers
+   [INFO RSZ-0032] Inserted 951 hold buffers.
+   [INFO FLW-0177] 320 shift-mode hold buffers added
+   [INFO FLW-0173] 767 surplus hold buffers taken off
+
+Sessions with one corner loaded and placement wires read the stage's
+result as follows.
+
+============================== ================== ==================
+View                           clean build        with the changes
+============================== ================== ==================
+Setup, SS, functional          -166.85 ps         -18.40 ps
+Hold, FF, functional           +11.44 ps          +11.44 ps
+Hold, FF, shift                -19.50 ps          +11.44 ps
+============================== ================== ==================
+
+The setup misses left are the address inputs of ``u_basis_a0``, behind
+the shift-mode repair's buffers, for the repairs after global route and
+the final stage.
 
 Partition sign-off beside the top's flow (commit 1e48ddb). ``make
 signoff`` starts the partition's sign-off run as soon as its views are

@@ -120,8 +120,10 @@ signoff/pending:
   the shift-mode repair's chains on `m_axis_tready` took setup at SS to
   -166.85 ps. The surplus buffers now come off after the tree and after
   global route, and shift mode is repaired on its own constraints
-  (commits ee6a50d and d87b43d), judged on copies of this build's
-  databases and not yet built through routing. The sixth pass's record
+  (commits ee6a50d and d87b43d). The clock-tree stage with these changes
+  ran through on this build's placement (setup at SS -18.40 ps in place
+  of -166.85 ps, shift-mode hold at FF +11.44 ps in place of -19.50 ps);
+  they are not yet built through routing. The sixth pass's record
   compared 7,280 with 982 buffers from the resizer's message, which
   counts only its last pass.
 - Top utilization is 52.7% against 52% (band to 52.5%), with 15,822 um2 of
