@@ -63,12 +63,19 @@ proc repair_wires {label bound} {
 # sessions below return them, only once it is open. A net joined before
 # -start_incremental kept its old route and read no wire (EST-0026), so
 # such edits are made in the body.
+#
+# After any pin moved through ODB in the body, even one put back on its own
+# net, the next repair_design stopped with EST-0104 (inconsistent
+# parasitics state), though estimate_parasitics -global_routing ran before
+# it; a placement estimate first clears that state, and the global-route
+# estimate after it is the one that the repairs read.
 proc route_changes {label {body {}}} {
   global_route -start_incremental
   uplevel 1 $body
   detailed_placement
   global_route -end_incremental \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_$label.rpt
+  estimate_parasitics -placement
   estimate_parasitics -global_routing
 }
 
