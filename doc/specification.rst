@@ -1092,7 +1092,9 @@ At the top, the core clock mux stands on the first row below the
 ``clk_core`` pin at the north centre. The SRAM and partition clock pins are
 taken off the tree before it is built. A trunk laid out as an H-tree along
 the partition row feeds the eight partition clock pins from the mux, within
-a few ps of each other. Each root clock gate and the register tree have
+a few ps of each other. Its stages are BUFx12f, which reached the pins
+sooner on global-route wires than larger or smaller buffers, and its last
+node drives a pair of pins itself. Each root clock gate and the register tree have
 their own chain of large buffers from one root buffer, and every branch is
 then padded up to the partitions' register arrival, which is the pin
 arrival plus the partition's internal latency from its slow view. Each SRAM
@@ -1119,6 +1121,20 @@ toward the partitions' mean register arrival, on the extracted wires, by
 swapping its buffer and the padding chain in front of it, which serves it
 alone, to a slower or a faster flavour. A swap changes no cell outline or
 pin, so no wire is routed again.
+
+Global-route wires read 12 to 45 ps slower than the placement estimate on
+the top's branches, so the padding is set again on the global route, before
+its repairs. Sessions with one corner loaded time the top on its global
+route and each partition register on the routed partition's own
+extraction, counted at its pin's arrival plus its own latency. Each node
+of the core tree keeps the padding in front of it unless the registers
+below it leave a window of 60 ps ending at 590 ps at SS, or of 90 ps ending
+at 416 ps at FF; it then takes the least change of padding that brings
+them back, the upper end first. Three rounds are made, each timed again,
+since a chain that comes off leaves its node on the slower slew of the net
+above. A falling-edge register, whose padding buffers fall slower than
+they rise, moves to the net above its leaf's padding and gets pads of its
+own up to the window's upper end at SS.
 
 In shift mode ``scan_clk`` enters the config tree at its selector, and the
 selector's scan input is padded until the latest config register meets the

@@ -13,7 +13,32 @@ set ::root_buffer BUFx24_ASAP7_75t_SL
 # by flavour swaps once the clock wires are extracted.
 set ::pad_buffer BUFx4_ASAP7_75t_L
 set ::pad_delay 27.0
+# The partition trunk's stages carry about 100 um each. On global-route
+# wires BUFx12f reached the pins 10 ps sooner than BUFx16f, and BUFx24 24 ps
+# later, since a larger input loads the stage before.
+set ::partition_buffer BUFx12f_ASAP7_75t_SL
 set ::trunk_index 0
+
+# Input pins on a net
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# A cell's clock input, or an empty string
+proc clock_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return $iterm
+    }
+  }
+  return ""
+}
 
 proc output_net {inst} {
   set output [$inst getFirstOutput]
@@ -82,7 +107,7 @@ proc place_buffer {master_name name input x y} {
 # a few microns from the start, so that the chains of one root do not
 # coincide, and the last wire ends at the far point. Returns the net that
 # reaches the far point.
-proc buffer_chain {input x0 y0 x1 y1 prefix} {
+proc buffer_chain {input x0 y0 x1 y1 prefix {cell ""}} {
   set spacing [ord::microns_to_dbu $::trunk_spacing]
   set rise [expr {abs($y1 - $y0)}]
   set length [expr {$rise + abs($x1 - $x0)}]
@@ -98,7 +123,7 @@ proc buffer_chain {input x0 y0 x1 y1 prefix} {
       set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($distance - $rise)}]
       set y $y1
     }
-    set net [place_buffer $::trunk_buffer "${prefix}_[incr ::trunk_index]" $net $x $y]
+    set net [place_buffer [expr {$cell eq "" ? $::trunk_buffer : $cell}] "${prefix}_[incr ::trunk_index]" $net $x $y]
   }
   return $net
 }

@@ -141,6 +141,15 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/fhc_top/route_repair.tcl
 export ROUTE_MAX_WIRE_LENGTH   = 200
 export ROUTE_SLEW_MARGIN       = 30
+# The core clock padding is set again on the global route (clock_window.tcl),
+# against the latest late arrival in ps at SS and FF and a window width at
+# each. The SS end keeps 10 ps of the 600 ps insertion limit. The SS width
+# keeps neighbouring branches close: at 80 ps the Jacobi angle registers
+# were clocked 112 ps earlier and setup at SS fell from -37.6 to -59.5 ps
+# before the repairs, and at 60 ps it read -39.9 ps.
+export CLOCK_WINDOW_TARGETS    = 590 416
+export CLOCK_WINDOW_WIDTHS     = 60 90
+export CLOCK_WINDOW_ROUNDS     = 3
 # The kit's technology LEF has no antenna rules
 export SKIP_ANTENNA_REPAIR     = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

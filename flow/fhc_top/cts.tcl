@@ -34,16 +34,6 @@ proc register_leaves {net} {
   return $leaves
 }
 
-proc input_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
 foreach inst [$block getInsts] {
   if {[string match *u_core_clock_mux.u_mux [$inst getName]]} {
     set core_mux $inst
@@ -224,7 +214,11 @@ global_connect
 # The partition clock pins get an H-tree of their own along the south strip
 # of the north band, 6 um above the row, so that every pin is reached over
 # the same path. The row is evenly pitched, so each node stands midway
-# between the pins that it serves.
+# between the pins that it serves. The last node drives its two pins
+# itself: a chain of its own to each pin cost two stages, and the last
+# buffer drove only 6 um. On the global route of commit bcd096a the pins
+# read 341 to 354 ps at SS with six stages and 313 to 325 ps with five of
+# BUFx12f, both behind the trunk's one padding buffer.
 set partition_pins {}
 foreach item $::partition_clock_pins {
   set iterm [[$block findInst [lindex $item 0]] findITerm core_clk]
@@ -235,20 +229,23 @@ set partition_pins [lsort -integer -index 1 $partition_pins]
 set trunk_y [expr {[lindex $partition_pins 0 2] + [ord::microns_to_dbu 6.0]}]
 
 proc trunk_branch {net x y pins prefix} {
-  if {[llength $pins] == 1} {
-    lassign [lindex $pins 0] iterm pin_x pin_y
-    $iterm connect [buffer_chain $net $x $y $pin_x $pin_y $prefix]
+  if {[llength $pins] <= 2} {
+    set output [place_buffer $::partition_buffer ${prefix}_[incr ::trunk_index] $net $x $y]
+    foreach item $pins {
+      [lindex $item 0] connect $output
+    }
     return
   }
   set half [expr {[llength $pins] / 2}]
   foreach side {0 1} part [list [lrange $pins 0 [expr {$half - 1}]] [lrange $pins $half end]] {
     set middle [expr {([lindex $part 0 1] + [lindex $part end 1]) / 2}]
-    trunk_branch [buffer_chain $net $x $y $middle $y ${prefix}_$side] $middle $y $part ${prefix}_$side
+    trunk_branch [buffer_chain $net $x $y $middle $y ${prefix}_$side $::partition_buffer] \
+      $middle $y $part ${prefix}_$side
   }
 }
 
 set middle [expr {([lindex $partition_pins 0 1] + [lindex $partition_pins end 1]) / 2}]
-trunk_branch [buffer_chain $core_root $root_x $root_y $middle $trunk_y clkbuf_partition] \
+trunk_branch [buffer_chain $core_root $root_x $root_y $middle $trunk_y clkbuf_partition $::partition_buffer] \
   $middle $trunk_y $partition_pins clkbuf_partition
 global_connect
 
@@ -300,15 +297,6 @@ set ::fixed_sinks {}
 set ::pad_index 0
 estimate_parasitics -placement
 set partition_floor [expr {[tcl::mathfunc::max {*}[lmap item $partition_pins {late_arrival [lindex $item 0]}]] + $::partition_latency}]
-
-proc clock_input {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      return $iterm
-    }
-  }
-  return ""
-}
 
 proc has_register {net} {
   foreach iterm [input_loads $net] {

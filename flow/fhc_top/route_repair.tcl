@@ -79,6 +79,13 @@ proc route_changes {label {body {}}} {
   estimate_parasitics -global_routing
 }
 
+# Core clock window first, so that the repairs see the clocks as they
+# will be routed. The tree stage pads every branch to its latest sink on
+# placement wires, but on the global route of commit bcd096a the top's
+# registers spread from 573 to 696 ps at SS, and the hierarchy's window
+# read 123 ps of skew at SS and 106 ps at FF against 100.
+source [file join [file dirname [info script]] clock_window.tcl]
+
 # Wire length, slew and capacitance, then setup and hold
 repair_wires post_wire_length 1
 repair_wires post_repair_design 0
