@@ -62,6 +62,10 @@ fhc_port bcd096a     sign-off (16)    +27.3      0          +7.4 (FF) -        0
 fhc_top  bcd096a     clock tree (17)  -166.9     -1,413     +11.4(FF) -        -      -
 fhc_top  bcd096a     global rt. (18)  -5.8       -          +15.0     0        -      -
 fhc_top  bcd096a     final (19)       +11.1      0          +6.1 (FF) -        0      -
+fhc_port f2a41e4     sign-off (20)    +26.4      0          +6.8 (FF) -        0      5,345
+fhc_top  f2a41e4     clock tree (21)  -          -          +11.7(FF) -        -      -
+fhc_top  f2a41e4     global rt. (22)  -10.9      -          +10.6(FF) 0        -      -
+fhc_top  f2a41e4     detailed rt.(23) -          -          -         0        lost   -
 ======== =========== ================ ========== ========== ========= ======== ====== ===========
 
 (1) RTL before the time-out change of commit 1003a1f, with the clock tree
@@ -104,6 +108,14 @@ loaded in each session, with placement wires (same run record, section 3).
 (18) The resizer's figures after its repairs, both corners loaded (same
 run record, section 4). (19) In the final stage's own sessions and
 extraction (same run record, section 5).
+(20) Clean ``make signoff`` started at commit 9fe410f and moved to
+commit f2a41e4 in its top global route (run record "Clean build of commit
+f2a41e4"); the partition's recorded sign-off run. (21) The hold trim's
+worst hold after the tree, one corner and mode loaded in each session
+(same run record, section 4). (22) The resizer's setup figure after its
+repairs with both corners loaded, and the trim's worst hold (section 5).
+(23) 1,854 violations at 90% of the third iteration when the machine
+holding the build was shut down; the build was lost (section 5).
 (2) RTL of commit 0d941d6 with the flow hooks of commit 1003a1f and the
 taller die (run record "Top placement: lockstep and windows"). The
 partition's detailed route is the first iteration only (run record "Port
@@ -208,4 +220,9 @@ fhc_top           bcd096a     full run, ``--record``, clean ended by the out-of-
                                                             fail on stale pending rows only (same run record,
                                                             section 6)
 fhc_top, fhc_port 362d99d     CI rehearsal                  pass in 21 minutes, empty HOME
+fhc_port          f2a41e4     full run, ``--record``, clean SIGNOFF PASS, 27 checks: setup +26.4 ps (SS), hold
+                              ``make signoff``              +6.8 ps (FF), power 11.505 mW (run record "Clean
+                                                            build of commit f2a41e4", section 3)
+fhc_port          f2a41e4     full run, ``--release``       SIGNOFF PASS, 28 checks, on the same partition
+fhc_top           f2a41e4     none                          the build was lost in the top's detailed route
 ================= =========== ============================= =====================================================
