@@ -19,22 +19,24 @@ under the cells.
 
 The routed partition of the same build is in [runs/fhc_port_final.png](runs/fhc_port_final.png).
 
-The design is **not signed off**. The newest build is a clean `make
-signoff` of commit bcd096a: a fresh clone with an empty build folder,
-both levels from synthesis to GDS (run record "Clean build of commit
-bcd096a"). The partition signs off again (SIGNOFF PASS, 27 checks, its
-recorded run). The top was routed with no violation and its final stage
-met setup and hold in its own sessions. Its first full sign-off run was
-ended by the kernel's out-of-memory killer while a second run and the
-project's checks ran beside it. By then 20 checks had passed, and
-electrical and clocks had passed every item, with
-the signal slew and clock slew misses of the sixth pass gone. Both failed
-only on their pending rows, which are removed. A second full run on the same databases, with those rows removed, was
-still running when this file was last changed. The project's own
-checks still miss on the hierarchy clock window, the top's utilization
-and the idle ratio, and on shift-mode hold in flat timing across the
-partition pins. The RTL is frozen at commit d1cc465. The status below is that of the commit that
+The design is **not signed off**. The top has not yet had a full
+sign-off run with a verdict. The status below is that of the commit that
 last changed this file.
+
+- The newest finished figures come from the clean `make signoff` of
+  commit bcd096a (run record "Clean build of commit bcd096a"). In that
+  build the partition signed off, and the top routed with no violation.
+  The top's first full sign-off run was ended by the out-of-memory killer
+  before its verdict. The result of its second run was not recorded
+  before that build was lost.
+- A clean `make signoff` of commit f2a41e4 signed off the partition
+  again: SIGNOFF PASS with 27 checks recorded, and 28 with `--release`.
+  That build was lost with its machine during the top's detailed route
+  (run record "Clean build of commit f2a41e4").
+- A clean `make signoff` of commit ca9d695 was running when this file was
+  last changed. It is the first build with the core clock window set on
+  the global route (run record "Core clock window on the global route").
+- The RTL is frozen at commit d1cc465.
 
 ## Targets and results
 
@@ -52,7 +54,7 @@ the SRAMs' typical-only view are estimates.
 | Coverage, lines and branches | at least 90% | top 99.5% and 99.1%, partition 98.8% and 97.8% | CI rehearsal of commit a7542b4; partition sign-off run below |
 | Mutants | 85% of 30, 70% of 20 control | top 93.3% and 90.0%, partition 93.3% and 90.0% | `--only mutants` at both levels on the bench of commit e4eeb6c (Verification, section 9) |
 | No control output unknown after reset | none | none at either level | `make xcheck`, in CI |
-| fhc_port full sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 27 checks, setup +27.3 ps (SS), hold +7.4 ps (FF), rtl and equivalence pass, 0 router violations, DRC and LVS pass | `signoff run signoff/fhc_port.toml --record` in the clean `make signoff` of commit bcd096a; run table, runs/runs.rst |
+| fhc_port full sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 27 checks, setup +26.4 ps (SS), hold +6.8 ps (FF), power 11.505 mW, rtl and equivalence pass, 0 router violations, DRC and LVS pass; `--release` on the same partition: SIGNOFF PASS, 28 checks | `signoff run signoff/fhc_port.toml --record` in the clean `make signoff` of commit f2a41e4, and `--release` on its partition (run record "Clean build of commit f2a41e4", section 3); 27 checks, +27.3 and +7.4 ps in the clean build of commit bcd096a |
 | Partition core clock insertion and skew | 350 ps, 80 ps | 293.0 ps, 37.1 ps (SS); 189.2 ps, 31.1 ps (FF) | `make port-clocks` on the partition of the clean build of commit bcd096a |
 | Forwarded-clock insertion, lane spread | 200 ps, 40 ps | from the top pins: 186.5 ps, spread 6.9 ps (SS); 101.5 ps, 6.9 ps (FF), every port | `make check-lanes` on the final top of the clean build of commit bcd096a, with its sign-off run's parasitics |
 | Lane setup and hold slack, 136 lanes | 50 ps each | at the top pins: setup 335.2 ps, hold 135.5 ps (SS); 300.6 and 209.8 ps (FF), every lane; in the partition's own window, which counts from the rx registers' mean arrival: 77.4 ps (SS) and 147.4 ps (FF) | `make check-lanes`, same build; `make port-clocks` on its partition |
@@ -61,7 +63,7 @@ the SRAMs' typical-only view are estimates.
 | fhc_top timing at global route | met | 0 overflow (9.04% of the capacity); the resizer's two-corner view after its repairs: setup -5.8 ps (1 endpoint), hold +15.0 ps; at the clock tree, one corner loaded: setup -166.85 ps (SS, 35 endpoints, behind the shift-mode repair's buffers on `m_axis_tready`) | clean build of commit bcd096a; run record "Clean build of commit bcd096a", sections 3 and 4 |
 | fhc_top routing | clean | 0 router violations (1 h 33 min on 10 threads); the final stage's hold buffers on 21 endpoints routed to 0 violations, its check with every wire plain clean after the second run | same build; same run record, sections 4 and 5 |
 | fhc_top timing at sign-off | met | **met**: the slack check passed all 48 items (both modes, SS, TT and FF); flat timing reads setup +2.2 ps at SS and hold +6.6 ps at FF in the functional mode | first full sign-off run of the clean build of commit bcd096a (ended before its verdict); `make check-flat` with its netlists and parasitics |
-| fhc_top full sign-off | SIGNOFF PASS | **open**: the first run of the clean build passed 20 checks, with electrical and clocks failing only on their stale pending rows (now removed), before the kernel's out-of-memory killer ended it; the second run on the same databases was running when this file was last changed | `signoff run signoff/fhc_top.toml --record` on the clean build of commit bcd096a; run record "Clean build of commit bcd096a", section 6 |
+| fhc_top full sign-off | SIGNOFF PASS | **open**: the first run of the clean build passed 20 checks, with electrical and clocks failing only on their stale pending rows (now removed), before the kernel's out-of-memory killer ended it; the second run's result was not recorded before the build was lost | `signoff run signoff/fhc_top.toml --record` on the clean build of commit bcd096a; run record "Clean build of commit bcd096a", section 6 |
 | Flat timing, both levels | met | functional: met at SS and FF (setup +2.2 ps, hold +6.6 ps); shift hold on partition endpoints only: -57.5 ps at SS (136) and -53.5 ps at FF (138), open (-63.6 and -62.6 ps on the sixth pass) | `make check-flat` with the sign-off runs' netlists and parasitics, clean build of commit bcd096a |
 | Scan shift through every chain | all pass | 36 of 36 chains at the top (its own 14,454 flops in 4 chains of 3,612 to 3,614, and the partitions' 32), 4 of 4 in the partition (1,113 to 1,448 flops) | `scripts/scan_shift.sh` in `make checks` on the final databases of the clean build of commit bcd096a; the floorplan check passes on both (464 and 193 items) |
 | fhc_port cells at synthesis | plan 30,000, ceiling 60,000 | 36,940 | signoff `size`, run above |
@@ -96,9 +98,9 @@ passes.
 Open, each with its reason and, where a check fails, its row in
 signoff/pending:
 
-- The top's full sign-off verdict: the first run of the clean build was
-  ended before its verdict (above), and the second was still running
-  when this file was last changed.
+- The top's full sign-off verdict: the first run of the clean build of
+  commit bcd096a was ended before its verdict (above). The second run's
+  result was not recorded before the build was lost.
 - Hierarchy clock window (`make check-clocks`: insertion 676.3 ps and
   skew 153.8 ps at SS, 118.2 ps at FF, against 600 and 100). The
   partitions' registers alone reach about 620 ps at SS, and the top's
