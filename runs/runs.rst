@@ -66,6 +66,7 @@ fhc_port f2a41e4     sign-off (20)    +26.4      0          +6.8 (FF) -        0
 fhc_top  f2a41e4     clock tree (21)  -          -          +11.7(FF) -        -      -
 fhc_top  f2a41e4     global rt. (22)  -10.9      -          +10.6(FF) 0        -      -
 fhc_top  f2a41e4     detailed rt.(23) -          -          -         0        lost   -
+fhc_port ca9d695     sign-off (24)    +26.4      0          +6.8 (FF) -        0      5,345
 ======== =========== ================ ========== ========== ========= ======== ====== ===========
 
 (1) RTL before the time-out change of commit 1003a1f, with the clock tree
@@ -116,6 +117,8 @@ worst hold after the tree, one corner and mode loaded in each session
 repairs with both corners loaded, and the trim's worst hold (section 5).
 (23) 1,854 violations at 90% of the third iteration when the machine
 holding the build was shut down; the build was lost (section 5).
+(24) Clean ``make signoff`` of commit ca9d695 (run record "Clean build
+of commit ca9d695"); the partition's recorded sign-off run.
 (2) RTL of commit 0d941d6 with the flow hooks of commit 1003a1f and the
 taller die (run record "Top placement: lockstep and windows"). The
 partition's detailed route is the first iteration only (run record "Port
@@ -225,4 +228,10 @@ fhc_port          f2a41e4     full run, ``--record``, clean SIGNOFF PASS, 27 che
                                                             build of commit f2a41e4", section 3)
 fhc_port          f2a41e4     full run, ``--release``       SIGNOFF PASS, 28 checks, on the same partition
 fhc_top           f2a41e4     none                          the build was lost in the top's detailed route
+fhc_port          ca9d695     full run, ``--record``, clean SIGNOFF PASS, 27 checks, the same figures as at
+                              ``make signoff``              f2a41e4 (run record "Clean build of commit ca9d695",
+                                                            section 2)
+fhc_port          ca9d695     full run, ``--release``       SIGNOFF PASS, 28 checks, on the same partition
+fhc_top, fhc_port ecf6d9a     CI rehearsal                  pass in 48 minutes, empty HOME, at a lower priority
+                                                            beside the top's clock-tree and global-route stages
 ================= =========== ============================= =====================================================

@@ -1,0 +1,111 @@
+.. ============================================================================
+.. fhc_top_ninth.rst
+.. Clean make signoff of commit ca9d695
+.. ============================================================================
+
+==============================================================
+Run record: clean build of commit ca9d695
+==============================================================
+
+``make signoff FLOW_THREADS=13 SIGNOFF_JOBS=10`` was started in a fresh
+clone of commit ca9d695 with an empty build folder. It is the first build
+through routing of the core clock window on the global route (run record
+"Core clock window on the global route") and of the hold changes of
+commits ee6a50d, 362d99d and d87b43d, whose last build was lost (run
+record "Clean build of commit f2a41e4").
+
+1 Run times
+===========
+
+The stages ran on a machine of the same size (15 cores, 47 GB) that is
+slower per core: the partition took 1 h 23 min here against 47 min in the
+build of commit f2a41e4, with the same thread count and the same
+results.
+
+========================== =========== ==========
+Stage                      Time        Threads
+========================== =========== ==========
+Partition, synthesis to    1 h 23 min  13
+views
+Top synthesis              8 min       13
+Top placement              30 min      13
+Top clock tree             41 min      13
+Top global route           running     13
+========================== =========== ==========
+
+The partition's recorded sign-off run, a ``--release`` run of the same
+partition, ``make port-clocks`` and a CI rehearsal ran beside the top's
+stages, the last three at a lower priority.
+
+2 Partition
+===========
+
+The partition is the same as in the build of commit f2a41e4, to the
+figure. ``make port-clocks``:
+
+.. code-block:: text
+
+   core insertion                         293.2       350     met
+   core skew                               36.0        80     met
+   lane clock insertion                   146.5       200     met
+   lane clock-minus-data spread            15.1        40     met
+   lane setup and hold slack               79.0        50     met
+
+at SS, and 189.4, 30.5, 79.3, 8.6 and 145.3 ps at FF. The recorded
+sign-off run of ``make signoff``:
+
+.. code-block:: text
+
+   SIGNOFF PASS fhc_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   figures: ... synth_cells=36940 die_area_um2=9751.1 ... cell_area_um2=5345.4 ... power_mw=11.505 period_ns=1 setup_slack_ns=0.026444 hold_slack_ns=0.006841 ...
+
+and ``signoff run signoff/fhc_port.toml --release`` on the same
+partition:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS fhc_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+3 Clock tree
+============
+
+.. code-block:: text
+
+   [INFO FLW-0064] partition clock pins reached by 284 ps, their registers by 548 ps, top registers by 607 ps
+   [INFO FLW-0065] core tree: 1103 padding buffers to 607 ps, latest sink now 610 ps
+   [INFO FLW-0065] config tree: 24 padding buffers to 593 ps, latest sink now 591 ps
+   [INFO FLW-0065] scan partition tree: 3 padding buffers to 790 ps, latest sink now 780 ps
+   [INFO FLW-0136] scan clock: top registers by 830 ps, their mean 755 ps, partition registers by 778 to 780 ps (lead 54 ps), view latency 325 ps, 0 root and 0 pin padding buffers
+   [INFO RSZ-0032] Inserted 421 hold buffers.
+   [INFO FLW-0177] 115 shift-mode hold buffers added
+   [INFO FLW-0173] 881 surplus hold buffers taken off
+
+4 Global route and the clock window
+===================================
+
+Global route ended with no overflow (9.06% of the capacity used). The
+clock window's three rounds read (figures in ps; "now" is the state before
+the round's changes, "estimated" after them):
+
+.. code-block:: text
+
+   [INFO FLW-0182] clock window, round 1:
+   slow: insertion 667.7 ps, skew 84.1 ps now; 589.8 and 62.0 ps estimated
+   fast: insertion 448.4 ps, skew 92.6 ps now; 394.8 and 68.7 ps estimated
+   45 pads off, 10 on, 0 on falling-edge registers
+   [INFO FLW-0182] clock window, round 2:
+   slow: insertion 601.7 ps, skew 65.2 ps now; 589.6 and 58.1 ps estimated
+   fast: insertion 402.4 ps, skew 82.8 ps now; 402.4 and 82.8 ps estimated
+   13 pads off, 16 on, 0 on falling-edge registers
+   [INFO FLW-0182] clock window, round 3:
+   slow: insertion 602.6 ps, skew 75.5 ps now; 589.5 and 59.5 ps estimated
+   fast: insertion 402.4 ps, skew 83.2 ps now; 402.4 and 83.2 ps estimated
+   5 pads off, 3 on, 0 on falling-edge registers
+
+TBD repairs
+
+5 Detailed route
+================
+
+TBD

@@ -36,6 +36,9 @@ last changed this file.
 - A clean `make signoff` of commit ca9d695 was running when this file was
   last changed. It is the first build with the core clock window set on
   the global route (run record "Core clock window on the global route").
+  Its partition signs off with the same figures (SIGNOFF PASS, 27 checks
+  recorded, and 28 with `--release`), and its top reached global route
+  with no overflow (run record "Clean build of commit ca9d695").
 - The RTL is frozen at commit d1cc465.
 
 ## Targets and results
