@@ -30,7 +30,8 @@ views
 Top synthesis              8 min       13
 Top placement              30 min      13
 Top clock tree             41 min      13
-Top global route           running     13
+Top global route           2 h 7 min   13
+Top detailed route         running     13
 ========================== =========== ==========
 
 The partition's recorded sign-off run, a ``--release`` run of the same
@@ -103,7 +104,41 @@ the round's changes, "estimated" after them):
    fast: insertion 402.4 ps, skew 83.2 ps now; 402.4 and 83.2 ps estimated
    5 pads off, 3 on, 0 on falling-edge registers
 
-TBD repairs
+The stage's repairs then gave, in its two-corner session and in the
+trim's sessions with one corner and one mode loaded:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 865 endpoints with setup violations.
+       final |       0 |     586 |      309 |      0 |    81 |    +0.0% |    0.055 |    -6975.9 |        0.0 |      0 | u_cov.partial_low\[1\]\[71\]$_DFF_P_/D
+   [INFO RSZ-0046] Found 1616 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 2329 hold buffers.
+   [INFO FLW-0177] 29 shift-mode hold buffers added
+   [INFO FLW-0170] func mode, fast corner: 1423 of 9671 hold buffers can come off, 8 put back, worst hold 11.9 ps
+   [INFO FLW-0170] shift mode, fast corner: 1342 of 1423 hold buffers can come off, 0 put back, worst hold 14.4 ps
+   [INFO FLW-0170] func mode, slow corner: 1342 of 1342 hold buffers can come off, 0 put back, worst hold 18.5 ps
+   [INFO FLW-0170] shift mode, slow corner: 1342 of 1342 hold buffers can come off, 0 put back, worst hold 18.5 ps
+   [INFO FLW-0173] 1342 surplus hold buffers taken off
+   [INFO FLW-0095] post_repair_timing_slew: 0 nets held from the wire-length bound
+
+Setup repair ended at +0.055 ps, where the build of commit f2a41e4 ended
+at -10.9 ps without the clock window. The hold repair put in 2,329
+buffers against 1,172 in that build, and 8,329 hold buffers stand in the
+design after the trim. The repair ran after the window's padding
+changes; why it took about twice as many buffers as in that build was
+not traced.
+
+``scripts/utilization.py`` (the script of ``make check-util``) on this
+``5_1_grt.odb``, before the final stage, read the same figure as the
+final database of the clean build of commit bcd096a:
+
+.. code-block:: text
+
+   fhc_top   205445  15741  14466       78009             52.7  48.0 to 52.5
+   MISS fhc_top: utilization 52.7%, target 52% (from 48.0 to 52.5)
+
+The cells, SRAMs and partitions cover 108,216 um2, about 358 um2 over the
+band's 52.5% of the 205,445 um2 core.
 
 5 Detailed route
 ================

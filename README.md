@@ -37,8 +37,12 @@ last changed this file.
   last changed. It is the first build with the core clock window set on
   the global route (run record "Core clock window on the global route").
   Its partition signs off with the same figures (SIGNOFF PASS, 27 checks
-  recorded, and 28 with `--release`), and its top reached global route
-  with no overflow (run record "Clean build of commit ca9d695").
+  recorded, and 28 with `--release`). Its top ended global route with no
+  overflow and setup at +0.055 ps after repair, and its clock window read
+  589.5 ps insertion and 59.5 ps skew at SS (402.4 and 83.2 ps at FF) as
+  estimated on global-route wires after the third round. The top was in
+  detailed route when this file was last changed (run record "Clean
+  build of commit ca9d695").
 - The RTL is frozen at commit d1cc465.
 
 ## Targets and results
