@@ -140,6 +140,16 @@ final database of the clean build of commit bcd096a:
 The cells, SRAMs and partitions cover 108,216 um2, about 358 um2 over the
 band's 52.5% of the 205,445 um2 core.
 
+A read-only session on the same database (a scratch script that follows
+each chain of ``hold*`` cells from its head to its loads) counted 8,329
+hold cells in 5,862 chains, all but three of them ``BUFx2_ASAP7_75t_R``,
+of 607.2 um2 together. Their 6,986 loads are 3,912 scan inputs
+(``SI``), 692 ``D`` pins, and logic and SRAM inputs; by unit, 2,024 loads
+lie in ``u_jacobi``, 672 in ``u_seq``, 552 in ``u_sum``, 527 in
+``u_cov``, 444 in ``u_cfg``, 238 in ``u_bfp`` and 1,866 on cells whose
+names carry no unit. The hold cells alone are larger than the 358 um2 by
+which the top misses its utilization band.
+
 5 Detailed route
 ================
 
