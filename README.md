@@ -170,15 +170,17 @@ report, a review or a failing test.
 | `make pictures` | layout pictures of the final databases into runs/: the top at 1600 and 600 pixels wide and the partition, with cells by class and signal wires by metal layer |
 | `make handoff` | from the final databases and sign-off runs of both levels, without building: GDS, LEF, Liberty at SS, TT and FF, netlists with and without power pins, SPEF and both modes' SDC into build/handoff/, with a MANIFEST |
 
-`make signoff FLOW_THREADS=10 SIGNOFF_JOBS=10` ran in a fresh clone of
-commit bcd096a with an empty build folder and built both levels from
-synthesis to GDS (the partition in 45 minutes, the top in about 3 h 45
-min). Its own make was held during the top's detailed route and ended
-once the top's final stage was done, so that the partition's recorded
-sign-off could run beside the top's flow (as the target of commit
-1e48ddb now does). The sign-off runs, `make port-clocks`, `make checks`
-and `make pictures` were run by hand on that build. Nothing was built
-again by hand.
+`make signoff FLOW_THREADS=13 SIGNOFF_JOBS=10` runs in a fresh clone
+with an empty build folder; it builds both levels from synthesis to GDS,
+runs the partition's recorded sign-off beside the top's flow, then the
+top's, and then `make checks`. On the 15-core machine of the clean
+build of commit ca9d695 the partition took 1 h 23 min and the top 3 h 31
+min from synthesis to the end of global route; detailed route of the
+top peaks at about 31 GB, so no second top run should share the machine
+with it. The last build that reached the top's final database was that
+of commit bcd096a; its sign-off runs, `make port-clocks`, `make checks`
+and `make pictures` were run by hand on it, and nothing was built again
+by hand.
 
 The test command is `make ci`. The project needs the installed `signoff`
 command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`,
