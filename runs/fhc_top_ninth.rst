@@ -150,7 +150,58 @@ lie in ``u_jacobi``, 672 in ``u_seq``, 552 in ``u_sum``, 527 in
 names carry no unit. The hold cells alone are larger than the 358 um2 by
 which the top misses its utilization band.
 
-5 Detailed route
+5 Idle figure on the global route
+=================================
+
+``scripts/idle_ratio.py`` (the script of ``make check-idle``) was run on
+the partition's final database and sign-off netlist and parasitics, and
+on the top's ``5_1_grt.odb`` with placement estimates and a netlist
+written from it by ``scripts/write_netlist.tcl``, beside the top's
+detailed route:
+
+.. code-block:: text
+
+   fhc_port, eight copies       95.800    5.859        6.1         100.0  reported
+   fhc_top, own cells           23.126   14.519       62.8          98.6  reported
+   block                       118.925   20.379       17.1          98.6    judged
+   MISS block: idle power 17.1% of the workload's, limit 15%
+
+The figure is that of the final database of the clean build of commit
+bcd096a (17.1%). The power session's own groups for the top's cells
+under the idle activity read, in W:
+
+.. code-block:: text
+
+   Group                  Internal  Switching    Leakage      Total
+   Sequential             4.79e-03   1.01e-05   4.07e-05   4.85e-03   6.8%
+   Combinational          3.78e-05   8.44e-05   1.62e-04   2.84e-04   0.4%
+   Clock                  5.94e-03   3.31e-03   1.30e-04   9.39e-03  13.2%
+
+A scratch session with the same database, libraries and idle activity
+summed each cell's power by class (``sta::instance_power``):
+
+================================ ======= ============ ==============
+Class                            Cells   Toggling     Idle power
+================================ ======= ============ ==============
+clock buffers ``BUFx12_..._SL``  1,784   471          6.654 mW
+other clock buffers and          1,162   --           1.487 mW
+inverters of the tree
+padding buffers ``BUFx4_..._L``  1,107   445          1.226 mW
+registers                        14,460  --           4.844 mW
+hold buffers                     8,329   --           0.016 mW
+================================ ======= ============ ==============
+
+The tree's buffers are all ``BUFx12_ASAP7_75t_SL``, the only cell of
+``CTS_BUF_LIST``, chosen so that the top's part of the insertion stays
+small. Since the clock window pads the top's registers up to the
+partitions' insertion, the speed of those buffers is given back in
+padding. The 471 that toggle with every port idle take 14 uW each
+against 2.75 uW for a padding buffer, and they make up 46% of the top's
+idle power. The block meets 15% when the top's own idle power falls by
+2.5 mW with the same workload power, or by somewhat less, since the
+workload figure falls with it.
+
+6 Detailed route
 ================
 
-TBD
+Running when this record was last changed.
