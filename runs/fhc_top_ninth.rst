@@ -201,6 +201,30 @@ idle power. The block meets 15% when the top's own idle power falls by
 2.5 mW with the same workload power, or by somewhat less, since the
 workload figure falls with it.
 
+Two changes of the top's clock buffers were run through the clock-tree
+stage (``do-4_1_cts`` and ``do-cts`` of the flow, 2 threads) on this
+build's placement, in a scratch folder with a copy of the build:
+
+================================= ================== ===================
+Change                            Latest top         Padding buffers
+                                  register (SS)
+================================= ================== ===================
+none (this build)                 607 ps             1,103 to 607 ps
+``CTS_BUF_LIST`` of               1,098 ps           stopped
+``BUFx4_ASAP7_75t_R``
+``BUFx12_ASAP7_75t_SL`` tree with 693 ps             1,486 to 693 ps
+``BUFx4_ASAP7_75t_R`` sink
+cluster buffers
+================================= ================== ===================
+
+With RVT BUFx4 throughout, the top's registers came 1,098 ps after the
+root, against 548 ps for the partitions' registers and a limit of
+600 ps, so the run was stopped. With BUFx4 only as the sink cluster
+buffer, TritonCTS made 953 buffers on the largest clock net where it
+made 473, eight to a path where it put six or seven, and the latest top
+register came at 693 ps,
+also over the limit. Neither change is in the flow.
+
 6 Detailed route
 ================
 
