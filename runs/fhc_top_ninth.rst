@@ -223,9 +223,16 @@ root, against 548 ps for the partitions' registers and a limit of
 buffer, TritonCTS made 953 buffers on the largest clock net where it
 made 473, eight to a path where it put six or seven, and the latest top
 register came at 693 ps,
-also over the limit. Neither change is in the flow.
+also over the limit; that run was stopped in its setup repair, which
+read -345.4 ps at SS on ``u_cfg.cfg_reset_n``, before the stage wrote
+its database, so its power was not read. Neither change is in the
+flow.
 
 6 Detailed route
 ================
 
-Running when this record was last changed.
+The detailed route started 4 h 51 min after the clean run did. Its log read
+29,459 violations after iteration 0 (against 29,556 in the build of
+commit f2a41e4) and 7,789 at 90% of iteration 1, about two hours in.
+It was still running when this record was last changed, and will not
+end before the session that started it does.

@@ -138,10 +138,14 @@ signoff/pending:
 - Top utilization is 52.7% against 52% (band to 52.5%), with 15,822 um2 of
   top cells, about 440 um2 over the band. The hold buffers that the trims
   take off are about 150 um2 of it.
-- The idle ratio is 17.1% against 15% (16.9% on the sixth pass). The
-  partitions idle at 6.1% of their load, but the top's own cells idle at
-  14.5 mW against 23.2 mW, mostly its clock tree, its padding buffers and
-  the registers on ungated branches.
+- The idle ratio is 17.1% against 15% (16.9% on the sixth pass, and
+  17.1% again on the global route of the clean build of commit ca9d695).
+  The partitions idle at 6.1% of their load, but the top's own cells idle
+  at 14.5 mW against 23.1 mW. Of that, 6.65 mW is 471 toggling SLVT
+  BUFx12 clock buffers, 1.23 mW padding and 4.84 mW registers. Smaller
+  RVT clock buffers put the top's registers over the 600 ps insertion
+  limit (1,098 and 693 ps at the clock tree; run record "Clean build of
+  commit ca9d695", section 5).
 - Release 1.0 has not been made, since the top has not signed off.
 - The final stage's guard session reads a setup figure of its own
   (-1,776.6 ps in this build), which the stage's other sessions on the
