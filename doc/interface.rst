@@ -73,7 +73,11 @@ follow ``s_axil_wstrb``. Every response is OKAY. Reads of unmapped
 addresses return zero, and writes to them or to read-only registers have no
 effect. A write takes effect in the core cycle that the divider marks after
 the write is accepted, before its response. ``CTRL.enable`` reaches the
-sequencer and the RB buffer one core cycle later, in both at once.
+sequencer and the RB buffer one core cycle later, in both at once. A read
+returns the registers as they stood two core edges before the clk_cfg edge
+at which ``s_axil_rvalid`` rises, and ``irq`` follows a change of
+``IRQ_STATUS`` on the second or third core edge (Specification, section
+5.1).
 
 2 Registers
 ===========
@@ -133,8 +137,9 @@ Number Memory                             Accessible while
 ====== ================================== ===========================================
 
 A write of 1 to ``MEM_CMD`` bit 0 or bit 1 starts one access at
-``MEM_ADDR``. The access completes before the AXI4-Lite write response, so
-``MEM_CMD`` then reads busy = 0. If the memory is not accessible, the
+``MEM_ADDR``. The access completes before the AXI4-Lite write response,
+which comes on the first clk_cfg rising edge at least two core cycles after
+the access completes, so ``MEM_CMD`` then reads busy = 0. If the memory is not accessible, the
 memory number is 22 to 31, or the core domain is in reset, nothing is done
 and the refused bit is set until the next command. A write of 0 to
 ``MEM_CMD`` starts nothing and leaves the refused bit as it is. A read
@@ -156,6 +161,11 @@ Window access while its engine starts              Cannot occur: the window acce
 Basis swap requested during a weight load          Held pending. It takes effect at the start of the next
                                                    subband-0 load, so the current symbol keeps one basis.
 Second swap request while one is pending           Merged: one swap.
+Basis swap requested during a Jacobi pass          Held pending. The pass finishes the subband that it is in,
+                                                   and its next subband's first row write waits for the swap,
+                                                   which takes effect at the next subband-0 load that begins
+                                                   between two subbands of the pass. Each subband's rows of a
+                                                   pass are in one pair.
 ``CMD.jacobi_start`` while the engine is busy      Ignored.
 Tap while a covariance update runs                 Tap skipped and counted in ``TAP_SKIP_COUNT``.
 Tap while a Jacobi copy runs                       Tap skipped and counted.
@@ -169,9 +179,9 @@ event occurs
 ``CMD.clear_counts`` in the cycle a counter counts The counter reads 1 afterwards.
 Write to CARRIER, SCALE, COV or LOCK during a      Takes effect at once, except that ``SCALE.out_shift``,
 symbol                                             ``COV.shift`` and ``LOCK.timeout`` apply from the following
-                                                   core cycle. CARRIER must be written only while
-                                                   ``CTRL.enable`` = 0, otherwise the symbol's PRB count is
-                                                   undefined.
+                                                   core cycle, and CARRIER from the next symbol start: the
+                                                   running symbol keeps the PRB count and subbands that it
+                                                   started with.
 Jacobi pass ends while ``CTRL.enable`` = 1 and no  The pass's swap stays pending, and its basis write waits,
 symbol arrives                                     until a symbol's subband-0 load or ``CTRL.enable`` = 0.
 Two ports' symbol starts far apart                 The later port becomes ABSENT after ``LOCK.timeout`` and is

@@ -125,17 +125,27 @@ is discarded, which makes it EXPECTED. A PRESENT port that keeps the
 lockstep waiting for ``LOCK.timeout`` cycles becomes ABSENT and is counted
 as late. An overflow reported by a port makes it ABSENT at once. A symbol,
 once started, always runs to RE ``CARRIER.prbs`` x 12 - 1. When no port is
-PRESENT the remaining REs issue without waiting, and contribute zero.
+PRESENT the remaining REs issue without waiting, and contribute zero. The
+sequencer takes both ``CARRIER`` fields in every core cycle in which no
+symbol is active and none starts, and holds them while a symbol runs, so a
+symbol's PRB count and subbands are those of ``CARRIER`` one core cycle
+before its start, and a write during a symbol applies from the next start.
 
 A port that is not PRESENT contributes zero to every stream, to the
 covariance tap and to the sums. ``CTRL.enable`` = 0 holds every port ABSENT
 and starts no symbol.
 
-An ABSENT port that discards its flag while a symbol start is pending
-becomes EXPECTED with no flag at its head, because its flag belonged to
-the pending symbol. It is not waited for in that start, and it joins at
-the next one. Waiting for it would time it out in every symbol whenever
-its timing matches the other ports.
+A port that discards a flagged vector is not waited for at the next
+symbol start, because that flag belonged to it: an ABSENT port that
+discards its flag while no symbol is active, and a PRESENT port whose flag
+a mismatch discards. It is EXPECTED with no flag at its head, is not
+counted as late, and joins at the start after. The exemption ends at that
+next start. While no symbol is active and no start is pending, it ends for
+every port in the cycle in which one of the exempt ports has its next
+flagged vector at its head, so that this port does not start a symbol
+alone. An ABSENT port that discards its flag while a symbol is active is
+waited for at the next start, since the flag can be that of the running
+symbol.
 
 2.4 Broadcast chain and partial sums
 ------------------------------------
@@ -326,8 +336,10 @@ word map of the working matrix and the eigenvector banks.
 
 A pass over the selected subbands ends with ``IRQ.jacobi_done``. When
 ``CTRL.auto_swap`` is set, the pass then requests a basis swap (section
-3.6). ``CTRL.jacobi_loop`` starts the next pass at once. The first write of
-a pass to the shadow basis waits while a swap is pending.
+3.6). ``CTRL.jacobi_loop`` starts the next pass at once. While a swap is
+pending, a pass finishes writing the 32 rows of the subband that it is in,
+and the first row of each further subband, the first of the pass included,
+waits until the swap has taken effect (section 3.6).
 
 3.5 Jacobi arithmetic
 ---------------------
@@ -542,7 +554,11 @@ A basis swap request (``CMD.swap`` or the end of a Jacobi pass with
 ``CTRL.auto_swap``) is held pending and takes effect when the next load of
 subband 0 begins, so a whole symbol always uses one basis. A request during
 a load therefore waits for the next subband-0 load. A second request while
-one is pending is merged with it.
+one is pending is merged with it. A swap takes effect only while no Jacobi
+pass is inside a subband (between its first and its 32nd row write); a
+subband-0 load that begins inside one leaves the swap pending for the next
+subband-0 load. The 32 rows of each subband from one pass therefore land
+in one pair.
 
 After a core reset the active pair is pair 0, and every partition's weights
 are zero until the first load. Subband 0 is loaded again between symbols
@@ -606,7 +622,16 @@ clk_core output, so that logic outside can tell the phase of clk_cfg. It is
 1 in the core cycle in which clk_cfg rises. clk_cfg and clk_core are timed
 together with no crossing logic. An event from the core side is held until
 the config side clears it, and a command from the config side acts once,
-in the core cycle that the divider marks.
+in the core cycle that the divider marks. The core-side values that clk_cfg
+registers read (the memory window's completion, ``IRQ_STATUS`` and the
+read data of every register) pass through registers that change only on
+core edges where clk_cfg falls. A clk_cfg register therefore never meets a
+change of such an input at its own edge, and takes it as it stood after
+the core edge two cycles before. ``irq`` follows a change of
+``IRQ_STATUS`` on the second or third core edge, a read returns the
+registers as they stood two core edges before the clk_cfg edge at which
+``s_axil_rvalid`` rises, and a window access's response comes on the first
+clk_cfg rising edge at least two core cycles after the access completes.
 
 The config reset is synchronized on clk_core, so the divider keeps running
 through a core reset. The divider stops only while both resets are

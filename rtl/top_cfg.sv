@@ -190,6 +190,7 @@ module top_cfg (
   logic        write_perform;
   logic        memory_wait;
   logic        memory_done;
+  logic        memory_done_held;
   logic        memory_refused;
 
   logic        memory_command;
@@ -272,7 +273,7 @@ module top_cfg (
 
       // The done flag of the previous access is still visible while the
       // start pulse is out, so it is not taken in that cycle.
-      if (memory_wait && memory_done && !memory_start_pulse) begin
+      if (memory_wait && memory_done_held && !memory_start_pulse) begin
         memory_wait <= 1'b0;
         bvalid_q <= 1'b1;
       end
@@ -428,6 +429,7 @@ module top_cfg (
   logic [15:0] overflow_count [8];
   logic [15:0] align_count [8];
   logic [6:0]  irq_status;
+  logic [6:0]  irq_status_held;
   logic [6:0]  irq_set;
 
   function automatic logic [3:0] population(input logic [7:0] bits);
@@ -482,7 +484,7 @@ module top_cfg (
     if (!cfg_reset_n) begin
       irq_q <= 1'b0;
     end else begin
-      irq_q <= |(irq_status & irq_enable_q);
+      irq_q <= |(irq_status_held & irq_enable_q);
     end
   end
 
@@ -635,6 +637,7 @@ module top_cfg (
   logic        read_address_held;
   logic [9:0]  read_word;
   logic [31:0] read_value;
+  logic [31:0] read_value_held;
   logic [21:0] status_word;
 
   assign s_axil_arready = cfg_running && !read_address_held && !s_axil_rvalid;
@@ -675,6 +678,23 @@ module top_cfg (
     endcase
   end
 
+  // Core-side values that clk_cfg registers read are held in registers that
+  // change only on core edges where clk_cfg falls. A clk_cfg register thus
+  // never meets a change of its input at its own edge, and takes the value
+  // of the core edge before, in simulation as in the chip.
+  always_ff @(posedge core_clock) begin
+    if (!cfg_reset_n) begin
+      memory_done_held <= 1'b0;
+      irq_status_held <= '0;
+    end else if (phase_mark) begin
+      memory_done_held <= memory_done;
+      irq_status_held <= irq_status;
+    end
+    if (phase_mark) begin
+      read_value_held <= read_value;
+    end
+  end
+
   always_ff @(posedge cfg_clock) begin
     if (!cfg_reset_n) begin
       read_address_held <= 1'b0;
@@ -698,7 +718,7 @@ module top_cfg (
       read_word <= s_axil_araddr[11:2];
     end
     if (read_address_held) begin
-      s_axil_rdata <= read_value;
+      s_axil_rdata <= read_value_held;
     end
   end
 

@@ -212,6 +212,8 @@ module top_seq
   logic [7:0]  discard;
   logic [INTERVAL_BITS-1:0] interval_count;
   logic [11:0] timer;
+  logic [8:0]  symbol_prbs;
+  logic [8:0]  symbol_subband_prbs;
 
   assign kill = port_in_reset | ovf_q | {8{!enable}};
 
@@ -244,9 +246,41 @@ module top_seq
 
   assign pop = issue_start | mismatch | discard;
 
-  // A port that discards its flag while a symbol start is pending holds no
-  // flag for that start, so it is not waited for until the start is made.
-  // Without this a port aligned with the others would time out every symbol.
+  // A port that discards a flagged vector, as ABSENT or by a mismatch, is
+  // not waited for at the next symbol start, since that flag belonged to it.
+  // The exemption ends at that start. A port with a flag more than half a
+  // symbol away from the others' cannot be told from one a symbol behind,
+  // so it also ends once half a symbol of its vectors (CARRIER.prbs x 6)
+  // has been discarded after the flag. While no symbol is active and none
+  // is pending, an exempt port whose next flag reaches its head ends every
+  // exemption, so that it does not start a symbol alone.
+  logic [7:0]  defer_set;
+  logic        defer_end;
+  logic [11:0] defer_count [8];
+  logic [11:0] defer_half;
+
+  assign defer_end = !symbol_active && !any_flagged && |(deferred & flagged);
+
+  always_comb begin
+    for (int port = 0; port < 8; port++) begin
+      defer_set[port] = mismatch[port] || (port_state[port] == ABSENT && !port_in_reset[port] && available[port] && head_sof[port]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    defer_half <= 12'(symbol_prbs) * 12'd6;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 8; port++) begin
+      if (defer_set[port]) begin
+        defer_count[port] <= '0;
+      end else if (discard[port] && defer_count[port] != 12'hFFF) begin
+        defer_count[port] <= defer_count[port] + 12'd1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || symbol_start) begin
       deferred <= '0;
@@ -254,8 +288,10 @@ module top_seq
       for (int port = 0; port < 8; port++) begin
         if (kill[port]) begin
           deferred[port] <= 1'b0;
-        end else if (!symbol_active && any_flagged && port_state[port] == ABSENT && available[port] && head_sof[port]) begin
+        end else if (defer_set[port]) begin
           deferred[port] <= 1'b1;
+        end else if (defer_end || (discard[port] && defer_count[port] + 12'd1 >= defer_half)) begin
+          deferred[port] <= 1'b0;
         end
       end
     end
@@ -354,10 +390,20 @@ module top_seq
   logic [9:0]  prb_end;
   logic [5:0]  drain;
 
-  assign last_re = re_in_prb == 4'd11 && ({1'b0, prb} + 10'd1 >= {1'b0, carrier_prbs});
+  // CARRIER is taken between symbols and held while a symbol runs, so that a
+  // write during a symbol applies from the next symbol start. The start
+  // cycle itself keeps the value that its decisions read.
+  always_ff @(posedge clk) begin
+    if (!symbol_active && !issue) begin
+      symbol_prbs <= carrier_prbs;
+      symbol_subband_prbs <= carrier_subband_prbs;
+    end
+  end
+
+  assign last_re = re_in_prb == 4'd11 && ({1'b0, prb} + 10'd1 >= {1'b0, symbol_prbs});
   assign swap_now = re_in_prb == 4'd0 && subband_first;
-  assign prb_end = {1'b0, prb} + {1'b0, carrier_subband_prbs};
-  assign last_subband = subband == 3'd7 || prb_end >= {1'b0, carrier_prbs};
+  assign prb_end = {1'b0, prb} + {1'b0, symbol_subband_prbs};
+  assign last_subband = subband == 3'd7 || prb_end >= {1'b0, symbol_prbs};
 
   always_comb begin
     for (int bit_index = 0; bit_index < 12; bit_index++) begin
@@ -388,7 +434,7 @@ module top_seq
           re_in_prb <= '0;
           prb <= prb + 9'd1;
           subband_first <= 1'b0;
-          if (prb_in_subband + 9'd1 == carrier_subband_prbs && subband != 3'd7) begin
+          if (prb_in_subband + 9'd1 == symbol_subband_prbs && subband != 3'd7) begin
             prb_in_subband <= '0;
             subband <= subband + 3'd1;
             subband_first <= 1'b1;
@@ -496,6 +542,8 @@ module top_seq
   logic [95:0]  active_a_rdata;
   logic [95:0]  active_b_rdata;
 
+  logic         pass_in_subband;
+  logic         bas_wr_accept;
   logic         window_pending;
   logic         window_execute;
   logic         window_allowed;
@@ -539,7 +587,7 @@ module top_seq
         shadow_valid <= 1'b0;
         if (load_start_subband == 3'd0) begin
           stale <= 1'b0;
-          if (swap_pending) begin
+          if (swap_pending && !pass_in_subband) begin
             active_pair <= !active_pair;
             swap_pending <= swap_request;
           end
@@ -567,7 +615,21 @@ module top_seq
     read_pair <= load_beat[1:0];
   end
 
-  assign bas_wr_stall = swap_pending;
+  // A swap takes effect only between two subbands of a Jacobi pass, so that
+  // the 32 rows of each subband land in one pair. While a swap is pending,
+  // the pass finishes the subband it is in, and the first row of its next
+  // subband waits until the swap has taken effect.
+  assign bas_wr_stall = swap_pending && !pass_in_subband;
+  assign bas_wr_accept = bas_wr_en && !bas_wr_stall;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !jacobi_busy) begin
+      pass_in_subband <= 1'b0;
+    end else if (bas_wr_accept) begin
+      pass_in_subband <= bas_wr_row[4:0] != 5'd31;
+    end
+  end
+
   assign status_swap_pending = swap_pending;
   assign status_active_pair = active_pair;
 
@@ -584,12 +646,12 @@ module top_seq
     if (!rst_n) begin
       jacobi_write_valid <= 1'b0;
     end else begin
-      jacobi_write_valid <= bas_wr_en && !bas_wr_stall;
+      jacobi_write_valid <= bas_wr_accept;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (bas_wr_en && !bas_wr_stall) begin
+    if (bas_wr_accept) begin
       jacobi_write_row <= bas_wr_row;
       jacobi_write_a <= bas_wr_a;
       jacobi_write_b <= bas_wr_b;
