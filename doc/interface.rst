@@ -90,12 +90,13 @@ Address   Name             Access Reset        Fields
 ========= ================ ====== ============ ==============================================================
 0x000     ID               RO     0x46484301   block identifier
 0x004     CTRL             RW     0x0          0 enable, 1 cov_enable, 2 auto_swap, 3 jacobi_loop
-0x008     CARRIER          RW     0x00220111   8:0 prbs (273), 24:16 subband_prbs (34)
+0x008     CARRIER          RW     0x00220111   8:0 prbs (273), 24:16 subband_prbs (34), each 1 to 511
 0x00C     SCALE            RW     0x4          3:0 out_shift
 0x010     COV              RW     0x6          3:0 shift (k), 10:8 decimation (D = 2^(6 + value), 0 to 4)
-0x014     LOCK             RW     0x40         11:0 timeout in core cycles (64)
+0x014     LOCK             RW     0x40         11:0 timeout in core cycles (64), 3 to 150
 0x018     JACOBI           RW     0x8FF        7:0 subbands, 11:8 sweeps (8)
-0x01C     CMD              WO     -            0 swap, 1 jacobi_start, 2 cov_clear, 3 clear_counts
+0x01C     CMD              WO     -            0 swap, 1 jacobi_start, 2 cov_clear, 3 clear_counts.
+                                               Reads as 0.
 0x020     STATUS           RO     -            7:0 present, 15:8 expected, 16 symbol active,
                                                17 jacobi busy, 18 covariance busy, 19 swap pending,
                                                20 active basis pair, 21 core in reset
@@ -111,17 +112,26 @@ Address   Name             Access Reset        Fields
 0x104     MEM_ADDR         RW     0x0          7:0 word address
 0x108+4i  MEM_WDATA i      RW     0x0          write data bits 32 i + 31 to 32 i, i = 0 to 3
 0x118+4i  MEM_RDATA i      RO     0x0          read data, as MEM_WDATA
-0x128     MEM_CMD          RW     0x0          write: 0 read, 1 write. read: 0 busy, 1 refused
+0x128     MEM_CMD          RW     0x0          write: 0 read, 1 write, both bits a write.
+                                               read: 0 busy, 1 refused
 ========= ================ ====== ============ ==============================================================
 
 Counters saturate at 0xFFFF. ``CMD.clear_counts`` clears every counter
 and ``PORT_ERR``.
 
+``LOCK.timeout`` must lie from 3 to 150. REs are due every 8 core cycles
+and vectors arrive every 10, so a smaller value removes every PRESENT port
+at RE 1. A FIFO of 16 vectors fills in about 150 cycles, less 10 for each
+vector already queued, so with a larger value the other ports overflow and
+leave while one port is waited for.
+
 2.1 Memory window
 -----------------
 
 The memory numbers of ``MEM_SEL`` are given below. A macro narrower than
-128 bits uses the low bits of ``MEM_WDATA`` and ``MEM_RDATA``.
+128 bits uses the low bits of ``MEM_WDATA`` and ``MEM_RDATA``, and its read
+sets the other ``MEM_RDATA`` bits to 0. A 128-word memory ignores
+``MEM_ADDR`` bit 7.
 
 ====== ================================== ===========================================
 Number Memory                             Accessible while
@@ -130,8 +140,9 @@ Number Memory                             Accessible while
                                           and no update or clear runs
 9-12   working matrix bank 0 to 3         Jacobi idle
 13-16  eigenvector bank 0 to 3            Jacobi idle
-17, 18 basis pair 0, macro A and B        pair 0 shadow and Jacobi idle, or
-                                          ``CTRL.enable`` = 0 and no symbol active
+17, 18 basis pair 0, macro A and B        the shadow pair while the Jacobi engine is idle,
+                                          the active pair while ``CTRL.enable`` = 0 and no
+                                          symbol is active
 19, 20 basis pair 1, macro A and B        as pair 0
 21     RB buffer                          ``CTRL.enable`` = 0 and no record pending
 ====== ================================== ===========================================
@@ -144,6 +155,11 @@ memory number is 22 to 31, or the core domain is in reset, nothing is done
 and the refused bit is set until the next command. A write of 0 to
 ``MEM_CMD`` starts nothing and leaves the refused bit as it is. A read
 places the word in ``MEM_RDATA``.
+
+Word 32 h + 4 s + r / 2 of the RB buffer (memory 21) holds REs r (bits
+31:0, r even) and r + 1 (bits 63:32) of stream s in RB half h, each as the
+scaled I in bits 15:0 and Q in bits 31:16 of its half. Words 64 to 127 are
+unused.
 
 3 Collisions
 ============
@@ -172,6 +188,8 @@ Tap while a Jacobi copy runs                       Tap skipped and counted.
 Jacobi copy requested while an update runs         The copy waits for the update to end.
 ``CMD.cov_clear`` while an update runs             The clear starts after the update. Taps during the clear are
                                                    skipped and counted.
+``CMD.cov_clear`` while a clear runs               Merged with it. A command in the clear's last cycle starts a
+                                                   second clear.
 PRB finds its RB half or the late-RE registers     The PRB is dropped whole and counted in ``DROP_COUNT``.
 busy
 Write of 1 to an IRQ_STATUS bit in the cycle its   The bit stays set.

@@ -79,6 +79,9 @@ vector short, and the time-out or a mismatch removes it.
 The receiver writes each complete vector with its symbol-start flag into a
 16-entry FIFO with Gray-coded pointers. A vector that finds the FIFO full is
 discarded and counted as an overflow. The read side runs on the core clock.
+The read pointer reaches the write side through a two-stage synchronizer,
+so an entry that a pop frees at a core edge can take the vector written at
+the third rising rx edge after it, 5 to 7.5 core cycles later.
 
 The partition reports every vector that becomes readable exactly once, on
 ``st_new`` with its flag on ``st_sof``, at most one report per core cycle.
@@ -219,8 +222,9 @@ Every beat of a record carries the stream on ``m_axis_tdest[2:0]``. The last
 beat has ``m_axis_tlast``. ``m_axis_tuser[0]`` is 1 on every beat of the
 first record (stream 0) of PRB 0 of a symbol. ``m_axis_tuser[1]`` is the
 saturation flag of section 2.5. The symbol number counts the symbols that
-the lockstep starts, modulo 256. A one-cycle pulse on ``sym_strobe`` makes
-the next symbol number 0.
+the lockstep starts, modulo 256. A ``sym_strobe`` pulse sampled at core
+edge t numbers 0 the first symbol whose start is decided after edge t (the
+RE start decision of section 6.1).
 
 The record of stream s can leave as soon as stream s of RE 11 has been
 scaled, because its exponent is then final. REs 0 to 7 of a PRB are held in
@@ -236,8 +240,9 @@ them has been accepted. A PRB whose RE 0 finds its RB half busy, or whose
 RE 8 finds the late-RE registers busy, is dropped whole: none of its records
 is sent, the storage that it had written is freed, and ``DROP_COUNT`` counts
 it. An RB half is freed when beat 2 of the PRB's last record is accepted,
-and the late-RE registers when beat 3 is. A free in the cycle of the check
-still counts as busy. The two halves alternate per PRB. No record ever
+and the late-RE registers when beat 3 is. RE 0 and RE 8 are checked in the
+cycle in which stream 0 of that RE leaves the scale and saturate register
+(section 6.1). A free in the cycle of the check still counts as busy. The two halves alternate per PRB. No record ever
 mixes two PRBs, and ``m_axis_tvalid`` is never withdrawn
 before its beat is accepted, except by a core reset.
 
@@ -290,10 +295,12 @@ entry, the diagonal included. A skipped tap does not step them.
 An update reads and writes the 264 words of its subband in 268 cycles. It
 starts a fixed 40 cycles after the tap, when the words of every partition
 have been gathered. A tap that arrives while a gather, an update, a clear or
-a Jacobi copy runs is skipped and counted (``TAP_SKIP_COUNT``). Taps are
+a Jacobi copy runs is skipped and counted (``TAP_SKIP_COUNT``). A tap is
+judged 5 core cycles after its RE start decision (section 6.1), 3 cycles
+after partition 0 takes the start. Taps are
 taken and counted only with ``CTRL.cov_enable`` = 1. A tap with no PRESENT
 port moves the covariance towards zero. ``CMD.cov_clear`` writes zero to
-every address of the nine banks. When requests arrive together while the
+every address of the nine banks, which takes 256 core cycles. When requests arrive together while the
 banks are idle, the tap is served first, then the clear, then the copy.
 
 3.3 Covariance storage
@@ -547,8 +554,10 @@ w = sat12((e + 4) >>> 3) for the 16-bit eigenvector element e (Q1.14).
 shadow weight registers while the current subband runs, and a swap on the
 broadcast chain makes them active at the first RE of the new subband. A
 load reads the 32 rows of the subband from the active basis pair and sends
-128 beats of two weights. The weights of subband 0 are loaded during the
-last subband of the previous symbol, or between symbols.
+128 beats of two weights. A load takes 130 core cycles, and one more for
+each window access to the active pair during it. The weights of subband 0
+are loaded during the last subband of the previous symbol, or between
+symbols.
 
 A basis swap request (``CMD.swap`` or the end of a Jacobi pass with
 ``CTRL.auto_swap``) is held pending and takes effect when the next load of
@@ -635,8 +644,8 @@ clk_cfg rising edge at least two core cycles after the access completes.
 
 The config reset is synchronized on clk_core, so the divider keeps running
 through a core reset. The divider stops only while both resets are
-asserted, and the config registers leave reset two core cycles after it
-restarts.
+asserted, four core cycles after both are, with ``cfg_phase`` at 0. The
+config registers leave reset two core cycles after it restarts.
 
 Each level muxes ``scan_clk`` into each of its clock roots under
 ``scan_mode``.
@@ -667,7 +676,8 @@ rst_core_n  100 ns  Clears the core domain: lockstep (every port ABSENT), sums,
                     (aborted), basis select (pair 0), weights (zero) and every
                     port FIFO. The config registers and the contents of the
                     SRAMs are kept. AXI4-Lite accesses to SRAMs are refused
-                    while it lasts.
+                    while it lasts. ``STATUS`` bit 21 rises about 10 core
+                    cycles after ``rst_core_n`` falls.
 rst_cfg_n   100 ns  Clears the config registers to their reset values and the
                     AXI4-Lite interface. The AXI4-Lite ready and valid
                     outputs and ``irq`` are low from the second core edge
