@@ -140,15 +140,15 @@ and starts no symbol.
 
 A port that discards a flagged vector is not waited for at the next
 symbol start, because that flag belonged to it: an ABSENT port that
-discards its flag while no symbol is active, and a PRESENT port whose flag
-a mismatch discards. It is EXPECTED with no flag at its head, is not
-counted as late, and joins at the start after. The exemption ends at that
-next start. While no symbol is active and no start is pending, it ends for
-every port in the cycle in which one of the exempt ports has its next
-flagged vector at its head, so that this port does not start a symbol
-alone. An ABSENT port that discards its flag while a symbol is active is
-waited for at the next start, since the flag can be that of the running
-symbol.
+discards its flag, and a PRESENT port whose flag a mismatch discards. It
+is EXPECTED with no flag at its head, is not counted as late, and joins at
+the start after. The exemption ends at that next start. The lockstep pairs
+each port's flag with the nearest flags of the other ports, so the
+exemption also ends once the port has discarded ``CARRIER.prbs`` x 6
+vectors (half a symbol) after its flag. While no symbol is active and no
+start is pending, it ends for every port in the cycle in which one of the
+exempt ports has its next flagged vector at its head, so that this port
+does not start a symbol alone.
 
 2.4 Broadcast chain and partial sums
 ------------------------------------
