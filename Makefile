@@ -30,6 +30,14 @@ xcheck:
 	status=0; $(PYTHON) scripts/xcheck.py --level port --patch tests/cases/xcheck_probe/port_tap_no_reset.patch \
 	  --out $(CI_OUT)/xcheck_probe || status=$$?; test $$status -eq 1
 
+# Cycle comparison of the config unit's RTL and netlist, which must also
+# fail on a copy of the RTL whose clk_cfg registers read core values unheld
+.PHONY: cfg-compare
+cfg-compare:
+	$(PYTHON) scripts/cfg_compare.py --out $(CI_OUT)/cfg_compare
+	status=0; $(PYTHON) scripts/cfg_compare.py --patch tests/cases/cfg_compare_probe/held_values_removed.patch \
+	  --out $(CI_OUT)/cfg_compare_probe || status=$$?; test $$status -eq 1
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
@@ -38,7 +46,7 @@ CI_OUT := build/ci
 
 .PHONY: ci ci-function ci-layout ci-flow ci-early
 # The function checks and the layout run side by side
-ci: model-test xcheck
+ci: model-test xcheck cfg-compare
 	$(MAKE) -j 2 ci-function ci-layout
 	@echo "CI complete"
 
@@ -96,6 +104,7 @@ checks:
 	openroad -python scripts/check_floorplan.py fhc_port $(FLOW_RESULTS)/fhc_port/base/6_final.odb || status=1; \
 	openroad -python scripts/check_floorplan.py fhc_top $(FLOW_RESULTS)/fhc_top/base/6_final.odb || status=1; \
 	$(MAKE) xcheck || status=1; \
+	$(MAKE) cfg-compare || status=1; \
 	exit $$status
 
 # ============================================================================

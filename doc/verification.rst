@@ -82,6 +82,14 @@ the clear has ended.
 A case can also start passes by events during its traffic. The bench then
 waits after the traffic until the engine is idle, requires
 ``IRQ_STATUS.jacobi_done``, and compares the shadow rows of the last pass.
+When a basis swap meets the pass, the case gives its rows in ``pass.hex``
+instead, because the swap decides which pair holds which subband. The
+bench then finds each subband whole in one of the two pairs, as section
+4.3 describes.
+
+A case that is not written by ``model/make_cases.py`` has its own generator
+beside it in its folder, which imports the model and the case generator.
+The ``about.txt`` of every case names the script that wrote it.
 
 The beats are compared in order, or record by record when a case says that
 the set of records depends on the pipeline timing. In that mode each record
@@ -174,7 +182,10 @@ backpressure   case: tready low for 40, 100 and 300 cycles              records 
 backlog        case: port 7 pauses, the lockstep stalls and drains at   every beat in order, TAP_SKIP_COUNT 1, LATE_COUNT 1,  R10
                8 cycles per RE, one tap skipped                         covariance against the model
 late_port      case: port 6 starts later than LOCK.timeout, port 2      every beat in order, LATE_COUNT 1, symbol strobe      S2
-               within it; a symbol strobe; scan_clk running             renumbering
+               within it; a symbol strobe; scan_clk running; then case  renumbering. In ``rejoin`` every beat in order,
+               ``rejoin``: a symbol one vector short at port 3, and     LATE_COUNT 0 and MISMATCH_COUNT 1
+               port 2 reset between symbols and then ahead of the
+               other ports
 regs           register accesses, then tagged traffic with alignment    reset values, field widths, byte strobes, unmapped    R7
                errors, a stray symbol start, a late port, 300 cycles of and read-only addresses; window round trip on a
                backpressure, an overflow and basis swaps; then four     covariance bank, every working and eigenvector bank
@@ -182,17 +193,22 @@ regs           register accesses, then tagged traffic with alignment    reset va
                pauses 360 rx cycles under a 4,095-cycle time-out while  bit kept by a write of 0 to MEM_CMD; refusal of the
                the other ports send one vector every 40 rx cycles from  active basis and of the RB buffer during traffic;
                RE 14 on, and ``CMD.cov_clear`` while the tap of symbol  four single-cycle alignment errors counted exactly;
-               2 is processed                                           two swap requests merged and acting once, a third
-                                                                        acting once; RW1C bit by bit; irq against IRQ_ENABLE;
-                                                                        ``CMD.clear_counts``; exactly one overflow in
+               2 is processed; then CARRIER written during a symbol     two swap requests merged and acting once, a third
+               after CTRL.enable is cleared, and during the last        acting once; RW1C bit by bit; irq against IRQ_ENABLE;
+               symbol of a burst                                        ``CMD.clear_counts``; exactly one overflow in
                                                                         ``PORT_ERR`` of every port but port 2; covariance
-                                                                        busy after the clear command and zero after the clear
+                                                                        busy after the clear command and zero after the
+                                                                        clear; each symbol met by a CARRIER write sent with
+                                                                        the PRB count it started with, and the next with the
+                                                                        new one
 cov            case: weak steady signal, k = 8, 15 taps into one        covariance against the model after the dithered       S3, S6
                subband; a Jacobi pass over it with no sweeps started    updates, with the tap that met the copy left out;
                160 cycles before the tap of RE 128 in symbol 1, and     TAP_SKIP_COUNT 1; shadow rows of the last pass
                another started during the update of the last tap; then  against the model, from the covariance after the last
-               a swap request, and CTRL.enable cleared 1,100 cycles     update, in the pair that is shadow after the swap
-               after the last tap
+               a swap request, and CTRL.enable cleared 1,100 cycles     update, in the pair that is shadow after the swap.
+               after the last tap; then case ``swap_pass``: a pass over In ``swap_pass`` every beat in order, and the rows
+               all subbands with no sweeps and a swap request while it  of each subband whole in one pair, the subbands
+               writes the rows of subband 2, over traffic               written before the swap first
 ============== ======================================================== ===================================================== ===========
 
 Item R2 is covered by every run that sends records, since each record is
@@ -218,6 +234,117 @@ The case ``mismatch`` (port 4 sends a symbol start mid-symbol, stray frame
 bits on ports 2 and 5) runs with ``+test=mismatch`` in the same way. It is
 kept outside the twelve runs of the sign-off configuration, which take the
 case ``cov`` instead, because review item S3 needs it.
+
+The checks of sections 4.1 to 4.3 take the runs ``late_port``, ``regs`` and
+``cov`` from 14, 30 and 26 us of simulated time to 18, 35 and 64 us. Each
+of them was seen to fail on the RTL of commit b0aa4c3, which precedes the
+rules that they check, with the lines given there.
+
+4.1 Ports that rejoin after a discarded flag
+--------------------------------------------
+
+A port that has discarded a flagged vector is not waited for at the next
+symbol start (Specification, section 2.3). The case ``rejoin``, written by
+``tests/cases/rejoin/make_case.py``, is played in the run ``late_port``
+after its own case, without a reset, with ``LOCK.timeout`` = 64 and
+symbols of 2 PRBs. It holds two instances of the rule. Port 3 sends symbol
+1 with 23 vectors. Symbols 0 to 4 leave only 12 idle rx cycles between
+them, so its flag of symbol 2 reaches the lockstep at RE 23 of symbol 1
+within the time-out, and the mismatch discards it. Symbol 2 then starts
+without waiting for port 3, which joins at symbol 3. Port 2 is reset for
+150 ns between symbols 4 and 5 and then sends each symbol 3 to 9 rx
+cycles before the first of the other ports. It discards its flag of
+symbol 5 while no symbol is active and none is pending, is not waited
+for, and joins at symbol 6. The bench compares every beat with the model
+and requires LATE_COUNT 0 and MISMATCH_COUNT 1.
+
+The reference model (``model/lockstep.py``) follows the same rule,
+including the end of the exemption after ``CARRIER.prbs`` x 6 discarded
+vectors, and three tests in ``model/test_model.py`` hold it to the two
+instances and to that end. Every other case, regenerated with the changed
+model by its own generator, came out unchanged.
+
+On the RTL of commit b0aa4c3 port 3 is timed out at the start of symbol 2
+and is still absent from symbol 3, and port 2 is timed out at every start
+from symbol 5 on. The run ends as follows. Each instance fails alone as
+well, with LATE_COUNT 1 for port 3 and 3 for port 2.
+
+.. code-block:: text
+
+   BENCH FAIL at 15008.000 ns: beat 192 (symbol 3 PRB 0 stream 0): got user 1 dest 0 last 0 data 1b7fb40300030000, expected user 1 dest 0 last 0 data 4f275b0200030000
+   [17564.500 ns] DROP_COUNT 0, TAP_SKIP_COUNT 0, LATE_COUNT 4, MISMATCH_COUNT 1, IRQ_STATUS 0x06
+   BENCH FAIL: 192 errors in test late_port
+
+4.2 CARRIER written during a symbol
+-----------------------------------
+
+The sequencer takes ``CARRIER`` only between symbols, so a write during a
+symbol applies from the next symbol start (Interface, section 3). The run
+``regs`` ends its traffic with two bursts of tagged traffic with
+``CARRIER.subband_prbs`` = 6. In the first, of 4 PRBs, the bench clears
+``CTRL.enable`` in PRB 2 of symbol 1 and then writes ``CARRIER.prbs`` = 9,
+which would take the running symbol into subband 1, whose weights it has
+not loaded. ``STATUS`` bit 16 must still read 1 after the write and must
+fall within 200 register reads, and the symbol must send exactly its 4
+PRBs. In the second burst, of 9 PRBs, ``CARRIER.prbs`` = 4 is written in
+PRB 3 of the last symbol with ``CTRL.enable`` set, and both symbols after
+the one in which the ports join must arrive whole with every port present.
+LATE_COUNT and MISMATCH_COUNT must stay 0.
+
+On the RTL of commit b0aa4c3 symbol 1 of the first burst runs past its last
+PRB and is still active 200 reads later, and no later symbol is sent. The run ends as
+follows. With the first write moved between symbols, the second alone
+fails on that RTL with 1 complete symbol of 9 PRBs, because the last
+symbol then ends after PRB 3.
+
+.. code-block:: text
+
+   BENCH FAIL at 29983.000 ns: symbol 22 PRB 4 stream 0: PRB beyond the carrier
+   BENCH FAIL at 30884.500 ns: symbol still active 200 reads after CARRIER.prbs was raised during it
+   BENCH FAIL at 34619.500 ns: 0 complete symbols of 9 PRBs after the CARRIER writes, expected 2
+   BENCH FAIL: 24 errors in test regs
+
+4.3 Basis swap during a Jacobi pass
+-----------------------------------
+
+A swap takes effect only between two subbands of a Jacobi pass, so the 32
+rows of each subband from one pass land in one pair (Specification,
+sections 3.4 and 3.6). The case ``swap_pass``, written by
+``tests/cases/swap_pass/make_case.py``, is played in the run ``cov`` after
+its own case, without a reset. It carries two symbols of 40 PRBs in
+subbands of 5, so that every symbol loads all eight subbands, and the
+ports send zero samples, so that no record depends on the basis that a
+symbol uses. Its setup clears the covariance, writes eight diagonal
+entries of each subband, and writes a mark (weights of -2,048) into rows 0
+and 31 of every subband in both pairs. A pass over all eight subbands with
+no sweeps starts at rx cycle 200 of the case, ``CMD.swap`` follows 2,025 ns
+later, and ``CTRL.enable`` is cleared after the last symbol. In
+simulation of the RTL a subband of the pass takes 736 cycles, of which
+372 lie between its first and its last row write, and the request arrives
+at about row 16 of subband 2.
+
+With no sweeps the pass writes the identity columns ranked by the copied
+diagonal, weights of 0 and 2,047 only, which the model gives in
+``pass.hex``. The bench reads rows 0 and 31 of each subband in both pairs
+and takes the pair in which both match as the subband's own. A subband
+that the swap splits keeps the mark of row 0 in one pair and of row 31 in
+the other, so it matches in neither. The subbands in the pair that is
+active after the swap must come first in pass order, each side of the
+swap must hold at least one subband, and the other 30 rows of every
+subband are compared in its own pair.
+
+On the RTL of commit b0aa4c3 the swap took effect at the next subband-0
+load, after row 15 of subband 2, and the run ends as follows.
+
+.. code-block:: text
+
+   BENCH FAIL at 43156.500 ns: subband 2: rows 0 and 31 of the pass found in no single pair
+   BENCH FAIL: 1 errors in test cov
+
+The check depends on the timing of the pass. If the pass changes by more
+than about 180 cycles, the request leaves the row writes of subband 2 and
+no longer provokes a split, while the check still passes on correct RTL.
+The window reads of the check take 22 us of the run's simulated time.
 
 5 Figures
 =========
@@ -687,3 +814,132 @@ mutants 5, 7, 102 and 105, as argued in section 9.7.
 ``signoff run signoff/fhc_top.toml -j 3 --only mutants`` on the same
 sources caught 28 of 30 and 18 of 20. Its survivors were mutants 5, 6, 91
 and 106, which section 9.3 argues.
+
+10 Config unit against its netlist
+==================================
+
+The script ``scripts/cfg_compare.py`` compares the config unit
+``top_cfg`` with a gate netlist of itself, cycle by cycle, in one
+four-state simulation in Icarus Verilog (``iverilog -g2012``). The unit
+holds the whole AXI4-Lite side, the clk_cfg divider and the core side of
+the memory window, so it is simulated alone. Yosys reads it with
+``read_slang`` and maps it as the flow maps the top, with clock gates,
+to the RVT cells of the kit's typical Liberty files and without scan
+flops. The cells are simulated on zero-delay models that
+``scripts/cell_models.py`` writes from the Liberty functions. The RTL is
+simulated as written, and its two clock mux cells use the same models.
+
+In a zero-delay simulation clk_cfg rises a few events after the core edge
+that makes it. Whether a clk_cfg register then sees the old or the new
+value of a core register depends on the order in which the simulator
+runs its events. In the chip the clk_cfg tree is balanced to the core
+tree, and the hold check makes such a register take the value from
+before the edge (Specification, section 5.1). The netlist is therefore
+given a fixed order. Every flop model changes its output 10 ps after its
+clock edge, except the divider flop that drives the clk_cfg mux, which
+keeps a zero-delay model, and every input reaches the netlist 10 ps after
+it reaches the RTL. Each register of the netlist, on either clock, then
+takes its inputs as they stood before the edge. The zero-delay RTL takes
+a core register's new value at a clk_cfg edge, so the two differ wherever
+a clk_cfg register reads a core-side value that changes on a core edge
+where clk_cfg rises.
+
+The testbench ``tb/cfg_compare_tb.sv`` holds both instances and drives
+them with the same stimulus. The AXI4-Lite master changes its outputs on
+the core edge where clk_cfg falls and follows the RTL's handshakes. A
+stub answers each window request after one to six core cycles with an
+acknowledgement, the refusal and read data in one cycle. Both resets are
+held for 100 ns and released, and the sequence then runs the following:
+
+- register writes, some with the data or the response late, and reads of
+  the registers written
+- window writes and reads of basis pair 0, macro A (``MEM_SEL`` = 17,
+  Interface, section 2.1), answered after one to four core cycles, and
+  one write and one read refused by the unit
+- reads of ``MEM_RDATA`` and ``MEM_CMD`` while a window read runs, and a
+  write to memory number 23, which is refused at once
+- reads of ``STATUS``, ``LATE_COUNT`` and ``DROP_COUNT`` while the status
+  inputs change on every core edge and late and drop events arrive on
+  every edge where clk_cfg rises, with a ``CMD.clear_counts`` among them
+- single events on chosen edges of either kind during reads of
+  ``LATE_COUNT`` and ``PORT_ERR`` 0
+- jacobi_done, late, mismatch and drop events with ``IRQ_ENABLE`` set,
+  and writes to ``IRQ_STATUS``
+
+The outputs below are compared on every falling core edge from the
+release of the resets to the end of the sequence, 1,132 core cycles.
+
+============= ===================================================================
+Group         Outputs
+============= ===================================================================
+AXI4-Lite     s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_bresp,
+              s_axil_arready, s_axil_rvalid, s_axil_rresp, and s_axil_rdata
+              while either instance has s_axil_rvalid set
+Control       irq, cfg_phase
+Window        window_cov_request, window_basis_request, window_rb_request,
+              jacobi_window_enable, window_write, window_select, window_address
+============= ===================================================================
+
+The window outputs are compared once the config side is out of reset.
+Before its first clk_cfg edge their registers are unknown, and the RTL's
+if statements read such a value as false, so its ``window_select`` shows
+0 where the netlist's is X. They are compared at all because the stub
+answers the RTL's requests, and the netlist must make the same ones for
+that stimulus to be fair.
+
+The testbench also reports, from the RTL's own signals, which races the
+sequence reached. A window write and a window read must each complete
+with ``memory_done`` rising on a core edge where clk_cfg rises and on one
+where it falls, ``STATUS``, ``LATE_COUNT`` and ``MEM_RDATA`` must each
+change on the clk_cfg edge at which a read of them loads
+``s_axil_rdata``, and ``IRQ_STATUS`` under ``IRQ_ENABLE`` must change on a
+core edge where clk_cfg rises. All eight are reached.
+
+The script exits with status 1 when any compared output differs, and
+prints the first differences with their times. It exits with status 2,
+as a check that cannot run, when Yosys or Icarus is missing or fails,
+when Yosys has no ``read_slang``, when the divider flop is not found in
+the netlist, when synthesis runs past 300 s or the simulation past
+120 s, when the simulation prints a line that the script does not read,
+when no cycle was compared, when an access gets no response, or when one
+of the eight races was not reached.
+
+The RTL passes with no difference. The check is seen to fail on
+a copy of the RTL whose clk_cfg registers read ``memory_done``,
+``irq_status`` and ``read_value`` directly rather than through the
+registers held on edges where clk_cfg falls, which is the unit as it was
+before that change (``tests/cases/cfg_compare_probe``):
+
+.. code-block:: text
+
+   scripts/cfg_compare.py --patch tests/cases/cfg_compare_probe/held_values_removed.patch
+
+The first window write completes with ``memory_done`` rising at
+385.5 ns, a core edge where clk_cfg rises. The RTL raises
+``s_axil_bvalid`` on that edge and the netlist on the next clk_cfg rising
+edge, 2 ns later, and the ready outputs differ from there on. The script
+exits with status 1.
+
+.. code-block:: text
+
+   CFG_COMPARE DIFF at 386.000 ns: s_axil_bvalid rtl 00000001 netlist 00000000
+   CFG_COMPARE DIFF at 387.000 ns: s_axil_bvalid rtl 00000001 netlist 00000000
+   CFG_COMPARE DIFF at 388.000 ns: s_axil_awready rtl 00000001 netlist 00000000
+   CFG_COMPARE DIFF at 388.000 ns: s_axil_wready rtl 00000001 netlist 00000000
+   CFG_COMPARE DIFF at 388.000 ns: s_axil_bvalid rtl 00000000 netlist 00000001
+   cfg_compare: FAIL: RTL and netlist differ in 619 core cycles
+
+Because the master follows the RTL, the two instances stay apart after
+the first difference. Each of the three held values was therefore also
+taken out alone in a copy of the RTL, and each copy failed: the window
+completion at 386 ns (``s_axil_bvalid``), ``IRQ_STATUS`` at 1,148 ns
+(``irq``), and the read data at 810 ns for ``MEM_RDATA`` and at 990 ns
+for ``STATUS`` (``s_axil_rdata``). These three copies are not kept as
+probes.
+
+``make cfg-compare`` runs the check and then the probe, which must end
+with status 1. Together they took 16 to 20 s on the shared machine, of
+which synthesis took about 7 s and the simulation about 1 s in each run. The
+fixed order stands for balanced clock trees that meet hold. A clk_cfg
+tree skewed past the hold margin is not represented, since the models
+carry no timing, and is left to the hold checks of the sign-off.

@@ -83,6 +83,7 @@ def run(ports, prbs, timeout, decimation=0, latency=12, port_resets=(),
     controls = sorted(controls)
 
     count = len(ports)
+    half = prbs * fhc_model.PRB_RES // 2
     mode = [ABSENT] * count
     queue = [deque() for _ in range(count)]
     ctrl = 0
@@ -99,7 +100,21 @@ def run(ports, prbs, timeout, decimation=0, latency=12, port_resets=(),
     result = {"late": 0, "mismatch": 0, "skipped": 0,
               "overflow": [0] * count, "fill": [0] * count}
 
+    # A port that discards a flagged vector is not waited for at the next
+    # symbol start. The exemption also ends once half a symbol of its
+    # vectors has been discarded after the flag.
     deferred = set()
+    discarded = [0] * count
+
+    def discard(port):
+        discarded[port] += 1
+        if discarded[port] >= half:
+            deferred.discard(port)
+
+    def defer(port):
+        deferred.add(port)
+        discarded[port] = 0
+
     for t in range(horizon):
         while (control_index < len(controls)
                and controls[control_index][0] <= t):
@@ -126,12 +141,14 @@ def run(ports, prbs, timeout, decimation=0, latency=12, port_resets=(),
         for port in port_reset_at.get(t, ()):
             mode[port] = ABSENT
             queue[port].clear()
+            deferred.discard(port)
 
         # Reports
         for port, vid, sof in arrivals.get(t, ()):
             if len(queue[port]) >= FIFO_DEPTH:
                 result["overflow"][port] += 1
                 mode[port] = ABSENT
+                deferred.discard(port)
                 continue
             queue[port].append((vid, sof))
             result["fill"][port] = max(result["fill"][port], len(queue[port]))
@@ -143,23 +160,34 @@ def run(ports, prbs, timeout, decimation=0, latency=12, port_resets=(),
             if not enabled:
                 mode[port] = ABSENT
                 queue[port].clear()
+                deferred.discard(port)
                 continue
             while mode[port] == ABSENT and queue[port]:
                 vid, sof = queue[port].popleft()
                 if sof:
                     mode[port] = EXPECTED
-                    # Not waited for by a symbol start already pending
-                    if symbol is None and first_flag is not None:
-                        deferred.add(port)
+                    defer(port)
+                else:
+                    discard(port)
             while (mode[port] == EXPECTED and queue[port]
                    and not queue[port][0][1]):
                 queue[port].popleft()
+                discard(port)
 
         # Symbol start
         if symbol is None and enabled:
             waiting = [p for p in range(count)
                        if mode[p] != ABSENT and p not in deferred]
             flagged = [p for p in waiting if queue[p] and queue[p][0][1]]
+
+            # An exempt port whose next flag reaches its head while no
+            # start is pending ends every exemption, so that it does not
+            # start a symbol alone.
+            if not flagged and any(queue[p] and queue[p][0][1]
+                                   for p in deferred):
+                deferred.clear()
+                waiting = [p for p in range(count) if mode[p] != ABSENT]
+                flagged = [p for p in waiting if queue[p] and queue[p][0][1]]
             if flagged and first_flag is None:
                 first_flag = t
             timed_out = first_flag is not None and t - first_flag >= timeout
@@ -188,6 +216,7 @@ def run(ports, prbs, timeout, decimation=0, latency=12, port_resets=(),
                         and queue[port][0][1]):
                     queue[port].popleft()
                     mode[port] = EXPECTED
+                    defer(port)
                     result["mismatch"] += 1
             starved = [p for p in range(count)
                        if mode[p] == PRESENT and not queue[p]]

@@ -402,6 +402,39 @@ def test_mismatch_leaves_until_next_symbol():
     assert result["mismatch"] == 1
 
 
+def test_port_ahead_after_reset_rejoins_at_next_start_but_one():
+    ports = scenario([500, 940, 1380, 1820], [0] * 8)
+    ports[2] = [(v[0] - 30 * (v[0] >= 900), v[1] - 30 * (v[0] >= 900), v[2])
+                for v in ports[2]]
+    result = lockstep.run(ports, prbs=2, timeout=64, controls=[(10, 1)],
+                          port_resets=[(2, 760, 850)])
+    counts = contributed(result)
+    assert [c[2] for c in counts] == [24, 0, 24, 24]
+    assert all(c[p] == 24 for c in counts for p in range(8) if p != 2)
+    assert result["late"] == 0
+
+
+def test_mismatch_flag_is_not_waited_for():
+    ports = scenario([500, 780, 1060, 1340], [0] * 8)
+    del ports[3][1 + 2 * 24 - 1]
+    result = lockstep.run(ports, prbs=2, timeout=64, controls=[(10, 1)])
+    counts = contributed(result)
+    assert [c[3] for c in counts] == [24, 23, 0, 24]
+    assert all(c[p] == 24 for c in counts for p in range(8) if p != 3)
+    assert result["mismatch"] == 1 and result["late"] == 0
+
+
+def test_exemption_ends_after_half_a_symbol():
+    offsets = [0, 0, 0, 0, 0, 20, 0, 0]
+    ports = scenario([500, 1000, 1500], offsets)
+    ports[5] = [(v[0] + 150 * (1000 <= v[0] < 1400), v[1] +
+                 150 * (1000 <= v[0] < 1400), v[2]) for v in ports[5]]
+    result = lockstep.run(ports, prbs=2, timeout=64, controls=[(10, 1)])
+    counts = contributed(result)
+    assert [c[5] for c in counts] == [24, 0, 24]
+    assert result["late"] == 1
+
+
 def test_disabled_lockstep_starts_nothing():
     ports = scenario([500], [0] * 8)
     result = lockstep.run(ports, prbs=2, timeout=64)

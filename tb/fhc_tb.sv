@@ -838,6 +838,7 @@ module fhc_tb;
   logic [31:0]  event_mem     [3 * MAX_EVENTS + 1];
   logic [127:0] basis_mem     [BASIS_LINES];
   logic [127:0] shadow_mem    [BASIS_LINES];
+  logic [127:0] pass_mem      [BASIS_LINES];
   logic [63:0]  cov_mem       [COV_WORDS];
   logic [63:0]  work_mem      [BANK_WORDS];
   logic [63:0]  vector_mem    [BANK_WORDS];
@@ -845,6 +846,7 @@ module fhc_tb;
   bit           has_basis;
   bit           has_cov;
   bit           has_shadow;
+  bit           has_pass;
   bit           has_banks;
   bit           has_events;
   int           expect_beats;
@@ -921,6 +923,11 @@ module fhc_tb;
     has_shadow = file_exists(path);
     if (has_shadow)
       $readmemh(path, shadow_mem);
+
+    path = {case_dir, "/pass.hex"};
+    has_pass = file_exists(path);
+    if (has_pass)
+      $readmemh(path, pass_mem);
 
     path = {case_dir, "/work.hex"};
     has_banks = file_exists(path) && file_exists({case_dir, "/vectors.hex"});
@@ -1763,6 +1770,95 @@ module fhc_tb;
     note($sformatf("shadow basis (pair %0d): %0d rows differ", pair, mismatches));
   endtask
 
+  // Rows of a pass that a basis swap met. Each subband must be whole in one
+  // pair, the subbands written before the swap in the pair that is active
+  // after it and the later ones in the other. Rows 0 and 31 of every
+  // subband hold a mark in both pairs before the pass, so a subband that
+  // the swap splits matches in neither pair.
+  task automatic check_pass_pairs();
+    logic [31:0]  status;
+    logic [127:0] data;
+    bit           refused;
+    bit           whole [2][8];
+    int           home [8];
+    int           active;
+    int           written_before;
+    int           written_after;
+    int           mismatches;
+    int           row;
+
+    axil_read(REG_STATUS, status);
+    if (status[19])
+      fail("basis swap still pending after the pass");
+    active = status[20];
+
+    // Marked rows in both pairs
+    for (int pair = 0; pair < 2; pair++)
+      for (int subband = 0; subband < 8; subband++)
+        whole[pair][subband] = case_jacobi[subband];
+    for (int memory = 0; memory < 4; memory++) begin
+      window_select(MEM_BASIS_PAIR + memory);
+      for (int subband = 0; subband < 8; subband++) begin
+        if (!case_jacobi[subband])
+          continue;
+        for (int side = 0; side < 2; side++) begin
+          row = 32 * subband + 31 * side;
+          window_read(row, 3, data, refused, subband == 0 && side == 0);
+          if (refused || data[95:0] !== pass_mem[2 * row + memory % 2][95:0])
+            whole[memory / 2][subband] = 1'b0;
+        end
+      end
+    end
+
+    // Each subband in one pair, in pass order
+    written_before = 0;
+    written_after  = 0;
+    for (int subband = 0; subband < 8; subband++) begin
+      home[subband] = -1;
+      if (!case_jacobi[subband])
+        continue;
+      if (whole[0][subband] == whole[1][subband]) begin
+        fail($sformatf("subband %0d: rows 0 and 31 of the pass found in %s pair", subband,
+                       whole[0][subband] ? "each" : "no single"));
+        continue;
+      end
+      home[subband] = whole[1][subband] ? 1 : 0;
+      if (home[subband] == active) begin
+        written_before++;
+        if (written_after > 0)
+          fail($sformatf("subband %0d written before the swap, after a subband written after it",
+                         subband));
+      end else begin
+        written_after++;
+      end
+    end
+    if (written_before == 0 || written_after == 0)
+      fail($sformatf("the swap did not meet the pass: %0d subbands before it, %0d after",
+                     written_before, written_after));
+
+    // Other rows in the subband's own pair
+    mismatches = 0;
+    for (int memory = 0; memory < 4; memory++) begin
+      window_select(MEM_BASIS_PAIR + memory);
+      for (int subband = 0; subband < 8; subband++) begin
+        if (home[subband] != memory / 2)
+          continue;
+        for (row = 32 * subband + 1; row < 32 * subband + 31; row++) begin
+          window_read(row, 3, data, refused, 1'b0);
+          if (data[95:0] !== pass_mem[2 * row + memory % 2][95:0]) begin
+            mismatches++;
+            if (mismatches <= 8)
+              fail($sformatf("pass row %0d macro %0d in pair %0d: got %024h, expected %024h", row,
+                             memory % 2, memory / 2, data[95:0],
+                             pass_mem[2 * row + memory % 2][95:0]));
+          end
+        end
+      end
+    end
+    note($sformatf("pass rows: %0d subbands in pair %0d before the swap, %0d in pair %0d after it, %0d rows differ",
+                   written_before, active, written_after, 1 - active, mismatches));
+  endtask
+
   // Eigenvalues and eigenvectors after a pass, by the word map of
   // Specification 3.5.6: the words of the working matrix that hold its
   // diagonal, and with vectors set every word of the eigenvector banks.
@@ -1983,7 +2079,7 @@ module fhc_tb;
       wait_jacobi((passes == 0 ? 1 : passes) * (case_jacobi[11:8] == 0 ? 1 : int'(case_jacobi[11:8])),
                   1'b1);
       check_single_pass();
-    end else if (has_shadow) begin
+    end else if (has_shadow || has_pass) begin
       wait_event_pass();
     end
     if (idle)
@@ -1993,6 +2089,8 @@ module fhc_tb;
       check_covariance();
     if (has_shadow)
       check_shadow();
+    if (has_pass)
+      check_pass_pairs();
     if (has_banks)
       check_jacobi_banks(1'b1);
     if (workload)
@@ -2434,6 +2532,7 @@ module fhc_tb;
       expect_read(REG_PORT_ERR + 12'(4 * p), 32'h0);
 
     check_overflow_and_clear();
+    check_carrier_write();
 
     // RB buffer open to the window again after traffic
     window_select(MEM_RB_BUFFER);
@@ -2518,6 +2617,70 @@ module fhc_tb;
                          address, word[63:0]));
       end
     end
+  endtask
+
+  // A CARRIER write during a symbol applies from the next symbol start. The
+  // first write raises the PRB count past the only subband that the running
+  // symbol loads, with CTRL.enable cleared just before it, and that symbol
+  // must still end at its own last RE. The second lowers the count during
+  // the last symbol of a burst, which must still be sent whole.
+  task automatic check_carrier_write();
+    logic [31:0] data;
+    bit          ended;
+
+    axil_write(REG_CMD, 32'h8);
+    axil_write(REG_CARRIER, {7'd0, 9'd6, 7'd0, 9'd4});
+    figure_prbs = 4;
+    arm_sink(MODE_TAGGED);
+    axil_write(REG_CTRL, 32'h1);
+    plan_reset(2, 4, 40);
+    plan_build();
+    start_stimulus();
+
+    // Enable cleared and a larger PRB count in PRB 2 of symbol 1
+    wait_line(0, plan_start(0, 1) + 4 * 12 * 2);
+    axil_write(REG_CTRL, 32'h0);
+    axil_write(REG_CARRIER, {7'd0, 9'd6, 7'd0, 9'd9});
+    axil_read(REG_STATUS, data);
+    if (!data[16])
+      fail("symbol 1 ended before the CARRIER write that was meant to meet it");
+    ended = 1'b0;
+    for (int poll = 0; poll < 200 && !ended; poll++) begin
+      axil_read(REG_STATUS, data);
+      ended = !data[16];
+    end
+    if (!ended)
+      fail("symbol still active 200 reads after CARRIER.prbs was raised during it");
+    wait_stimulus_done();
+    wait_drain(400, 20000);
+    tagged_close();
+    if (tag_prbs_seen != 4)
+      fail($sformatf("symbol cut by CTRL.enable sent %0d PRBs, expected 4", tag_prbs_seen));
+    expect_read(REG_CARRIER, 32'h0006_0009);
+
+    // The next symbols take the new count
+    figure_prbs = 9;
+    arm_sink(MODE_TAGGED);
+    axil_write(REG_CTRL, 32'h1);
+    plan_reset(3, 9, 40);
+    plan_build();
+    start_stimulus();
+
+    // Smaller PRB count in PRB 3 of the last symbol
+    wait_line(0, plan_start(0, 2) + 4 * 12 * 3);
+    axil_write(REG_CARRIER, {7'd0, 9'd6, 7'd0, 9'd4});
+    axil_read(REG_STATUS, data);
+    if (!data[16])
+      fail("symbol 2 not active at the CARRIER write that was meant to meet it");
+    wait_stimulus_done();
+    wait_drain(400, 20000);
+    tagged_close();
+    if (tag_full_symbols != 2)
+      fail($sformatf("%0d complete symbols of 9 PRBs after the CARRIER writes, expected 2",
+                     tag_full_symbols));
+    axil_write(REG_CTRL, 32'h0);
+    expect_read(REG_LATE_COUNT, 32'h0);
+    expect_read(REG_MISMATCH_COUNT, 32'h0);
   endtask
 
   // ==========================================================================
@@ -2641,6 +2804,10 @@ module fhc_tb;
         run_next_pass("sweep_sparse");
         run_next_pass("sweep_skip");
       end
+      if (test_name == "late_port")
+        run_next_case("rejoin");
+      if (test_name == "cov")
+        run_next_case("swap_pass");
       finish_run();
     end
     case (test_name)
