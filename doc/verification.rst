@@ -815,6 +815,15 @@ mutants 5, 7, 102 and 105, as argued in section 9.7.
 sources caught 28 of 30 and 18 of 20. Its survivors were mutants 5, 6, 91
 and 106, which section 9.3 argues.
 
+On the RTL of commit 4689d68 with the bench of commit ac46a75,
+``signoff run signoff/fhc_top.toml -j 4 --only
+lock,design,bench,coverage,mutants`` passed: 23 of 23 bench items,
+coverage 5 of 5, and 28 of 30 and 19 of 20 mutants caught. The survivors
+were mutants 5, 6 and 91, as argued in section 9.3. The control draw set
+mutant 105 aside by rule and drew another in its place. The bench figures
+were bench_re_cycles 10.01, bench_latency_cycles 56.8 and
+bench_sweep_cycles 45,390.
+
 10 Config unit against its netlist
 ==================================
 
