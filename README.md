@@ -23,27 +23,24 @@ The design is **not signed off**. The top has not yet had a full
 sign-off run with a verdict. The status below is that of the commit that
 last changed this file.
 
-- The newest finished figures come from the clean `make signoff` of
-  commit bcd096a (run record "Clean build of commit bcd096a"). In that
-  build the partition signed off, and the top routed with no violation.
-  The top's first full sign-off run was ended by the out-of-memory killer
-  before its verdict. The result of its second run was not recorded
-  before that build was lost.
-- A clean `make signoff` of commit f2a41e4 signed off the partition
-  again: SIGNOFF PASS with 27 checks recorded, and 28 with `--release`.
-  That build was lost with its machine during the top's detailed route
-  (run record "Clean build of commit f2a41e4").
-- A clean `make signoff` of commit ca9d695 was running when this file was
-  last changed. It is the first build with the core clock window set on
-  the global route (run record "Core clock window on the global route").
-  Its partition signs off with the same figures (SIGNOFF PASS, 27 checks
-  recorded, and 28 with `--release`). Its top ended global route with no
-  overflow and setup at +0.055 ps after repair, and its clock window read
-  589.5 ps insertion and 59.5 ps skew at SS (402.4 and 83.2 ps at FF) as
-  estimated on global-route wires after the third round. The top was in
-  detailed route when this file was last changed (run record "Clean
-  build of commit ca9d695").
-- The RTL is frozen at commit d1cc465.
+- The top's RTL was repaired at commit 4689d68 (`top_seq` and `top_cfg`;
+  the partition's RTL is unchanged). A port that discards its flag is no
+  longer waited for at the next symbol start, `CARRIER` is held for each
+  symbol, a basis swap takes effect only between the subbands of a
+  Jacobi pass, and the config unit reads core values from registers that
+  change only where clk_cfg falls. The bench checks of these repairs and
+  the RTL-against-netlist check of the config unit came with commit
+  ac46a75. Each fails on the RTL before the repair.
+- A clean `make signoff FLOW_THREADS=12 SIGNOFF_JOBS=10` of the repaired
+  RTL was started at commit 6a6a6fe and later brought to commit 36bb763,
+  which changes no RTL, constraint or flow file (run record "Clean build of
+  commit 6a6a6fe"). Its partition signed off (SIGNOFF PASS, 27 checks
+  recorded, setup +26.4 ps, hold +6.8 ps). Its top was in the clock-tree
+  stage when this file was last changed.
+- The newest figures of a finished top come from the clean build of
+  commit bcd096a (run record "Clean build of commit bcd096a"), whose RTL
+  was that before the repair. The clean builds of commits f2a41e4 and
+  ca9d695 were lost with their machines in the top's detailed route.
 
 ## Targets and results
 
@@ -54,12 +51,13 @@ the SRAMs' typical-only view are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core cycles per RE at the output | at most 10.9 | 10.01 | bench `workload`, partition sign-off run below (RTL of commit d1cc465) |
-| Port pins to a PRB's last beat | at most 72 cycles | 57.1 (budget 58, Specification 6.1) | same run |
-| Jacobi sweep of one subband | at most 50,000 cycles | 45,388 (copy, sort and output included) | `signoff run --only lock,design,bench`, commit d1cc465 |
-| Bench runs on RTL, both levels | all pass | 12 of 12 | CI rehearsal of commit b2995a4 |
-| Coverage, lines and branches | at least 90% | top 99.5% and 99.1%, partition 98.8% and 97.8% | CI rehearsal of commit a7542b4; partition sign-off run below |
-| Mutants | 85% of 30, 70% of 20 control | top 93.3% and 90.0%, partition 93.3% and 90.0% | `--only mutants` at both levels on the bench of commit e4eeb6c (Verification, section 9) |
+| Core cycles per RE at the output | at most 10.9 | 10.01 | bench `workload`, `signoff run signoff/fhc_top.toml --only lock,design,bench,coverage,mutants` on commit ac46a75 |
+| Port pins to a PRB's last beat | at most 72 cycles | 56.8 (budget 58, Specification 6.1) | same run |
+| Jacobi sweep of one subband | at most 50,000 cycles | 45,390 (copy, sort and output included) | same run |
+| Bench runs on RTL, both levels | all pass | 12 of 12 (23 items at the top, 5 at the partition) | same run; `signoff run signoff/fhc_port.toml --only lock,design,bench,coverage`, commit 36bb763 |
+| Coverage, lines and branches | at least 90% | top 99.4% and 99.0%, partition 98.8% and 97.8% | same runs; partition figures from its sign-off run of the clean build of commit f2a41e4 |
+| Mutants | 85% of 30, 70% of 20 control | top 93.3% and 95.0%, partition 93.3% and 90.0% | top: run above (Verification, section 9.8); partition: `--only mutants` on the bench of commit e4eeb6c |
+| RTL against netlist at the config boundary | no difference | 1,132 core cycles, 0 differ; its probe differs in 619 | `make cfg-compare` (Verification, section 10), commit ac46a75 |
 | No control output unknown after reset | none | none at either level | `make xcheck`, in CI |
 | fhc_port full sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 27 checks, setup +26.4 ps (SS), hold +6.8 ps (FF), power 11.505 mW, rtl and equivalence pass, 0 router violations, DRC and LVS pass; `--release` on the same partition: SIGNOFF PASS, 28 checks | `signoff run signoff/fhc_port.toml --record` in the clean `make signoff` of commit f2a41e4, and `--release` on its partition (run record "Clean build of commit f2a41e4", section 3); 27 checks, +27.3 and +7.4 ps in the clean build of commit bcd096a |
 | Partition core clock insertion and skew | 350 ps, 80 ps | 293.0 ps, 37.1 ps (SS); 189.2 ps, 31.1 ps (FF) | `make port-clocks` on the partition of the clean build of commit bcd096a |
@@ -86,7 +84,7 @@ the SRAMs' typical-only view are estimates.
 
 Closed: the specification, interface, integration notes and design review
 (doc/), the bit-accurate reference model with its case generator, the full
-RTL of both levels (frozen), the self-checking testbench with twelve runs,
+RTL of both levels, the self-checking testbench with twelve runs,
 coverage, the mutant bar with every survivor answered, the four-state
 check, scan at both levels with balanced chains, and the partition from
 RTL to a signed-off GDS, with every register element named as in the RTL
@@ -147,6 +145,8 @@ signoff/pending:
   limit (1,098 and 693 ps at the clock tree; run record "Clean build of
   commit ca9d695", section 5).
 - Release 1.0 has not been made, since the top has not signed off.
+- The integration notes (doc/integration.rst) still give the figures of
+  the build of commit caefaa6 in their sections 4, 5.1, 7, 8 and 10.
 - The final stage's guard session reads a setup figure of its own
   (-1,776.6 ps in this build), which the stage's other sessions on the
   same swaps do not. It was not traced.
@@ -155,21 +155,21 @@ signoff/pending:
 - Two mutants of 30 and two of 20 control survive at each level; each is
   argued as equivalent or power-only in Verification, section 9.
 
-RTL freeze: the RTL is frozen at commit d1cc465, its last change. The
-runs of this state called for no RTL change (the divider's early clock is
-handled in the clock tree). A later RTL change needs a reason from a
-report, a review or a failing test.
+RTL: the last change is that of commit 4689d68, which repairs four faults
+of the top level, each shown by a failing test (Verification, sections 4.1
+to 4.3 and 10). The partition's RTL is unchanged since commit d1cc465.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | model tests, the four-state check and its probe, `signoff run --only lock,design,bench,coverage,mutants` (top) and `--only lock,design,bench,coverage` (partition), the partition through placement with the floorplan check and its bad-input probe, the partition's views, the top's synthesis, and `signoff run --early` on both levels |
+| `make ci` | model tests, the four-state check and its probe, the config unit's RTL-against-netlist check and its probe, `signoff run --only lock,design,bench,coverage,mutants` (top) and `--only lock,design,bench,coverage` (partition), the partition through placement with the floorplan check and its bad-input probe, the partition's views, the top's synthesis, and `signoff run --early` on both levels |
 | `make cases` | regenerates tests/cases/ from the reference model |
+| `make cfg-compare` | the config unit's RTL beside its netlist, every AXI4-Lite output compared on every core cycle, and the probe that must differ |
 | `make port-place`, `port-cts`, `port-route`, `port-final`, `port-views` | partition flow stages and its views, under build/flow/ |
 | `make top-synth`, `top-place`, `top-cts`, `top-route`, `top-final`, `top-views` | top flow stages and its views |
 | `make signoff` | both levels to GDS, the full sign-off run of each, and `make checks` |
-| `make checks` | the project's own checks on the final databases: lanes, clocks, utilization, SLVT share, idle ratio, flat timing, scan shift, floorplan and four-state |
+| `make checks` | the project's own checks on the final databases: lanes, clocks, utilization, SLVT share, idle ratio, flat timing, scan shift, floorplan, four-state and the config unit against its netlist |
 | `make lane-report`, `make idle-report` | the lane capture report and the idle figure from the final databases, written to runs/lane_report.txt and runs/idle_ratio.txt (name the run with `REPORT_RUN=...`); each fails as its check does |
 | `make pictures` | layout pictures of the final databases into runs/: the top at 1600 and 600 pixels wide and the partition, with cells by class and signal wires by metal layer |
 | `make handoff` | from the final databases and sign-off runs of both levels, without building: GDS, LEF, Liberty at SS, TT and FF, netlists with and without power pins, SPEF and both modes' SDC into build/handoff/, with a MANIFEST |
