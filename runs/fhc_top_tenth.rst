@@ -35,7 +35,8 @@ Top synthesis              4 min       12
 Top floorplan              2 min       12
 Top placement              17 min      12
 Top clock tree             25 min      12
-Top global route           running     12
+Top global route           1 h 32 min  12
+Top detailed route         running     12
 ========================== =========== ==========
 
 2 Partition
@@ -94,3 +95,66 @@ are 3,333 scan inputs (``SI``), 807 ``D`` pins and logic inputs; by unit,
 ``u_cfg``, 418 in ``u_sum``, 217 in ``u_bfp`` and 2,570 on cells whose
 names carry no unit. The build of commit ca9d695 had 8,329 hold cells
 after its global route.
+
+4 Global route and the clock window
+===================================
+
+Global route ended with no overflow (9.26% of the capacity used). The
+clock window's three rounds did not bring the insertion down this time:
+
+.. code-block:: text
+
+   [INFO FLW-0182] clock window, round 1:
+   slow: insertion 669.6 ps, skew 81.4 ps now; 653.2 and 125.9 ps estimated
+   fast: insertion 467.1 ps, skew 108.5 ps now; 450.6 and 121.9 ps estimated
+   85 pads off, 6 on, 0 on falling-edge registers
+   [INFO FLW-0182] clock window, round 2:
+   slow: insertion 660.4 ps, skew 124.9 ps now; 660.4 and 125.3 ps estimated
+   fast: insertion 454.4 ps, skew 120.0 ps now; 454.4 and 128.4 ps estimated
+   5 pads off, 10 on, 0 on falling-edge registers
+   [INFO FLW-0182] clock window, round 3:
+   slow: insertion 660.4 ps, skew 133.6 ps now; 660.4 and 124.9 ps estimated
+   fast: insertion 454.4 ps, skew 126.8 ps now; 454.4 and 126.8 ps estimated
+   1 pads off, 3 on, 0 on falling-edge registers
+
+The latest sinks at SS in the window's own timing (``top_slow.tsv`` of
+its last round) are the registers that drive ``bas_wr_a`` and
+``bas_wr_b``, the Jacobi engine's row of weights, at 660.4 ps. They were
+placed at the west edge (x = 71 um for ``bas_wr_a[32]``) beside the
+basis SRAMs that they write, and their clock comes from the Jacobi gate at
+x = 525 um through its tree, a wire chain and a gate that synthesis cloned
+for them (``clone_1__171873_``, at x = 147 um). No pad lies on that path,
+so the window can only take pads off the other sinks, which widens the
+skew. In the build of commit ca9d695 the window's estimate was 589.5 ps.
+Where the placer put these registers in that build is not known, since
+its databases are lost.
+
+The stage's repairs then gave:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 580 endpoints with setup violations.
+       final |       0 |     299 |      113 |      0 |    14 |    +0.0% |    0.117 |    -6893.3 |        0.0 |      0 | u_seq.g_stage\[0\].swap_d\[0\]$_SDFF_PN0_/D
+   [INFO RSZ-0046] Found 1682 endpoints with hold violations.
+       0 |       0 |       0 |            0 |    +0.0% | -140.461 | -10123.146 | s_axil_rdata[12]$_DFF_P_/D
+   final |       0 |    1759 |            0 |    +0.2% |  15.003 |   0.000 | u_jacobi.u_rotate.u_gain_i.high_plus[18]$_DFF_P_/SI
+   [INFO RSZ-0032] Inserted 1759 hold buffers.
+   [INFO FLW-0177] 64 shift-mode hold buffers added
+   [INFO FLW-0170] func mode, fast corner: 1873 of 10475 hold buffers can come off, 11 put back, worst hold 14.2 ps
+   [INFO FLW-0170] shift mode, slow corner: 1499 of 1499 hold buffers can come off, 0 put back, worst hold 18.9 ps
+
+The worst hold misses at the start of the repair were the 32 paths from
+``read_value_held`` (clk_core) to ``s_axil_rdata`` (clk_cfg), added by the
+repair of the config unit at commit 4689d68. Each is a single register to
+register hop, and at FF the clk_cfg registers trail the core registers,
+as the clock-tree script notes for the divider's selector. The hold repair
+took 3,259 s. At the clock tree the same path read +9.2 ps at FF on placement
+wires with one hold buffer (a scratch timing session on ``4_cts.odb``).
+After the trim 8,976 hold buffers stand.
+
+``scripts/utilization.py`` on ``5_1_grt.odb``:
+
+.. code-block:: text
+
+   fhc_top   205445  15932  14466       78009             52.8  48.0 to 52.5
+   MISS fhc_top: utilization 52.8%, target 52% (from 48.0 to 52.5)
