@@ -15,10 +15,13 @@ macro that contains the eight port partitions (``fhc_port``, hardened once)
 and the 22 SRAMs. The macro has one supply and one power domain, and no
 part of it can be switched off.
 
-Figures marked with a run below come from that run's databases and change
-with every new layout. The run of caefaa6 is the top built with the flow of
-commit caefaa6 on the partition of commit 1365157, with the full sign-off
-run of each level. It is the last complete build of both levels.
+Figures marked with a build below come from its databases and change with
+every new layout. Unless marked otherwise they are those of the clean build
+of commit bcd096a (run record "Clean build of commit bcd096a"), the last
+build whose top reached its final database and its checks. Its RTL is that
+before the top's repairs of commit 4689d68, which change no pin, clock or
+timing budget. The clean build of commit 6a6a6fe, the first of the
+repaired RTL, is under way (run record "Clean build of commit 6a6a6fe").
 
 2 Views
 =======
@@ -61,7 +64,7 @@ abstract, and on the SRAMs' Liberty, which has a typical corner only
 3 Placement and pins
 ====================
 
-The macro is 777.6 x 266.76 um (run of caefaa6) and is placed in R0, with
+The macro is 777.6 x 270.0 um (specification, section 9.2) and is placed in R0, with
 its south edge facing the front-end die. Signals inside use M1 to M7, and
 M8 and M9 carry its power grid only. The chip routes no signal over the
 macro.
@@ -105,10 +108,12 @@ clk_scan                    scan_clk    10 ns    tester, shift mode only
 =========================== =========== ======== ================================================
 
 The chip delivers ``clk_core`` with its own insertion delay to the pin.
-Inside, the core clock reaches the registers of both levels within 626.1 ps
-of the pin at SS, with a skew of 120.4 ps (run of caefaa6). The
-specification's limits are 600 ps and 100 ps, and both are open (section
-10).
+Inside, the core clock reaches the registers of both levels within 676.3 ps
+of the pin at SS, with a skew of 153.8 ps at SS and 118.2 ps at FF
+(``make check-clocks`` with the sign-off runs' parasitics, build of commit
+bcd096a). The specification's limits are 600 ps and 100 ps, and both are
+open (section 10). On the global route of the build of commit 6a6a6fe the
+clock window's own timing reads 660.4 ps and 133.6 ps at SS.
 
 ``clk_cfg`` is made by a flip-flop on ``clk_core`` at the top and serves the
 configuration registers and AXI4-Lite. ``cfg_phase`` is a ``clk_core``
@@ -139,18 +144,22 @@ The lane report (``make lane-report``, ``runs/lane_report.txt``) gives, for
 each of the 136 lanes, each capture edge and both corners, the clock and
 data arrival at the capture flop, the setup and hold slack and the clock
 minus data, and for each port the spread and the forwarded-clock
-insertion. Its worst figures are given below (run of caefaa6).
+insertion. Its worst figures from the top pins are given below (``make
+check-lanes``, build of commit bcd096a). Every lane passes at both
+corners.
 
 ============================= =========== =========== ===============
 Figure                        SS          FF          Limit
 ============================= =========== =========== ===============
-setup slack                   91.5 ps     169.7 ps    at least 50 ps
-hold slack                    326.0 ps    305.9 ps    at least 50 ps
-clock-minus-data spread       58.3 ps     38.6 ps     at most 40 ps
-forwarded-clock insertion     98.8 ps     59.0 ps     at most 200 ps
+setup slack                   335.2 ps    300.6 ps    at least 50 ps
+hold slack                    135.5 ps    209.8 ps    at least 50 ps
+clock-minus-data spread       6.9 ps      6.9 ps      at most 40 ps
+forwarded-clock insertion     186.5 ps    101.5 ps    at most 200 ps
 ============================= =========== =========== ===============
 
-The spread misses on ports 0 to 6 at SS in that run (section 10).
+In the partition's own window, which counts from the rx registers' mean
+clock arrival, the worst lane slack is 79.0 ps at SS and 145.3 ps at FF
+(``make port-clocks``, build of commit 6a6a6fe).
 
 5.2 Core and configuration interfaces
 -------------------------------------
@@ -231,18 +240,17 @@ at up to 100 MHz. Scan data is applied after a rising edge of
 inverting output only, so data leaves a chain inverted once for each
 flip-flop on it.
 
-The chains and their lengths in flip-flops are listed below (run of
-caefaa6). Chains 6 + 4N and 7 + 4N are the rx chains of partition N. The
+The chains and their lengths in flip-flops are listed below (build of
+commit bcd096a, ``scripts/scan_shift.sh`` in ``make checks``). Chains 6 + 4N and 7 + 4N are the rx chains of partition N. The
 first of them starts with the 17 falling-edge capture flip-flops, so its
 length in shift cycles is one less than its flip-flop count.
 
 ================== =============== ===================== ==========================================
 Chains             Flip-flops      Clock in function     Lockup latches
 ================== =============== ===================== ==========================================
-0, 1               3,596 each      clk_core, clk_cfg     one each (``scan_lockup_0``,
-                                                         ``scan_lockup_divider_0``)
-2                  3,596           clk_core, clk_cfg     none
-3                  3,593           clk_core, clk_cfg     none
+0 to 3             3,612 to 3,614  clk_core, clk_cfg     one on chain 0 (``scan_lockup_0``) and
+                                                         one after the divider
+                                                         (``scan_lockup_divider_0``)
 4 + 4N             1,448           clk_core              none
 5 + 4N             1,447           clk_core              none
 6 + 4N             1,114           clk_feN               none
@@ -272,10 +280,10 @@ drops add. Its shares and the drops measured are listed below.
 =========== ======= =================== =============================================
 Level       Share   Drop (VDD, VSS)     Run
 =========== ======= =================== =============================================
-fhc_port    1.0%    0.28%, 0.30%        partition's full sign-off run, run of
-                                        caefaa6
-fhc_top     2.0%    1.46%, 1.76%        ``--only grid,ir`` on the top of the run of
-                                        caefaa6, fed at the bumps
+fhc_port    1.0%    0.28%, 0.30%        partition's full sign-off run, build of
+                                        commit 6a6a6fe
+fhc_top     2.0%    1.52%, worst net    full sign-off run of the sixth pass, fed
+                                        at the bumps of the 270 um die
 =========== ======= =================== =============================================
 
 The chip's own grid above the bumps must therefore add no drop. The
@@ -295,27 +303,29 @@ SRAMs' layout in the GDS is a placeholder.
 10 Sign-off status
 ==================
 
-The partition is signed off. The top is not: its last full sign-off run
-(run of caefaa6) gives SIGNOFF FAIL, and the misses below are open.
-``signoff/pending`` lists each with its figure and cause.
+The partition is signed off (SIGNOFF PASS, also with ``--release``, build
+of commit 6a6a6fe). The top is not: no full sign-off run of it has yet
+given a verdict. The build of commit bcd096a passed 20 checks before its
+run was ended, and that of commit 6a6a6fe is under way. The open items
+below are the project's own checks, each listed in ``signoff/pending``
+with its figure and cause.
 
 ========================== ======================================================================
-Item                       State in the run of caefaa6
+Item                       State
 ========================== ======================================================================
-hold                       -12.2 ps at FF on one scan hop of the covariance unit, both modes
-core clock                 insertion 626.1 ps against 600 ps, skew 120.4 ps against 100 ps (SS);
-                           clock slew at 2 register pins 112.4 ps against 60 ps (TT)
-signal slew                21 pins up to 0.408 ns at SS
-lane spread                51.9 to 58.3 ps on ports 0 to 6 at SS against 40 ps
-flat timing, shift mode    hold misses where the partitions' scan clock pins are fed through
-                           placement buffers, which no partition view times
-register match             1,358 registers differ in name from the RTL; the netlist is proved
-                           equal to the synthesized one and passes the testbench
-size                       87,379 top cells against the size check's 54,000
-partition utilization      59.2% against 58%
+top sign-off verdict       not yet given
+core clock window          insertion 676.3 ps against 600 ps, skew 153.8 ps (SS) and 118.2 ps
+                           (FF) against 100 ps (``make check-clocks``, build of commit bcd096a)
+top utilization            52.7% against 52% (band 48.0 to 52.5%), build of commit bcd096a;
+                           52.8% on the global route of the build of commit 6a6a6fe
+idle ratio                 17.1% against 15% (``make check-idle``, build of commit bcd096a)
+flat timing, shift mode    hold -57.5 ps at SS and -53.5 ps at FF on partition endpoints
+                           (``make check-flat``, build of commit bcd096a); functional timing
+                           is met flat at both corners
 ========================== ======================================================================
 
-Equivalence, gate-level simulation, routing, DRC, LVS, crossings and IR
-drop pass at both levels. The drop of the top was measured again only with
-``--only grid,ir`` after the final stage connected the lane buffers'
-supply pins.
+Every check passes at the partition. At the top, the build of commit
+bcd096a passed slack (48 items, both modes at SS, TT and FF), equivalence,
+gate-level simulation, crossings, the grid and the register match before
+its sign-off run was ended, and its routing, DRC, LVS and IR drop were not
+judged.

@@ -145,8 +145,9 @@ signoff/pending:
   limit (1,098 and 693 ps at the clock tree; run record "Clean build of
   commit ca9d695", section 5).
 - Release 1.0 has not been made, since the top has not signed off.
-- The integration notes (doc/integration.rst) still give the figures of
-  the build of commit caefaa6 in their sections 4, 5.1, 7, 8 and 10.
+- The integration notes (doc/integration.rst) give the figures of the
+  clean build of commit bcd096a, the last whose top reached its final
+  database, until the build of commit 6a6a6fe reaches its own.
 - The final stage's guard session reads a setup figure of its own
   (-1,776.6 ps in this build), which the stage's other sessions on the
   same swaps do not. It was not traced.
