@@ -36,7 +36,8 @@ Top floorplan              2 min       12
 Top placement              17 min      12
 Top clock tree             25 min      12
 Top global route           1 h 32 min  12
-Top detailed route         running     12
+Top detailed route         2 h 2 min   12
+Top final stage            running     12
 ========================== =========== ==========
 
 2 Partition
@@ -158,3 +159,23 @@ After the trim 8,976 hold buffers stand.
 
    fhc_top   205445  15932  14466       78009             52.8  48.0 to 52.5
    MISS fhc_top: utilization 52.8%, target 52% (from 48.0 to 52.5)
+
+5 Detailed route
+================
+
+Detailed route ended with no violation after seven iterations, with
+1,068,329 um of wire:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 30557.
+   [INFO DRT-0199]   Number of violations = 3344.
+   [INFO DRT-0199]   Number of violations = 2003.
+   [INFO DRT-0199]   Number of violations = 37.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+
+It peaked at about 30 GB of the machine's 47 GB, as ``free`` read it
+during iterations 0 and 1. The final stage started at once.

@@ -35,8 +35,12 @@ last changed this file.
   RTL was started at commit 6a6a6fe and later brought to commit 36bb763,
   which changes no RTL, constraint or flow file (run record "Clean build of
   commit 6a6a6fe"). Its partition signed off (SIGNOFF PASS, 27 checks
-  recorded, setup +26.4 ps, hold +6.8 ps). Its top was in the clock-tree
-  stage when this file was last changed.
+  recorded, setup +26.4 ps, hold +6.8 ps, and 28 with `--release`). Its
+  top routed with no violation (detailed route 2 h 2 min) and was in its
+  final stage when this file was last changed. Its global route could not
+  bring the core clock window below 660.4 ps at SS: the registers of the
+  Jacobi engine's weight row were placed at the west edge, far from their
+  clock gate.
 - The newest figures of a finished top come from the clean build of
   commit bcd096a (run record "Clean build of commit bcd096a"), whose RTL
   was that before the repair. The clean builds of commits f2a41e4 and
