@@ -67,6 +67,12 @@ fhc_top  f2a41e4     clock tree (21)  -          -          +11.7(FF) -        -
 fhc_top  f2a41e4     global rt. (22)  -10.9      -          +10.6(FF) 0        -      -
 fhc_top  f2a41e4     detailed rt.(23) -          -          -         0        lost   -
 fhc_port ca9d695     sign-off (24)    +26.4      0          +6.8 (FF) -        0      5,345
+fhc_top  ca9d695     global rt. (25)  +0.1       -          +11.9(FF) 0        -      -
+fhc_top  ca9d695     detailed rt.(26) -          -          -         0        lost   -
+fhc_port 6a6a6fe     sign-off (27)    +26.4      0          +6.8 (FF) -        0      5,345
+fhc_top  6a6a6fe     clock tree (28)  -18.0      -18.0      +9.4 (FF) -        -      -
+fhc_top  6a6a6fe     global rt. (29)  +0.1       -          +14.2(FF) 0        -      -
+fhc_top  6a6a6fe     detailed rt.(30) -          -          -         0        0      -
 ======== =========== ================ ========== ========== ========= ======== ====== ===========
 
 (1) RTL before the time-out change of commit 1003a1f, with the clock tree
@@ -118,7 +124,15 @@ repairs with both corners loaded, and the trim's worst hold (section 5).
 (23) 1,854 violations at 90% of the third iteration when the machine
 holding the build was shut down; the build was lost (section 5).
 (24) Clean ``make signoff`` of commit ca9d695 (run record "Clean build
-of commit ca9d695"); the partition's recorded sign-off run.
+of commit ca9d695"); the partition's recorded sign-off run. (25) The
+resizer's setup figure after its repairs and the hold trim's worst hold
+(same run record, section 4). (26) 7,789 violations at 90% of the second
+iteration when the session ended; the build was lost. (27) Clean ``make
+signoff`` of the repaired top RTL (run record "Clean build of commit
+6a6a6fe"); the partition's recorded sign-off run. (28) The resizer's
+figures after its setup repair (end-point TNS) and the hold trim's worst
+hold (same run record, section 3). (29) The same after global route
+(section 4). (30) No violation after seven iterations (section 5).
 (2) RTL of commit 0d941d6 with the flow hooks of commit 1003a1f and the
 taller die (run record "Top placement: lockstep and windows"). The
 partition's detailed route is the first iteration only (run record "Port
@@ -234,4 +248,14 @@ fhc_port          ca9d695     full run, ``--record``, clean SIGNOFF PASS, 27 che
 fhc_port          ca9d695     full run, ``--release``       SIGNOFF PASS, 28 checks, on the same partition
 fhc_top, fhc_port ecf6d9a     CI rehearsal                  pass in 48 minutes, empty HOME, at a lower priority
                                                             beside the top's clock-tree and global-route stages
+fhc_top           ac46a75     lock, design, bench,          pass: 23 of 23 bench items, lines 99.4%, branches
+                              coverage, mutants             99.0%, mutants 28 of 30 and 19 of 20 (Verification,
+                                                            section 9.8)
+fhc_port          36bb763     lock, design, bench, coverage pass: 5 of 5 bench items
+fhc_port          6a6a6fe     full run, ``--record``, clean SIGNOFF PASS, 27 checks: setup +26.4 ps (SS), hold
+                              ``make signoff``              +6.8 ps (FF), power 11.503 mW (run record "Clean
+                                                            build of commit 6a6a6fe", section 2)
+fhc_port          6a6a6fe     full run, ``--release``       SIGNOFF PASS, 28 checks, on the same partition
+fhc_top, fhc_port 36bb763     CI rehearsal                  pass in 23 minutes, empty HOME and an empty
+                                                            environment but PATH, beside the top's clock tree
 ================= =========== ============================= =====================================================

@@ -82,7 +82,7 @@ the SRAMs' typical-only view are estimates.
 | Idle ratio | at most 15% | 17.1% for the block (partitions 6.1%, top's own cells 62.5%), bench activity on the final netlists: open (16.9% on the sixth pass) | `make check-idle` on the sign-off runs' netlists and parasitics, same build |
 | IR drop, partition | 1% share | 0.28% (VDD), 0.30% (VSS), fed over the M5 pins | partition sign-off run |
 | IR drop, top, fed at the bumps | 2.0% | 1.52% (10.7 mV, worst net) | full sign-off run of the sixth pass, with the bump file of the 270 um die |
-| CI | passes in a fresh clone | `.ci/run` passed in 21 minutes with an empty HOME | commit 362d99d |
+| CI | passes in a fresh clone | `.ci/run` passed in 23 minutes with an empty HOME and an environment of PATH alone | commit 36bb763 |
 
 ## What is closed and what is open
 
