@@ -37,7 +37,7 @@ Top placement              17 min      12
 Top clock tree             25 min      12
 Top global route           1 h 32 min  12
 Top detailed route         2 h 2 min   12
-Top final stage            running     12
+Top final stage            43 min      12, failed
 ========================== =========== ==========
 
 2 Partition
@@ -178,4 +178,38 @@ Detailed route ended with no violation after seven iterations, with
    [INFO DRT-0198] Complete detail routing.
 
 It peaked at about 30 GB of the machine's 47 GB, as ``free`` read it
-during iterations 0 and 1. The final stage started at once.
+during iterations 0 and 1.
+
+6 Final stage
+=============
+
+The final stage's flavour swaps ran as in earlier builds (333 swaps
+applied). Hold misses that no swap mended then got buffers, and the ECO
+route of those buffers' nets (``flow/fhc_top/eco_route.py``) left four
+violations after its five attempts, so the stage stopped with an error and
+``make signoff`` ended before the top's sign-off run:
+
+.. code-block:: text
+
+   [INFO FLW-0147] route 1: 12 violations, 6 held nets among them (253 s)
+   [INFO FLW-0147] route 2: 3 violations, 0 held nets among them (295 s)
+   [INFO FLW-0147] route 3: 4 violations, 0 held nets among them (269 s)
+   [INFO FLW-0147] route 4: 4 violations, 0 held nets among them (267 s)
+   [INFO FLW-0147] route 5: 4 violations, 0 held nets among them (301 s)
+   RuntimeError: ECO detailed route left 4 violations (.../6_1_eco_route_drc.rpt) and 0 nets without a wire
+
+The four are ``Lef58CutSpacingTable`` markers on V5, all on one net
+(``net17346``), at y = 262.6 um and x = 128.9 to 140.9 um, in the north
+band above the basis SRAMs. Which cell that net connects, and why the
+router leaves it, were not traced. ``5_route.odb`` and the stage's logs
+are kept in the build folder, so the final stage can be run again from
+the routed database.
+
+7 Not run
+=========
+
+The top's sign-off run, ``make checks``, the lane and idle reports, the
+pictures, the top's ``--release`` run and ``make handoff`` were not run
+on this build, since it has no final database. The figures of the
+integration notes are therefore still those of the build of commit
+bcd096a.

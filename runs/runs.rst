@@ -73,6 +73,7 @@ fhc_port 6a6a6fe     sign-off (27)    +26.4      0          +6.8 (FF) -        0
 fhc_top  6a6a6fe     clock tree (28)  -18.0      -18.0      +9.4 (FF) -        -      -
 fhc_top  6a6a6fe     global rt. (29)  +0.1       -          +14.2(FF) 0        -      -
 fhc_top  6a6a6fe     detailed rt.(30) -          -          -         0        0      -
+fhc_top  6a6a6fe     final (31)       -          -          -         -        4      -
 ======== =========== ================ ========== ========== ========= ======== ====== ===========
 
 (1) RTL before the time-out change of commit 1003a1f, with the clock tree
@@ -133,6 +134,8 @@ signoff`` of the repaired top RTL (run record "Clean build of commit
 figures after its setup repair (end-point TNS) and the hold trim's worst
 hold (same run record, section 3). (29) The same after global route
 (section 4). (30) No violation after seven iterations (section 5).
+(31) The hold-buffer ECO route left four V5 cut-spacing markers on one
+net, and the stage stopped (section 6).
 (2) RTL of commit 0d941d6 with the flow hooks of commit 1003a1f and the
 taller die (run record "Top placement: lockstep and windows"). The
 partition's detailed route is the first iteration only (run record "Port

@@ -36,8 +36,11 @@ last changed this file.
   which changes no RTL, constraint or flow file (run record "Clean build of
   commit 6a6a6fe"). Its partition signed off (SIGNOFF PASS, 27 checks
   recorded, setup +26.4 ps, hold +6.8 ps, and 28 with `--release`). Its
-  top routed with no violation (detailed route 2 h 2 min) and was in its
-  final stage when this file was last changed. Its global route could not
+  top routed with no violation (detailed route 2 h 2 min), but its final
+  stage stopped: the ECO route of its hold buffers left four V5
+  cut-spacing markers on one net after five attempts, so the top's
+  sign-off run did not start (run record "Clean build of commit 6a6a6fe",
+  section 6). Its global route could not
   bring the core clock window below 660.4 ps at SS: the registers of the
   Jacobi engine's weight row were placed at the west edge, far from their
   clock gate.
@@ -148,6 +151,9 @@ signoff/pending:
   RVT clock buffers put the top's registers over the 600 ps insertion
   limit (1,098 and 693 ps at the clock tree; run record "Clean build of
   commit ca9d695", section 5).
+- The final stage of the build of commit 6a6a6fe: four V5 cut-spacing
+  markers on one net of the hold-buffer ECO route (`net17346`, north band)
+  stop it. Nothing after it was run on that build.
 - Release 1.0 has not been made, since the top has not signed off.
 - The integration notes (doc/integration.rst) give the figures of the
   clean build of commit bcd096a, the last whose top reached its final
