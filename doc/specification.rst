@@ -141,14 +141,13 @@ and starts no symbol.
 A port that discards a flagged vector is not waited for at the next
 symbol start, because that flag belonged to it: an ABSENT port that
 discards its flag, and a PRESENT port whose flag a mismatch discards. It
-is EXPECTED with no flag at its head, is not counted as late, and joins at
-the start after. The exemption ends at that next start. The lockstep pairs
-each port's flag with the nearest flags of the other ports, so the
-exemption also ends once the port has discarded ``CARRIER.prbs`` x 6
-vectors (half a symbol) after its flag. While no symbol is active and no
-start is pending, it ends for every port in the cycle in which one of the
-exempt ports has its next flagged vector at its head, so that this port
-does not start a symbol alone.
+is EXPECTED and is not counted as late. The exemption ends at that next start, and ``LOCK.timeout`` cycles after the
+discard, the bound that the lockstep puts on the skew between the ports'
+flags of one symbol. While no symbol is active and no start is pending, it
+ends for every port in the cycle in which one of the exempt ports has its
+next flagged vector at its head, so that this port does not start a symbol
+alone. An exempt port is not waited for, but a start takes it, as every
+other port with a flagged head.
 
 2.4 Broadcast chain and partial sums
 ------------------------------------

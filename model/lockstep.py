@@ -83,7 +83,6 @@ def run(ports, prbs, timeout, decimation=0, latency=12, port_resets=(),
     controls = sorted(controls)
 
     count = len(ports)
-    half = prbs * fhc_model.PRB_RES // 2
     mode = [ABSENT] * count
     queue = [deque() for _ in range(count)]
     ctrl = 0
@@ -101,19 +100,12 @@ def run(ports, prbs, timeout, decimation=0, latency=12, port_resets=(),
               "overflow": [0] * count, "fill": [0] * count}
 
     # A port that discards a flagged vector is not waited for at the next
-    # symbol start. The exemption also ends once half a symbol of its
-    # vectors has been discarded after the flag.
-    deferred = set()
-    discarded = [0] * count
+    # symbol start. The exemption also ends LOCK.timeout cycles after the
+    # discard.
+    deferred = {}
 
-    def discard(port):
-        discarded[port] += 1
-        if discarded[port] >= half:
-            deferred.discard(port)
-
-    def defer(port):
-        deferred.add(port)
-        discarded[port] = 0
+    def defer(port, t):
+        deferred[port] = t
 
     for t in range(horizon):
         while (control_index < len(controls)
@@ -141,14 +133,14 @@ def run(ports, prbs, timeout, decimation=0, latency=12, port_resets=(),
         for port in port_reset_at.get(t, ()):
             mode[port] = ABSENT
             queue[port].clear()
-            deferred.discard(port)
+            deferred.pop(port, None)
 
         # Reports
         for port, vid, sof in arrivals.get(t, ()):
             if len(queue[port]) >= FIFO_DEPTH:
                 result["overflow"][port] += 1
                 mode[port] = ABSENT
-                deferred.discard(port)
+                deferred.pop(port, None)
                 continue
             queue[port].append((vid, sof))
             result["fill"][port] = max(result["fill"][port], len(queue[port]))
@@ -160,19 +152,20 @@ def run(ports, prbs, timeout, decimation=0, latency=12, port_resets=(),
             if not enabled:
                 mode[port] = ABSENT
                 queue[port].clear()
-                deferred.discard(port)
+                deferred.pop(port, None)
                 continue
             while mode[port] == ABSENT and queue[port]:
                 vid, sof = queue[port].popleft()
                 if sof:
                     mode[port] = EXPECTED
-                    defer(port)
-                else:
-                    discard(port)
+                    defer(port, t)
             while (mode[port] == EXPECTED and queue[port]
                    and not queue[port][0][1]):
                 queue[port].popleft()
-                discard(port)
+
+        for port, since in list(deferred.items()):
+            if t - since > timeout:
+                del deferred[port]
 
         # Symbol start
         if symbol is None and enabled:
@@ -192,10 +185,14 @@ def run(ports, prbs, timeout, decimation=0, latency=12, port_resets=(),
                 first_flag = t
             timed_out = first_flag is not None and t - first_flag >= timeout
             if waiting and (len(flagged) == len(waiting) or timed_out):
-                for port in waiting:
-                    if port in flagged:
+                # An exempt port with a flag at its head is not waited for,
+                # but the start takes it.
+                for port in range(count):
+                    if mode[port] == ABSENT:
+                        continue
+                    if queue[port] and queue[port][0][1]:
                         mode[port] = PRESENT
-                    else:
+                    elif port in waiting:
                         mode[port] = ABSENT
                         result["late"] += 1
                 number = 0 if strobe_pending else counter
@@ -216,7 +213,7 @@ def run(ports, prbs, timeout, decimation=0, latency=12, port_resets=(),
                         and queue[port][0][1]):
                     queue[port].popleft()
                     mode[port] = EXPECTED
-                    defer(port)
+                    defer(port, t)
                     result["mismatch"] += 1
             starved = [p for p in range(count)
                        if mode[p] == PRESENT and not queue[p]]

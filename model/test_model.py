@@ -424,7 +424,7 @@ def test_mismatch_flag_is_not_waited_for():
     assert result["mismatch"] == 1 and result["late"] == 0
 
 
-def test_exemption_ends_after_half_a_symbol():
+def test_exemption_ends_lock_timeout_after_the_discard():
     offsets = [0, 0, 0, 0, 0, 20, 0, 0]
     ports = scenario([500, 1000, 1500], offsets)
     ports[5] = [(v[0] + 150 * (1000 <= v[0] < 1400), v[1] +

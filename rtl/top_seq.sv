@@ -191,6 +191,7 @@ module top_seq
 
   logic [1:0]  port_state [8];
   logic [7:0]  kill;
+  logic [7:0]  member;
   logic [7:0]  waiting;
   logic [7:0]  deferred;
   logic [7:0]  present;
@@ -219,7 +220,8 @@ module top_seq
 
   always_comb begin
     for (int port = 0; port < 8; port++) begin
-      waiting[port] = port_state[port] != ABSENT && !deferred[port] && !kill[port];
+      member[port] = port_state[port] != ABSENT && !kill[port];
+      waiting[port] = member[port] && !deferred[port];
       present[port] = port_state[port] == PRESENT && !kill[port];
     end
   end
@@ -237,7 +239,7 @@ module top_seq
 
   always_comb begin
     for (int port = 0; port < 8; port++) begin
-      issue_start[port] = symbol_start ? (waiting[port] && flagged[port]) : (re_next && present[port] && !head_sof[port]);
+      issue_start[port] = symbol_start ? (member[port] && flagged[port]) : (re_next && present[port] && !head_sof[port]);
       mismatch[port] = re_next && present[port] && head_sof[port];
       late[port] = symbol_start ? (waiting[port] && !flagged[port]) : (symbol_active && timer_expired && blocked && present[port] && !available[port]);
       discard[port] = !port_in_reset[port] && available[port] && (port_state[port] == ABSENT || (port_state[port] == EXPECTED && !head_sof[port]));
@@ -248,35 +250,32 @@ module top_seq
 
   // A port that discards a flagged vector, as ABSENT or by a mismatch, is
   // not waited for at the next symbol start, since that flag belonged to it.
-  // The exemption ends at that start. A port with a flag more than half a
-  // symbol away from the others' cannot be told from one a symbol behind,
-  // so it also ends once half a symbol of its vectors (CARRIER.prbs x 6)
-  // has been discarded after the flag. While no symbol is active and none
-  // is pending, an exempt port whose next flag reaches its head ends every
-  // exemption, so that it does not start a symbol alone.
+  // The exemption ends at that start, and LOCK.timeout core cycles after the
+  // discard, the bound that the lockstep puts on the skew between the ports'
+  // flags of one symbol. While no symbol is active and none is pending, an
+  // exempt port whose next flag reaches its head ends every exemption, so
+  // that it does not start a symbol alone. An exempt port with a flag at its
+  // head is not waited for, but a start takes it (issue_start).
   logic [7:0]  defer_set;
+  logic [7:0]  defer_over;
   logic        defer_end;
-  logic [11:0] defer_count [8];
-  logic [11:0] defer_half;
+  logic [11:0] defer_timer [8];
 
   assign defer_end = !symbol_active && !any_flagged && |(deferred & flagged);
 
   always_comb begin
     for (int port = 0; port < 8; port++) begin
       defer_set[port] = mismatch[port] || (port_state[port] == ABSENT && !port_in_reset[port] && available[port] && head_sof[port]);
+      defer_over[port] = {1'b0, defer_timer[port]} + 13'd1 >= {1'b0, lock_timeout};
     end
-  end
-
-  always_ff @(posedge clk) begin
-    defer_half <= 12'(symbol_prbs) * 12'd6;
   end
 
   always_ff @(posedge clk) begin
     for (int port = 0; port < 8; port++) begin
       if (defer_set[port]) begin
-        defer_count[port] <= '0;
-      end else if (discard[port] && defer_count[port] != 12'hFFF) begin
-        defer_count[port] <= defer_count[port] + 12'd1;
+        defer_timer[port] <= '0;
+      end else if (defer_timer[port] != 12'hFFF) begin
+        defer_timer[port] <= defer_timer[port] + 12'd1;
       end
     end
   end
@@ -290,7 +289,7 @@ module top_seq
           deferred[port] <= 1'b0;
         end else if (defer_set[port]) begin
           deferred[port] <= 1'b1;
-        end else if (defer_end || (discard[port] && defer_count[port] + 12'd1 >= defer_half)) begin
+        end else if (defer_end || defer_over[port]) begin
           deferred[port] <= 1'b0;
         end
       end
