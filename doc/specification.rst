@@ -138,16 +138,17 @@ A port that is not PRESENT contributes zero to every stream, to the
 covariance tap and to the sums. ``CTRL.enable`` = 0 holds every port ABSENT
 and starts no symbol.
 
-A port that discards a flagged vector is not waited for at the next
-symbol start, because that flag belonged to it: an ABSENT port that
-discards its flag, and a PRESENT port whose flag a mismatch discards. It
-is EXPECTED and is not counted as late. The exemption ends at that next start, and ``LOCK.timeout`` cycles after the
-discard, the bound that the lockstep puts on the skew between the ports'
-flags of one symbol. While no symbol is active and no start is pending, it
-ends for every port in the cycle in which one of the exempt ports has its
-next flagged vector at its head, so that this port does not start a symbol
-alone. An exempt port is not waited for, but a start takes it, as every
-other port with a flagged head.
+A port that discards a flagged vector is not waited for at the next symbol
+start, because that flag belonged to it: an ABSENT port that discards its
+flag, and a PRESENT port whose flag a mismatch discards. It is EXPECTED
+and is not counted as late. The exemption ends at that next start, or
+``LOCK.timeout`` cycles after the discard if that comes first, the bound
+that the lockstep puts on the skew between the ports' flags of one symbol.
+While no symbol is active and no start is pending, it ends for every port
+in the cycle in which one of the exempt ports has its next flagged vector
+at its head, so that this port does not start a symbol alone. An exempt
+port is not waited for, but a start takes it, as every other port with a
+flagged head.
 
 2.4 Broadcast chain and partial sums
 ------------------------------------

@@ -85,7 +85,7 @@ waits after the traffic until the engine is idle, requires
 When a basis swap meets the pass, the case gives its rows in ``pass.hex``
 instead, because the swap decides which pair holds which subband. The
 bench then finds each subband whole in one of the two pairs, as section
-4.3 describes.
+4.4 describes.
 
 A case that is not written by ``model/make_cases.py`` has its own generator
 beside it in its folder, which imports the model and the case generator.
@@ -183,9 +183,13 @@ backlog        case: port 7 pauses, the lockstep stalls and drains at   every be
                8 cycles per RE, one tap skipped                         covariance against the model
 late_port      case: port 6 starts later than LOCK.timeout, port 2      every beat in order, LATE_COUNT 1, symbol strobe      S2
                within it; a symbol strobe; scan_clk running; then case  renumbering. In ``rejoin`` every beat in order,
-               ``rejoin``: a symbol one vector short at port 3, and     LATE_COUNT 0 and MISMATCH_COUNT 1
-               port 2 reset between symbols and then ahead of the
-               other ports
+               ``rejoin``: a symbol one vector short at port 3, and     LATE_COUNT 0 and MISMATCH_COUNT 1. In
+               port 2 reset between symbols and then ahead of the       ``stray_flag`` and ``stray_flag_last`` every beat in
+               other ports; then cases ``stray_flag`` and               order, MISMATCH_COUNT 1, LATE_COUNT 0 and no
+               ``stray_flag_last``: port 3 flags a vector late in       overflow. In ``early_port`` every beat in order and
+               symbol 3, among the other ports and after them; then     LATE_COUNT 0
+               case ``early_port``: port 6 sends every symbol 75 to
+               95 ns early and is reset between symbols
 regs           register accesses, then tagged traffic with alignment    reset values, field widths, byte strobes, unmapped    R7
                errors, a stray symbol start, a late port, 300 cycles of and read-only addresses; window round trip on a
                backpressure, an overflow and basis swaps; then four     covariance bank, every working and eigenvector bank
@@ -235,10 +239,11 @@ bits on ports 2 and 5) runs with ``+test=mismatch`` in the same way. It is
 kept outside the twelve runs of the sign-off configuration, which take the
 case ``cov`` instead, because review item S3 needs it.
 
-The checks of sections 4.1 to 4.3 take the runs ``late_port``, ``regs`` and
-``cov`` from 14, 30 and 26 us of simulated time to 18, 35 and 64 us. Each
-of them was seen to fail on the RTL of commit b0aa4c3, which precedes the
-rules that they check, with the lines given there.
+The checks of sections 4.1 to 4.4 take the runs ``late_port``, ``regs`` and
+``cov`` from 14, 30 and 26 us of simulated time to 45, 35 and 64 us. Those
+of sections 4.1, 4.3 and 4.4 were seen to fail on the RTL of commit
+b0aa4c3 and those of section 4.2 on the RTL of commit 5933b6b, which
+precede the rules that they check, with the lines given in each section.
 
 4.1 Ports that rejoin after a discarded flag
 --------------------------------------------
@@ -258,10 +263,10 @@ symbol 5 while no symbol is active and none is pending, is not waited
 for, and joins at symbol 6. The bench compares every beat with the model
 and requires LATE_COUNT 0 and MISMATCH_COUNT 1.
 
-The reference model (``model/lockstep.py``) follows the same rule,
-including the end of the exemption after ``CARRIER.prbs`` x 6 discarded
-vectors, and three tests in ``model/test_model.py`` hold it to the two
-instances and to that end. Every other case, regenerated with the changed
+The reference model (``model/lockstep.py``) follows the same rule, and
+three tests in ``model/test_model.py`` hold it to the two instances and to
+the end of the exemption, which comes ``LOCK.timeout`` cycles after the
+discard (section 4.2). Every other case, regenerated with the changed
 model by its own generator, came out unchanged.
 
 On the RTL of commit b0aa4c3 port 3 is timed out at the start of symbol 2
@@ -275,7 +280,81 @@ well, with LATE_COUNT 1 for port 3 and 3 for port 2.
    [17564.500 ns] DROP_COUNT 0, TAP_SKIP_COUNT 0, LATE_COUNT 4, MISMATCH_COUNT 1, IRQ_STATUS 0x06
    BENCH FAIL: 192 errors in test late_port
 
-4.2 CARRIER written during a symbol
+4.2 End of the exemption after LOCK.timeout
+-------------------------------------------
+
+The exemption of section 4.1 ends at the next symbol start, or
+``LOCK.timeout`` cycles after the discard if that comes first, and a start
+takes an exempt port whose flagged vector is at its head (Specification,
+section 2.3). Three cases check the rule. Each is written by the
+``make_case.py`` in its own folder and played in the run ``late_port``
+after the case ``rejoin``, without a reset. Each sets ``CARRIER``,
+``SCALE``, ``COV`` and ``LOCK`` in its setup and pulses ``sym_strobe``
+before its first symbol, so that its symbols are numbered from 0. The
+bench compares every beat with the model and requires the counts below,
+DROP_COUNT 0 and PORT_ERR 0 for every port.
+
+The three cases are listed below, with ``CARRIER.prbs`` and
+``LOCK.timeout``.
+
+=================== ==== ======== ===================================================== ========================================
+Case                PRBs Time-out Stimulus                                              Expected
+=================== ==== ======== ===================================================== ========================================
+``stray_flag``      2    64       seven symbols 1.24 us apart, every port within 15 ns  port 3 absent from RE 17 to the end of
+                                  of the others, port 3 flags RE 17 of symbol 3         symbol 3 and present from symbol 4,
+                                                                                        MISMATCH_COUNT 1, LATE_COUNT 0
+``stray_flag_last`` 2    64       as ``stray_flag``, but port 3 comes 5 to 30 ns after  port 3 absent from RE 21 to the end of
+                                  the last of the others and flags RE 21                symbol 3 and present from symbol 4,
+                                                                                        MISMATCH_COUNT 1, LATE_COUNT 0
+``early_port``      1    150      seven symbols 1.32 us apart, port 6 75 to 95 ns       port 6 absent from symbol 4 and present
+                                  ahead of the others and reset for 150 ns between      from symbol 5, MISMATCH_COUNT 0,
+                                  symbols 3 and 4                                       LATE_COUNT 0
+=================== ==== ======== ===================================================== ========================================
+
+In the two ``stray_flag`` cases the mismatch leaves fewer than
+``CARRIER.prbs`` x 6 = 12 vectors of port 3's symbol 3 to discard, and the
+next start comes about 1 us later, long after ``LOCK.timeout``. Port 3 must
+then be waited for at the start of symbol 4 like any other EXPECTED port.
+In ``stray_flag`` its flag reaches its head before the flags of three other
+ports, and in ``stray_flag_last`` after all of them.
+
+In ``early_port`` port 6 discards its flag of symbol 4 as an ABSENT port,
+and the flags of the other ports follow 75 to 95 ns later, within
+``LOCK.timeout``. The start of symbol 4 must neither wait for port 6 nor
+count it late. From symbol 5 on port 6 is waited for and its flag starts
+the time-out for the other seven ports. The lead and the spread of the
+other ports must together stay below ``LOCK.timeout``, as for a PRESENT
+port, and the case keeps the lead at 75 to 95 ns, so that the model's
+timing trials with drifting port clocks give one outcome. Leads above
+about 100 ns do not.
+
+Three tests in ``model/test_model.py`` hold the model to the same three
+situations in shorter scenarios. They fail on the model of commit 5933b6b.
+
+On the RTL of commit 5933b6b, which ends the exemption after
+``CARRIER.prbs`` x 6 discarded vectors and takes no exempt port at a start,
+port 3 is still exempt at the start of symbol 4 in both ``stray_flag``
+cases. That start goes without it, and its flag of symbol 4 waits at the
+head of its FIFO while the symbol runs, until the FIFO overflows. Port 3
+then misses symbols 4 and 5, and PORT_ERR 3 counts two overflows. In
+``early_port`` the exemption of port 6 ends after 6 discarded vectors,
+about 60 ns after its flag, and port 6 is timed out at the starts of
+symbols 4, 5 and 6. The run ends as follows. The bench prints only the
+first 40 failures, which are beats of ``stray_flag``, and the three counter
+lines are those of the three cases in turn. Each case fails alone as well,
+the ``stray_flag`` cases with ``PORT_ERR 3 reads 0x00000002, expected
+0x00000000`` and ``early_port`` with ``LATE_COUNT 3, expected 0``.
+
+.. code-block:: text
+
+   BENCH FAIL at 23642.000 ns: beat 256 (symbol 4 PRB 0 stream 0): got user 1 dest 0 last 0 data d699ee0300040000, expected user 1 dest 0 last 0 data 1fe27c0300040000
+   BENCH FAIL at 23642.000 ns: beat 257 (symbol 4 PRB 0 stream 0): got user 1 dest 0 last 0 data 3d3221233089a8b5, expected user 1 dest 0 last 0 data 4a08c305fc1bfeb7
+   [26752.500 ns] DROP_COUNT 0, TAP_SKIP_COUNT 0, LATE_COUNT 0, MISMATCH_COUNT 1, IRQ_STATUS 0x0c
+   [35444.500 ns] DROP_COUNT 0, TAP_SKIP_COUNT 0, LATE_COUNT 0, MISMATCH_COUNT 1, IRQ_STATUS 0x0c
+   [44722.500 ns] DROP_COUNT 0, TAP_SKIP_COUNT 0, LATE_COUNT 3, MISMATCH_COUNT 0, IRQ_STATUS 0x02
+   BENCH FAIL: 322 errors in test late_port
+
+4.3 CARRIER written during a symbol
 -----------------------------------
 
 The sequencer takes ``CARRIER`` only between symbols, so a write during a
@@ -304,7 +383,7 @@ symbol then ends after PRB 3.
    BENCH FAIL at 34619.500 ns: 0 complete symbols of 9 PRBs after the CARRIER writes, expected 2
    BENCH FAIL: 24 errors in test regs
 
-4.3 Basis swap during a Jacobi pass
+4.4 Basis swap during a Jacobi pass
 -----------------------------------
 
 A swap takes effect only between two subbands of a Jacobi pass, so the 32

@@ -435,6 +435,46 @@ def test_exemption_ends_lock_timeout_after_the_discard():
     assert result["late"] == 1
 
 
+def test_stray_flag_among_ports_rejoins_at_next_symbol():
+    starts = [500 + 1240 * n for n in range(6)]
+    ports = scenario(starts, [0, 5, 15, 8, 3, 12, 10, 6])
+    stray = ports[3][1 + 3 * 24 + 17]
+    ports[3][1 + 3 * 24 + 17] = (stray[0], stray[1], True)
+    result = lockstep.run(ports, prbs=2, timeout=64, controls=[(10, 1)])
+    counts = contributed(result)
+    assert [c[3] for c in counts] == [24, 24, 24, 17, 24, 24]
+    assert all(c[p] == 24 for c in counts for p in range(8) if p != 3)
+    assert result["mismatch"] == 1 and result["late"] == 0
+    assert not any(result["overflow"])
+
+
+def test_stray_flag_at_last_port_rejoins_at_next_symbol():
+    starts = [500 + 1240 * n for n in range(6)]
+    lags = [5, 30, 12, 20, 4, 25]
+    ports = scenario(starts, [0, 5, 2, 0, 8, 3, 6, 1])
+    ports[3] = ports[3][:1] + [vector for start, lag in zip(starts, lags)
+                               for vector in burst(start + 8 + lag, 24)]
+    stray = ports[3][1 + 3 * 24 + 21]
+    ports[3][1 + 3 * 24 + 21] = (stray[0], stray[1], True)
+    result = lockstep.run(ports, prbs=2, timeout=64, controls=[(10, 1)])
+    counts = contributed(result)
+    assert [c[3] for c in counts] == [24, 24, 24, 21, 24, 24]
+    assert all(c[p] == 24 for c in counts for p in range(8) if p != 3)
+    assert result["mismatch"] == 1 and result["late"] == 0
+    assert not any(result["overflow"])
+
+
+def test_early_port_after_reset_is_not_timed_out():
+    starts = [500 + 1320 * n for n in range(7)]
+    ports = scenario(starts, [0, 2, 1, 3, 0, 2, -90, 6], res=12)
+    result = lockstep.run(ports, prbs=1, timeout=150, controls=[(10, 1)],
+                          port_resets=[(6, starts[3] + 300, starts[3] + 450)])
+    counts = contributed(result)
+    assert [c[6] for c in counts] == [12, 12, 12, 12, 0, 12, 12]
+    assert all(c[p] == 12 for c in counts for p in range(8) if p != 6)
+    assert result["late"] == 0 and result["mismatch"] == 0
+
+
 def test_disabled_lockstep_starts_nothing():
     ports = scenario([500], [0] * 8)
     result = lockstep.run(ports, prbs=2, timeout=64)

@@ -2804,8 +2804,12 @@ module fhc_tb;
         run_next_pass("sweep_sparse");
         run_next_pass("sweep_skip");
       end
-      if (test_name == "late_port")
+      if (test_name == "late_port") begin
         run_next_case("rejoin");
+        run_next_case("stray_flag");
+        run_next_case("stray_flag_last");
+        run_next_case("early_port");
+      end
       if (test_name == "cov")
         run_next_case("swap_pass");
       finish_run();
