@@ -187,9 +187,12 @@ late_port      case: port 6 starts later than LOCK.timeout, port 2      every be
                port 2 reset between symbols and then ahead of the       ``stray_flag`` and ``stray_flag_last`` every beat in
                other ports; then cases ``stray_flag`` and               order, MISMATCH_COUNT 1, LATE_COUNT 0 and no
                ``stray_flag_last``: port 3 flags a vector late in       overflow. In ``early_port`` every beat in order and
-               symbol 3, among the other ports and after them; then     LATE_COUNT 0
-               case ``early_port``: port 6 sends every symbol 75 to
-               95 ns early and is reset between symbols
+               symbol 3, among the other ports and after them; then     LATE_COUNT 0. In ``exempt_taken`` every beat in
+               case ``early_port``: port 6 sends every symbol 75 to     order, LATE_COUNT 0 and no overflow
+               95 ns early and is reset between symbols; then case
+               ``exempt_taken``: port 5 reset between symbols, then a
+               lone flagged vector and its symbol sent while the
+               start waits for port 1
 regs           register accesses, then tagged traffic with alignment    reset values, field widths, byte strobes, unmapped    R7
                errors, a stray symbol start, a late port, 300 cycles of and read-only addresses; window round trip on a
                backpressure, an overflow and basis swaps; then four     covariance bank, every working and eigenvector bank
@@ -240,7 +243,7 @@ kept outside the twelve runs of the sign-off configuration, which take the
 case ``cov`` instead, because review item S3 needs it.
 
 The checks of sections 4.1 to 4.4 take the runs ``late_port``, ``regs`` and
-``cov`` from 14, 30 and 26 us of simulated time to 45, 35 and 64 us. Those
+``cov`` from 14, 30 and 26 us of simulated time to 49, 35 and 64 us. Those
 of sections 4.1, 4.3 and 4.4 were seen to fail on the RTL of commit
 b0aa4c3 and those of section 4.2 on the RTL of commit 5933b6b, which
 precede the rules that they check, with the lines given in each section.
@@ -286,7 +289,7 @@ well, with LATE_COUNT 1 for port 3 and 3 for port 2.
 The exemption of section 4.1 ends at the next symbol start, or
 ``LOCK.timeout`` cycles after the discard if that comes first, and a start
 takes an exempt port whose flagged vector is at its head (Specification,
-section 2.3). Three cases check the rule. Each is written by the
+section 2.3). Four cases check the rule. Each is written by the
 ``make_case.py`` in its own folder and played in the run ``late_port``
 after the case ``rejoin``, without a reset. Each sets ``CARRIER``,
 ``SCALE``, ``COV`` and ``LOCK`` in its setup and pulses ``sym_strobe``
@@ -294,7 +297,7 @@ before its first symbol, so that its symbols are numbered from 0. The
 bench compares every beat with the model and requires the counts below,
 DROP_COUNT 0 and PORT_ERR 0 for every port.
 
-The three cases are listed below, with ``CARRIER.prbs`` and
+The four cases are listed below, with ``CARRIER.prbs`` and
 ``LOCK.timeout``.
 
 =================== ==== ======== ===================================================== ========================================
@@ -309,6 +312,10 @@ Case                PRBs Time-out Stimulus                                      
 ``early_port``      1    150      seven symbols 1.32 us apart, port 6 75 to 95 ns       port 6 absent from symbol 4 and present
                                   ahead of the others and reset for 150 ns between      from symbol 5, MISMATCH_COUNT 0,
                                   symbols 3 and 4                                       LATE_COUNT 0
+``exempt_taken``    2    150      five symbols 800 ns apart, port 1 70 ns after port 0, port 5 present in every symbol,
+                                  port 5 reset for 150 ns between symbols 1 and 2, then MISMATCH_COUNT 0, LATE_COUNT 0
+                                  a lone flagged vector 15 ns and its symbol 35 ns
+                                  after port 0's flag of symbol 2
 =================== ==== ======== ===================================================== ========================================
 
 In the two ``stray_flag`` cases the mismatch leaves fewer than
@@ -328,7 +335,28 @@ port, and the case keeps the lead at 75 to 95 ns, so that the model's
 timing trials with drifting port clocks give one outcome. Leads above
 about 100 ns do not.
 
-Three tests in ``model/test_model.py`` hold the model to the same three
+In ``exempt_taken`` port 5 discards the lone flagged vector that it sends
+after its reset, so it is exempt from the start of symbol 2. Its flag of
+symbol 2 reaches its head after the flags of ports 0, 2, 3, 4, 6 and 7,
+while the start waits for port 1. The start must take port 5 as well,
+although it does not wait for it. Had its flag come before all the others,
+it would have ended the exemption, and the start would take port 5
+whichever way it treats exempt ports. The flag is therefore sent 35 ns
+after port 0's and 35 ns before port 1's. In 1,000 timing trials of the
+model with drifting port clocks, a flag sent anywhere from 25 to 50 ns
+after port 0's gave the same outcome, with port 5 still exempt at the
+start.
+
+The rule leaves one situation open. A port that is exempt only because it
+discarded a lone flagged vector after its reset is not waited for at the
+next start. If its flag of that symbol reaches its head after the start,
+the flag waits there through the symbol, as for every EXPECTED port, and
+the FIFO overflows, so the port misses two symbols and counts an overflow
+in place of a late arrival. The model shows this once port 5's flag in
+``exempt_taken`` comes about 55 ns or more after port 0's. This is the
+behaviour that Specification 2.3 gives, and no case checks it.
+
+Four tests in ``model/test_model.py`` hold the model to the same four
 situations in shorter scenarios. They fail on the model of commit 5933b6b.
 
 On the RTL of commit 5933b6b, which ends the exemption after
@@ -339,11 +367,13 @@ head of its FIFO while the symbol runs, until the FIFO overflows. Port 3
 then misses symbols 4 and 5, and PORT_ERR 3 counts two overflows. In
 ``early_port`` the exemption of port 6 ends after 6 discarded vectors,
 about 60 ns after its flag, and port 6 is timed out at the starts of
-symbols 4, 5 and 6. The run ends as follows. The bench prints only the
-first 40 failures, which are beats of ``stray_flag``, and the three counter
-lines are those of the three cases in turn. Each case fails alone as well,
-the ``stray_flag`` cases with ``PORT_ERR 3 reads 0x00000002, expected
-0x00000000`` and ``early_port`` with ``LATE_COUNT 3, expected 0``.
+symbols 4, 5 and 6. In ``exempt_taken`` the start of symbol 2 leaves out
+port 5, as described below. The run ends as follows. The bench prints only
+the first 40 failures, which are beats of ``stray_flag``, and the four
+counter lines are those of the four cases in turn. The first three cases
+fail alone as well, the ``stray_flag`` cases with ``PORT_ERR 3 reads
+0x00000002, expected 0x00000000`` and ``early_port`` with ``LATE_COUNT 3,
+expected 0``.
 
 .. code-block:: text
 
@@ -352,7 +382,24 @@ the ``stray_flag`` cases with ``PORT_ERR 3 reads 0x00000002, expected
    [26752.500 ns] DROP_COUNT 0, TAP_SKIP_COUNT 0, LATE_COUNT 0, MISMATCH_COUNT 1, IRQ_STATUS 0x0c
    [35444.500 ns] DROP_COUNT 0, TAP_SKIP_COUNT 0, LATE_COUNT 0, MISMATCH_COUNT 1, IRQ_STATUS 0x0c
    [44722.500 ns] DROP_COUNT 0, TAP_SKIP_COUNT 0, LATE_COUNT 3, MISMATCH_COUNT 0, IRQ_STATUS 0x02
-   BENCH FAIL: 322 errors in test late_port
+   [49220.500 ns] DROP_COUNT 0, TAP_SKIP_COUNT 0, LATE_COUNT 0, MISMATCH_COUNT 0, IRQ_STATUS 0x08
+   BENCH FAIL: 451 errors in test late_port
+
+Every case before ``exempt_taken`` passes on the RTL of commit 7346271
+with the start taking waiting ports only (``waiting`` in place of
+``member`` in ``issue_start`` at a symbol start). In ``exempt_taken`` that
+start of symbol 2 leaves port 5 in EXPECTED with its flag at the head of
+its FIFO. The FIFO overflows, and port 5 misses symbols 2 and 3, so all 128
+beats of those symbols differ. The last of the 129 failures, beyond the 40
+that the bench prints, is ``PORT_ERR 5 reads 0x00000002, expected
+0x00000000``. The run ends as follows.
+
+.. code-block:: text
+
+   BENCH FAIL at 46871.000 ns: beat 128 (symbol 2 PRB 0 stream 0): got user 1 dest 0 last 0 data 2cf2190600020000, expected user 1 dest 0 last 0 data f05be10200020000
+   BENCH FAIL at 46871.000 ns: beat 129 (symbol 2 PRB 0 stream 0): got user 1 dest 0 last 0 data c4762dff8a9e8fa7, expected user 1 dest 0 last 0 data b1f1b74342d77c48
+   [49098.500 ns] DROP_COUNT 0, TAP_SKIP_COUNT 0, LATE_COUNT 0, MISMATCH_COUNT 0, IRQ_STATUS 0x08
+   BENCH FAIL: 129 errors in test late_port
 
 4.3 CARRIER written during a symbol
 -----------------------------------

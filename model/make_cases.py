@@ -951,6 +951,30 @@ def write_case(root, case, basis):
     return outcome
 
 
+def write_own_case(case, generator):
+    """Write a case beside its own generator and print how it plays."""
+    generator = pathlib.Path(generator).resolve()
+    cases = generator.parent.parent
+    basis = traffic_basis(np.random.default_rng(1))
+    outcome = write_case(cases, case, basis)
+
+    name = generator.relative_to(cases.parent.parent).as_posix()
+    about = cases / case["name"] / "about.txt"
+    about.write_text(about.read_text().replace(
+        "Written by model/make_cases.py", f"Written by {name}"))
+
+    result = outcome["result"]
+    counts = [[sum(1 for used in s["used"] if used[p] >= 0) for p in range(8)]
+              for s in result["symbols"]]
+    print(f"{case['name']} beats {len(outcome['beats'])}  "
+          f"symbols {[s['number'] for s in result['symbols']]}  "
+          f"late {result['late']}  mismatch {result['mismatch']}  "
+          f"fill {max(result['fill'])}")
+    for number, row in enumerate(counts):
+        print(f"  symbol {number}: REs per port {row}")
+    return outcome
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--out", type=pathlib.Path,

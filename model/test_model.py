@@ -475,6 +475,17 @@ def test_early_port_after_reset_is_not_timed_out():
     assert result["late"] == 0 and result["mismatch"] == 0
 
 
+def test_start_takes_exempt_port_with_flag_at_head():
+    starts = [500, 1300, 2100, 2900]
+    ports = scenario(starts, [0, 70, 5, 2, 8, 3, 0, 5])
+    ports[5] = (ports[5][:1 + 2 * 24] + [(2115, 2125, True)]
+                + burst(2135, 24) + burst(2903, 24))
+    result = lockstep.run(ports, prbs=2, timeout=150, controls=[(10, 1)],
+                          port_resets=[(5, 1700, 1850)])
+    assert contributed(result) == [[24] * 8] * 4
+    assert result["late"] == 0 and not any(result["overflow"])
+
+
 def test_disabled_lockstep_starts_nothing():
     ports = scenario([500], [0] * 8)
     result = lockstep.run(ports, prbs=2, timeout=64)

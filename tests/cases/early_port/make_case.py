@@ -78,22 +78,7 @@ def build(rng):
 
 
 def main():
-    basis = make_cases.traffic_basis(np.random.default_rng(1))
-    case = build(np.random.default_rng(906))
-    outcome = make_cases.write_case(CASES, case, basis)
-    about = CASES / case["name"] / "about.txt"
-    about.write_text(about.read_text().replace(
-        "Written by model/make_cases.py",
-        "Written by tests/cases/early_port/make_case.py"))
-    result = outcome["result"]
-    counts = [[sum(1 for used in s["used"] if used[p] >= 0) for p in range(8)]
-              for s in result["symbols"]]
-    print(f"{case['name']} beats {len(outcome['beats'])}  "
-          f"symbols {[s['number'] for s in result['symbols']]}  "
-          f"late {result['late']}  mismatch {result['mismatch']}  "
-          f"fill {max(result['fill'])}")
-    for number, row in enumerate(counts):
-        print(f"  symbol {number}: REs per port {row}")
+    make_cases.write_own_case(build(np.random.default_rng(906)), __file__)
 
 
 if __name__ == "__main__":
