@@ -200,10 +200,7 @@ violations after its five attempts, so the stage stopped with an error and
 
 The four are ``Lef58CutSpacingTable`` markers on V5, all on one net
 (``net17346``), at y = 262.6 um and x = 128.9 to 140.9 um, in the north
-band above the basis SRAMs. Which cell that net connects, and why the
-router leaves it, were not traced. ``5_route.odb`` and the stage's logs
-are kept in the build folder, so the final stage can be run again from
-the routed database.
+band above the basis SRAMs. Section 8 gives their cause.
 
 7 Not run
 =========
@@ -213,3 +210,42 @@ pictures, the top's ``--release`` run and ``make handoff`` were not run
 on this build, since it has no final database. The figures of the
 integration notes are therefore still those of the build of commit
 bcd096a.
+
+8 Cause of the four V5 markers
+==============================
+
+The ECO route was run again, with the same script and settings, on
+copies of the stage's databases (``6_1_fill.odb.partial``, the state at
+the start of its fifth attempt). It left the same four markers.
+
+``net17346`` joins ``place17347/Y`` (BUFx6f, at 151.9, 261.9 um) to the
+new hold buffer ``eco_hold_7036091/A`` (at 125.7, 262.7 um). Between them
+lies the basis SRAM ``u_seq.u_basis_b1.u_macro`` (x = 128.1 to 144.9 um),
+which blocks M1 to M4, so the net must cross it on M6. Incremental global
+route gave the net an M6 guide in the GCell row at y = 261.63 to 262.20
+um, which holds the VSS and VDD M6 straps of the power grid. Of its nine
+M6 tracks, seven lie under the straps and the other two are too close to
+a strap of that width. The router left the guide for the row above and
+changed between tracks 262.608 and 262.672 um once in every work area,
+each time with an M5 jog of 64 nm and two VIA56 cuts 32 nm apart, where
+the V5 spacing table asks for 34 nm:
+
+.. code-block:: text
+
+   PATH M5  pt [128.94, 262.608] pt [128.94, 262.672]   (VIA56 at both ends)
+   PATH M6  pt [127.692, 262.608] pt [128.94, 262.608]
+   PATH M6  pt [128.94, 262.672] pt [132.924, 262.672]
+
+Both cuts of each pair belong to ``net17346``, so each marker names that
+net alone. A net routed again from nothing keeps its guides, so the
+router made the same route in attempts 3, 4 and 5. With the net's guides
+grown by one GCell on every side, the same attempt routed it as one
+straight M6 run on track 262.736 um with no violation.
+
+The later check of that attempt, with every wire plain, found seven
+corner-spacing markers between the new wires and held nets, which the
+router does not see while the held nets are special wiring. Freeing those
+nets and routing again moved the markers to their neighbours: a run of
+the mended script from this state for five attempts ended with six such
+markers. These runs were made in a scratch folder beside the flow of the
+next build, so their times are not comparable with section 6.

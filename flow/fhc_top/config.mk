@@ -176,10 +176,14 @@ export ECO_SETUP_GUARD         = 30
 # run are enough, since the markers that stand after the second need a
 # held net moved. A route that the router finds clean is checked again with
 # every wire plain, and a held net in a marker there is given back too, so
-# the tries count both kinds of round.
+# the tries count both kinds of round. A freed net's new wire can meet its
+# own held neighbours, and a net routed again from nothing gets wider
+# guides each time, so the loop may need twice the five rounds that the
+# earlier builds' ECOs took (run record "Clean build of commit 6a6a6fe",
+# section 8).
 export ECO_BUFFERS             = 1
 export ECO_BUFFER_CELL         = BUFx2_ASAP7_75t_R
 export ECO_BUFFER_CHAIN        = 6
 export ECO_BUFFER_MARGIN       = 5
 export ECO_ROUTE_ARGS          = -droute_end_iter 3
-export ECO_ROUTE_TRIES         = 5
+export ECO_ROUTE_TRIES         = 12

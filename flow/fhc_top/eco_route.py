@@ -124,6 +124,27 @@ def release(net, kept):
         guide.setIsConnectedToTerm(term)
 
 
+def widen_guides(net):
+    """Guides grown by one GCell on every side, within the die."""
+    grid = block.getGCellGrid()
+    step_x = grid.getGridPatternX(0)[2]
+    step_y = grid.getGridPatternY(0)[2]
+    die = block.getDieArea()
+    guides = []
+    for guide in net.getGuides():
+        box = guide.getBox()
+        grown = odb.Rect(max(die.xMin(), box.xMin() - step_x), max(die.yMin(), box.yMin() - step_y),
+                         min(die.xMax(), box.xMax() + step_x), min(die.yMax(), box.yMax() + step_y))
+        guides.append((guide.getLayer(), guide.getViaLayer(), grown, guide.isCongested(), guide.isJumper(),
+                       guide.isConnectedToTerm()))
+        box.thisown = True
+    net.clearGuides()
+    for layer, via_layer, box, congested, jumper, term in guides:
+        guide = odb.dbGuide.create(net, layer, via_layer, box, congested)
+        guide.setIsJumper(jumper)
+        guide.setIsConnectedToTerm(term)
+
+
 def tcl(command):
     """A Tcl command of the session, whose error is raised here."""
     design.evalTclString(f"set ::eco_status [catch {{{command}}} ::eco_message]")
@@ -264,8 +285,11 @@ if checking:
         raise RuntimeError(f"ECO route check left {len(counted)} markers on touched nets after {attempt} runs ({report})")
     for name in rerouted:
         net = block.findNet(name)
-        if net is not None and net.getWire() is not None:
+        if net is None:
+            continue
+        if net.getWire() is not None:
             odb.dbWire_destroy(net.getWire())
+        widen_guides(net)
     print(f"[WARNING FLW-0148] {len(freed)} held nets given to the router: {' '.join(freed[:20])}", flush=True)
     if rerouted:
         print(f"[WARNING FLW-0149] {len(rerouted)} touched nets routed again from nothing: {' '.join(rerouted[:20])}",
@@ -349,13 +373,19 @@ for net, kept in held.values():
     release(net, kept)
 
 # A marker between open nets alone that the router's own iterations left
-# is routed again from nothing: their wires are removed for the next run
+# is routed again from nothing: their wires are removed for the next run.
+# Their guides also grow by one GCell on every side, because on the same
+# guides the router repeats the same route. The M6 guide of net17346 lay
+# in a GCell row filled by the VDD and VSS straps, and each of three runs
+# from nothing left the same four V5 markers (run record "Clean build of
+# commit 6a6a6fe", section 6).
 rerouted = sorted(name for name in names if name in touched and name not in held and block.findNet(name) is not None)
 if markers and not freed and rerouted and attempt < tries:
     for name in rerouted:
-        wire = block.findNet(name).getWire()
-        if wire is not None:
-            odb.dbWire_destroy(wire)
+        net = block.findNet(name)
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+        widen_guides(net)
     print(f"[WARNING FLW-0149] {len(rerouted)} open nets routed again from nothing: {' '.join(rerouted[:20])}", flush=True)
 if markers and (freed or rerouted) and attempt < tries:
     print(f"[WARNING FLW-0148] {len(freed)} held nets given to the router: {' '.join(freed[:20])}", flush=True)
