@@ -188,11 +188,13 @@ late_port      case: port 6 starts later than LOCK.timeout, port 2      every be
                other ports; then cases ``stray_flag`` and               order, MISMATCH_COUNT 1, LATE_COUNT 0 and no
                ``stray_flag_last``: port 3 flags a vector late in       overflow. In ``early_port`` every beat in order and
                symbol 3, among the other ports and after them; then     LATE_COUNT 0. In ``exempt_taken`` every beat in
-               case ``early_port``: port 6 sends every symbol 75 to     order, LATE_COUNT 0 and no overflow
-               95 ns early and is reset between symbols; then case
-               ``exempt_taken``: port 5 reset between symbols, then a
+               case ``early_port``: port 6 sends every symbol 75 to     order, LATE_COUNT 0 and no overflow. In
+               95 ns early and is reset between symbols; then case      ``exempt_bound`` every beat in order and LATE_COUNT
+               ``exempt_taken``: port 5 reset between symbols, then a   1
                lone flagged vector and its symbol sent while the
-               start waits for port 1
+               start waits for port 1; then case ``exempt_bound``:
+               port 2 reset between symbols and then 75 ns ahead of
+               the other ports for one symbol
 regs           register accesses, then tagged traffic with alignment    reset values, field widths, byte strobes, unmapped    R7
                errors, a stray symbol start, a late port, 300 cycles of and read-only addresses; window round trip on a
                backpressure, an overflow and basis swaps; then four     covariance bank, every working and eigenvector bank
@@ -243,10 +245,12 @@ kept outside the twelve runs of the sign-off configuration, which take the
 case ``cov`` instead, because review item S3 needs it.
 
 The checks of sections 4.1 to 4.4 take the runs ``late_port``, ``regs`` and
-``cov`` from 14, 30 and 26 us of simulated time to 49, 35 and 64 us. Those
+``cov`` from 14, 30 and 26 us of simulated time to 53, 35 and 64 us. Those
 of sections 4.1, 4.3 and 4.4 were seen to fail on the RTL of commit
 b0aa4c3 and those of section 4.2 on the RTL of commit 5933b6b, which
 precede the rules that they check, with the lines given in each section.
+The case ``exempt_bound`` of section 4.2 was seen to fail on a mutated
+copy of the RTL instead.
 
 4.1 Ports that rejoin after a discarded flag
 --------------------------------------------
@@ -289,7 +293,7 @@ well, with LATE_COUNT 1 for port 3 and 3 for port 2.
 The exemption of section 4.1 ends at the next symbol start, or
 ``LOCK.timeout`` cycles after the discard if that comes first, and a start
 takes an exempt port whose flagged vector is at its head (Specification,
-section 2.3). Four cases check the rule. Each is written by the
+section 2.3). Five cases check the rule. Each is written by the
 ``make_case.py`` in its own folder and played in the run ``late_port``
 after the case ``rejoin``, without a reset. Each sets ``CARRIER``,
 ``SCALE``, ``COV`` and ``LOCK`` in its setup and pulses ``sym_strobe``
@@ -297,7 +301,7 @@ before its first symbol, so that its symbols are numbered from 0. The
 bench compares every beat with the model and requires the counts below,
 DROP_COUNT 0 and PORT_ERR 0 for every port.
 
-The four cases are listed below, with ``CARRIER.prbs`` and
+The five cases are listed below, with ``CARRIER.prbs`` and
 ``LOCK.timeout``.
 
 =================== ==== ======== ===================================================== ========================================
@@ -316,6 +320,10 @@ Case                PRBs Time-out Stimulus                                      
                                   port 5 reset for 150 ns between symbols 1 and 2, then MISMATCH_COUNT 0, LATE_COUNT 0
                                   a lone flagged vector 15 ns and its symbol 35 ns
                                   after port 0's flag of symbol 2
+``exempt_bound``    2    64       four symbols 800 ns apart, every port in the same rx  port 2 absent from symbols 1 and 2 and
+                                  cycle, port 2 reset for 150 ns between symbols 0 and  present from symbol 3, MISMATCH_COUNT 0,
+                                  1 and then 75 ns ahead of the others in symbol 1      LATE_COUNT 1
+                                  only
 =================== ==== ======== ===================================================== ========================================
 
 In the two ``stray_flag`` cases the mismatch leaves fewer than
@@ -347,6 +355,33 @@ model with drifting port clocks, a flag sent anywhere from 25 to 50 ns
 after port 0's gave the same outcome, with port 5 still exempt at the
 start.
 
+In ``exempt_bound`` port 2 discards its flag of symbol 1 as an ABSENT
+port 75 ns before the other ports' flags arrive. Unlike in
+``early_port``, the lead is longer than ``LOCK.timeout``, so the exemption
+has ended by then. The start of symbol 1 must wait for port 2, which has
+no flagged vector at its head, until the time-out, and count it late.
+Port 2 then discards its flag of symbol 2 and joins at symbol 3. This is
+the only case in which the end of the exemption after exactly
+``LOCK.timeout`` cycles decides the outcome. An exemption that lasts 16
+cycles longer still covers port 2 when the flags arrive, so the start
+goes without waiting for it, and port 2 joins at symbol 2.
+
+The lead must therefore stay between 64 and 80 cycles. In 1,000 timing
+trials of the model with drifting port clocks, leads of 72.5 and 75 ns
+gave LATE_COUNT 1 every time and a lead of 70 ns in 998 of them. The
+trials spread the report latencies much wider than the RTL does. On the
+bench, with the lead changed in steps of one rx cycle, the RTL counts
+port 2 late from a lead of 67.5 ns on and the mutated copy described
+below from 82.5 ns on. The case's lead of 75 ns lies three rx cycles
+inside each bound.
+
+Port 2 is the early port because the mutant of section 9.8 sits in port
+2's copy of the comparison. Each port has its own exemption timer and
+comparison, and the case checks only that of port 2. The same mutant in
+another port's copy would survive it. A case that checks every port needs
+two symbols per port, since a second early port in the same symbol delays
+the start by the time-out and so hides a longer exemption.
+
 The rule leaves one situation open. A port that is exempt only because it
 discarded a lone flagged vector after its reset is not waited for at the
 next start. If its flag of that symbol reaches its head after the start,
@@ -356,8 +391,12 @@ in place of a late arrival. The model shows this once port 5's flag in
 ``exempt_taken`` comes about 55 ns or more after port 0's. This is the
 behaviour that Specification 2.3 gives, and no case checks it.
 
-Four tests in ``model/test_model.py`` hold the model to the same four
-situations in shorter scenarios. They fail on the model of commit 5933b6b.
+Four tests in ``model/test_model.py`` hold the model to the situations of
+the first four cases in shorter scenarios. They fail on the model of
+commit 5933b6b. A fifth, ``test_early_port_beyond_lock_timeout_is_timed_out``,
+does the same for ``exempt_bound`` with a lead of 72 cycles. It fails on a
+copy of the model whose exemption lasts 80 cycles under a time-out of 64,
+and the other tests pass on that copy.
 
 On the RTL of commit 5933b6b, which ends the exemption after
 ``CARRIER.prbs`` x 6 discarded vectors and takes no exempt port at a start,
@@ -400,6 +439,22 @@ that the bench prints, is ``PORT_ERR 5 reads 0x00000002, expected
    BENCH FAIL at 46871.000 ns: beat 129 (symbol 2 PRB 0 stream 0): got user 1 dest 0 last 0 data c4762dff8a9e8fa7, expected user 1 dest 0 last 0 data b1f1b74342d77c48
    [49098.500 ns] DROP_COUNT 0, TAP_SKIP_COUNT 0, LATE_COUNT 0, MISMATCH_COUNT 0, IRQ_STATUS 0x08
    BENCH FAIL: 129 errors in test late_port
+
+The case ``exempt_bound`` was checked on a copy of the RTL of commit
+f9d2186 in which ``defer_over`` in ``top_seq`` compares the exemption
+timer of every port with ``lock_timeout | 12'd16``. This ends the
+exemption after 80 cycles under a time-out of 64, as mutant 5 of section
+9.8 does for port 2. Every case before ``exempt_bound`` passes on that
+copy. In ``exempt_bound`` port 2 takes part in symbol 2, so the beats of
+that symbol differ, and LATE_COUNT reads 0 against the expected 1. The run
+ends as follows.
+
+.. code-block:: text
+
+   BENCH FAIL at 51406.000 ns: beat 128 (symbol 2 PRB 0 stream 0): got user 1 dest 0 last 0 data 941fe40000020000, expected user 1 dest 0 last 0 data 00ca700200020000
+   BENCH FAIL at 51406.000 ns: beat 129 (symbol 2 PRB 0 stream 0): got user 1 dest 0 last 0 data 9062065b1c992cdf, expected user 1 dest 0 last 0 data 002d2b95b784ae7e
+   [52834.500 ns] DROP_COUNT 0, TAP_SKIP_COUNT 0, LATE_COUNT 0, MISMATCH_COUNT 0, IRQ_STATUS 0x00
+   BENCH FAIL: 61 errors in test late_port
 
 4.3 CARRIER written during a symbol
 -----------------------------------
@@ -949,6 +1004,33 @@ were mutants 5, 6 and 91, as argued in section 9.3. The control draw set
 mutant 105 aside by rule and drew another in its place. The bench figures
 were bench_re_cycles 10.01, bench_latency_cycles 56.8 and
 bench_sweep_cycles 45,390.
+
+The RTL of commit f9d2186 changed the end of the exemption and added one
+mutant site, which moves the first draw by one. The mutants that section
+9.3 argues as 5 and 6 are therefore drawn as 6 and 7, while 91 and 106 of
+the control draw keep their numbers. With the bench of commit 6d171a2,
+``signoff run signoff/fhc_top.toml -j 4 --only
+lock,design,bench,coverage,mutants`` passed, but a new mutant 5 survived.
+It holds bit 4 of ``LOCK.timeout`` at 1 in the comparison that ends port
+2's exemption (``defer_over`` in ``top_seq``), so the exemption lasts 80
+cycles under a time-out of 64. No case checked the end of the exemption at
+exactly ``LOCK.timeout``, and the case ``exempt_bound`` of section 4.2 was
+added for it. The same run on the same RTL, with that case added, gave the
+results below.
+
+=================== ============ ========== ============ ============ ===================
+Bench               Bench items  Coverage   First draw   Control draw Survivors
+=================== ============ ========== ============ ============ ===================
+commit 6d171a2      23 of 23     5 of 5     27 of 30     18 of 20     5, 6, 7, 91, 106
+with exempt_bound   23 of 23     5 of 5     28 of 30     18 of 20     6, 7, 91, 106
+=================== ============ ========== ============ ============ ===================
+
+Mutant 5 now fails the run ``late_port`` with the lines of section 4.2,
+and the four survivors are those of section 9.3. The bench figures were
+unchanged (bench_re_cycles 10.01, bench_latency_cycles 56.8,
+bench_sweep_cycles 45,390). The twelve runs took 47 s together on the
+shared machine, against 46 s before, and the check notes that runs
+over 40 s slow the gate and mutant checks.
 
 10 Config unit against its netlist
 ==================================

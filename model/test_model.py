@@ -486,6 +486,19 @@ def test_start_takes_exempt_port_with_flag_at_head():
     assert result["late"] == 0 and not any(result["overflow"])
 
 
+def test_early_port_beyond_lock_timeout_is_timed_out():
+    starts = [500, 1000, 1500, 2000]
+    ports = scenario(starts, [0] * 8)
+    ports[2] = [(v[0] - 72 * (1000 <= v[0] < 1400),
+                 v[1] - 72 * (1000 <= v[0] < 1400), v[2]) for v in ports[2]]
+    result = lockstep.run(ports, prbs=2, timeout=64, controls=[(10, 1)],
+                          port_resets=[(2, 780, 900)])
+    counts = contributed(result)
+    assert [c[2] for c in counts] == [24, 0, 0, 24]
+    assert all(c[p] == 24 for c in counts for p in range(8) if p != 2)
+    assert result["late"] == 1 and result["mismatch"] == 0
+
+
 def test_disabled_lockstep_starts_nothing():
     ports = scenario([500], [0] * 8)
     result = lockstep.run(ports, prbs=2, timeout=64)

@@ -2810,6 +2810,7 @@ module fhc_tb;
         run_next_case("stray_flag_last");
         run_next_case("early_port");
         run_next_case("exempt_taken");
+        run_next_case("exempt_bound");
       end
       if (test_name == "cov")
         run_next_case("swap_pass");
