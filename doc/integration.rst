@@ -19,9 +19,11 @@ Figures marked with a build below come from its databases and change with
 every new layout. Unless marked otherwise they are those of the clean build
 of commit bcd096a (run record "Clean build of commit bcd096a"), the last
 build whose top reached its final database and its checks. Its RTL is that
-before the top's repairs of commit 4689d68, which change no pin, clock or
-timing budget. The clean build of commit 6a6a6fe, the first of the
-repaired RTL, is under way (run record "Clean build of commit 6a6a6fe").
+before the top's repairs of commits 4689d68 and f9d2186, which change no
+pin, clock or timing budget. The clean build of commit 6a6a6fe, the first
+of the repaired RTL, stopped in the top's final stage (run record "Clean
+build of commit 6a6a6fe"). The clean build of commit f9d2186 is under way
+(run record "Clean build of commit f9d2186").
 
 2 Views
 =======
@@ -306,7 +308,8 @@ SRAMs' layout in the GDS is a placeholder.
 The partition is signed off (SIGNOFF PASS, also with ``--release``, build
 of commit 6a6a6fe). The top is not: no full sign-off run of it has yet
 given a verdict. The build of commit bcd096a passed 20 checks before its
-run was ended, and that of commit 6a6a6fe is under way. The open items
+run was ended, that of commit 6a6a6fe stopped before its sign-off run,
+and that of commit f9d2186 is under way. The open items
 below are the project's own checks, each listed in ``signoff/pending``
 with its figure and cause.
 

@@ -247,5 +247,13 @@ corner-spacing markers between the new wires and held nets, which the
 router does not see while the held nets are special wiring. Freeing those
 nets and routing again moved the markers to their neighbours: a run of
 the mended script from this state for five attempts ended with six such
-markers. These runs were made in a scratch folder beside the flow of the
-next build, so their times are not comparable with section 6.
+markers. That run was continued from its fifth check with twelve rounds
+allowed and with a check that also counted markers naming one net alone.
+Its checks of rounds 6 and 8 found three and zero markers between two
+nets, and it was stopped in round 9, which it spent on ten markers of one
+net each (end-of-line and spacing markers of two rerouted nets, of the
+kind that the check also finds on wires of the main route). The committed
+check counts markers between two nets only, so it would have ended clean
+after the eighth round. These runs were made in a scratch folder beside
+the flow of the next build, so their times are not comparable with
+section 6.

@@ -74,6 +74,7 @@ fhc_top  6a6a6fe     clock tree (28)  -18.0      -18.0      +9.4 (FF) -        -
 fhc_top  6a6a6fe     global rt. (29)  +0.1       -          +14.2(FF) 0        -      -
 fhc_top  6a6a6fe     detailed rt.(30) -          -          -         0        0      -
 fhc_top  6a6a6fe     final (31)       -          -          -         -        4      -
+fhc_top  f9d2186     clock tree (32)  -11.8      -11.8      +11.7(FF) -        -      -
 ======== =========== ================ ========== ========== ========= ======== ====== ===========
 
 (1) RTL before the time-out change of commit 1003a1f, with the clock tree
@@ -135,7 +136,10 @@ figures after its setup repair (end-point TNS) and the hold trim's worst
 hold (same run record, section 3). (29) The same after global route
 (section 4). (30) No violation after seven iterations (section 5).
 (31) The hold-buffer ECO route left four V5 cut-spacing markers on one
-net, and the stage stopped (section 6).
+net, and the stage stopped (section 6). (32) Clean build of the lockstep rule
+of commit f9d2186 on the partition of the build of commit 6a6a6fe (run
+record "Clean build of commit f9d2186"); the resizer's figures after its
+setup repair (end-point TNS) and the hold trim's worst hold (section 2).
 (2) RTL of commit 0d941d6 with the flow hooks of commit 1003a1f and the
 taller die (run record "Top placement: lockstep and windows"). The
 partition's detailed route is the first iteration only (run record "Port
@@ -261,4 +265,10 @@ fhc_port          6a6a6fe     full run, ``--record``, clean SIGNOFF PASS, 27 che
 fhc_port          6a6a6fe     full run, ``--release``       SIGNOFF PASS, 28 checks, on the same partition
 fhc_top, fhc_port 36bb763     CI rehearsal                  pass in 23 minutes, empty HOME and an empty
                                                             environment but PATH, beside the top's clock tree
+fhc_top           6d171a2     lock, design, bench,          pass: 23 of 23 bench items, lines 99.4%, branches
+                              coverage, mutants             99.0%, mutants 27 of 30 and 18 of 20; mutant 5 of
+                                                            the new exemption comparison survives
+                                                            (Verification, section 9.8)
+fhc_top           4d3de54     lock, design, bench,          pass: 23 of 23 bench items, lines 99.5%, branches
+                              coverage, mutants             99.1%, mutants 28 of 30 and 18 of 20 (same section)
 ================= =========== ============================= =====================================================

@@ -24,30 +24,29 @@ sign-off run with a verdict. The status below is that of the commit that
 last changed this file.
 
 - The top's RTL was repaired at commit 4689d68 (`top_seq` and `top_cfg`;
-  the partition's RTL is unchanged). A port that discards its flag is no
-  longer waited for at the next symbol start, `CARRIER` is held for each
-  symbol, a basis swap takes effect only between the subbands of a
-  Jacobi pass, and the config unit reads core values from registers that
-  change only where clk_cfg falls. The bench checks of these repairs and
-  the RTL-against-netlist check of the config unit came with commit
-  ac46a75. Each fails on the RTL before the repair.
-- A clean `make signoff FLOW_THREADS=12 SIGNOFF_JOBS=10` of the repaired
-  RTL was started at commit 6a6a6fe and later brought to commit 36bb763,
-  which changes no RTL, constraint or flow file (run record "Clean build of
-  commit 6a6a6fe"). Its partition signed off (SIGNOFF PASS, 27 checks
-  recorded, setup +26.4 ps, hold +6.8 ps, and 28 with `--release`). Its
-  top routed with no violation (detailed route 2 h 2 min), but its final
-  stage stopped: the ECO route of its hold buffers left four V5
-  cut-spacing markers on one net after five attempts, so the top's
-  sign-off run did not start (run record "Clean build of commit 6a6a6fe",
-  section 6). Its global route could not
-  bring the core clock window below 660.4 ps at SS: the registers of the
-  Jacobi engine's weight row were placed at the west edge, far from their
-  clock gate.
+  the partition's RTL is unchanged), and the lockstep's exemption of a
+  port that discarded its flag was mended again at commit f9d2186. The
+  exemption now ends `LOCK.timeout` core cycles after the discard or at
+  the next start, and a start takes an exempt port whose flag is at its
+  head. `CARRIER` is held for each symbol, a basis swap takes effect only
+  between the subbands of a Jacobi pass, and the config unit reads core
+  values from registers that change only where clk_cfg falls. Each rule
+  has a bench check that fails on the RTL before its mend (Verification,
+  sections 4.1 to 4.4 and 10).
+- A clean build of commit f9d2186 is under way in a fresh clone: the
+  partition's stages are those of the clean build of commit 6a6a6fe,
+  whose partition sources are the same, and the top runs from synthesis
+  (run record "Clean build of commit f9d2186"). Its final stage uses the
+  mended ECO route of commit 173edb0.
+- The clean build of commit 6a6a6fe signed off its partition (SIGNOFF
+  PASS, 27 checks recorded, setup +26.4 ps, hold +6.8 ps, and 28 with
+  `--release`) and routed its top with no violation, but its final stage
+  stopped: the ECO route of its hold buffers left four V5 cut-spacing
+  markers on one net, whose guide lay under the power straps (run record
+  "Clean build of commit 6a6a6fe", sections 6 and 8).
 - The newest figures of a finished top come from the clean build of
   commit bcd096a (run record "Clean build of commit bcd096a"), whose RTL
-  was that before the repair. The clean builds of commits f2a41e4 and
-  ca9d695 were lost with their machines in the top's detailed route.
+  was that before the repairs.
 
 ## Targets and results
 
@@ -58,12 +57,12 @@ the SRAMs' typical-only view are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core cycles per RE at the output | at most 10.9 | 10.01 | bench `workload`, `signoff run signoff/fhc_top.toml --only lock,design,bench,coverage,mutants` on commit ac46a75 |
+| Core cycles per RE at the output | at most 10.9 | 10.01 | bench `workload`, `signoff run signoff/fhc_top.toml --only lock,design,bench,coverage,mutants` on commit 4d3de54 |
 | Port pins to a PRB's last beat | at most 72 cycles | 56.8 (budget 58, Specification 6.1) | same run |
 | Jacobi sweep of one subband | at most 50,000 cycles | 45,390 (copy, sort and output included) | same run |
 | Bench runs on RTL, both levels | all pass | 12 of 12 (23 items at the top, 5 at the partition) | same run; `signoff run signoff/fhc_port.toml --only lock,design,bench,coverage`, commit 36bb763 |
-| Coverage, lines and branches | at least 90% | top 99.4% and 99.0%, partition 98.8% and 97.8% | same runs; partition figures from its sign-off run of the clean build of commit f2a41e4 |
-| Mutants | 85% of 30, 70% of 20 control | top 93.3% and 95.0%, partition 93.3% and 90.0% | top: run above (Verification, section 9.8); partition: `--only mutants` on the bench of commit e4eeb6c |
+| Coverage, lines and branches | at least 90% | top 99.5% and 99.1%, partition 98.8% and 97.8% | same runs; partition figures from its sign-off run of the clean build of commit f2a41e4 |
+| Mutants | 85% of 30, 70% of 20 control | top 93.3% and 90.0% (28 of 30 and 18 of 20), partition 93.3% and 90.0% | top: run above (Verification, section 9.8); partition: `--only mutants` on the bench of commit e4eeb6c |
 | RTL against netlist at the config boundary | no difference | 1,132 core cycles, 0 differ; its probe differs in 619 | `make cfg-compare` (Verification, section 10), commit ac46a75 |
 | No control output unknown after reset | none | none at either level | `make xcheck`, in CI |
 | fhc_port full sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 27 checks, setup +26.4 ps (SS), hold +6.8 ps (FF), power 11.505 mW, rtl and equivalence pass, 0 router violations, DRC and LVS pass; `--release` on the same partition: SIGNOFF PASS, 28 checks | `signoff run signoff/fhc_port.toml --record` in the clean `make signoff` of commit f2a41e4, and `--release` on its partition (run record "Clean build of commit f2a41e4", section 3); 27 checks, +27.3 and +7.4 ps in the clean build of commit bcd096a |
@@ -151,13 +150,26 @@ signoff/pending:
   RVT clock buffers put the top's registers over the 600 ps insertion
   limit (1,098 and 693 ps at the clock tree; run record "Clean build of
   commit ca9d695", section 5).
-- The final stage of the build of commit 6a6a6fe: four V5 cut-spacing
-  markers on one net of the hold-buffer ECO route (`net17346`, north band)
-  stop it. Nothing after it was run on that build.
+- The final stage of the build of commit 6a6a6fe stopped on four V5
+  cut-spacing markers of one net in the hold-buffer ECO route. The net's
+  guide lay in the GCell row of the M6 power straps, and a net routed again
+  from nothing kept it. Such a net now gets wider guides, and the loop may
+  take twelve rounds (commit 173edb0); on copies of that build's databases
+  the mended loop's check found no marker between two nets in its eighth
+  round. It has not yet run in a flow.
+- A port that is exempt only because it discarded a lone flagged vector
+  after its reset is not waited for at the next start. If its flag of that
+  symbol comes after the start, the flag waits at the head of its FIFO
+  through the symbol and the FIFO overflows, so the port misses two
+  symbols (Verification, section 4.2). This is the rule of Specification
+  2.3, and no case checks it.
+- The case that checks the end of the exemption after exactly
+  `LOCK.timeout` cycles does so for port 2 only; each port has its own
+  comparison (Verification, section 4.2).
 - Release 1.0 has not been made, since the top has not signed off.
 - The integration notes (doc/integration.rst) give the figures of the
   clean build of commit bcd096a, the last whose top reached its final
-  database, until the build of commit 6a6a6fe reaches its own.
+  database, until the build of commit f9d2186 reaches its own.
 - The final stage's guard session reads a setup figure of its own
   (-1,776.6 ps in this build), which the stage's other sessions on the
   same swaps do not. It was not traced.
@@ -166,9 +178,9 @@ signoff/pending:
 - Two mutants of 30 and two of 20 control survive at each level; each is
   argued as equivalent or power-only in Verification, section 9.
 
-RTL: the last change is that of commit 4689d68, which repairs four faults
-of the top level, each shown by a failing test (Verification, sections 4.1
-to 4.3 and 10). The partition's RTL is unchanged since commit d1cc465.
+RTL: the last change is that of commit f9d2186, the lockstep's
+exemption rule in `top_seq` (Specification, section 2.3). The partition's
+RTL is unchanged since commit d1cc465.
 
 ## Use
 
