@@ -31,6 +31,7 @@ Top synthesis              6 min       12
 Top floorplan              3 min       12
 Top placement              30 min      12
 Top clock tree             39 min      12
+Top global route           2 h 10 min  12
 ========================== =========== ==========
 
 2 Clock tree
@@ -50,3 +51,40 @@ Top clock tree             39 min      12
 The top's registers are reached 12 ps later than in the build of commit
 6a6a6fe (626 against 614 ps). The setup repair of the stage ended at
 -11.8 ps on one endpoint, the scan input of ``u_cfg.irq_enable_q[0]``.
+
+3 Global route and the clock window
+===================================
+
+Global route ended with no overflow (9.13% of the capacity used). The
+clock window's three rounds brought the insertion at SS down from 733.6
+to 679.3 ps, with the skew at 148.4 ps:
+
+.. code-block:: text
+
+   [INFO FLW-0182] clock window, round 1:
+   slow: insertion 733.6 ps, skew 159.1 ps now; 657.2 and 135.5 ps estimated
+   fast: insertion 470.6 ps, skew 109.0 ps now; 452.4 and 125.8 ps estimated
+   [INFO FLW-0182] clock window, round 2:
+   slow: insertion 696.8 ps, skew 165.2 ps now; 696.8 and 165.2 ps estimated
+   [INFO FLW-0182] clock window, round 3:
+   slow: insertion 679.3 ps, skew 148.4 ps now; 679.3 and 148.4 ps estimated
+   fast: insertion 457.4 ps, skew 124.7 ps now; 457.4 and 127.9 ps estimated
+
+The stage's repairs then gave:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 1483 endpoints with setup violations.
+       final |       0 |     545 |      306 |      0 |    62 |    +0.0% |    0.019 |    -6998.8 |        0.0 |      0 | u_jacobi.u_rotate.g_phase\[15\].u_step.x_in\[16\]$_DFF_P_/D
+   [INFO RSZ-0046] Found 1388 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% | -147.166 | -18419.668 | s_axil_rdata[16]$_DFF_P_/D
+       final |       0 |     793 |            0 |    +0.2% |  15.002 |   0.000 | u_seq.u_basis_a0.u_macro/wd_in[61]
+   [INFO FLW-0177] 170 shift-mode hold buffers added
+   [INFO FLW-0170] func mode, fast corner: 2136 of 10602 hold buffers can come off, 11 put back, worst hold 6.8 ps
+   [INFO FLW-0173] 1792 surplus hold buffers taken off
+
+As in the build of commit 6a6a6fe, the hold repair began on the hops from
+``read_value_held`` to ``s_axil_rdata`` and took most of its time there
+(4,665 s for the repair, 2 h 1 min for the stage's repair hook).
+``scripts/utilization.py`` on ``5_1_grt.odb`` reads 52.8% (15,906 um2 of
+top cells), as before.

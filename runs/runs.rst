@@ -75,6 +75,7 @@ fhc_top  6a6a6fe     global rt. (29)  +0.1       -          +14.2(FF) 0        -
 fhc_top  6a6a6fe     detailed rt.(30) -          -          -         0        0      -
 fhc_top  6a6a6fe     final (31)       -          -          -         -        4      -
 fhc_top  f9d2186     clock tree (32)  -11.8      -11.8      +11.7(FF) -        -      -
+fhc_top  f9d2186     global rt. (33)  +0.0       -          +6.8 (FF) 0        -      -
 ======== =========== ================ ========== ========== ========= ======== ====== ===========
 
 (1) RTL before the time-out change of commit 1003a1f, with the clock tree
@@ -139,7 +140,8 @@ hold (same run record, section 3). (29) The same after global route
 net, and the stage stopped (section 6). (32) Clean build of the lockstep rule
 of commit f9d2186 on the partition of the build of commit 6a6a6fe (run
 record "Clean build of commit f9d2186"); the resizer's figures after its
-setup repair (end-point TNS) and the hold trim's worst hold (section 2).
+setup repair (end-point TNS) and the hold trim's worst hold (section 2). (33) The resizer's setup figure after its repairs
+and the hold trim's worst hold (section 3).
 (2) RTL of commit 0d941d6 with the flow hooks of commit 1003a1f and the
 taller die (run record "Top placement: lockstep and windows"). The
 partition's detailed route is the first iteration only (run record "Port
@@ -271,4 +273,6 @@ fhc_top           6d171a2     lock, design, bench,          pass: 23 of 23 bench
                                                             (Verification, section 9.8)
 fhc_top           4d3de54     lock, design, bench,          pass: 23 of 23 bench items, lines 99.5%, branches
                               coverage, mutants             99.1%, mutants 28 of 30 and 18 of 20 (same section)
+fhc_top, fhc_port 15f3270     CI rehearsal                  pass in 29 minutes, empty HOME and an empty
+                                                            environment but PATH, beside the top's global route
 ================= =========== ============================= =====================================================

@@ -36,8 +36,12 @@ last changed this file.
 - A clean build of commit f9d2186 is under way in a fresh clone: the
   partition's stages are those of the clean build of commit 6a6a6fe,
   whose partition sources are the same, and the top runs from synthesis
-  (run record "Clean build of commit f9d2186"). Its final stage uses the
-  mended ECO route of commit 173edb0.
+  (run record "Clean build of commit f9d2186"). Its global route has no
+  overflow, setup +0.02 ps and hold +15.0 ps after the repairs, and
+  52.8% utilization; its clock window ended at 679.3 ps insertion and
+  148.4 ps skew at SS. Its detailed route started at 07:22 UTC on 27
+  December, and its final stage will use the mended ECO route of commit
+  173edb0.
 - The clean build of commit 6a6a6fe signed off its partition (SIGNOFF
   PASS, 27 checks recorded, setup +26.4 ps, hold +6.8 ps, and 28 with
   `--release`) and routed its top with no violation, but its final stage
@@ -84,7 +88,7 @@ the SRAMs' typical-only view are estimates.
 | Idle ratio | at most 15% | 17.1% for the block (partitions 6.1%, top's own cells 62.5%), bench activity on the final netlists: open (16.9% on the sixth pass) | `make check-idle` on the sign-off runs' netlists and parasitics, same build |
 | IR drop, partition | 1% share | 0.28% (VDD), 0.30% (VSS), fed over the M5 pins | partition sign-off run |
 | IR drop, top, fed at the bumps | 2.0% | 1.52% (10.7 mV, worst net) | full sign-off run of the sixth pass, with the bump file of the 270 um die |
-| CI | passes in a fresh clone | `.ci/run` passed in 23 minutes with an empty HOME and an environment of PATH alone | commit 36bb763 |
+| CI | passes in a fresh clone | `.ci/run` passed in 29 minutes with an empty HOME and an environment of PATH alone, beside the top's global route | commit 15f3270 |
 
 ## What is closed and what is open
 
