@@ -32,6 +32,7 @@ Top floorplan              3 min       12
 Top placement              30 min      12
 Top clock tree             39 min      12
 Top global route           2 h 10 min  12
+Top detailed route         1 h 51 min  12
 ========================== =========== ==========
 
 2 Clock tree
@@ -88,3 +89,23 @@ As in the build of commit 6a6a6fe, the hold repair began on the hops from
 (4,665 s for the repair, 2 h 1 min for the stage's repair hook).
 ``scripts/utilization.py`` on ``5_1_grt.odb`` reads 52.8% (15,906 um2 of
 top cells), as before.
+
+4 Detailed route
+================
+
+Detailed route ended with no violation after seven iterations:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 29426.
+   [INFO DRT-0199]   Number of violations = 3253.
+   [INFO DRT-0199]   Number of violations = 2012.
+   [INFO DRT-0199]   Number of violations = 23.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+
+It peaked at 31.7 GB (the stage log's peak memory). ``make signoff``
+started on the routed top at commit 986085d, with the final stage and the
+partition's recorded sign-off run side by side.

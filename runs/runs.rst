@@ -76,6 +76,7 @@ fhc_top  6a6a6fe     detailed rt.(30) -          -          -         0        0
 fhc_top  6a6a6fe     final (31)       -          -          -         -        4      -
 fhc_top  f9d2186     clock tree (32)  -11.8      -11.8      +11.7(FF) -        -      -
 fhc_top  f9d2186     global rt. (33)  +0.0       -          +6.8 (FF) 0        -      -
+fhc_top  f9d2186     detailed rt.(34) -          -          -         0        0      -
 ======== =========== ================ ========== ========== ========= ======== ====== ===========
 
 (1) RTL before the time-out change of commit 1003a1f, with the clock tree
@@ -141,7 +142,8 @@ net, and the stage stopped (section 6). (32) Clean build of the lockstep rule
 of commit f9d2186 on the partition of the build of commit 6a6a6fe (run
 record "Clean build of commit f9d2186"); the resizer's figures after its
 setup repair (end-point TNS) and the hold trim's worst hold (section 2). (33) The resizer's setup figure after its repairs
-and the hold trim's worst hold (section 3).
+and the hold trim's worst hold (section 3). (34) No violation after seven iterations
+(section 4).
 (2) RTL of commit 0d941d6 with the flow hooks of commit 1003a1f and the
 taller die (run record "Top placement: lockstep and windows"). The
 partition's detailed route is the first iteration only (run record "Port

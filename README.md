@@ -39,9 +39,11 @@ last changed this file.
   (run record "Clean build of commit f9d2186"). Its global route has no
   overflow, setup +0.02 ps and hold +15.0 ps after the repairs, and
   52.8% utilization; its clock window ended at 679.3 ps insertion and
-  148.4 ps skew at SS. Its detailed route started at 07:22 UTC on 27
-  December, and its final stage will use the mended ECO route of commit
-  173edb0.
+  148.4 ps skew at SS. Its detailed route ended with no violation after
+  seven iterations (1 h 51 min), and `make signoff` then started the
+  final stage, with the mended ECO route of commit 173edb0, beside the
+  partition's recorded sign-off run. Neither had ended when this file
+  last changed.
 - The clean build of commit 6a6a6fe signed off its partition (SIGNOFF
   PASS, 27 checks recorded, setup +26.4 ps, hold +6.8 ps, and 28 with
   `--release`) and routed its top with no violation, but its final stage
