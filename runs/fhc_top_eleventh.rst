@@ -109,3 +109,37 @@ Detailed route ended with no violation after seven iterations:
 It peaked at 31.7 GB (the stage log's peak memory). ``make signoff``
 started on the routed top at commit 986085d, with the final stage and the
 partition's recorded sign-off run side by side.
+
+5 Final stage
+=============
+
+The flavour swaps ran as before (333 swaps applied, no hold buffer taken
+off by the trim). Hold misses of 14 endpoints at FF in each mode then got
+buffers, and the ECO route of their nets, with the guides and the twelve
+rounds of commit 173edb0, ended clean in its third round:
+
+.. code-block:: text
+
+   [INFO FLW-0150] 113151 nets held with 2101074 shapes, 64 nets open to the router (53 s)
+   [INFO FLW-0147] route 1: 7 violations, 5 held nets among them (229 s)
+   [INFO FLW-0147] route 2: 0 violations, 0 held nets among them (254 s)
+   [INFO FLW-0154] check 2: 6 markers in the boxes, 2 between a touched net and another (Corner Spacing), 2 held nets among them (68 s)
+   [INFO FLW-0147] route 3: 0 violations, 0 held nets among them (169 s)
+   [INFO FLW-0154] check 3: 4 markers in the boxes, 0 between a touched net and another (none), 0 held nets among them (77 s)
+   [INFO FLW-0151] ECO detailed route ended clean after 3 runs (77 s)
+
+No net was routed again from nothing, so the grown guides were not used
+in this build. The stage's own sessions and extraction read, after the
+routed hold buffers:
+
+========== ====== ============= ============
+Mode       Corner Setup (ps)    Hold (ps)
+========== ====== ============= ============
+functional SS     +15.0         +19.2
+functional FF     +239.4        +5.6
+shift      FF     +692.8        +5.2
+========== ====== ============= ============
+
+The partition's recorded sign-off run beside the stage ended with SIGNOFF
+PASS (27 checks passed), with the figures of the build of commit 6a6a6fe
+to the digit (setup +26.444 ps, hold +6.841 ps, 11.503 mW).
