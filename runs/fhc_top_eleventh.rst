@@ -33,6 +33,8 @@ Top placement              30 min      12
 Top clock tree             39 min      12
 Top global route           2 h 10 min  12
 Top detailed route         1 h 51 min  12
+Top final stage            53 min      12
+Top final report and GDS   18 min      12
 ========================== =========== ==========
 
 2 Clock tree
@@ -143,3 +145,26 @@ shift      FF     +692.8        +5.2
 The partition's recorded sign-off run beside the stage ended with SIGNOFF
 PASS (27 checks passed), with the figures of the build of commit 6a6a6fe
 to the digit (setup +26.444 ps, hold +6.841 ps, 11.503 mW).
+
+6 Top sign-off run
+==================
+
+``signoff run signoff/fhc_top.toml -j 10 --record`` started on the final
+top at 10:29 UTC. When this record was last written (11:15 UTC, 46
+minutes in) it had not ended. Every check that had ended passed but one:
+lock, size, design, bench (23 items), placement, structure, crossings,
+coverage, equivalence, parasitics, electrical, slack (48 of 48 items,
+both modes at SS, TT and FF), corners, grid, power, gate-level
+simulation, exceptions, constrained, sdc, rtl, LVS, IR drop and macros.
+The clock check fails on the slew of 13 clock pins at TT:
+
+.. code-block:: text
+
+   FAIL  clocks       11 of 13 items passed, 1746 s
+           fail slew/func/TT: 63.234 ps (at most 60), u_jacobi.write_q_held[28]$_DFF_P_/CLK; 13 of 14617 pins over
+           fail slew/shift/TT: 63.234 ps (at most 60), u_jacobi.write_q_held[28]$_DFF_P_/CLK; 13 of 14617 pins over
+
+The top's verdict is therefore FAIL whatever the checks still running
+give. The 13 pins need a stronger or nearer clock driver, which an ECO on
+the routed database can give, followed by the sign-off run again. Routing,
+DRC, antenna, mutants and the remaining checks had not ended.

@@ -42,8 +42,13 @@ last changed this file.
   148.4 ps skew at SS. Its detailed route ended with no violation after
   seven iterations (1 h 51 min), and `make signoff` then started the
   final stage, with the mended ECO route of commit 173edb0, beside the
-  partition's recorded sign-off run. Neither had ended when this file
-  last changed.
+  partition's recorded sign-off run. The partition signed off again
+  (SIGNOFF PASS, 27 checks). The final stage's ECO route ended clean in
+  its third round, and the top's recorded sign-off run passed 22 checks,
+  slack with all 48 items among them, but its clock check fails: 13
+  clock pins have a slew of up to 63.2 ps at TT against 60 ps
+  (`u_jacobi.write_q_held[28]`). The run had not ended when this file
+  last changed (run record "Clean build of commit f9d2186", section 6).
 - The clean build of commit 6a6a6fe signed off its partition (SIGNOFF
   PASS, 27 checks recorded, setup +26.4 ps, hold +6.8 ps, and 28 with
   `--release`) and routed its top with no violation, but its final stage
