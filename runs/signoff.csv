@@ -1,21 +1,21 @@
 name,figure,value
-fhc_port,bench_latency_cycles,57.1
-fhc_port,bench_load_end_ns,23399
-fhc_port,bench_load_start_ns,18893
+fhc_port,bench_latency_cycles,56.8
+fhc_port,bench_load_end_ns,24430
+fhc_port,bench_load_start_ns,19923
 fhc_port,bench_re_cycles,10.01
-fhc_port,cell_area_um2,5340.89
+fhc_port,cell_area_um2,5345.42
 fhc_port,core_area_um2,9325.37
 fhc_port,die_area_um2,9751.1
 fhc_port,excepted_endpoints,318
 fhc_port,exceptions,12
-fhc_port,hold_slack_ns,0.007415
+fhc_port,hold_slack_ns,0.006841
 fhc_port,max_delays_ns,1
 fhc_port,period_ns,1
-fhc_port,power_mw,11.5011
-fhc_port,setup_slack_ns,0.027286
+fhc_port,power_mw,11.5026
+fhc_port,setup_slack_ns,0.026444
 fhc_port,synth_cells,36940
 fhc_port,timed_endpoints,20766
-fhc_port,wire_length_um,165934
+fhc_port,wire_length_um,165942
 fhc_top,bench_idle_end_ns,13416
 fhc_top,bench_idle_start_ns,9413
 fhc_top,bench_latency_cycles,57.1
