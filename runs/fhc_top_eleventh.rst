@@ -150,12 +150,13 @@ to the digit (setup +26.444 ps, hold +6.841 ps, 11.503 mW).
 ==================
 
 ``signoff run signoff/fhc_top.toml -j 10 --record`` started on the final
-top at 10:29 UTC. When this record was last written (11:15 UTC, 46
-minutes in) it had not ended. Every check that had ended passed but one:
-lock, size, design, bench (23 items), placement, structure, crossings,
+top at 10:29 UTC. When this record was last written (11:30 UTC, an hour
+in) it had not ended. Every check that had ended passed but one: lock,
+size, design, bench (23 items), placement, structure, crossings,
 coverage, equivalence, parasitics, electrical, slack (48 of 48 items,
 both modes at SS, TT and FF), corners, grid, power, gate-level
-simulation, exceptions, constrained, sdc, rtl, LVS, IR drop and macros.
+simulation, exceptions, constrained, sdc, rtl, LVS, IR drop, macros and
+mutants, 24 checks.
 The clock check fails on the slew of 13 clock pins at TT:
 
 .. code-block:: text
@@ -167,4 +168,4 @@ The clock check fails on the slew of 13 clock pins at TT:
 The top's verdict is therefore FAIL whatever the checks still running
 give. The 13 pins need a stronger or nearer clock driver, which an ECO on
 the routed database can give, followed by the sign-off run again. Routing,
-DRC, antenna, mutants and the remaining checks had not ended.
+DRC and the remaining checks had not ended.

@@ -44,8 +44,9 @@ last changed this file.
   final stage, with the mended ECO route of commit 173edb0, beside the
   partition's recorded sign-off run. The partition signed off again
   (SIGNOFF PASS, 27 checks). The final stage's ECO route ended clean in
-  its third round, and the top's recorded sign-off run passed 22 checks,
-  slack with all 48 items among them, but its clock check fails: 13
+  its third round, and the top's recorded sign-off run passed 24 checks,
+  slack with all 48 items, LVS and IR drop among them, but its clock
+  check fails: 13
   clock pins have a slew of up to 63.2 ps at TT against 60 ps
   (`u_jacobi.write_q_held[28]`). The run had not ended when this file
   last changed (run record "Clean build of commit f9d2186", section 6).
