@@ -105,7 +105,8 @@ Address   Name             Access Reset        Fields
 0x028     IRQ_ENABLE       RW     0x0          as IRQ_STATUS
 0x030     DROP_COUNT       RO     0x0          15:0 PRBs dropped under backpressure
 0x034     TAP_SKIP_COUNT   RO     0x0          15:0 taps skipped
-0x038     LATE_COUNT       RO     0x0          15:0 ports made ABSENT by the time-out
+0x038     LATE_COUNT       RO     0x0          15:0 ports made ABSENT by the time-out, or as late for a
+                                               start that left them out while exempt (Specification 2.3)
 0x03C     MISMATCH_COUNT   RO     0x0          15:0 ports made ABSENT by a symbol-start mismatch
 0x040+4N  PORT_ERR N       RO     0x0          15:0 overflows, 31:16 alignment errors of port N
 0x100     MEM_SEL          RW     0x0          4:0 memory (table below)

@@ -138,17 +138,21 @@ A port that is not PRESENT contributes zero to every stream, to the
 covariance tap and to the sums. ``CTRL.enable`` = 0 holds every port ABSENT
 and starts no symbol.
 
-A port that discards a flagged vector is not waited for at the next symbol
-start, because that flag belonged to it: an ABSENT port that discards its
-flag, and a PRESENT port whose flag a mismatch discards. It is EXPECTED
-and is not counted as late. The exemption ends at that next start, or
-``LOCK.timeout`` cycles after the discard if that comes first, the bound
-that the lockstep puts on the skew between the ports' flags of one symbol.
-While no symbol is active and no start is pending, it ends for every port
-in the cycle in which one of the exempt ports has its next flagged vector
-at its head, so that this port does not start a symbol alone. An exempt
-port is not waited for, but a start takes it, as every other port with a
-flagged head.
+A port that discards a flagged vector, as ABSENT or by a mismatch, is
+EXPECTED and is not waited for at the next symbol start, because that flag
+belonged to it. The exemption pairs the discarded flag with the nearer
+start. It ends at the next start, or once the lesser of ``LOCK.timeout``
+and the number of cycles from the last symbol start to the discard has
+passed after the discard, whichever comes first. While no symbol is active
+and no start is pending, it ends for every port in the cycle in which one
+of the exempt ports has its next flagged vector at its head, so that this
+port does not start a symbol alone. An exempt port is not waited for, but a
+start takes it, as every other port with a flagged head. A start that
+leaves out an exempt port without a flagged head marks it. If that port's
+next flagged vector reaches its head while the symbol runs and within
+``LOCK.timeout`` cycles of the start, the port is late for that start. It
+becomes ABSENT and is counted in ``LATE_COUNT``, so it discards the symbol
+and takes part from the next.
 
 2.4 Broadcast chain and partial sums
 ------------------------------------

@@ -100,12 +100,15 @@ def run(ports, prbs, timeout, decimation=0, latency=12, port_resets=(),
               "overflow": [0] * count, "fill": [0] * count}
 
     # A port that discards a flagged vector is not waited for at the next
-    # symbol start. The exemption also ends LOCK.timeout cycles after the
-    # discard.
+    # symbol start. The exemption also ends after the lesser of LOCK.timeout
+    # and the cycles from the last symbol start to the discard.
     deferred = {}
+    last_start = None
+    left_out = set()
 
     def defer(port, t):
-        deferred[port] = t
+        limit = timeout if last_start is None else min(timeout, t - last_start)
+        deferred[port] = t + limit
 
     for t in range(horizon):
         while (control_index < len(controls)
@@ -128,12 +131,15 @@ def run(ports, prbs, timeout, decimation=0, latency=12, port_resets=(),
             strobe_pending = False
             first_flag = None
             deferred.clear()
+            left_out.clear()
+            last_start = None
             tap_busy = -1
             continue
         for port in port_reset_at.get(t, ()):
             mode[port] = ABSENT
             queue[port].clear()
             deferred.pop(port, None)
+            left_out.discard(port)
 
         # Reports
         for port, vid, sof in arrivals.get(t, ()):
@@ -141,11 +147,23 @@ def run(ports, prbs, timeout, decimation=0, latency=12, port_resets=(),
                 result["overflow"][port] += 1
                 mode[port] = ABSENT
                 deferred.pop(port, None)
+                left_out.discard(port)
                 continue
             queue[port].append((vid, sof))
             result["fill"][port] = max(result["fill"][port], len(queue[port]))
         if t in strobe_at:
             strobe_pending = True
+
+        # A port that a start left out while exempt, and whose flag then
+        # reaches its head within LOCK.timeout cycles of that start while
+        # the symbol runs, is late for it and discards the symbol.
+        if symbol is None or t - symbol["start"] > timeout:
+            left_out.clear()
+        for port in sorted(left_out):
+            if mode[port] == EXPECTED and queue[port] and queue[port][0][1]:
+                mode[port] = ABSENT
+                result["late"] += 1
+                left_out.discard(port)
 
         # Discards of ABSENT and EXPECTED ports
         for port in range(count):
@@ -153,6 +171,7 @@ def run(ports, prbs, timeout, decimation=0, latency=12, port_resets=(),
                 mode[port] = ABSENT
                 queue[port].clear()
                 deferred.pop(port, None)
+                left_out.discard(port)
                 continue
             while mode[port] == ABSENT and queue[port]:
                 vid, sof = queue[port].popleft()
@@ -163,8 +182,8 @@ def run(ports, prbs, timeout, decimation=0, latency=12, port_resets=(),
                    and not queue[port][0][1]):
                 queue[port].popleft()
 
-        for port, since in list(deferred.items()):
-            if t - since > timeout:
+        for port, until in list(deferred.items()):
+            if t > until:
                 del deferred[port]
 
         # Symbol start
@@ -187,6 +206,7 @@ def run(ports, prbs, timeout, decimation=0, latency=12, port_resets=(),
             if waiting and (len(flagged) == len(waiting) or timed_out):
                 # An exempt port with a flag at its head is not waited for,
                 # but the start takes it.
+                left_out.clear()
                 for port in range(count):
                     if mode[port] == ABSENT:
                         continue
@@ -195,11 +215,14 @@ def run(ports, prbs, timeout, decimation=0, latency=12, port_resets=(),
                     elif port in waiting:
                         mode[port] = ABSENT
                         result["late"] += 1
+                    else:
+                        left_out.add(port)
                 number = 0 if strobe_pending else counter
                 counter = (number + 1) % 256
                 strobe_pending = False
                 symbol = {"number": number, "start": t, "aborted": False,
                           "used": [], "times": [], "taps": []}
+                last_start = t
                 first_flag = None
                 deferred.clear()
                 wait_start = None

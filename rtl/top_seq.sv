@@ -210,6 +210,7 @@ module top_seq
   logic [7:0]  issue_start;
   logic [7:0]  mismatch;
   logic [7:0]  late;
+  logic [7:0]  left_out;
   logic [7:0]  discard;
   logic [INTERVAL_BITS-1:0] interval_count;
   logic [11:0] timer;
@@ -241,7 +242,9 @@ module top_seq
     for (int port = 0; port < 8; port++) begin
       issue_start[port] = symbol_start ? (member[port] && flagged[port]) : (re_next && present[port] && !head_sof[port]);
       mismatch[port] = re_next && present[port] && head_sof[port];
-      late[port] = symbol_start ? (waiting[port] && !flagged[port]) : (symbol_active && timer_expired && blocked && present[port] && !available[port]);
+      late[port] = symbol_start ? (waiting[port] && !flagged[port])
+                                : (symbol_active && ((timer_expired && blocked && present[port] && !available[port])
+                                                     || (left_out[port] && port_state[port] == EXPECTED && flagged[port])));
       discard[port] = !port_in_reset[port] && available[port] && (port_state[port] == ABSENT || (port_state[port] == EXPECTED && !head_sof[port]));
     end
   end
@@ -249,33 +252,46 @@ module top_seq
   assign pop = issue_start | mismatch | discard;
 
   // A port that discards a flagged vector, as ABSENT or by a mismatch, is
-  // not waited for at the next symbol start, since that flag belonged to it.
-  // The exemption ends at that start, and LOCK.timeout core cycles after the
-  // discard, the bound that the lockstep puts on the skew between the ports'
-  // flags of one symbol. While no symbol is active and none is pending, an
+  // not waited for at the next symbol start when that flag lies nearer to
+  // the next start than to the last one. The exemption ends at that start,
+  // or after the lesser of LOCK.timeout and the cycles from the last start
+  // to the discard. While no symbol is active and none is pending, an
   // exempt port whose next flag reaches its head ends every exemption, so
   // that it does not start a symbol alone. An exempt port with a flag at its
   // head is not waited for, but a start takes it (issue_start).
   logic [7:0]  defer_set;
   logic [7:0]  defer_over;
   logic        defer_end;
-  logic [11:0] defer_timer [8];
+  logic [11:0] defer_left [8];
+  logic [11:0] since_start;
+  logic [11:0] defer_limit;
 
   assign defer_end = !symbol_active && !any_flagged && |(deferred & flagged);
+  assign defer_limit = since_start < lock_timeout ? since_start : lock_timeout;
 
   always_comb begin
     for (int port = 0; port < 8; port++) begin
       defer_set[port] = mismatch[port] || (port_state[port] == ABSENT && !port_in_reset[port] && available[port] && head_sof[port]);
-      defer_over[port] = {1'b0, defer_timer[port]} + 13'd1 >= {1'b0, lock_timeout};
+      defer_over[port] = defer_left[port] <= 12'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      since_start <= 12'hFFF;
+    end else if (symbol_start) begin
+      since_start <= 12'd1;
+    end else if (since_start != 12'hFFF) begin
+      since_start <= since_start + 12'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int port = 0; port < 8; port++) begin
       if (defer_set[port]) begin
-        defer_timer[port] <= '0;
-      end else if (defer_timer[port] != 12'hFFF) begin
-        defer_timer[port] <= defer_timer[port] + 12'd1;
+        defer_left[port] <= defer_limit;
+      end else if (defer_left[port] != 12'd0) begin
+        defer_left[port] <= defer_left[port] - 12'd1;
       end
     end
   end
@@ -293,6 +309,26 @@ module top_seq
           deferred[port] <= 1'b0;
         end
       end
+    end
+  end
+
+  // A start that leaves out an exempt port without a flag at its head marks
+  // it. If the port's flag reaches its head while the symbol runs, within
+  // LOCK.timeout cycles of the start, that flag belonged to the start: the
+  // port is late and discards the symbol rather than holding its flag.
+  logic       window_over;
+
+  assign window_over = since_start >= lock_timeout;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      left_out <= '0;
+    end else if (symbol_start) begin
+      left_out <= deferred & member & ~flagged;
+    end else if (!symbol_active || window_over) begin
+      left_out <= '0;
+    end else begin
+      left_out <= left_out & ~late & ~kill;
     end
   end
 
