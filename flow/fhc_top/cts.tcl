@@ -511,6 +511,15 @@ utl::info FLW 153 "$far_gates far clock gates moved, $chained_gates of them on c
 # channels 24 um west and 22 um east of it, across two SRAMs, and its far
 # pins read 81.8 ps of slew at SS behind 25 ps of wire (run record "Top
 # sixth pass", section 6).
+# A macro between the driver and its registers counts too, since the
+# distance alone misses the way round. In the clean build of commit
+# f9d2186 a leaf of 13 registers stood 24 to 29 um west of its BUFx12,
+# across the SRAM u_jacobi.g_memory[1], and was routed round the SRAM's
+# south end on 72 um of M3 and M4. Its far pins read 63.2 ps of slew at TT
+# (run record "Clean build of commit f9d2186", section 6). Such a leaf
+# moves whole to a buffer beside its registers when it needs no cut
+# otherwise, and a half or a lone register across a macro from the driver
+# gets a buffer of its own.
 proc macro_between {xs ys} {
   if {![info exists ::clock_macro_boxes]} {
     free_point 0 0
@@ -526,6 +535,11 @@ proc macro_between {xs ys} {
     }
   }
   return 0
+}
+
+proc macro_across {group driver_x driver_y} {
+  return [macro_between [concat $driver_x [lmap item $group {lindex $item 1}]] \
+    [concat $driver_y [lmap item $group {lindex $item 2}]]]
 }
 
 proc group_centre {group driver_x driver_y} {
@@ -564,7 +578,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       {expr {abs([lindex $item 1] - $driver_x) + abs([lindex $item 2] - $driver_y)}}]]
 
     if {[llength $registers] == 1} {
-      if {$reach <= $far_limit} {
+      if {$reach <= $far_limit && ![macro_across $registers $driver_x $driver_y]} {
         continue
       }
       set groups [list $registers]
@@ -575,16 +589,21 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
       if {[llength $registers] <= $split_limit && $dx + $dy <= $split_span && $reach <= $far_limit
           && ![macro_between $xs $ys]} {
-        continue
-      }
-      set registers [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $registers]
-      set half [expr {[llength $registers] / 2}]
-      set halves [list [lrange $registers 0 [expr {$half - 1}]] [lrange $registers $half end]]
-      set distances [lmap group $halves {lindex [group_centre $group $driver_x $driver_y] 2}]
-      set far [expr {[lindex $distances 1] >= [lindex $distances 0] ? 1 : 0}]
-      set groups [list [lindex $halves $far]]
-      if {[lindex $distances [expr {1 - $far}]] > $far_limit} {
-        lappend groups [lindex $halves [expr {1 - $far}]]
+        if {![macro_across $registers $driver_x $driver_y]} {
+          continue
+        }
+        set groups [list $registers]
+      } else {
+        set registers [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $registers]
+        set half [expr {[llength $registers] / 2}]
+        set halves [list [lrange $registers 0 [expr {$half - 1}]] [lrange $registers $half end]]
+        set distances [lmap group $halves {lindex [group_centre $group $driver_x $driver_y] 2}]
+        set far [expr {[lindex $distances 1] >= [lindex $distances 0] ? 1 : 0}]
+        set groups [list [lindex $halves $far]]
+        set near [lindex $halves [expr {1 - $far}]]
+        if {[lindex $distances [expr {1 - $far}]] > $far_limit || [macro_across $near $driver_x $driver_y]} {
+          lappend groups $near
+        }
       }
     }
 
@@ -607,6 +626,16 @@ for {set pass 1} {$pass <= 4} {incr pass} {
         set iterm [lindex $item 0]
         $iterm disconnect
         $iterm connect $output
+      }
+    }
+    # The tree builder's dummy loads on a leaf left without registers are
+    # removed, so that its driver is pruned too rather than toggling for
+    # nothing
+    if {![has_register $net] && ![feeds_tree $net]} {
+      foreach iterm [input_loads $net] {
+        if {[string match clkload* [[$iterm getInst] getName]]} {
+          odb::dbInst_destroy [$iterm getInst]
+        }
       }
     }
     prune_buffers $net
