@@ -190,11 +190,20 @@ late_port      case: port 6 starts later than LOCK.timeout, port 2      every be
                symbol 3, among the other ports and after them; then     LATE_COUNT 0. In ``exempt_taken`` every beat in
                case ``early_port``: port 6 sends every symbol 75 to     order, LATE_COUNT 0 and no overflow. In
                95 ns early and is reset between symbols; then case      ``exempt_bound`` every beat in order and LATE_COUNT
-               ``exempt_taken``: port 5 reset between symbols, then a   1
-               lone flagged vector and its symbol sent while the
-               start waits for port 1; then case ``exempt_bound``:
-               port 2 reset between symbols and then 75 ns ahead of
-               the other ports for one symbol
+               ``exempt_taken``: port 5 reset between symbols, then a   1. In ``reset_short_gap`` every beat in order and
+               lone flagged vector and its symbol sent while the        LATE_COUNT 0. In ``stray_flag_short_gap`` every beat
+               start waits for port 1; then case ``exempt_bound``:      in order, MISMATCH_COUNT 1, LATE_COUNT 1 and no
+               port 2 reset between symbols and then 75 ns ahead of     overflow. In ``lone_flag_late`` every beat in order,
+               the other ports for one symbol; then case                LATE_COUNT 1 and no overflow. In ``left_out_window``
+               ``reset_short_gap``: port 2 reset early in its symbol,   every beat in order, LATE_COUNT 0 and no overflow
+               with symbol starts 140 to 145 ns apart; then case
+               ``stray_flag_short_gap``: port 3 flags a vector late in
+               a symbol 110 ns before the next starts; then case
+               ``lone_flag_late``: as ``exempt_taken``, but port 5's
+               symbol comes after the start; then case
+               ``left_out_window``: port 6 reset between symbols,
+               left out of the next start while exempt, and its next
+               flag more than LOCK.timeout after that start
 regs           register accesses, then tagged traffic with alignment    reset values, field widths, byte strobes, unmapped    R7
                errors, a stray symbol start, a late port, 300 cycles of and read-only addresses; window round trip on a
                backpressure, an overflow and basis swaps; then four     covariance bank, every working and eigenvector bank
@@ -245,12 +254,14 @@ kept outside the twelve runs of the sign-off configuration, which take the
 case ``cov`` instead, because review item S3 needs it.
 
 The checks of sections 4.1 to 4.4 take the runs ``late_port``, ``regs`` and
-``cov`` from 14, 30 and 26 us of simulated time to 53, 35 and 64 us. Those
+``cov`` from 14, 30 and 26 us of simulated time to 65, 35 and 64 us. Those
 of sections 4.1, 4.3 and 4.4 were seen to fail on the RTL of commit
-b0aa4c3 and those of section 4.2 on the RTL of commit 5933b6b, which
-precede the rules that they check, with the lines given in each section.
-The case ``exempt_bound`` of section 4.2 was seen to fail on a mutated
-copy of the RTL instead.
+b0aa4c3 and the first four cases of section 4.2 on the RTL of commit
+5933b6b, which precede the rules that they check, with the lines given in
+each section. The cases ``reset_short_gap``, ``stray_flag_short_gap`` and
+``lone_flag_late`` of section 4.2 were seen to fail on the RTL of commit
+6153004. The cases ``exempt_bound`` and ``left_out_window`` were seen to
+fail on mutated copies of the RTL instead.
 
 4.1 Ports that rejoin after a discarded flag
 --------------------------------------------
@@ -272,8 +283,9 @@ and requires LATE_COUNT 0 and MISMATCH_COUNT 1.
 
 The reference model (``model/lockstep.py``) follows the same rule, and
 three tests in ``model/test_model.py`` hold it to the two instances and to
-the end of the exemption, which comes ``LOCK.timeout`` cycles after the
-discard (section 4.2). Every other case, regenerated with the changed
+the end of the exemption, which comes once the lesser of ``LOCK.timeout``
+and the cycles from the last symbol start to the discard has passed after
+the discard (section 4.2). Every other case, regenerated with the changed
 model by its own generator, came out unchanged.
 
 On the RTL of commit b0aa4c3 port 3 is timed out at the start of symbol 2
@@ -287,13 +299,16 @@ well, with LATE_COUNT 1 for port 3 and 3 for port 2.
    [17564.500 ns] DROP_COUNT 0, TAP_SKIP_COUNT 0, LATE_COUNT 4, MISMATCH_COUNT 1, IRQ_STATUS 0x06
    BENCH FAIL: 192 errors in test late_port
 
-4.2 End of the exemption after LOCK.timeout
--------------------------------------------
+4.2 End of the exemption
+------------------------
 
-The exemption of section 4.1 ends at the next symbol start, or
-``LOCK.timeout`` cycles after the discard if that comes first, and a start
-takes an exempt port whose flagged vector is at its head (Specification,
-section 2.3). Five cases check the rule. Each is written by the
+The exemption of section 4.1 ends at the next symbol start, or once the
+lesser of ``LOCK.timeout`` and the time from the last symbol start to the
+discard has passed after the discard. A start takes an exempt port whose
+flagged vector is at its head. A start that leaves out an exempt port
+without one counts the port late if its flag reaches its head while the
+symbol runs, within ``LOCK.timeout`` cycles of the start (Specification,
+section 2.3). Nine cases check the rule. Each is written by the
 ``make_case.py`` in its own folder and played in the run ``late_port``
 after the case ``rejoin``, without a reset. Each sets ``CARRIER``,
 ``SCALE``, ``COV`` and ``LOCK`` in its setup and pulses ``sym_strobe``
@@ -301,30 +316,43 @@ before its first symbol, so that its symbols are numbered from 0. The
 bench compares every beat with the model and requires the counts below,
 DROP_COUNT 0 and PORT_ERR 0 for every port.
 
-The five cases are listed below, with ``CARRIER.prbs`` and
+The nine cases are listed below, with ``CARRIER.prbs`` and
 ``LOCK.timeout``.
 
-=================== ==== ======== ===================================================== ========================================
-Case                PRBs Time-out Stimulus                                              Expected
-=================== ==== ======== ===================================================== ========================================
-``stray_flag``      2    64       seven symbols 1.24 us apart, every port within 15 ns  port 3 absent from RE 17 to the end of
-                                  of the others, port 3 flags RE 17 of symbol 3         symbol 3 and present from symbol 4,
-                                                                                        MISMATCH_COUNT 1, LATE_COUNT 0
-``stray_flag_last`` 2    64       as ``stray_flag``, but port 3 comes 5 to 30 ns after  port 3 absent from RE 21 to the end of
-                                  the last of the others and flags RE 21                symbol 3 and present from symbol 4,
-                                                                                        MISMATCH_COUNT 1, LATE_COUNT 0
-``early_port``      1    150      seven symbols 1.32 us apart, port 6 75 to 95 ns       port 6 absent from symbol 4 and present
-                                  ahead of the others and reset for 150 ns between      from symbol 5, MISMATCH_COUNT 0,
-                                  symbols 3 and 4                                       LATE_COUNT 0
-``exempt_taken``    2    150      five symbols 800 ns apart, port 1 70 ns after port 0, port 5 present in every symbol,
-                                  port 5 reset for 150 ns between symbols 1 and 2, then MISMATCH_COUNT 0, LATE_COUNT 0
-                                  a lone flagged vector 15 ns and its symbol 35 ns
-                                  after port 0's flag of symbol 2
-``exempt_bound``    2    64       four symbols 800 ns apart, every port in the same rx  port 2 absent from symbols 1 and 2 and
-                                  cycle, port 2 reset for 150 ns between symbols 0 and  present from symbol 3, MISMATCH_COUNT 0,
-                                  1 and then 75 ns ahead of the others in symbol 1      LATE_COUNT 1
-                                  only
-=================== ==== ======== ===================================================== ========================================
+======================== ==== ======== ===================================================== ========================================
+Case                     PRBs Time-out Stimulus                                              Expected
+======================== ==== ======== ===================================================== ========================================
+``stray_flag``           2    64       seven symbols 1.24 us apart, every port within 15 ns  port 3 absent from RE 17 to the end of
+                                       of the others, port 3 flags RE 17 of symbol 3         symbol 3 and present from symbol 4,
+                                                                                             MISMATCH_COUNT 1, LATE_COUNT 0
+``stray_flag_last``      2    64       as ``stray_flag``, but port 3 comes 5 to 30 ns after  port 3 absent from RE 21 to the end of
+                                       the last of the others and flags RE 21                symbol 3 and present from symbol 4,
+                                                                                             MISMATCH_COUNT 1, LATE_COUNT 0
+``early_port``           1    150      seven symbols 1.32 us apart, port 6 75 to 95 ns       port 6 absent from symbol 4 and present
+                                       ahead of the others and reset for 150 ns between      from symbol 5, MISMATCH_COUNT 0,
+                                       symbols 3 and 4                                       LATE_COUNT 0
+``exempt_taken``         2    150      five symbols 800 ns apart, port 1 70 ns after port 0, port 5 present in every symbol,
+                                       port 5 reset for 150 ns between symbols 1 and 2, then MISMATCH_COUNT 0, LATE_COUNT 0
+                                       a lone flagged vector 15 ns and its symbol 35 ns
+                                       after port 0's flag of symbol 2
+``exempt_bound``         2    64       four symbols 800 ns apart, every port in the same rx  port 2 absent from symbols 1 and 2 and
+                                       cycle, port 2 reset for 150 ns between symbols 0 and  present from symbol 3, MISMATCH_COUNT 0,
+                                       1 and then 75 ns ahead of the others in symbol 1      LATE_COUNT 1
+                                       only
+``reset_short_gap``      1    150      ten symbols 140 to 145 ns apart, port 2 10 to 20 ns   port 2 absent from symbols 3 and 4 and
+                                       after the others, port 2 reset for 100 ns from 5 ns   present from symbol 5, each symbol made
+                                       into its symbol 3                                     of one symbol of every port in it,
+                                                                                             MISMATCH_COUNT 0, LATE_COUNT 0
+``stray_flag_short_gap`` 2    150      seven symbols 270 ns apart, port 3 5 to 20 ns after   port 3 absent from RE 16 of symbol 3 to
+                                       the others, port 3 flags RE 16 of symbol 3            the end of symbol 4 and present from
+                                                                                             symbol 5, MISMATCH_COUNT 1, LATE_COUNT 1
+``lone_flag_late``       2    150      as ``exempt_taken`` with four symbols, but port 5     port 5 absent from symbol 2 and present
+                                       sends its symbol 2 90 ns after port 0's flag, 20 ns   from symbol 3, MISMATCH_COUNT 0,
+                                       after port 1's                                        LATE_COUNT 1
+``left_out_window``      2    100      seven symbols 270 ns apart but 500 ns between symbols port 6 absent from symbol 4 and present
+                                       3 and 4, port 6 60 ns ahead of the others and reset   from symbol 5, MISMATCH_COUNT 0,
+                                       for 100 ns between symbols 3 and 4                    LATE_COUNT 0
+======================== ==== ======== ===================================================== ========================================
 
 In the two ``stray_flag`` cases the mismatch leaves fewer than
 ``CARRIER.prbs`` x 6 = 12 vectors of port 3's symbol 3 to discard, and the
@@ -382,21 +410,75 @@ another port's copy would survive it. A case that checks every port needs
 two symbols per port, since a second early port in the same symbol delays
 the start by the time-out and so hides a longer exemption.
 
-The rule leaves one situation open. A port that is exempt only because it
-discarded a lone flagged vector after its reset is not waited for at the
-next start. If its flag of that symbol reaches its head after the start,
-the flag waits there through the symbol, as for every EXPECTED port, and
-the FIFO overflows, so the port misses two symbols and counts an overflow
-in place of a late arrival. The model shows this once port 5's flag in
-``exempt_taken`` comes about 55 ns or more after port 0's. This is the
-behaviour that Specification 2.3 gives, and no case checks it.
+In ``reset_short_gap`` the reset cuts port 2's flagged vector of symbol
+3, and port 2 discards its flag of symbol 4 10 to 20 cycles after the
+start of that symbol. The next start follows about 140 cycles later,
+within ``LOCK.timeout`` of the discard. The exemption lasts only as long
+as the discard lies from the last start, so the start of symbol 5 must
+wait for port 2 and take it with its own symbol 5. Port 2 sends zero
+samples in the last two REs of symbol 2, because with the longest report
+latencies of the model's timing trials the reset can reach those vectors
+before they are reported.
+
+The bench compares the beats with the model, so a model that sums a
+port's previous symbol would pass a lockstep that does the same. The case
+generator therefore also checks the model's result. Where a case tags the
+symbols that it sends, every symbol that the model starts must take RE k
+from vector k of one and the same tagged symbol at every port in it, in
+the nominal run and in each timing trial (``check_whole_symbols`` in
+``model/make_cases.py``). The last four cases of the table tag their
+symbols. With the model of commit 6153004 the generator of
+``reset_short_gap`` stops with ``started symbol 6 mixes front-end symbols
+[5, 6]``.
+
+In ``stray_flag_short_gap`` the mismatch comes about 160 cycles after the
+start of symbol 3 and about 110 cycles before the start of symbol 4, so
+port 3 is still exempt at that start, which leaves it out. Its flag of
+symbol 4 follows 20 ns after the other ports' flags, while the symbol
+runs, and port 3 must be counted late and discard the symbol rather than
+hold its flag at the head of its FIFO. The lag of port 3 in symbol 4 is
+kept at 20 ns because at 7.5 ns its flag reached its head before the
+start in 444 of 1,000 timing trials of the model, and the start then took
+it.
+
+In ``lone_flag_late`` port 5 discards the lone flagged vector that it sends
+after its reset 15 ns after port 0's flag of symbol 2, while the start
+waits for port 1, so it is exempt at that start. Its own flag of symbol 2
+comes 20 ns after port 1's, after the start, so port 5 must be counted
+late, miss symbol 2 and take part from symbol 3, without an overflow.
+
+In ``left_out_window`` port 6 discards its flag of symbol 4 as an ABSENT
+port about 440 cycles after the start of symbol 3, so it is exempt for
+``LOCK.timeout`` cycles. The other ports' flags follow about 60 cycles
+later, and the start of symbol 4 leaves port 6 out. Port 6's flag of
+symbol 5 reaches its head about 210 cycles after that start, while symbol
+4 still runs, about 20 cycles before its last RE. This is more than
+``LOCK.timeout`` cycles after the start, so port 6 must not be counted
+late. Its flag waits at its head, and the start of symbol 5 takes it.
+Port 6 is reset 50 ns after the other ports' symbol 3 ends, because its
+vectors of that symbol wait in its FIFO until then. The longer gap
+between symbols 3 and 4 leaves room for the reset before port 6's symbol 4.
+
+The last four cases each gave one outcome in 1,000 timing trials of the
+model.
 
 Four tests in ``model/test_model.py`` hold the model to the situations of
 the first four cases in shorter scenarios. They fail on the model of
 commit 5933b6b. A fifth, ``test_early_port_beyond_lock_timeout_is_timed_out``,
 does the same for ``exempt_bound`` with a lead of 72 cycles. It fails on a
 copy of the model whose exemption lasts 80 cycles under a time-out of 64,
-and the other tests pass on that copy.
+and the other tests pass on that copy. Three more tests cover the last
+three cases and fail on the model of commit 6153004:
+``test_exemption_ends_as_long_after_the_discard_as_the_last_start``,
+``test_exempt_port_left_out_by_a_start_is_late_for_it`` and
+``test_lone_flag_after_reset_then_flag_after_start_is_late``. The first
+also fails on a copy of the current model whose exemption always lasts
+``LOCK.timeout`` cycles, and the other two on a copy whose starts mark no
+exempt port. A ninth,
+``test_left_out_port_flag_beyond_lock_timeout_is_not_late``, covers
+``left_out_window``. It fails on a copy of the current model that counts
+a port left out by a start late whenever its flag reaches its head while
+the symbol runs, and the other tests pass on that copy.
 
 On the RTL of commit 5933b6b, which ends the exemption after
 ``CARRIER.prbs`` x 6 discarded vectors and takes no exempt port at a start,
@@ -455,6 +537,73 @@ ends as follows.
    BENCH FAIL at 51406.000 ns: beat 129 (symbol 2 PRB 0 stream 0): got user 1 dest 0 last 0 data 9062065b1c992cdf, expected user 1 dest 0 last 0 data 002d2b95b784ae7e
    [52834.500 ns] DROP_COUNT 0, TAP_SKIP_COUNT 0, LATE_COUNT 0, MISMATCH_COUNT 0, IRQ_STATUS 0x00
    BENCH FAIL: 61 errors in test late_port
+
+The RTL of commit 6153004 keeps every exemption for ``LOCK.timeout`` cycles
+after the discard and counts no port late for a start that left it out.
+Every case before ``reset_short_gap`` passes on it. In ``reset_short_gap``
+the start of symbol 5 leaves out port 2, and the start of symbol 6 takes
+port 2's symbol 5 with the other ports' symbol 6. The beats of symbols 5 to
+9 differ, port 2 then starts an eleventh symbol alone, and LATE_COUNT reads
+7. In the other two cases the port that the start leaves out holds its flag
+at its head until its FIFO overflows, and it misses two symbols. Port 3
+misses symbols 4 and 5 of ``stray_flag_short_gap`` and port 5 symbols 2 and
+3 of ``lone_flag_late``. Each port counts two overflows in its PORT_ERR,
+and LATE_COUNT reads 0. Each of the three cases fails alone as well. The
+run ends as follows, with beats of ``reset_short_gap`` among the first 40
+failures and the three counter lines of the three cases.
+
+.. code-block:: text
+
+   BENCH FAIL at 54150.000 ns: beat 160 (symbol 5 PRB 0 stream 0): got user 1 dest 0 last 0 data b89c6c0400050000, expected user 1 dest 0 last 0 data a7e5bc0200050000
+   BENCH FAIL at 54150.000 ns: beat 161 (symbol 5 PRB 0 stream 0): got user 1 dest 0 last 0 data 1e4937664ae6cb59, expected user 1 dest 0 last 0 data 27f7e0663ffa3ad2
+   [55470.500 ns] DROP_COUNT 0, TAP_SKIP_COUNT 0, LATE_COUNT 7, MISMATCH_COUNT 0, IRQ_STATUS 0x02
+   [58326.500 ns] DROP_COUNT 0, TAP_SKIP_COUNT 0, LATE_COUNT 0, MISMATCH_COUNT 1, IRQ_STATUS 0x0c
+   [62026.500 ns] DROP_COUNT 0, TAP_SKIP_COUNT 0, LATE_COUNT 0, MISMATCH_COUNT 0, IRQ_STATUS 0x08
+   BENCH FAIL: 294 errors in test late_port
+
+The case ``left_out_window`` was checked on a copy of the current RTL in
+which ``window_over`` in ``top_seq`` is tied to 0, so that a port left out
+by a start is counted late whenever its flag reaches its head while the
+symbol runs. Every case before ``left_out_window`` passes on that copy. In
+``left_out_window`` port 6 is counted late when its flag of symbol 5
+arrives, discards it and is left out of the start of symbol 5 in the same
+way, so it misses symbols 4 to 6. The beats of symbols 5 and 6 differ, and
+LATE_COUNT reads 2 against the expected 0. The run ends as follows.
+
+.. code-block:: text
+
+   BENCH FAIL at 64045.000 ns: beat 320 (symbol 5 PRB 0 stream 0): got user 1 dest 0 last 0 data ffe7fb0000050000, expected user 1 dest 0 last 0 data 03f1fa0000050000
+   BENCH FAIL at 64045.000 ns: beat 321 (symbol 5 PRB 0 stream 0): got user 1 dest 0 last 0 data 0a09fbff005fefd7, expected user 1 dest 0 last 0 data 0804007e811fa018
+   [64944.500 ns] DROP_COUNT 0, TAP_SKIP_COUNT 0, LATE_COUNT 2, MISMATCH_COUNT 0, IRQ_STATUS 0x02
+   BENCH FAIL: 129 errors in test late_port
+
+On the current RTL the run ``late_port`` passes with the last four cases.
+It now ends at 65 us of simulated time, against 53 us, and took 4.5 s on
+the shared machine.
+
+The rule has a limit that no case checks. The exemption pairs a discarded
+flag with the nearer start, so a port whose flags lag the other ports'
+flags by more than half the spacing of symbol starts is paired with the
+wrong start. The model was run on the stimulus of ``reset_short_gap`` with
+eight symbols 200 to 250 cycles apart and port 2 lagging 125 to 140 cycles,
+under ``CARRIER.prbs`` = 1 and ``LOCK.timeout`` = 150. In one such run port
+2 discards its flag of symbol 4 124 cycles after the start of symbol 4 and
+116 cycles before the start of symbol 5, so that start leaves it out. Its
+flag of symbol 5 comes 24 cycles after that symbol has ended and is not
+late. The starts of symbols 6 and 7 then take port 2's symbols 5 and 6 with
+the other ports' symbols 6 and 7. Port 2 starts a ninth symbol alone with
+its symbol 7, and the other seven ports are counted late (LATE_COUNT 7). Of
+200 random draws of the spacings and lags in those ranges, 197 gave this
+outcome and 3 gave whole symbols.
+
+The cases have two further limits. Each case checks one port's copy of the
+per-port logic, so a fault in another port's copy survives it. Only
+``reset_short_gap`` needs the exemption to end before ``LOCK.timeout``
+cycles have passed. A model whose exemption always lasts ``LOCK.timeout``
+cycles changes the outcome of no other case. One whose exemption always
+lasts as long as the discard lies from the last start changes only
+``exempt_bound``, the one case that needs the exemption to end at exactly
+``LOCK.timeout``.
 
 4.3 CARRIER written during a symbol
 -----------------------------------
@@ -1031,6 +1180,13 @@ unchanged (bench_re_cycles 10.01, bench_latency_cycles 56.8,
 bench_sweep_cycles 45,390). The twelve runs took 47 s together on the
 shared machine, against 46 s before, and the check notes that runs
 over 40 s slow the gate and mutant checks.
+
+With the nine cases of section 4.2 the run ``late_port`` simulates 65 us,
+against 53 us, and the twelve runs simulate about 435 us together. On this
+bench build, made with Verilator at -O1 outside the sign-off command and
+run one at a time on the shared machine, the twelve runs took 29.4 s
+together, of which ``late_port`` took 4.5 s. These times do not compare
+directly with those that the sign-off command measured above.
 
 10 Config unit against its netlist
 ==================================

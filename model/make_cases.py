@@ -233,17 +233,24 @@ def new_case(name, description, lines=None):
             "timeout": 64, "cov_shift": 6, "decimation": 0,
             "check": IN_ORDER, "counts": {},
             "notes": [], "jacobi": 0, "sweeps": 1, "banks": True,
-            "copy_skips": set(), "basis": True}
+            "copy_skips": set(), "basis": True,
+            "tags": [[] for _ in range(8)]}
 
 
-def send_symbol(case, port, line, signal, flags=(0,)):
-    """Send a symbol's vectors back to back from a line on; returns the end."""
+def send_symbol(case, port, line, signal, flags=(0,), tag=None):
+    """Send a symbol's vectors back to back from a line on; returns the end.
+
+    A tag names the front-end symbol that the vectors belong to, and every
+    run of the lockstep is then checked against it (check_whole_symbols).
+    """
     x_i, x_q = signal
     lanes = slice(4 * port, 4 * port + 4)
     for re in range(x_i.shape[0]):
         samples = list(zip(x_i[re, lanes].tolist(), x_q[re, lanes].tolist()))
         fhc_model.place_vector(case["ports"][port], line + 4 * re, samples,
                                re in flags)
+    if tag is not None:
+        case["tags"][port].append((line, tag))
     return line + 4 * x_i.shape[0]
 
 
@@ -332,12 +339,15 @@ def settle(case, received):
 
     Symbols, taps, counts and the content of every RE must not depend on
     the timing, except for the REs that a core reset cuts off. An aborted
-    symbol keeps the REs of the run that issued the most of them.
+    symbol keeps the REs of the run that issued the most of them. Where the
+    case tags its sends, every run must keep the front-end symbols whole.
     """
     rng = np.random.default_rng(7)
     nominal = run_lockstep(case, received, rng, 0)
+    check_whole_symbols(case, received, nominal)
     for _ in range(TRIALS):
         trial = run_lockstep(case, received, rng, JITTER)
+        check_whole_symbols(case, received, trial)
         shape = [(s["number"], s["aborted"]) for s in nominal["symbols"]]
         other = [(s["number"], s["aborted"]) for s in trial["symbols"]]
         assert shape == other, f"{case['name']}: symbols depend on timing"
@@ -361,6 +371,45 @@ def settle(case, received):
             f"{case['name']}: port FIFO fills to {max(trial['fill'])}"
     assert not any(nominal["overflow"]), f"{case['name']}: overflow"
     return nominal
+
+
+def check_whole_symbols(case, received, result):
+    """Each started symbol takes one front-end symbol of every port in it.
+
+    Runs where the case tags its sends. Every vector used at RE k must be
+    vector k of a tagged send, and the sends used in one started symbol
+    must all carry the same tag.
+    """
+    if not any(case["tags"]):
+        return
+    labels = []
+    for port in range(8):
+        sends = sorted(case["tags"][port], key=lambda send: send[0])
+        label = []
+        for line, _, _ in received[port]:
+            begun = [send for send in sends if send[0] <= line]
+            if not begun:
+                label.append(None)
+                continue
+            first, tag = begun[-1]
+            label.append((tag, sum(1 for start, _, _ in received[port]
+                                   if first <= start < line)))
+        labels.append(label)
+
+    for number, symbol in enumerate(result["symbols"]):
+        tags = set()
+        for re, used in enumerate(symbol["used"]):
+            for port, vid in enumerate(used):
+                if vid < 0:
+                    continue
+                label = labels[port][vid]
+                assert label is not None and label[1] == re, \
+                    (f"{case['name']}: started symbol {number} RE {re} takes "
+                     f"port {port}'s vector {label}")
+                tags.add(label[0])
+        assert len(tags) <= 1, \
+            (f"{case['name']}: started symbol {number} mixes front-end "
+             f"symbols {sorted(tags, key=str)}")
 
 
 def symbol_samples(symbol, received):

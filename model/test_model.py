@@ -499,6 +499,63 @@ def test_early_port_beyond_lock_timeout_is_timed_out():
     assert result["late"] == 1 and result["mismatch"] == 0
 
 
+def same_vectors(result):
+    """Every RE of every symbol takes the same vector index at every port."""
+    return all(len({vid for vid in used if vid >= 0}) <= 1
+               for s in result["symbols"] for used in s["used"])
+
+
+def test_exemption_ends_as_long_after_the_discard_as_the_last_start():
+    starts = [500 + 145 * n for n in range(8)]
+    ports = scenario(starts, [0, 0, 15, 0, 0, 0, 0, 0], res=12)
+    result = lockstep.run(ports, prbs=1, timeout=150, controls=[(10, 1)],
+                          port_resets=[(2, starts[3] + 20, starts[3] + 120)])
+    counts = contributed(result)
+    assert [c[2] for c in counts] == [12, 12, 12, 0, 0, 12, 12, 12]
+    assert all(c[p] == 12 for c in counts for p in range(8) if p != 2)
+    assert same_vectors(result)
+    assert result["late"] == 0 and not any(result["overflow"])
+
+
+def test_exempt_port_left_out_by_a_start_is_late_for_it():
+    starts = [500 + 270 * n for n in range(7)]
+    ports = scenario(starts, [0, 1, 0, 15, 1, 0, 1, 0])
+    stray = ports[3][1 + 3 * 24 + 16]
+    ports[3][1 + 3 * 24 + 16] = (stray[0], stray[1], True)
+    result = lockstep.run(ports, prbs=2, timeout=150, controls=[(10, 1)])
+    counts = contributed(result)
+    assert [c[3] for c in counts] == [24, 24, 24, 16, 0, 24, 24]
+    assert all(c[p] == 24 for c in counts for p in range(8) if p != 3)
+    assert same_vectors(result)
+    assert result["mismatch"] == 1 and result["late"] == 1
+    assert not any(result["overflow"])
+
+
+def test_lone_flag_after_reset_then_flag_after_start_is_late():
+    starts = [500, 1300, 2100, 2900]
+    ports = scenario(starts, [0, 70, 5, 2, 8, 3, 0, 5])
+    ports[5] = (ports[5][:1 + 2 * 24] + [(2115, 2125, True)]
+                + burst(2190, 24) + burst(2903, 24))
+    result = lockstep.run(ports, prbs=2, timeout=150, controls=[(10, 1)],
+                          port_resets=[(5, 1700, 1850)])
+    counts = contributed(result)
+    assert [c[5] for c in counts] == [24, 24, 0, 24]
+    assert all(c[p] == 24 for c in counts for p in range(8) if p != 5)
+    assert result["late"] == 1 and not any(result["overflow"])
+
+
+def test_left_out_port_flag_beyond_lock_timeout_is_not_late():
+    starts = [500, 770, 1040, 1310, 1810, 2080, 2350]
+    ports = scenario(starts, [0, 1, 0, 1, 0, 1, -60, 0])
+    result = lockstep.run(ports, prbs=2, timeout=100, controls=[(10, 1)],
+                          port_resets=[(6, 1600, 1700)])
+    counts = contributed(result)
+    assert [c[6] for c in counts] == [24, 24, 24, 24, 0, 24, 24]
+    assert all(c[p] == 24 for c in counts for p in range(8) if p != 6)
+    assert same_vectors(result)
+    assert result["late"] == 0 and not any(result["overflow"])
+
+
 def test_disabled_lockstep_starts_nothing():
     ports = scenario([500], [0] * 8)
     result = lockstep.run(ports, prbs=2, timeout=64)

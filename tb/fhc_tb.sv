@@ -2811,6 +2811,10 @@ module fhc_tb;
         run_next_case("early_port");
         run_next_case("exempt_taken");
         run_next_case("exempt_bound");
+        run_next_case("reset_short_gap");
+        run_next_case("stray_flag_short_gap");
+        run_next_case("lone_flag_late");
+        run_next_case("left_out_window");
       end
       if (test_name == "cov")
         run_next_case("swap_pass");
