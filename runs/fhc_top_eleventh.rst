@@ -150,14 +150,15 @@ to the digit (setup +26.444 ps, hold +6.841 ps, 11.503 mW).
 ==================
 
 ``signoff run signoff/fhc_top.toml -j 10 --record`` started on the final
-top at 10:29 UTC. When this record was last written (11:30 UTC, an hour
-in) it had not ended. Every check that had ended passed but one: lock,
-size, design, bench (23 items), placement, structure, crossings,
+top at 10:29 UTC. It was stopped with the machine's other runs after
+11:29 UTC, before routing, antenna, DRC and the remaining checks had
+ended, and it gave no verdict. Every check that had ended passed but one:
+lock, size, design, bench (23 items), placement, structure, crossings,
 coverage, equivalence, parasitics, electrical, slack (48 of 48 items,
 both modes at SS, TT and FF), corners, grid, power, gate-level
 simulation, exceptions, constrained, sdc, rtl, LVS, IR drop, macros and
-mutants, 24 checks.
-The clock check fails on the slew of 13 clock pins at TT:
+mutants, 24 checks. The clock check fails on the slew of 13 clock pins at
+TT:
 
 .. code-block:: text
 
@@ -165,7 +166,74 @@ The clock check fails on the slew of 13 clock pins at TT:
            fail slew/func/TT: 63.234 ps (at most 60), u_jacobi.write_q_held[28]$_DFF_P_/CLK; 13 of 14617 pins over
            fail slew/shift/TT: 63.234 ps (at most 60), u_jacobi.write_q_held[28]$_DFF_P_/CLK; 13 of 14617 pins over
 
-The top's verdict is therefore FAIL whatever the checks still running
-give. The 13 pins need a stronger or nearer clock driver, which an ECO on
-the routed database can give, followed by the sign-off run again. Routing,
-DRC and the remaining checks had not ended.
+7 Clock slew at TT
+==================
+
+The 13 pins are the clock pins of ``u_jacobi.write_q_held[19]`` to
+``[28]`` and ``write_copy_held[19]`` to ``[27]``, all on the leaf
+``clknet_3_2_0__088430_`` below the clock gate of those registers. Their
+slews read 60.07 to 63.23 ps at TT, 63.1 to 65.9 ps at SS and 60.3 to 63.8
+ps at FF in the sign-off run's timing, and no other clock pin comes
+within 5 ps of the limit at TT (the next is 52.55 ps). The registers span
+7.5 um, 23.5 to 28.7 um west of their BUFx12 driver, with the SRAM
+``u_jacobi.g_memory[1]`` between them. The net runs round the SRAM's south
+end on 71.9 um of wire (M3 42.9 um, M4 22.7 um, M2 6.3 um), which adds
+about 48 ps of slew to the driver's 14.9 ps, so the three corners read
+nearly alike. The net is the same in the clock-tree, global-route and
+final databases. The leaf rule of ``flow/fhc_top/cts.tcl`` passed it: 13
+registers against 16, a spread of 7.5 um against 60, a reach of 28.7 um
+against 40, and its macro test looked only at the registers' own spread.
+
+Commit 7111eff counts the driver in that macro test. A leaf across a
+macro from its driver moves whole to a buffer of the driver's cell beside
+its registers, a near half or a lone register across a macro gets a
+buffer of its own, and leaves left without registers lose their dummy
+loads so that their drivers are pruned. The rule alone, run on a copy of
+this build's clock-tree database, cut 30 leaves, 24 cells fewer in all.
+After a global route of the whole top with the platform's layer RC, the
+register clock pins over 60 ps at TT fell from 37 to 0 (worst 31.8 ps),
+and the 13 pins from 82 to 85 ps to 14.0 to 14.2 ps. Placement estimates
+read those pins at 27 to 28 ps before the change, since they do not see
+the detour, so the rule is geometric.
+
+No ECO was made on this build. The lockstep rule changed again at
+commit ea0ce03, so the top is laid out anew, with this clock-tree rule,
+in the clean build of commit 7111eff (run record of that name).
+
+8 Own checks on the final databases
+===================================
+
+``make check-flat``, ``check-clocks`` and ``check-util`` ran on this
+build's final databases in its clone, with both sign-off runs' netlists and
+parasitics. The top's sign-off run had written its parasitics before it
+was stopped.
+
+Flat timing meets setup and hold in the functional mode at SS and FF
+(setup +15.0 ps at SS, hold +5.6 ps at FF), and shift-mode setup and hold
+at SS. Shift-mode hold at FF misses on one top endpoint by 0.9 ps:
+
+.. code-block:: text
+
+   shift      FF   hold  clk_scan  data    top    -0.9    -0.9        1
+   MISS shift FF hold clk_scan: WNS -0.9 ps, TNS -0.9 ps on 1 endpoints
+
+The endpoint is ``u_sum.arrival_i[4][19]$_DFF_P_/D``. The misses on
+partition endpoints that the clean build of commit bcd096a had in shift
+mode (-57.5 ps at SS on 136 and -53.5 ps at FF on 138) are gone, since the
+shift clock of this build's partitions carries no capture delay (commit
+362d99d).
+
+The hierarchy clock window misses as before. The top's own clk_core
+registers set it:
+
+.. code-block:: text
+
+   fhc_top own            clk_core      SS  14300         631.8    161.1
+   hierarchy      clk_core+clk_cfg      SS  37791         631.8    161.1           top registers and 8 partitions
+   hierarchy      clk_core+clk_cfg      FF  37791         441.5    142.5           top registers and 8 partitions
+   MISS hierarchy clk_core+clk_cfg SS: insertion 631.8 ps, limit 600
+   MISS hierarchy clk_core+clk_cfg SS: skew 161.1 ps, limit 100
+   MISS hierarchy clk_core+clk_cfg FF: skew 142.5 ps, limit 100
+
+Utilization reads 52.8% (15,909 um2 of top cells) against the band of
+48.0 to 52.5%. The rows of ``signoff/pending`` carry these figures.

@@ -77,6 +77,9 @@ fhc_top  6a6a6fe     final (31)       -          -          -         -        4
 fhc_top  f9d2186     clock tree (32)  -11.8      -11.8      +11.7(FF) -        -      -
 fhc_top  f9d2186     global rt. (33)  +0.0       -          +6.8 (FF) 0        -      -
 fhc_top  f9d2186     detailed rt.(34) -          -          -         0        0      -
+fhc_top  f9d2186     final (35)       +15.0      0          +5.2 (FF) -        0      -
+fhc_top  f9d2186     sign-off (36)    met        -          met (FF)  -        -      -
+fhc_port 7111eff     sign-off (37)    +26.4      0          +6.8 (FF) -        0      5,345
 ======== =========== ================ ========== ========== ========= ======== ====== ===========
 
 (1) RTL before the time-out change of commit 1003a1f, with the clock tree
@@ -143,7 +146,13 @@ of commit f9d2186 on the partition of the build of commit 6a6a6fe (run
 record "Clean build of commit f9d2186"); the resizer's figures after its
 setup repair (end-point TNS) and the hold trim's worst hold (section 2). (33) The resizer's setup figure after its repairs
 and the hold trim's worst hold (section 3). (34) No violation after seven iterations
-(section 4).
+(section 4). (35) After the hold-buffer ECO and its route, clean in the
+third round; hold +5.6 ps (func) and +5.2 ps (shift) at FF (section 5).
+(36) The recorded sign-off run passed 24 checks, slack with all 48
+items, and failed its clock check on 13 clock pins at TT; it was stopped
+before routing and DRC ended (sections 6 and 7). (37) The same partition
+in the clean build of commit 7111eff; the same figures (run record
+"Clean build of commit 7111eff", section 2).
 (2) RTL of commit 0d941d6 with the flow hooks of commit 1003a1f and the
 taller die (run record "Top placement: lockstep and windows"). The
 partition's detailed route is the first iteration only (run record "Port
@@ -277,4 +286,11 @@ fhc_top           4d3de54     lock, design, bench,          pass: 23 of 23 bench
                               coverage, mutants             99.1%, mutants 28 of 30 and 18 of 20 (same section)
 fhc_top, fhc_port 15f3270     CI rehearsal                  pass in 29 minutes, empty HOME and an empty
                                                             environment but PATH, beside the top's global route
+fhc_top           f9d2186     full run, ``--record``, clean stopped before its verdict: 24 checks passed, slack
+                              ``make signoff``              48 of 48; clocks failed on 13 clock pins at 63.2 ps
+                                                            of slew at TT against 60 (run record "Clean build of
+                                                            commit f9d2186", sections 6 and 7)
+fhc_port          7111eff     full run, ``--record``        SIGNOFF PASS, 27 checks, the figures of the build of
+                                                            commit f9d2186 (run record "Clean build of commit
+                                                            7111eff", section 2)
 ================= =========== ============================= =====================================================

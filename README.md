@@ -25,31 +25,36 @@ last changed this file.
 
 - The top's RTL was repaired at commit 4689d68 (`top_seq` and `top_cfg`;
   the partition's RTL is unchanged), and the lockstep's exemption of a
-  port that discarded its flag was mended again at commit f9d2186. The
-  exemption now ends `LOCK.timeout` core cycles after the discard or at
-  the next start, and a start takes an exempt port whose flag is at its
-  head. `CARRIER` is held for each symbol, a basis swap takes effect only
-  between the subbands of a Jacobi pass, and the config unit reads core
-  values from registers that change only where clk_cfg falls. Each rule
-  has a bench check that fails on the RTL before its mend (Verification,
-  sections 4.1 to 4.4 and 10).
-- A clean build of commit f9d2186 is under way in a fresh clone: the
-  partition's stages are those of the clean build of commit 6a6a6fe,
-  whose partition sources are the same, and the top runs from synthesis
-  (run record "Clean build of commit f9d2186"). Its global route has no
-  overflow, setup +0.02 ps and hold +15.0 ps after the repairs, and
-  52.8% utilization; its clock window ended at 679.3 ps insertion and
-  148.4 ps skew at SS. Its detailed route ended with no violation after
-  seven iterations (1 h 51 min), and `make signoff` then started the
-  final stage, with the mended ECO route of commit 173edb0, beside the
-  partition's recorded sign-off run. The partition signed off again
-  (SIGNOFF PASS, 27 checks). The final stage's ECO route ended clean in
-  its third round, and the top's recorded sign-off run passed 24 checks,
-  slack with all 48 items, LVS and IR drop among them, but its clock
-  check fails: 13
-  clock pins have a slew of up to 63.2 ps at TT against 60 ps
-  (`u_jacobi.write_q_held[28]`). The run had not ended when this file
-  last changed (run record "Clean build of commit f9d2186", section 6).
+  port that discarded its flag was mended again at commits f9d2186 and
+  ea0ce03. The exemption pairs the discarded flag with the nearer start.
+  It ends at the next start, or after the lesser of `LOCK.timeout` and the
+  cycles from the last start to the discard. A start takes an exempt port
+  whose flag is at its head, and an exempt port that a start leaves out is
+  late for it when its flag follows within `LOCK.timeout` cycles while the
+  symbol runs. `CARRIER` is held for each symbol, a basis swap takes effect
+  only between the subbands of a Jacobi pass, and the config unit reads
+  core values from registers that change only where clk_cfg falls. Each
+  rule has a bench check that fails on the RTL before its mend
+  (Verification, sections 4.1 to 4.4 and 10).
+- A clean build of commit 7111eff is under way in a fresh clone. The
+  partition's stages are those of the clean build of commit f9d2186, whose
+  partition sources are the same, and the top runs from synthesis with the
+  lockstep rule of commit ea0ce03 and a clock-tree rule that buffers a
+  leaf across a macro from its driver (run record "Clean build of commit
+  7111eff"). The partition's recorded sign-off run in this clone passed
+  again (SIGNOFF PASS, 27 checks, the same figures).
+- The clean build of commit f9d2186 routed its top with no violation,
+  and its final stage met setup and hold at SS and FF in both modes after
+  its hold-buffer ECO route ended clean in the third round. Its partition
+  signed off again (SIGNOFF PASS, 27 checks). The top's recorded sign-off
+  run passed 24 checks, slack with all 48 items, LVS, IR drop and mutants
+  among them, and failed its clock check. Thirteen clock pins read up to
+  63.2 ps of slew at TT against 60 ps, on one leaf routed round an SRAM
+  that stood between the leaf's registers and its driver. The run was
+  stopped before routing and DRC ended, so it has no verdict. Commit
+  7111eff buffers such leaves in the clock tree (run record "Clean build of
+  commit f9d2186", sections 6 and 7). That build's RTL is not the current
+  one, so it was not mended by ECO.
 - The clean build of commit 6a6a6fe signed off its partition (SIGNOFF
   PASS, 27 checks recorded, setup +26.4 ps, hold +6.8 ps, and 28 with
   `--release`) and routed its top with no violation, but its final stage
@@ -77,25 +82,25 @@ the SRAMs' typical-only view are estimates.
 | Mutants | 85% of 30, 70% of 20 control | top 93.3% and 90.0% (28 of 30 and 18 of 20), partition 93.3% and 90.0% | top: run above (Verification, section 9.8); partition: `--only mutants` on the bench of commit e4eeb6c |
 | RTL against netlist at the config boundary | no difference | 1,132 core cycles, 0 differ; its probe differs in 619 | `make cfg-compare` (Verification, section 10), commit ac46a75 |
 | No control output unknown after reset | none | none at either level | `make xcheck`, in CI |
-| fhc_port full sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 27 checks, setup +26.4 ps (SS), hold +6.8 ps (FF), power 11.505 mW, rtl and equivalence pass, 0 router violations, DRC and LVS pass; `--release` on the same partition: SIGNOFF PASS, 28 checks | `signoff run signoff/fhc_port.toml --record` in the clean `make signoff` of commit f2a41e4, and `--release` on its partition (run record "Clean build of commit f2a41e4", section 3); 27 checks, +27.3 and +7.4 ps in the clean build of commit bcd096a |
+| fhc_port full sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 27 checks, setup +26.4 ps (SS), hold +6.8 ps (FF), power 11.503 mW, rtl and equivalence pass, 0 router violations, DRC and LVS pass; `--release` on the same partition: SIGNOFF PASS, 28 checks | `signoff run signoff/fhc_port.toml --record` in the clean `make signoff` of commit f9d2186 (run record "Clean build of commit f9d2186", section 5), and `--release` on the same partition in the clean build of commit 6a6a6fe |
 | Partition core clock insertion and skew | 350 ps, 80 ps | 293.0 ps, 37.1 ps (SS); 189.2 ps, 31.1 ps (FF) | `make port-clocks` on the partition of the clean build of commit bcd096a |
 | Forwarded-clock insertion, lane spread | 200 ps, 40 ps | from the top pins: 186.5 ps, spread 6.9 ps (SS); 101.5 ps, 6.9 ps (FF), every port | `make check-lanes` on the final top of the clean build of commit bcd096a, with its sign-off run's parasitics |
 | Lane setup and hold slack, 136 lanes | 50 ps each | at the top pins: setup 335.2 ps, hold 135.5 ps (SS); 300.6 and 209.8 ps (FF), every lane; in the partition's own window, which counts from the rx registers' mean arrival: 77.4 ps (SS) and 147.4 ps (FF) | `make check-lanes`, same build; `make port-clocks` on its partition |
-| Top clock insertion across the hierarchy | 600 ps | 676.3 ps at SS (open; 671.7 ps on the sixth pass) | `make check-clocks`, same build |
-| Top clock skew across the hierarchy | 100 ps | 153.8 ps at SS, 118.2 ps at FF: open (148.2 and 115.5 ps on the sixth pass) | same |
-| fhc_top timing at global route | met | 0 overflow (9.04% of the capacity); the resizer's two-corner view after its repairs: setup -5.8 ps (1 endpoint), hold +15.0 ps; at the clock tree, one corner loaded: setup -166.85 ps (SS, 35 endpoints, behind the shift-mode repair's buffers on `m_axis_tready`) | clean build of commit bcd096a; run record "Clean build of commit bcd096a", sections 3 and 4 |
-| fhc_top routing | clean | 0 router violations (1 h 33 min on 10 threads); the final stage's hold buffers on 21 endpoints routed to 0 violations, its check with every wire plain clean after the second run | same build; same run record, sections 4 and 5 |
-| fhc_top timing at sign-off | met | **met**: the slack check passed all 48 items (both modes, SS, TT and FF); flat timing reads setup +2.2 ps at SS and hold +6.6 ps at FF in the functional mode | first full sign-off run of the clean build of commit bcd096a (ended before its verdict); `make check-flat` with its netlists and parasitics |
-| fhc_top full sign-off | SIGNOFF PASS | **open**: the first run of the clean build passed 20 checks, with electrical and clocks failing only on their stale pending rows (now removed), before the kernel's out-of-memory killer ended it; the second run's result was not recorded before the build was lost | `signoff run signoff/fhc_top.toml --record` on the clean build of commit bcd096a; run record "Clean build of commit bcd096a", section 6 |
-| Flat timing, both levels | met | functional: met at SS and FF (setup +2.2 ps, hold +6.6 ps); shift hold on partition endpoints only: -57.5 ps at SS (136) and -53.5 ps at FF (138), open (-63.6 and -62.6 ps on the sixth pass) | `make check-flat` with the sign-off runs' netlists and parasitics, clean build of commit bcd096a |
+| Top clock insertion across the hierarchy | 600 ps | 631.8 ps at SS (open; 676.3 ps in the clean build of commit bcd096a) | `make check-clocks` on the final databases of the clean build of commit f9d2186, with its sign-off runs' parasitics (run record "Clean build of commit f9d2186", section 8) |
+| Top clock skew across the hierarchy | 100 ps | 161.1 ps at SS, 142.5 ps at FF: open (153.8 and 118.2 ps in the clean build of commit bcd096a) | same |
+| fhc_top timing at global route | met | 0 overflow (9.13% of the capacity); the resizer's two-corner view after its repairs: setup +0.02 ps, hold +15.0 ps | clean build of commit f9d2186; run record "Clean build of commit f9d2186", section 3 |
+| fhc_top routing | clean | 0 router violations after 7 iterations (1 h 51 min on 12 threads); the final stage's hold buffers on 14 endpoints a mode routed clean in the third ECO route round | same build; same run record, sections 4 and 5 |
+| fhc_top timing at sign-off | met | **met**: the slack check passed all 48 items (both modes, SS, TT and FF) | recorded sign-off run of the clean build of commit f9d2186 (stopped before its verdict); same run record, section 6 |
+| fhc_top full sign-off | SIGNOFF PASS | **open**: 24 checks passed; clocks failed on 13 clock pins at 63.2 ps of slew at TT against 60; routing, DRC and the rest had not ended when the run was stopped | `signoff run signoff/fhc_top.toml --record` on the clean build of commit f9d2186; same run record, sections 6 and 7 |
+| Flat timing, both levels | met | functional: met at SS and FF (setup +15.0 ps, hold +5.6 ps); shift: met at SS, hold at FF misses by 0.9 ps on one top endpoint (`u_sum.arrival_i[4][19]`), open; the partition-endpoint misses of the clean build of commit bcd096a (-57.5 ps at SS) are gone | `make check-flat` with the sign-off runs' netlists and parasitics, clean build of commit f9d2186 (same run record, section 8) |
 | Scan shift through every chain | all pass | 36 of 36 chains at the top (its own 14,454 flops in 4 chains of 3,612 to 3,614, and the partitions' 32), 4 of 4 in the partition (1,113 to 1,448 flops) | `scripts/scan_shift.sh` in `make checks` on the final databases of the clean build of commit bcd096a; the floorplan check passes on both (464 and 193 items) |
 | fhc_port cells at synthesis | plan 30,000, ceiling 60,000 | 36,940 | signoff `size`, run above |
 | fhc_top cells | corrected plan 90,000, ceiling 180,000 | 95,591 at synthesis (size check passes) | signoff `size`, same run |
-| SLVT share | at most 28% | partition 15.5%, top 10.4%, hierarchy 14.1% | `make check-vt` on the final databases of the clean build of commit bcd096a |
-| Utilization | 58% and 52% | partition 57.7% (passes), top 52.7% against a band of 48.0 to 52.5% (open; 15,822 um2 of top cells, some 440 um2 over the band) | `make check-util`, same build |
-| Idle ratio | at most 15% | 17.1% for the block (partitions 6.1%, top's own cells 62.5%), bench activity on the final netlists: open (16.9% on the sixth pass) | `make check-idle` on the sign-off runs' netlists and parasitics, same build |
+| SLVT share | at most 28% | partition 15.5%, top 10.6%, hierarchy 14.2% | `make check-vt` on the final databases of the clean build of commit f9d2186 |
+| Utilization | 58% and 52% | partition 57.8% (passes), top 52.8% against a band of 48.0 to 52.5% (open; 15,909 um2 of top cells) | `make check-util`, same build |
+| Idle ratio | at most 15% | 17.1% for the block (partitions 6.1%, top's own cells 62.5%), bench activity on the final netlists: open (16.9% on the sixth pass) | `make check-idle` on the sign-off runs' netlists and parasitics of the clean build of commit bcd096a |
 | IR drop, partition | 1% share | 0.28% (VDD), 0.30% (VSS), fed over the M5 pins | partition sign-off run |
-| IR drop, top, fed at the bumps | 2.0% | 1.52% (10.7 mV, worst net) | full sign-off run of the sixth pass, with the bump file of the 270 um die |
+| IR drop, top, fed at the bumps | 2.0% | 1.52% (10.6 mV, VSS) | recorded sign-off run of the clean build of commit f9d2186 |
 | CI | passes in a fresh clone | `.ci/run` passed in 29 minutes with an empty HOME and an environment of PATH alone, beside the top's global route | commit 15f3270 |
 
 ## What is closed and what is open
@@ -166,22 +171,26 @@ signoff/pending:
   cut-spacing markers of one net in the hold-buffer ECO route. The net's
   guide lay in the GCell row of the M6 power straps, and a net routed again
   from nothing kept it. Such a net now gets wider guides, and the loop may
-  take twelve rounds (commit 173edb0); on copies of that build's databases
-  the mended loop's check found no marker between two nets in its eighth
-  round. It has not yet run in a flow.
-- A port that is exempt only because it discarded a lone flagged vector
-  after its reset is not waited for at the next start. If its flag of that
-  symbol comes after the start, the flag waits at the head of its FIFO
-  through the symbol and the FIFO overflows, so the port misses two
-  symbols (Verification, section 4.2). This is the rule of Specification
-  2.3, and no case checks it.
+  take twelve rounds (commit 173edb0). In the final stage of the build of
+  commit f9d2186 the loop ended clean in its third round, and no net there
+  was routed again from nothing, so the wider guides are not yet proven in
+  a flow.
+- The exemption pairs a discarded flag with the nearer start, so a port
+  whose flags lag the other ports' by more than half the spacing of symbol
+  starts is paired with the wrong start. With one-PRB symbols 200 to 250
+  cycles apart and a port 125 to 140 cycles behind after a reset, the
+  model leaves that port out of the next start, its flag comes after that
+  symbol has ended and is not late, and the later symbols mix two
+  front-end symbols (Verification, section 4.2). No case checks it.
 - The case that checks the end of the exemption after exactly
   `LOCK.timeout` cycles does so for port 2 only; each port has its own
-  comparison (Verification, section 4.2).
+  comparison (Verification, section 4.2). Each of the other exemption
+  cases also checks one port's copy of the per-port logic, and only the
+  case `reset_short_gap` tells the two bounds of the exemption apart.
 - Release 1.0 has not been made, since the top has not signed off.
 - The integration notes (doc/integration.rst) give the figures of the
   clean build of commit bcd096a, the last whose top reached its final
-  database, until the build of commit f9d2186 reaches its own.
+  database, until the build of commit 7111eff reaches its own.
 - The final stage's guard session reads a setup figure of its own
   (-1,776.6 ps in this build), which the stage's other sessions on the
   same swaps do not. It was not traced.
@@ -190,7 +199,7 @@ signoff/pending:
 - Two mutants of 30 and two of 20 control survive at each level; each is
   argued as equivalent or power-only in Verification, section 9.
 
-RTL: the last change is that of commit f9d2186, the lockstep's
+RTL: the last change is that of commit ea0ce03, the lockstep's
 exemption rule in `top_seq` (Specification, section 2.3). The partition's
 RTL is unchanged since commit d1cc465.
 
