@@ -180,10 +180,13 @@ export ECO_SETUP_GUARD         = 30
 # own held neighbours, and a net routed again from nothing gets wider
 # guides each time, so the loop may need twice the five rounds that the
 # earlier builds' ECOs took (run record "Clean build of commit 6a6a6fe",
-# section 8).
+# section 8). The margin is 10 ps because flat timing read a shift-mode
+# hold path at FF 0.9 ps short, where the top's own sessions, timing the
+# partitions through their views, read every path at +5.2 ps or more (run
+# record "Clean build of commit f9d2186", section 8).
 export ECO_BUFFERS             = 1
 export ECO_BUFFER_CELL         = BUFx2_ASAP7_75t_R
 export ECO_BUFFER_CHAIN        = 6
-export ECO_BUFFER_MARGIN       = 5
+export ECO_BUFFER_MARGIN       = 10
 export ECO_ROUTE_ARGS          = -droute_end_iter 3
 export ECO_ROUTE_TRIES         = 12
