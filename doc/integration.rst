@@ -17,13 +17,12 @@ part of it can be switched off.
 
 Figures marked with a build below come from its databases and change with
 every new layout. Unless marked otherwise they are those of the clean build
-of commit bcd096a (run record "Clean build of commit bcd096a"), the last
-build whose top reached its final database and its checks. Its RTL is that
-before the top's repairs of commits 4689d68 and f9d2186, which change no
-pin, clock or timing budget. The clean build of commit 6a6a6fe, the first
-of the repaired RTL, stopped in the top's final stage (run record "Clean
-build of commit 6a6a6fe"). The clean build of commit f9d2186 is under way
-(run record "Clean build of commit f9d2186").
+of commit f9d2186 (run record "Clean build of commit f9d2186"), the last
+build whose top reached its final database and its checks. The top's RTL
+has changed since only in the lockstep rule of commit ea0ce03, which
+changes no pin, clock or timing budget. The clean build of commit 7111eff,
+with that rule, is under way (run record "Clean build of commit
+7111eff").
 
 2 Views
 =======
@@ -110,12 +109,12 @@ clk_scan                    scan_clk    10 ns    tester, shift mode only
 =========================== =========== ======== ================================================
 
 The chip delivers ``clk_core`` with its own insertion delay to the pin.
-Inside, the core clock reaches the registers of both levels within 676.3 ps
-of the pin at SS, with a skew of 153.8 ps at SS and 118.2 ps at FF
+Inside, the core clock reaches the registers of both levels within 631.8 ps
+of the pin at SS, with a skew of 161.1 ps at SS and 142.5 ps at FF
 (``make check-clocks`` with the sign-off runs' parasitics, build of commit
-bcd096a). The specification's limits are 600 ps and 100 ps, and both are
-open (section 10). On the global route of the build of commit 6a6a6fe the
-clock window's own timing reads 660.4 ps and 133.6 ps at SS.
+f9d2186). The specification's limits are 600 ps and 100 ps, and both are
+open (section 10). On the global route of the same build the clock
+window's own timing reads 679.3 ps and 148.4 ps at SS.
 
 ``clk_cfg`` is made by a flip-flop on ``clk_core`` at the top and serves the
 configuration registers and AXI4-Lite. ``cfg_phase`` is a ``clk_core``
@@ -147,16 +146,16 @@ each of the 136 lanes, each capture edge and both corners, the clock and
 data arrival at the capture flop, the setup and hold slack and the clock
 minus data, and for each port the spread and the forwarded-clock
 insertion. Its worst figures from the top pins are given below (``make
-check-lanes``, build of commit bcd096a). Every lane passes at both
+check-lanes``, build of commit f9d2186). Every lane passes at both
 corners.
 
 ============================= =========== =========== ===============
 Figure                        SS          FF          Limit
 ============================= =========== =========== ===============
-setup slack                   335.2 ps    300.6 ps    at least 50 ps
-hold slack                    135.5 ps    209.8 ps    at least 50 ps
-clock-minus-data spread       6.9 ps      6.9 ps      at most 40 ps
-forwarded-clock insertion     186.5 ps    101.5 ps    at most 200 ps
+setup slack                   330.2 ps    297.6 ps    at least 50 ps
+hold slack                    143.2 ps    215.1 ps    at least 50 ps
+clock-minus-data spread       6.0 ps      5.9 ps      at most 40 ps
+forwarded-clock insertion     179.0 ps    96.3 ps     at most 200 ps
 ============================= =========== =========== ===============
 
 In the partition's own window, which counts from the rx registers' mean
@@ -243,16 +242,18 @@ inverting output only, so data leaves a chain inverted once for each
 flip-flop on it.
 
 The chains and their lengths in flip-flops are listed below (build of
-commit bcd096a, ``scripts/scan_shift.sh`` in ``make checks``). Chains 6 + 4N and 7 + 4N are the rx chains of partition N. The
+commit f9d2186, ``scripts/scan_shift.sh`` as ``make checks`` runs it). Chains 6 + 4N and 7 + 4N are the rx chains of partition N. The
 first of them starts with the 17 falling-edge capture flip-flops, so its
 length in shift cycles is one less than its flip-flop count.
 
 ================== =============== ===================== ==========================================
 Chains             Flip-flops      Clock in function     Lockup latches
 ================== =============== ===================== ==========================================
-0 to 3             3,612 to 3,614  clk_core, clk_cfg     one on chain 0 (``scan_lockup_0``) and
-                                                         one after the divider
-                                                         (``scan_lockup_divider_0``)
+0 to 3             3,650 to 3,653  clk_core, clk_cfg     one on chain 1 and one on chain 3, of
+                                                         which one (``scan_lockup_0``) joins the
+                                                         trees and one
+                                                         (``scan_lockup_divider_0``) follows the
+                                                         divider
 4 + 4N             1,448           clk_core              none
 5 + 4N             1,447           clk_core              none
 6 + 4N             1,114           clk_feN               none
@@ -284,8 +285,9 @@ Level       Share   Drop (VDD, VSS)     Run
 =========== ======= =================== =============================================
 fhc_port    1.0%    0.28%, 0.30%        partition's full sign-off run, build of
                                         commit 6a6a6fe
-fhc_top     2.0%    1.52%, worst net    full sign-off run of the sixth pass, fed
-                                        at the bumps of the 270 um die
+fhc_top     2.0%    1.37%, 1.52%        recorded sign-off run, build of commit
+                                        f9d2186, fed at the bumps of the 270 um
+                                        die
 =========== ======= =================== =============================================
 
 The chip's own grid above the bumps must therefore add no drop. The
@@ -305,30 +307,31 @@ SRAMs' layout in the GDS is a placeholder.
 10 Sign-off status
 ==================
 
-The partition is signed off (SIGNOFF PASS, also with ``--release``, build
-of commit 6a6a6fe). The top is not: no full sign-off run of it has yet
-given a verdict. The build of commit bcd096a passed 20 checks before its
-run was ended, that of commit 6a6a6fe stopped before its sign-off run,
-and that of commit f9d2186 is under way. The open items
-below are the project's own checks, each listed in ``signoff/pending``
-with its figure and cause.
+The partition is signed off (SIGNOFF PASS, with ``--release`` in the build
+of commit 6a6a6fe, and recorded again in the builds of commits f9d2186 and
+7111eff, whose partition is the same). The top is not: no full sign-off
+run of it has yet given a verdict. The build of commit f9d2186 passed 24
+checks and failed the clock check on the slew of 13 clock pins at TT
+(63.2 ps against 60) before its run was stopped. The build of commit
+7111eff, which buffers such leaves in its clock tree, is under way. The
+open items below are the project's own checks, each listed in
+``signoff/pending`` with its figure and cause.
 
 ========================== ======================================================================
 Item                       State
 ========================== ======================================================================
 top sign-off verdict       not yet given
-core clock window          insertion 676.3 ps against 600 ps, skew 153.8 ps (SS) and 118.2 ps
-                           (FF) against 100 ps (``make check-clocks``, build of commit bcd096a)
-top utilization            52.7% against 52% (band 48.0 to 52.5%), build of commit bcd096a;
-                           52.8% on the global route of the build of commit 6a6a6fe
+core clock window          insertion 631.8 ps against 600 ps, skew 161.1 ps (SS) and 142.5 ps
+                           (FF) against 100 ps (``make check-clocks``, build of commit f9d2186)
+top utilization            52.8% against 52% (band 48.0 to 52.5%), build of commit f9d2186
 idle ratio                 17.1% against 15% (``make check-idle``, build of commit bcd096a)
-flat timing, shift mode    hold -57.5 ps at SS and -53.5 ps at FF on partition endpoints
-                           (``make check-flat``, build of commit bcd096a); functional timing
-                           is met flat at both corners
+flat timing, shift mode    hold -0.9 ps at FF on one top endpoint (``make check-flat``, build
+                           of commit f9d2186); functional timing is met flat at both corners
 ========================== ======================================================================
 
 Every check passes at the partition. At the top, the build of commit
-bcd096a passed slack (48 items, both modes at SS, TT and FF), equivalence,
-gate-level simulation, crossings, the grid and the register match before
-its sign-off run was ended, and its routing, DRC, LVS and IR drop were not
-judged.
+f9d2186 passed lock, size, design, bench, placement, structure, crossings,
+coverage, equivalence, parasitics, electrical, slack (48 items, both modes
+at SS, TT and FF), corners, grid, power, gate-level simulation,
+exceptions, constrained, sdc, rtl, LVS, IR drop, macros and mutants, and
+its routing and DRC were not judged.

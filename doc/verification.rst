@@ -953,6 +953,16 @@ pair that uses the register is formed in the cycle right after a load
 that both designs make with the same data. The extra loads are overwritten
 before any pair reads them.
 
+Mutant 12 of the draw on the RTL of commit ea0ce03 takes the core reset
+out of the clear of ``deferred`` in ``top_seq``. The register is then
+cleared in the second cycle of a core reset instead of the first. The
+reset clears ``enable`` in its first cycle, and from the second cycle
+every port is killed, since ``kill`` holds ``!enable``, which clears
+``deferred``. Every register that reads ``deferred`` is held in reset
+through those cycles, and a core reset lasts at least 100 ns, about 100
+core cycles after its synchronizer, so every state at the release is the
+same. The mutant changes no output.
+
 9.4 Cost and result
 -------------------
 
@@ -1180,6 +1190,17 @@ unchanged (bench_re_cycles 10.01, bench_latency_cycles 56.8,
 bench_sweep_cycles 45,390). The twelve runs took 47 s together on the
 shared machine, against 46 s before, and the check notes that runs
 over 40 s slow the gate and mutant checks.
+
+The RTL of commit ea0ce03 adds mutant sites in ``top_seq``, so the draws
+change again. With the bench of commit 42dec93, ``signoff run
+signoff/fhc_top.toml -j 4 --only lock,design,bench,coverage,mutants``
+passed: 23 of 23 bench items, coverage 5 of 5 (lines 99.5%, branches
+99.1%), and 27 of 30 and 18 of 20 mutants caught. The survivors were
+mutants 5, 6 and 12 of the first draw and 91 and 107 of the control draw.
+Mutants 5, 6 and 91 are those of section 9.3, mutant 107 is the one that
+section 9.3 argues as 106, and mutant 12 is argued there too. The bench
+figures were unchanged (bench_re_cycles 10.01, bench_latency_cycles 56.8,
+bench_sweep_cycles 45,390), and the twelve runs took 42 s together.
 
 With the nine cases of section 4.2 the run ``late_port`` simulates 65 us,
 against 53 us, and the twelve runs simulate about 435 us together. On this

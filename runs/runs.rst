@@ -293,4 +293,7 @@ fhc_top           f9d2186     full run, ``--record``, clean stopped before its v
 fhc_port          7111eff     full run, ``--record``        SIGNOFF PASS, 27 checks, the figures of the build of
                                                             commit f9d2186 (run record "Clean build of commit
                                                             7111eff", section 2)
+fhc_top           42dec93     lock, design, bench,          pass: 23 of 23 bench items, lines 99.5%, branches
+                              coverage, mutants             99.1%, mutants 27 of 30 and 18 of 20 (Verification,
+                                                            sections 9.3 and 9.8)
 ================= =========== ============================= =====================================================
