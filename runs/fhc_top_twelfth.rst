@@ -31,6 +31,7 @@ Stage                      Time        Threads
 Top synthesis              5 min       10
 Top floorplan              2 min       10
 Top placement              15 min      10
+Top clock tree             30 min      10
 ========================== =========== ==========
 
 Synthesis gave 96,954 cells (69,480 um2), 45 more than the RTL of commit
@@ -49,3 +50,36 @@ as in that build, so ``runs/signoff.csv`` is unchanged:
    SIGNOFF PASS fhc_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
 Setup +26.444 ps at SS, hold +6.841 ps at FF, 11.503 mW.
+
+3 Clock tree
+============
+
+The clock-tree stage took 29.5 minutes. The leaf rule gave 263 leaf
+groups a buffer of their own, against 173 in the build of commit f9d2186,
+and the top's registers are reached 26 ps later:
+
+.. code-block:: text
+
+   [INFO FLW-0070] 263 crowded, spread or far leaf groups given a buffer of their own
+   [INFO FLW-0064] partition clock pins reached by 284 ps, their registers by 548 ps, top registers by 652 ps
+
+The resizer's setup repair after the tree ended at -151.8 ps on two
+endpoints, led by ``s_axil_rdata[8]$_DFF_P_/SI``, against -11.8 ps on one
+in the build of commit f9d2186. The flow's sessions leave the scan enable
+free, so they time scan-in pins on the core clock, which the sign-off's
+modes do not. The hold repair ended at +15.0 ps, and the hold trim took
+1,150 surplus buffers off, with a worst hold of 10.4 ps after it (shift
+mode, FF).
+
+4 Global route
+==============
+
+The route stage's clock window ran three rounds on global-route wires:
+
+.. code-block:: text
+
+   slow: insertion 657.0 ps, skew 140.5 ps now; 657.0 and 140.5 ps estimated
+   fast: insertion 420.6 ps, skew 91.1 ps now; 420.6 and 91.3 ps estimated
+
+The build of commit f9d2186 ended its window at 679.3 ps and 148.4 ps at
+SS.

@@ -93,7 +93,7 @@ the SRAMs' typical-only view are estimates.
 | fhc_top timing at sign-off | met | **met**: the slack check passed all 48 items (both modes, SS, TT and FF) | recorded sign-off run of the clean build of commit f9d2186 (stopped before its verdict); same run record, section 6 |
 | fhc_top full sign-off | SIGNOFF PASS | **open**: 24 checks passed; clocks failed on 13 clock pins at 63.2 ps of slew at TT against 60; routing, DRC and the rest had not ended when the run was stopped | `signoff run signoff/fhc_top.toml --record` on the clean build of commit f9d2186; same run record, sections 6 and 7 |
 | Flat timing, both levels | met | functional: met at SS and FF (setup +15.0 ps, hold +5.6 ps); shift: met at SS, hold at FF misses by 0.9 ps on one top endpoint (`u_sum.arrival_i[4][19]`), open; the partition-endpoint misses of the clean build of commit bcd096a (-57.5 ps at SS) are gone | `make check-flat` with the sign-off runs' netlists and parasitics, clean build of commit f9d2186 (same run record, section 8) |
-| Scan shift through every chain | all pass | 36 of 36 chains at the top (its own 14,454 flops in 4 chains of 3,612 to 3,614, and the partitions' 32), 4 of 4 in the partition (1,113 to 1,448 flops) | `scripts/scan_shift.sh` in `make checks` on the final databases of the clean build of commit bcd096a; the floorplan check passes on both (464 and 193 items) |
+| Scan shift through every chain | all pass | 36 of 36 chains at the top (its own 14,609 flops in 4 chains of 3,650 to 3,653, and the partitions' 32), 4 of 4 in the partition (1,113 to 1,448 flops) | `scripts/scan_shift.sh` as `make checks` runs it, on the final databases of the clean build of commit f9d2186; the floorplan check passes on both (464 and 193 items) |
 | fhc_port cells at synthesis | plan 30,000, ceiling 60,000 | 36,940 | signoff `size`, run above |
 | fhc_top cells | corrected plan 90,000, ceiling 180,000 | 95,591 at synthesis (size check passes) | signoff `size`, same run |
 | SLVT share | at most 28% | partition 15.5%, top 10.6%, hierarchy 14.2% | `make check-vt` on the final databases of the clean build of commit f9d2186 |
