@@ -10,11 +10,11 @@ projections, codes each resource block in block floating point onto a
 runs a CORDIC Jacobi engine for each subband's eight dominant eigenvectors.
 It is implemented in ASAP7 with OpenROAD-flow-scripts, with 22 SRAMs.
 
-![Routed top level of the clean build of commit bcd096a: eight partitions on the south edge, the SRAMs and the top's cells in the north band, signal wires coloured by metal layer](runs/fhc_top_small.png)
+![Routed top level of the clean build of commit f9d2186: eight partitions on the south edge, the SRAMs and the top's cells in the north band, signal wires coloured by metal layer](runs/fhc_top_small.png)
 
 The same picture at full width is
 [runs/fhc_top_final.png](runs/fhc_top_final.png) (run record "Clean
-build of commit bcd096a"). Both leave out the power grid, and the wires on M1 to M3 are drawn
+build of commit f9d2186"). Both leave out the power grid, and the wires on M1 to M3 are drawn
 under the cells.
 
 The routed partition of the same build is in [runs/fhc_port_final.png](runs/fhc_port_final.png).
