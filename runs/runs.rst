@@ -296,4 +296,6 @@ fhc_port          7111eff     full run, ``--record``        SIGNOFF PASS, 27 che
 fhc_top           42dec93     lock, design, bench,          pass: 23 of 23 bench items, lines 99.5%, branches
                               coverage, mutants             99.1%, mutants 27 of 30 and 18 of 20 (Verification,
                                                             sections 9.3 and 9.8)
+fhc_top, fhc_port 1eda36b     CI rehearsal                  pass in 26 minutes, empty HOME and an empty
+                                                            environment but PATH, beside the top's global route
 ================= =========== ============================= =====================================================

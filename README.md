@@ -101,7 +101,7 @@ the SRAMs' typical-only view are estimates.
 | Idle ratio | at most 15% | 17.1% for the block (partitions 6.1%, top's own cells 62.5%), bench activity on the final netlists: open (16.9% on the sixth pass) | `make check-idle` on the sign-off runs' netlists and parasitics of the clean build of commit bcd096a |
 | IR drop, partition | 1% share | 0.28% (VDD), 0.30% (VSS), fed over the M5 pins | partition sign-off run |
 | IR drop, top, fed at the bumps | 2.0% | 1.52% (10.6 mV, VSS) | recorded sign-off run of the clean build of commit f9d2186 |
-| CI | passes in a fresh clone | `.ci/run` passed in 29 minutes with an empty HOME and an environment of PATH alone, beside the top's global route | commit 15f3270 |
+| CI | passes in a fresh clone | `.ci/run` passed in 26 minutes with an empty HOME and an environment of PATH alone, beside the top's global route | commit 1eda36b |
 
 ## What is closed and what is open
 
