@@ -324,7 +324,7 @@ top sign-off verdict       not yet given
 core clock window          insertion 631.8 ps against 600 ps, skew 161.1 ps (SS) and 142.5 ps
                            (FF) against 100 ps (``make check-clocks``, build of commit f9d2186)
 top utilization            52.8% against 52% (band 48.0 to 52.5%), build of commit f9d2186
-idle ratio                 17.1% against 15% (``make check-idle``, build of commit bcd096a)
+idle ratio                 17.4% against 15% (``make check-idle``, build of commit f9d2186)
 flat timing, shift mode    hold -0.9 ps at FF on one top endpoint (``make check-flat``, build
                            of commit f9d2186); functional timing is met flat at both corners
 ========================== ======================================================================

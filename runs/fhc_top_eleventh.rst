@@ -236,4 +236,9 @@ registers set it:
    MISS hierarchy clk_core+clk_cfg FF: skew 142.5 ps, limit 100
 
 Utilization reads 52.8% (15,909 um2 of top cells) against the band of
-48.0 to 52.5%. The rows of ``signoff/pending`` carry these figures.
+48.0 to 52.5%. ``make check-idle`` reads an idle ratio of 17.4% against
+15%, with the partitions at 6.1% and the top's own cells idling at 15.09
+mW against 24.05 mW. The rows of ``signoff/pending`` carry these figures.
+``make check-lanes``, ``check-vt``, ``scripts/scan_shift.sh`` at both
+levels and ``scripts/check_floorplan.py`` at both levels pass on the same
+databases.

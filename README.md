@@ -98,7 +98,7 @@ the SRAMs' typical-only view are estimates.
 | fhc_top cells | corrected plan 90,000, ceiling 180,000 | 95,591 at synthesis (size check passes) | signoff `size`, same run |
 | SLVT share | at most 28% | partition 15.5%, top 10.6%, hierarchy 14.2% | `make check-vt` on the final databases of the clean build of commit f9d2186 |
 | Utilization | 58% and 52% | partition 57.8% (passes), top 52.8% against a band of 48.0 to 52.5% (open; 15,909 um2 of top cells) | `make check-util`, same build |
-| Idle ratio | at most 15% | 17.1% for the block (partitions 6.1%, top's own cells 62.5%), bench activity on the final netlists: open (16.9% on the sixth pass) | `make check-idle` on the sign-off runs' netlists and parasitics of the clean build of commit bcd096a |
+| Idle ratio | at most 15% | 17.4% for the block (partitions 6.1%, top's own cells 62.7%), bench activity on the final netlists: open (17.1% in the clean build of commit bcd096a) | `make check-idle` on the sign-off runs' netlists and parasitics of the clean build of commit f9d2186 (run record "Clean build of commit f9d2186", section 8) |
 | IR drop, partition | 1% share | 0.28% (VDD), 0.30% (VSS), fed over the M5 pins | partition sign-off run |
 | IR drop, top, fed at the bumps | 2.0% | 1.52% (10.6 mV, VSS) | recorded sign-off run of the clean build of commit f9d2186 |
 | CI | passes in a fresh clone | `.ci/run` passed in 26 minutes with an empty HOME and an environment of PATH alone, beside the top's global route | commit 1eda36b |
@@ -123,46 +123,47 @@ stage meets setup and hold at SS and FF in both modes; every lane passes
 from the top pins at both corners (spread 6.9 ps), and the SLVT share
 passes.
 
+Closed on the clean build of commit f9d2186 (run record "Clean build of
+commit f9d2186"): the flat shift-mode hold misses on partition endpoints
+(-57.5 ps on 136 in the build of commit bcd096a) are gone with the shift
+clock of commit 362d99d; the surplus hold buffers come off after the tree
+and after global route (1,792 there) and the shift mode is repaired on its
+own constraints (commits ee6a50d and d87b43d); the top's final stage meets
+setup and hold at SS and FF in both modes, its hold-buffer ECO route ends
+clean, and scan shift, the floorplan check, every lane and the SLVT share
+pass on its final databases.
+
 Open, each with its reason and, where a check fails, its row in
 signoff/pending:
 
-- The top's full sign-off verdict: the first run of the clean build of
-  commit bcd096a was ended before its verdict (above). The second run's
-  result was not recorded before the build was lost.
-- Hierarchy clock window (`make check-clocks`: insertion 676.3 ps and
-  skew 153.8 ps at SS, 118.2 ps at FF, against 600 and 100). The
-  partitions' registers alone reach about 620 ps at SS, and the top's
-  registers, balanced on placement wires, spread by about 115 ps once
-  routed. Three passes have tried (leaf cuts, SRAM taps, far gates); the
-  padding must be set again on global-route wires at both corners.
-- Flat shift-mode hold across the partition pins (`make check-flat`):
-  -57.5 ps at SS on 136 and -53.5 ps at FF on 138 partition endpoints;
-  functional timing is met flat at both corners. The partition's capture delay now stays out of its shift
-  clock (a copy of the rx root mux feeds the capture buffer), and the top
-  pads the partitions' scan clock two steps ahead of its latest register
-  (commit 362d99d). The partition built with it signs off in a scratch
-  clone; the top side is not yet built, and the window at FF is about 21
-  ps wide by estimate. The sign-off times a partition with one Liberty
-  view for each corner in both modes (`[[macro]]` takes one `lib` a
-  corner), so it sees neither class, and the flat check stands in for it.
-- Hold over-repair: after the tree, 848 of the 8,056 hold buffers of this
-  build were surplus in sessions with one corner and one mode loaded, and
-  the shift-mode repair's chains on `m_axis_tready` took setup at SS to
-  -166.85 ps. The surplus buffers now come off after the tree and after
-  global route, and shift mode is repaired on its own constraints
-  (commits ee6a50d and d87b43d). The clock-tree stage with these changes
-  ran through on this build's placement (setup at SS -18.40 ps in place
-  of -166.85 ps, shift-mode hold at FF +11.44 ps in place of -19.50 ps);
-  they are not yet built through routing. The sixth pass's record
-  compared 7,280 with 982 buffers from the resizer's message, which
-  counts only its last pass.
-- Top utilization is 52.7% against 52% (band to 52.5%), with 15,822 um2 of
-  top cells, about 440 um2 over the band. The hold buffers that the trims
-  take off are about 150 um2 of it.
-- The idle ratio is 17.1% against 15% (16.9% on the sixth pass, and
-  17.1% again on the global route of the clean build of commit ca9d695).
+- The top's full sign-off verdict. The recorded run of the clean build
+  of commit f9d2186 passed 24 checks and failed its clock check on 13
+  clock pins at TT before it was stopped; the clean build of commit
+  7111eff, with the clock-tree rule that removes that cause, is under
+  way.
+- Hierarchy clock window (`make check-clocks`: insertion 631.8 ps and
+  skew 161.1 ps at SS, 142.5 ps at FF, against 600 and 100, build of
+  commit f9d2186). The top's registers arrive from about 498 ps (first
+  percentile) to 631.8 ps at SS. The latest 400 or so are the registers
+  beside the basis SRAMs of `u_seq` (`bas_wr_a`, `bas_wr_b`,
+  `u_seq.defer_timer`, `rb_window_rdata` and others, from 580 ps on).
+  Earlier passes tried leaf cuts, SRAM taps, far gates and a clock window
+  on global-route wires at SS.
+- Flat shift-mode hold at FF misses by 0.9 ps on one top endpoint
+  (`u_sum.arrival_i[4][19]`, `make check-flat`, build of commit
+  f9d2186), where the final stage's own sessions, which time the
+  partitions through their views, read +5.2 ps or more. Commit 4284bae
+  raises the final stage's hold-buffer margin to 10 ps for the next
+  final stage. The sign-off times a partition with one Liberty view for
+  each corner in both modes, so it does not see the miss, and the flat
+  check stands in for it.
+- Top utilization is 52.8% against 52% (band to 52.5%), with 15,909 um2 of
+  top cells in the build of commit f9d2186, about 530 um2 over the band.
+- The idle ratio is 17.4% against 15% in the clean build of commit
+  f9d2186 (17.1% in that of commit bcd096a, 16.9% on the sixth pass).
   The partitions idle at 6.1% of their load, but the top's own cells idle
-  at 14.5 mW against 23.1 mW. Of that, 6.65 mW is 471 toggling SLVT
+  at 15.1 mW against 24.1 mW. On the global route of the build of commit
+  ca9d695, where they idled at 14.5 mW, 6.65 mW was 471 toggling SLVT
   BUFx12 clock buffers, 1.23 mW padding and 4.84 mW registers. Smaller
   RVT clock buffers put the top's registers over the 600 ps insertion
   limit (1,098 and 693 ps at the clock tree; run record "Clean build of
@@ -190,8 +191,7 @@ signoff/pending:
 - Release 1.0 has not been made, since the top has not signed off.
 - The integration notes (doc/integration.rst) give the figures of the
   clean build of commit f9d2186, the last whose top reached its final
-  database, with the idle ratio of the build of commit bcd096a, until the
-  build of commit 7111eff reaches its own.
+  database, until the build of commit 7111eff reaches its own.
 - The final stage's guard session reads a setup figure of its own
   (-1,776.6 ps in this build), which the stage's other sessions on the
   same swaps do not. It was not traced.
