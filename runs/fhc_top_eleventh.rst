@@ -242,3 +242,57 @@ mW against 24.05 mW. The rows of ``signoff/pending`` carry these figures.
 ``make check-lanes``, ``check-vt``, ``scripts/scan_shift.sh`` at both
 levels and ``scripts/check_floorplan.py`` at both levels pass on the same
 databases.
+
+9 Clock skew of the top's registers
+===================================
+
+The top's clk_core registers spread from about 498 ps (first percentile)
+to 631.8 ps at SS in the routed top. The latest are the 168 registers
+``bas_wr_a`` and ``bas_wr_b``, at 628.5 to 631.8 ps at SS and 438.2 to
+441.5 ps at FF, 38 ps after every other register at SS. They hang below
+``clone_2__170671_``, a copy of a clock gate under
+``u_jacobi.u_gate.u_icg``. The table compares the routed path of
+``bas_wr_a[71]`` with that of a median register, ``u_cov.slot[16][10]``,
+from the sign-off run's SS parasitics.
+
+========================= ============================ ============================
+Point                     ``bas_wr_a[71]``             ``u_cov.slot[16][10]``
+========================= ============================ ============================
+root chain output         137.6 ps                     137.0 ps
+first gate output         181.7 ps (``u_jacobi``)      200.0 ps (``u_cov``)
+last gate clock pin       544.6 ps                     about 450 ps
+register clock pin        631.8 ps, no padding         524.7 ps, 7 padding cells
+wire delay on the path    157 ps                       23 ps
+========================= ============================ ============================
+
+The path runs 47 um east in the tree builder's gated tree of the
+``u_jacobi`` gate and comes some 450 um back west over four wire buffers
+of the builder's own net repair, with 30 to 36 ps of wire and 93 to 108 ps
+of slew on each net. The far-gate rule of ``flow/fhc_top/cts.tcl`` then
+began the gate's chain at one of those wire buffers, which the clock
+reaches 325 ps after the ``u_jacobi`` gate. With no padding on the path,
+neither the tree stage nor the clock window could take the delay back, and
+these registers set the padding target of the tree. A second group
+follows them: the ICGx1 ``_170684_`` is strengthened before the leaf cut,
+which then hangs five split buffers and a chain 55 um away on its output.
+It reads 255 ps of slew and 108 ps of delay at SS, and 30 of its 36
+clk_cfg registers are clocked at 600 to 623 ps.
+
+Without both groups the routed spread would be 126.8 ps at SS and 113.7
+ps at FF. The rest comes from the clock window, which balances on
+global-route delays: the routed arrival of a register differs from its
+global-route arrival by -88 to +7 ps at SS. Branches of the tree
+builder's buffers read 60 to 88 ps earlier once routed, branches of
+padding cells 0 to 12 ps earlier, and nets over 100 um 8 to 15 ps later.
+A uniform scaling of the layer resistance and capacitance did not remove
+the difference.
+
+``flow/fhc_top/clock_gates.patch`` chains a far gate from the first
+buffer of its tree instead of its far driver, and strengthens the gates
+after the leaf cut. On a copy of this build's clock-tree database, with
+placement estimates, ``bas_wr`` moved from 630.0 to 516.1 ps at SS and the
+slew of ``_170684_`` from 192.7 to 69.3 ps. It has not run in a flow, and
+it is not applied in the clean build of commit 7111eff, which was under
+way when the cause was found. Both changes only shorten paths that carry
+no padding, so they cannot raise the insertion, but the spread would
+still exceed 100 ps by the projection above.

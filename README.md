@@ -144,11 +144,15 @@ signoff/pending:
 - Hierarchy clock window (`make check-clocks`: insertion 631.8 ps and
   skew 161.1 ps at SS, 142.5 ps at FF, against 600 and 100, build of
   commit f9d2186). The top's registers arrive from about 498 ps (first
-  percentile) to 631.8 ps at SS. The latest 400 or so are the registers
-  beside the basis SRAMs of `u_seq` (`bas_wr_a`, `bas_wr_b`,
-  `u_seq.defer_timer`, `rb_window_rdata` and others, from 580 ps on).
-  Earlier passes tried leaf cuts, SRAM taps, far gates and a clock window
-  on global-route wires at SS.
+  percentile) to 631.8 ps at SS. The latest 168 (`bas_wr_a`, `bas_wr_b`)
+  hang below a far clock gate whose chain began deep in another gate's
+  tree, with no padding to take off, and 30 clk_cfg registers follow an
+  ICGx1 that drives five split buffers. Without both groups the spread
+  would be about 127 ps at SS, the rest coming from the difference between
+  global-route and routed clock delay. `flow/fhc_top/clock_gates.patch`
+  mends the two groups for a later clock-tree run; it is not applied in
+  the build of commit 7111eff (run record "Clean build of commit
+  f9d2186", section 9).
 - Flat shift-mode hold at FF misses by 0.9 ps on one top endpoint
   (`u_sum.arrival_i[4][19]`, `make check-flat`, build of commit
   f9d2186), where the final stage's own sessions, which time the
