@@ -32,6 +32,7 @@ Top synthesis              5 min       10
 Top floorplan              2 min       10
 Top placement              15 min      10
 Top clock tree             30 min      10
+Top global route           1 h 34 min  10
 ========================== =========== ==========
 
 Synthesis gave 96,954 cells (69,480 um2), 45 more than the RTL of commit
@@ -83,3 +84,33 @@ The route stage's clock window ran three rounds on global-route wires:
 
 The build of commit f9d2186 ended its window at 679.3 ps and 148.4 ps at
 SS.
+
+Global route ended with no overflow (9.24% of the capacity, 1,251,416 um
+of wire) and the stage took 1 h 34 min. The resizer's setup repair, in
+its session with both corners and the scan enable free, ended at -90.8 ps
+on three endpoints led by ``s_axil_rdata[8]$_DFF_P_/SI``, a scan-in pin.
+Its hold repair stopped at -78.1 ps on ``s_axil_rdata[26]$_DFF_P_/D``
+(``RSZ-0064``), a clk_cfg register. With both corners loaded, a divided
+clock takes the slow corner's latency up to its divider at the fast
+corner too, so that session reads hold misses that one corner alone does
+not. The hold trim's sessions, one corner and one mode each, read the
+worst hold after the trim at +12.3 ps (func, FF) and took 1,632 surplus
+hold buffers off:
+
+.. code-block:: text
+
+   [INFO FLW-0170] func mode, fast corner: 2328 of 11462 hold buffers can come off, 16 put back, worst hold 12.3 ps
+   [INFO FLW-0170] shift mode, fast corner: 1632 of 2328 hold buffers can come off, 0 put back, worst hold 14.8 ps
+
+A session of its own on the saved database, with a global route of its
+own, the functional constraints and the slow corner, read a worst setup
+slack of -163.5 ps on the enable of the clock gate ``clone_1__170731_``.
+That gate clocks the 196 registers ``u_seq.jacobi_write_a``, ``_b`` and
+``_row`` in the west of the die, 360 um from the logic of its enable,
+``u_seq.bas_wr_accept``, and the tree reaches it at 261 ps. Every other
+clock-gate enable read +11.8 ps or more. The same session on the global
+route of the build of commit f9d2186 read a worst setup slack of -87.8 ps
+and a worst enable slack of -26.2 ps, where the routed and extracted
+database of that build read +5.2 ps and every enable at +161.9 ps or
+more, so these sessions read far below the routed result. The enable is
+judged again on this build's routed database.

@@ -80,6 +80,8 @@ fhc_top  f9d2186     detailed rt.(34) -          -          -         0        0
 fhc_top  f9d2186     final (35)       +15.0      0          +5.2 (FF) -        0      -
 fhc_top  f9d2186     sign-off (36)    met        -          met (FF)  -        -      -
 fhc_port 7111eff     sign-off (37)    +26.4      0          +6.8 (FF) -        0      5,345
+fhc_top  7111eff     clock tree (38)  -151.8     -252.3     +10.4(FF) -        -      -
+fhc_top  7111eff     global rt. (39)  -90.8      -170.3     +12.3(FF) 0        -      -
 ======== =========== ================ ========== ========== ========= ======== ====== ===========
 
 (1) RTL before the time-out change of commit 1003a1f, with the clock tree
@@ -152,7 +154,11 @@ third round; hold +5.6 ps (func) and +5.2 ps (shift) at FF (section 5).
 items, and failed its clock check on 13 clock pins at TT; it was stopped
 before routing and DRC ended (sections 6 and 7). (37) The same partition
 in the clean build of commit 7111eff; the same figures (run record
-"Clean build of commit 7111eff", section 2).
+"Clean build of commit 7111eff", section 2). (38) The resizer's setup
+figures after its repair, led by a scan-in pin that the flow's sessions
+time on the core clock (end-point TNS), and the hold trim's worst hold
+(same run record, section 3). (39) The same after global route, with 0
+overflow (section 4).
 (2) RTL of commit 0d941d6 with the flow hooks of commit 1003a1f and the
 taller die (run record "Top placement: lockstep and windows"). The
 partition's detailed route is the first iteration only (run record "Port
