@@ -29,6 +29,17 @@ TOP_RTL  := $(filter-out rtl/fhc_port.sv rtl/port_%.sv,$(call flow_files,design.
 flow_stage_sources = mkdir -p $(FLOW_BUILD)/src/$(1) && \
 	for file in $(2); do \
 	  cmp -s $$file $(FLOW_BUILD)/src/$(1)/$$(basename $$file) || cp $$file $(FLOW_BUILD)/src/$(1)/; \
+	done && \
+	$(call flow_input_dates,$(1))
+
+# ORFS compares the dates of the constraints and of the floorplan and grid
+# scripts with its results, so a new checkout would start synthesis and the
+# floorplan again. A file whose content the build has already read gets back
+# the date that it had then.
+flow_input_dates = mkdir -p $(FLOW_BUILD)/inputs/$(1) && \
+	for file in constraints/$(1)/*.sdc flow/$(1)/*.tcl flow/*.tcl; do \
+	  saved=$(FLOW_BUILD)/inputs/$(1)/$$(echo $$file | tr / _); \
+	  if cmp -s $$file $$saved; then touch -r $$saved $$file; else cp -p $$file $$saved; fi; \
 	done
 
 # ============================================================================
