@@ -33,6 +33,7 @@ Top floorplan              2 min       10
 Top placement              15 min      10
 Top clock tree             30 min      10
 Top global route           1 h 34 min  10
+Top detailed route         1 h 28 min  10
 ========================== =========== ==========
 
 Synthesis gave 96,954 cells (69,480 um2), 45 more than the RTL of commit
@@ -113,4 +114,16 @@ route of the build of commit f9d2186 read a worst setup slack of -87.8 ps
 and a worst enable slack of -26.2 ps, where the routed and extracted
 database of that build read +5.2 ps and every enable at +161.9 ps or
 more, so these sessions read far below the routed result. The enable is
-judged again on this build's routed database.
+judged again on this build's routed database (section 5).
+
+5 Detailed route
+================
+
+Detailed route ended with no violation after seven iterations (30,234,
+3,724, 2,041, 46, 3, 3 and 0), with 1,065,914 um of wire, in 1 h 28 min
+and a peak of 30.7 GB. The same session as in section 4, on the routed
+database with parasitics extracted by OpenRCX from the platform's rules,
+the functional constraints and the slow corner, reads a worst setup slack
+of +56.3 ps with no failing endpoint. Every clock-gate enable reads +81.7
+ps or more, and ``clone_1__170731_`` is not among the fifteen worst. The
+same session read +5.2 ps on the route of the build of commit f9d2186.

@@ -82,6 +82,7 @@ fhc_top  f9d2186     sign-off (36)    met        -          met (FF)  -        -
 fhc_port 7111eff     sign-off (37)    +26.4      0          +6.8 (FF) -        0      5,345
 fhc_top  7111eff     clock tree (38)  -151.8     -252.3     +10.4(FF) -        -      -
 fhc_top  7111eff     global rt. (39)  -90.8      -170.3     +12.3(FF) 0        -      -
+fhc_top  7111eff     detailed rt.(40) +56.3      0          -         0        0      -
 ======== =========== ================ ========== ========== ========= ======== ====== ===========
 
 (1) RTL before the time-out change of commit 1003a1f, with the clock tree
@@ -158,7 +159,8 @@ in the clean build of commit 7111eff; the same figures (run record
 figures after its repair, led by a scan-in pin that the flow's sessions
 time on the core clock (end-point TNS), and the hold trim's worst hold
 (same run record, section 3). (39) The same after global route, with 0
-overflow (section 4).
+overflow (section 4). (40) No violation after seven iterations; setup
+from a session of its own with OpenRCX parasitics at SS (section 5).
 (2) RTL of commit 0d941d6 with the flow hooks of commit 1003a1f and the
 taller die (run record "Top placement: lockstep and windows"). The
 partition's detailed route is the first iteration only (run record "Port

@@ -44,8 +44,10 @@ last changed this file.
   7111eff"). The partition's recorded sign-off run in this clone passed
   again (SIGNOFF PASS, 27 checks, the same figures). The top's global
   route has no overflow, hold +12.3 ps after the trim, and a clock window
-  of 657.0 ps and 140.5 ps at SS; its detailed route was running when this
-  file last changed.
+  of 657.0 ps and 140.5 ps at SS. Its detailed route ended with no
+  violation after seven iterations (1 h 28 min), with a worst setup slack
+  of +56.3 ps at SS on OpenRCX parasitics, and `make signoff` then started
+  the final stage in the clone.
 - The clean build of commit f9d2186 routed its top with no violation,
   and its final stage met setup and hold at SS and FF in both modes after
   its hold-buffer ECO route ended clean in the third round. Its partition
