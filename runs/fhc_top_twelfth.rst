@@ -39,6 +39,19 @@ Top detailed route         1 h 28 min  10
 Synthesis gave 96,954 cells (69,480 um2), 45 more than the RTL of commit
 f9d2186.
 
+The first ``make signoff`` in the clone, after detailed route, started the
+partition's synthesis again, because ORFS found the clone's partition SDC
+newer than the partition's results, and it was stopped within a minute.
+The canonicalized RTL that it had rewritten differed from the old one only
+in the build path of its source attributes, and the clock-period file and
+the ABC constraints not at all. All three were restored from the clean
+build of commit f9d2186 with their dates, and the clone's constraints and
+flow scripts were dated back to before the partition's results. Commit
+a147568 makes the flow date such unchanged files back itself. ORFS then
+found the partition up to date and the top at its final stage, and ``make
+signoff FLOW_THREADS=10 SIGNOFF_JOBS=10`` started again at 17:07 UTC at
+commit a147568.
+
 2 Partition sign-off
 ====================
 
