@@ -67,8 +67,9 @@ last changed this file.
   markers on one net, whose guide lay under the power straps (run record
   "Clean build of commit 6a6a6fe", sections 6 and 8).
 - The newest figures of a finished top come from the clean build of
-  commit bcd096a (run record "Clean build of commit bcd096a"), whose RTL
-  was that before the repairs.
+  commit f9d2186, whose final databases the project's own checks read
+  (run record "Clean build of commit f9d2186", section 8). Rows of the
+  table below that name an older build were not measured again.
 
 ## Targets and results
 
