@@ -34,6 +34,8 @@ Top placement              15 min      10
 Top clock tree             30 min      10
 Top global route           1 h 34 min  10
 Top detailed route         1 h 28 min  10
+Top final stage            34 min      10
+Top final report and GDS   9 min       10
 ========================== =========== ==========
 
 Synthesis gave 96,954 cells (69,480 um2), 45 more than the RTL of commit
@@ -140,3 +142,47 @@ the functional constraints and the slow corner, reads a worst setup slack
 of +56.3 ps with no failing endpoint. Every clock-gate enable reads +81.7
 ps or more, and ``clone_1__170731_`` is not among the fifteen worst. The
 same session read +5.2 ps on the route of the build of commit f9d2186.
+
+6 Final stage
+=============
+
+``make signoff`` ran the final stage in 33.5 minutes, the final report in
+9 minutes and the GDS merge in 19 seconds. Its sessions, one corner and
+one mode each on the stage's own extraction after the density fill, gave
+the figures below. The setup swaps at SS could not close setup this time.
+
+.. code-block:: text
+
+   [INFO FLW-0114] before the setup swaps, func mode, corner slow:
+   worst slack max -142.1
+   tns max -6843.9
+   [INFO FLW-0114] after 234 setup swaps, func mode, corner slow:
+   worst slack max -49.3
+   tns max -200.3
+
+The worst endpoint is ``u_cfg.memory_rdata[52]$_SDFFE_PN0P_/D``, a
+register of the memory window's read data. In the build of commit
+f9d2186 the same session read -112.0 ps before 138 swaps and +15.0 ps
+after them, and the memory window's read data led there too at global
+route. With 118 hold swaps and hold buffers on 26 endpoints in the
+functional mode and 33 in shift mode, all within 10 ps of hold, the ECO
+route ended clean after three runs. After it, hold reads +10.0 ps (func,
+FF) and +10.7 ps (func, SS), and shift-mode hold at FF misses on one
+endpoint by 0.05 ps (``u_cfg.read_value_held[8]$_SDFF_PN0_/D``), whose
+buffer was planned at +10 ps before its route.
+
+========================= ================== ==================
+Figure                    Build of f9d2186   Build of 7111eff
+========================= ================== ==================
+flavour swaps             333                429
+setup, func, SS           +15.0 ps           -49.3 ps
+hold, func, FF            +5.6 ps            +10.0 ps
+hold, shift, FF           +5.2 ps            -0.05 ps
+hold-buffer endpoints     14 a mode          26 and 33
+ECO route                 clean in 3 runs    clean in 3 runs
+========================= ================== ==================
+
+The setup miss needs a repair of the memory window's read paths on the
+routed database, which the final stage does not make: its setup step only
+swaps flavours. ``make signoff`` went on to the top's recorded sign-off
+run.

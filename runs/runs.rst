@@ -83,6 +83,8 @@ fhc_port 7111eff     sign-off (37)    +26.4      0          +6.8 (FF) -        0
 fhc_top  7111eff     clock tree (38)  -151.8     -252.3     +10.4(FF) -        -      -
 fhc_top  7111eff     global rt. (39)  -90.8      -170.3     +12.3(FF) 0        -      -
 fhc_top  7111eff     detailed rt.(40) +56.3      0          -         0        0      -
+fhc_top  7111eff     final (41)       -49.3      -200.3     -0.1 (FF) -        0      -
+fhc_port a147568     sign-off (42)    +26.4      0          +6.8 (FF) -        0      5,345
 ======== =========== ================ ========== ========== ========= ======== ====== ===========
 
 (1) RTL before the time-out change of commit 1003a1f, with the clock tree
@@ -161,6 +163,10 @@ time on the core clock (end-point TNS), and the hold trim's worst hold
 (same run record, section 3). (39) The same after global route, with 0
 overflow (section 4). (40) No violation after seven iterations; setup
 from a session of its own with OpenRCX parasitics at SS (section 5).
+(41) After 429 flavour swaps and the hold-buffer ECO route, clean in three
+runs; setup at SS misses on the memory window's read data, and shift-mode
+hold at FF by 0.05 ps on one endpoint (section 6). (42) The same partition,
+recorded again by ``make signoff`` in the same clone.
 (2) RTL of commit 0d941d6 with the flow hooks of commit 1003a1f and the
 taller die (run record "Top placement: lockstep and windows"). The
 partition's detailed route is the first iteration only (run record "Port

@@ -45,9 +45,16 @@ last changed this file.
   again (SIGNOFF PASS, 27 checks, the same figures). The top's global
   route has no overflow, hold +12.3 ps after the trim, and a clock window
   of 657.0 ps and 140.5 ps at SS. Its detailed route ended with no
-  violation after seven iterations (1 h 28 min), with a worst setup slack
-  of +56.3 ps at SS on OpenRCX parasitics, and `make signoff` then started
-  the final stage in the clone.
+  violation after seven iterations (1 h 28 min). In `make signoff` the
+  final stage's flavour swaps left setup at SS at -49.3 ps (TNS -200.3 ps)
+  on the memory window's read data (`u_cfg.memory_rdata[52]`), where the
+  build of commit f9d2186 reached +15.0 ps. Its hold-buffer ECO route
+  ended clean in three runs; hold reads +10.0 ps at FF in the functional
+  mode and -0.05 ps on one shift-mode endpoint. The top's recorded
+  sign-off run had started when this file last changed. The setup miss
+  needs a repair of those paths on the routed database, which the final
+  stage does not yet make (run record "Clean build of commit 7111eff",
+  section 6).
 - The clean build of commit f9d2186 routed its top with no violation,
   and its final stage met setup and hold at SS and FF in both modes after
   its hold-buffer ECO route ended clean in the third round. Its partition
