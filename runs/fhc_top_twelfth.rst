@@ -186,3 +186,27 @@ The setup miss needs a repair of the memory window's read paths on the
 routed database, which the final stage does not make: its setup step only
 swaps flavours. ``make signoff`` went on to the top's recorded sign-off
 run.
+
+7 Top sign-off run
+==================
+
+``signoff run signoff/fhc_top.toml -j 10 --record`` started at 17:53 UTC
+in ``make signoff``. By 18:05 it had passed lock, size, design, bench,
+structure, grid, coverage, equivalence, crossings, parasitics, electrical,
+corners and LVS, and its slack check failed on the two misses of the
+final stage:
+
+.. code-block:: text
+
+   FAIL  slack        46 of 48 items passed, 646 s
+           fail setup/func/SS: -0.049306 ns (at least 0), u_cfg.rb_ack_q$_SDFF_PN0_/QN to u_cfg.memory_rdata[52]$_SDFFE_PN0P_/D; 8 of 32519 endpoints miss, by 0.2003 ns in all
+           fail hold/shift/FF: -4.7e-05 ns (at least 0), u_cfg.window_wdata[104]$_SDFFE_PN0P_/QN to u_cfg.read_value_held[8]$_SDFF_PN0_/D; 1 of 32351 endpoints miss, by 4.7e-05 ns in all
+
+The failing setup paths run from ``u_cfg.rb_ack_q``, clocked at 510.7 ps,
+to the registers ``u_cfg.memory_rdata``, clocked at 426.1 ps. The capture
+clock arrives 84.6 ps before the launch clock, and the 927 ps of data path
+are mostly buffers on wires across the die. A later clock on those
+capture registers, or a repair of the data path on the routed database,
+is the next step; either must keep the paths from ``memory_rdata`` to the
+AXI4-Lite read data met. The run had not ended when this record was last
+written, so the top has no verdict.
