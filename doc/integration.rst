@@ -20,9 +20,9 @@ every new layout. Unless marked otherwise they are those of the clean build
 of commit f9d2186 (run record "Clean build of commit f9d2186"), the last
 build whose top reached its final database and its checks. The top's RTL
 has changed since only in the lockstep rule of commit ea0ce03, which
-changes no pin, clock or timing budget. The clean build of commit 7111eff,
-with that rule, is under way (run record "Clean build of commit
-7111eff").
+changes no pin, clock or timing budget. The top of the clean build of
+commit 7111eff, with that rule, misses setup at its final stage (section
+10 and run record "Clean build of commit 7111eff").
 
 2 Views
 =======
@@ -313,7 +313,10 @@ of commit 6a6a6fe, and recorded again in the builds of commits f9d2186 and
 run of it has yet given a verdict. The build of commit f9d2186 passed 24
 checks and failed the clock check on the slew of 13 clock pins at TT
 (63.2 ps against 60) before its run was stopped. The build of commit
-7111eff, which buffers such leaves in its clock tree, is under way. The
+7111eff, which buffers such leaves in its clock tree, misses setup at SS
+by 49.3 ps on eight read-data registers of the memory window and
+shift-mode hold at FF by 0.05 ps on one endpoint, so its figures are not
+yet those of a hand-off. The
 open items below are the project's own checks, each listed in
 ``signoff/pending`` with its figure and cause.
 
