@@ -208,5 +208,16 @@ clock arrives 84.6 ps before the launch clock, and the 927 ps of data path
 are mostly buffers on wires across the die. A later clock on those
 capture registers, or a repair of the data path on the routed database,
 is the next step; either must keep the paths from ``memory_rdata`` to the
-AXI4-Lite read data met. The run had not ended when this record was last
-written, so the top has no verdict.
+AXI4-Lite read data met.
+
+By 18:26 UTC power, gate-level simulation, macros, rtl, IR drop,
+exceptions, constrained and sdc had passed as well. The clock check now
+passes its slew items at TT, and fails one port-skew item by 0.9 ps:
+
+.. code-block:: text
+
+   FAIL  clocks       12 of 13 items passed, 1813 s
+           fail port_skew/func/SS/clk_core: 0.050872 ns (at most 0.05), u_bfp.half_busy[1]$_SDFF_PN0_/CLK at 0.5288, mean 0.4779; 1 of 93 port registers over
+
+The run had not ended when this record was last written, so the top has
+no verdict.
