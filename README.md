@@ -51,7 +51,7 @@ last changed this file.
   build of commit f9d2186 reached +15.0 ps. Its hold-buffer ECO route
   ended clean in three runs; hold reads +10.0 ps at FF in the functional
   mode and -0.05 ps on one shift-mode endpoint. The top's recorded
-  sign-off run passed 21 checks, LVS, IR drop and equivalence among them,
+  sign-off run passed 22 checks, LVS, IR drop and equivalence among them,
   and its slack check failed on the same two misses (8 setup endpoints at
   SS, 0.2 ns in all, and the one shift-mode hold endpoint). Its clock
   check passes the TT slew items and fails one port register's skew by
@@ -109,7 +109,7 @@ the SRAMs' typical-only view are estimates.
 | fhc_top timing at global route | met | 0 overflow (9.24% of the capacity); hold +12.3 ps after the trim in one-corner sessions; the resizer's two-corner view reads setup -90.8 ps on three scan-in pins, which it times on the core clock (+0.02 ps in the build of commit f9d2186) | clean build of commit 7111eff; run record "Clean build of commit 7111eff", section 4 |
 | fhc_top routing | clean | 0 router violations after 7 iterations (1 h 28 min on 10 threads); the final stage's hold buffers on 26 and 33 endpoints routed clean in the third ECO route run | same build; same run record, sections 5 and 6 |
 | fhc_top timing at sign-off | met | **open**: the slack check passed 46 of 48 items; setup at SS misses by 49.3 ps on 8 endpoints (`u_cfg.memory_rdata`, 0.20 ns in all) and shift-mode hold at FF by 0.05 ps on one; the build of commit f9d2186 passed all 48 | recorded sign-off run of the clean build of commit 7111eff (not ended); same run record, section 7 |
-| fhc_top full sign-off | SIGNOFF PASS | **open**: the run of the clean build of commit 7111eff fails on slack and on one port register's skew by 0.9 ps (21 other checks passed when this file last changed); that of commit f9d2186 passed 24 checks and failed clocks on 13 clock pins at 63.2 ps of slew at TT, which commit 7111eff mends | `signoff run signoff/fhc_top.toml --record` on both builds; run records "Clean build of commit 7111eff", section 7, and "Clean build of commit f9d2186", sections 6 and 7 |
+| fhc_top full sign-off | SIGNOFF PASS | **open**: the run of the clean build of commit 7111eff fails on slack and on one port register's skew by 0.9 ps (22 other checks passed when this file last changed); that of commit f9d2186 passed 24 checks and failed clocks on 13 clock pins at 63.2 ps of slew at TT, which commit 7111eff mends | `signoff run signoff/fhc_top.toml --record` on both builds; run records "Clean build of commit 7111eff", section 7, and "Clean build of commit f9d2186", sections 6 and 7 |
 | Flat timing, both levels | met | functional: met at SS and FF (setup +15.0 ps, hold +5.6 ps); shift: met at SS, hold at FF misses by 0.9 ps on one top endpoint (`u_sum.arrival_i[4][19]`), open; the partition-endpoint misses of the clean build of commit bcd096a (-57.5 ps at SS) are gone | `make check-flat` with the sign-off runs' netlists and parasitics, clean build of commit f9d2186 (same run record, section 8) |
 | Scan shift through every chain | all pass | 36 of 36 chains at the top (its own 14,609 flops in 4 chains of 3,650 to 3,653, and the partitions' 32), 4 of 4 in the partition (1,113 to 1,448 flops) | `scripts/scan_shift.sh` as `make checks` runs it, on the final databases of the clean build of commit f9d2186; the floorplan check passes on both (464 and 193 items) |
 | fhc_port cells at synthesis | plan 30,000, ceiling 60,000 | 36,940 | signoff `size`, run above |
