@@ -186,7 +186,7 @@ top_stages = \
 	$(call flow_check_stage,fhc_top,place,Placement,flow/fhc_top/scan_stitch.tcl flow/resize_setup.tcl,3_3_* 3_4_* 3_5_* 3_place.*) && \
 	$(call flow_check_stage,fhc_top,cts,Clock tree and repair,flow/fhc_top/cts_setup.tcl flow/fhc_top/cts.tcl flow/fhc_top/clock_tree.tcl flow/fhc_top/scan_clock.tcl flow/cts_scan.tcl flow/fhc_top/hold_sessions.tcl flow/fhc_top/shift_hold.tcl flow/fhc_top/hold_trim.tcl flow/fhc_top/eco_session.tcl constraints/fhc_top/shift.sdc,4_*) && \
 	$(call flow_check_stage,fhc_top,route,Routing,flow/route_setup.tcl flow/fhc_top/route_repair.tcl flow/fhc_top/hold_sessions.tcl flow/fhc_top/shift_hold.tcl flow/fhc_top/hold_trim.tcl flow/fhc_top/eco_session.tcl constraints/fhc_top/shift.sdc flow/fhc_top/clock_window.tcl flow/fhc_top/clock_arrivals.tcl flow/fhc_top/clock_window.py flow/fhc_top/clock_tree.tcl,5_* 6_*) && \
-	$(call flow_check_stage,fhc_top,final,Final,flow/fhc_top/final_setup.tcl flow/fhc_top/final_eco.tcl flow/fhc_top/eco_vt.tcl flow/fhc_top/eco_buffer.tcl flow/fhc_top/eco_trim.tcl flow/fhc_top/eco_session.tcl flow/fhc_top/eco_route.py,6_*)
+	$(call flow_check_stage,fhc_top,final,Final,flow/fhc_top/final_setup.tcl flow/fhc_top/final_eco.tcl flow/fhc_top/eco_vt.tcl flow/fhc_top/eco_buffer.tcl flow/fhc_top/eco_trim.tcl flow/fhc_top/eco_clock.tcl flow/fhc_top/eco_session.tcl flow/fhc_top/eco_route.py,6_*)
 
 top_flow = \
 	$(call flow_stage_sources,fhc_top,$(TOP_RTL)) && \

@@ -190,3 +190,31 @@ export ECO_BUFFER_CHAIN        = 6
 export ECO_BUFFER_MARGIN       = 10
 export ECO_ROUTE_ARGS          = -droute_end_iter 3
 export ECO_ROUTE_TRIES         = 12
+# Clock-pin edits after the swaps (eco_clock.tcl). The sign-off holds the
+# registers on port paths within 50 ps (5% of the period) of their clock's
+# mean arrival at every corner; one stood 50.9 ps late at SS after the
+# swaps (run record "Clean build of commit 7111eff", section 7). Those
+# beyond ECO_SKEW_TARGET ps are moved: a late one to a leaf net of its own
+# gated branch within ECO_MOVE_DISTANCE um, an early one behind cells of
+# ECO_CLOCK_CELL, the tree's padding cell. Setup misses after the swaps
+# (-49.3 ps at SS on the memory window's read data, whose capture clock
+# came 84.6 ps before its launch clock, same run record) get up to
+# ECO_CLOCK_CHAIN such cells at their register's clock pin, those below
+# ECO_CLOCK_SELECT ps, until they reach ECO_SETUP_MARGIN and while every
+# path that the register launches keeps it.
+# A delay cell stands only while its register's inputs keep
+# ECO_CLOCK_HOLD_GUARD ps of hold at FF: the flow leaves most registers
+# 10 to 15 ps of hold, so a delay of one cell (about 13 ps at FF) would
+# rarely stand at the hold buffers' margin.
+export ECO_SKEW_TARGET         = 40
+export ECO_CLOCK_SELECT        = 5
+export ECO_CLOCK_HOLD_GUARD    = 3
+export ECO_MOVE_DISTANCE       = 30
+export ECO_CLOCK_CELL          = BUFx4_ASAP7_75t_L
+export ECO_CLOCK_CHAIN         = 4
+# Rounds of hold buffers: the routed buffer of one endpoint ended 0.05 ps
+# short of hold at FF in shift mode where it was planned at +10 ps (same
+# run record, section 6). A second round takes the endpoints below
+# ECO_BUFFER_RESELECT ps on the routed extraction.
+export ECO_BUFFER_ROUNDS       = 2
+export ECO_BUFFER_RESELECT     = 2

@@ -10,7 +10,8 @@
 #   guard    slow corner: buffers come off while setup misses the guard
 #   place    buffers placed among locked cells, their nets routed globally
 #   extract  the routed wires with the kit's rules
-#   report   slack on that extraction
+#   report   slack on that extraction; ECO_OUT, where named, takes the
+#            count of hold misses
 # The detailed route of the placed buffers is eco_route.py.
 
 set eco_db $::env(ECO_DB)
@@ -127,8 +128,10 @@ switch $step {
     # earlier invalid
     # An output port takes its buffers at the input of the cell that drives
     # it, so that the port buffer keeps driving the pin
+    # A later round takes only the endpoints below ECO_BUFFER_SELECT ps
+    set select [expr {[info exists ::env(ECO_BUFFER_SELECT)] ? $::env(ECO_BUFFER_SELECT) : $margin_hold}]
     set endpoints {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin_hold] {
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $select] {
       set pin [get_property $path endpoint]
       if {[get_property $pin is_port]} {
         set points [get_property $path points]
@@ -239,56 +242,24 @@ switch $step {
   }
   place {
     # Room for the buffers, and the global router's view of every edit
-    remove_fillers
-    global_route -start_incremental
-
-    # Existing cells are locked, so that legalization moves only the new
-    # buffers and no routed pin of another net moves
-    set locked {}
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-    set touched [apply_buffers $::env(ECO_APPLY)]
-    detailed_placement
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-
-    # Each touched net keeps no wire, so that both routers take it anew
-    foreach net $touched {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    global_route -end_incremental
-    set unguided 0
-    set out [open $::env(ECO_NETS) w]
-    foreach net $touched {
-      puts $out [$net getName]
-      if {![llength [$net getGuides]]} {
-        incr unguided
-      }
-    }
-    close $out
-    if {$unguided} {
-      utl::error FLW 144 "$unguided touched nets have no route guide"
-    }
-    utl::info FLW 138 "[llength $touched] nets to route again, listed in $::env(ECO_NETS)"
-    write_db $::env(ECO_OUT)
+    place_edits {apply_buffers $::env(ECO_APPLY)}
   }
   report {
     # Slack of the routed buffers, on their own extraction
     read_spef $::env(ECO_SPEF)
     report_slack "routed hold buffers"
+    set counts {}
     foreach side {min max} {
       set misses [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 10000 -endpoint_path_count 1]
       utl::info FLW 146 "[llength $misses] endpoints miss $side delay"
       report_checks -path_delay $side -group_path_count 1 -format end
+      lappend counts [llength $misses]
+    }
+    # The hold misses, for the next round
+    if {$::env(ECO_OUT) ne ""} {
+      set out [open $::env(ECO_OUT) w]
+      puts $out [lindex $counts 0]
+      close $out
     }
   }
   default {

@@ -42,3 +42,48 @@ proc remove_buffer_cell {name} {
   delete_net $output
   return $input
 }
+
+# Edits placed among locked cells, so that legalization moves only the new
+# cells and no routed pin of another net moves. The command makes the
+# edits and returns the nets that they touch; each keeps no wire, so that
+# both routers take it anew. Their names go to ECO_NETS for eco_route.py,
+# and the database to ECO_OUT.
+proc place_edits {command} {
+  set block [ord::get_db_block]
+  remove_fillers
+  global_route -start_incremental
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set touched [uplevel 1 $command]
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  set unguided 0
+  set out [open $::env(ECO_NETS) w]
+  foreach net $touched {
+    puts $out [$net getName]
+    if {![llength [$net getGuides]]} {
+      incr unguided
+    }
+  }
+  close $out
+  if {$unguided} {
+    utl::error FLW 144 "$unguided touched nets have no route guide"
+  }
+  utl::info FLW 138 "[llength $touched] nets to route again, listed in $::env(ECO_NETS)"
+  write_db $::env(ECO_OUT)
+}

@@ -1,6 +1,6 @@
 # ============================================================================
 # final_eco.tcl
-# Threshold-voltage ECO of the routed top, ahead of the final report
+# ECO of the routed top, ahead of the final report
 # ============================================================================
 
 # POST_DENSITY_FILL hook of the top's final stage. The routed database is
@@ -14,8 +14,10 @@
 #
 # The flow's hold buffers that a path below the setup margin does not need
 # at the fast corner then come off (eco_trim.tcl), and their nets are routed
-# again. Hold misses that no swap mends get buffers from eco_buffer.tcl, in the
-# same way one corner a session, and only those buffers and their nets are
+# again. Port registers outside their clock's window and setup misses
+# that the swaps left get clock-pin edits (eco_clock.tcl). Hold misses that
+# no swap mends get buffers from eco_buffer.tcl, in rounds. Each edit is
+# judged one corner a session, and only the new cells and their nets are
 # placed and routed again (eco_route.py). The flow's first buffer ECO
 # placed and routed the whole top again and crashed after 40 minutes (run
 # record "Top final stage and first sign-off", section 1).
@@ -25,7 +27,9 @@ set dir $::env(OBJECTS_DIR)/eco
 file delete -force $dir
 file mkdir $dir
 
-# One step in a session of its own, with one corner loaded
+# One step in a session of its own, with one corner loaded. A later round
+# of hold buffers names its logs apart.
+set ::eco_log_suffix ""
 proc eco_step {step mode corner apply out {script eco_vt.tcl}} {
   set saved $::env(CORNERS)
   set ::env(CORNERS) $corner
@@ -34,8 +38,9 @@ proc eco_step {step mode corner apply out {script eco_vt.tcl}} {
   set ::env(ECO_DIR) $::env(OBJECTS_DIR)/eco
   set ::env(ECO_APPLY) $apply
   set ::env(ECO_OUT) $out
-  set prefix [dict get {eco_vt.tcl 6_1_eco eco_buffer.tcl 6_1_eco_buffer eco_route.py 6_1_eco_buffer eco_trim.tcl 6_1_eco_trim} $script]
-  set log $::env(LOG_DIR)/${prefix}_${step}_${mode}_$corner.log
+  set prefix [dict get {eco_vt.tcl 6_1_eco eco_buffer.tcl 6_1_eco_buffer eco_route.py 6_1_eco_buffer eco_trim.tcl 6_1_eco_trim
+                        eco_clock.tcl 6_1_eco_clock} $script]
+  set log $::env(LOG_DIR)/${prefix}_${step}_${mode}_$corner$::eco_log_suffix.log
   utl::info FLW 120 "ECO step $step, $mode mode, $corner corner, log $log"
   set python [expr {[file extension $script] eq ".py" ? "-python" : ""}]
   set status [catch {
@@ -132,6 +137,28 @@ if {[file size $dir/trim.txt]} {
 }
 
 # ============================================================================
+# Clock edits
+# ============================================================================
+
+# Port registers outside their clock's window, and setup misses that the
+# swaps left, get clock-pin edits (eco_clock.tcl): planned at the slow
+# corner, cut back at the fast one where a register's own inputs lose the
+# hold margin, then placed and routed as the hold buffers are
+set ::env(ECO_DB) $::env(RESULTS_DIR)/6_1_fill.odb
+set ::env(ECO_SPEF) $dir/extracted.spef
+eco_step plan func slow {} $dir/clock_plan.txt eco_clock.tcl
+eco_step check func fast [list $dir/clock_plan.txt] $dir/clock.txt eco_clock.tcl
+if {[file size $dir/clock.txt]} {
+  edit_and_route place [list $dir/clock.txt] eco_clock.tcl clocked
+  eco_step extract func slow {} $dir/extracted.spef
+  foreach corner {slow fast} {
+    eco_step report func $corner {} {} eco_clock.tcl
+  }
+} else {
+  utl::info FLW 168 "no clock edits needed"
+}
+
+# ============================================================================
 # Hold buffers
 # ============================================================================
 
@@ -142,33 +169,51 @@ if {!$::env(ECO_BUFFERS)} {
   utl::info FLW 126 "hold buffers off (ECO_BUFFERS)"
   return
 }
-set plans {}
-foreach corner {fast slow} {
-  foreach mode {func shift} {
-    set out $dir/buffers_${mode}_$corner.txt
-    eco_step plan $mode $corner $plans $out eco_buffer.tcl
-    lappend plans $out
+# Rounds of hold buffers, each planned on the extraction of the one
+# before: a buffer planned at the margin can land short of it once routed
+# (-0.05 ps at FF in shift mode, run record "Clean build of commit
+# 7111eff", section 6). A later round takes only the endpoints below
+# ECO_BUFFER_RESELECT ps, and aims them at the margin again.
+for {set round 1} {$round <= $::env(ECO_BUFFER_ROUNDS)} {incr round} {
+  if {$round > 1} {
+    set ::env(ECO_BUFFER_SELECT) $::env(ECO_BUFFER_RESELECT)
+    set ::eco_log_suffix _round$round
   }
-}
-set ::env(ECO_PLANS) $plans
-eco_step guard func slow {} $dir/guard_func.txt eco_buffer.tcl
-set ::env(ECO_PLANS) [list $dir/guard_func.txt]
-eco_step guard shift slow {} $dir/guard.txt eco_buffer.tcl
-file delete $dir/extracted.spef
-
-# The buffers are placed among locked cells and only their nets are
-# routed, with every other wire held (eco_route.py). The routed result is
-# judged again on its own extraction.
-if {[file size $dir/guard.txt]} {
-  edit_and_route place [list $dir/guard.txt] eco_buffer.tcl placed
-  eco_step extract func slow {} $dir/routed.spef eco_buffer.tcl
-  set ::env(ECO_SPEF) $dir/routed.spef
+  set plans {}
   foreach corner {fast slow} {
     foreach mode {func shift} {
-      eco_step report $mode $corner {} {} eco_buffer.tcl
+      set out $dir/buffers_${mode}_$corner.txt
+      eco_step plan $mode $corner $plans $out eco_buffer.tcl
+      lappend plans $out
     }
   }
-  file delete $dir/routed.spef
-} else {
-  utl::info FLW 125 "no hold buffers needed"
+  set ::env(ECO_PLANS) $plans
+  eco_step guard func slow {} $dir/guard_func.txt eco_buffer.tcl
+  set ::env(ECO_PLANS) [list $dir/guard_func.txt]
+  eco_step guard shift slow {} $dir/guard.txt eco_buffer.tcl
+
+  # The buffers are placed among locked cells and only their nets are
+  # routed, with every other wire held (eco_route.py). The routed result is
+  # judged again on its own extraction, which the next round plans on.
+  if {![file size $dir/guard.txt]} {
+    utl::info FLW 125 "round $round: no hold buffers needed"
+    break
+  }
+  edit_and_route place [list $dir/guard.txt] eco_buffer.tcl placed
+  eco_step extract func slow {} $dir/extracted.spef eco_buffer.tcl
+  set ::env(ECO_SPEF) $dir/extracted.spef
+  set misses 0
+  foreach corner {fast slow} {
+    foreach mode {func shift} {
+      eco_step report $mode $corner {} $dir/misses.txt eco_buffer.tcl
+      set in [open $dir/misses.txt]
+      incr misses [string trim [read $in]]
+      close $in
+    }
+  }
+  utl::info FLW 169 "round $round of hold buffers: $misses hold misses after the route"
+  if {!$misses} break
 }
+file delete -force $dir/extracted.spef
+unset -nocomplain ::env(ECO_BUFFER_SELECT)
+set ::eco_log_suffix ""
