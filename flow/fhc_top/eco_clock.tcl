@@ -74,8 +74,18 @@ proc db_iterm {pin_name} {
   return [sta::sta_to_db_pin $pin]
 }
 
+# A register's clock arrival, midway between its early and late rising
+# arrivals, as the port budgets' mean counts them
 proc arrival {pin_name} {
-  return [get_property [get_pins $pin_name] arrival_max_rise]
+  set pin [get_pins $pin_name]
+  return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+}
+
+# The mean clock arrival that the port budgets count from, over every
+# register of the clock (mean_clock_arrival of the sign-off's SDC library,
+# which the constraints source), in ps
+proc budget_mean {clock} {
+  return [mean_clock_arrival $clock]
 }
 
 # ============================================================================
@@ -156,7 +166,7 @@ proc mean_arrival {pins} {
 
 proc report_port_skew {ports label} {
   dict for {clock pins} $ports {
-    set mean [mean_arrival $pins]
+    set mean [budget_mean $clock]
     set worst 0.0
     set worst_pin ""
     foreach pin $pins {
@@ -166,7 +176,7 @@ proc report_port_skew {ports label} {
         set worst_pin $pin
       }
     }
-    utl::info FLW 192 [format "%s, %s mode, corner %s, %s: %d port registers, mean arrival %.1f ps, farthest %+.1f ps at %s" \
+    utl::info FLW 192 [format "%s, %s mode, corner %s, %s: %d port registers, budget mean %.1f ps, farthest %+.1f ps at %s" \
       $label $::env(ECO_MODE) $::env(CORNERS) $clock [llength $pins] $mean $worst $worst_pin]
   }
 }
@@ -299,9 +309,10 @@ proc earlier_leaf {pin_name leaves target window} {
 }
 
 # Worst slack at a register's pins of one direction, max or min
-proc pin_slack {cell direction side} {
+proc pin_slack {cell direction side {skipped {}}} {
   set worst ""
   foreach pin [get_pins -of_objects [get_cells $cell] -filter "direction == $direction"] {
+    if {[get_property $pin lib_pin_name] in $skipped} continue
     set slack [get_property $pin slack_$side]
     if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
       set worst $slack
@@ -310,7 +321,9 @@ proc pin_slack {cell direction side} {
   return [expr {$worst eq "" ? 1e9 : $worst}]
 }
 
-# Setup of the paths that a register launches, setup and hold at its inputs
+# Setup of the paths that a register launches, setup and hold at its
+# inputs; hold leaves the scan pins out, since the hold buffers mend a scan
+# hop, whose setup is timed at the scan clock
 proc launch_slack {cell} {
   return [pin_slack $cell output max]
 }
@@ -320,7 +333,7 @@ proc input_setup_slack {cell} {
 }
 
 proc input_hold_slack {cell} {
-  return [pin_slack $cell input min]
+  return [pin_slack $cell input min {SI SE}]
 }
 
 # ============================================================================
@@ -353,7 +366,7 @@ switch $step {
       }
       set leaves [leaf_nets [dict filter $registers script {cell entry} {expr {[lindex $entry 1] eq $clock}}]]
       for {set round 0} {$round < 3} {incr round} {
-        set mean [mean_arrival $pins]
+        set mean [budget_mean $clock]
         set changed 0
         foreach pin $pins {
           set off [expr {[arrival $pin] - $mean}]
@@ -428,8 +441,7 @@ switch $step {
         } elseif {[arrival $pin_name] > [dict get $latest $clock]} {
           set stop "latest register"
         } elseif {[dict exists $port_pin $pin_name]} {
-          set mean [mean_arrival [dict get $ports $clock]]
-          if {[arrival $pin_name] - $mean > $skew_target} {
+          if {[arrival $pin_name] - [budget_mean $clock] > $skew_target} {
             set stop "port window"
           }
         }
