@@ -85,6 +85,8 @@ fhc_top  7111eff     global rt. (39)  -90.8      -170.3     +12.3(FF) 0        -
 fhc_top  7111eff     detailed rt.(40) +56.3      0          -         0        0      -
 fhc_top  7111eff     final (41)       -49.3      -200.3     -0.1 (FF) -        0      -
 fhc_port a147568     sign-off (42)    +26.4      0          +6.8 (FF) -        0      5,345
+fhc_port 746faf2     sign-off (43)    +26.4      0          +6.8 (FF) -        0      5,345
+fhc_top  746faf2     detailed rt.(44) -          -          -         0        0      -
 ======== =========== ================ ========== ========== ========= ======== ====== ===========
 
 (1) RTL before the time-out change of commit 1003a1f, with the clock tree
@@ -166,7 +168,14 @@ from a session of its own with OpenRCX parasitics at SS (section 5).
 (41) After 429 flavour swaps and the hold-buffer ECO route, clean in three
 runs; setup at SS misses on the memory window's read data, and shift-mode
 hold at FF by 0.05 ps on one endpoint (section 6). (42) The same partition,
-recorded again by ``make signoff`` in the same clone.
+recorded again by ``make signoff`` in the same clone. (43) Clean build of
+commit 746faf2 on a new machine, partition on 14 threads; the
+partition's recorded sign-off run (run record "Clean build of commit
+746faf2", section 2). (44) The top on 12 threads, with the figures of the
+build of commit 7111eff at every stage read (clock tree, global route with
+1,251,416 um of wire and no overflow, 1,632 surplus hold buffers off, and
+no violation after seven detailed-route iterations in 58 minutes; same run
+record, section 3).
 (2) RTL of commit 0d941d6 with the flow hooks of commit 1003a1f and the
 taller die (run record "Top placement: lockstep and windows"). The
 partition's detailed route is the first iteration only (run record "Port
@@ -312,4 +321,10 @@ fhc_top           42dec93     lock, design, bench,          pass: 23 of 23 bench
                                                             sections 9.3 and 9.8)
 fhc_top, fhc_port 1eda36b     CI rehearsal                  pass in 26 minutes, empty HOME and an empty
                                                             environment but PATH, beside the top's global route
+fhc_top           7111eff     full run, ``--record``, clean not ended when last read: 22 checks passed; slack
+                              ``make signoff``              46 of 48 (setup SS -49.3 ps, hold shift FF -0.05 ps);
+                                                            clocks 12 of 13 (port skew 50.9 ps against 50) (run
+                                                            record "Clean build of commit 7111eff", section 7)
+fhc_port          746faf2     full run, ``--record``, clean SIGNOFF PASS, 27 checks, the same figures (run
+                              build on a new machine        record "Clean build of commit 746faf2", section 2)
 ================= =========== ============================= =====================================================

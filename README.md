@@ -36,30 +36,30 @@ last changed this file.
   core values from registers that change only where clk_cfg falls. Each
   rule has a bench check that fails on the RTL before its mend
   (Verification, sections 4.1 to 4.4 and 10).
-- A clean build of commit 7111eff is under way in a fresh clone. The
-  partition's stages are those of the clean build of commit f9d2186, whose
-  partition sources are the same, and the top runs from synthesis with the
-  lockstep rule of commit ea0ce03 and a clock-tree rule that buffers a
-  leaf across a macro from its driver (run record "Clean build of commit
-  7111eff"). The partition's recorded sign-off run in this clone passed
-  again (SIGNOFF PASS, 27 checks, the same figures). The top's global
-  route has no overflow, hold +12.3 ps after the trim, and a clock window
-  of 657.0 ps and 140.5 ps at SS. Its detailed route ended with no
-  violation after seven iterations (1 h 28 min). In `make signoff` the
-  final stage's flavour swaps left setup at SS at -49.3 ps (TNS -200.3 ps)
-  on the memory window's read data (`u_cfg.memory_rdata[52]`), where the
-  build of commit f9d2186 reached +15.0 ps. Its hold-buffer ECO route
-  ended clean in three runs; hold reads +10.0 ps at FF in the functional
-  mode and -0.05 ps on one shift-mode endpoint. The top's recorded
-  sign-off run passed 22 checks, LVS, IR drop and equivalence among them,
-  and its slack check failed on the same two misses (8 setup endpoints at
-  SS, 0.2 ns in all, and the one shift-mode hold endpoint). Its clock
-  check passes the TT slew items and fails one port register's skew by
-  0.9 ps (`u_bfp.half_busy[1]`, 50.9 ps against 50). It had not ended when
-  this file last changed. The capture registers of those setup paths are
-  clocked 84.6 ps before their launch register, and a later clock on them
-  or a repair of the paths on the routed database is the next step (run
-  record "Clean build of commit 7111eff", sections 6 and 7).
+- The recorded sign-off run of the clean build of commit 7111eff fails
+  on three items, each listed as a miss in `signoff/pending`: setup at SS
+  by 49.3 ps on 8 endpoints of the memory window's read data
+  (`u_cfg.rb_ack_q` to `u_cfg.memory_rdata`, whose capture clock arrives
+  84.6 ps before the launch clock), shift-mode hold at FF by 0.05 ps on
+  one endpoint (`u_cfg.read_value_held[8]`, whose hold buffer was planned
+  at +10 ps and routed short), and the port skew of `u_bfp.half_busy[1]`,
+  50.9 ps from the port budgets' mean of 477.9 ps against 50 (run record
+  "Clean build of commit 7111eff", sections 6 and 7). Commits 746faf2 and
+  7ecaf62 add clock-pin edits to the top's final stage: a port register
+  beyond 40 ps of that mean moves to a sibling leaf net or gets delay
+  cells, and a register whose setup misses gets delay cells at its clock
+  pin while the paths it launches keep their margin; the hold buffers run
+  in a second round on the routed extraction. On a copy of this build's
+  final-stage database the plan reads the sign-off's +50.9 ps and brings
+  `half_busy[1]` to +22.0 ps and `memory_rdata[52]` from -48.4 to +17.2 ps
+  of setup before routing; no sign-off run has judged the edits yet.
+- A clean build of commit 746faf2 on a new machine repeats the build of
+  commit 7111eff stage for stage: its partition signs off again (SIGNOFF
+  PASS, 27 checks, setup +26.4 ps, hold +6.8 ps), and the top reaches
+  detailed route with no violation after seven iterations and the same
+  figures at every stage. Its final stage at commit 7ecaf62 was running
+  when this file last changed (run record "Clean build of commit
+  746faf2").
 - The clean build of commit f9d2186 routed its top with no violation,
   and its final stage met setup and hold at SS and FF in both modes after
   its hold-buffer ECO route ended clean in the third round. Its partition
@@ -108,8 +108,8 @@ the SRAMs' typical-only view are estimates.
 | Top clock skew across the hierarchy | 100 ps | 161.1 ps at SS, 142.5 ps at FF: open (153.8 and 118.2 ps in the clean build of commit bcd096a) | same |
 | fhc_top timing at global route | met | 0 overflow (9.24% of the capacity); hold +12.3 ps after the trim in one-corner sessions; the resizer's two-corner view reads setup -90.8 ps on three scan-in pins, which it times on the core clock (+0.02 ps in the build of commit f9d2186) | clean build of commit 7111eff; run record "Clean build of commit 7111eff", section 4 |
 | fhc_top routing | clean | 0 router violations after 7 iterations (1 h 28 min on 10 threads); the final stage's hold buffers on 26 and 33 endpoints routed clean in the third ECO route run | same build; same run record, sections 5 and 6 |
-| fhc_top timing at sign-off | met | **open**: the slack check passed 46 of 48 items; setup at SS misses by 49.3 ps on 8 endpoints (`u_cfg.memory_rdata`, 0.20 ns in all) and shift-mode hold at FF by 0.05 ps on one; the build of commit f9d2186 passed all 48 | recorded sign-off run of the clean build of commit 7111eff (not ended); same run record, section 7 |
-| fhc_top full sign-off | SIGNOFF PASS | **open**: the run of the clean build of commit 7111eff fails on slack and on one port register's skew by 0.9 ps (22 other checks passed when this file last changed); that of commit f9d2186 passed 24 checks and failed clocks on 13 clock pins at 63.2 ps of slew at TT, which commit 7111eff mends | `signoff run signoff/fhc_top.toml --record` on both builds; run records "Clean build of commit 7111eff", section 7, and "Clean build of commit f9d2186", sections 6 and 7 |
+| fhc_top timing at sign-off | met | **open**: the slack check passed 46 of 48 items; setup at SS misses by 49.3 ps on 8 endpoints (`u_cfg.memory_rdata`, 0.20 ns in all) and shift-mode hold at FF by 0.05 ps on one (both in `signoff/pending`); the build of commit f9d2186 passed all 48 | recorded sign-off run of the clean build of commit 7111eff (not ended); same run record, section 7 |
+| fhc_top full sign-off | SIGNOFF PASS | **open**: the run of the clean build of commit 7111eff fails on slack and on one port register's skew by 0.9 ps (50.9 ps against 50; in `signoff/pending`), and 22 other checks had passed when it was last read; that of commit f9d2186 passed 24 checks and failed clocks on 13 clock pins at 63.2 ps of slew at TT, which commit 7111eff mends | `signoff run signoff/fhc_top.toml --record` on both builds; run records "Clean build of commit 7111eff", section 7, and "Clean build of commit f9d2186", sections 6 and 7 |
 | Flat timing, both levels | met | functional: met at SS and FF (setup +15.0 ps, hold +5.6 ps); shift: met at SS, hold at FF misses by 0.9 ps on one top endpoint (`u_sum.arrival_i[4][19]`), open; the partition-endpoint misses of the clean build of commit bcd096a (-57.5 ps at SS) are gone | `make check-flat` with the sign-off runs' netlists and parasitics, clean build of commit f9d2186 (same run record, section 8) |
 | Scan shift through every chain | all pass | 36 of 36 chains at the top (its own 14,609 flops in 4 chains of 3,650 to 3,653, and the partitions' 32), 4 of 4 in the partition (1,113 to 1,448 flops) | `scripts/scan_shift.sh` as `make checks` runs it, on the final databases of the clean build of commit f9d2186; the floorplan check passes on both (464 and 193 items) |
 | fhc_port cells at synthesis | plan 30,000, ceiling 60,000 | 36,940 | signoff `size`, run above |
@@ -160,7 +160,11 @@ signoff/pending:
   7111eff, with the clock-tree rule that removes that cause, misses setup
   at SS by 49.3 ps on the memory window's read data and shift-mode hold
   at FF by 0.05 ps on one endpoint, in its final stage and in its
-  sign-off run's slack check.
+  sign-off run's slack check, and one port register's skew by 0.9 ps in
+  its clock check. The three are rows of `signoff/pending`; the final
+  stage's clock-pin edits and second hold-buffer round of commits 746faf2
+  and 7ecaf62 are meant to close them and have not been through a
+  sign-off run.
 - Hierarchy clock window (`make check-clocks`: insertion 631.8 ps and
   skew 161.1 ps at SS, 142.5 ps at FF, against 600 and 100, build of
   commit f9d2186). The top's registers arrive from about 498 ps (first
