@@ -124,7 +124,8 @@ and ``PORT_ERR``.
 and vectors arrive every 10, so a smaller value removes every PRESENT port
 at RE 1. A FIFO of 16 vectors fills in about 150 cycles, less 10 for each
 vector already queued, so with a larger value the other ports overflow and
-leave while one port is waited for.
+leave while one port is waited for. Any two ports' symbol starts must lie
+less than half the spacing of successive symbol starts apart.
 
 2.1 Memory window
 -----------------

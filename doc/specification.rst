@@ -149,10 +149,14 @@ of the exempt ports has its next flagged vector at its head, so that this
 port does not start a symbol alone. An exempt port is not waited for, but a
 start takes it, as every other port with a flagged head. A start that
 leaves out an exempt port without a flagged head marks it. If that port's
-next flagged vector reaches its head while the symbol runs and within
-``LOCK.timeout`` cycles of the start, the port is late for that start. It
-becomes ABSENT and is counted in ``LATE_COUNT``, so it discards the symbol
-and takes part from the next.
+next flagged vector reaches its head while the symbol runs, within
+``LOCK.timeout`` cycles of the start and before half the cycles between
+that start and the one before it have passed, the port is late for that
+start. It becomes ABSENT and is counted in ``LATE_COUNT``, so it discards
+the symbol and takes part from the next. A flagged vector that comes later
+lies nearer to the next start, which the port waits for. Where no start
+came before since the core reset, or the one before lies 4095 or more
+cycles back, ``LOCK.timeout`` alone applies.
 
 2.4 Broadcast chain and partial sums
 ------------------------------------

@@ -195,15 +195,18 @@ late_port      case: port 6 starts later than LOCK.timeout, port 2      every be
                start waits for port 1; then case ``exempt_bound``:      in order, MISMATCH_COUNT 1, LATE_COUNT 1 and no
                port 2 reset between symbols and then 75 ns ahead of     overflow. In ``lone_flag_late`` every beat in order,
                the other ports for one symbol; then case                LATE_COUNT 1 and no overflow. In ``left_out_window``
-               ``reset_short_gap``: port 2 reset early in its symbol,   every beat in order, LATE_COUNT 0 and no overflow
-               with symbol starts 140 to 145 ns apart; then case
-               ``stray_flag_short_gap``: port 3 flags a vector late in
+               ``reset_short_gap``: port 2 reset early in its symbol,   every beat in order, LATE_COUNT 0 and no overflow. In
+               with symbol starts 140 to 145 ns apart; then case        ``leading_port_reset`` every beat in order, port 6
+               ``stray_flag_short_gap``: port 3 flags a vector late in  present from symbol 5, LATE_COUNT 0 and no overflow
                a symbol 110 ns before the next starts; then case
                ``lone_flag_late``: as ``exempt_taken``, but port 5's
                symbol comes after the start; then case
                ``left_out_window``: port 6 reset between symbols,
                left out of the next start while exempt, and its next
-               flag more than LOCK.timeout after that start
+               flag more than LOCK.timeout after that start; then
+               case ``leading_port_reset``: port 6 35 to 65 ns ahead
+               of the other ports, symbol starts 140 to 145 ns apart,
+               and port 6 reset early in its symbol 3
 regs           register accesses, then tagged traffic with alignment    reset values, field widths, byte strobes, unmapped    R7
                errors, a stray symbol start, a late port, 300 cycles of and read-only addresses; window round trip on a
                backpressure, an overflow and basis swaps; then four     covariance bank, every working and eigenvector bank
@@ -254,14 +257,15 @@ kept outside the twelve runs of the sign-off configuration, which take the
 case ``cov`` instead, because review item S3 needs it.
 
 The checks of sections 4.1 to 4.4 take the runs ``late_port``, ``regs`` and
-``cov`` from 14, 30 and 26 us of simulated time to 65, 35 and 64 us. Those
+``cov`` from 14, 30 and 26 us of simulated time to 67, 35 and 64 us. Those
 of sections 4.1, 4.3 and 4.4 were seen to fail on the RTL of commit
 b0aa4c3 and the first four cases of section 4.2 on the RTL of commit
 5933b6b, which precede the rules that they check, with the lines given in
 each section. The cases ``reset_short_gap``, ``stray_flag_short_gap`` and
 ``lone_flag_late`` of section 4.2 were seen to fail on the RTL of commit
-6153004. The cases ``exempt_bound`` and ``left_out_window`` were seen to
-fail on mutated copies of the RTL instead.
+6153004, and the case ``leading_port_reset`` on the RTL of commit 0b5121d.
+The cases ``exempt_bound`` and ``left_out_window`` were seen to fail on
+mutated copies of the RTL instead.
 
 4.1 Ports that rejoin after a discarded flag
 --------------------------------------------
@@ -307,16 +311,17 @@ lesser of ``LOCK.timeout`` and the time from the last symbol start to the
 discard has passed after the discard. A start takes an exempt port whose
 flagged vector is at its head. A start that leaves out an exempt port
 without one counts the port late if its flag reaches its head while the
-symbol runs, within ``LOCK.timeout`` cycles of the start (Specification,
-section 2.3). Nine cases check the rule. Each is written by the
-``make_case.py`` in its own folder and played in the run ``late_port``
-after the case ``rejoin``, without a reset. Each sets ``CARRIER``,
-``SCALE``, ``COV`` and ``LOCK`` in its setup and pulses ``sym_strobe``
-before its first symbol, so that its symbols are numbered from 0. The
-bench compares every beat with the model and requires the counts below,
-DROP_COUNT 0 and PORT_ERR 0 for every port.
+symbol runs, within ``LOCK.timeout`` cycles of the start and before half
+the cycles between that start and the one before it have passed
+(Specification, section 2.3). Ten cases check the rule. Each is written
+by the ``make_case.py`` in its own folder and played in the run
+``late_port`` after the case ``rejoin``, without a reset. Each sets
+``CARRIER``, ``SCALE``, ``COV`` and ``LOCK`` in its setup and pulses
+``sym_strobe`` before its first symbol, so that its symbols are numbered
+from 0. The bench compares every beat with the model and requires the
+counts below, DROP_COUNT 0 and PORT_ERR 0 for every port.
 
-The nine cases are listed below, with ``CARRIER.prbs`` and
+The ten cases are listed below, with ``CARRIER.prbs`` and
 ``LOCK.timeout``.
 
 ======================== ==== ======== ===================================================== ========================================
@@ -352,6 +357,10 @@ Case                     PRBs Time-out Stimulus                                 
 ``left_out_window``      2    100      seven symbols 270 ns apart but 500 ns between symbols port 6 absent from symbol 4 and present
                                        3 and 4, port 6 60 ns ahead of the others and reset   from symbol 5, MISMATCH_COUNT 0,
                                        for 100 ns between symbols 3 and 4                    LATE_COUNT 0
+``leading_port_reset``   1    150      ten symbols 140 to 145 ns apart, port 6 35 to 65 ns   port 6 absent from symbols 3 and 4 and
+                                       ahead of the others, port 6 reset for 105 ns from     present from symbol 5, each symbol made
+                                       5 ns into its symbol 3                                of one symbol of every port in it,
+                                                                                             MISMATCH_COUNT 0, LATE_COUNT 0
 ======================== ==== ======== ===================================================== ========================================
 
 In the two ``stray_flag`` cases the mismatch leaves fewer than
@@ -459,8 +468,26 @@ Port 6 is reset 50 ns after the other ports' symbol 3 ends, because its
 vectors of that symbol wait in its FIFO until then. The longer gap
 between symbols 3 and 4 leaves room for the reset before port 6's symbol 4.
 
+In ``leading_port_reset`` port 6 sends every symbol 35 to 65 ns ahead of
+the other ports, and its reset comes 5 ns into its symbol 3. Port 6's last
+vectors of symbol 2 then still wait in its FIFO for the other ports, and
+the reset clears them. The RE at which port 6 leaves symbol 2 depends on
+the report latencies, so port 6 sends zero samples from RE 5 of that
+symbol. Port 6 discards its flag of symbol 4 as an ABSENT port about 100
+cycles after the start of symbol 3, so it is exempt for as long, and the
+start of symbol 4 leaves it out about 45 cycles later. Port 6's flag of
+symbol 5 reaches its head about 95 cycles after that start, while symbol 4
+still runs and within ``LOCK.timeout``, but after half the 145 cycles
+between the starts of symbols 3 and 4. That flag lies nearer to the start
+of symbol 5, so port 6 must not be counted late. Its flag waits at its
+head, and the start of symbol 5 takes it. In ``left_out_window`` half the
+spacing of the two starts is about 250 cycles, so ``LOCK.timeout`` bounds
+the time in which port 6 can be late there. In ``leading_port_reset`` half
+the spacing bounds it.
+
 The last four cases each gave one outcome in 1,000 timing trials of the
-model.
+model, and so did ``leading_port_reset``, in which port 6 left symbol 2
+after 6 to 10 REs.
 
 Four tests in ``model/test_model.py`` hold the model to the situations of
 the first four cases in shorter scenarios. They fail on the model of
@@ -478,7 +505,11 @@ exempt port. A ninth,
 ``test_left_out_port_flag_beyond_lock_timeout_is_not_late``, covers
 ``left_out_window``. It fails on a copy of the current model that counts
 a port left out by a start late whenever its flag reaches its head while
-the symbol runs, and the other tests pass on that copy.
+the symbol runs, and the other tests pass on that copy. A tenth,
+``test_left_out_port_flag_beyond_half_the_start_spacing_is_not_late``,
+covers ``leading_port_reset`` with starts 143 cycles apart and a lead of 46
+cycles. It fails on the model of commit 0b5121d, which counts port 6 late
+for symbols 4 to 8, and the other tests pass on that model.
 
 On the RTL of commit 5933b6b, which ends the exemption after
 ``CARRIER.prbs`` x 6 discarded vectors and takes no exempt port at a start,
@@ -577,14 +608,31 @@ LATE_COUNT reads 2 against the expected 0. The run ends as follows.
    [64944.500 ns] DROP_COUNT 0, TAP_SKIP_COUNT 0, LATE_COUNT 2, MISMATCH_COUNT 0, IRQ_STATUS 0x02
    BENCH FAIL: 129 errors in test late_port
 
-On the current RTL the run ``late_port`` passes with the last four cases.
-It now ends at 65 us of simulated time, against 53 us, and took 4.5 s on
-the shared machine.
+The RTL of commit 0b5121d counts a left-out port late for any flag within
+``LOCK.timeout`` cycles of the start, however close the start before it.
+Every case before ``leading_port_reset`` passes on it. In
+``leading_port_reset`` port 6 is counted late when its flag of symbol 5
+arrives, discards that symbol and is left out of the start of symbol 5 in
+the same way, five times in all. The first 40 failures, which the bench
+prints, are beats of symbols 5 and 6, and LATE_COUNT reads 5 against the
+expected 0. The run ends as follows.
+
+.. code-block:: text
+
+   BENCH FAIL at 66314.000 ns: beat 160 (symbol 5 PRB 0 stream 0): got user 1 dest 0 last 0 data 36a16b0500050000, expected user 1 dest 0 last 0 data 8c9fd90300050000
+   BENCH FAIL at 66314.000 ns: beat 161 (symbol 5 PRB 0 stream 0): got user 1 dest 0 last 0 data 8482b13094a93bca, expected user 1 dest 0 last 0 data 978fe8faaf61cd50
+   [67388.500 ns] DROP_COUNT 0, TAP_SKIP_COUNT 0, LATE_COUNT 5, MISMATCH_COUNT 0, IRQ_STATUS 0x02
+   BENCH FAIL: 156 errors in test late_port
+
+On the current RTL the run ``late_port`` passes with all ten cases and
+ends at 67 us of simulated time. In ``signoff run signoff/fhc_top.toml -j 4
+--only bench`` on the shared machine it took 7.1 s, and the twelve runs
+39 s together.
 
 The rule has a limit that no case checks. The exemption pairs a discarded
 flag with the nearer start, so a port whose flags lag the other ports'
 flags by more than half the spacing of symbol starts is paired with the
-wrong start. The model was run on the stimulus of ``reset_short_gap`` with
+wrong start. The interface excludes that input (Interface, section 2). The model was run on the stimulus of ``reset_short_gap`` with
 eight symbols 200 to 250 cycles apart and port 2 lagging 125 to 140 cycles,
 under ``CARRIER.prbs`` = 1 and ``LOCK.timeout`` = 150. In one such run port
 2 discards its flag of symbol 4 124 cycles after the start of symbol 4 and
@@ -596,14 +644,19 @@ its symbol 7, and the other seven ports are counted late (LATE_COUNT 7). Of
 200 random draws of the spacings and lags in those ranges, 197 gave this
 outcome and 3 gave whole symbols.
 
-The cases have two further limits. Each case checks one port's copy of the
-per-port logic, so a fault in another port's copy survives it. Only
+The cases have three further limits. Each case checks one port's copy of
+the per-port logic, so a fault in another port's copy survives it. Only
 ``reset_short_gap`` needs the exemption to end before ``LOCK.timeout``
 cycles have passed. A model whose exemption always lasts ``LOCK.timeout``
 cycles changes the outcome of no other case. One whose exemption always
 lasts as long as the discard lies from the last start changes only
 ``exempt_bound``, the one case that needs the exemption to end at exactly
-``LOCK.timeout``.
+``LOCK.timeout``. No case puts the flag of a left-out port close to half
+the spacing of the last two starts. A model that counts such a port late
+only within a quarter of that spacing changes the outcome of no case. With
+one that counts it late within the whole spacing, every other case comes
+out unchanged and the generator of ``leading_port_reset`` stops with
+``started symbol 6 mixes front-end symbols [6, 7]``.
 
 4.3 CARRIER written during a symbol
 -----------------------------------

@@ -155,9 +155,11 @@ def run(ports, prbs, timeout, decimation=0, latency=12, port_resets=(),
             strobe_pending = True
 
         # A port that a start left out while exempt, and whose flag then
-        # reaches its head within LOCK.timeout cycles of that start while
-        # the symbol runs, is late for it and discards the symbol.
-        if symbol is None or t - symbol["start"] > timeout:
+        # reaches its head while the symbol runs, within LOCK.timeout cycles
+        # of that start and within half the cycles from the start before,
+        # is late for it and discards the symbol. A later flag lies nearer
+        # to the next start.
+        if symbol is None or t - symbol["start"] > late_window:
             left_out.clear()
         for port in sorted(left_out):
             if mode[port] == EXPECTED and queue[port] and queue[port][0][1]:
@@ -222,6 +224,9 @@ def run(ports, prbs, timeout, decimation=0, latency=12, port_resets=(),
                 strobe_pending = False
                 symbol = {"number": number, "start": t, "aborted": False,
                           "used": [], "times": [], "taps": []}
+                late_window = timeout
+                if last_start is not None:
+                    late_window = min(timeout, (t - last_start) // 2)
                 last_start = t
                 first_flag = None
                 deferred.clear()

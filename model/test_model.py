@@ -556,6 +556,20 @@ def test_left_out_port_flag_beyond_lock_timeout_is_not_late():
     assert result["late"] == 0 and not any(result["overflow"])
 
 
+def test_left_out_port_flag_beyond_half_the_start_spacing_is_not_late():
+    starts = [500 + 143 * n for n in range(10)]
+    ports = scenario(starts, [0, 1, 0, 1, 0, 0, -46, 0], res=12)
+    reset = starts[3] - 46 + 5
+    result = lockstep.run(ports, prbs=1, timeout=150, controls=[(10, 1)],
+                          port_resets=[(6, reset, reset + 105)])
+    counts = contributed(result)
+    assert [c[6] for c in counts[:2]] == [12, 12] and 0 < counts[2][6] < 12
+    assert [c[6] for c in counts[3:]] == [0, 0, 12, 12, 12, 12, 12]
+    assert all(c[p] == 12 for c in counts for p in range(8) if p != 6)
+    assert same_vectors(result)
+    assert result["late"] == 0 and not any(result["overflow"])
+
+
 def test_disabled_lockstep_starts_nothing():
     ports = scenario([500], [0] * 8)
     result = lockstep.run(ports, prbs=2, timeout=64)

@@ -314,11 +314,24 @@ module top_seq
 
   // A start that leaves out an exempt port without a flag at its head marks
   // it. If the port's flag reaches its head while the symbol runs, within
-  // LOCK.timeout cycles of the start, that flag belonged to the start: the
-  // port is late and discards the symbol rather than holding its flag.
-  logic       window_over;
+  // LOCK.timeout cycles of the start and before half the cycles between that
+  // start and the one before it have passed, that flag belonged to the
+  // start: the port is late and discards the symbol rather than holding its
+  // flag. A later flag lies nearer to the next start. At the first start
+  // after a reset the count of cycles from the start before it saturates, so
+  // LOCK.timeout alone rules there.
+  logic        window_over;
+  logic [11:0] half_gap;
 
-  assign window_over = since_start >= lock_timeout;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      half_gap <= 12'hFFF;
+    end else if (symbol_start) begin
+      half_gap <= since_start == 12'hFFF ? 12'hFFF : {1'b0, since_start[11:1]};
+    end
+  end
+
+  assign window_over = since_start >= lock_timeout || since_start >= half_gap;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -2815,6 +2815,7 @@ module fhc_tb;
         run_next_case("stray_flag_short_gap");
         run_next_case("lone_flag_late");
         run_next_case("left_out_window");
+        run_next_case("leading_port_reset");
       end
       if (test_name == "cov")
         run_next_case("swap_pass");

@@ -210,7 +210,8 @@ signoff/pending:
   cycles apart and a port 125 to 140 cycles behind after a reset, the
   model leaves that port out of the next start, its flag comes after that
   symbol has ended and is not late, and the later symbols mix two
-  front-end symbols (Verification, section 4.2). No case checks it.
+  front-end symbols (Verification, section 4.2). The interface excludes
+  that input (Interface, section 2), and no case checks it.
 - The case that checks the end of the exemption after exactly
   `LOCK.timeout` cycles does so for port 2 only; each port has its own
   comparison (Verification, section 4.2). Each of the other exemption
