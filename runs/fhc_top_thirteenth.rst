@@ -126,3 +126,63 @@ branch (+49.9 and +50.9 ps to +22.0 ps; the farthest port register then
 reads +36.0 ps at SS) and delays four memory-window read registers
 (``memory_rdata[52]`` -48.4 to +17.2 ps); its check at FF keeps every
 edit, with the farthest port register at +40.1 ps there.
+
+6 Final stage at commit 7ecaf62
+===============================
+
+The second final stage ran from 08:41 to 10:06 UTC. After the same 429
+flavour swaps, its clock-edit plan at SS found the sign-off's figure for
+the port register that had failed and moved it, with its neighbour, to a
+sibling leaf net of its gated branch. It delayed eight memory-window read
+registers, and it passed over the enable of a clock gate, which is no
+register's data input:
+
+.. code-block:: text
+
+   [INFO FLW-0192] before the clock edits, func mode, corner slow, clk_core: 93 port registers, budget mean 477.9 ps, farthest +50.9 ps at u_bfp.half_busy[1]$_SDFF_PN0_/CLK
+   [INFO FLW-0195] u_bfp.half_busy[1]$_SDFF_PN0_/CLK: +50.9 ps from the mean, moved to clknet_4_12_0_u_bfp.gclk_regs, now +21.9 ps
+   [INFO FLW-0198] u_cfg.memory_rdata[52]$_SDFFE_PN0P_/D: setup slack -49.3 ps, 3 delay cells, now 17.1 ps
+   [INFO FLW-0197] clone_1__170731_/ENA: setup slack -29.6 ps, not a register's data input of the top's
+   [INFO FLW-0192] after the clock edits, func mode, corner slow, clk_core: 93 port registers, budget mean 477.9 ps, farthest +36.0 ps at m_axis_tdata[43]$_DFF_P_/CLK
+
+The check at FF kept every edit. The edits' 137 nets routed clean in four
+ECO route runs, the first round of hold buffers left one hold miss after
+its route, and the second round, on 25 nets, left none. The final report
+of the routed hold buffers reads hold +9.4 ps at FF and +10.7 ps at SS,
+and setup -29.6 ps at SS on that one endpoint.
+
+7 Top sign-off
+==============
+
+``signoff run signoff/fhc_top.toml -j 10 --record`` ran on this build from
+10:06 to about 11:08 UTC, in a checkout of commit 7ecaf62 without the
+project's lock folder beside it, so its lock item is not applicable. It
+passed 28 checks and failed one item of slack:
+
+.. code-block:: text
+
+   FAIL  slack        47 of 48 items passed, 795 s
+           fail setup/func/SS: -0.029583 ns (at least 0), u_seq.pass_in_subband$_SDFFE_PP0P_/QN to clone_1__170731_/ENA; 1 of 32519 endpoints miss, by 0.02958 ns in all
+   PASS  clocks       13 of 13 items passed, 1466 s
+   SIGNOFF FAIL fhc_top (not signed off): 28 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, record
+
+The table compares the three items of the build of commit 7111eff with
+this run.
+
+================================= ================== ==================
+Item                              Commit 7111eff     Commit 7ecaf62
+================================= ================== ==================
+Setup, func, SS                   -49.3 ps, 8 ends   -29.6 ps, 1 end
+Hold, shift, FF                   -0.05 ps, 1 end    met
+Port skew, clk_core, SS           50.9 ps            met
+================================= ================== ==================
+
+The remaining miss is the enable of ``clone_1__170731_``, the clock gate of
+the basis write registers, from ``u_seq.pass_in_subband``. The gate sits
+near the root of the clock tree and is clocked at 246.6 ps, the launch
+register behind two padding cells at 507.8 ps, so the path of 715 ps has
+about 740 ps to run in. It already missed by the same 29.6 ps in the build
+of commit 7111eff, where it was one of the 8 endpoints. The run's worst
+hold slack over both modes and corners is +3.2 ps. DRC, LVS,
+routing, IR drop and mutants passed; the run recorded its figures in
+``runs/signoff.csv``.

@@ -87,6 +87,7 @@ fhc_top  7111eff     final (41)       -49.3      -200.3     -0.1 (FF) -        0
 fhc_port a147568     sign-off (42)    +26.4      0          +6.8 (FF) -        0      5,345
 fhc_port 746faf2     sign-off (43)    +26.4      0          +6.8 (FF) -        0      5,345
 fhc_top  746faf2     detailed rt.(44) -          -          -         0        0      -
+fhc_top  7ecaf62     final (45)       -29.6      -29.6      +9.4 (FF) -        0      -
 ======== =========== ================ ========== ========== ========= ======== ====== ===========
 
 (1) RTL before the time-out change of commit 1003a1f, with the clock tree
@@ -175,7 +176,9 @@ partition's recorded sign-off run (run record "Clean build of commit
 build of commit 7111eff at every stage read (clock tree, global route with
 1,251,416 um of wire and no overflow, 1,632 surplus hold buffers off, and
 no violation after seven detailed-route iterations in 58 minutes; same run
-record, section 3).
+record, section 3). (45) The final stage of commit 7ecaf62 on that build:
+clock-pin edits, hold buffers in two rounds, ECO routes clean; setup at SS
+misses on one clock gate's enable (same run record, section 6).
 (2) RTL of commit 0d941d6 with the flow hooks of commit 1003a1f and the
 taller die (run record "Top placement: lockstep and windows"). The
 partition's detailed route is the first iteration only (run record "Port
@@ -327,4 +330,7 @@ fhc_top           7111eff     full run, ``--record``, clean not ended when last 
                                                             record "Clean build of commit 7111eff", section 7)
 fhc_port          746faf2     full run, ``--record``, clean SIGNOFF PASS, 27 checks, the same figures (run
                               build on a new machine        record "Clean build of commit 746faf2", section 2)
+fhc_top           7ecaf62     full run, ``--record``, on    SIGNOFF FAIL, 28 checks passed; slack 47 of 48 (setup
+                              the same build                SS -29.6 ps on one clock gate's enable); hold and
+                                                            port skew met (same run record, section 7)
 ================= =========== ============================= =====================================================

@@ -16,23 +16,23 @@ fhc_port,setup_slack_ns,0.026444
 fhc_port,synth_cells,36940
 fhc_port,timed_endpoints,20766
 fhc_port,wire_length_um,165942
-fhc_top,bench_idle_end_ns,13416
-fhc_top,bench_idle_start_ns,9413
-fhc_top,bench_latency_cycles,57.1
-fhc_top,bench_load_end_ns,23399
-fhc_top,bench_load_start_ns,18893
+fhc_top,bench_idle_end_ns,13929
+fhc_top,bench_idle_start_ns,9925
+fhc_top,bench_latency_cycles,56.8
+fhc_top,bench_load_end_ns,24430
+fhc_top,bench_load_start_ns,19923
 fhc_top,bench_re_cycles,10.01
-fhc_top,bench_sweep_cycles,45388
-fhc_top,cell_area_um2,15359.8
+fhc_top,bench_sweep_cycles,45390
+fhc_top,cell_area_um2,15640.7
 fhc_top,core_area_um2,205445
 fhc_top,die_area_um2,209952
 fhc_top,excepted_endpoints,80
 fhc_top,exceptions,9
-fhc_top,hold_slack_ns,0.005473
+fhc_top,hold_slack_ns,0.003192
 fhc_top,max_delays_ns,1
 fhc_top,period_ns,1
-fhc_top,power_mw,247.585
-fhc_top,setup_slack_ns,0.010688
-fhc_top,synth_cells,95818
-fhc_top,timed_endpoints,64452
-fhc_top,wire_length_um,1.03676e+06
+fhc_top,power_mw,248.651
+fhc_top,setup_slack_ns,-0.029583
+fhc_top,synth_cells,96924
+fhc_top,timed_endpoints,65174
+fhc_top,wire_length_um,1.06601e+06

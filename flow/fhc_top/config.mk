@@ -202,6 +202,12 @@ export ECO_ROUTE_TRIES         = 12
 # ECO_CLOCK_CHAIN such cells at their register's clock pin, those below
 # ECO_CLOCK_SELECT ps, until they reach ECO_SETUP_MARGIN and while every
 # path that the register launches keeps it.
+# A miss that the cells leave below zero, or one at a pin that is no
+# register's data input, moves the register that launches it up its own
+# clock buffers, to a net within ECO_MOVE_DISTANCE um: the enable of the
+# clock gate clone_1__170731_ missed by 29.6 ps at SS because the gate is
+# clocked 261 ps before its launch register (run record "Clean build of
+# commit 746faf2", section 7).
 # A delay cell stands only while its register's inputs keep
 # ECO_CLOCK_HOLD_GUARD ps of hold at FF: the flow leaves most registers
 # 10 to 15 ps of hold, so a delay of one cell (about 13 ps at FF) would

@@ -18,7 +18,13 @@
 #   reaches ECO_SETUP_MARGIN ps, while every path that it launches keeps
 #   that margin, a port register stays inside its window, and the pin is
 #   reached no later than the clock's latest register was before the
-#   edits.
+#   edits;
+# - a setup miss that those cells leave below zero, or one at a pin that is
+#   no register's data input (a clock gate's enable, an SRAM, an output):
+#   the register that launches its worst path moves up its own buffer
+#   chain, to the nearest net within ECO_MOVE_DISTANCE um that brings the
+#   endpoint to ECO_SETUP_MARGIN ps while the register's inputs keep that
+#   margin and a port register stays inside its window.
 # Steps:
 #   plan    slow corner, functional mode: the edits, on the extraction
 #   check   fast corner, functional mode: delay cells come off a register
@@ -308,6 +314,76 @@ proc earlier_leaf {pin_name leaves target window} {
   return $best
 }
 
+# Nets above a register's clock pin, up its chain of buffers to the
+# branch's root, nearest first, that reach within ECO_MOVE_DISTANCE um of
+# the pin
+proc upstream_nets {pin_name} {
+  set iterm [db_iterm $pin_name]
+  lassign [$iterm getAvgXY] found x y
+  set nets {}
+  set net [$iterm getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL"
+         && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+    foreach other [$net getITerms] {
+      lassign [$other getAvgXY] ok other_x other_y
+      if {$ok && abs($other_x - $x) + abs($other_y - $y) <= $::move_distance} {
+        lappend nets [$net getName]
+        break
+      }
+    }
+  }
+  return $nets
+}
+
+# Moves the register that launches an endpoint's worst path up its clock
+# buffers, to the nearest net that brings the endpoint to the margin, or
+# else to the one that brings it nearest. Returns the move edits.
+proc advance_launch {endpoint registers port_pin} {
+  set edits {}
+  for {set round 0} {$round < 3} {incr round} {
+    set pin [get_pins $endpoint]
+    set slack [get_property $pin slack_max]
+    if {$slack >= $::setup_margin} break
+    set path [find_timing_paths -to $pin -path_delay max]
+    set start [get_property $path startpoint]
+    if {[get_property $start is_port]} break
+    set cell [get_full_name [get_cells -of_objects $start]]
+    if {![dict exists $registers $cell]} break
+    lassign [dict get $registers $cell] clock_pin clock
+    if {[delay_cell_of $clock_pin] ne "NULL"} {
+      utl::info FLW 202 [format "%s: setup slack %.1f ps, %s has delay cells and stays" $endpoint $slack $cell]
+      break
+    }
+    set old_net [get_full_name [get_nets -of_objects [get_pins $clock_pin]]]
+    set best ""
+    set best_slack $slack
+    foreach net [upstream_nets $clock_pin] {
+      move_pin $clock_pin $net
+      set now [get_property $pin slack_max]
+      set fits [expr {[input_setup_slack $cell] >= $::setup_margin}]
+      if {$fits && [dict exists $port_pin $clock_pin]} {
+        set fits [expr {[arrival $clock_pin] - [budget_mean $clock] >= -$::skew_target}]
+      }
+      move_pin $clock_pin $old_net
+      if {$fits && $now > $best_slack} {
+        set best $net
+        set best_slack $now
+        if {$now >= $::setup_margin} break
+      }
+    }
+    if {$best eq ""} {
+      utl::info FLW 202 [format "%s: setup slack %.1f ps, no net above %s's clock pin mends it" $endpoint $slack $cell]
+      break
+    }
+    move_pin $clock_pin $best
+    lappend edits [list move $clock_pin $best]
+    utl::info FLW 203 [format "%s: setup slack %.1f ps, launch %s moved to %s, now %.1f ps" \
+      $endpoint $slack $clock_pin $best [get_property $pin slack_max]]
+  }
+  return $edits
+}
+
 # Worst slack at a register's pins of one direction, max or min
 proc pin_slack {cell direction side {skipped {}}} {
   set worst ""
@@ -322,18 +398,19 @@ proc pin_slack {cell direction side {skipped {}}} {
 }
 
 # Setup of the paths that a register launches, setup and hold at its
-# inputs; hold leaves the scan pins out, since the hold buffers mend a scan
-# hop, whose setup is timed at the scan clock
+# data inputs. The clock pin is left out, since its slack is that of the
+# paths the register launches. Hold leaves the scan pins out too, since
+# the hold buffers mend a scan hop, whose setup is timed at the scan clock.
 proc launch_slack {cell} {
   return [pin_slack $cell output max]
 }
 
 proc input_setup_slack {cell} {
-  return [pin_slack $cell input max]
+  return [pin_slack $cell input max {CLK}]
 }
 
 proc input_hold_slack {cell} {
-  return [pin_slack $cell input min {SI SE}]
+  return [pin_slack $cell input min {CLK SI SE}]
 }
 
 # ============================================================================
@@ -417,6 +494,7 @@ switch $step {
     # are left out: the session leaves the scan enable free, and shift mode
     # times them at the scan clock.
     set misses {}
+    set advances {}
     foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
                     -slack_max $::env(ECO_CLOCK_SELECT)] {
       set pin [get_property $path endpoint]
@@ -425,8 +503,12 @@ switch $step {
     foreach miss $misses {
       lassign $miss endpoint is_port slack
       set cell [string range $endpoint 0 [expr {[string last / $endpoint] - 1}]]
-      if {$is_port || ![dict exists $registers $cell] || [file tail $endpoint] in {SI SE}} {
-        utl::info FLW 197 [format "%s: setup slack %.1f ps, not a register's data input of the top's" $endpoint $slack]
+      if {[file tail $endpoint] in {SI SE}} {
+        utl::info FLW 197 [format "%s: setup slack %.1f ps, a scan input" $endpoint $slack]
+        continue
+      }
+      if {$is_port || ![dict exists $registers $cell]} {
+        lappend advances $endpoint
         continue
       }
       lassign [dict get $registers $cell] pin_name clock
@@ -457,6 +539,15 @@ switch $step {
       utl::info FLW 198 [format "%s: setup slack %.1f ps, %d delay cells, now %.1f ps%s" \
         $endpoint $before $count [get_property [get_pins $endpoint] slack_max] \
         [expr {$stop eq "" ? "" : ", bound by the $stop"}]]
+      if {[get_property [get_pins $endpoint] slack_max] < 0} {
+        lappend advances $endpoint
+      }
+    }
+
+    # Launch registers last, since the timer's worst slack read stale after
+    # these moves, where a new session found every endpoint met
+    foreach endpoint $advances {
+      lappend edits {*}[advance_launch $endpoint $registers $port_pin]
     }
     dict for {pin count} $delays {
       if {$count > 0} {
@@ -491,6 +582,9 @@ switch $step {
             lappend kept [list delay $pin_name $count]
           }
         } else {
+          set cell [get_full_name [get_cells -of_objects [get_pins $pin_name]]]
+          utl::info FLW 204 [format "%s on %s: hold slack %.1f ps at the paths it launches, %.1f ps at its inputs" \
+            $pin_name $count [pin_slack $cell output min] [input_hold_slack $cell]]
           lappend kept $edit
         }
       }

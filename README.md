@@ -25,41 +25,37 @@ last changed this file.
 
 - The top's RTL was repaired at commit 4689d68 (`top_seq` and `top_cfg`;
   the partition's RTL is unchanged), and the lockstep's exemption of a
-  port that discarded its flag was mended again at commits f9d2186 and
-  ea0ce03. The exemption pairs the discarded flag with the nearer start.
-  It ends at the next start, or after the lesser of `LOCK.timeout` and the
-  cycles from the last start to the discard. A start takes an exempt port
-  whose flag is at its head, and an exempt port that a start leaves out is
-  late for it when its flag follows within `LOCK.timeout` cycles while the
-  symbol runs. `CARRIER` is held for each symbol, a basis swap takes effect
-  only between the subbands of a Jacobi pass, and the config unit reads
-  core values from registers that change only where clk_cfg falls. Each
-  rule has a bench check that fails on the RTL before its mend
-  (Verification, sections 4.1 to 4.4 and 10).
-- The recorded sign-off run of the clean build of commit 7111eff fails
-  on three items, each listed as a miss in `signoff/pending`: setup at SS
-  by 49.3 ps on 8 endpoints of the memory window's read data
-  (`u_cfg.rb_ack_q` to `u_cfg.memory_rdata`, whose capture clock arrives
-  84.6 ps before the launch clock), shift-mode hold at FF by 0.05 ps on
-  one endpoint (`u_cfg.read_value_held[8]`, whose hold buffer was planned
-  at +10 ps and routed short), and the port skew of `u_bfp.half_busy[1]`,
-  50.9 ps from the port budgets' mean of 477.9 ps against 50 (run record
-  "Clean build of commit 7111eff", sections 6 and 7). Commits 746faf2 and
-  7ecaf62 add clock-pin edits to the top's final stage: a port register
-  beyond 40 ps of that mean moves to a sibling leaf net or gets delay
-  cells, and a register whose setup misses gets delay cells at its clock
-  pin while the paths it launches keep their margin; the hold buffers run
-  in a second round on the routed extraction. On a copy of this build's
-  final-stage database the plan reads the sign-off's +50.9 ps and brings
-  `half_busy[1]` to +22.0 ps and `memory_rdata[52]` from -48.4 to +17.2 ps
-  of setup before routing; no sign-off run has judged the edits yet.
-- A clean build of commit 746faf2 on a new machine repeats the build of
-  commit 7111eff stage for stage: its partition signs off again (SIGNOFF
-  PASS, 27 checks, setup +26.4 ps, hold +6.8 ps), and the top reaches
-  detailed route with no violation after seven iterations and the same
-  figures at every stage. Its final stage at commit 7ecaf62 was running
-  when this file last changed (run record "Clean build of commit
-  746faf2").
+  port that discarded its flag was mended again at commits f9d2186,
+  ea0ce03 and d639e2c. The exemption pairs the discarded flag with the
+  nearer start. It ends at the next start, or after the lesser of
+  `LOCK.timeout` and the cycles from the last start to the discard. A
+  start takes an exempt port whose flag is at its head, and an exempt port
+  that a start leaves out is late for it when its flag follows while the
+  symbol runs, within `LOCK.timeout` cycles and before half the cycles
+  between that start and the one before it (commit d639e2c). `CARRIER` is
+  held for each symbol, a basis swap takes effect only between the
+  subbands of a Jacobi pass, and the config unit reads core values from
+  registers that change only where clk_cfg falls. Each rule has a bench
+  check that fails on the RTL before its mend (Verification, sections 4.1
+  to 4.4 and 10).
+- No layout of the RTL of commit d639e2c has finished yet. Its top was
+  being laid out anew when this file last changed, on the partition of
+  the clean build of commit 746faf2, whose RTL and scripts are unchanged.
+- The recorded sign-off run of the clean build of commit 746faf2, with
+  the final stage of commit 7ecaf62, fails on one item, listed as a miss
+  in `signoff/pending`: setup at SS by 29.6 ps on one endpoint, the enable
+  of the clock gate `clone_1__170731_` from `u_seq.pass_in_subband`. The
+  gate is clocked near the tree's root, 261 ps before its launch register.
+  The run passes 28 checks, DRC, LVS, IR drop and mutants among them. The
+  final stage's clock-pin edits met the two other items on which the
+  build of commit 7111eff failed: shift-mode hold at FF, and the port skew
+  of `u_bfp.half_busy[1]`, now +21.9 ps from the port budgets' mean (run
+  record "Clean build of commit 746faf2", sections 6 and 7). The final
+  stage now also moves the register that launches such a miss up its own
+  clock buffers. On a copy of that build's final database this brings the
+  gate's enable to +20.0 ps at SS and leaves the paths of the two moved
+  registers at -7.2 and -5.7 ps of hold at FF, for the hold buffers that
+  follow to mend; it has not been through a flow or a sign-off run.
 - The clean build of commit f9d2186 routed its top with no violation,
   and its final stage met setup and hold at SS and FF in both modes after
   its hold-buffer ECO route ended clean in the third round. Its partition
@@ -108,8 +104,8 @@ the SRAMs' typical-only view are estimates.
 | Top clock skew across the hierarchy | 100 ps | 161.1 ps at SS, 142.5 ps at FF: open (153.8 and 118.2 ps in the clean build of commit bcd096a) | same |
 | fhc_top timing at global route | met | 0 overflow (9.24% of the capacity); hold +12.3 ps after the trim in one-corner sessions; the resizer's two-corner view reads setup -90.8 ps on three scan-in pins, which it times on the core clock (+0.02 ps in the build of commit f9d2186) | clean build of commit 7111eff; run record "Clean build of commit 7111eff", section 4 |
 | fhc_top routing | clean | 0 router violations after 7 iterations (1 h 28 min on 10 threads); the final stage's hold buffers on 26 and 33 endpoints routed clean in the third ECO route run | same build; same run record, sections 5 and 6 |
-| fhc_top timing at sign-off | met | **open**: the slack check passed 46 of 48 items; setup at SS misses by 49.3 ps on 8 endpoints (`u_cfg.memory_rdata`, 0.20 ns in all) and shift-mode hold at FF by 0.05 ps on one (both in `signoff/pending`); the build of commit f9d2186 passed all 48 | recorded sign-off run of the clean build of commit 7111eff (not ended); same run record, section 7 |
-| fhc_top full sign-off | SIGNOFF PASS | **open**: the run of the clean build of commit 7111eff fails on slack and on one port register's skew by 0.9 ps (50.9 ps against 50; in `signoff/pending`), and 22 other checks had passed when it was last read; that of commit f9d2186 passed 24 checks and failed clocks on 13 clock pins at 63.2 ps of slew at TT, which commit 7111eff mends | `signoff run signoff/fhc_top.toml --record` on both builds; run records "Clean build of commit 7111eff", section 7, and "Clean build of commit f9d2186", sections 6 and 7 |
+| fhc_top timing at sign-off | met | **open**: the slack check passed 47 of 48 items; setup at SS misses by 29.6 ps on one endpoint, a clock gate's enable (in `signoff/pending`); hold met in both modes at SS and FF (worst +3.2 ps); the build of commit f9d2186 passed all 48 | recorded sign-off run of the clean build of commit 746faf2 with the final stage of commit 7ecaf62; run record "Clean build of commit 746faf2", section 7 |
+| fhc_top full sign-off | SIGNOFF PASS | **open**: SIGNOFF FAIL on slack alone, 28 checks passed, the clock check with its port skew among them (farthest port register +35.9 ps at SS in the final stage's routed report); the run of the clean build of commit 7111eff failed on slack and port skew, and that of commit f9d2186 on 13 clock pins at 63.2 ps of slew at TT | `signoff run signoff/fhc_top.toml --record`, same run; run records "Clean build of commit 7111eff", section 7, and "Clean build of commit f9d2186", sections 6 and 7 |
 | Flat timing, both levels | met | functional: met at SS and FF (setup +15.0 ps, hold +5.6 ps); shift: met at SS, hold at FF misses by 0.9 ps on one top endpoint (`u_sum.arrival_i[4][19]`), open; the partition-endpoint misses of the clean build of commit bcd096a (-57.5 ps at SS) are gone | `make check-flat` with the sign-off runs' netlists and parasitics, clean build of commit f9d2186 (same run record, section 8) |
 | Scan shift through every chain | all pass | 36 of 36 chains at the top (its own 14,609 flops in 4 chains of 3,650 to 3,653, and the partitions' 32), 4 of 4 in the partition (1,113 to 1,448 flops) | `scripts/scan_shift.sh` as `make checks` runs it, on the final databases of the clean build of commit f9d2186; the floorplan check passes on both (464 and 193 items) |
 | fhc_port cells at synthesis | plan 30,000, ceiling 60,000 | 36,940 | signoff `size`, run above |
