@@ -1016,6 +1016,14 @@ through those cycles, and a core reset lasts at least 100 ns, about 100
 core cycles after its synchronizer, so every state at the release is the
 same. The mutant changes no output.
 
+Mutant 5 of the draw on the RTL of commit d639e2c inverts bit 10 of the
+reset value of ``half_gap`` in ``top_seq``, the half spacing of the last
+two symbol starts. That value is never read. Only a port that a start
+left out can be late through the window that ``half_gap`` bounds, and
+the start that marks it also loads ``half_gap``. Before the first start
+after a reset no port is marked, and ``left_out``, which is reset, stays
+clear whatever the window reads. The mutant changes no output.
+
 9.4 Cost and result
 -------------------
 
@@ -1254,6 +1262,18 @@ Mutants 5, 6 and 91 are those of section 9.3, mutant 107 is the one that
 section 9.3 argues as 106, and mutant 12 is argued there too. The bench
 figures were unchanged (bench_re_cycles 10.01, bench_latency_cycles 56.8,
 bench_sweep_cycles 45,390), and the twelve runs took 42 s together.
+
+The RTL of commit d639e2c adds the half-spacing bound of the late window
+in ``top_seq`` (section 4.2), and the draws change again. With the bench
+of the same commit, ``signoff run signoff/fhc_top.toml -j 3 --only
+lock,design,bench,coverage,mutants`` passed: 23 of 23 bench items,
+coverage 5 of 5, and 27 of 30 and 18 of 20 mutants caught. The survivors
+were mutants 5, 6 and 7 of the first draw and 91 and 107 of the control
+draw. Mutant 5 is the reset value of ``half_gap`` that section 9.3
+argues, mutants 6 and 7 are those that section 9.3 argues as 5 and 6, and
+91 and 107 are those of section 9.3 (107 as 106). The bench figures were
+unchanged (bench_re_cycles 10.01, bench_latency_cycles 56.8,
+bench_sweep_cycles 45,390).
 
 With the nine cases of section 4.2 the run ``late_port`` simulates 65 us,
 against 53 us, and the twelve runs simulate about 435 us together. On this

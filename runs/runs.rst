@@ -333,4 +333,7 @@ fhc_port          746faf2     full run, ``--record``, clean SIGNOFF PASS, 27 che
 fhc_top           7ecaf62     full run, ``--record``, on    SIGNOFF FAIL, 28 checks passed; slack 47 of 48 (setup
                               the same build                SS -29.6 ps on one clock gate's enable); hold and
                                                             port skew met (same run record, section 7)
+fhc_port          d639e2c     full run, ``--record``, on    SIGNOFF PASS, 27 checks, the same figures (run
+                              the partition of the build of record "Top layout of commit d639e2c", section 2)
+                              commit 746faf2
 ================= =========== ============================= =====================================================

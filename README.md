@@ -41,6 +41,9 @@ last changed this file.
 - No layout of the RTL of commit d639e2c has finished yet. Its top was
   being laid out anew when this file last changed, on the partition of
   the clean build of commit 746faf2, whose RTL and scripts are unchanged.
+  The partition's recorded sign-off run at commit d639e2c gives SIGNOFF
+  PASS with 27 checks and the same figures (setup +26.4 ps, hold +6.8 ps,
+  11.503 mW).
 - The recorded sign-off run of the clean build of commit 746faf2, with
   the final stage of commit 7ecaf62, fails on one item, listed as a miss
   in `signoff/pending`: setup at SS by 29.6 ps on one endpoint, the enable
@@ -88,7 +91,7 @@ the SRAMs' typical-only view are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core cycles per RE at the output | at most 10.9 | 10.01 | bench `workload`, `signoff run signoff/fhc_top.toml --only lock,design,bench,coverage,mutants` on commit 42dec93 |
+| Core cycles per RE at the output | at most 10.9 | 10.01 | bench `workload`, `signoff run signoff/fhc_top.toml --only lock,design,bench,coverage,mutants` on commit d639e2c |
 | Port pins to a PRB's last beat | at most 72 cycles | 56.8 (budget 58, Specification 6.1) | same run |
 | Jacobi sweep of one subband | at most 50,000 cycles | 45,390 (copy, sort and output included) | same run |
 | Bench runs on RTL, both levels | all pass | 12 of 12 (23 items at the top, 5 at the partition) | same run; `signoff run signoff/fhc_port.toml --only lock,design,bench,coverage`, commit 36bb763 |
@@ -170,9 +173,10 @@ signoff/pending:
   ICGx1 that drives five split buffers. Without both groups the spread
   would be about 127 ps at SS, the rest coming from the difference between
   global-route and routed clock delay. `flow/fhc_top/clock_gates.patch`
-  mends the two groups for a later clock-tree run; it is not applied in
-  the build of commit 7111eff (run record "Clean build of commit
-  f9d2186", section 9).
+  mends the two groups for a later clock-tree run. It applies with `git
+  apply` to the scripts of commit 9f77f1b and still to those of commit
+  4c72d07, and no build has used it, so it stays outside the flow and CI
+  (run record "Clean build of commit f9d2186", section 9).
 - Flat shift-mode hold at FF misses by 0.9 ps on one top endpoint
   (`u_sum.arrival_i[4][19]`, `make check-flat`, build of commit
   f9d2186), where the final stage's own sessions, which time the
