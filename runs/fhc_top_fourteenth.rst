@@ -32,6 +32,9 @@ Top synthesis              4 min       12
 Top floorplan              2 min       12
 Top placement              11 min      12
 Top clock tree             25 min      12
+Top global route           1 h 22 min  12
+Top detailed route         1 h 30 min  12
+Top final stage and GDS    1 h 14 min  12
 ========================== =========== ==========
 
 2 Partition sign-off
@@ -62,3 +65,61 @@ buffers off:
    [INFO FLW-0070] 222 crowded, spread or far leaf groups given a buffer of their own
    [INFO FLW-0064] partition clock pins reached by 284 ps, their registers by 548 ps, top registers by 633 ps
    [INFO FLW-0173] 1223 surplus hold buffers taken off
+
+Global route ends with no overflow (9.17% of the capacity used) and
+1,243,323 um of wire. The route stage's repair adds 85 shift-mode hold
+buffers and its trim takes 1,636 surplus hold buffers off; the resizer's
+two-corner view then reads setup -40.5 ps on scan-in pins, which it times
+on the core clock (-90.8 ps in the clean build of commit 746faf2).
+Detailed route ends with no violation after seven iterations (30,003
+after the first), in 89 minutes against 58 in the clean build of commit
+746faf2, with no other run beside it.
+
+4 Final stage
+=============
+
+Setup at SS after detailed route reads -81.0 ps on 181 endpoints; 134
+flavour swaps bring it to +15.2 ps, and 361 swaps are made in all. The
+clock-edit plan finds every port register within 40 ps of its clock's
+mean and no setup miss, so it makes no edit, and the clock-pin moves of
+commit 4c72d07 are not exercised in this build:
+
+.. code-block:: text
+
+   [INFO FLW-0114] after 134 setup swaps, func mode, corner slow:
+   worst slack max 15.2
+   [INFO FLW-0192] before the clock edits, func mode, corner slow, clk_core: 93 port registers, budget mean 481.4 ps, farthest -34.6 ps at cfg_phase$_SDFF_PP0_/CLK
+   [INFO FLW-0192] before the clock edits, func mode, corner slow, clk_cfg: 96 port registers, budget mean 501.6 ps, farthest +27.2 ps at u_cfg.write_data[30]$_DFF_P_/CLK
+
+The hold buffers' 147 nets route clean in five ECO route runs, and the
+first round leaves no hold miss after its route, so no second round
+runs. The final report of the routed hold buffers reads as follows.
+
+============= ========== ========== ==========
+Mode, corner  Setup (ps) Hold (ps)  Misses
+============= ========== ========== ==========
+func, SS      +15.2      +10.7      0
+func, FF      +183.8     +8.0       0
+shift, SS     +532.2     +10.7      0
+shift, FF     +717.0     +6.3       0
+============= ========== ========== ==========
+
+The stage ends with its GDS at 20:06 UTC.
+
+5 Top sign-off
+==============
+
+``signoff run signoff/fhc_top.toml -j 12 --record`` started on this layout
+at 20:06 UTC, at commit d4b10b4, whose ``signoff/pending`` still held the
+row of setup at SS from the build of commit 746faf2. Its slack check
+passed every timing item and failed only on that row:
+
+.. code-block:: text
+
+   FAIL  slack        48 of 49 items passed, 828 s
+           fail pending/setup/func/SS: nothing fails under the pending row fhc_top:slack:setup/func/SS: remove the row
+
+Lock, size, placement, design, bench, structure, coverage, grid, equiv,
+crossings, electrical, parasitics, corners and LVS passed. The run was
+stopped at 20:27, during its gate-level bench, and the row removed, so
+that one recorded run gives the verdict on this layout.

@@ -88,6 +88,9 @@ fhc_port a147568     sign-off (42)    +26.4      0          +6.8 (FF) -        0
 fhc_port 746faf2     sign-off (43)    +26.4      0          +6.8 (FF) -        0      5,345
 fhc_top  746faf2     detailed rt.(44) -          -          -         0        0      -
 fhc_top  7ecaf62     final (45)       -29.6      -29.6      +9.4 (FF) -        0      -
+fhc_top  d639e2c     global rt.(46)   -40.5      -97.2      -         0        -      -
+fhc_top  d639e2c     detailed rt.(47) -          -          -         0        0      -
+fhc_top  4c72d07     final (48)       +15.2      0          +6.3 (FF) -        0      -
 ======== =========== ================ ========== ========== ========= ======== ====== ===========
 
 (1) RTL before the time-out change of commit 1003a1f, with the clock tree
@@ -179,6 +182,13 @@ no violation after seven detailed-route iterations in 58 minutes; same run
 record, section 3). (45) The final stage of commit 7ecaf62 on that build:
 clock-pin edits, hold buffers in two rounds, ECO routes clean; setup at SS
 misses on one clock gate's enable (same run record, section 6).
+(46) Top layout of commit d639e2c on the partition of the clean build of
+commit 746faf2: the resizer's two-corner view after global route, led by
+scan-in pins that it times on the core clock, with 0 overflow (run record
+"Top layout of commit d639e2c", section 3). (47) No violation after seven
+iterations (same section). (48) Final stage of commit 4c72d07: 361
+flavour swaps, no clock edit, one round of hold buffers routed clean in
+five runs; the stage's report of the routed hold buffers (section 4).
 (2) RTL of commit 0d941d6 with the flow hooks of commit 1003a1f and the
 taller die (run record "Top placement: lockstep and windows"). The
 partition's detailed route is the first iteration only (run record "Port
@@ -336,4 +346,7 @@ fhc_top           7ecaf62     full run, ``--record``, on    SIGNOFF FAIL, 28 che
 fhc_port          d639e2c     full run, ``--record``, on    SIGNOFF PASS, 27 checks, the same figures (run
                               the partition of the build of record "Top layout of commit d639e2c", section 2)
                               commit 746faf2
+fhc_top           d639e2c     full run, ``--record``,       stopped after 15 checks, all passed but slack, which
+                              final stage of commit 4c72d07 failed only on a pending row with nothing under it
+                                                            (run record "Top layout of commit d639e2c", section 5)
 ================= =========== ============================= =====================================================

@@ -10,18 +10,18 @@ projections, codes each resource block in block floating point onto a
 runs a CORDIC Jacobi engine for each subband's eight dominant eigenvectors.
 It is implemented in ASAP7 with OpenROAD-flow-scripts, with 22 SRAMs.
 
-![Routed top level of the clean build of commit f9d2186: eight partitions on the south edge, the SRAMs and the top's cells in the north band, signal wires coloured by metal layer](runs/fhc_top_small.png)
+![Routed top level of the layout of commit d639e2c: eight partitions on the south edge, the SRAMs and the top's cells in the north band, signal wires coloured by metal layer](runs/fhc_top_small.png)
 
 The same picture at full width is
-[runs/fhc_top_final.png](runs/fhc_top_final.png) (run record "Clean
-build of commit f9d2186"). Both leave out the power grid, and the wires on M1 to M3 are drawn
-under the cells.
+[runs/fhc_top_final.png](runs/fhc_top_final.png) (run record "Top
+layout of commit d639e2c"), both made by `make pictures`. Both leave out
+the power grid, and the wires on M1 to M3 are drawn under the cells.
 
-The routed partition of the same build is in [runs/fhc_port_final.png](runs/fhc_port_final.png).
+The routed partition of the clean build of commit 746faf2, on which that
+top stands, is in [runs/fhc_port_final.png](runs/fhc_port_final.png).
 
-The design is **not signed off**. The top has not yet had a full
-sign-off run with a verdict. The status below is that of the commit that
-last changed this file.
+The design is **not signed off**. The status below is that of the commit
+that last changed this file.
 
 - The top's RTL was repaired at commit 4689d68 (`top_seq` and `top_cfg`;
   the partition's RTL is unchanged), and the lockstep's exemption of a
@@ -38,15 +38,25 @@ last changed this file.
   registers that change only where clk_cfg falls. Each rule has a bench
   check that fails on the RTL before its mend (Verification, sections 4.1
   to 4.4 and 10).
-- No layout of the RTL of commit d639e2c has finished yet. Its top was
-  being laid out anew when this file last changed, on the partition of
-  the clean build of commit 746faf2, whose RTL and scripts are unchanged.
-  The partition's recorded sign-off run at commit d639e2c gives SIGNOFF
-  PASS with 27 checks and the same figures (setup +26.4 ps, hold +6.8 ps,
-  11.503 mW).
+- The top of commit d639e2c was laid out anew from synthesis, on the
+  partition of the clean build of commit 746faf2, whose RTL and scripts
+  are unchanged, with the final stage of commit 4c72d07. Global route has
+  no overflow, detailed route no violation after seven iterations, and
+  the final stage's report of its routed hold buffers meets setup and
+  hold at SS and FF in both modes (setup +15.2 ps at SS, hold +6.3 ps at
+  FF in shift mode and +8.0 ps in functional mode). Its clock-edit plan
+  found nothing to edit (run record "Top layout of commit d639e2c",
+  sections 3 and 4). A first sign-off run of this layout passed every
+  timing item, setup at SS among them, and failed its slack check only
+  because nothing failed under the pending row of that setup item, so the
+  row is removed. That run was stopped after 15 checks and a new recorded
+  run was running when this file last changed (same run record, section
+  5). The partition's recorded sign-off
+  run at commit d639e2c gives SIGNOFF PASS with 27 checks and the same
+  figures as before (setup +26.4 ps, hold +6.8 ps, 11.503 mW).
 - The recorded sign-off run of the clean build of commit 746faf2, with
-  the final stage of commit 7ecaf62, fails on one item, listed as a miss
-  in `signoff/pending`: setup at SS by 29.6 ps on one endpoint, the enable
+  the final stage of commit 7ecaf62, fails on one item: setup at SS by
+  29.6 ps on one endpoint, the enable
   of the clock gate `clone_1__170731_` from `u_seq.pass_in_subband`. The
   gate is clocked near the tree's root, 261 ps before its launch register.
   The run passes 28 checks, DRC, LVS, IR drop and mutants among them. The
@@ -58,7 +68,8 @@ last changed this file.
   clock buffers. On a copy of that build's final database this brings the
   gate's enable to +20.0 ps at SS and leaves the paths of the two moved
   registers at -7.2 and -5.7 ps of hold at FF, for the hold buffers that
-  follow to mend; it has not been through a flow or a sign-off run.
+  follow to mend. The layout of commit d639e2c did not need it, so no
+  flow has yet made such a move.
 - The clean build of commit f9d2186 routed its top with no violation,
   and its final stage met setup and hold at SS and FF in both modes after
   its hold-buffer ECO route ended clean in the third round. Its partition
@@ -77,10 +88,10 @@ last changed this file.
   stopped: the ECO route of its hold buffers left four V5 cut-spacing
   markers on one net, whose guide lay under the power straps (run record
   "Clean build of commit 6a6a6fe", sections 6 and 8).
-- The newest figures of a finished top come from the clean build of
-  commit f9d2186, whose final databases the project's own checks read
-  (run record "Clean build of commit f9d2186", section 8). Rows of the
-  table below that name an older build were not measured again.
+- The project's own checks last read a finished top in the clean build
+  of commit f9d2186 (run record "Clean build of commit f9d2186", section
+  8), and were not run on the later layouts. Rows of the table below that
+  name an older build were not measured again.
 
 ## Targets and results
 
@@ -105,16 +116,16 @@ the SRAMs' typical-only view are estimates.
 | Lane setup and hold slack, 136 lanes | 50 ps each | at the top pins: setup 335.2 ps, hold 135.5 ps (SS); 300.6 and 209.8 ps (FF), every lane; in the partition's own window, which counts from the rx registers' mean arrival: 77.4 ps (SS) and 147.4 ps (FF) | `make check-lanes`, same build; `make port-clocks` on its partition |
 | Top clock insertion across the hierarchy | 600 ps | 631.8 ps at SS (open; 676.3 ps in the clean build of commit bcd096a) | `make check-clocks` on the final databases of the clean build of commit f9d2186, with its sign-off runs' parasitics (run record "Clean build of commit f9d2186", section 8) |
 | Top clock skew across the hierarchy | 100 ps | 161.1 ps at SS, 142.5 ps at FF: open (153.8 and 118.2 ps in the clean build of commit bcd096a) | same |
-| fhc_top timing at global route | met | 0 overflow (9.24% of the capacity); hold +12.3 ps after the trim in one-corner sessions; the resizer's two-corner view reads setup -90.8 ps on three scan-in pins, which it times on the core clock (+0.02 ps in the build of commit f9d2186) | clean build of commit 7111eff; run record "Clean build of commit 7111eff", section 4 |
-| fhc_top routing | clean | 0 router violations after 7 iterations (1 h 28 min on 10 threads); the final stage's hold buffers on 26 and 33 endpoints routed clean in the third ECO route run | same build; same run record, sections 5 and 6 |
-| fhc_top timing at sign-off | met | **open**: the slack check passed 47 of 48 items; setup at SS misses by 29.6 ps on one endpoint, a clock gate's enable (in `signoff/pending`); hold met in both modes at SS and FF (worst +3.2 ps); the build of commit f9d2186 passed all 48 | recorded sign-off run of the clean build of commit 746faf2 with the final stage of commit 7ecaf62; run record "Clean build of commit 746faf2", section 7 |
-| fhc_top full sign-off | SIGNOFF PASS | **open**: SIGNOFF FAIL on slack alone, 28 checks passed, the clock check with its port skew among them (farthest port register +35.9 ps at SS in the final stage's routed report); the run of the clean build of commit 7111eff failed on slack and port skew, and that of commit f9d2186 on 13 clock pins at 63.2 ps of slew at TT | `signoff run signoff/fhc_top.toml --record`, same run; run records "Clean build of commit 7111eff", section 7, and "Clean build of commit f9d2186", sections 6 and 7 |
+| fhc_top timing at global route | met | 0 overflow (9.17% of the capacity); the resizer's two-corner view reads setup -40.5 ps on scan-in pins, which it times on the core clock (-90.8 ps in the build of commit 746faf2) | top layout of commit d639e2c; run record "Top layout of commit d639e2c", section 3 |
+| fhc_top routing | clean | 0 router violations after 7 iterations (1 h 30 min on 12 threads); the final stage's hold buffers (147 nets) routed clean in the fifth ECO route run | same layout; same run record, sections 3 and 4 |
+| fhc_top timing at sign-off | met | met: setup and hold in both modes at SS and FF, every port budget and skew item; the slack check failed only on the pending row of setup at SS, under which nothing failed, and the row is removed; the build of commit 746faf2 missed setup at SS by 29.6 ps on one clock gate's enable | first sign-off run of the top layout of commit d639e2c (stopped after 15 checks); run record "Top layout of commit d639e2c", section 5 |
+| fhc_top full sign-off | SIGNOFF PASS | **open**: the recorded run of the top layout of commit d639e2c was running when this file last changed; that of the clean build of commit 746faf2 failed on slack alone (28 checks passed), that of commit 7111eff on slack and port skew, and that of commit f9d2186 on 13 clock pins at 63.2 ps of slew at TT | `signoff run signoff/fhc_top.toml --record`; run records "Clean build of commit 746faf2", section 7, "Clean build of commit 7111eff", section 7, and "Clean build of commit f9d2186", sections 6 and 7 |
 | Flat timing, both levels | met | functional: met at SS and FF (setup +15.0 ps, hold +5.6 ps); shift: met at SS, hold at FF misses by 0.9 ps on one top endpoint (`u_sum.arrival_i[4][19]`), open; the partition-endpoint misses of the clean build of commit bcd096a (-57.5 ps at SS) are gone | `make check-flat` with the sign-off runs' netlists and parasitics, clean build of commit f9d2186 (same run record, section 8) |
 | Scan shift through every chain | all pass | 36 of 36 chains at the top (its own 14,609 flops in 4 chains of 3,650 to 3,653, and the partitions' 32), 4 of 4 in the partition (1,113 to 1,448 flops) | `scripts/scan_shift.sh` as `make checks` runs it, on the final databases of the clean build of commit f9d2186; the floorplan check passes on both (464 and 193 items) |
 | fhc_port cells at synthesis | plan 30,000, ceiling 60,000 | 36,940 | signoff `size`, run above |
 | fhc_top cells | corrected plan 90,000, ceiling 180,000 | 95,591 at synthesis (size check passes) | signoff `size`, same run |
-| SLVT share | at most 28% | partition 15.5%, top 10.6%, hierarchy 14.2% | `make check-vt` on the final databases of the clean build of commit f9d2186 |
-| Utilization | 58% and 52% | partition 57.8% (passes), top 52.8% against a band of 48.0 to 52.5% (open; 15,909 um2 of top cells) | `make check-util`, same build |
+| SLVT share | at most 28% | partition 15.5%, top 11.3%, hierarchy 14.4% | `make check-vt` on the final databases of the top layout of commit d639e2c |
+| Utilization | 58% and 52% | partition 57.8% (passes), top 52.8% against a band of 48.0 to 52.5% (open; 15,947 um2 of top cells) | `make check-util`, same databases |
 | Idle ratio | at most 15% | 17.4% for the block (partitions 6.1%, top's own cells 62.7%), bench activity on the final netlists: open (17.1% in the clean build of commit bcd096a) | `make check-idle` on the sign-off runs' netlists and parasitics of the clean build of commit f9d2186 (run record "Clean build of commit f9d2186", section 8) |
 | IR drop, partition | 1% share | 0.28% (VDD), 0.30% (VSS), fed over the M5 pins | partition sign-off run |
 | IR drop, top, fed at the bumps | 2.0% | 1.52% (10.6 mV, VSS) | recorded sign-off run of the clean build of commit f9d2186 |
