@@ -165,16 +165,15 @@ Open, each with its reason and, where a check fails, its row in
 signoff/pending:
 
 - The top's full sign-off verdict. The recorded run of the clean build
-  of commit f9d2186 passed 24 checks and failed its clock check on 13
-  clock pins at TT before it was stopped. The clean build of commit
-  7111eff, with the clock-tree rule that removes that cause, misses setup
-  at SS by 49.3 ps on the memory window's read data and shift-mode hold
-  at FF by 0.05 ps on one endpoint, in its final stage and in its
-  sign-off run's slack check, and one port register's skew by 0.9 ps in
-  its clock check. The three are rows of `signoff/pending`; the final
-  stage's clock-pin edits and second hold-buffer round of commits 746faf2
-  and 7ecaf62 are meant to close them and have not been through a
-  sign-off run.
+  of commit 746faf2 failed slack alone, on setup at SS at one clock gate's
+  enable. The top layout of commit d639e2c meets every timing item in the
+  slack check of its first sign-off run, and its recorded run was running
+  when this file last changed (run record "Top layout of commit d639e2c",
+  section 5).
+- The final stage's move of a launch register up its clock buffers
+  (commit 4c72d07) was tried only on a copy of the final database of the
+  clean build of commit 746faf2; the layout of commit d639e2c needed no
+  clock edit, so no flow has made such a move yet.
 - Hierarchy clock window (`make check-clocks`: insertion 631.8 ps and
   skew 161.1 ps at SS, 142.5 ps at FF, against 600 and 100, build of
   commit f9d2186). The top's registers arrive from about 498 ps (first
@@ -196,8 +195,9 @@ signoff/pending:
   final stage. The sign-off times a partition with one Liberty view for
   each corner in both modes, so it does not see the miss, and the flat
   check stands in for it.
-- Top utilization is 52.8% against 52% (band to 52.5%), with 15,909 um2 of
-  top cells in the build of commit f9d2186, about 530 um2 over the band.
+- Top utilization is 52.8% against 52% (band to 52.5%), with 15,947 um2 of
+  top cells in the top layout of commit d639e2c (15,909 um2 in the build
+  of commit f9d2186), about 550 um2 over the band.
 - The idle ratio is 17.4% against 15% in the clean build of commit
   f9d2186 (17.1% in that of commit bcd096a, 16.9% on the sixth pass).
   The partitions idle at 6.1% of their load, but the top's own cells idle
@@ -228,21 +228,28 @@ signoff/pending:
   comparison (Verification, section 4.2). Each of the other exemption
   cases also checks one port's copy of the per-port logic, and only the
   case `reset_short_gap` tells the two bounds of the exemption apart.
+  No case puts a left-out port's flag near half the spacing of the last
+  two starts, so a late window that closed too early would pass every
+  case (Verification, section 4.2).
 - Release 1.0 has not been made, since the top has not signed off.
 - The integration notes (doc/integration.rst) give the figures of the
-  clean build of commit f9d2186, the last whose top reached its final
-  database, until the build of commit 7111eff reaches its own.
+  clean build of commit f9d2186. The later layouts' figures have not been
+  read into them.
 - The final stage's guard session reads a setup figure of its own
-  (-1,776.6 ps in this build), which the stage's other sessions on the
-  same swaps do not. It was not traced.
+  (-1,776.6 ps in the build of commit 7111eff), which the stage's other
+  sessions on the same swaps do not, and the clock-edit plan's worst setup
+  read -1,557.2 ps after its launch-register moves on a copy of the build
+  of commit 746faf2, where a new session with the same edits found every
+  endpoint met. Neither was traced.
 - `flow/fhc_top/eco_vt.tcl` and the partition's ECO (`flow/final_eco.tcl`)
   are separate scripts; folding them reruns the partition's final stage.
 - Three mutants of 30 and two of 20 control survive at the top, and two
   of each at the partition; each is argued as equivalent or power-only in
   Verification, section 9.
 
-RTL: the last change is that of commit ea0ce03, the lockstep's
-exemption rule in `top_seq` (Specification, section 2.3). The partition's
+RTL: the last change is that of commit d639e2c, the lockstep's late
+window in `top_seq`, which also ends at half the spacing of the last two
+symbol starts (Specification, section 2.3). The partition's
 RTL is unchanged since commit d1cc465.
 
 ## Use
@@ -267,10 +274,12 @@ top's, and then `make checks`. On the 15-core machine of the clean
 build of commit ca9d695 the partition took 1 h 23 min and the top 3 h 31
 min from synthesis to the end of global route; detailed route of the
 top peaks at about 31 GB, so no second top run should share the machine
-with it. The last build that reached the top's final database was that
-of commit bcd096a; its sign-off runs, `make port-clocks`, `make checks`
-and `make pictures` were run by hand on it, and nothing was built again
-by hand.
+with it. The last layout that reached the top's final database is the
+top layout of commit d639e2c, built by `make top-route` and `make
+top-final` on the partition of the clean build of commit 746faf2; its
+sign-off runs, `make check-util`, `make check-vt` and `make pictures`
+were run by hand on it, and the rest of `make checks` was not run on
+it.
 
 The test command is `make ci`. The project needs the installed `signoff`
 command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`,
