@@ -123,3 +123,31 @@ Lock, size, placement, design, bench, structure, coverage, grid, equiv,
 crossings, electrical, parasitics, corners and LVS passed. The run was
 stopped at 20:27, during its gate-level bench, and the row removed, so
 that one recorded run gives the verdict on this layout.
+
+The recorded run started again at 20:26 at commit c227dc9, with the row
+removed, on 14 jobs, and ended at 21:30:
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed, 657 s
+   PASS  clocks       13 of 13 items passed, 1285 s
+   PASS  drc          3 of 3 items passed, 3036 s
+   SIGNOFF PASS fhc_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+The table compares the items of the sign-off run of the clean build of
+commit 746faf2 with this run.
+
+================================= ================== ==================
+Item                              Commit 7ecaf62     Commit c227dc9
+================================= ================== ==================
+Setup, worst over modes, corners  -29.6 ps           +15.2 ps
+Hold, worst over modes, corners   +3.2 ps            +6.3 ps
+Power                             248.65 mW          248.82 mW
+Wire length                       1,066,000 um       1,056,800 um
+Checks passed                     28                 30
+================================= ================== ==================
+
+The mutant check caught 27 of 30 and 18 of 20, with the survivors that
+Verification, section 9.3 argues. The DRC deck ran on 422 of the die's
+2,106 windows, as in every earlier run. The project's own checks other
+than utilization and the SLVT share were not run on this layout.

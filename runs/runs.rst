@@ -91,6 +91,7 @@ fhc_top  7ecaf62     final (45)       -29.6      -29.6      +9.4 (FF) -        0
 fhc_top  d639e2c     global rt.(46)   -40.5      -97.2      -         0        -      -
 fhc_top  d639e2c     detailed rt.(47) -          -          -         0        0      -
 fhc_top  4c72d07     final (48)       +15.2      0          +6.3 (FF) -        0      -
+fhc_top  c227dc9     sign-off (49)    +15.2      0          +6.3      -        0      15,500
 ======== =========== ================ ========== ========== ========= ======== ====== ===========
 
 (1) RTL before the time-out change of commit 1003a1f, with the clock tree
@@ -189,6 +190,7 @@ scan-in pins that it times on the core clock, with 0 overflow (run record
 iterations (same section). (48) Final stage of commit 4c72d07: 361
 flavour swaps, no clock edit, one round of hold buffers routed clean in
 five runs; the stage's report of the routed hold buffers (section 4).
+(49) The recorded sign-off run of that layout, SIGNOFF PASS (section 5).
 (2) RTL of commit 0d941d6 with the flow hooks of commit 1003a1f and the
 taller die (run record "Top placement: lockstep and windows"). The
 partition's detailed route is the first iteration only (run record "Port
@@ -349,4 +351,6 @@ fhc_port          d639e2c     full run, ``--record``, on    SIGNOFF PASS, 27 che
 fhc_top           d639e2c     full run, ``--record``,       stopped after 15 checks, all passed but slack, which
                               final stage of commit 4c72d07 failed only on a pending row with nothing under it
                                                             (run record "Top layout of commit d639e2c", section 5)
+fhc_top           c227dc9     full run, ``--record``, same  SIGNOFF PASS, 30 checks, setup +15.2 ps, hold +6.3 ps,
+                              layout                        248.82 mW (same run record, section 5)
 ================= =========== ============================= =====================================================

@@ -23,16 +23,16 @@ fhc_top,bench_load_end_ns,24430
 fhc_top,bench_load_start_ns,19923
 fhc_top,bench_re_cycles,10.01
 fhc_top,bench_sweep_cycles,45390
-fhc_top,cell_area_um2,15640.7
+fhc_top,cell_area_um2,15500.4
 fhc_top,core_area_um2,205445
 fhc_top,die_area_um2,209952
 fhc_top,excepted_endpoints,80
 fhc_top,exceptions,9
-fhc_top,hold_slack_ns,0.003192
+fhc_top,hold_slack_ns,0.006308
 fhc_top,max_delays_ns,1
 fhc_top,period_ns,1
-fhc_top,power_mw,248.651
-fhc_top,setup_slack_ns,-0.029583
-fhc_top,synth_cells,96924
-fhc_top,timed_endpoints,65174
-fhc_top,wire_length_um,1.06601e+06
+fhc_top,power_mw,248.824
+fhc_top,setup_slack_ns,0.015156
+fhc_top,synth_cells,97358
+fhc_top,timed_endpoints,65220
+fhc_top,wire_length_um,1.0568e+06

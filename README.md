@@ -20,8 +20,11 @@ the power grid, and the wires on M1 to M3 are drawn under the cells.
 The routed partition of the clean build of commit 746faf2, on which that
 top stands, is in [runs/fhc_port_final.png](runs/fhc_port_final.png).
 
-The design is **not signed off**. The status below is that of the commit
-that last changed this file.
+The design is **not signed off**. Both levels give SIGNOFF PASS in their
+recorded runs on the top layout of commit d639e2c and its partition, but
+that layout was not made by one clean `make signoff`, and four of the
+project's own checks stand open in `signoff/pending`. The status below is
+that of the commit that last changed this file.
 
 - The top's RTL was repaired at commit 4689d68 (`top_seq` and `top_cfg`;
   the partition's RTL is unchanged), and the lockstep's exemption of a
@@ -46,12 +49,13 @@ that last changed this file.
   hold at SS and FF in both modes (setup +15.2 ps at SS, hold +6.3 ps at
   FF in shift mode and +8.0 ps in functional mode). Its clock-edit plan
   found nothing to edit (run record "Top layout of commit d639e2c",
-  sections 3 and 4). A first sign-off run of this layout passed every
-  timing item, setup at SS among them, and failed its slack check only
-  because nothing failed under the pending row of that setup item, so the
-  row is removed. That run was stopped after 15 checks and a new recorded
-  run was running when this file last changed (same run record, section
-  5). The partition's recorded sign-off
+  sections 3 and 4). Its recorded sign-off run at commit c227dc9 gives
+  **SIGNOFF PASS** with 30 checks: setup +15.2 ps at SS, hold +6.3 ps,
+  248.8 mW, port budgets and skew, DRC, LVS, IR drop, equivalence, the
+  gate-level bench and mutants among them. A first run, stopped after 15
+  checks, had failed its slack check only because nothing failed under
+  the pending row of setup at SS, and that row is removed (same run
+  record, section 5). The partition's recorded sign-off
   run at commit d639e2c gives SIGNOFF PASS with 27 checks and the same
   figures as before (setup +26.4 ps, hold +6.8 ps, 11.503 mW).
 - The recorded sign-off run of the clean build of commit 746faf2, with
@@ -118,8 +122,8 @@ the SRAMs' typical-only view are estimates.
 | Top clock skew across the hierarchy | 100 ps | 161.1 ps at SS, 142.5 ps at FF: open (153.8 and 118.2 ps in the clean build of commit bcd096a) | same |
 | fhc_top timing at global route | met | 0 overflow (9.17% of the capacity); the resizer's two-corner view reads setup -40.5 ps on scan-in pins, which it times on the core clock (-90.8 ps in the build of commit 746faf2) | top layout of commit d639e2c; run record "Top layout of commit d639e2c", section 3 |
 | fhc_top routing | clean | 0 router violations after 7 iterations (1 h 30 min on 12 threads); the final stage's hold buffers (147 nets) routed clean in the fifth ECO route run | same layout; same run record, sections 3 and 4 |
-| fhc_top timing at sign-off | met | met: setup and hold in both modes at SS and FF, every port budget and skew item; the slack check failed only on the pending row of setup at SS, under which nothing failed, and the row is removed; the build of commit 746faf2 missed setup at SS by 29.6 ps on one clock gate's enable | first sign-off run of the top layout of commit d639e2c (stopped after 15 checks); run record "Top layout of commit d639e2c", section 5 |
-| fhc_top full sign-off | SIGNOFF PASS | **open**: the recorded run of the top layout of commit d639e2c was running when this file last changed; that of the clean build of commit 746faf2 failed on slack alone (28 checks passed), that of commit 7111eff on slack and port skew, and that of commit f9d2186 on 13 clock pins at 63.2 ps of slew at TT | `signoff run signoff/fhc_top.toml --record`; run records "Clean build of commit 746faf2", section 7, "Clean build of commit 7111eff", section 7, and "Clean build of commit f9d2186", sections 6 and 7 |
+| fhc_top timing at sign-off | met | met: slack 48 of 48 items, setup +15.2 ps at SS, hold +6.3 ps, every port budget and skew item; the build of commit 746faf2 missed setup at SS by 29.6 ps on one clock gate's enable | recorded sign-off run of the top layout of commit d639e2c at commit c227dc9; run record "Top layout of commit d639e2c", section 5 |
+| fhc_top full sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 30 checks, 97,358 cells at synthesis, 248.8 mW, DRC, LVS, IR drop, rtl, equivalence and mutants pass; the runs of the clean builds of commits 746faf2, 7111eff and f9d2186 failed | `signoff run signoff/fhc_top.toml --record`, same run |
 | Flat timing, both levels | met | functional: met at SS and FF (setup +15.0 ps, hold +5.6 ps); shift: met at SS, hold at FF misses by 0.9 ps on one top endpoint (`u_sum.arrival_i[4][19]`), open; the partition-endpoint misses of the clean build of commit bcd096a (-57.5 ps at SS) are gone | `make check-flat` with the sign-off runs' netlists and parasitics, clean build of commit f9d2186 (same run record, section 8) |
 | Scan shift through every chain | all pass | 36 of 36 chains at the top (its own 14,609 flops in 4 chains of 3,650 to 3,653, and the partitions' 32), 4 of 4 in the partition (1,113 to 1,448 flops) | `scripts/scan_shift.sh` as `make checks` runs it, on the final databases of the clean build of commit f9d2186; the floorplan check passes on both (464 and 193 items) |
 | fhc_port cells at synthesis | plan 30,000, ceiling 60,000 | 36,940 | signoff `size`, run above |
@@ -164,12 +168,13 @@ pass on its final databases.
 Open, each with its reason and, where a check fails, its row in
 signoff/pending:
 
-- The top's full sign-off verdict. The recorded run of the clean build
-  of commit 746faf2 failed slack alone, on setup at SS at one clock gate's
-  enable. The top layout of commit d639e2c meets every timing item in the
-  slack check of its first sign-off run, and its recorded run was running
-  when this file last changed (run record "Top layout of commit d639e2c",
-  section 5).
+- The design's sign-off as the requirements define it: one clean `make
+  signoff` with SIGNOFF PASS at both levels and the project's checks
+  passing. Both levels pass their recorded sign-off runs on the top layout
+  of commit d639e2c and the partition of the clean build of commit
+  746faf2, but the top was built on that partition by hand, not in one
+  clean run, and the clock window, flat timing, utilization and idle
+  checks stand open below.
 - The final stage's move of a launch register up its clock buffers
   (commit 4c72d07) was tried only on a copy of the final database of the
   clean build of commit 746faf2; the layout of commit d639e2c needed no
@@ -231,7 +236,7 @@ signoff/pending:
   No case puts a left-out port's flag near half the spacing of the last
   two starts, so a late window that closed too early would pass every
   case (Verification, section 4.2).
-- Release 1.0 has not been made, since the top has not signed off.
+- Release 1.0 has not been made, since the design has not signed off.
 - The integration notes (doc/integration.rst) give the figures of the
   clean build of commit f9d2186. The later layouts' figures have not been
   read into them.
