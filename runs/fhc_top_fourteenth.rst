@@ -150,4 +150,20 @@ Checks passed                     28                 30
 The mutant check caught 27 of 30 and 18 of 20, with the survivors that
 Verification, section 9.3 argues. The DRC deck ran on 422 of the die's
 2,106 windows, as in every earlier run. The project's own checks other
-than utilization and the SLVT share were not run on this layout.
+than utilization, the SLVT share and the clock window were not run on
+this layout.
+
+6 Project checks
+================
+
+``make check-util`` reads the top at 52.8% (15,947 um2 of top cells)
+against the band of 48.0 to 52.5%, and ``make check-vt`` passes (top
+11.3%, hierarchy 14.4%). ``make check-clocks``, with the sign-off runs'
+parasitics, finds the hierarchy's insertion within 600 ps and its skew
+over 100 ps at SS:
+
+.. code-block:: text
+
+   hierarchy      clk_core+clk_cfg      SS  37823         584.6    118.7           top registers and 8 partitions
+   hierarchy      clk_core+clk_cfg      FF  37823         404.8     98.9           top registers and 8 partitions
+   MISS hierarchy clk_core+clk_cfg SS: skew 118.7 ps, limit 100

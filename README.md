@@ -118,8 +118,8 @@ the SRAMs' typical-only view are estimates.
 | Partition core clock insertion and skew | 350 ps, 80 ps | 293.0 ps, 37.1 ps (SS); 189.2 ps, 31.1 ps (FF) | `make port-clocks` on the partition of the clean build of commit bcd096a |
 | Forwarded-clock insertion, lane spread | 200 ps, 40 ps | from the top pins: 186.5 ps, spread 6.9 ps (SS); 101.5 ps, 6.9 ps (FF), every port | `make check-lanes` on the final top of the clean build of commit bcd096a, with its sign-off run's parasitics |
 | Lane setup and hold slack, 136 lanes | 50 ps each | at the top pins: setup 335.2 ps, hold 135.5 ps (SS); 300.6 and 209.8 ps (FF), every lane; in the partition's own window, which counts from the rx registers' mean arrival: 77.4 ps (SS) and 147.4 ps (FF) | `make check-lanes`, same build; `make port-clocks` on its partition |
-| Top clock insertion across the hierarchy | 600 ps | 631.8 ps at SS (open; 676.3 ps in the clean build of commit bcd096a) | `make check-clocks` on the final databases of the clean build of commit f9d2186, with its sign-off runs' parasitics (run record "Clean build of commit f9d2186", section 8) |
-| Top clock skew across the hierarchy | 100 ps | 161.1 ps at SS, 142.5 ps at FF: open (153.8 and 118.2 ps in the clean build of commit bcd096a) | same |
+| Top clock insertion across the hierarchy | 600 ps | 584.6 ps at SS, 404.8 ps at FF (passes; 631.8 ps in the clean build of commit f9d2186) | `make check-clocks` on the final databases of the top layout of commit d639e2c, with its sign-off runs' parasitics (run record "Top layout of commit d639e2c", section 6) |
+| Top clock skew across the hierarchy | 100 ps | 118.7 ps at SS (open), 98.9 ps at FF (161.1 and 142.5 ps in the clean build of commit f9d2186) | same |
 | fhc_top timing at global route | met | 0 overflow (9.17% of the capacity); the resizer's two-corner view reads setup -40.5 ps on scan-in pins, which it times on the core clock (-90.8 ps in the build of commit 746faf2) | top layout of commit d639e2c; run record "Top layout of commit d639e2c", section 3 |
 | fhc_top routing | clean | 0 router violations after 7 iterations (1 h 30 min on 12 threads); the final stage's hold buffers (147 nets) routed clean in the fifth ECO route run | same layout; same run record, sections 3 and 4 |
 | fhc_top timing at sign-off | met | met: slack 48 of 48 items, setup +15.2 ps at SS, hold +6.3 ps, every port budget and skew item; the build of commit 746faf2 missed setup at SS by 29.6 ps on one clock gate's enable | recorded sign-off run of the top layout of commit d639e2c at commit c227dc9; run record "Top layout of commit d639e2c", section 5 |
@@ -179,9 +179,10 @@ signoff/pending:
   (commit 4c72d07) was tried only on a copy of the final database of the
   clean build of commit 746faf2; the layout of commit d639e2c needed no
   clock edit, so no flow has made such a move yet.
-- Hierarchy clock window (`make check-clocks`: insertion 631.8 ps and
-  skew 161.1 ps at SS, 142.5 ps at FF, against 600 and 100, build of
-  commit f9d2186). The top's registers arrive from about 498 ps (first
+- Hierarchy clock skew (`make check-clocks`: 118.7 ps at SS against 100
+  in the top layout of commit d639e2c, where insertion passes at 584.6 ps
+  and skew at FF at 98.9 ps; 631.8 ps and 161.1 ps at SS in the build of
+  commit f9d2186, which the rest of this item describes). The top's registers arrive from about 498 ps (first
   percentile) to 631.8 ps at SS. The latest 168 (`bas_wr_a`, `bas_wr_b`)
   hang below a far clock gate whose chain began deep in another gate's
   tree, with no padding to take off, and 30 clk_cfg registers follow an
@@ -282,9 +283,9 @@ top peaks at about 31 GB, so no second top run should share the machine
 with it. The last layout that reached the top's final database is the
 top layout of commit d639e2c, built by `make top-route` and `make
 top-final` on the partition of the clean build of commit 746faf2; its
-sign-off runs, `make check-util`, `make check-vt` and `make pictures`
-were run by hand on it, and the rest of `make checks` was not run on
-it.
+sign-off runs, `make check-util`, `make check-vt`, `make check-clocks`
+and `make pictures` were run by hand on it, and the rest of `make
+checks` was not run on it.
 
 The test command is `make ci`. The project needs the installed `signoff`
 command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`,
