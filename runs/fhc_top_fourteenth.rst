@@ -167,3 +167,19 @@ over 100 ps at SS:
    hierarchy      clk_core+clk_cfg      SS  37823         584.6    118.7           top registers and 8 partitions
    hierarchy      clk_core+clk_cfg      FF  37823         404.8     98.9           top registers and 8 partitions
    MISS hierarchy clk_core+clk_cfg SS: skew 118.7 ps, limit 100
+
+``make check-flat``, with both sign-off runs' netlists and parasitics,
+meets the functional mode at SS and FF (setup +15.2 ps, hold +7.6 ps) and
+the shift mode at SS, but misses shift-mode hold at FF on partition
+endpoints:
+
+.. code-block:: text
+
+   shift      FF   hold  clk_scan  data  partition   -24.6  -1324.8      157
+   shift      FF   hold  clk_scan  scan  partition   -15.3    -33.7        4
+   MISS shift FF hold clk_scan: WNS -24.6 ps, TNS -1358.5 ps on 161 endpoints
+
+The clean build of commit f9d2186 missed there by 0.9 ps on one top
+endpoint. The top's own sign-off times the partitions through their views
+and passes. The cause was not traced, and the idle ratio, lanes and scan
+shift were not run on this layout.

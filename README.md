@@ -124,7 +124,7 @@ the SRAMs' typical-only view are estimates.
 | fhc_top routing | clean | 0 router violations after 7 iterations (1 h 30 min on 12 threads); the final stage's hold buffers (147 nets) routed clean in the fifth ECO route run | same layout; same run record, sections 3 and 4 |
 | fhc_top timing at sign-off | met | met: slack 48 of 48 items, setup +15.2 ps at SS, hold +6.3 ps, every port budget and skew item; the build of commit 746faf2 missed setup at SS by 29.6 ps on one clock gate's enable | recorded sign-off run of the top layout of commit d639e2c at commit c227dc9; run record "Top layout of commit d639e2c", section 5 |
 | fhc_top full sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 30 checks, 97,358 cells at synthesis, 248.8 mW, DRC, LVS, IR drop, rtl, equivalence and mutants pass; the runs of the clean builds of commits 746faf2, 7111eff and f9d2186 failed | `signoff run signoff/fhc_top.toml --record`, same run |
-| Flat timing, both levels | met | functional: met at SS and FF (setup +15.0 ps, hold +5.6 ps); shift: met at SS, hold at FF misses by 0.9 ps on one top endpoint (`u_sum.arrival_i[4][19]`), open; the partition-endpoint misses of the clean build of commit bcd096a (-57.5 ps at SS) are gone | `make check-flat` with the sign-off runs' netlists and parasitics, clean build of commit f9d2186 (same run record, section 8) |
+| Flat timing, both levels | met | functional: met at SS and FF (setup +15.2 ps, hold +7.6 ps); shift: met at SS, hold at FF misses by 24.6 ps on 161 partition endpoints (-1,358.5 ps in all), open; the clean build of commit f9d2186 missed by 0.9 ps on one top endpoint | `make check-flat` with the sign-off runs' netlists and parasitics, top layout of commit d639e2c (run record "Top layout of commit d639e2c", section 6) |
 | Scan shift through every chain | all pass | 36 of 36 chains at the top (its own 14,609 flops in 4 chains of 3,650 to 3,653, and the partitions' 32), 4 of 4 in the partition (1,113 to 1,448 flops) | `scripts/scan_shift.sh` as `make checks` runs it, on the final databases of the clean build of commit f9d2186; the floorplan check passes on both (464 and 193 items) |
 | fhc_port cells at synthesis | plan 30,000, ceiling 60,000 | 36,940 | signoff `size`, run above |
 | fhc_top cells | corrected plan 90,000, ceiling 180,000 | 95,591 at synthesis (size check passes) | signoff `size`, same run |
@@ -193,14 +193,12 @@ signoff/pending:
   apply` to the scripts of commit 9f77f1b and still to those of commit
   4c72d07, and no build has used it, so it stays outside the flow and CI
   (run record "Clean build of commit f9d2186", section 9).
-- Flat shift-mode hold at FF misses by 0.9 ps on one top endpoint
-  (`u_sum.arrival_i[4][19]`, `make check-flat`, build of commit
-  f9d2186), where the final stage's own sessions, which time the
-  partitions through their views, read +5.2 ps or more. Commit 4284bae
-  raises the final stage's hold-buffer margin to 10 ps for the next
-  final stage. The sign-off times a partition with one Liberty view for
-  each corner in both modes, so it does not see the miss, and the flat
-  check stands in for it.
+- Flat shift-mode hold at FF misses by 24.6 ps on 161 partition
+  endpoints in the top layout of commit d639e2c (`make check-flat`, 157
+  data and 4 scan endpoints), against 0.9 ps on one top endpoint in the
+  build of commit f9d2186. The sign-off times a partition with one Liberty
+  view for each corner in both modes, so it does not see the misses, and
+  the flat check stands in for it. The cause was not traced.
 - Top utilization is 52.8% against 52% (band to 52.5%), with 15,947 um2 of
   top cells in the top layout of commit d639e2c (15,909 um2 in the build
   of commit f9d2186), about 550 um2 over the band.
@@ -283,9 +281,9 @@ top peaks at about 31 GB, so no second top run should share the machine
 with it. The last layout that reached the top's final database is the
 top layout of commit d639e2c, built by `make top-route` and `make
 top-final` on the partition of the clean build of commit 746faf2; its
-sign-off runs, `make check-util`, `make check-vt`, `make check-clocks`
-and `make pictures` were run by hand on it, and the rest of `make
-checks` was not run on it.
+sign-off runs, `make check-util`, `make check-vt`, `make check-clocks`,
+`make check-flat` and `make pictures` were run by hand on it, and the
+rest of `make checks` was not run on it.
 
 The test command is `make ci`. The project needs the installed `signoff`
 command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`,
