@@ -143,20 +143,26 @@ EXPECTED and is not waited for at the next symbol start, because that flag
 belonged to it. The exemption pairs the discarded flag with the nearer
 start. It ends at the next start, or once the lesser of ``LOCK.timeout``
 and the number of cycles from the last symbol start to the discard has
-passed after the discard, whichever comes first. While no symbol is active
-and no start is pending, it ends for every port in the cycle in which one
-of the exempt ports has its next flagged vector at its head, so that this
-port does not start a symbol alone. An exempt port is not waited for, but a
+passed after the discard, whichever comes first. Where no start came since
+the core reset or since ``CTRL.enable`` was last 0, the first discard of a
+flagged vector takes the place of the last start: it is exempt for
+``LOCK.timeout`` cycles, and later discards and the next start count their
+cycles from it. While no symbol is active and no start is pending, the
+exemption ends for every port in the cycle in which one of the exempt
+ports has its next flagged vector at its head, so that this port does not
+start a symbol alone. An exempt port is not waited for, but a
 start takes it, as every other port with a flagged head. A start that
 leaves out an exempt port without a flagged head marks it. If that port's
 next flagged vector reaches its head while the symbol runs, within
-``LOCK.timeout`` cycles of the start and before half the cycles between
-that start and the one before it have passed, the port is late for that
-start. It becomes ABSENT and is counted in ``LATE_COUNT``, so it discards
-the symbol and takes part from the next. A flagged vector that comes later
-lies nearer to the next start, which the port waits for. Where no start
-came before since the core reset, or the one before lies 4095 or more
-cycles back, ``LOCK.timeout`` alone applies.
+``LOCK.timeout`` cycles of the start and before half the greater of the
+last two start spacings has passed, the port is late for that start. It
+becomes ABSENT and is counted in ``LATE_COUNT``, so it discards the symbol
+and takes part from the next. A flagged vector that comes later lies nearer
+to the next start, which the port waits for. The greater spacing is taken
+because a start that does not wait for an exempt port comes early by that
+port's lag. At the first start since the core reset or since
+``CTRL.enable`` was last 0 only one spacing counts. Where the count of
+cycles has reached 4095, ``LOCK.timeout`` alone applies.
 
 2.4 Broadcast chain and partial sums
 ------------------------------------

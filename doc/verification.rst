@@ -197,16 +197,23 @@ late_port      case: port 6 starts later than LOCK.timeout, port 2      every be
                the other ports for one symbol; then case                LATE_COUNT 1 and no overflow. In ``left_out_window``
                ``reset_short_gap``: port 2 reset early in its symbol,   every beat in order, LATE_COUNT 0 and no overflow. In
                with symbol starts 140 to 145 ns apart; then case        ``leading_port_reset`` every beat in order, port 6
-               ``stray_flag_short_gap``: port 3 flags a vector late in  present from symbol 5, LATE_COUNT 0 and no overflow
-               a symbol 110 ns before the next starts; then case
-               ``lone_flag_late``: as ``exempt_taken``, but port 5's
-               symbol comes after the start; then case
-               ``left_out_window``: port 6 reset between symbols,
-               left out of the next start while exempt, and its next
-               flag more than LOCK.timeout after that start; then
-               case ``leading_port_reset``: port 6 35 to 65 ns ahead
+               ``stray_flag_short_gap``: port 3 flags a vector late in  present from symbol 5, LATE_COUNT 0 and no overflow.
+               a symbol 110 ns before the next starts; then case        In ``stray_flag_lagging`` every beat in order, port 4
+               ``lone_flag_late``: as ``exempt_taken``, but port 5's    present from symbol 5, MISMATCH_COUNT 1, LATE_COUNT 1
+               symbol comes after the start; then case                  and no overflow. In ``reenable_lagging`` and
+               ``left_out_window``: port 6 reset between symbols,       ``core_reset_lagging`` every beat in order,
+               left out of the next start while exempt, and its next    every port present from the second symbol after
+               flag more than LOCK.timeout after that start; then       the enable or the reset, LATE_COUNT 0 and no
+               case ``leading_port_reset``: port 6 35 to 65 ns ahead    overflow
                of the other ports, symbol starts 140 to 145 ns apart,
-               and port 6 reset early in its symbol 3
+               and port 6 reset early in its symbol 3; then case
+               ``stray_flag_lagging``: port 4 95 ns behind the other
+               ports, symbol starts 247.5 ns apart, and port 4 flags
+               RE 10 of symbol 3; then case ``reenable_lagging``:
+               port 7 87.5 ns behind the others, CTRL.enable cleared
+               during symbol 4 and set again after symbol 6; then
+               case ``core_reset_lagging``: port 1 60 ns behind
+               the others, after a core reset while idle
 regs           register accesses, then tagged traffic with alignment    reset values, field widths, byte strobes, unmapped    R7
                errors, a stray symbol start, a late port, 300 cycles of and read-only addresses; window round trip on a
                backpressure, an overflow and basis swaps; then four     covariance bank, every working and eigenvector bank
@@ -265,7 +272,9 @@ each section. The cases ``reset_short_gap``, ``stray_flag_short_gap`` and
 ``lone_flag_late`` of section 4.2 were seen to fail on the RTL of commit
 6153004, and the case ``leading_port_reset`` on the RTL of commit 0b5121d.
 The cases ``exempt_bound`` and ``left_out_window`` were seen to fail on
-mutated copies of the RTL instead.
+mutated copies of the RTL instead. The cases ``stray_flag_lagging``,
+``reenable_lagging`` and ``core_reset_lagging`` were seen to fail on the
+RTL of commit fe3cedf.
 
 4.1 Ports that rejoin after a discarded flag
 --------------------------------------------
@@ -308,20 +317,26 @@ well, with LATE_COUNT 1 for port 3 and 3 for port 2.
 
 The exemption of section 4.1 ends at the next symbol start, or once the
 lesser of ``LOCK.timeout`` and the time from the last symbol start to the
-discard has passed after the discard. A start takes an exempt port whose
-flagged vector is at its head. A start that leaves out an exempt port
-without one counts the port late if its flag reaches its head while the
-symbol runs, within ``LOCK.timeout`` cycles of the start and before half
-the cycles between that start and the one before it have passed
-(Specification, section 2.3). Ten cases check the rule. Each is written
-by the ``make_case.py`` in its own folder and played in the run
-``late_port`` after the case ``rejoin``, without a reset. Each sets
-``CARRIER``, ``SCALE``, ``COV`` and ``LOCK`` in its setup and pulses
-``sym_strobe`` before its first symbol, so that its symbols are numbered
-from 0. The bench compares every beat with the model and requires the
-counts below, DROP_COUNT 0 and PORT_ERR 0 for every port.
+discard has passed after the discard. Where no start came since the core
+reset or since ``CTRL.enable`` was last 0, the first discard of a flagged
+vector takes the place of the last start. A start takes an exempt port
+whose flagged vector is at its head. A start that leaves out an exempt
+port without one counts the port late if its flag reaches its head while
+the symbol runs, within ``LOCK.timeout`` cycles of the start and before
+half the greater of the last two start spacings has passed
+(Specification, section 2.3). Thirteen cases check the rule. Each is
+written by the ``make_case.py`` in its own folder and played in the run
+``late_port`` after the case ``rejoin``, and the bench applies no reset
+between the cases. Each sets ``CARRIER``, ``SCALE``, ``COV`` and ``LOCK`` in its setup
+and pulses ``sym_strobe`` before its first symbol, so that its symbols are
+numbered from 0. The case ``core_reset_lagging`` instead resets the core
+while the ports are idle, which also clears the symbol count. The bench
+compares every beat with the model and requires the counts below,
+DROP_COUNT 0 and PORT_ERR 0 for every port. DROP_COUNT is not checked in
+any case that follows a core reset, so it goes unchecked in
+``core_reset_lagging``.
 
-The ten cases are listed below, with ``CARRIER.prbs`` and
+The thirteen cases are listed below, with ``CARRIER.prbs`` and
 ``LOCK.timeout``.
 
 ======================== ==== ======== ===================================================== ========================================
@@ -360,6 +375,19 @@ Case                     PRBs Time-out Stimulus                                 
 ``leading_port_reset``   1    150      ten symbols 140 to 145 ns apart, port 6 35 to 65 ns   port 6 absent from symbols 3 and 4 and
                                        ahead of the others, port 6 reset for 105 ns from     present from symbol 5, each symbol made
                                        5 ns into its symbol 3                                of one symbol of every port in it,
+                                                                                             MISMATCH_COUNT 0, LATE_COUNT 0
+``stray_flag_lagging``   1    121      eight symbols 247.5 ns apart, port 4 95 ns after the  port 4 absent from RE 10 of symbol 3 to
+                                       others, port 4 flags RE 10 of symbol 3                the end of symbol 4 and present from
+                                                                                             symbol 5, each symbol made of one symbol
+                                                                                             of every port in it, MISMATCH_COUNT 1,
+                                                                                             LATE_COUNT 1
+``reenable_lagging``     1    150      twelve symbols 220 ns apart, port 7 87.5 ns after the every port absent from symbols 5 to 7
+                                       others, CTRL.enable written 0 during symbol 4 and 1   and present from symbol 8, each symbol
+                                       50 ns after port 7's flag of symbol 6                 made of one symbol of every port in it,
+                                                                                             MISMATCH_COUNT 0, LATE_COUNT 0
+``core_reset_lagging``   1    150      six symbols 200 ns apart, port 1 60 ns after the      every port absent from symbol 0 and
+                                       others, a core reset of 100 ns before symbol 0        present from symbol 1, each symbol made
+                                                                                             of one symbol of every port in it,
                                                                                              MISMATCH_COUNT 0, LATE_COUNT 0
 ======================== ==== ======== ===================================================== ========================================
 
@@ -435,7 +463,7 @@ generator therefore also checks the model's result. Where a case tags the
 symbols that it sends, every symbol that the model starts must take RE k
 from vector k of one and the same tagged symbol at every port in it, in
 the nominal run and in each timing trial (``check_whole_symbols`` in
-``model/make_cases.py``). The last four cases of the table tag their
+``model/make_cases.py``). The last eight cases of the table tag their
 symbols. With the model of commit 6153004 the generator of
 ``reset_short_gap`` stops with ``started symbol 6 mixes front-end symbols
 [5, 6]``.
@@ -485,17 +513,56 @@ spacing of the two starts is about 250 cycles, so ``LOCK.timeout`` bounds
 the time in which port 6 can be late there. In ``leading_port_reset`` half
 the spacing bounds it.
 
-The last four cases each gave one outcome in 1,000 timing trials of the
-model, and so did ``leading_port_reset``, in which port 6 left symbol 2
-after 6 to 10 REs.
+In ``stray_flag_lagging`` port 4 follows the other ports by 95 ns, so each
+start waits for it. Port 4 flags RE 10 of symbol 3, and the mismatch,
+about 100 cycles after the start of symbol 3, keeps it exempt for as long.
+The start of symbol 4 therefore goes without port 4, about 157 cycles
+after that of symbol 3, early by port 4's lag. Port 4's flag of symbol 4
+reaches its head about 90 cycles after that start. Half the last spacing
+ends the late window at 78 cycles, before that flag, which then waits at
+port 4's head until the time-out starts a symbol with port 4 alone. Half
+the greater spacing, the 248 cycles between the starts of symbols 2 and 3,
+is bounded by ``LOCK.timeout`` = 121 and covers the flag, so port 4 must
+be counted late, discard symbol 4 and take part from symbol 5.
+
+In ``reenable_lagging`` port 7 follows the other ports by 87.5 ns.
+``CTRL.enable`` is cleared while symbol 4 runs and set again after port
+7's flag of symbol 6, so every port discards its flag of symbol 7 as an
+ABSENT port. The first of these discards takes the place of the last
+start, and port 7's discard about 87 cycles later is exempt for as long.
+That exemption ends before the other ports' flags of symbol 8 arrive, so
+the start of symbol 8 must wait for port 7. Every port sends zero samples
+from RE 2 of symbol 4, because the RE at which the cleared enable takes
+effect depends on the register and report latencies. The enable is set
+again 50 ns after port 7's flag of symbol 6. At 20 ns the flag was
+reported after the write in 7 of 16 timing trials of the model, which
+then discarded that flag as well and started a symbol with port 7 alone.
+``CMD.clear_counts`` comes 50 ns before the write of 1, and nothing is
+counted before it, so ``IRQ_STATUS`` still agrees with the counters.
+
+``core_reset_lagging`` checks the same rule after a core reset, with port
+1 60 ns behind the other ports and starts 200 ns apart. Every port
+discards its flag of symbol 0 after the reset, port 1 about 60 cycles
+after the first, so its exemption ends about 75 cycles before the other
+ports' flags of symbol 1 arrive, and the start of symbol 1 must wait for
+it. The ports send their lone flagged
+vectors before the reset, so a core reset that left the count of cycles
+standing also fails the case. A copy of the current model whose core
+reset keeps the last start counts port 1 late for symbol 1.
+
+The four cases from ``reset_short_gap`` to ``left_out_window`` each gave
+one outcome in 1,000 timing trials of the model, and so did
+``leading_port_reset``, in which port 6 left symbol 2 after 6 to 10 REs,
+and each of the last three cases of the table.
 
 Four tests in ``model/test_model.py`` hold the model to the situations of
 the first four cases in shorter scenarios. They fail on the model of
 commit 5933b6b. A fifth, ``test_early_port_beyond_lock_timeout_is_timed_out``,
 does the same for ``exempt_bound`` with a lead of 72 cycles. It fails on a
 copy of the model whose exemption lasts 80 cycles under a time-out of 64,
-and the other tests pass on that copy. Three more tests cover the last
-three cases and fail on the model of commit 6153004:
+and the other tests pass on that copy. Three more tests cover
+``reset_short_gap``, ``stray_flag_short_gap`` and ``lone_flag_late`` and
+fail on the model of commit 6153004:
 ``test_exemption_ends_as_long_after_the_discard_as_the_last_start``,
 ``test_exempt_port_left_out_by_a_start_is_late_for_it`` and
 ``test_lone_flag_after_reset_then_flag_after_start_is_late``. The first
@@ -509,7 +576,14 @@ the symbol runs, and the other tests pass on that copy. A tenth,
 ``test_left_out_port_flag_beyond_half_the_start_spacing_is_not_late``,
 covers ``leading_port_reset`` with starts 143 cycles apart and a lead of 46
 cycles. It fails on the model of commit 0b5121d, which counts port 6 late
-for symbols 4 to 8, and the other tests pass on that model.
+for symbols 4 to 8, and the other tests pass on that model. Three more
+cover the last three cases of the table in shorter scenarios:
+``test_lagging_port_left_out_after_a_stray_flag_is_late``,
+``test_lagging_port_after_enable_returns_is_waited_for`` and
+``test_lagging_port_after_a_core_reset_is_waited_for``. Each fails on the
+model of commit fe3cedf, and the other tests pass on that model. The last
+also fails on the copy of the current model whose core reset keeps the
+last start.
 
 On the RTL of commit 5933b6b, which ends the exemption after
 ``CARRIER.prbs`` x 6 discarded vectors and takes no exempt port at a start,
@@ -624,10 +698,36 @@ expected 0. The run ends as follows.
    [67388.500 ns] DROP_COUNT 0, TAP_SKIP_COUNT 0, LATE_COUNT 5, MISMATCH_COUNT 0, IRQ_STATUS 0x02
    BENCH FAIL: 156 errors in test late_port
 
-On the current RTL the run ``late_port`` passes with all ten cases and
-ends at 67 us of simulated time. In ``signoff run signoff/fhc_top.toml -j 4
---only bench`` on the shared machine it took 7.1 s, and the twelve runs
-39 s together.
+The RTL of commit fe3cedf ends the late window at half the last start
+spacing alone. After a core reset it exempts every port for
+``LOCK.timeout`` cycles after its discard, and while ``CTRL.enable`` is 0
+it keeps counting cycles from the last start, which has the same effect
+once the enable returns. Every
+case before ``stray_flag_lagging`` passes on it. In ``stray_flag_lagging``
+port 4 is not counted late for symbol 4, its flag of symbol 4 waits at its
+head, and the time-out then starts symbols 5 to 8 with port 4 alone and
+counts the other seven ports late at each, so LATE_COUNT reads 28. In
+``reenable_lagging`` the start of symbol 8 leaves port 7 out and counts it
+late, and in ``core_reset_lagging`` the start of symbol 1 does the same
+with port 1, so each reads LATE_COUNT 1 and the beats of that symbol
+differ. Each of the three cases fails alone as well, with 106, 29 and 29
+errors. The run ends as follows, with beats of ``stray_flag_lagging``
+among the first 40 failures and the counter lines of the three cases.
+
+.. code-block:: text
+
+   BENCH FAIL at 69194.000 ns: beat 160 (symbol 5 PRB 0 stream 0): got user 1 dest 0 last 0 data 54ae8d0500050000, expected user 1 dest 0 last 0 data 8493b00300050000
+   BENCH FAIL at 69194.000 ns: beat 161 (symbol 5 PRB 0 stream 0): got user 1 dest 0 last 0 data 29b6308972dce370, expected user 1 dest 0 last 0 data 1649e8737ae05097
+   [70424.500 ns] DROP_COUNT 0, TAP_SKIP_COUNT 0, LATE_COUNT 28, MISMATCH_COUNT 1, IRQ_STATUS 0x06
+   [74040.500 ns] DROP_COUNT 0, TAP_SKIP_COUNT 0, LATE_COUNT 1, MISMATCH_COUNT 0, IRQ_STATUS 0x02
+   [76314.500 ns] DROP_COUNT 0, TAP_SKIP_COUNT 0, LATE_COUNT 1, MISMATCH_COUNT 0, IRQ_STATUS 0x02
+   BENCH FAIL: 164 errors in test late_port
+
+On the current RTL the run ``late_port`` passes with all thirteen cases
+and ends at 76 us of simulated time. In ``signoff run
+signoff/fhc_top.toml -j 3 --only bench`` on the shared machine, at a load
+of about 15, it took 12.6 s, and the twelve runs 74 s together. These
+times are not comparable with the figures measured at lower load above.
 
 The rule has a limit that no case checks. The exemption pairs a discarded
 flag with the nearer start, so a port whose flags lag the other ports'

@@ -26,6 +26,7 @@ FIFO_DEPTH     = 16
 RE_CYCLES      = 8
 UPDATE_CYCLES  = 268
 RELEASE_CYCLES = 6
+SATURATED      = 4095
 
 
 def _lost(first, ready, intervals):
@@ -101,14 +102,30 @@ def run(ports, prbs, timeout, decimation=0, latency=12, port_resets=(),
 
     # A port that discards a flagged vector is not waited for at the next
     # symbol start. The exemption also ends after the lesser of LOCK.timeout
-    # and the cycles from the last symbol start to the discard.
+    # and the cycles from the last symbol start to the discard. Where no
+    # start came since the core reset or since CTRL.enable was last 0, the
+    # first discard of a flagged vector stands for the last start: it is
+    # exempt for LOCK.timeout, and the count restarts from it. The count
+    # saturates at SATURATED cycles, as the sequencer's does.
     deferred = {}
     last_start = None
+    started = False
+    last_gap = 0
+    restart = False
     left_out = set()
 
+    def since(t):
+        if last_start is None or t - last_start >= SATURATED:
+            return None
+        return t - last_start
+
     def defer(port, t):
-        limit = timeout if last_start is None else min(timeout, t - last_start)
+        gap = since(t)
+        limit = timeout if gap is None else min(timeout, gap)
         deferred[port] = t + limit
+        nonlocal restart
+        if not started and gap is None:
+            restart = True
 
     for t in range(horizon):
         while (control_index < len(controls)
@@ -133,6 +150,8 @@ def run(ports, prbs, timeout, decimation=0, latency=12, port_resets=(),
             deferred.clear()
             left_out.clear()
             last_start = None
+            started = False
+            last_gap = 0
             tap_busy = -1
             continue
         for port in port_reset_at.get(t, ()):
@@ -167,7 +186,14 @@ def run(ports, prbs, timeout, decimation=0, latency=12, port_resets=(),
                 result["late"] += 1
                 left_out.discard(port)
 
+        # CTRL.enable = 0 also forgets the last start
+        if not enabled:
+            last_start = None
+            started = False
+            last_gap = 0
+
         # Discards of ABSENT and EXPECTED ports
+        restart = False
         for port in range(count):
             if not enabled:
                 mode[port] = ABSENT
@@ -224,10 +250,17 @@ def run(ports, prbs, timeout, decimation=0, latency=12, port_resets=(),
                 strobe_pending = False
                 symbol = {"number": number, "start": t, "aborted": False,
                           "used": [], "times": [], "taps": []}
+                # The late window ends at half the greater of the last two
+                # start spacings, since a start that does not wait for an
+                # exempt lagging port comes early by that port's lag
+                gap = since(t)
                 late_window = timeout
-                if last_start is not None:
-                    late_window = min(timeout, (t - last_start) // 2)
+                if gap is not None:
+                    late_window = min(timeout, max(gap, last_gap) // 2)
+                last_gap = SATURATED if gap is None else gap
                 last_start = t
+                started = True
+                restart = False
                 first_flag = None
                 deferred.clear()
                 wait_start = None
@@ -271,6 +304,11 @@ def run(ports, prbs, timeout, decimation=0, latency=12, port_resets=(),
                 if next_re == res:
                     symbols.append(symbol)
                     symbol = None
+
+        # The first discard with no start since the core reset or since
+        # CTRL.enable was last 0 restarts the count of cycles
+        if restart:
+            last_start = t
 
     if symbol is not None:
         symbol["aborted"] = True

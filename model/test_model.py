@@ -570,6 +570,41 @@ def test_left_out_port_flag_beyond_half_the_start_spacing_is_not_late():
     assert result["late"] == 0 and not any(result["overflow"])
 
 
+def test_lagging_port_left_out_after_a_stray_flag_is_late():
+    starts = [500 + 248 * n for n in range(8)]
+    ports = scenario(starts, [0, 1, 0, 2, 94, 1, 0, 1], res=12)
+    stray = ports[4][1 + 3 * 12 + 10]
+    ports[4][1 + 3 * 12 + 10] = (stray[0], stray[1], True)
+    result = lockstep.run(ports, prbs=1, timeout=121, controls=[(10, 1)])
+    counts = contributed(result)
+    assert [c[4] for c in counts] == [12, 12, 12, 10, 0, 12, 12, 12]
+    assert all(c[p] == 12 for c in counts for p in range(8) if p != 4)
+    assert same_vectors(result)
+    assert result["mismatch"] == 1 and result["late"] == 1
+    assert not any(result["overflow"])
+
+
+def test_lagging_port_after_a_core_reset_is_waited_for():
+    starts = [600 + 200 * n for n in range(6)]
+    ports = scenario(starts, [0, 61, 0, 1, 2, 0, 1, 0], res=12)
+    result = lockstep.run(ports, prbs=1, timeout=150, controls=[(10, 1)],
+                          core_resets=[(300, 400)])
+    assert contributed(result) == [[12] * 8] * 5
+    assert same_vectors(result)
+    assert result["late"] == 0
+
+
+def test_lagging_port_after_enable_returns_is_waited_for():
+    starts = [500 + 220 * n for n in range(12)]
+    ports = scenario(starts, [1, 0, 2, 0, 1, 0, 1, 87], res=12)
+    controls = [(10, 1), (starts[4] + 180, 0), (starts[6] + 150, 1)]
+    result = lockstep.run(ports, prbs=1, timeout=150, controls=controls)
+    counts = contributed(result)
+    assert len(counts) == 9
+    assert counts[:4] == [[12] * 8] * 4 and counts[5:] == [[12] * 8] * 4
+    assert result["late"] == 0 and result["mismatch"] == 0
+
+
 def test_disabled_lockstep_starts_nothing():
     ports = scenario([500], [0] * 8)
     result = lockstep.run(ports, prbs=2, timeout=64)

@@ -255,10 +255,14 @@ module top_seq
   // not waited for at the next symbol start when that flag lies nearer to
   // the next start than to the last one. The exemption ends at that start,
   // or after the lesser of LOCK.timeout and the cycles from the last start
-  // to the discard. While no symbol is active and none is pending, an
-  // exempt port whose next flag reaches its head ends every exemption, so
-  // that it does not start a symbol alone. An exempt port with a flag at its
-  // head is not waited for, but a start takes it (issue_start).
+  // to the discard. Where no start came since the core reset or since
+  // enable was last 0, the first discard of a flagged vector stands for the
+  // last start: it is exempt for LOCK.timeout, and the count restarts from
+  // it, so a later port's discard of the same symbol is paired with it.
+  // While no symbol is active and none is pending, an exempt port whose next
+  // flag reaches its head ends every exemption, so that it does not start a
+  // symbol alone. An exempt port with a flag at its head is not waited for,
+  // but a start takes it (issue_start).
   logic [7:0]  defer_set;
   logic [7:0]  defer_over;
   logic        defer_end;
@@ -276,10 +280,17 @@ module top_seq
     end
   end
 
+  // A symbol started since the core reset and since enable was last 0
+  logic        started;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !enable) begin
+      started <= 1'b0;
       since_start <= 12'hFFF;
     end else if (symbol_start) begin
+      started <= 1'b1;
+      since_start <= 12'd1;
+    end else if (!started && since_start == 12'hFFF && |defer_set) begin
       since_start <= 12'd1;
     end else if (since_start != 12'hFFF) begin
       since_start <= since_start + 12'd1;
@@ -314,20 +325,34 @@ module top_seq
 
   // A start that leaves out an exempt port without a flag at its head marks
   // it. If the port's flag reaches its head while the symbol runs, within
-  // LOCK.timeout cycles of the start and before half the cycles between that
-  // start and the one before it have passed, that flag belonged to the
-  // start: the port is late and discards the symbol rather than holding its
-  // flag. A later flag lies nearer to the next start. At the first start
-  // after a reset the count of cycles from the start before it saturates, so
-  // LOCK.timeout alone rules there.
+  // LOCK.timeout cycles of the start and before half the greater of the
+  // last two start spacings has passed, that flag belonged to the start: the
+  // port is late and discards the symbol rather than holding its flag. A
+  // later flag lies nearer to the next start. The greater spacing is taken
+  // because a start that does not wait for an exempt lagging port comes
+  // early by that port's lag. The spacing counts from the first discard
+  // where that stood for the last start. Where the count has saturated
+  // (no start or discard in 4095 cycles), LOCK.timeout alone rules.
   logic        window_over;
   logic [11:0] half_gap;
+  logic [11:0] last_gap;
+  logic [11:0] wide_gap;
+
+  assign wide_gap = since_start > last_gap ? since_start : last_gap;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !enable) begin
+      last_gap <= '0;
+    end else if (symbol_start) begin
+      last_gap <= since_start;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       half_gap <= 12'hFFF;
     end else if (symbol_start) begin
-      half_gap <= since_start == 12'hFFF ? 12'hFFF : {1'b0, since_start[11:1]};
+      half_gap <= since_start == 12'hFFF ? 12'hFFF : {1'b0, wide_gap[11:1]};
     end
   end
 

@@ -2816,6 +2816,9 @@ module fhc_tb;
         run_next_case("lone_flag_late");
         run_next_case("left_out_window");
         run_next_case("leading_port_reset");
+        run_next_case("stray_flag_lagging");
+        run_next_case("reenable_lagging");
+        run_next_case("core_reset_lagging");
       end
       if (test_name == "cov")
         run_next_case("swap_pass");
