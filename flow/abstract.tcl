@@ -56,6 +56,85 @@ if {$mode eq "func"} {
   write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
 } else {
-  write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_${mode}_$corner \
-    $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_${mode}_$corner.lib
+  set view $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_${mode}_$corner.lib
+  write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_${mode}_$corner $view
+}
+
+# ============================================================================
+# Derates in the shift views' check arcs
+# ============================================================================
+
+# write_timing_model leaves the derates out of its setup and hold arcs. At
+# FF the shift view's hold arcs on bc_* read 17 ps under the partition's own
+# timing of the same paths, the 5% of the clock and data delays inside the
+# partition. Each input's arcs are raised by the derates' share of its
+# worst path, timed from the pin with no outside delay.
+proc input_slacks {inputs check} {
+  set slacks {}
+  foreach port $inputs {
+    set paths [find_timing_paths -path_delay $check -from $port -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} continue
+    set slack [[lindex $paths 0] slack]
+    if {[string is double -strict $slack] && abs($slack) < 1e-6} {
+      dict set slacks [get_full_name $port] $slack
+    }
+  }
+  return $slacks
+}
+
+if {$mode eq "shift"} {
+  set inputs [all_inputs -no_clocks]
+  unset_input_delay $inputs
+  set_input_delay -clock clk_scan -min 0 $inputs
+  set_input_delay -clock clk_scan -max 0 $inputs
+  set derated [dict create hold [input_slacks $inputs min] setup [input_slacks $inputs max]]
+  foreach side {early late} {
+    set_timing_derate -$side 1.0 -cell_delay
+    set_timing_derate -$side 1.0 -net_delay
+  }
+  set shares {}
+  foreach check {hold setup} path {min max} {
+    dict for {port slack} [input_slacks $inputs $path] {
+      if {[dict exists $derated $check $port]} {
+        set share [expr {($slack - [dict get $derated $check $port]) * 1e12}]
+        if {$share > 0} {
+          dict set shares $check $port $share
+        }
+      }
+    }
+  }
+
+  set in [open $view]
+  set lines [split [read $in] "\n"]
+  close $in
+  set pin ""
+  set check ""
+  set raised 0
+  set edited {}
+  foreach line $lines {
+    if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+      set check ""
+    } elseif {[regexp {timing_type\s*:\s*"?(\w+)} $line -> type]} {
+      set check [lindex [split $type _] 0]
+      if {$check ni {hold setup}} {
+        set check ""
+      }
+    } elseif {$check ne "" && [dict exists $shares $check $pin]
+              && [regexp {^(\s*values\s*\(\s*")([^"]*)(".*)$} $line -> head numbers tail]} {
+      set share [dict get $shares $check $pin]
+      set numbers [join [lmap value [split $numbers ,] {format %.5f [expr {[string trim $value] + $share}]}] ", "]
+      set line $head$numbers$tail
+      incr raised
+    }
+    lappend edited $line
+  }
+  set out [open $view w]
+  puts -nonewline $out [join $edited "\n"]
+  close $out
+  set worst 0
+  if {[dict exists $shares hold]} {
+    set worst [tcl::mathfunc::max 0 {*}[dict values [dict get $shares hold]]]
+  }
+  utl::info FLW 205 [format "%d check values of %s raised by the derates, hold by up to %.1f ps" \
+    $raised [file tail $view] $worst]
 }

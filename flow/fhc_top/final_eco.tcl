@@ -32,7 +32,18 @@ file mkdir $dir
 set ::eco_log_suffix ""
 proc eco_step {step mode corner apply out {script eco_vt.tcl}} {
   set saved $::env(CORNERS)
+  set saved_libraries [list $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)]
   set ::env(CORNERS) $corner
+
+  # In shift mode a partition clocks its registers from scan_clk, which
+  # only its shift view times. The functional view times its pins from
+  # core_clk and rx_clk, so flat timing missed hold at FF on partition
+  # endpoints that these sessions read as met.
+  if {$mode eq "shift"} {
+    foreach name {SLOW_LIB_FILES FAST_LIB_FILES} {
+      set ::env($name) [regsub -all {fhc_port_(slow|fast)\.lib} $::env($name) {fhc_port_shift_\1.lib}]
+    }
+  }
   set ::env(ECO_STEP) $step
   set ::env(ECO_MODE) $mode
   set ::env(ECO_DIR) $::env(OBJECTS_DIR)/eco
@@ -48,6 +59,7 @@ proc eco_step {step mode corner apply out {script eco_vt.tcl}} {
       $::env(PROJECT_DIR)/flow/fhc_top/$script >& $log
   } result]
   set ::env(CORNERS) $saved
+  lassign $saved_libraries ::env(SLOW_LIB_FILES) ::env(FAST_LIB_FILES)
   if {$status} {
     utl::error FLW 121 "ECO step $step failed: $result (log $log)"
   }
