@@ -751,12 +751,18 @@ cycles have passed. A model whose exemption always lasts ``LOCK.timeout``
 cycles changes the outcome of no other case. One whose exemption always
 lasts as long as the discard lies from the last start changes only
 ``exempt_bound``, the one case that needs the exemption to end at exactly
-``LOCK.timeout``. No case puts the flag of a left-out port close to half
-the spacing of the last two starts. A model that counts such a port late
-only within a quarter of that spacing changes the outcome of no case. With
-one that counts it late within the whole spacing, every other case comes
-out unchanged and the generator of ``leading_port_reset`` stops with
-``started symbol 6 mixes front-end symbols [6, 7]``.
+``LOCK.timeout``. In ``stray_flag_lagging`` the flag of the left-out port
+comes about 90 cycles after the start, between half the last spacing (78
+cycles) and half the greater one (124). A model that counts such a port
+late only within a quarter of the greater spacing stops the generator of
+``stray_flag_lagging`` with ``started symbol 5 mixes front-end symbols [4,
+5]`` and leaves ``leading_port_reset``, ``reenable_lagging`` and
+``core_reset_lagging`` unchanged; the other cases were not run on it. With
+a model that counts the port late within the whole greater spacing, the
+generator of ``leading_port_reset`` stops with ``started symbol 6 mixes
+front-end symbols [6, 7]``, the three newest cases come out unchanged, and
+so did every older case under the same fault in the model of commit
+d639e2c.
 
 4.3 CARRIER written during a symbol
 -----------------------------------

@@ -23,8 +23,12 @@ top stands, is in [runs/fhc_port_final.png](runs/fhc_port_final.png).
 The design is **not signed off**. Both levels give SIGNOFF PASS in their
 recorded runs on the top layout of commit d639e2c and its partition, but
 that layout was not made by one clean `make signoff`, and four of the
-project's own checks stand open in `signoff/pending`. The status below is
-that of the commit that last changed this file.
+project's own checks stand open in `signoff/pending`. The RTL of commit
+0dc31c0 mends the lockstep again, and commit d4a8839 mends the cause of
+the flat shift-mode hold misses; the layout of both is under way from an
+empty build folder and has not yet reached its final stage, so every layout
+figure below is still that of the top layout of commit d639e2c. The status
+below is that of the commit that last changed this file.
 
 - The top's RTL was repaired at commit 4689d68 (`top_seq` and `top_cfg`;
   the partition's RTL is unchanged), and the lockstep's exemption of a
@@ -34,8 +38,10 @@ that of the commit that last changed this file.
   `LOCK.timeout` and the cycles from the last start to the discard. A
   start takes an exempt port whose flag is at its head, and an exempt port
   that a start leaves out is late for it when its flag follows while the
-  symbol runs, within `LOCK.timeout` cycles and before half the cycles
-  between that start and the one before it (commit d639e2c). `CARRIER` is
+  symbol runs, within `LOCK.timeout` cycles and before half the greater of
+  the last two start spacings (commit 0dc31c0). Where no start came since
+  the core reset or since `CTRL.enable` was last 0, the first discard of a
+  flagged vector takes the place of the last start (commit 0dc31c0). `CARRIER` is
   held for each symbol, a basis swap takes effect only between the
   subbands of a Jacobi pass, and the config unit reads core values from
   registers that change only where clk_cfg falls. Each rule has a bench
@@ -196,9 +202,23 @@ signoff/pending:
 - Flat shift-mode hold at FF misses by 24.6 ps on 161 partition
   endpoints in the top layout of commit d639e2c (`make check-flat`, 157
   data and 4 scan endpoints), against 0.9 ps on one top endpoint in the
-  build of commit f9d2186. The sign-off times a partition with one Liberty
-  view for each corner in both modes, so it does not see the misses, and
-  the flat check stands in for it. The cause was not traced.
+  build of commit f9d2186. The cause is traced: the top's shift-mode
+  sessions read the partitions' functional views, which time their pins
+  from core_clk and rx_clk, while in shift mode the partitions clock their
+  registers from scan_clk, and the views leave the 5% derates out of their
+  check arcs (17.4 ps of hold at FF in the shift view). Commit d4a8839
+  raises the shift views' check arcs by the derates' share and has the top's
+  final-stage ECO read the shift views in shift mode. The layout that
+  carries it has not finished, so the row stays in `signoff/pending`. The
+  sign-off reads only the functional views and does not time these paths,
+  so the flat check stands in for it.
+- The partitions' functional views have the same derate gap: their hold
+  arcs at FF on `bc_*` read 14 to 16 ps under the partition's own timing,
+  so the top's flow and the sign-off read hold into the partitions that
+  much better than flat timing does. Raising them changes the view that
+  the top's synthesis reads, and no layout has used such views yet. Flat
+  timing of the layout of commit d639e2c met functional hold at FF by
+  +7.6 ps, and the flat check stands in.
 - Top utilization is 52.8% against 52% (band to 52.5%), with 15,947 um2 of
   top cells in the top layout of commit d639e2c (15,909 um2 in the build
   of commit f9d2186), about 550 um2 over the band.
@@ -232,9 +252,18 @@ signoff/pending:
   comparison (Verification, section 4.2). Each of the other exemption
   cases also checks one port's copy of the per-port logic, and only the
   case `reset_short_gap` tells the two bounds of the exemption apart.
-  No case puts a left-out port's flag near half the spacing of the last
-  two starts, so a late window that closed too early would pass every
-  case (Verification, section 4.2).
+  The case `stray_flag_lagging` puts a left-out port's flag between half
+  the last start spacing and half the greater one, and fails on a late
+  window that ends at a quarter of the greater spacing (Verification,
+  section 4.2).
+- If `CTRL.enable` returns to 1 after the other ports' flags of a symbol
+  and before a lagging port's flag of the same symbol, the lagging port's
+  discard is the first one, the other ports are exempt when its next flag
+  arrives, and it starts a symbol alone while the others contribute zero.
+  This follows Specification 2.3 and joins no two front-end symbols, but
+  gives a near-empty output symbol. It was seen in the model and the RTL
+  with the enable written 10 ns before the lagging port's flag, and no
+  case checks it.
 - Release 1.0 has not been made, since the design has not signed off.
 - The integration notes (doc/integration.rst) give the figures of the
   clean build of commit f9d2186. The later layouts' figures have not been
@@ -251,9 +280,10 @@ signoff/pending:
   of each at the partition; each is argued as equivalent or power-only in
   Verification, section 9.
 
-RTL: the last change is that of commit d639e2c, the lockstep's late
-window in `top_seq`, which also ends at half the spacing of the last two
-symbol starts (Specification, section 2.3). The partition's
+RTL: the last change is that of commit 0dc31c0, the lockstep's exemption
+after a reset or after `CTRL.enable` returns to 1, and its late window,
+which ends at half the greater of the last two start spacings
+(Specification, section 2.3). The partition's
 RTL is unchanged since commit d1cc465.
 
 ## Use
