@@ -92,6 +92,8 @@ fhc_top  d639e2c     global rt.(46)   -40.5      -97.2      -         0        -
 fhc_top  d639e2c     detailed rt.(47) -          -          -         0        0      -
 fhc_top  4c72d07     final (48)       +15.2      0          +6.3 (FF) -        0      -
 fhc_top  c227dc9     sign-off (49)    +15.2      0          +6.3      -        0      15,500
+fhc_port d4a8839     sign-off (50)    +26.4      0          +6.8 (FF) -        0      5,345
+fhc_top  0dc31c0     global rt. (51)  -71.1      -          -         0        -      -
 ======== =========== ================ ========== ========== ========= ======== ====== ===========
 
 (1) RTL before the time-out change of commit 1003a1f, with the clock tree
@@ -191,6 +193,11 @@ iterations (same section). (48) Final stage of commit 4c72d07: 361
 flavour swaps, no clock edit, one round of hold buffers routed clean in
 five runs; the stage's report of the routed hold buffers (section 4).
 (49) The recorded sign-off run of that layout, SIGNOFF PASS (section 5).
+(50) Clean build on a new machine (run record "Clean build of commit
+0dc31c0", section 2). (51) The top of that build: the resizer's two-corner
+view after global route, led by the scan input of
+``u_cfg.irq_clear_pulse[3]``, which it times on the core clock, with 0
+overflow (same run record, section 4).
 (2) RTL of commit 0d941d6 with the flow hooks of commit 1003a1f and the
 taller die (run record "Top placement: lockstep and windows"). The
 partition's detailed route is the first iteration only (run record "Port
@@ -353,4 +360,6 @@ fhc_top           d639e2c     full run, ``--record``,       stopped after 15 che
                                                             (run record "Top layout of commit d639e2c", section 5)
 fhc_top           c227dc9     full run, ``--record``, same  SIGNOFF PASS, 30 checks, setup +15.2 ps, hold +6.3 ps,
                               layout                        248.82 mW (same run record, section 5)
+fhc_port          d4a8839     full run, ``--record``, clean SIGNOFF PASS, 27 checks, the same figures (run
+                              build on a new machine        record "Clean build of commit 0dc31c0", section 2)
 ================= =========== ============================= =====================================================

@@ -25,9 +25,11 @@ recorded runs on the top layout of commit d639e2c and its partition, but
 that layout was not made by one clean `make signoff`, and four of the
 project's own checks stand open in `signoff/pending`. The RTL of commit
 0dc31c0 mends the lockstep again, and commit d4a8839 mends the cause of
-the flat shift-mode hold misses; the layout of both is under way from an
-empty build folder and has not yet reached its final stage, so every layout
-figure below is still that of the top layout of commit d639e2c. The status
+the flat shift-mode hold misses. The clean build that carries both has
+signed off its partition again and routed its top globally with no
+overflow (run record "Clean build of commit 0dc31c0"); the top has not yet
+reached its final stage, so every top layout figure below is still that
+of the top layout of commit d639e2c. The status
 below is that of the commit that last changed this file.
 
 - The top's RTL was repaired at commit 4689d68 (`top_seq` and `top_cfg`;
@@ -120,7 +122,7 @@ the SRAMs' typical-only view are estimates.
 | Mutants | 85% of 30, 70% of 20 control | top 90.0% and 90.0% (27 of 30 and 18 of 20), partition 93.3% and 90.0% | top: run above (Verification, sections 9.3 and 9.8); partition: `--only mutants` on the bench of commit e4eeb6c |
 | RTL against netlist at the config boundary | no difference | 1,132 core cycles, 0 differ; its probe differs in 619 | `make cfg-compare` (Verification, section 10), commit ac46a75 |
 | No control output unknown after reset | none | none at either level | `make xcheck`, in CI |
-| fhc_port full sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 27 checks, setup +26.4 ps (SS), hold +6.8 ps (FF), power 11.503 mW, rtl and equivalence pass, 0 router violations, DRC and LVS pass; `--release` on the same partition: SIGNOFF PASS, 28 checks | `signoff run signoff/fhc_port.toml --record` in the clean `make signoff` of commit f9d2186 (run record "Clean build of commit f9d2186", section 5), and `--release` on the same partition in the clean build of commit 6a6a6fe |
+| fhc_port full sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 27 checks, setup +26.4 ps (SS), hold +6.8 ps (FF), power 11.503 mW, rtl and equivalence pass, 0 router violations, DRC and LVS pass; `--release` on the same partition: SIGNOFF PASS, 28 checks | `signoff run signoff/fhc_port.toml --record` in the clean `make signoff` of commit f9d2186 (run record "Clean build of commit f9d2186", section 5), again with the same figures at commit d4a8839 in the clean build of commit 0dc31c0 (run record "Clean build of commit 0dc31c0", section 2), and `--release` on the same partition in the clean build of commit 6a6a6fe |
 | Partition core clock insertion and skew | 350 ps, 80 ps | 293.0 ps, 37.1 ps (SS); 189.2 ps, 31.1 ps (FF) | `make port-clocks` on the partition of the clean build of commit bcd096a |
 | Forwarded-clock insertion, lane spread | 200 ps, 40 ps | from the top pins: 186.5 ps, spread 6.9 ps (SS); 101.5 ps, 6.9 ps (FF), every port | `make check-lanes` on the final top of the clean build of commit bcd096a, with its sign-off run's parasitics |
 | Lane setup and hold slack, 136 lanes | 50 ps each | at the top pins: setup 335.2 ps, hold 135.5 ps (SS); 300.6 and 209.8 ps (FF), every lane; in the partition's own window, which counts from the rx registers' mean arrival: 77.4 ps (SS) and 147.4 ps (FF) | `make check-lanes`, same build; `make port-clocks` on its partition |
