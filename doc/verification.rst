@@ -1381,6 +1381,16 @@ argues, mutants 6 and 7 are those that section 9.3 argues as 5 and 6, and
 unchanged (bench_re_cycles 10.01, bench_latency_cycles 56.8,
 bench_sweep_cycles 45,390).
 
+The RTL of commit 0dc31c0 changes the exemption after a reset or after
+``CTRL.enable`` returns to 1, and the late window (section 4.2). With the
+bench of the same commit, ``signoff run signoff/fhc_top.toml -j 3 --only
+lock,design,bench,coverage,mutants`` passed: 23 of 23 bench items,
+coverage 5 of 5, and 28 of 30 and 18 of 20 mutants caught. The survivors
+were mutants 6 and 7 of the first draw, which section 9.3 argues as 5 and
+6, and 91 and 107 of the control draw, which section 9.3 argues as 91 and
+106. The bench figures were unchanged, and the twelve runs took 65 s
+together on the machine shared with the layout flow.
+
 With the nine cases of section 4.2 the run ``late_port`` simulates 65 us,
 against 53 us, and the twelve runs simulate about 435 us together. On this
 bench build, made with Verilator at -O1 outside the sign-off command and

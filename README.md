@@ -114,12 +114,12 @@ the SRAMs' typical-only view are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core cycles per RE at the output | at most 10.9 | 10.01 | bench `workload`, `signoff run signoff/fhc_top.toml --only lock,design,bench,coverage,mutants` on commit d639e2c |
+| Core cycles per RE at the output | at most 10.9 | 10.01 | bench `workload`, `signoff run signoff/fhc_top.toml --only lock,design,bench,coverage,mutants` on commit 959177a (RTL of commit 0dc31c0) |
 | Port pins to a PRB's last beat | at most 72 cycles | 56.8 (budget 58, Specification 6.1) | same run |
 | Jacobi sweep of one subband | at most 50,000 cycles | 45,390 (copy, sort and output included) | same run |
 | Bench runs on RTL, both levels | all pass | 12 of 12 (23 items at the top, 5 at the partition) | same run; `signoff run signoff/fhc_port.toml --only lock,design,bench,coverage`, commit 36bb763 |
 | Coverage, lines and branches | at least 90% | top 99.5% and 99.1%, partition 98.8% and 97.8% | same runs; partition figures from its sign-off run of the clean build of commit f2a41e4 |
-| Mutants | 85% of 30, 70% of 20 control | top 90.0% and 90.0% (27 of 30 and 18 of 20), partition 93.3% and 90.0% | top: run above (Verification, sections 9.3 and 9.8); partition: `--only mutants` on the bench of commit e4eeb6c |
+| Mutants | 85% of 30, 70% of 20 control | top 93.3% and 90.0% (28 of 30 and 18 of 20), partition 93.3% and 90.0% | top: run above (Verification, sections 9.3 and 9.8); partition: `--only mutants` on the bench of commit e4eeb6c |
 | RTL against netlist at the config boundary | no difference | 1,132 core cycles, 0 differ; its probe differs in 619 | `make cfg-compare` (Verification, section 10), commit ac46a75 |
 | No control output unknown after reset | none | none at either level | `make xcheck`, in CI |
 | fhc_port full sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 27 checks, setup +26.4 ps (SS), hold +6.8 ps (FF), power 11.503 mW, rtl and equivalence pass, 0 router violations, DRC and LVS pass; `--release` on the same partition: SIGNOFF PASS, 28 checks | `signoff run signoff/fhc_port.toml --record` in the clean `make signoff` of commit f9d2186 (run record "Clean build of commit f9d2186", section 5), again with the same figures at commit d4a8839 in the clean build of commit 0dc31c0 (run record "Clean build of commit 0dc31c0", section 2), and `--release` on the same partition in the clean build of commit 6a6a6fe |
@@ -278,7 +278,7 @@ signoff/pending:
   endpoint met. Neither was traced.
 - `flow/fhc_top/eco_vt.tcl` and the partition's ECO (`flow/final_eco.tcl`)
   are separate scripts; folding them reruns the partition's final stage.
-- Three mutants of 30 and two of 20 control survive at the top, and two
+- Two mutants of 30 and two of 20 control survive at the top, and two
   of each at the partition; each is argued as equivalent or power-only in
   Verification, section 9.
 
