@@ -133,4 +133,14 @@ on the scan input of ``u_cfg.irq_clear_pulse[3]``, which it times on the
 core clock (-40.5 ps in the layout of commit d639e2c), and its shift-mode
 repair adds 304 hold buffers. Global route has no overflow (9.16% of the
 capacity, 1.2405e6 um), and the stage's hold trim takes 1,387 surplus hold
-buffers off. Detailed route started at 19:44 UTC.
+buffers off. Detailed route started at 19:44 UTC, and its first iteration
+was still running 52 minutes later, at 80% with 14,716 violations.
+
+5 What was not run
+==================
+
+The top's final stage, its sign-off run and the project's checks on it
+(flat timing, clock window, utilization, idle ratio, scan shift) were not
+run on this build by the time of this record, so the flat shift-mode hold
+at FF with the mend of section 3 is not yet measured. The last finished
+top layout stays that of commit d639e2c.
