@@ -133,8 +133,11 @@ on the scan input of ``u_cfg.irq_clear_pulse[3]``, which it times on the
 core clock (-40.5 ps in the layout of commit d639e2c), and its shift-mode
 repair adds 304 hold buffers. Global route has no overflow (9.16% of the
 capacity, 1.2405e6 um), and the stage's hold trim takes 1,387 surplus hold
-buffers off. Detailed route started at 19:44 UTC, and its first iteration
-was still running 52 minutes later, at 80% with 14,716 violations.
+buffers off. Detailed route started at 19:44 UTC. Its first iteration
+ended with 30,012 violations after about 75 minutes (30,234 in the clean
+build of commit 746faf2, where it took a fraction of that time), and the
+second had reached 40% with 21,670 violations at 21:29 UTC, so the route
+could not end within the session and its result is not known.
 
 5 What was not run
 ==================

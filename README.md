@@ -27,9 +27,11 @@ project's own checks stand open in `signoff/pending`. The RTL of commit
 0dc31c0 mends the lockstep again, and commit d4a8839 mends the cause of
 the flat shift-mode hold misses. The clean build that carries both has
 signed off its partition again and routed its top globally with no
-overflow (run record "Clean build of commit 0dc31c0"); the top has not yet
-reached its final stage, so every top layout figure below is still that
-of the top layout of commit d639e2c. The status
+overflow (run record "Clean build of commit 0dc31c0"). Its detailed route
+did not finish, and its final stage, sign-off and the project's checks
+were not run, so the layout of these commits is not finished. The last
+finished top layout is that of commit d639e2c, and every top layout
+figure below is from it. The status
 below is that of the commit that last changed this file.
 
 - The top's RTL was repaired at commit 4689d68 (`top_seq` and `top_cfg`;
